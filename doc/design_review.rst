@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again after a second reading of the plan that worked cases through the header pipeline. Each row gives the failing case, its severity, the fix that the specification now carries, and the bench run or flow run that covers it. Bench runs are named by their plusargs in ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - With ``dma_ready`` low for one cycle, a registered ready still reads 1, so the output stage loads the next beat and the unaccepted one is lost, and on release a beat is taken twice. ``evt_`` and the west ``pay_ready`` behave alike.
+     - high
+     - A two-entry skid buffer behind each east output register, loaded by the handshake at the pin, with the freeze taken from its occupancy. A spare payload beat at the west capture.
+     - ``test=stalls``
+   * - DR2
+     - Receives posted at the header rate, each taking a frame at one frame in eight, give 6.86 cycles a header.
+     - high
+     - A post that needs no search is carried as an append in the write cycles of the current frame.
+     - ``test=workload`` (``cycles_per_header``), ``test=posts``
+   * - DR3
+     - With 13 receives in four priority blocks, the 14th entry searched is the first overflow entry, yet four block reads end at the priority tail.
+     - high
+     - Five block reads, positions counted in slots, latency 14 cycles.
+     - ``test=window``
+   * - DR4
+     - A punt decided in cycle 7 of frame n is not seen by frame n+1, and a one-bit flag cleared by firmware cannot tell which punts firmware has seen.
+     - high
+     - A 16-bit punt count and a punted flag per context, read in the context step with the previous frame's punt applied. A hand-back takes effect only with the current count.
+     - ``test=punts``, ``make model``
+   * - DR5
+     - A port accepts a transfer in the cycle reset asserts, and gated control registers miss a synchronous reset.
+     - high
+     - Ready outputs forced low asynchronously by their domain's reset, and every clock-gate enable forced on during reset.
+     - ``test=resets``
+   * - DR6
+     - A reset of one side of a toggle handshake replays a register access.
+     - high
+     - A four-phase level handshake in which a reset only lowers a request, and each side sees the other's reset through a synchronizer.
+     - ``test=resets``
+   * - DR7
+     - A 192-byte message at host offset 8 needs seven output beats, but the next header is due before the offset is known.
+     - medium
+     - Spacing set at capture from the length field, the larger of 6 and ``ceil((length + 31) / 32)``, and ring writes at 32-byte boundaries.
+     - ``test=lengths``
+   * - DR8
+     - An overflow hit that empties a middle block while the unexpected tail is full needs four link accesses against two write cycles, and a stale walk can enter the free list.
+     - medium
+     - Blocks are released only from the head of their list, so no predecessor link is rewritten. Tails in flops end every walk, a free-block cache and a watermark serve allocation, and a freed block is not reused while a walk that may read it runs.
+     - ``test=blocks``, ``make model``
+   * - DR9
+     - An event can report data that has not landed.
+     - medium
+     - An event that reports a message's data waits for that message's last DMA write.
+     - ``test=events``
+   * - DR10
+     - The middle band would hold 74 to 82% density.
+     - medium
+     - The context table moves to a west strip of about 25 um and the band grows to about 70 um.
+     - density map of the placed run
+   * - DR11
+     - The outline is too small for 53% as sign-off measures it.
+     - medium
+     - The outline is derived over the core from the scan-swapped cells, taps and macros at 53%.
+     - floorplan check in CI
+   * - DR12
+     - The clock pin sat over a macro, and 86 um of unbuffered M7 gives 52 ps of slew.
+     - medium
+     - ``clk`` and ``rst_n`` on the north edge over the gap between the clusters, with the root buffer beside the pin.
+     - clock slew report after clock tree synthesis
+   * - R2.1
+     - Chain A, B, C, D with B and C each holding one live entry. Consecutive headers consume both, each queueing a predecessor link from a stale view, and C ends up in the chain and on the free list.
+     - high
+     - Fixed by DR8's fix. No predecessor link is written, and B and C stay linked until they reach the head.
+     - ``test=blocks``, ``make model``
+   * - R2.2
+     - After firmware resolves a punted header, a consumed receive stays valid in hardware, and a receive posted before hand-back can be matched ahead of a punted header.
+     - high
+     - Posts to a punted context are refused so the host gives them to firmware, and ``HAND_BACK`` can empty any of the context's lists.
+     - ``test=punts``
+   * - R2.3
+     - A message larger than the space left in its buffer is written past the buffer's end, and the unsigned space check then keeps the entry linked.
+     - high
+     - Writes are clipped at the buffer end, the event reports truncation, and an overflow entry is released when its space left is zero or below its minimum free.
+     - ``test=lengths``
+   * - R2.4
+     - An 8-bit punt count wraps after 256 punts and returns the context to hardware with punts unresolved.
+     - high
+     - The punted flag is cleared only by a hand-back with the current count, so a wrapped count alone never clears it. The count is 16 bits, and the specification bounds how late a hand-back may be.
+     - ``test=punts``
+   * - R2.5
+     - A header that misses both lists, or an append with no free block, has no outcome, and waiting for a block can deadlock.
+     - medium
+     - Such a header is punted with the lists unchanged, and such a post is refused with an event.
+     - ``test=blocks``
+   * - R2.6
+     - A head block emptied by frame n uses one of frame n+1's five reads, so a match at position 16 is punted.
+     - medium
+     - A hit in block k is final when block k is compared, so an emptied head block is released by cycle 5 and frame n+1's context step in cycle 8 starts past it.
+     - ``test=punts``

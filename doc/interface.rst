@@ -1,0 +1,490 @@
+Kofu-TME interface
+==================
+
+Kofu-TME takes packet headers and their payload from the parser at the west edge, matches each header against the receives that the host has posted, and writes the payload to host memory through DMA write commands at the east edge, followed by a completion event. The host posts receives and overflow buffers over a command stream, and firmware reads status through APB registers. This document gives what is seen at the ports and registers, fully enough to verify the block from it. The parameter ``CONTEXTS`` is 32.
+
+Ports
+-----
+
+Every stream is a valid/ready stream. A beat transfers in a cycle in which valid and ready are both high at the rising edge of ``clk``. Data is stable while valid is high and ready is low. All ports except the APB ports are synchronous to ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - north
+     - core clock, 900 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - core reset, asynchronous, active low
+   * - ``hdr_valid``, ``hdr_ready``
+     - in, out
+     - 1
+     - west
+     - header handshake
+   * - ``hdr_data``
+     - in
+     - 128
+     - west
+     - header
+   * - ``pay_valid``, ``pay_ready``
+     - in, out
+     - 1
+     - west
+     - payload handshake
+   * - ``pay_data``
+     - in
+     - 256
+     - west
+     - payload beat, byte ``j`` is message byte ``32k + j`` of beat ``k``
+   * - ``pay_last``
+     - in
+     - 1
+     - west
+     - last beat of a message
+   * - ``cmd_valid``, ``cmd_ready``
+     - in, out
+     - 1
+     - east
+     - command handshake
+   * - ``cmd_data``
+     - in
+     - 128
+     - east
+     - command beat
+   * - ``dma_valid``, ``dma_ready``
+     - out, in
+     - 1
+     - east
+     - DMA write handshake
+   * - ``dma_data``
+     - out
+     - 256
+     - east
+     - write data, byte ``j`` goes to host address ``{dma_addr, 5'd0} + j``
+   * - ``dma_strb``
+     - out
+     - 32
+     - east
+     - byte enables
+   * - ``dma_addr``
+     - out
+     - 59 (``[63:5]``)
+     - east
+     - host line address
+   * - ``dma_last``
+     - out
+     - 1
+     - east
+     - last write of a message
+   * - ``evt_valid``, ``evt_ready``
+     - out, in
+     - 1
+     - east
+     - event handshake
+   * - ``evt_data``
+     - out
+     - 128
+     - east
+     - completion event
+   * - ``apb_pclk``
+     - in
+     - 1
+     - north
+     - register clock, 100 MHz, asynchronous to ``clk``
+   * - ``apb_presetn``
+     - in
+     - 1
+     - north
+     - register reset, asynchronous, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - north
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - north
+     - byte address
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32
+     - north
+     - APB data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1
+     - north
+     - APB completion and error
+   * - ``scan_en``
+     - in
+     - 1
+     - north
+     - scan shift enable, 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - north
+     - scan chains, ``scan_out`` is 0 while ``scan_en`` is 0
+
+Headers and payload
+-------------------
+
+The header carries the match word and the message length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``hdr_data`` bits
+     - Field
+   * - ``[31:0]``
+     - tag
+   * - ``[55:32]``
+     - source rank
+   * - ``[63:56]``
+     - context
+   * - ``[79:64]``
+     - message length in bytes (0 to 65,535)
+   * - ``[127:80]``
+     - reserved, ignored
+
+Bits ``[63:0]`` form the match word. A message has ``max(1, ceil(length / 32))`` payload beats, and ``pay_last`` is high on the last one. Payload bytes beyond the length are ignored.
+
+A header transfers together with the first beat of its payload, in a cycle in which ``hdr_valid``, ``pay_valid`` and ``hdr_ready`` are high. ``pay_ready`` is high in every such cycle. The parser must present the header and the first beat together, and ``hdr_valid`` with ``pay_valid`` low transfers nothing. The remaining beats of the message then transfer on the payload stream alone. While the engine waits for the next header, ``pay_ready`` is high only together with ``hdr_ready``, and a beat transfers only with a header.
+
+The cycle in which a header transfers is its acceptance cycle. A new header is accepted no earlier than ``max(6, ceil((length + 31) / 32))`` cycles after the previous header, where length is the previous header's, and no earlier than two cycles after the previous message's last beat. Messages of up to 161 bytes therefore go at one header every six cycles.
+
+Commands
+--------
+
+A command is one or two beats on ``cmd_data``. The opcode in the first beat gives its length. A command is accepted in the cycle its last beat transfers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode ``[127:124]``
+     - Command
+     - Beats
+   * - 1
+     - ``POST_RECEIVE``
+     - 2
+   * - 2
+     - ``POST_OVERFLOW``
+     - 2
+   * - 3
+     - ``HAND_BACK``
+     - 1
+   * - other
+     - refused, completes with ``POST_REFUSED``
+     - 1
+
+.. list-table:: First beat of a post
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[63:0]``
+     - key, whose bits ``[63:56]`` give the context
+   * - ``[119:64]``
+     - ignore mask for key bits ``[55:0]`` (the context is never ignored)
+   * - ``[123:120]``
+     - reserved
+   * - ``[127:124]``
+     - opcode
+
+.. list-table:: Second beat of a post
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[63:0]``
+     - host address of the buffer
+   * - ``[87:64]``
+     - buffer length in bytes
+   * - ``[111:88]``
+     - starting local offset (overflow buffers, ignored for receives)
+   * - ``[127:112]``
+     - minimum free space (overflow buffers) or receive cookie (receives)
+
+.. list-table:: ``HAND_BACK``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[15:0]``
+     - punt count that firmware has resolved
+   * - ``[63:56]``
+     - context
+   * - ``[120]``, ``[121]``, ``[122]``
+     - empty the priority, overflow and unexpected list
+   * - ``[127:124]``
+     - opcode 3
+
+Matching
+--------
+
+Each context has three lists: the priority list of posted receives, the overflow list of host buffers for unexpected eager data, and the unexpected list of messages that landed in an overflow buffer. Headers and commands take effect one at a time, in acceptance order. A header and a command accepted in the same cycle take effect header first. Each one sees the effects of every earlier one and of no later one.
+
+Entries are kept in blocks of four positions, taken from a pool of 256 blocks that all lists share. A list is a chain of blocks. A post fills the next position of its list's tail block, and a new block is taken from the pool when the tail's four positions are filled. A position holds a live entry from its post until the entry is consumed or released. A block returns to the pool only from the head of its list, when all four positions are filled and none is live. A search that empties its list's head block releases it together with each directly following full block without a live entry, among the first four blocks that the search read. A search that starts at a head block that is full with no live entry releases it in the same way. Blocks in the middle of a list stay in the chain, and their dead positions still count as positions.
+
+An entry matches a word when ``((word ^ key) & ~mask) == 0``. The context bits of the mask are always 0.
+
+A header searches the first five blocks of its context's chain, which is the priority list followed by the overflow list. The priority tail block contributes only its filled positions, and the search then continues at the overflow head. The first live matching position in this order is the hit. A header whose match lies among the first 16 positions searched is always matched in hardware. The outcome is one of the following.
+
+- Priority hit. The receive is consumed. The payload is written from the receive's host address, and bytes beyond the buffer length are not written. The event is ``RECEIVE_DONE``.
+- Overflow hit. The payload is written from host address plus local offset, and bytes beyond the buffer length are not written. The offset advances by the bytes written. The entry is released when the space left (length minus offset) is zero or less than its minimum free space, and an ``OVERFLOW_RELEASED`` event follows. The header is appended to the context's unexpected list with its landing address, bytes written and sequence number, and the event is ``UNEXPECTED_LANDED``. If the pool has no block for that append, the header is punted instead and no list changes.
+- No hit. The header is punted.
+
+A header is also punted without a search when its context is in the punted state or its context number is ``CONTEXTS`` or more.
+
+``POST_RECEIVE`` first searches the first five blocks of its context's unexpected list. An unexpected message matches when ``((message word ^ key) & ~mask) == 0`` with the receive's key and mask. On a hit the unexpected entry is consumed, the receive is not posted, and the event is ``UNEXPECTED_FOUND``. On a miss the receive is appended to the priority list, with no event. ``POST_OVERFLOW`` appends the buffer to the overflow list, with no event. A post to a context in the punted state, to a context number of ``CONTEXTS`` or more, or one that needs a block while the pool is empty changes nothing and completes with ``POST_REFUSED``.
+
+Punts and hand-back
+-------------------
+
+A punt writes the payload to the firmware ring and reports the header in a ``PUNT`` event. The ring starts at ``RING_BASE`` and holds ``2^RING_SIZE`` lines of 32 bytes. The payload starts at line ``RING_WPTR mod 2^RING_SIZE`` and each further beat goes to the next line, wrapping at the ring's end. ``RING_WPTR`` then advances by the number of beats written. A punt puts its context in the punted state and increments the context's 16-bit punt count, which wraps. Firmware counts the ``PUNT`` events of a context to know the count.
+
+``HAND_BACK`` takes effect only when its context is in the punted state and its count equals the context's punt count. The context then leaves the punted state, and each list named by the command's flush bits is emptied and its blocks returned to the pool. Otherwise nothing changes. ``HAND_BACK_DONE`` reports which happened. A hand-back issued by firmware before all ``PUNT`` events of the context have reached it therefore carries an old count and is ignored, and the context stays punted. Firmware must hand back within 65,535 punts of the context, or the count aliases.
+
+While a context is punted, its posts are refused, so the host passes them to firmware in order with the punted headers. Firmware can empty the lists at hand-back and post the remaining receives again.
+
+DMA writes
+----------
+
+Each header writes its bytes from a start address: the receive buffer's host address, the overflow buffer's host address plus offset, or the ring line. Bytes written are the message length, clipped at the buffer end. The writes cover every 32-byte host line that those bytes touch, in ascending order, one beat a line, and ``dma_strb`` enables exactly the message's bytes in each line. A header that writes no byte (a zero-length message, or a full buffer) makes one write to the line of its start address with all strobes low. ``dma_last`` is high on the last write of each header.
+
+The first DMA write of every header is valid exactly 14 cycles after the header's acceptance cycle, whatever the outcome, while ``dma_ready`` and ``evt_ready`` are high. This latency is fixed, and the limit is 16. With every match among the first 16 positions and messages of up to 161 bytes, the engine accepts one header every six cycles, also with one receive posted per header.
+
+Events
+------
+
+.. list-table:: ``evt_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[63:0]``
+     - word
+   * - ``[79:64]``
+     - field A
+   * - ``[95:80]``
+     - field B
+   * - ``[119:96]``
+     - field C
+   * - ``[123:120]``
+     - code
+   * - ``[127:124]``
+     - type
+
+.. list-table:: Event types
+   :header-rows: 1
+
+   * - Type
+     - Event
+     - Word
+     - A
+     - B
+     - C
+     - Code
+   * - 1
+     - ``RECEIVE_DONE``
+     - header match word
+     - message length
+     - receive cookie
+     - sequence number
+     - bit 0: truncated
+   * - 2
+     - ``UNEXPECTED_LANDED``
+     - header match word
+     - message length
+     - 0
+     - sequence number
+     - bit 0: truncated
+   * - 3
+     - ``UNEXPECTED_FOUND``
+     - landing address
+     - bytes written at landing
+     - receive cookie
+     - sequence number of the message
+     - bit 0: truncated at landing
+   * - 4
+     - ``PUNT``
+     - header match word
+     - message length
+     - ring line of the first write
+     - sequence number
+     - reason
+   * - 5
+     - ``POST_REFUSED``
+     - key of the post
+     - 0
+     - bits ``[127:112]`` of the post's second beat
+     - 0
+     - reason
+   * - 6
+     - ``OVERFLOW_RELEASED``
+     - buffer host address
+     - minimum free space
+     - 0
+     - final local offset
+     - 0
+   * - 7
+     - ``HAND_BACK_DONE``
+     - context in ``[63:56]``, count in ``[15:0]``
+     - 0
+     - 0
+     - 0
+     - bit 0: taken
+
+The sequence number counts accepted headers from 0 after reset and wraps at 16 bits. Field C holds it in bits ``[111:96]``, and bits ``[119:112]`` are 0.
+
+.. list-table:: Reasons
+   :header-rows: 1
+
+   * - Code
+     - Reason
+   * - 1
+     - no hit in the five blocks, and the chain continues
+   * - 2
+     - context in the punted state
+   * - 3
+     - pool has no free block
+   * - 4
+     - context number of ``CONTEXTS`` or more
+   * - 5
+     - no hit, and both lists ended within the five blocks
+   * - 6
+     - unknown opcode
+
+A header gives one of ``RECEIVE_DONE``, ``UNEXPECTED_LANDED`` or ``PUNT``, and an overflow hit that releases its entry gives ``OVERFLOW_RELEASED`` right after ``UNEXPECTED_LANDED``. A ``POST_RECEIVE`` gives ``UNEXPECTED_FOUND``, ``POST_REFUSED`` or nothing, a ``POST_OVERFLOW`` gives ``POST_REFUSED`` or nothing, and ``HAND_BACK`` gives ``HAND_BACK_DONE``.
+
+Events leave in the order in which their headers and commands take effect. An event that reports a message's data (``RECEIVE_DONE``, ``UNEXPECTED_LANDED``, ``PUNT`` and ``UNEXPECTED_FOUND``) leaves only after that message's last DMA write has transferred. The engine holds up to eight events, and it stops accepting headers and commands before their events could not be held.
+
+Back-pressure
+-------------
+
+``dma_ready`` and ``evt_ready`` may fall in any cycle and stay low for any time. Every DMA write and every event then transfers exactly once, in order, with its data unchanged. While the east streams are stalled the engine stops accepting headers, payload and commands: ``hdr_ready``, ``pay_ready`` and ``cmd_ready`` fall within two cycles of the stall, and the engine still takes the header or beat that was offered in those cycles. The 14-cycle latency holds only while both east streams are ready.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses on APB. The core holds them, and each access crosses to the core and back, so ``apb_pready`` is low for several ``apb_pclk`` cycles. Reserved bits read 0. Writes to read-only registers are ignored without an error. An address not in the table completes with ``apb_pslverr`` high, reads 0 and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - ``0x000``
+     - ``ID``
+     - RO
+     - ``0x4B540001``
+     - block identifier
+   * - ``0x004``
+     - ``CONFIG``
+     - RO
+     - ``CONTEXTS``
+     - ``[7:0]`` number of contexts
+   * - ``0x008``
+     - ``RING_BASE_LO``
+     - RW
+     - 0
+     - ``[31:5]`` ring base address bits 31 to 5
+   * - ``0x00C``
+     - ``RING_BASE_HI``
+     - RW
+     - 0
+     - ring base address bits 63 to 32
+   * - ``0x010``
+     - ``RING_SIZE``
+     - RW
+     - 0
+     - ``[3:0]`` log2 of the ring size in lines
+   * - ``0x014``
+     - ``RING_WPTR``
+     - RO
+     - 0
+     - ``[15:0]`` ring write pointer in lines
+   * - ``0x018``
+     - ``FREE_BLOCKS``
+     - RO
+     - 256
+     - ``[8:0]`` blocks in the pool
+   * - ``0x01C``
+     - ``PUNTED_0``
+     - RO
+     - 0
+     - punted state of contexts 0 to 31
+   * - ``0x020``
+     - ``PUNTED_1``
+     - RO
+     - 0
+     - punted state of contexts 32 to 63
+   * - ``0x024``
+     - ``HEADER_COUNT``
+     - RC
+     - 0
+     - headers accepted since the last read
+   * - ``0x028``
+     - ``PUNT_COUNT``
+     - RC
+     - 0
+     - punts since the last read
+   * - ``0x02C``
+     - ``COMMAND_COUNT``
+     - RC
+     - 0
+     - commands accepted since the last read
+
+An RC register returns its count and clears in the same access. An event that would count in the cycle of the clear is kept, so the next read includes it. A write to ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE`` applies to punts decided after the write reaches the core, and its order against headers already accepted is free. Firmware sets the ring before traffic starts.
+
+Resets
+------
+
+Each domain has its own reset, and either may be asserted alone or with the other. Each reset must be held low for at least 40 ns, which is four ``apb_pclk`` periods and 36 ``clk`` periods, so that the other domain's synchronizer sees it and the register bridge clears both halves of its handshake.
+
+``rst_n`` alone clears the core. All lists become empty, all blocks return to the pool, every context leaves the punted state with count 0, ``RING_WPTR``, the sequence number and the counts become 0, and the registers take their reset values. ``hdr_ready``, ``pay_ready`` and ``cmd_ready`` fall as soon as ``rst_n`` falls, asynchronously, and stay low until the core is ready again, at most 8 cycles after ``rst_n`` rises. ``dma_valid`` and ``evt_valid`` are low from the first ``clk`` edge after ``rst_n`` falls. A DMA write, event or partly transferred message in flight is dropped, and a two-beat command whose first beat transferred before the reset is dropped. An APB access in flight during the core reset, or one started while the core is in reset, completes with ``apb_pslverr`` high and changes nothing that survives the reset.
+
+``apb_presetn`` alone clears the APB side of the register bridge. The core and its registers keep their state and traffic goes on. An access that was in flight when ``apb_presetn`` fell is performed by the core at most once. It is not repeated after the reset, so a read of an RC register clears it at most once. APB outputs are 0 while ``apb_presetn`` is low.
+
+A transfer offered in the first cycle after either reset ends is either accepted and processed as in normal operation or not accepted, as the ready outputs show.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - a header and a command of one context
+     - acceptance order, header first in the same cycle
+   * - two headers on one overflow entry
+     - the second sees the offset advanced by the first, and misses the entry if the first released it
+   * - a post appended while a search reads its list
+     - the search sees the entry if the post was accepted before the search's header or command, and not otherwise
+   * - a consume and a later search of the same block
+     - the later search sees the position dead
+   * - two searches that empty neighbouring blocks
+     - blocks are released only from the head, so both stay in the chain until they reach it
+   * - an APB read of an RC register and a count in the same cycle
+     - the count is kept for the next read
+   * - an APB write of the ring and a punt in flight
+     - order free
+   * - a reset and a transfer in the same cycle
+     - the transfer is not accepted, because ready is low
+   * - a hand-back and a header of the same context
+     - acceptance order; a header accepted after an effective hand-back is searched in hardware

@@ -1,0 +1,284 @@
+Kofu-TME specification
+======================
+
+Kofu-TME is the receive-side tag-matching engine of a dual-port 200G HPC NIC. The chip has one engine per port. Each engine matches incoming message headers against the receives that the host has posted, lands the payload in host memory, and reports completions. We harden it as one flat block, ``kofu_tme``, on ASAP7 at 900 MHz in the slow corner (SS, 0.63 V, 100 C) with the long-life grade applied. It holds nine SRAM macros and about 50,000 standard cells.
+
+What is seen at the ports and registers, and the matching rules, are in the interface specification (``doc/interface.rst``). This document describes how the block realises them: the pipeline, the memories, clocks and resets, test, and the floorplan.
+
+Function
+--------
+
+Headers arrive from the packet parser on a 128-bit stream with their payload beside them on a 256-bit stream. Each header carries a 64-bit match word (context, source rank and tag). Matching walks the context's priority list of posted receives and then its overflow list of host buffers for unexpected eager data, four entries a cycle, through four key banks. A priority hit lands the payload in the receive's buffer. An overflow hit lands it at the overflow buffer's local offset, advances the offset, and appends the header to the context's unexpected list, which receives posted later search first. A DMA stage aligns the payload to its host byte offset and emits 32-byte write commands, followed by a completion event. A header whose match lies beyond the first five blocks goes to firmware through a ring in host memory. Registers sit behind APB on their own clock.
+
+The engine sustains one header every six cycles when the match lies within the first 16 positions searched, and the latency from a header's acceptance to its first DMA write is 14 cycles for every header.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Job
+   * - ``tme_ingress``
+     - west capture with a spare payload beat, header spacing, ``hdr_ready`` and ``pay_ready``
+   * - ``tme_payload_line``
+     - registered payload stages from west to east, gated by the advance enable
+   * - ``tme_scheduler``
+     - six-cycle frames, grants to headers and commands, macro port slots
+   * - ``tme_command``
+     - command capture and decode
+   * - ``tme_context_table``
+     - heads, tails, fill counts, punt counts and punted flags of every context
+   * - ``tme_slot_valid``
+     - 1,024 slot valid bits, snapshot per block read, update
+   * - ``tme_walker``
+     - block walk, next-block select, addresses to five macros
+   * - ``tme_matcher``
+     - four masked compares a cycle, first valid hit in list order
+   * - ``tme_list_manager``
+     - appends, head release, free-block cache, link write queue
+   * - ``tme_descriptor``
+     - descriptor read, offset add, minimum-free compare, forwarding, write-back
+   * - ``tme_aligner``
+     - byte rotation to the host offset, strobes, DMA output stage and skid buffer
+   * - ``tme_event``
+     - event queue, ordering behind the DMA, output stage and skid buffer
+   * - ``tme_apb_regs``
+     - APB slave, register bridge, register file and counters
+   * - wrappers
+     - ``tme_sram_256x128``, ``tme_sram_256x32``, ``tme_clock_gate``, ``tme_sync``, ``tme_reset_sync``
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Instances
+     - Word
+     - Content
+   * - ``fakeram_256x128``
+     - ``u_key_bank0`` to ``u_key_bank3``
+     - 128 bits
+     - match key and ignore mask of one position
+   * - ``fakeram_256x128``
+     - ``u_desc_bank0`` to ``u_desc_bank3``
+     - 128 bits
+     - descriptor of one position
+   * - ``fakeram7_256x32``
+     - ``u_link``
+     - 32 bits
+     - next-block pointer, or the free-list link
+
+Block ``b`` is row ``b`` of all eight banks, so one block read returns four entries, and slot ``i`` of every block lives in key bank ``i`` and descriptor bank ``i``. There are 256 blocks and 1,024 positions shared by every list of every context.
+
+.. list-table:: Key bank word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[63:0]``
+     - key (for an unexpected entry, the header's match word)
+   * - ``[127:64]``
+     - ignore mask (bits 63 to 56 are 0, and an unexpected entry's mask is 0)
+
+.. list-table:: Descriptor bank word
+   :header-rows: 1
+
+   * - Bits
+     - Receive or overflow buffer
+     - Unexpected entry
+   * - ``[63:0]``
+     - host address
+     - landing address
+   * - ``[87:64]``
+     - buffer length
+     - bytes written
+   * - ``[111:88]``
+     - local offset
+     - bit 88: truncated at landing
+   * - ``[127:112]``
+     - minimum free (overflow) or cookie (receive)
+     - sequence number of the message
+
+.. list-table:: Link word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[7:0]``
+     - next block of the chain, or the next free block
+   * - ``[31:8]``
+     - unused, written 0
+
+The valid bit of each position lives in flops, so consuming or releasing an entry needs no SRAM write. The heads, tails and tail fill counts of every list sit in flops, so a walk knows where a chain ends and never follows a tail block's link word. A new block's link word therefore needs no clearing, and no SRAM is initialised after reset.
+
+Each macro sits behind a wrapper. The read data of a fakeram is valid only in the cycle after a read and cannot be held, so every reader registers it in that cycle.
+
+Header pipeline
+---------------
+
+A header is one 128-bit flit, presented with the first beat of its payload and accepted with it. The acceptance cycle is cycle 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+     - Work
+   * - 0
+     - acceptance
+     - handshake at the west pins
+   * - 1
+     - capture
+     - west registers
+   * - 2
+     - context
+     - context number decoded, list heads, tails and punt state read with earlier frames' changes applied
+   * - 3 to 7
+     - walk
+     - five block reads, each to the four key banks, the first four also to the link macro
+   * - 4 to 8
+     - compare
+     - four masked compares a cycle, one block a cycle, a hit final as soon as its block is compared
+   * - 9
+     - select
+     - first live hit over 20 positions in list order, punt decision
+   * - 10, 11
+     - descriptor
+     - descriptor read, then offset add, minimum-free compare, clipping and host address
+   * - 12
+     - align
+     - byte rotation by the host offset
+   * - 13
+     - transport
+     - wire stage to the east strip
+   * - 14
+     - output
+     - output register, ``dma_valid``
+
+The total of 14 cycles leaves two of the 16 allowed. The payload takes the same 12 cycles from the west capture to the aligner through the payload line.
+
+Frames
+------
+
+Every header, and every command that must search, owns a frame of six cycles that starts in its acceptance cycle. A new frame can start six cycles after the previous one. The header spacing rule lengthens this for messages that need more than six output beats. In a frame each macro gives its cycles as follows, counted from the frame's acceptance cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Reads
+     - Writes
+   * - key banks
+     - cycles 3 to 7 (the walk)
+     - cycle 8
+   * - link macro
+     - cycles 3 to 6 (the walk)
+     - cycles 7 and 8
+   * - descriptor banks
+     - cycle 10
+     - cycles 11 to 15
+
+Consecutive frames overlap. Frame n+1 reads its list head in cycle 8 of frame n and walks in cycles 9 to 13, while frame n selects its hit in cycle 9 and writes back afterwards. Three mechanisms keep every frame's outcome equal to processing the items one at a time in acceptance order.
+
+- Appends are made visible by timing. A post carried in frame n writes its key in cycle 8, its tail link in cycle 7 or 8, and sets its valid bit at the end of cycle 8. Frame n's own walk, which reads until cycle 7, does not see it, and frame n+1, which reads from cycle 9, does.
+- Valid bits are taken as a snapshot in the cycle after each block read, consistent with the key data of that read. At select the snapshot is masked with the one consume or release that the previous frame decided after the snapshot was taken.
+- A hit in block k is final when block k is compared, because no block ahead of it had one. A consume in the head block is therefore applied to the context table by cycle 5, and the next frame's context step in cycle 8 starts past a released head block. A release cascade uses the link words that the walk returned.
+
+Where a hazard is rare, the engine stalls instead of forwarding. Unexpected appends decided in frame n land in frame n+1's write cycles, and only a search command reads the unexpected list, so a search command whose context has a header in flight waits one frame. The descriptor write-back of frame n lands before frame n+1 reads its descriptor in cycle 16, and a forwarding register of the last word written gives the next header on the same entry the updated offset and minimum-free outcome as well.
+
+Commands
+--------
+
+A command is held in ``tme_command`` until its frame or append slot. While a command that needs a search waits, ``hdr_ready`` stays low, so no header overtakes it. Commands that must search take a frame when no header waits, and one frame in every eight while headers wait. A ``POST_OVERFLOW``, and a ``POST_RECEIVE`` into a context whose unexpected list is empty with no header of that context in flight, need no search. They are carried as appends in the write cycles of the current frame, ordered after that frame's header, so receives posted at the header rate cost no header frames.
+
+Lists and the pool
+------------------
+
+Appends fill the tail block's next position and take a new block from the pool when the tail is full. A block is released to the pool only from the head of its list, as the interface specification states, so the engine never rewrites a predecessor's link. Dead blocks in the middle of a list stay linked until they reach the head.
+
+The pool is held in three parts. A free-block cache in flops serves most allocations and releases. A watermark counter hands out blocks that have never been used since reset. Released blocks beyond the cache's capacity are pushed onto a free list through the link macro, in its write cycles. A released block is not handed out again until every walk that started before its release has ended.
+
+Link writes queue for the link macro's write cycles. Tail links of the priority and overflow lists are written in the frame that appends them, so the next walk follows them. ``hdr_ready`` and ``cmd_ready`` fall when the queue nears full.
+
+Punts
+-----
+
+Each context has a punted flag and a 16-bit punt count in the context table. The context step reads them with the previous frame's punt applied, and select checks again. A punt writes the payload to the firmware ring at the ring write pointer and advances the pointer by the beats written. Ring writes start at a 32-byte line, so a punt never needs more output beats than the spacing allows.
+
+Back-pressure
+-------------
+
+The match pipeline never stops. Back-pressure from ``dma_ready`` or ``evt_ready`` fills the east skid buffers, whose occupancy freezes the payload line and the output stage through clock-gate enables and stops new frames. Frames already in flight complete into a queue of deliveries ahead of the aligner, which pairs each delivery with its first payload beat when the line moves again. The spare payload beat at the west capture takes the beat that arrives in the cycle the line freezes.
+
+Events leave in processing order from a queue of 16. An event that reports a message's data waits until the aligner reports that message's last write, and messages complete in sequence order. New frames stop while fewer than eight queue entries are free, so every frame in flight has room for its events.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional
+     - Shift
+   * - ``clk``
+     - ``clk``
+     - 1.111 ns (900 MHz)
+     - 10 ns
+   * - ``apb_pclk``
+     - ``apb_pclk``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+The modes are ``func`` and ``shift``, in ``constraints/func.sdc`` and ``constraints/shift.sdc``. Uncertainty is 33 ps for setup and 8 ps for hold on every clock in both modes. Setup is signed off at SS and hold at SS and FF, with 5% OCV early and late on cells and nets and the 6% late aging derate on every cell in data and clock paths. A cell's late derate is therefore 1.113. The SRAM views are typical only, so the macros take 10% for the view times the aging, 1.166 late.
+
+The only crossings are the register bridge (a level request and acknowledge, with held data qualified by the synchronized request) and the two reset indications. No other signal crosses between ``apb_pclk`` and ``clk``.
+
+Resets
+------
+
+Each domain has its own active-low reset, ``rst_n`` and ``apb_presetn``. Each passes through a two-flop synchronizer that asserts asynchronously and releases on its own clock. Control registers take the synchronized reset synchronously, and datapath registers have no reset. Every clock-gate enable is forced on while its domain's reset is asserted, so gated control registers see the reset. The ready outputs are forced low asynchronously while their domain's reset is asserted.
+
+The register bridge uses a four-phase level handshake, so a reset can only lower a request and never replays one. Each side sees the other side's reset through a synchronizer, clears its half of the handshake, and the APB side completes an access that was in flight with ``apb_pslverr``.
+
+The minimum reset length follows from the slower clock. The other side must see the reset through its two-flop synchronizer (two edges of its clock) and clear its half of the handshake on the next edge, and one more period covers the asynchronous phase between the clocks. That is four ``apb_pclk`` periods, 40 ns, for either reset. The core's own pipeline clears at the first ``clk`` edge, because every control register resets synchronously with its clock gate forced on, and 40 ns is 36 ``clk`` periods.
+
+Timing budgets
+--------------
+
+.. list-table:: Block walk at SS
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - period less setup uncertainty
+     - 1,078
+   * - link macro clock to output (218 × 1.166)
+     - 254
+   * - address setup at the five macros (50 × 1.166)
+     - 58
+   * - left for the select, the valid check, the fanout to 45 address and enable pins, and the wire
+     - 766
+
+The selects of the next-block multiplexer (forwarded link, end of the priority chain) are registered in the cycle of the read, so only a two-input select and the address fanout sit behind the link macro's output.
+
+The descriptor update starts from the registered descriptor word or its forwarded copy. The offset add, the minimum-free compare and the forwarding select fit in one cycle with the same derates. The payload's byte rotation is five levels of 2:1 selection across 256 bits, so it has its own cycle.
+
+Every macro input needs 50 ps of hold, which is about five delay cells at FF, so the pin channels keep room for them.
+
+Port budgets leave each port register inside the block 1,078 ps less the external delay: 633 ps at the west, 523 ps at the east, and 5,467 ps of the APB's 10 ns.
+
+Test
+----
+
+The block has full scan with 16 chains. Chain 0 holds the ``apb_pclk`` flops and chains 1 to 15 the ``clk`` flops, stitched by placement. No chain mixes clocks, so no lockup latch is needed. The clock gates are ``ICGx1_ASAP7_75t_L`` cells in ``tme_clock_gate``, with ``scan_en`` on the test-enable pin. Only the four reset synchronizer flops have an asynchronous reset. ASAP7 has no scan flop with one, so they stay off the chains. Each ``scan_out`` is gated by ``scan_en``. In shift mode ``scan_en`` is 1 and both resets are held inactive by case analysis.
+
+Sign-off levels
+---------------
+
+The block is one flat level. Sign-off times it whole, so there is no flat-timing script between levels and no timing model of a lower level.
