@@ -235,24 +235,24 @@ Matching
 
 Each context has three lists: the priority list of posted receives, the overflow list of host buffers for unexpected eager data, and the unexpected list of messages that landed in an overflow buffer. Headers and commands take effect one at a time, in acceptance order. A header and a command accepted in the same cycle take effect header first. Each one sees the effects of every earlier one and of no later one.
 
-Entries are kept in blocks of four positions, taken from a pool of 256 blocks that all lists share. A list is a chain of blocks. A post fills the next position of its list's tail block, and a new block is taken from the pool when the tail's four positions are filled. A position holds a live entry from its post until the entry is consumed or released. A block returns to the pool only from the head of its list, when all four positions are filled and none is live. A search that empties its list's head block releases it together with each directly following full block without a live entry, among the first four blocks that the search read. A search that starts at a head block that is full with no live entry releases it in the same way. Blocks in the middle of a list stay in the chain, and their dead positions still count as positions.
+Entries are kept in blocks of four positions, taken from a pool of 256 blocks that all lists share. A list is a chain of blocks. A post fills the next position of its list's tail block, and a new block is taken from the pool when the tail's four positions are filled. A position holds a live entry from its post until the entry is consumed or released. Blocks return to the pool only from the head of a list, and only through a search that read them. After a search has consumed its hit, it looks at the head block of each list that it read. While that head block has all four positions filled, holds no live entry and was among the search's first four block reads, the block is released and the next block becomes the head. An overflow entry released by the minimum-free rule is released after this step, so its block stays in the list until a later search reads it. Blocks in the middle of a list stay in the chain, and their dead positions still count as positions.
 
 An entry matches a word when ``((word ^ key) & ~mask) == 0``. The context bits of the mask are always 0.
 
 A header searches the first five blocks of its context's chain, which is the priority list followed by the overflow list. The priority tail block contributes only its filled positions, and the search then continues at the overflow head. The first live matching position in this order is the hit. A header whose match lies among the first 16 positions searched is always matched in hardware. The outcome is one of the following.
 
 - Priority hit. The receive is consumed. The payload is written from the receive's host address, and bytes beyond the buffer length are not written. The event is ``RECEIVE_DONE``.
-- Overflow hit. The payload is written from host address plus local offset, and bytes beyond the buffer length are not written. The offset advances by the bytes written. The entry is released when the space left (length minus offset) is zero or less than its minimum free space, and an ``OVERFLOW_RELEASED`` event follows. The header is appended to the context's unexpected list with its landing address, bytes written and sequence number, and the event is ``UNEXPECTED_LANDED``. If the pool has no block for that append, the header is punted instead and no list changes.
+- Overflow hit. The payload is written from host address plus local offset, and bytes beyond the buffer length are not written. The offset advances by the bytes written. The entry is released when the space left (length minus offset) is zero or less than its minimum free space, and an ``OVERFLOW_RELEASED`` event follows. The header is appended to the context's unexpected list with its landing address, bytes written and sequence number, and the event is ``UNEXPECTED_LANDED``. If the pool has no block for that append, the header is punted instead. The offset and the entry then stay as they were, and only the head blocks that the search released stay released.
 - No hit. The header is punted.
 
 A header is also punted without a search when its context is in the punted state or its context number is ``CONTEXTS`` or more.
 
-``POST_RECEIVE`` first searches the first five blocks of its context's unexpected list. An unexpected message matches when ``((message word ^ key) & ~mask) == 0`` with the receive's key and mask. On a hit the unexpected entry is consumed, the receive is not posted, and the event is ``UNEXPECTED_FOUND``. On a miss the receive is appended to the priority list, with no event. ``POST_OVERFLOW`` appends the buffer to the overflow list, with no event. A post to a context in the punted state, to a context number of ``CONTEXTS`` or more, or one that needs a block while the pool is empty changes nothing and completes with ``POST_REFUSED``.
+``POST_RECEIVE`` first searches the first five blocks of its context's unexpected list. An unexpected message matches when ``((message word ^ key) & ~mask) == 0`` with the receive's key and mask. On a hit the unexpected entry is consumed, the receive is not posted, and the event is ``UNEXPECTED_FOUND``. On a miss the receive is appended to the priority list, with no event, unless the unexpected list continues past the five blocks. The receive is then refused with ``POST_REFUSED``, because a matching message may lie further on, and the host matches it in software. ``POST_OVERFLOW`` appends the buffer to the overflow list, with no event. A post to a context in the punted state, to a context number of ``CONTEXTS`` or more, or one that needs a block while the pool is empty changes nothing and completes with ``POST_REFUSED``.
 
 Punts and hand-back
 -------------------
 
-A punt writes the payload to the firmware ring and reports the header in a ``PUNT`` event. The ring starts at ``RING_BASE`` and holds ``2^RING_SIZE`` lines of 32 bytes. The payload starts at line ``RING_WPTR mod 2^RING_SIZE`` and each further beat goes to the next line, wrapping at the ring's end. ``RING_WPTR`` then advances by the number of beats written. A punt puts its context in the punted state and increments the context's 16-bit punt count, which wraps. Firmware counts the ``PUNT`` events of a context to know the count.
+A punt writes the payload to the firmware ring and reports the header in a ``PUNT`` event. The ring starts at ``RING_BASE`` and holds ``2^RING_SIZE`` lines of 32 bytes. The payload starts at line ``RING_WPTR mod 2^RING_SIZE`` and each further beat goes to the next line, wrapping at the ring's end. ``RING_WPTR`` then advances by the number of beats written. Firmware writes ``RING_RPTR`` to the first line that it has not yet read, and the engine never overwrites a line between the two pointers. It reserves, for every accepted header, the lines that the header would write if punted, and ``hdr_ready`` stays low while fewer than 2,049 lines (the lines of a 65,535-byte message) remain free beyond the reservations. ``RING_SIZE`` must therefore be at least 12 before traffic starts. A punt puts its context in the punted state and increments the context's 16-bit punt count, which wraps. Firmware counts the ``PUNT`` events of a context to know the count.
 
 ``HAND_BACK`` takes effect only when its context is in the punted state and its count equals the context's punt count. The context then leaves the punted state, and each list named by the command's flush bits is emptied and its blocks returned to the pool. Otherwise nothing changes. ``HAND_BACK_DONE`` reports which happened. A hand-back issued by firmware before all ``PUNT`` events of the context have reached it therefore carries an old count and is ignored, and the context stays punted. Firmware must hand back within 65,535 punts of the context, or the count aliases.
 
@@ -365,10 +365,12 @@ The sequence number counts accepted headers from 0 after reset and wraps at 16 b
      - no hit, and both lists ended within the five blocks
    * - 6
      - unknown opcode
+   * - 7
+     - the unexpected list continues past the five blocks searched
 
 A header gives one of ``RECEIVE_DONE``, ``UNEXPECTED_LANDED`` or ``PUNT``, and an overflow hit that releases its entry gives ``OVERFLOW_RELEASED`` right after ``UNEXPECTED_LANDED``. A ``POST_RECEIVE`` gives ``UNEXPECTED_FOUND``, ``POST_REFUSED`` or nothing, a ``POST_OVERFLOW`` gives ``POST_REFUSED`` or nothing, and ``HAND_BACK`` gives ``HAND_BACK_DONE``.
 
-Events leave in the order in which their headers and commands take effect. An event that reports a message's data (``RECEIVE_DONE``, ``UNEXPECTED_LANDED``, ``PUNT`` and ``UNEXPECTED_FOUND``) leaves only after that message's last DMA write has transferred. The engine holds up to eight events, and it stops accepting headers and commands before their events could not be held.
+Events leave in the order in which their headers and commands take effect. An event that reports a message's data (``RECEIVE_DONE``, ``UNEXPECTED_LANDED``, ``PUNT`` and ``UNEXPECTED_FOUND``) leaves only after that message's last DMA write has transferred. The engine holds up to 16 events, and it stops accepting headers and commands before their events could not be held.
 
 Back-pressure
 -------------
@@ -448,6 +450,11 @@ Registers are 32 bits wide at word addresses on APB. The core holds them, and ea
      - RC
      - 0
      - commands accepted since the last read
+   * - ``0x030``
+     - ``RING_RPTR``
+     - RW
+     - 0
+     - ``[15:0]`` first ring line that firmware has not read
 
 An RC register returns its count and clears in the same access. An event that would count in the cycle of the clear is kept, so the next read includes it. A write to ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE`` applies to punts decided after the write reaches the core, and its order against headers already accepted is free. Firmware sets the ring before traffic starts.
 
@@ -456,7 +463,7 @@ Resets
 
 Each domain has its own reset, and either may be asserted alone or with the other. Each reset must be held low for at least 40 ns, which is four ``apb_pclk`` periods and 36 ``clk`` periods, so that the other domain's synchronizer sees it and the register bridge clears both halves of its handshake.
 
-``rst_n`` alone clears the core. All lists become empty, all blocks return to the pool, every context leaves the punted state with count 0, ``RING_WPTR``, the sequence number and the counts become 0, and the registers take their reset values. ``hdr_ready``, ``pay_ready`` and ``cmd_ready`` fall as soon as ``rst_n`` falls, asynchronously, and stay low until the core is ready again, at most 8 cycles after ``rst_n`` rises. ``dma_valid`` and ``evt_valid`` are low from the first ``clk`` edge after ``rst_n`` falls. A DMA write, event or partly transferred message in flight is dropped, and a two-beat command whose first beat transferred before the reset is dropped. An APB access in flight during the core reset, or one started while the core is in reset, completes with ``apb_pslverr`` high and changes nothing that survives the reset.
+``rst_n`` alone clears the core. All lists become empty, all blocks return to the pool, every context leaves the punted state with count 0, ``RING_WPTR``, ``RING_RPTR``, the sequence number and the counts become 0, and the registers take their reset values. ``hdr_ready``, ``pay_ready`` and ``cmd_ready`` fall as soon as ``rst_n`` falls, asynchronously, and stay low until the core is ready again, at most 8 cycles after ``rst_n`` rises. ``dma_valid`` and ``evt_valid`` are low from the first ``clk`` edge after ``rst_n`` falls. A DMA write, event or partly transferred message in flight is dropped, and a two-beat command whose first beat transferred before the reset is dropped. An APB access in flight during the core reset, or one started while the core is in reset, completes with ``apb_pslverr`` high and changes nothing that survives the reset.
 
 ``apb_presetn`` alone clears the APB side of the register bridge. The core and its registers keep their state and traffic goes on. An access that was in flight when ``apb_presetn`` fell is performed by the core at most once. It is not repeated after the reset, so a read of an RC register clears it at most once. APB outputs are 0 while ``apb_presetn`` is low.
 
