@@ -1,0 +1,437 @@
+// Descriptor read and update, ring pointer, deliveries and events.
+module tme_descriptor (
+  input  logic         clk,
+  input  logic         core_reset_n,
+  input  logic [2:0]   phase,
+
+  // Header of the frame
+  input  logic [63:0]  frame_word,
+  input  logic [15:0]  frame_length,
+  input  logic [15:0]  frame_sequence,
+  output logic [63:0]  outcome_word,
+
+  // Select and outcome
+  input  logic         punt_valid,
+  input  logic         outcome_header,
+  input  logic         outcome_command,
+  input  logic [1:0]   outcome_kind,
+  input  logic [2:0]   outcome_reason,
+  input  logic [7:0]   outcome_block,
+  input  logic [1:0]   outcome_slot,
+
+  // Command
+  input  logic         command_handback,
+  input  logic [15:0]  command_cookie,
+  input  logic [63:0]  command_key,
+  input  logic         command_done,
+  input  logic [2:0]   command_reason,
+  input  logic         undo_valid,
+  input  logic         handback_done,
+  input  logic         handback_taken,
+  input  logic [7:0]   handback_context,
+  input  logic [15:0]  handback_count,
+
+  // Ring
+  input  logic [63:5]  ring_base,
+  input  logic [3:0]   ring_size,
+  output logic [15:0]  ring_write_pointer,
+
+  // Release for the next frame and the slot valid bits
+  output logic         release_valid,
+  output logic [9:0]   release_slot,
+  output logic         release_clear,
+
+  // Descriptor writes of appends
+  input  logic         append_write_enable,
+  input  logic [9:0]   append_write_slot,
+  input  logic [127:0] append_write_data,
+  input  logic [9:0]   unexpected_slot,
+  input  logic         unexpected_write,
+
+  // Descriptor banks
+  input  logic [511:0] descriptor_read_data,
+  output logic [3:0]   descriptor_chip_enable,
+  output logic [3:0]   descriptor_write,
+  output logic [31:0]  descriptor_address,
+  output logic [127:0] descriptor_write_data,   // shared by the banks, one writes at a time
+
+  // Delivery to the aligner
+  output logic         delivery_valid,
+  output logic [63:0]  delivery_address,
+  output logic [16:0]  delivery_bytes,
+  output logic [15:0]  delivery_sequence,
+  output logic         delivery_ring,
+
+  // Events
+  output logic         event_push,
+  output logic [127:0] event_data,
+  output logic         event_wait,
+  output logic [15:0]  event_sequence
+);
+
+  // DESCRIPTOR WORDS
+  // Receive and overflow entry: [63:0] host address, [87:64] buffer length,
+  // [111:88] local offset, [127:112] minimum free (overflow) or cookie (receive).
+  // Unexpected entry: [63:0] landing address, [80:64] bytes written, [87:81] zero,
+  // [88] truncated, [111:89] zero, [127:112] message sequence number.
+
+  localparam logic [1:0] KindNone       = 2'd0;
+  localparam logic [1:0] KindPriority   = 2'd1;
+  localparam logic [1:0] KindOverflow   = 2'd2;
+  localparam logic [1:0] KindUnexpected = 2'd3;
+
+  localparam logic [3:0] EventReceiveDone      = 4'd1;
+  localparam logic [3:0] EventUnexpectedLanded = 4'd2;
+  localparam logic [3:0] EventUnexpectedFound  = 4'd3;
+  localparam logic [3:0] EventPunt             = 4'd4;
+  localparam logic [3:0] EventPostRefused      = 4'd5;
+  localparam logic [3:0] EventOverflowReleased = 4'd6;
+  localparam logic [3:0] EventHandBackDone     = 4'd7;
+
+  // FRAME COPY
+  logic [63:0] word;
+  logic [15:0] length;
+  logic [15:0] sequence_number;
+
+  assign outcome_word = word;
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd1) begin
+      word            <= frame_word;
+      length          <= frame_length;
+      sequence_number <= frame_sequence;
+    end
+  end
+
+  // RING POINTER
+  logic [15:0] ring_mask;
+  logic [15:0] ring_line;
+  logic [11:0] punt_beats;
+  logic [63:0] ring_address;
+
+  assign ring_mask  = (16'd1 << ring_size) - 16'd1;
+  assign punt_beats = (length == 16'd0) ? 12'd1 : 12'((17'(length) + 17'd31) >> 5);
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      ring_write_pointer <= 16'd0;
+    end else if (punt_valid) begin
+      ring_write_pointer <= ring_write_pointer + 16'(punt_beats);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (punt_valid) begin
+      ring_line <= ring_write_pointer & ring_mask;
+    end
+    if (phase == 3'd4) begin
+      ring_address <= {ring_base + 59'(ring_line), 5'd0};
+    end
+  end
+
+  // DESCRIPTOR READ, CYCLE 10
+  logic         read_enable;
+  logic         forward_valid;
+  logic [9:0]   forward_slot;
+  logic [127:0] forward_word;
+  logic         use_forward;
+  logic [1:0]   read_slot;
+  logic         handback_flag;
+  logic [7:0]   handback_number;
+  logic [15:0]  handback_resolved;
+  logic         frame_handback;
+  logic [15:0]  cookie;
+
+  assign read_enable = (phase == 3'd4) && (outcome_kind != KindNone);
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd4) begin
+      use_forward    <= forward_valid && (forward_slot == {outcome_block, outcome_slot});
+      read_slot      <= outcome_slot;
+      frame_handback <= outcome_command && command_handback;
+      cookie         <= command_cookie;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (handback_done) begin
+      handback_flag     <= handback_taken;
+      handback_number   <= handback_context;
+      handback_resolved <= handback_count;
+    end
+  end
+
+  // DESCRIPTOR UPDATE, CYCLE 11
+  // Offset add, clip and minimum-free compare are computed side by side from
+  // the word as read, so that the update fits one cycle.
+  logic [127:0] entry;
+  logic [63:0]  host;
+  logic [23:0]  buffer_length;
+  logic [23:0]  offset;
+  logic [15:0]  minimum_free;
+  logic [15:0]  minimum_space;
+  logic         clamp;
+  logic         over;
+  logic [16:0]  space;
+  logic [16:0]  priority_bytes;
+  logic [16:0]  overflow_bytes;
+  logic         priority_truncated;
+  logic         overflow_truncated;
+  logic [23:0]  new_offset;
+  logic         releases;
+  logic [63:0]  landing;
+
+  always_comb begin
+    entry = use_forward ? forward_word : descriptor_read_data[128*read_slot +: 128];
+  end
+
+  assign host          = entry[63:0];
+  assign buffer_length = entry[87:64];
+  assign offset        = entry[111:88];
+  assign minimum_free  = entry[127:112];
+  assign minimum_space = (minimum_free == 16'd0) ? 16'd1 : minimum_free;
+
+  assign clamp  = (offset >= buffer_length);
+  assign over   = (25'(offset) + 25'(length) > 25'(buffer_length));
+  assign space  = 17'(buffer_length - offset);
+
+  assign priority_truncated = (24'(length) > buffer_length);
+  assign priority_bytes     = priority_truncated ? 17'(buffer_length) : 17'(length);
+  assign overflow_truncated = over && (length != 16'd0);
+  assign overflow_bytes     = clamp ? 17'd0 : (over ? space : 17'(length));
+  assign new_offset         = clamp ? offset : (over ? buffer_length : offset + 24'(length));
+  assign releases           = clamp || over || (26'(offset) + 26'(length) + 26'(minimum_space) > 26'(buffer_length));
+  assign landing            = host + 64'(offset);
+
+  // RESULTS, END OF CYCLE 11
+  logic [1:0]   kind;
+  logic         header_frame;
+  logic         command_frame;
+  logic [127:0] first_event;
+  logic         first_event_valid;
+  logic         first_event_wait;
+  logic [15:0]  first_event_sequence;
+  logic         release_event_valid;
+  logic [127:0] writeback_word;
+  logic         writeback;
+  logic [9:0]   writeback_slot;
+  logic [127:0] unexpected_word;
+  logic         landing_truncated;
+  logic [2:0]   reason;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      delivery_valid      <= 1'b0;
+      first_event_valid   <= 1'b0;
+      release_event_valid <= 1'b0;
+      writeback           <= 1'b0;
+      release_valid       <= 1'b0;
+    end else if (phase == 3'd5) begin
+      delivery_valid      <= header_frame;
+      first_event_valid   <= header_frame || (command_frame && (kind == KindUnexpected || frame_handback));
+      release_event_valid <= header_frame && kind == KindOverflow && releases;
+      writeback           <= header_frame && kind == KindOverflow;
+      release_valid       <= header_frame && kind == KindOverflow && releases;
+    end else begin
+      delivery_valid <= 1'b0;
+      if (phase == 3'd0) begin
+        first_event_valid <= 1'b0;
+        writeback         <= 1'b0;
+      end
+      if (phase == 3'd1) begin
+        release_event_valid <= 1'b0;
+      end
+      if (phase == 3'd4) begin
+        release_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd4) begin
+      kind          <= outcome_kind;
+      header_frame  <= outcome_header;
+      command_frame <= outcome_command;
+      reason        <= outcome_reason;
+      release_slot  <= {outcome_block, outcome_slot};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd5) begin
+      delivery_sequence <= sequence_number;
+      delivery_ring     <= (kind == KindNone);
+      case (kind)
+        KindPriority: begin
+          delivery_address <= host;
+          delivery_bytes   <= priority_bytes;
+        end
+        KindOverflow: begin
+          delivery_address <= landing;
+          delivery_bytes   <= overflow_bytes;
+        end
+        default: begin
+          delivery_address <= ring_address;
+          delivery_bytes   <= 17'(length);
+        end
+      endcase
+
+      first_event_wait     <= header_frame || kind == KindUnexpected;
+      first_event_sequence <= (kind == KindUnexpected) ? entry[127:112] : sequence_number;
+      if (command_frame && frame_handback) begin
+        first_event <= {EventHandBackDone, 3'd0, handback_flag, 24'd0, 16'd0, 16'd0,
+                        handback_number, 40'd0, handback_resolved};
+      end else if (command_frame) begin
+        first_event <= {EventUnexpectedFound, 3'd0, entry[88], 8'd0, entry[127:112], cookie,
+                        entry[79:64], entry[63:0]};
+      end else begin
+        case (kind)
+          KindPriority: first_event <= {EventReceiveDone, 3'd0, priority_truncated, 8'd0, sequence_number,
+                                        minimum_free, length, word};
+          KindOverflow: first_event <= {EventUnexpectedLanded, 3'd0, overflow_truncated, 8'd0, sequence_number,
+                                        16'd0, length, word};
+          default:      first_event <= {EventPunt, 1'b0, reason, 8'd0, sequence_number, ring_line, length, word};
+        endcase
+      end
+
+      writeback_word    <= {minimum_free, new_offset, buffer_length, host};
+      writeback_slot    <= {outcome_block, outcome_slot};
+      landing_truncated <= overflow_truncated;
+    end
+  end
+
+  // The unexpected entry and the release event are built from the delivery and
+  // write-back registers, which hold until cycle 17.
+  assign unexpected_word = {delivery_sequence, 23'd0, landing_truncated, 7'd0, delivery_bytes, delivery_address};
+
+  // COMMAND EVENTS
+  // A command's refusal leaves two slots after its classification, behind the
+  // events of the header that shared its slot. An undo turns it into a refusal.
+  logic         command_stage_valid;
+  logic [2:0]   command_stage_reason;
+  logic [63:0]  command_stage_key;
+  logic [15:0]  command_stage_cookie;
+  logic         command_event_valid;
+  logic [2:0]   command_event_reason;
+  logic [63:0]  command_event_key;
+  logic [15:0]  command_event_cookie;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      command_stage_valid <= 1'b0;
+      command_event_valid <= 1'b0;
+    end else if (phase == 3'd4) begin
+      command_stage_valid <= command_done;
+      command_event_valid <= command_stage_valid && (command_stage_reason != 3'd0 || undo_valid);
+    end else if (phase == 3'd2) begin
+      command_event_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd4) begin
+      command_stage_reason <= command_reason;
+      command_stage_key    <= command_key;
+      command_stage_cookie <= command_cookie;
+      command_event_reason <= undo_valid ? 3'd2 : command_stage_reason;
+      command_event_key    <= command_stage_key;
+      command_event_cookie <= command_stage_cookie;
+    end
+  end
+
+  // EVENT PORT
+  always_comb begin
+    event_push     = 1'b0;
+    event_data     = first_event;
+    event_wait     = first_event_wait;
+    event_sequence = first_event_sequence;
+    case (phase)
+      3'd0: begin
+        event_push = first_event_valid;
+      end
+      3'd1: begin
+        event_push = release_event_valid;
+        event_data = {EventOverflowReleased, 4'd0, writeback_word[111:88], 16'd0, writeback_word[127:112],
+                      writeback_word[63:0]};
+        event_wait = 1'b0;
+      end
+      3'd2: begin
+        event_push = command_event_valid;
+        event_data = {EventPostRefused, 1'b0, command_event_reason, 24'd0, command_event_cookie, 16'd0,
+                      command_event_key};
+        event_wait = 1'b0;
+      end
+      default: begin
+        event_push = 1'b0;
+      end
+    endcase
+  end
+
+  // DESCRIPTOR BANKS
+  // Reads take phase 4, the overflow write-back phase 0, the unexpected entry
+  // phase 1 and appends phase 2, so one bank at most is written in a cycle.
+  always_comb begin
+    case (phase)
+      3'd0:    descriptor_write_data = writeback_word;
+      3'd1:    descriptor_write_data = unexpected_word;
+      default: descriptor_write_data = append_write_data;
+    endcase
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      descriptor_chip_enable[i]    = 1'b0;
+      descriptor_write[i]          = 1'b0;
+      descriptor_address[8*i +: 8] = outcome_block;
+      if (read_enable && outcome_slot == 2'(i)) begin
+        descriptor_chip_enable[i] = 1'b1;
+      end
+      if (phase == 3'd0 && writeback && writeback_slot[1:0] == 2'(i)) begin
+        descriptor_chip_enable[i]    = 1'b1;
+        descriptor_write[i]          = 1'b1;
+        descriptor_address[8*i +: 8] = writeback_slot[9:2];
+      end
+      if (phase == 3'd1 && unexpected_write && unexpected_slot[1:0] == 2'(i)) begin
+        descriptor_chip_enable[i]    = 1'b1;
+        descriptor_write[i]          = 1'b1;
+        descriptor_address[8*i +: 8] = unexpected_slot[9:2];
+      end
+      if (append_write_enable && append_write_slot[1:0] == 2'(i)) begin
+        descriptor_chip_enable[i]    = 1'b1;
+        descriptor_write[i]          = 1'b1;
+        descriptor_address[8*i +: 8] = append_write_slot[9:2];
+      end
+    end
+  end
+
+  // The last word written is kept, so a header that hits the entry in the next
+  // frame takes the updated offset without relying on the bank write.
+  logic [1:0] write_bank;
+
+  always_comb begin
+    write_bank = 2'd0;
+    for (int i = 1; i < 4; i++) begin
+      if (descriptor_write[i]) begin
+        write_bank = 2'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      forward_valid <= 1'b0;
+    end else if (descriptor_write != 4'b0000) begin
+      forward_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (descriptor_write != 4'b0000) begin
+      forward_slot <= {descriptor_address[8*write_bank +: 8], write_bank};
+      forward_word <= descriptor_write_data;
+    end
+  end
+
+  assign release_clear = (phase == 3'd0) && release_valid;
+
+endmodule

@@ -1,0 +1,126 @@
+// Six-cycle slot counter, ready generation and frame reservation of the match core.
+module tme_scheduler (
+  input  logic        clk,
+  input  logic        core_reset_n,
+  input  logic        header_accept,          // cycle 0 of a header frame
+  input  logic        command_accept,         // last beat of a command at the pin
+  input  logic        command_needs_frame,    // classification in phase 4
+  input  logic        flush_busy,
+  input  logic        east_hold,              // DMA output backed up
+  input  logic        event_hold,             // event output backed up
+  input  logic [4:0]  event_space,
+  output logic [2:0]  phase,
+  output logic        header_permit,
+  output logic        command_ready,
+  output logic        command_frame_start,    // phase 0 of a command frame
+  output logic [15:0] frame_sequence          // sequence number of the header in capture
+);
+
+  // Three frames can hold events that are not yet pushed, up to three each.
+  localparam logic [4:0] EventReserve = 5'd9;
+
+  logic [2:0]  next_phase;
+  logic [2:0]  reserved_bubble;              // slots one to three ahead
+  logic [2:0]  reserved_command;
+  logic        slot_has_header;
+  logic [2:0]  header_slots;                 // header slots since the last command frame
+  logic [15:0] next_sequence;
+  logic        resources_ok;
+  logic        rate_ok;
+  logic        next_slot_free;
+  logic        slot_end;
+
+  // SLOT COUNTER
+  assign slot_end   = (phase == 3'd5);
+  assign next_phase = slot_end ? 3'd0 : phase + 3'd1;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      phase <= 3'd4;
+    end else begin
+      phase <= next_phase;
+    end
+  end
+
+  // RESERVATIONS
+  // A command that needs its own frame takes the second slot after its own, with
+  // an empty slot on either side: the header before it may still append to the
+  // unexpected list, and its own append commits after the next slot's context step.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      reserved_bubble  <= 3'b000;
+      reserved_command <= 3'b000;
+    end else if (phase == 3'd4 && command_needs_frame) begin
+      reserved_bubble  <= 3'b101;
+      reserved_command <= 3'b010;
+    end else if (slot_end) begin
+      reserved_bubble  <= {1'b0, reserved_bubble[2:1]};
+      reserved_command <= {1'b0, reserved_command[2:1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      command_frame_start <= 1'b0;
+    end else begin
+      command_frame_start <= slot_end && reserved_command[0];
+    end
+  end
+
+  // SLOT OCCUPANCY
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      slot_has_header <= 1'b0;
+    end else if (slot_end) begin
+      slot_has_header <= 1'b0;
+    end else begin
+      slot_has_header <= slot_has_header || header_accept;
+    end
+  end
+
+  // SEARCH COMMAND RATE
+  // After a command frame, commands wait for seven header slots while headers keep coming.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      header_slots <= 3'd7;
+    end else if (slot_end && reserved_command[0]) begin
+      header_slots <= 3'd0;
+    end else if (slot_end && (slot_has_header || header_accept) && header_slots != 3'd7) begin
+      header_slots <= header_slots + 3'd1;
+    end
+  end
+
+  assign rate_ok = (header_slots == 3'd7) || !slot_has_header;
+
+  // READY GENERATION
+  assign resources_ok      = !east_hold && !event_hold && !flush_busy && (event_space >= EventReserve);
+  assign next_slot_free    = !reserved_bubble[0] && !reserved_command[0];
+
+  assign header_permit = core_reset_n && slot_end && next_slot_free && resources_ok;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      command_ready <= 1'b0;
+    end else if (slot_end) begin
+      command_ready <= next_slot_free && resources_ok && rate_ok;
+    end else begin
+      command_ready <= (next_phase <= 3'd3) && command_ready && !command_accept && resources_ok;
+    end
+  end
+
+  // SEQUENCE NUMBERS
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      next_sequence <= 16'd0;
+    end else if (header_accept) begin
+      next_sequence <= next_sequence + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_accept) begin
+      frame_sequence <= next_sequence;
+    end
+  end
+
+endmodule
