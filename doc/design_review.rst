@@ -102,3 +102,28 @@ The plan was reviewed against the requirements before design work, and again aft
      - medium
      - A hit in block k is final when block k is compared, so an emptied head block is released by cycle 5 and frame n+1's context step in cycle 8 starts past it.
      - ``test=punts``
+   * - M1
+     - Two punts in a row overwrite ring lines that firmware has not read, because the ring has no flow control.
+     - high
+     - ``RING_RPTR`` written by firmware, a reservation at acceptance for every header, and ``hdr_ready`` low while fewer than 2,049 lines remain free.
+     - ``make model`` (``messages-1``), ``test=order``
+   * - M2
+     - A receive whose unexpected search misses while the list continues past five blocks is posted behind a matching unexpected message.
+     - high
+     - Such a receive is refused with reason 7 and matched in software.
+     - ``make model`` (``messages-5``), ``test=blocks``
+   * - M3
+     - An overflow head emptied by the minimum-free rule in cycle 11 is released after the next header's context step, which then wastes a read on it, and one emptied in the fifth read cannot be unlinked at all because its link was not read.
+     - high
+     - A minimum-free release leaves its block for the next search, and only a search's first four reads release blocks.
+     - ``make model`` (``pipeline-1``), ``test=window``
+   * - M4
+     - A post carried in a header's frame is written before that header punts its context.
+     - medium
+     - The carried append is undone and refused when its frame's header of the same context punts.
+     - ``make model`` (``pipeline-5``), ``test=punts``
+   * - M5
+     - The free list in the link macro needs a read cycle for each pop, and the macro has none to spare at the full header rate.
+     - medium
+     - The free list moved to a 256-bit map in flops. This departs from the requirement that the link macro hold the free list, and it stays open in ``signoff/pending``.
+     - ``test=blocks``

@@ -162,7 +162,7 @@ Bits ``[63:0]`` form the match word. A message has ``max(1, ceil(length / 32))``
 
 A header transfers together with the first beat of its payload, in a cycle in which ``hdr_valid``, ``pay_valid`` and ``hdr_ready`` are high. ``pay_ready`` is high in every such cycle. The parser must present the header and the first beat together, and ``hdr_valid`` with ``pay_valid`` low transfers nothing. The remaining beats of the message then transfer on the payload stream alone. While the engine waits for the next header, ``pay_ready`` is high only together with ``hdr_ready``, and a beat transfers only with a header.
 
-The cycle in which a header transfers is its acceptance cycle. A new header is accepted no earlier than ``max(6, ceil((length + 31) / 32))`` cycles after the previous header, where length is the previous header's, and no earlier than two cycles after the previous message's last beat. Messages of up to 161 bytes therefore go at one header every six cycles.
+The cycle in which a header transfers is its acceptance cycle. A new header is accepted no earlier than ``max(6, ceil((length + 31) / 32))`` cycles after the previous header, where length is the previous header's, and no earlier than two cycles after the previous message's last beat. Messages of up to 160 bytes therefore go at one header every six cycles. Headers are accepted only at the start of a six-cycle slot, so a header that must wait longer than six cycles waits for the next slot after its spacing, and ``hdr_ready`` is high only in a slot's first cycle.
 
 Commands
 --------
@@ -242,7 +242,7 @@ An entry matches a word when ``((word ^ key) & ~mask) == 0``. The context bits o
 A header searches the first five blocks of its context's chain, which is the priority list followed by the overflow list. The priority tail block contributes only its filled positions, and the search then continues at the overflow head. The first live matching position in this order is the hit. A header whose match lies among the first 16 positions searched is always matched in hardware. The outcome is one of the following.
 
 - Priority hit. The receive is consumed. The payload is written from the receive's host address, and bytes beyond the buffer length are not written. The event is ``RECEIVE_DONE``.
-- Overflow hit. The payload is written from host address plus local offset, and bytes beyond the buffer length are not written. The offset advances by the bytes written. The entry is released when the space left (length minus offset) is zero or less than its minimum free space, and an ``OVERFLOW_RELEASED`` event follows. The header is appended to the context's unexpected list with its landing address, bytes written and sequence number, and the event is ``UNEXPECTED_LANDED``. If the pool has no block for that append, the header is punted instead. The offset and the entry then stay as they were, and only the head blocks that the search released stay released.
+- Overflow hit. The payload is written from host address plus local offset, and bytes beyond the buffer length are not written. The offset advances by the bytes written. The entry is released when the space left (length minus offset) is zero or less than its minimum free space, and an ``OVERFLOW_RELEASED`` event follows. The header is appended to the context's unexpected list with its landing address, bytes written and sequence number, and the event is ``UNEXPECTED_LANDED``. If the pool has no block for that append, after the blocks that the search itself released have returned to it, the header is punted instead. The offset and the entry then stay as they were, and only the head blocks that the search released stay released.
 - No hit. The header is punted.
 
 A header is also punted without a search when its context is in the punted state or its context number is ``CONTEXTS`` or more.
@@ -252,7 +252,7 @@ A header is also punted without a search when its context is in the punted state
 Punts and hand-back
 -------------------
 
-A punt writes the payload to the firmware ring and reports the header in a ``PUNT`` event. The ring starts at ``RING_BASE`` and holds ``2^RING_SIZE`` lines of 32 bytes. The payload starts at line ``RING_WPTR mod 2^RING_SIZE`` and each further beat goes to the next line, wrapping at the ring's end. ``RING_WPTR`` then advances by the number of beats written. Firmware writes ``RING_RPTR`` to the first line that it has not yet read, and the engine never overwrites a line between the two pointers. It reserves, for every accepted header, the lines that the header would write if punted, and ``hdr_ready`` stays low while fewer than 2,049 lines (the lines of a 65,535-byte message) remain free beyond the reservations. ``RING_SIZE`` must therefore be at least 12 before traffic starts. A punt puts its context in the punted state and increments the context's 16-bit punt count, which wraps. Firmware counts the ``PUNT`` events of a context to know the count.
+A punt writes the payload to the firmware ring and reports the header in a ``PUNT`` event. The ring starts at ``RING_BASE`` and holds ``2^RING_SIZE`` lines of 32 bytes. The payload starts at line ``RING_WPTR mod 2^RING_SIZE`` and each further beat goes to the next line, wrapping at the ring's end. ``RING_WPTR`` then advances by the number of beats written. Firmware writes ``RING_RPTR`` to the first line that it has not yet read, and the engine never overwrites a line between the two pointers. It reserves, for every accepted header, the lines that the header would write if punted, and ``hdr_ready`` stays low while fewer than 2,049 lines (the lines of a 65,535-byte message) remain free beyond the reservations. ``RING_SIZE`` therefore resets to 15 (32,768 lines), and a value below 12 stops header acceptance. Freed lines reach the guard a few cycles after the ``RING_RPTR`` write or the select that frees them, so ``hdr_ready`` can stay low for up to 12 cycles after the lines are free. A ``RING_RPTR`` ahead of ``RING_WPTR``, or more than ``2^RING_SIZE`` lines behind it, stops header acceptance until firmware corrects it. A punt puts its context in the punted state and increments the context's 16-bit punt count, which wraps. Firmware counts the ``PUNT`` events of a context to know the count.
 
 ``HAND_BACK`` takes effect only when its context is in the punted state and its count equals the context's punt count. The context then leaves the punted state, and each list named by the command's flush bits is emptied and its blocks returned to the pool. Otherwise nothing changes. ``HAND_BACK_DONE`` reports which happened. A hand-back issued by firmware before all ``PUNT`` events of the context have reached it therefore carries an old count and is ignored, and the context stays punted. Firmware must hand back within 65,535 punts of the context, or the count aliases.
 
@@ -263,7 +263,7 @@ DMA writes
 
 Each header writes its bytes from a start address: the receive buffer's host address, the overflow buffer's host address plus offset, or the ring line. Bytes written are the message length, clipped at the buffer end. The writes cover every 32-byte host line that those bytes touch, in ascending order, one beat a line, and ``dma_strb`` enables exactly the message's bytes in each line. A header that writes no byte (a zero-length message, or a full buffer) makes one write to the line of its start address with all strobes low. ``dma_last`` is high on the last write of each header.
 
-The first DMA write of every header is valid exactly 14 cycles after the header's acceptance cycle, whatever the outcome, while ``dma_ready`` and ``evt_ready`` are high. This latency is fixed, and the limit is 16. With every match among the first 16 positions and messages of up to 161 bytes, the engine accepts one header every six cycles, also with one receive posted per header.
+The first DMA write of every header is valid exactly 14 cycles after the header's acceptance cycle, whatever the outcome, while ``dma_ready`` and ``evt_ready`` are high. This latency is fixed, and the limit is 16. With every match among the first 16 positions and messages of up to 160 bytes, the engine accepts one header every six cycles, also with one receive posted per header.
 
 Events
 ------
@@ -413,7 +413,7 @@ Registers are 32 bits wide at word addresses on APB. The core holds them, and ea
    * - ``0x010``
      - ``RING_SIZE``
      - RW
-     - 0
+     - 15
      - ``[3:0]`` log2 of the ring size in lines
    * - ``0x014``
      - ``RING_WPTR``
@@ -463,7 +463,7 @@ Resets
 
 Each domain has its own reset, and either may be asserted alone or with the other. Each reset must be held low for at least 40 ns, which is four ``apb_pclk`` periods and 36 ``clk`` periods, so that the other domain's synchronizer sees it and the register bridge clears both halves of its handshake.
 
-``rst_n`` alone clears the core. All lists become empty, all blocks return to the pool, every context leaves the punted state with count 0, ``RING_WPTR``, ``RING_RPTR``, the sequence number and the counts become 0, and the registers take their reset values. ``hdr_ready``, ``pay_ready`` and ``cmd_ready`` fall as soon as ``rst_n`` falls, asynchronously, and stay low until the core is ready again, at most 8 cycles after ``rst_n`` rises. ``dma_valid`` and ``evt_valid`` are low from the first ``clk`` edge after ``rst_n`` falls. A DMA write, event or partly transferred message in flight is dropped, and a two-beat command whose first beat transferred before the reset is dropped. An APB access in flight during the core reset, or one started while the core is in reset, completes with ``apb_pslverr`` high and changes nothing that survives the reset.
+``rst_n`` alone clears the core. All lists become empty, all blocks return to the pool, every context leaves the punted state with count 0, ``RING_WPTR``, ``RING_RPTR``, the sequence number and the counts become 0, and the registers take their reset values. ``hdr_ready``, ``pay_ready`` and ``cmd_ready`` fall as soon as ``rst_n`` falls, asynchronously, and stay low until the core is ready again, at most 8 cycles after ``rst_n`` rises. ``dma_valid`` and ``evt_valid`` are low from the first ``clk`` edge after ``rst_n`` falls. A DMA write, event or partly transferred message in flight is dropped, and a two-beat command whose first beat transferred before the reset is dropped. The APB side sees the core reset through a synchronizer, up to three ``apb_pclk`` cycles after ``rst_n`` falls and again after it rises. An access that the core has not acknowledged when the APB side sees the core reset, or one started while the APB side sees the core in reset, completes with ``apb_pslverr`` high and changes nothing that survives the reset. An access that the core acknowledged before that completes normally. After a core reset the ring registers hold their reset values (base 0, 32,768 lines), so headers accepted before firmware sets the ring again are punted from host address 0.
 
 ``apb_presetn`` alone clears the APB side of the register bridge. The core and its registers keep their state and traffic goes on. An access that was in flight when ``apb_presetn`` fell is performed by the core at most once. It is not repeated after the reset, so a read of an RC register clears it at most once. APB outputs are 0 while ``apb_presetn`` is low.
 

@@ -70,7 +70,7 @@ Memories
    * - ``fakeram7_256x32``
      - ``u_link``
      - 32 bits
-     - next-block pointer, or the free-list link
+     - next-block pointer
 
 Block ``b`` is row ``b`` of all eight banks, so one block read returns four entries, and slot ``i`` of every block lives in key bank ``i`` and descriptor bank ``i``. There are 256 blocks and 1,024 positions shared by every list of every context.
 
@@ -109,7 +109,7 @@ Block ``b`` is row ``b`` of all eight banks, so one block read returns four entr
    * - Bits
      - Field
    * - ``[7:0]``
-     - next block of the chain, or the next free block
+     - next block of the chain
    * - ``[31:8]``
      - unused, written 0
 
@@ -186,7 +186,9 @@ Consecutive frames overlap. Frame n+1 reads its list head in cycle 8 of frame n 
 
 - Appends are made visible by timing. A post carried in frame n writes its key in cycle 8, its tail link in cycle 7 or 8, and sets its valid bit at the end of cycle 8. Frame n's own walk, which reads until cycle 7, does not see it, and frame n+1, which reads from cycle 9, does.
 - Valid bits are taken as a snapshot in the cycle after each block read, consistent with the key data of that read. At select the snapshot is masked with the one consume or release that the previous frame decided after the snapshot was taken.
-- A hit in block k is final when block k is compared, because no block ahead of it had one. A consume in the head block is therefore applied to the context table by cycle 5, and the next frame's context step in cycle 8 starts past a released head block. A release cascade uses the link words that the walk returned.
+- A hit in block k is final when block k is compared, because no block ahead of it had one. Head releases are therefore written by the end of cycle 7, and the next frame's context step in cycle 8 starts past a released head block. A release uses the link words that the walk returned, which is why only the first four reads, whose links are read, can release a block. An overflow entry released by the minimum-free rule is known only in cycle 11, so its block stays in the list for the next search to release. That search counts the late release when it tests its head block by cycle 7, and the mask at select covers it.
+- The next frame's context step takes the writes of the current frame's cycle 8 by forwarding: a carried append, and the priority append of a searching receive that missed.
+- A carried append waits for its frame's header. If that header is of the same context and is punted, the post is refused, because it is ordered after the punt.
 
 Where a hazard is rare, the engine stalls instead of forwarding. Unexpected appends decided in frame n land in frame n+1's write cycles, and only a search command reads the unexpected list, so a search command whose context has a header in flight waits one frame. The descriptor write-back of frame n lands before frame n+1 reads its descriptor in cycle 16, and a forwarding register of the last word written gives the next header on the same entry the updated offset and minimum-free outcome as well.
 
@@ -198,21 +200,23 @@ A command is held in ``tme_command`` until its frame or append slot. While a com
 Lists and the pool
 ------------------
 
-Appends fill the tail block's next position and take a new block from the pool when the tail is full. A block is released to the pool only from the head of its list, as the interface specification states, so the engine never rewrites a predecessor's link. Dead blocks in the middle of a list stay linked until they reach the head.
+Appends fill the tail block's next position and take a new block from the pool when the tail is full. A block is released to the pool only from the head of its list, by a search that read it among its first four reads, as the interface specification states. The engine therefore never rewrites a predecessor's link, and releasing neighbouring blocks in consecutive frames cannot leave a freed block in a chain. Dead blocks in the middle of a list stay linked until they reach the head.
 
-The pool is held in three parts. A free-block cache in flops serves most allocations and releases. A watermark counter hands out blocks that have never been used since reset. Released blocks beyond the cache's capacity are pushed onto a free list through the link macro, in its write cycles. A released block is not handed out again until every walk that started before its release has ended.
+The pool is a map of 256 free bits in flops, reset to all free, with a registered pick of the first free block and an exact count for ``FREE_BLOCKS``. A block's four valid bits are cleared when it is allocated, so no SRAM is initialised. The plan kept the free list in the link macro behind a cache, but the link macro has no spare read cycle for a free-list pop at the full header rate (four walk reads and two writes in every frame), so the list moved to flops. The link macro therefore holds only the chains. A hand-back flush walks its chains at one block a cycle while new frames wait.
 
-Link writes queue for the link macro's write cycles. Tail links of the priority and overflow lists are written in the frame that appends them, so the next walk follows them. ``hdr_ready`` and ``cmd_ready`` fall when the queue nears full.
+Tail links are written in the link macro's write cycles of the frame that appends them, so the next walk follows them. A link write never waits, so no queue is needed.
 
 Punts
 -----
+
+The firmware ring is guarded by a read pointer that firmware advances. At acceptance every header reserves the ring lines that it would write if it were punted, and the reservation becomes the write pointer's advance or is dropped at select. ``hdr_ready`` stays low while fewer than 2,049 lines, the lines of the longest message, remain free beyond the reservations.
 
 Each context has a punted flag and a 16-bit punt count in the context table. The context step reads them with the previous frame's punt applied, and select checks again. A punt writes the payload to the firmware ring at the ring write pointer and advances the pointer by the beats written. Ring writes start at a 32-byte line, so a punt never needs more output beats than the spacing allows.
 
 Back-pressure
 -------------
 
-The match pipeline never stops. Back-pressure from ``dma_ready`` or ``evt_ready`` fills the east skid buffers, whose occupancy freezes the payload line and the output stage through clock-gate enables and stops new frames. Frames already in flight complete into a queue of deliveries ahead of the aligner, which pairs each delivery with its first payload beat when the line moves again. The spare payload beat at the west capture takes the beat that arrives in the cycle the line freezes.
+The match pipeline never stops. Back-pressure from ``dma_ready`` or ``evt_ready`` fills the east skid buffers, whose occupancy freezes the payload line and the output stage through clock-gate enables and stops new frames. Frames already in flight complete into a queue of four deliveries ahead of the aligner, which pairs each delivery with its first payload beat when the line moves again. The east hold is registered from the ready inputs and the skid occupancy, so ``hdr_ready`` and ``pay_ready`` fall a cycle before the line can freeze and no beat ever reaches a frozen line. The west capture therefore needs no spare entry.
 
 Events leave in processing order from a queue of 16. An event that reports a message's data waits until the aligner reports that message's last write, and messages complete in sequence order. New frames stop while fewer than eight queue entries are free, so every frame in flight has room for its events.
 

@@ -220,6 +220,8 @@ module kofu_tme #(
   logic [9:0]   release_slot;
   logic         release_clear;
   logic [15:0]  ring_write_pointer;
+  logic [15:0]  ring_read_pointer;
+  logic         ring_permit;
   logic [63:5]  ring_base;
   logic [3:0]   ring_size;
 
@@ -260,6 +262,7 @@ module kofu_tme #(
     .east_hold           (east_hold),
     .event_hold          (event_hold),
     .event_space         (event_space),
+    .ring_permit         (ring_permit),
     .phase               (phase),
     .header_permit       (header_permit),
     .command_ready       (command_ready),
@@ -589,6 +592,10 @@ module kofu_tme #(
     .ring_base              (ring_base),
     .ring_size              (ring_size),
     .ring_write_pointer     (ring_write_pointer),
+    .ring_read_pointer      (ring_read_pointer),
+    .header_valid           (header_valid),
+    .header_length          (header_length),
+    .ring_permit            (ring_permit),
     .release_valid          (release_valid),
     .release_slot           (release_slot),
     .release_clear          (release_clear),
@@ -718,6 +725,7 @@ module kofu_tme #(
     .ring_base          (ring_base),
     .ring_size          (ring_size),
     .ring_write_pointer (ring_write_pointer),
+    .ring_read_pointer  (ring_read_pointer),
     .free_blocks        (free_count),
     .punted             (punted),
     .count_header       (header_valid),

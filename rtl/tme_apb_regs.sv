@@ -20,6 +20,7 @@ module tme_apb_regs #(
   output logic [63:5] ring_base,
   output logic [3:0]  ring_size,
   input  logic [15:0] ring_write_pointer,
+  output logic [15:0] ring_read_pointer,
   input  logic [8:0]  free_blocks,
   input  logic [63:0] punted,
   input  logic        count_header,
@@ -66,6 +67,7 @@ module tme_apb_regs #(
   logic        write_ring_base_low;
   logic        write_ring_base_high;
   logic        write_ring_size;
+  logic        write_ring_read_pointer;
   logic        clear_header_count;
   logic        clear_punt_count;
   logic        clear_command_count;
@@ -192,6 +194,7 @@ module tme_apb_regs #(
       12'h024: read_value = header_count;
       12'h028: read_value = punt_count;
       12'h02C: read_value = command_count;
+      12'h030: read_value = {16'd0, ring_read_pointer};
       default: mapped = 1'b0;
     endcase
   end
@@ -203,19 +206,21 @@ module tme_apb_regs #(
     end
   end
 
-  assign write_ring_base_low  = perform & access_write & (access_address == 12'h008);
-  assign write_ring_base_high = perform & access_write & (access_address == 12'h00C);
-  assign write_ring_size      = perform & access_write & (access_address == 12'h010);
-  assign clear_header_count   = perform & !access_write & (access_address == 12'h024);
-  assign clear_punt_count     = perform & !access_write & (access_address == 12'h028);
-  assign clear_command_count  = perform & !access_write & (access_address == 12'h02C);
+  assign write_ring_base_low     = perform & access_write & (access_address == 12'h008);
+  assign write_ring_base_high    = perform & access_write & (access_address == 12'h00C);
+  assign write_ring_size         = perform & access_write & (access_address == 12'h010);
+  assign write_ring_read_pointer = perform & access_write & (access_address == 12'h030);
+  assign clear_header_count      = perform & !access_write & (access_address == 12'h024);
+  assign clear_punt_count        = perform & !access_write & (access_address == 12'h028);
+  assign clear_command_count     = perform & !access_write & (access_address == 12'h02C);
 
   // RING REGISTERS
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      ring_base_low  <= '0;
-      ring_base_high <= '0;
-      ring_size      <= '0;
+      ring_base_low     <= '0;
+      ring_base_high    <= '0;
+      ring_size         <= 4'd15;
+      ring_read_pointer <= '0;
     end else begin
       if (write_ring_base_low) begin
         ring_base_low <= access_wdata[31:5];
@@ -225,6 +230,9 @@ module tme_apb_regs #(
       end
       if (write_ring_size) begin
         ring_size <= access_wdata[3:0];
+      end
+      if (write_ring_read_pointer) begin
+        ring_read_pointer <= access_wdata[15:0];
       end
     end
   end

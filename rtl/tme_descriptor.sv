@@ -35,6 +35,10 @@ module tme_descriptor (
   input  logic [63:5]  ring_base,
   input  logic [3:0]   ring_size,
   output logic [15:0]  ring_write_pointer,
+  input  logic [15:0]  ring_read_pointer,
+  input  logic         header_valid,            // cycle after acceptance
+  input  logic [15:0]  header_length,
+  output logic         ring_permit,
 
   // Release for the next frame and the slot valid bits
   output logic         release_valid,
@@ -127,6 +131,41 @@ module tme_descriptor (
     if (phase == 3'd4) begin
       ring_address <= {ring_base + 59'(ring_line), 5'd0};
     end
+  end
+
+  // RING GUARD
+  // A header reserves its punt lines in cycle 1 and releases them in the cycle
+  // after select, one cycle after the write pointer has advanced. The free count
+  // is therefore low for that cycle and never high.
+  localparam logic [17:0] LongestLines = 18'd2049;
+
+  logic [11:0]        header_lines;
+  logic [11:0]        reserve_add;
+  logic [11:0]        reserve_drop;
+  logic [13:0]        ring_reserved;           // lines of the headers in flight
+  logic [15:0]        ring_used;
+  logic signed [17:0] ring_room;               // ring size less reservations and 2,049
+
+  assign header_lines = (header_length == 16'd0) ? 12'd1 : 12'((17'(header_length) + 17'd31) >> 5);
+  assign reserve_add  = header_valid ? header_lines : 12'd0;
+  assign reserve_drop = (phase == 3'd4 && outcome_header) ? punt_beats : 12'd0;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      ring_reserved <= 14'd0;
+    end else begin
+      ring_reserved <= ring_reserved + 14'(reserve_add) - 14'(reserve_drop);
+    end
+  end
+
+  // The comparison is split over two registers. A header reserved in cycle 1
+  // is seen by the permit of cycle 5, the next slot end. The registers take no
+  // reset because they settle from the reset values within the reset pulse.
+  // A ring below 2^12 lines never has room, so no separate size check is made.
+  always_ff @(posedge clk) begin
+    ring_used   <= ring_write_pointer - ring_read_pointer;
+    ring_room   <= $signed((18'd1 << ring_size) - 18'(ring_reserved) - LongestLines);
+    ring_permit <= (ring_room >= $signed({2'b00, ring_used}));
   end
 
   // DESCRIPTOR READ, CYCLE 10

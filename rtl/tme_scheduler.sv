@@ -9,6 +9,7 @@ module tme_scheduler (
   input  logic        east_hold,              // DMA output backed up
   input  logic        event_hold,             // event output backed up
   input  logic [4:0]  event_space,
+  input  logic        ring_permit,            // room in the firmware ring
   output logic [2:0]  phase,
   output logic        header_permit,
   output logic        command_ready,
@@ -96,7 +97,7 @@ module tme_scheduler (
   assign resources_ok      = !east_hold && !event_hold && !flush_busy && (event_space >= EventReserve);
   assign next_slot_free    = !reserved_bubble[0] && !reserved_command[0];
 
-  assign header_permit = core_reset_n && slot_end && next_slot_free && resources_ok;
+  assign header_permit = core_reset_n && slot_end && next_slot_free && resources_ok && ring_permit;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin

@@ -1,0 +1,122 @@
+THREADS ?= 8
+CONTEXTS ?=
+KIT ?= /opt/orfs/flow/platforms/asap7
+RTL_LIST ?= rtl/files.f
+RTL_FILES ?= $(shell cat $(RTL_LIST) 2>/dev/null)
+
+BLOCK_DIR := flow/kofu_tme
+BUILD := build/flow
+PLATFORM := build/platform
+STAMPS := $(BUILD)/stamps
+STAMP := flow/lib/stamp.sh
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+SIGNOFF_CONFIG ?= signoff/kofu_tme.toml
+
+export BLOCK_DIR BUILD PLATFORM THREADS RTL_FILES CONTEXTS
+
+.DELETE_ON_ERROR:
+.PHONY: platform synth floorplan place images checks check-floorplan check-constraints check-cells check-cases early ci-flow FORCE
+
+# PLATFORM COPY WITH THE GRADE
+GRADE := grade/aging.tcl grade/transitions.tcl grade/trunks.tcl
+
+$(STAMPS)/platform.hash: FORCE
+	@$(STAMP) $@ $(GRADE)
+
+$(PLATFORM)/grade/done: $(STAMPS)/platform.hash
+	rm -rf $(PLATFORM)
+	mkdir -p $(dir $(PLATFORM))
+	cp -rs $(KIT) $(PLATFORM)
+	mkdir -p $(PLATFORM)/grade
+	tclsh grade/aging.tcl $(PLATFORM)
+	tclsh grade/transitions.tcl $(PLATFORM)
+	tclsh grade/trunks.tcl $(PLATFORM)
+	touch $@
+
+platform: $(PLATFORM)/grade/done
+
+# SYNTHESIS
+SETUP := $(BLOCK_DIR)/setup.tcl
+
+$(STAMPS)/synth.hash: $(PLATFORM)/grade/done FORCE
+	@STAMP_VALUES="CONTEXTS=$(CONTEXTS)" $(STAMP) $@ $(RTL_FILES) flow/lib/synth.tcl $(SETUP) $(STAMPS)/platform.hash
+
+$(BUILD)/synth.v: $(STAMPS)/synth.hash
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files in $(RTL_LIST)"; exit 1; }
+	yosys -q -l $(BUILD)/synth.log -c flow/lib/synth.tcl
+	@grep -A40 "=== $$(sed -n 's/^set design //p' $(SETUP)) ===" $(BUILD)/synth_stat.txt | grep -iE "cells|area" | head -4
+
+synth: $(BUILD)/synth.v
+
+# FLOORPLAN, SCAN AND POWER GRID
+FLOORPLAN_INPUTS := $(BUILD)/synth.v flow/lib/load.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl $(BLOCK_DIR)/floorplan.tcl $(SETUP) constraints/func.sdc grade/aging.tcl
+
+$(STAMPS)/floorplan.hash: $(BUILD)/synth.v FORCE
+	@$(STAMP) $@ $(FLOORPLAN_INPUTS)
+
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.hash
+	$(OPENROAD) -log $(BUILD)/floorplan.log flow/lib/floorplan.tcl
+
+$(STAMPS)/pdn.hash: $(BUILD)/floorplan.odb FORCE
+	@$(STAMP) $@ $(BUILD)/floorplan.odb flow/lib/load.tcl flow/lib/pdn.tcl $(SETUP)
+
+$(BUILD)/pdn.odb: $(STAMPS)/pdn.hash
+	$(OPENROAD) -log $(BUILD)/pdn.log flow/lib/pdn.tcl
+
+floorplan: $(BUILD)/pdn.odb
+
+# PLACEMENT
+$(STAMPS)/place_global.hash: $(BUILD)/pdn.odb FORCE
+	@$(STAMP) $@ $(BUILD)/pdn.odb flow/lib/load.tcl flow/lib/place_global.tcl flow/lib/scan.tcl $(SETUP) constraints/func.sdc grade/aging.tcl
+
+$(BUILD)/place_global.odb: $(STAMPS)/place_global.hash
+	$(OPENROAD) -log $(BUILD)/place_global.log flow/lib/place_global.tcl
+
+$(STAMPS)/place.hash: $(BUILD)/place_global.odb FORCE
+	@$(STAMP) $@ $(BUILD)/place_global.odb flow/lib/load.tcl flow/lib/place.tcl $(SETUP) constraints/func.sdc grade/aging.tcl
+
+$(BUILD)/place.odb: $(STAMPS)/place.hash
+	$(OPENROAD) -log $(BUILD)/place.log flow/lib/place.tcl
+
+place: $(BUILD)/place.odb
+
+# PICTURES
+# The layout and the density map are drawn by klayout, since OpenROAD's
+# pictures need a display.
+$(BUILD)/%.png: $(BUILD)/%.odb flow/lib/images.tcl flow/lib/images.py
+	IMAGE_DB=$< IMAGE_BOXES=$(BUILD)/$*.boxes $(CHECK) -log $(BUILD)/$*_images.log flow/lib/images.tcl
+	IMAGE_BOXES=$(BUILD)/$*.boxes IMAGE_LAYOUT=$@ IMAGE_DENSITY=$(BUILD)/$*_density.png klayout -zz -r flow/lib/images.py
+
+images: $(BUILD)/place.png
+
+# PROJECT CHECKS
+CHECK := BLOCK_DIR=$(BLOCK_DIR) BUILD=$(BUILD) PLATFORM=$(PLATFORM) $(OPENROAD)
+
+check-floorplan: $(BUILD)/pdn.odb $(BUILD)/place_global.odb
+	CHECK_DB=$(BUILD)/pdn.odb $(CHECK) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
+	CHECK_DB=$(BUILD)/place_global.odb $(CHECK) -log $(BUILD)/check_place_global.log scripts/check_floorplan.tcl
+
+check-constraints: $(BUILD)/place_global.odb
+	CHECK_DB=$< CHECK_MODE=func $(CHECK) -log $(BUILD)/check_func.log scripts/check_constraints.tcl
+	CHECK_DB=$< CHECK_MODE=shift $(CHECK) -log $(BUILD)/check_shift.log scripts/check_constraints.tcl
+
+check-cells: $(BUILD)/place.odb
+	CHECK_DB=$< $(CHECK) -log $(BUILD)/check_cells.log scripts/check_cells.tcl
+	CHECK_DB=$< $(CHECK) -log $(BUILD)/check_place.log scripts/check_floorplan.tcl
+
+checks: check-floorplan check-constraints check-cells
+
+early: $(BUILD)/place_global.odb
+	signoff run $(SIGNOFF_CONFIG) --early $<
+
+# CI: synthesis, floorplan and global placement, then the checks and the
+# early sign-off run on the globally placed database.
+ci-flow: $(BUILD)/place_global.odb
+	$(MAKE) check-floorplan check-constraints
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place_global.odb
+
+# BAD-INPUT CASES
+# Each case damages a copy of a built database or brings its own constraints,
+# and its check must fail.
+check-cases: $(BUILD)/pdn.odb $(BUILD)/place_global.odb $(BUILD)/place.odb
+	BLOCK_DIR=$(BLOCK_DIR) BUILD=$(BUILD) PLATFORM=$(PLATFORM) tclsh scripts/run_cases.tcl

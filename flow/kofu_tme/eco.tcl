@@ -1,0 +1,1 @@
+# No ECO edits exist yet: the frozen design is rebuilt as it is.

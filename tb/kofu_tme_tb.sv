@@ -1,0 +1,2193 @@
+`timescale 1ns/1ps
+
+module kofu_tme_tb;
+
+  import tme_reference::*;
+
+  // BENCH LIMITS
+  localparam int LATENCY = 14;
+  localparam int LATENCY_LIMIT = 16;
+  localparam int CLEAN_WINDOW = 40;       // cycles of ready east streams before a measured header
+  localparam int QUIET_CYCLES = 40;
+  localparam int COUNT_LAG = 200;         // cycles a register count may trail the pins
+  localparam int APB_TIMEOUT = 200;       // apb_pclk cycles
+  localparam int STALL_LIMIT = 5000;      // cycles without a transfer while work is pending
+  localparam real RESET_NS = 40.0;
+  localparam real RECOVERY_NS = 60.0;     // after rst_n rises an access may still see the core in reset
+  localparam int BRIDGE_MARGIN = 16;      // core cycles after apb_presetn falls in which a held access may land
+
+  // ITEMS
+  class message_item;
+    longint       id;
+    logic [127:0] header;
+    byte unsigned payload[];
+    int           length;
+    int           beats;
+    longint       after_command;
+    int           idle_before;
+    int           lone_cycles;
+  endclass
+
+  class command_item;
+    longint       id;
+    logic [127:0] beat[2];
+    int           beats;
+    longint       after_header;
+    int           idle_before;
+    int           split;
+  endclass
+
+  // PORTS
+  logic         clk = 0;
+  logic         rst_n = 0;
+  logic         hdr_valid = 0;
+  wire          hdr_ready;
+  logic [127:0] hdr_data = '0;
+  logic         pay_valid = 0;
+  wire          pay_ready;
+  logic [255:0] pay_data = '0;
+  logic         pay_last = 0;
+  logic         cmd_valid = 0;
+  wire          cmd_ready;
+  logic [127:0] cmd_data = '0;
+  wire          dma_valid;
+  logic         dma_ready = 1;
+  wire  [255:0] dma_data;
+  wire  [31:0]  dma_strb;
+  wire  [63:5]  dma_addr;
+  wire          dma_last;
+  wire          evt_valid;
+  logic         evt_ready = 1;
+  wire  [127:0] evt_data;
+  logic         apb_pclk = 0;
+  logic         apb_presetn = 0;
+  logic         apb_psel = 0;
+  logic         apb_penable = 0;
+  logic         apb_pwrite = 0;
+  logic [11:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  wire  [31:0]  apb_prdata;
+  wire          apb_pready;
+  wire          apb_pslverr;
+  logic         scan_en = 0;
+  logic [15:0]  scan_in = '0;
+  wire  [15:0]  scan_out;
+
+  kofu_tme dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .hdr_valid   (hdr_valid),
+    .hdr_ready   (hdr_ready),
+    .hdr_data    (hdr_data),
+    .pay_valid   (pay_valid),
+    .pay_ready   (pay_ready),
+    .pay_data    (pay_data),
+    .pay_last    (pay_last),
+    .cmd_valid   (cmd_valid),
+    .cmd_ready   (cmd_ready),
+    .cmd_data    (cmd_data),
+    .dma_valid   (dma_valid),
+    .dma_ready   (dma_ready),
+    .dma_data    (dma_data),
+    .dma_strb    (dma_strb),
+    .dma_addr    (dma_addr),
+    .dma_last    (dma_last),
+    .evt_valid   (evt_valid),
+    .evt_ready   (evt_ready),
+    .evt_data    (evt_data),
+    .apb_pclk    (apb_pclk),
+    .apb_presetn (apb_presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // RUN STATE
+  tme_reference_model model;
+  string  test_name = "workload";
+  int     seed = 1;
+  real    clock_period = 1.111;
+  real    clock_high = 0.555;
+  real    apb_phase = 3.7;
+  longint cycle = 0;
+  longint cycle_limit = 40000;
+  bit     checking = 0;
+  bit     finished = 0;
+
+  function automatic void fail(string message);
+    if (finished)
+      return;
+    finished = 1;
+    $display("BENCH FAIL at cycle %0d (%0t): %s", cycle, $realtime, message);
+    $finish;
+  endfunction
+
+  function automatic logic [31:0] random_word();
+    return $urandom;
+  endfunction
+
+  function automatic logic [63:0] random_address();
+    return {$urandom, $urandom};
+  endfunction
+
+  function automatic int beats_of(int length);
+    return (length == 0) ? 1 : (length + 31) / 32;
+  endfunction
+
+  function automatic logic [63:0] word_of(int context_number, int rank, int tag);
+    return {8'(context_number), 24'(rank), 32'(tag)};
+  endfunction
+
+  // CLOCKS
+  initial begin
+    void'($value$plusargs("period_ns=%f", clock_period));
+    clock_high = $floor(clock_period * 500.0) / 1000.0;
+    forever begin
+      #(clock_period - clock_high) clk = 1;
+      #(clock_high) clk = 0;
+    end
+  end
+
+  // The APB clock runs at 10 ns with a phase that depends on the seed, so its
+  // edges fall at different points of the core cycle from run to run.
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    apb_phase = 3.7 + 0.37 * (seed % 7);
+    #(apb_phase);
+    forever begin
+      apb_pclk = 1;
+      #5.0;
+      apb_pclk = 0;
+      #5.0;
+    end
+  end
+
+  // DRIVER STATE
+  typedef enum int {H_IDLE, H_WAIT, H_LONE, H_OFFER, H_BEATS} header_state_t;
+  typedef enum int {C_IDLE, C_WAIT, C_BEAT0, C_SPLIT, C_BEAT1} command_state_t;
+
+  message_item    header_queue[$];
+  message_item    h_item;
+  header_state_t  h_state = H_IDLE;
+  int             h_wait = 0;
+  int             h_beat = 0;
+  bit             header_finished[longint];   // accepted or dropped
+  int             beat_gap_percent = 0;
+
+  command_item    command_queue[$];
+  command_item    c_item;
+  command_state_t c_state = C_IDLE;
+  int             c_wait = 0;
+  int             c_split = 0;
+  bit             command_finished[longint];
+
+  longint next_header_id = 0;
+  longint next_command_id = 0;
+  longint last_header_queued = -1;
+  longint last_command_queued = -1;
+  bit     ordered = 1;
+  bit     pairs_on = 0;
+
+  // east responders
+  int dma_low_percent = 0;
+  int evt_low_percent = 0;
+  int dma_pulse = 0;
+  int evt_pulse = 0;
+  int dma_pulse_count = 0;
+  int evt_pulse_count = 0;
+  int dma_burst_percent = 0;
+  int evt_burst_percent = 0;
+  int burst_max = 20;
+  int dma_burst_left = 0;
+  int evt_burst_left = 0;
+  bit dma_force_low = 0;
+  bit evt_force_low = 0;
+
+  // MONITOR STATE
+  typedef struct {
+    longint serial;
+    longint accepted;
+  } latency_t;
+
+  latency_t latency_queue[$];
+  longint   presented_serial = -1;
+  int       latency_value = -1;
+  int       latency_samples = 0;
+  longint   last_stall_cycle = -1000;
+  longint   last_write_done = -1;
+  longint   last_activity = 0;
+  int       west_beats_left = 0;
+  bit       spacing_valid = 0;
+  longint   last_header_cycle = 0;
+  int       last_header_length = 0;
+  longint   last_beat_cycle = 0;
+  int       dma_stall_run = 0;
+  int       evt_stall_run = 0;
+  bit       dma_hold = 0;
+  bit       evt_hold = 0;
+  logic [255:0] dma_saved_data;
+  logic [31:0]  dma_saved_strb;
+  logic [63:5]  dma_saved_addr;
+  logic         dma_saved_last;
+  logic [127:0] evt_saved_data;
+  longint   headers_total = 0;
+  longint   header_accept_cycle[$];
+  int       header_number_of[longint];
+  int       command_number_of[longint];
+  int       commands_since_reset = 0;
+  int       core_resets = 0;
+
+  // register counts since the last core reset, by acceptance cycle
+  longint header_times[$];
+  longint punt_times[$];
+  longint command_times[$];
+  longint count_low[3];
+  longint count_high[3];
+  longint count_pending_limit[3];
+
+  // core reset as seen by the bench
+  bit      core_reset_active = 0;
+  longint  core_release_cycle = 0;
+  bit      awaiting_ready = 0;
+  bit      seen_hdr_ready = 0;
+  bit      seen_cmd_ready = 0;
+  realtime core_fall_time = -1.0e9;
+  realtime core_rise_time = -1.0e9;
+
+  // firmware that hands contexts back
+  bit firmware_on = 0;
+  int firmware_flush = 0;
+  int firmware_punts[CONTEXTS];
+  bit firmware_pending[CONTEXTS];
+
+  // APB state
+  bit      apb_busy = 0;
+  int      apb_epoch = 0;
+  longint  apb_fall_cycle = 0;
+  bit      apb_background_on = 0;
+  bit      ring_alternative_valid[4];
+  logic [31:0] ring_alternative[4];
+  bit      configuring = 0;
+
+  // firmware reading the ring
+  bit          ring_reader_on = 1;
+  logic [15:0] firmware_wptr = 0;   // ring lines of the PUNT events seen
+  logic [15:0] rptr_issued = 0;     // latest RING_RPTR written, at the start of its access
+
+  // CORE CLOCK PROCESS
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (cycle > cycle_limit)
+      fail($sformatf("watchdog: run passed %0d cycles", cycle_limit));
+    if (!bench_idle() && cycle - last_activity > STALL_LIMIT)
+      fail($sformatf("watchdog: no transfer for %0d cycles with work pending (header state %0d queue %0d, command state %0d queue %0d, writes %0d, events %0d, beats left %0d)",
+                     STALL_LIMIT, h_state, header_queue.size(), c_state, command_queue.size(), model.writes.size(), model.events.size(), west_beats_left));
+    if (checking && scan_out != 16'd0)
+      fail("scan_out not 0 with scan_en low");
+    if (!dma_ready || !evt_ready)
+      last_stall_cycle = cycle;
+    if (!rst_n)
+      monitor_in_reset();
+    else
+      monitor_running();
+    drive_west();
+    drive_command();
+    drive_ready();
+    scan_in <= 16'($urandom);
+  end
+
+  // RESET MONITOR
+  task automatic monitor_in_reset();
+    if (checking && (hdr_ready || pay_ready || cmd_ready))
+      fail("hdr_ready, pay_ready or cmd_ready high while rst_n is low");
+    if (!core_reset_active) begin
+      if (checking)
+        monitor_east();
+      flush_core();
+      core_reset_active = 1;
+    end else if (checking && (dma_valid || evt_valid))
+      fail("dma_valid or evt_valid high during core reset");
+  endtask
+
+  task automatic flush_core();
+    model.reset();
+    latency_queue.delete();
+    presented_serial = -1;
+    dma_hold = 0;
+    evt_hold = 0;
+    dma_stall_run = 0;
+    evt_stall_run = 0;
+    west_beats_left = 0;
+    spacing_valid = 0;
+    header_times.delete();
+    punt_times.delete();
+    command_times.delete();
+    commands_since_reset = 0;
+    for (int i = 0; i < 3; i++) begin
+      count_low[i] = 0;
+      count_high[i] = 0;
+      count_pending_limit[i] = -1;
+    end
+    for (int i = 0; i < 4; i++)
+      ring_alternative_valid[i] = 0;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      firmware_punts[c] = 0;
+      firmware_pending[c] = 0;
+    end
+    firmware_wptr = 0;
+    rptr_issued = 0;
+    core_resets++;
+  endtask
+
+  always @(negedge rst_n) begin
+    core_fall_time = $realtime;
+    #0.001;
+    if (checking && (hdr_ready || pay_ready || cmd_ready))
+      fail("hdr_ready, pay_ready or cmd_ready still high after rst_n fell");
+  end
+
+  always @(posedge rst_n)
+    core_rise_time = $realtime;
+
+  task automatic monitor_running();
+    if (core_reset_active) begin
+      core_reset_active = 0;
+      core_release_cycle = cycle;
+      awaiting_ready = 1;
+      seen_hdr_ready = 0;
+      seen_cmd_ready = 0;
+    end
+    if (awaiting_ready) begin
+      seen_hdr_ready |= hdr_ready;
+      seen_cmd_ready |= cmd_ready;
+      if (seen_hdr_ready && seen_cmd_ready)
+        awaiting_ready = 0;
+      else if (!dma_ready || !evt_ready)
+        core_release_cycle = cycle;
+      else if (checking && cycle - core_release_cycle >= 8)
+        fail($sformatf("hdr_ready or cmd_ready not high within 8 cycles of the core reset ending (hdr %0d cmd %0d, dma_ready %0d)", seen_hdr_ready, seen_cmd_ready, dma_ready));
+    end
+    if (!checking)
+      return;
+    monitor_east();
+    monitor_west();
+    monitor_command();
+    if (dma_valid && !dma_ready)
+      dma_stall_run++;
+    else
+      dma_stall_run = 0;
+    if (evt_valid && !evt_ready)
+      evt_stall_run++;
+    else
+      evt_stall_run = 0;
+    if ((dma_stall_run >= 3 || evt_stall_run >= 3) && (hdr_ready || pay_ready || cmd_ready))
+      fail($sformatf("ready still high two cycles into an east stall (dma run %0d, evt run %0d, hdr %0d pay %0d cmd %0d)",
+                     dma_stall_run, evt_stall_run, hdr_ready, pay_ready, cmd_ready));
+  endtask
+
+  // EAST MONITOR
+  function automatic logic [255:0] strobe_mask(logic [31:0] strobe);
+    logic [255:0] mask;
+    for (int j = 0; j < 32; j++)
+      mask[8 * j +: 8] = {8{strobe[j]}};
+    return mask;
+  endfunction
+
+  function automatic string event_text(logic [127:0] data);
+    return $sformatf("type %0d code %0d C %h B %h A %h word %h", data[127:124], data[123:120], data[119:96], data[95:80], data[79:64], data[63:0]);
+  endfunction
+
+  task automatic monitor_east();
+    event_t  expected_event;
+    write_t  expected_write;
+
+    // Events are checked ahead of writes, so an event cannot count a write of the same edge as already done.
+    if (evt_hold && (!evt_valid || evt_data != evt_saved_data))
+      fail("evt_valid fell or evt_data changed before the event transferred");
+    if (evt_valid && evt_ready) begin
+      last_activity = cycle;
+      if (model.events.size() == 0)
+        fail($sformatf("event with none expected: %s", event_text(evt_data)));
+      else begin
+        expected_event = model.events.pop_front();
+        if (evt_data != expected_event.data)
+          fail($sformatf("event mismatch\n  expected %s\n  actual   %s", event_text(expected_event.data), event_text(evt_data)));
+        if (expected_event.after_write >= 0 && last_write_done < expected_event.after_write)
+          fail($sformatf("event left before the last DMA write of its message: %s", event_text(evt_data)));
+        firmware_event(evt_data);
+      end
+    end
+    evt_hold = evt_valid && !evt_ready;
+    evt_saved_data = evt_data;
+
+    if (dma_hold && (!dma_valid || dma_data != dma_saved_data || dma_strb != dma_saved_strb || dma_addr != dma_saved_addr || dma_last != dma_saved_last))
+      fail("dma_valid fell or the write changed before it transferred");
+    if (dma_valid) begin
+      if (model.writes.size() == 0)
+        fail($sformatf("dma_valid with no write expected: line %h strobes %h", dma_addr, dma_strb));
+      else
+        note_presented(model.writes[0]);
+      if (dma_ready) begin
+        last_activity = cycle;
+        expected_write = model.writes.pop_front();
+        if (dma_addr != expected_write.line || dma_strb != expected_write.strobe || dma_last != expected_write.last
+            || ((dma_data ^ expected_write.data) & strobe_mask(expected_write.strobe)) != '0)
+          fail($sformatf("DMA write mismatch (serial %0d)\n  expected line %h strobes %h last %0d data %h\n  actual   line %h strobes %h last %0d data %h",
+                         expected_write.serial, expected_write.line, expected_write.strobe, expected_write.last, expected_write.data & strobe_mask(expected_write.strobe),
+                         dma_addr, dma_strb, dma_last, dma_data & strobe_mask(expected_write.strobe)));
+        last_write_done = expected_write.serial;
+      end
+    end
+    dma_hold = dma_valid && !dma_ready;
+    dma_saved_data = dma_data;
+    dma_saved_strb = dma_strb;
+    dma_saved_addr = dma_addr;
+    dma_saved_last = dma_last;
+  endtask
+
+  // latency of a header, from its acceptance to the first cycle its first write is valid
+  task automatic note_presented(write_t w);
+    latency_t pending;
+    int       latency;
+    if (!w.first || w.serial == presented_serial)
+      return;
+    presented_serial = w.serial;
+    if (latency_queue.size() == 0 || latency_queue[0].serial != w.serial) begin
+      fail($sformatf("first write %0d of a header presented out of order", w.serial));
+      return;
+    end
+    pending = latency_queue.pop_front();
+    latency = int'(cycle - pending.accepted);
+    if (last_stall_cycle >= pending.accepted - CLEAN_WINDOW)
+      return;
+    if (latency > LATENCY_LIMIT)
+      fail($sformatf("header latency %0d cycles exceeds %0d", latency, LATENCY_LIMIT));
+    if (latency != LATENCY)
+      fail($sformatf("header latency %0d cycles, specified %0d", latency, LATENCY));
+    if (latency_value >= 0 && latency != latency_value)
+      fail($sformatf("header latency %0d cycles differs from %0d", latency, latency_value));
+    latency_value = latency;
+    latency_samples++;
+  endtask
+
+  // WEST AND COMMAND MONITORS
+  task automatic monitor_west();
+    bit header_transfer;
+    int need;
+    header_transfer = hdr_valid && pay_valid && hdr_ready;
+    if (west_beats_left == 0) begin
+      if (pay_ready && !hdr_ready)
+        fail("pay_ready high without hdr_ready while no message is in progress");
+      if (header_transfer && !pay_ready)
+        fail("pay_ready low in a header acceptance cycle");
+      if (!header_transfer)
+        return;
+      if (h_state != H_OFFER || hdr_data != h_item.header) begin
+        fail("header accepted that the driver did not offer");
+        return;
+      end
+      if (spacing_valid) begin
+        need = (last_header_length + 62) / 32;
+        if (need < 6)
+          need = 6;
+        if (cycle - last_header_cycle < need)
+          fail($sformatf("header accepted %0d cycles after one of %0d bytes", cycle - last_header_cycle, last_header_length));
+        if (cycle - last_beat_cycle < 2)
+          fail("header accepted less than two cycles after the last beat of the previous message");
+      end
+      accept_header();
+    end else if (pay_valid && pay_ready) begin
+      last_activity = cycle;
+      last_beat_cycle = cycle;
+      west_beats_left--;
+    end
+  endtask
+
+  task automatic accept_header();
+    longint   serial;
+    outcome_t result;
+    last_activity = cycle;
+    serial = model.header(hdr_data, h_item.payload);
+    result = model.header_outcomes[model.header_outcomes.size() - 1];
+    header_number_of[h_item.id] = model.header_outcomes.size() - 1;
+    latency_queue.push_back('{serial: serial, accepted: cycle});
+    header_times.push_back(cycle);
+    if (result.kind == PUNT) begin
+      punt_times.push_back(cycle);
+      if (int'(16'(model.ring_wptr - rptr_issued)) > (1 << model.ring_size))
+        fail($sformatf("punt wrote over ring lines that firmware has not read (write pointer %0d, read pointer %0d)", model.ring_wptr, rptr_issued));
+    end
+    header_accept_cycle.push_back(cycle);
+    headers_total++;
+    west_beats_left = h_item.beats - 1;
+    spacing_valid = 1;
+    last_header_cycle = cycle;
+    last_header_length = h_item.length;
+    last_beat_cycle = cycle;
+  endtask
+
+  task automatic monitor_command();
+    if (!(cmd_valid && cmd_ready))
+      return;
+    last_activity = cycle;
+    if (model.command_beat(cmd_data)) begin
+      command_times.push_back(cycle);
+      if (c_state == C_BEAT0 || c_state == C_BEAT1)
+        command_number_of[c_item.id] = model.command_outcomes.size() - 1;
+      commands_since_reset++;
+    end
+  endtask
+
+  // FIRMWARE
+  task automatic firmware_event(logic [127:0] data);
+    int c;
+    c = int'(data[63:56]);
+    if (data[127:124] == PUNT)
+      firmware_wptr += 16'(beats_of(int'(data[79:64])));
+    if (c >= CONTEXTS)
+      return;
+    if (data[127:124] == PUNT) begin
+      firmware_punts[c]++;
+      if (firmware_on && !firmware_pending[c])
+        firmware_hand_back(c);
+    end else if (data[127:124] == HAND_BACK_DONE && firmware_pending[c]) begin
+      firmware_pending[c] = 0;
+      if (firmware_on && !data[120] && 16'(firmware_punts[c]) != data[15:0])
+        firmware_hand_back(c);
+    end
+  endtask
+
+  task automatic firmware_hand_back(int c);
+    command_item item;
+    item = new;
+    item.id = next_command_id++;
+    item.beats = 1;
+    item.beat[0] = {HAND_BACK, 1'b0, 3'($urandom) & 3'(firmware_flush), 56'd0, 8'(c), 40'd0, 16'(firmware_punts[c])};
+    item.beat[1] = '0;
+    item.after_header = -1;
+    item.idle_before = 0;
+    item.split = 0;
+    command_queue.push_front(item);
+    firmware_pending[c] = 1;
+  endtask
+
+  // WEST DRIVER
+  function automatic logic [255:0] beat_data(message_item item, int k);
+    logic [255:0] data;
+    for (int j = 0; j < 32; j++)
+      data[8 * j +: 8] = item.payload[32 * k + j];
+    return data;
+  endfunction
+
+  task automatic drive_west();
+    bit header_transfer;
+    bit beat_transfer;
+    bit present;
+    header_transfer = hdr_valid && pay_valid && hdr_ready && rst_n;
+    beat_transfer = pay_valid && pay_ready && rst_n;
+
+    if (h_state == H_OFFER && header_transfer) begin
+      header_finished[h_item.id] = 1;
+      h_beat = 1;
+      h_state = H_BEATS;
+    end else if (h_state == H_BEATS && beat_transfer)
+      h_beat++;
+    if (h_state == H_BEATS && (h_beat == h_item.beats || !rst_n))
+      h_state = H_IDLE;
+
+    if (h_state == H_IDLE && header_queue.size() > 0) begin
+      h_item = header_queue.pop_front();
+      h_wait = h_item.idle_before;
+      h_state = H_WAIT;
+    end
+    if (h_state == H_WAIT) begin
+      if (h_wait > 0)
+        h_wait--;
+      else if (h_item.after_command < 0 || command_finished.exists(h_item.after_command))
+        h_state = (h_item.lone_cycles > 0) ? H_LONE : H_OFFER;
+    end else if (h_state == H_LONE) begin
+      h_item.lone_cycles--;
+      if (h_item.lone_cycles <= 0)
+        h_state = H_OFFER;
+    end
+
+    case (h_state)
+      H_LONE: begin
+        hdr_valid <= 1;
+        hdr_data <= h_item.header;
+        pay_valid <= 0;
+        pay_data <= {8{random_word()}};
+      end
+      H_OFFER: begin
+        hdr_valid <= 1;
+        hdr_data <= h_item.header;
+        pay_valid <= 1;
+        pay_data <= beat_data(h_item, 0);
+        pay_last <= (h_item.beats == 1);
+      end
+      H_BEATS: begin
+        hdr_valid <= 0;
+        hdr_data <= {4{random_word()}};
+        present = !pay_valid || beat_transfer;
+        if (present && beat_gap_percent > 0 && $urandom_range(99) < beat_gap_percent) begin
+          pay_valid <= 0;
+          pay_data <= {8{random_word()}};
+        end else if (present) begin
+          pay_valid <= 1;
+          pay_data <= beat_data(h_item, h_beat);
+          pay_last <= (h_beat == h_item.beats - 1);
+        end
+      end
+      default: begin
+        hdr_valid <= 0;
+        hdr_data <= {4{random_word()}};
+        pay_valid <= 0;
+        pay_data <= {8{random_word()}};
+        pay_last <= 1'($urandom);
+      end
+    endcase
+  endtask
+
+  // COMMAND DRIVER
+  task automatic drive_command();
+    bit transfer;
+    transfer = cmd_valid && cmd_ready && rst_n;
+    if (c_state == C_BEAT0 && transfer) begin
+      if (c_item.beats == 1) begin
+        command_finished[c_item.id] = 1;
+        c_state = C_IDLE;
+      end else begin
+        c_split = c_item.split;
+        c_state = (c_split > 0) ? C_SPLIT : C_BEAT1;
+      end
+    end else if (c_state == C_BEAT1 && transfer) begin
+      command_finished[c_item.id] = 1;
+      c_state = C_IDLE;
+    end else if (c_state == C_SPLIT) begin
+      c_split--;
+      if (c_split <= 0)
+        c_state = C_BEAT1;
+    end
+
+    // a core reset drops a command whose first beat has transferred
+    if (!rst_n && (c_state == C_SPLIT || c_state == C_BEAT1)) begin
+      command_finished[c_item.id] = 1;
+      c_state = C_IDLE;
+    end
+
+    if (c_state == C_IDLE && command_queue.size() > 0) begin
+      c_item = command_queue.pop_front();
+      c_wait = c_item.idle_before;
+      c_state = C_WAIT;
+    end
+    if (c_state == C_WAIT) begin
+      if (c_wait > 0)
+        c_wait--;
+      else if (c_item.after_header < 0 || header_finished.exists(c_item.after_header))
+        c_state = C_BEAT0;
+    end
+
+    case (c_state)
+      C_BEAT0: begin
+        cmd_valid <= 1;
+        cmd_data <= c_item.beat[0];
+      end
+      C_BEAT1: begin
+        cmd_valid <= 1;
+        cmd_data <= c_item.beat[1];
+      end
+      default: begin
+        cmd_valid <= 0;
+        cmd_data <= {4{random_word()}};
+      end
+    endcase
+  endtask
+
+  // EAST RESPONDERS
+  task automatic drive_ready();
+    bit dma;
+    bit evt;
+    dma = 1;
+    evt = 1;
+    if (dma_low_percent > 0 && $urandom_range(99) < dma_low_percent)
+      dma = 0;
+    if (evt_low_percent > 0 && $urandom_range(99) < evt_low_percent)
+      evt = 0;
+    if (dma_pulse > 0) begin
+      if (dma_pulse_count <= 0) begin
+        dma = 0;
+        dma_pulse_count = $urandom_range(2 * dma_pulse, 1);
+      end else
+        dma_pulse_count--;
+    end
+    if (evt_pulse > 0) begin
+      if (evt_pulse_count <= 0) begin
+        evt = 0;
+        evt_pulse_count = $urandom_range(2 * evt_pulse, 1);
+      end else
+        evt_pulse_count--;
+    end
+    if (dma_burst_left > 0) begin
+      dma = 0;
+      dma_burst_left--;
+    end else if (dma_burst_percent > 0 && $urandom_range(999) < dma_burst_percent)
+      dma_burst_left = $urandom_range(burst_max, 2);
+    if (evt_burst_left > 0) begin
+      evt = 0;
+      evt_burst_left--;
+    end else if (evt_burst_percent > 0 && $urandom_range(999) < evt_burst_percent)
+      evt_burst_left = $urandom_range(burst_max, 2);
+    if (dma_force_low)
+      dma = 0;
+    if (evt_force_low)
+      evt = 0;
+    dma_ready <= dma;
+    evt_ready <= evt;
+  endtask
+
+  function automatic bit bench_idle();
+    return header_queue.size() == 0 && h_state == H_IDLE && command_queue.size() == 0 && c_state == C_IDLE
+           && model.writes.size() == 0 && model.events.size() == 0 && west_beats_left == 0 && !model.beat_pending;
+  endfunction
+
+  // REGISTER COUNTS
+  function automatic longint count_at(int index, longint limit);
+    longint n;
+    n = 0;
+    case (index)
+      0: foreach (header_times[i]) if (header_times[i] <= limit) n++;
+      1: foreach (punt_times[i]) if (punt_times[i] <= limit) n++;
+      default: foreach (command_times[i]) if (command_times[i] <= limit) n++;
+    endcase
+    return n;
+  endfunction
+
+  // An RC read returns the count at some cycle inside the access, so the running
+  // sum of the values read must fall between the counts at its start and end.
+  task automatic check_count(int index, logic [31:0] value, longint start_cycle, longint end_cycle, bit quiet, string name);
+    longint low;
+    longint high;
+    if (count_pending_limit[index] >= 0) begin
+      high = count_at(index, count_pending_limit[index]);
+      if (high > count_high[index])
+        count_high[index] = high;
+      count_pending_limit[index] = -1;
+    end
+    high = count_at(index, end_cycle);
+    low = quiet ? high : count_at(index, start_cycle - COUNT_LAG);
+    if (longint'(value) + count_high[index] < low || longint'(value) + count_low[index] > high)
+      fail($sformatf("%s read %0d, running total %0d..%0d, expected a total in %0d..%0d", name, value,
+                     longint'(value) + count_low[index], longint'(value) + count_high[index], low, high));
+    count_low[index] = (longint'(value) + count_low[index] > low) ? longint'(value) + count_low[index] : low;
+    count_high[index] = (longint'(value) + count_high[index] < high) ? longint'(value) + count_high[index] : high;
+  endtask
+
+  // REGISTER CHECKS
+  always @(negedge apb_presetn) begin
+    apb_epoch++;
+    apb_fall_cycle = cycle;
+    apb_psel = 0;
+    apb_penable = 0;
+    #0.001;
+    if (checking && (apb_prdata != 0 || apb_pready || apb_pslverr))
+      fail("APB outputs not 0 after apb_presetn fell");
+  end
+
+  always @(posedge apb_pclk)
+    if (checking && !apb_presetn && (apb_prdata != 0 || apb_pready || apb_pslverr))
+      fail("APB outputs not 0 while apb_presetn is low");
+
+  function automatic bit mapped(logic [11:0] address);
+    return address[1:0] == 2'd0 && address <= RING_RPTR;
+  endfunction
+
+  function automatic int ring_index(logic [11:0] address);
+    case (address)
+      RING_BASE_LO: return 0;
+      RING_BASE_HI: return 1;
+      RING_SIZE: return 2;
+      RING_RPTR: return 3;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] ring_value(int index);
+    case (index)
+      0: return model.ring_base_low;
+      1: return model.ring_base_high;
+      2: return {28'd0, model.ring_size};
+      default: return {16'd0, model.ring_rptr};
+    endcase
+  endfunction
+
+  function automatic logic [31:0] ring_written(int index, logic [31:0] data);
+    case (index)
+      0: return {data[31:5], 5'd0};
+      1: return data;
+      2: return {28'd0, data[3:0]};
+      default: return {16'd0, data[15:0]};
+    endcase
+  endfunction
+
+  function automatic bit core_quiet(longint start_cycle);
+    return bench_idle() && last_activity < start_cycle - QUIET_CYCLES;
+  endfunction
+
+  task automatic apb_check(bit write, logic [11:0] address, logic [31:0] data, logic [31:0] result, bit error,
+                           realtime start_time, realtime end_time, longint start_cycle, longint end_cycle, bit need_quiet);
+    bit      overlap;
+    bit      recovering;
+    bit      quiet;
+    int      index;
+    logic [31:0] expected;
+    string   name;
+    name = $sformatf("%s of 0x%03h", write ? "write" : "read", address);
+    overlap = core_fall_time <= end_time && (core_rise_time < core_fall_time || core_rise_time > start_time);
+    recovering = !overlap && start_time - core_rise_time < RECOVERY_NS;
+    if (overlap) begin
+      if (!error)
+        fail($sformatf("%s during a core reset ended without pslverr (access %0t to %0t, rst_n low %0t to %0t)", name, start_time, end_time, core_fall_time, core_rise_time));
+      return;
+    end
+    if (recovering && error)
+      return;
+    if (!mapped(address)) begin
+      if (!error)
+        fail($sformatf("%s at an unmapped address ended without pslverr", name));
+      if (!write && result != 0)
+        fail($sformatf("%s at an unmapped address returned %h", name, result));
+      return;
+    end
+    if (error)
+      fail($sformatf("%s ended with pslverr", name));
+    index = ring_index(address);
+    if (write) begin
+      if (index >= 0) begin
+        model.write_register(address, data);
+        ring_alternative_valid[index] = 0;
+      end
+      return;
+    end
+    quiet = core_quiet(start_cycle);
+    if (need_quiet && !quiet)
+      fail($sformatf("%s expected a quiet core", name));
+    case (address)
+      ID: if (result != ID_VALUE) fail($sformatf("ID read %h", result));
+      CONFIG: if (result != 32'(CONTEXTS)) fail($sformatf("CONFIG read %h, expected %h", result, CONTEXTS));
+      RING_BASE_LO, RING_BASE_HI, RING_SIZE, RING_RPTR: begin
+        expected = ring_value(index);
+        if (result != expected) begin
+          if (ring_alternative_valid[index] && result == ring_alternative[index])
+            model.write_register(address, result);
+          else
+            fail($sformatf("%s returned %h, expected %h", name, result, expected));
+        end
+        ring_alternative_valid[index] = 0;
+      end
+      RING_WPTR: if (quiet && result != {16'd0, model.ring_wptr}) fail($sformatf("RING_WPTR read %h, expected %h", result, model.ring_wptr));
+      FREE_BLOCKS: begin
+        if (result > 256)
+          fail($sformatf("FREE_BLOCKS read %0d", result));
+        if (quiet && result != model.free_blocks())
+          fail($sformatf("FREE_BLOCKS read %0d, expected %0d", result, model.free_blocks()));
+      end
+      PUNTED_0: if (quiet && result != model.punted_word(0)) fail($sformatf("PUNTED_0 read %h, expected %h", result, model.punted_word(0)));
+      PUNTED_1: if (result != 0) fail($sformatf("PUNTED_1 read %h", result));
+      HEADER_COUNT: check_count(0, result, start_cycle, end_cycle, quiet, "HEADER_COUNT");
+      PUNT_COUNT: check_count(1, result, start_cycle, end_cycle, quiet, "PUNT_COUNT");
+      COMMAND_COUNT: check_count(2, result, start_cycle, end_cycle, quiet, "COMMAND_COUNT");
+      default: ;
+    endcase
+  endtask
+
+  // An access cut off by apb_presetn is performed at most once, and not after the reset ends.
+  task automatic apb_abandoned(bit write, logic [11:0] address, logic [31:0] data, realtime start_time);
+    int index;
+    if (core_fall_time >= start_time || core_rise_time < core_fall_time)
+      return;
+    index = ring_index(address);
+    if (write && index >= 0 && mapped(address)) begin
+      ring_alternative_valid[index] = 1;
+      ring_alternative[index] = ring_written(index, data);
+    end else if (!write && address >= HEADER_COUNT && address <= COMMAND_COUNT && mapped(address))
+      count_pending_limit[(address - HEADER_COUNT) / 4] = apb_fall_cycle + BRIDGE_MARGIN;
+  endtask
+
+  // APB MASTER
+  bit          apb_request = 0;
+  bit          request_write;
+  logic [11:0] request_address;
+  logic [31:0] request_data;
+  bit          request_immediate;
+  bit          request_quiet;
+  logic [31:0] reply_data;
+  bit          reply_error;
+  bit          reply_completed;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] result, output bit error, output bit completed,
+                            input bit immediate = 0, input bit need_quiet = 0);
+    while (apb_busy)
+      @(posedge apb_pclk);
+    apb_busy = 1;
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_immediate = immediate;
+    request_quiet = need_quiet;
+    apb_request = 1;
+    wait (!apb_request);
+    result = reply_data;
+    error = reply_error;
+    completed = reply_completed;
+    apb_busy = 0;
+  endtask
+
+  initial forever begin
+    realtime start_time;
+    longint  start_cycle;
+    int      epoch;
+    int      waits;
+    wait (apb_request);
+    if (!request_immediate)
+      @(posedge apb_pclk);
+    while (!apb_presetn)
+      @(posedge apb_pclk);
+    epoch = apb_epoch;
+    apb_psel <= 1;
+    apb_penable <= 0;
+    apb_pwrite <= request_write;
+    apb_paddr <= request_address;
+    apb_pwdata <= request_write ? request_data : random_word();
+    start_time = $realtime;
+    start_cycle = cycle;
+    reply_completed = 0;
+    reply_data = 0;
+    reply_error = 0;
+    @(posedge apb_pclk);
+    if (apb_epoch == epoch) begin
+      apb_penable <= 1;
+      waits = 0;
+      forever begin
+        @(posedge apb_pclk);
+        if (apb_epoch != epoch)
+          break;
+        if (apb_pready) begin
+          reply_data = apb_prdata;
+          reply_error = apb_pslverr;
+          reply_completed = 1;
+          break;
+        end
+        waits++;
+        if (waits > APB_TIMEOUT) begin
+          fail($sformatf("APB %s of 0x%03h did not end", request_write ? "write" : "read", request_address));
+          break;
+        end
+      end
+    end
+    if (apb_epoch == epoch) begin
+      apb_psel <= 0;
+      apb_penable <= 0;
+    end
+    if (reply_completed)
+      apb_check(request_write, request_address, request_data, reply_data, reply_error, start_time, $realtime, start_cycle, cycle, request_quiet);
+    else
+      apb_abandoned(request_write, request_address, request_data, start_time);
+    apb_request = 0;
+  end
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] result);
+    bit error;
+    bit completed;
+    apb_access(0, address, 0, result, error, completed);
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] result;
+    bit error;
+    bit completed;
+    apb_access(1, address, data, result, error, completed);
+  endtask
+
+  task automatic apb_quiet_read(logic [11:0] address);
+    logic [31:0] result;
+    bit error;
+    bit completed;
+    apb_access(0, address, 0, result, error, completed, 0, 1);
+  endtask
+
+  task automatic check_state();
+    quiesce();
+    apb_quiet_read(FREE_BLOCKS);
+    apb_quiet_read(RING_WPTR);
+    apb_quiet_read(PUNTED_0);
+    apb_quiet_read(PUNTED_1);
+  endtask
+
+  // random accesses of firmware during traffic, none to the ring registers
+  task automatic apb_background();
+    logic [11:0] address;
+    logic [31:0] result;
+    bit write;
+    bit error;
+    bit completed;
+    while (apb_background_on) begin
+      case ($urandom_range(9))
+        0: address = 12'($urandom_range(4095));
+        1: address = 12'h034 + 12'(4 * $urandom_range(1000));
+        default: address = 12'(4 * $urandom_range(12));
+      endcase
+      write = $urandom_range(3) == 0;
+      if (write && (ring_index(address) >= 0 || (address >= HEADER_COUNT && address <= COMMAND_COUNT)))
+        write = 0;
+      apb_access(write, address, random_word(), result, error, completed);
+      repeat ($urandom_range(6)) @(posedge apb_pclk);
+    end
+  endtask
+
+  // SCENARIO HELPERS
+  function automatic message_item send_word(logic [63:0] word, int length);
+    message_item item;
+    item = new;
+    item.id = next_header_id++;
+    item.length = length;
+    item.beats = beats_of(length);
+    item.payload = new[item.beats * 32];
+    foreach (item.payload[i])
+      item.payload[i] = 8'($urandom);
+    item.header = {16'($urandom), random_word(), 16'(length), word};
+    item.after_command = ordered ? last_command_queued : -1;
+    item.idle_before = 0;
+    item.lone_cycles = 0;
+    header_queue.push_back(item);
+    last_header_queued = item.id;
+    return item;
+  endfunction
+
+  function automatic message_item send(int context_number, int rank, int tag, int length);
+    return send_word(word_of(context_number, rank, tag), length);
+  endfunction
+
+  function automatic command_item command(logic [127:0] first, logic [127:0] second, int beats);
+    command_item item;
+    item = new;
+    item.id = next_command_id++;
+    item.beat[0] = first;
+    item.beat[1] = second;
+    item.beats = beats;
+    item.after_header = ordered ? last_header_queued : -1;
+    item.idle_before = 0;
+    item.split = 0;
+    command_queue.push_back(item);
+    last_command_queued = item.id;
+    return item;
+  endfunction
+
+  function automatic command_item post_receive(logic [63:0] key, logic [55:0] mask, logic [63:0] address, int length, logic [15:0] cookie);
+    return command({POST_RECEIVE, 4'($urandom), mask, key}, {cookie, 24'($urandom), 24'(length), address}, 2);
+  endfunction
+
+  function automatic command_item post_overflow(logic [63:0] key, logic [55:0] mask, logic [63:0] address, int length, int offset, int min_free);
+    return command({POST_OVERFLOW, 4'($urandom), mask, key}, {16'(min_free), 24'(offset), 24'(length), address}, 2);
+  endfunction
+
+  function automatic command_item hand_back(int context_number, int count, int flush);
+    return command({HAND_BACK, 1'b0, 3'(flush), 56'd0, 8'(context_number), 40'd0, 16'(count)}, '0, 1);
+  endfunction
+
+  function automatic command_item unknown_command(logic [3:0] opcode);
+    return command({opcode, 60'($urandom), random_address()}, '0, 1);
+  endfunction
+
+  // receive with a buffer long enough for the message
+  function automatic command_item receive_for(logic [63:0] word, int length);
+    return post_receive(word, 56'd0, random_address(), length + $urandom_range(40), 16'($urandom));
+  endfunction
+
+  function automatic command_item overflow_for(logic [63:0] word, int length);
+    return post_overflow(word, 56'd0, random_address(), length, 0, 0);
+  endfunction
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic quiesce();
+    int quiet;
+    quiet = 0;
+    while (quiet < QUIET_CYCLES || cycle - last_activity <= QUIET_CYCLES) begin
+      @(posedge clk);
+      if (bench_idle())
+        quiet++;
+      else
+        quiet = 0;
+    end
+  endtask
+
+  task automatic wait_queues(int depth);
+    while (header_queue.size() + command_queue.size() > depth)
+      @(posedge clk);
+  endtask
+
+  task automatic expect_header(message_item item, logic [3:0] kind, logic [3:0] reason, int position);
+    outcome_t result;
+    if (!header_number_of.exists(item.id)) begin
+      fail($sformatf("header %0d was not accepted", item.id));
+      return;
+    end
+    result = model.header_outcomes[header_number_of[item.id]];
+    if (result.kind != kind || (kind == PUNT && result.reason != reason) || (position > 0 && result.position != position))
+      fail($sformatf("scenario outcome of header %0d: type %0d reason %0d position %0d, intended type %0d reason %0d position %0d",
+                     item.id, result.kind, result.reason, result.position, kind, reason, position));
+  endtask
+
+  task automatic expect_command(command_item item, logic [3:0] kind, logic [3:0] reason);
+    outcome_t result;
+    if (!command_number_of.exists(item.id)) begin
+      fail($sformatf("command %0d was not accepted", item.id));
+      return;
+    end
+    result = model.command_outcomes[command_number_of[item.id]];
+    if (result.kind != kind || result.reason != reason)
+      fail($sformatf("scenario outcome of command %0d: type %0d reason %0d, intended type %0d reason %0d",
+                     item.id, result.kind, result.reason, kind, reason));
+  endtask
+
+  task automatic expect_free(int blocks);
+    quiesce();
+    if (model.free_blocks() != blocks)
+      fail($sformatf("scenario left %0d free blocks, intended %0d", model.free_blocks(), blocks));
+    apb_quiet_read(FREE_BLOCKS);
+  endtask
+
+  // RESET PULSES
+  function automatic bit near_apb_edge(realtime t);
+    real phase;
+    phase = t - apb_phase;
+    phase = phase - 5.0 * $floor(phase / 5.0);
+    return phase < 0.05 || phase > 4.95;
+  endfunction
+
+  // Resets are asserted 0.3 ns after a core edge and held exactly RESET_NS, and
+  // moved by a core period when they would meet an APB edge.
+  task automatic reset_pulse(bit core, bit apb, real length = RESET_NS);
+    @(posedge clk);
+    #0.3;
+    while (near_apb_edge($realtime) || near_apb_edge($realtime + length))
+      #(clock_period);
+    if (core)
+      rst_n = 0;
+    if (apb)
+      apb_presetn = 0;
+    #(length);
+    if (core)
+      rst_n = 1;
+    if (apb)
+      apb_presetn = 1;
+    if (core)
+      fork
+        configure_ring(12 + $urandom_range(3));
+      join_none
+  endtask
+
+  // The ring is set up before any header may punt into it, either on a quiet
+  // core or while a short ring holds headers back after a core reset, so the
+  // reference model takes each value when its write starts.
+  task automatic configure_ring(int size);
+    logic [31:0] result;
+    logic [31:0] value;
+    configuring = 1;
+    while ($realtime < core_rise_time + RECOVERY_NS)
+      @(posedge apb_pclk);
+    value = random_word();
+    model.write_register(RING_BASE_LO, value);
+    apb_write(RING_BASE_LO, value);
+    value = random_word();
+    model.write_register(RING_BASE_HI, value);
+    apb_write(RING_BASE_HI, value);
+    value = {28'($urandom), 4'(size)};
+    model.write_register(RING_SIZE, value);
+    apb_write(RING_SIZE, value);
+    apb_read(RING_BASE_LO, result);
+    apb_read(RING_BASE_HI, result);
+    apb_read(RING_SIZE, result);
+    configuring = 0;
+  endtask
+
+  // firmware moves the read pointer after every 64 lines it has seen
+  initial forever begin
+    @(posedge clk);
+    if (ring_reader_on && checking && rst_n && 16'(firmware_wptr - rptr_issued) >= 16'd64) begin
+      rptr_issued = firmware_wptr;
+      apb_write(RING_RPTR, {16'($urandom), firmware_wptr});
+    end
+  end
+
+  task automatic start_run();
+    logic [31:0] result;
+    rst_n = 0;
+    apb_presetn = 0;
+    #20;
+    checking = 1;
+    #45;
+    apb_presetn = 1;
+    @(posedge clk);
+    #0.3;
+    rst_n = 1;
+    wait_cycles(12);
+    apb_read(ID, result);
+    apb_read(CONFIG, result);
+    configure_ring(12 + $urandom_range(3));
+  endtask
+
+  task automatic finish_run();
+    apb_background_on = 0;
+    dma_low_percent = 0;
+    evt_low_percent = 0;
+    dma_pulse = 0;
+    evt_pulse = 0;
+    dma_burst_percent = 0;
+    evt_burst_percent = 0;
+    dma_force_low = 0;
+    evt_force_low = 0;
+    firmware_on = 0;
+    quiesce();
+    while (apb_busy)
+      @(posedge apb_pclk);
+    quiesce();
+    apb_quiet_read(FREE_BLOCKS);
+    apb_quiet_read(RING_WPTR);
+    apb_quiet_read(PUNTED_0);
+    apb_quiet_read(PUNTED_1);
+    apb_quiet_read(HEADER_COUNT);
+    apb_quiet_read(PUNT_COUNT);
+    apb_quiet_read(COMMAND_COUNT);
+    apb_quiet_read(RING_RPTR);
+    apb_quiet_read(ID);
+    apb_quiet_read(CONFIG);
+    if (count_low[0] != model.headers || count_high[0] != model.headers)
+      fail("HEADER_COUNT reads do not add up to the headers accepted");
+    if (count_low[1] != model.punts || count_high[1] != model.punts)
+      fail("PUNT_COUNT reads do not add up to the punts");
+    if (count_low[2] != model.commands || count_high[2] != model.commands)
+      fail("COMMAND_COUNT reads do not add up to the commands accepted");
+    if (headers_total > 0) begin
+      if (latency_samples == 0)
+        fail("no header was measured with both east streams ready");
+      $display("FIGURE latency_cycles %0d", latency_value);
+    end
+    $display("run %s: %0d headers, %0d core resets, %0d cycles", test_name, headers_total, core_resets, cycle);
+    if (!finished) begin
+      finished = 1;
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // WORKLOAD
+  // One receive is posted per header, a few headers ahead, so every match is
+  // among the first positions of its context.
+  task automatic test_workload();
+    message_item item;
+    command_item receives[330];
+    logic [63:0] words[330];
+    int lengths[330];
+    int lead;
+    int total;
+    int first;
+    real per_header;
+    total = 330;
+    first = 60;
+    lead = 6;
+    start_run();
+    ordered = 0;
+    for (int k = 0; k < total + lead; k++) begin
+      if (k < total) begin
+        lengths[k] = $urandom_range(161);
+        words[k] = word_of($urandom_range(CONTEXTS - 1), $urandom_range(16'hFFFF), k);
+        receives[k] = post_receive(words[k], 56'd0, random_address(), lengths[k] + $urandom_range(64), 16'($urandom));
+      end
+      if (k == lead)
+        quiesce();
+      if (k >= lead) begin
+        item = send_word(words[k - lead], lengths[k - lead]);
+        item.after_command = receives[k - lead].id;
+      end
+      wait_queues(2 * lead);
+    end
+    quiesce();
+    foreach (model.header_outcomes[k])
+      if (model.header_outcomes[k].kind != RECEIVE_DONE || model.header_outcomes[k].position > 16)
+        fail($sformatf("workload header %0d did not hit among the first 16 positions", k));
+    per_header = real'(header_accept_cycle[total - 1] - header_accept_cycle[first]) / real'(total - 1 - first);
+    $display("FIGURE cycles_per_header %0.3f", per_header);
+    finish_run();
+  endtask
+
+  // RANDOM TRAFFIC
+  function automatic int random_context();
+    int r;
+    r = $urandom_range(99);
+    if (r < 55)
+      return $urandom_range(5);
+    if (r < 93)
+      return $urandom_range(CONTEXTS - 1);
+    case ($urandom_range(2))
+      0: return CONTEXTS;
+      1: return 100;
+      default: return 255;
+    endcase
+  endfunction
+
+  function automatic logic [55:0] random_mask();
+    case ($urandom_range(9))
+      0, 1: return {24'hFFFFFF, 32'd0};
+      2: return {24'd0, 32'h3};
+      3: return {56{1'b1}};
+      default: return 56'd0;
+    endcase
+  endfunction
+
+  function automatic int random_length();
+    int r;
+    r = $urandom_range(99);
+    if (r < 45)
+      return $urandom_range(64);
+    if (r < 80)
+      return $urandom_range(200, 65);
+    if (r < 95)
+      return $urandom_range(400, 201);
+    return $urandom_range(1100, 401);
+  endfunction
+
+  task automatic random_operation(int header_percent);
+    message_item item;
+    command_item posted;
+    int r;
+    int c;
+    logic [63:0] key;
+    int length;
+    r = $urandom_range(99);
+    c = random_context();
+    key = word_of(c, $urandom_range(3), $urandom_range(7));
+    if (r < header_percent) begin
+      item = send_word(key, random_length());
+      item.idle_before = ($urandom_range(3) == 0) ? $urandom_range(8) : 0;
+      item.lone_cycles = ($urandom_range(9) == 0) ? $urandom_range(3, 1) : 0;
+    end else if (r < header_percent + 35) begin
+      length = $urandom_range(99) < 80 ? $urandom_range(600) : $urandom_range(40);
+      posted = post_receive(key, random_mask(), random_address(), length, 16'($urandom));
+      posted.split = ($urandom_range(7) == 0) ? $urandom_range(3, 1) : 0;
+    end else if (r < header_percent + 45) begin
+      length = $urandom_range(4000);
+      posted = post_overflow(key, random_mask(), random_address(), length,
+                             $urandom_range(9) == 0 ? $urandom_range(length + 100) : $urandom_range(length), $urandom_range(512));
+    end else if (r < header_percent + 48)
+      void'(hand_back(c, (c < CONTEXTS && $urandom_range(1) == 0) ? firmware_punts[c] : $urandom_range(3), $urandom_range(7)));
+    else if (r < header_percent + 50)
+      void'(unknown_command(4'($urandom_range(1) == 0 ? 0 : $urandom_range(15, 4))));
+    else
+      wait_cycles($urandom_range(10));
+    wait_queues(4);
+  endtask
+
+  task automatic test_random();
+    start_run();
+    ordered = 0;
+    firmware_on = 1;
+    firmware_flush = 7;
+    beat_gap_percent = 5;
+    dma_low_percent = 3;
+    evt_low_percent = 3;
+    dma_burst_percent = 2;
+    evt_burst_percent = 2;
+    burst_max = 12;
+    apb_background_on = 1;
+    fork
+      apb_background();
+    join_none
+    for (int i = 0; i < 350; i++)
+      random_operation(45);
+
+    // the ring moves only while the core is quiet
+    apb_background_on = 0;
+    quiesce();
+    configure_ring(12 + $urandom_range(3));
+    apb_background_on = 1;
+    fork
+      apb_background();
+    join_none
+    for (int i = 0; i < 350; i++)
+      random_operation(45);
+    finish_run();
+  endtask
+
+  // BACK-PRESSURE
+  task automatic test_stalls();
+    start_run();
+    ordered = 0;
+    firmware_on = 1;
+    firmware_flush = 7;
+    for (int i = 0; i < 80; i++)
+      random_operation(50);
+    quiesce();
+
+    // single-cycle stalls
+    dma_pulse = 3;
+    evt_pulse = 3;
+    for (int i = 0; i < 150; i++)
+      random_operation(50);
+    dma_pulse = 0;
+    evt_pulse = 0;
+
+    // random stalls
+    dma_low_percent = 30;
+    evt_low_percent = 30;
+    for (int i = 0; i < 150; i++)
+      random_operation(50);
+    dma_low_percent = 0;
+    evt_low_percent = 0;
+
+    // bursts and one long stall of each stream
+    dma_burst_percent = 40;
+    evt_burst_percent = 40;
+    burst_max = 30;
+    for (int i = 0; i < 100; i++)
+      random_operation(50);
+    dma_burst_percent = 0;
+    evt_burst_percent = 0;
+    for (int i = 0; i < 8; i++)
+      random_operation(50);
+    dma_force_low = 1;
+    wait_cycles(150);
+    dma_force_low = 0;
+    for (int i = 0; i < 8; i++)
+      random_operation(50);
+    evt_force_low = 1;
+    wait_cycles(150);
+    evt_force_low = 0;
+    finish_run();
+  endtask
+
+  // SEARCH WINDOW
+  task automatic fill_receives(int c, int count, int tag_base);
+    for (int i = 0; i < count; i++)
+      void'(receive_for(word_of(c, 0, tag_base + i), 64));
+  endtask
+
+  task automatic fill_overflow(int c, int count, int tag_base, int match_at);
+    for (int i = 0; i < count; i++)
+      void'(overflow_for(word_of(c, 0, i == match_at ? 7777 : tag_base + i), 100000));
+  endtask
+
+  task automatic test_window();
+    message_item hit_14;
+    message_item hit_16;
+    message_item hit_20_overflow;
+    message_item hit_20_priority;
+    message_item punt_21;
+    message_item punt_21_partial;
+    message_item ended;
+    message_item hit_16_priority;
+    message_item hit_13;
+    message_item overflow_only_20;
+    message_item overflow_only_21;
+    message_item dead_20;
+    message_item dead_16;
+    message_item dead_21;
+    start_run();
+    ordered = 1;
+
+    // lists
+    fill_receives(1, 13, 100);
+    fill_overflow(1, 4, 200, 0);
+    fill_receives(2, 13, 100);
+    fill_overflow(2, 4, 200, 2);
+    fill_receives(3, 16, 100);
+    fill_overflow(3, 4, 200, 3);
+    fill_receives(4, 19, 100);
+    void'(receive_for(word_of(4, 0, 7777), 64));
+    fill_receives(5, 20, 100);
+    fill_overflow(5, 1, 200, 0);
+    fill_receives(6, 13, 100);
+    fill_overflow(6, 8, 200, 7);
+    fill_receives(7, 13, 100);
+    fill_overflow(7, 4, 200, -1);
+    fill_receives(8, 15, 100);
+    void'(receive_for(word_of(8, 0, 7777), 64));
+    fill_receives(10, 12, 100);
+    void'(receive_for(word_of(10, 0, 7777), 64));
+    fill_overflow(11, 20, 200, 19);
+    fill_overflow(12, 21, 300, 20);
+
+    // headers back to back
+    hit_14 = send(1, 0, 7777, 40);
+    hit_16 = send(2, 0, 7777, 161);
+    hit_20_overflow = send(3, 0, 7777, 0);
+    hit_20_priority = send(4, 0, 7777, 1);
+    punt_21 = send(5, 0, 7777, 100);
+    punt_21_partial = send(6, 0, 7777, 33);
+    ended = send(7, 0, 7777, 64);
+    hit_16_priority = send(8, 0, 7777, 150);
+    hit_13 = send(10, 0, 7777, 31);
+    overflow_only_20 = send(11, 0, 7777, 90);
+    overflow_only_21 = send(12, 0, 7777, 90);
+    quiesce();
+    expect_header(hit_14, UNEXPECTED_LANDED, 0, 14);
+    expect_header(hit_16, UNEXPECTED_LANDED, 0, 16);
+    expect_header(hit_20_overflow, UNEXPECTED_LANDED, 0, 20);
+    expect_header(hit_20_priority, RECEIVE_DONE, 0, 20);
+    expect_header(punt_21, PUNT, REASON_CHAIN_CONTINUES, 0);
+    expect_header(punt_21_partial, PUNT, REASON_CHAIN_CONTINUES, 0);
+    expect_header(ended, PUNT, REASON_LISTS_ENDED, 0);
+    expect_header(hit_16_priority, RECEIVE_DONE, 0, 16);
+    expect_header(hit_13, RECEIVE_DONE, 0, 13);
+    expect_header(overflow_only_20, UNEXPECTED_LANDED, 0, 20);
+    expect_header(overflow_only_21, PUNT, REASON_CHAIN_CONTINUES, 0);
+    check_state();
+
+    // consumed positions in a middle block still count
+    fill_receives(9, 12, 200);
+    for (int t = 204; t < 208; t++)
+      void'(send(9, 0, t, 8));
+    fill_receives(9, 8, 212);
+    dead_20 = send(9, 0, 219, 70);
+    dead_16 = send(9, 0, 215, 70);
+    fill_receives(9, 4, 220);
+    dead_21 = send(9, 0, 223, 70);
+    quiesce();
+    expect_header(dead_20, RECEIVE_DONE, 0, 20);
+    expect_header(dead_16, RECEIVE_DONE, 0, 16);
+    expect_header(dead_21, PUNT, REASON_CHAIN_CONTINUES, 0);
+
+    // hand back with every list emptied
+    void'(hand_back(5, 1, 7));
+    void'(hand_back(6, 1, 7));
+    void'(hand_back(7, 1, 7));
+    void'(hand_back(9, 1, 7));
+    void'(hand_back(12, 1, 7));
+    check_state();
+    void'(receive_for(word_of(5, 0, 1), 20));
+    void'(send(5, 0, 1, 20));
+    finish_run();
+  endtask
+
+  // ORDER OF HEADERS, HAND-BACKS AND POSTS
+  task automatic test_order();
+    message_item first;
+    message_item second;
+    message_item third;
+    message_item searched;
+    message_item items[8];
+    command_item stale;
+    command_item taken;
+    command_item found;
+    start_run();
+    ordered = 1;
+
+    // back-to-back headers with the first punted
+    void'(receive_for(word_of(10, 0, 2), 100));
+    first = send(10, 0, 1, 10);
+    second = send(10, 0, 2, 10);
+    third = send(10, 0, 3, 10);
+    stale = hand_back(10, 1, 0);
+    taken = hand_back(10, 3, 0);
+    searched = send(10, 0, 2, 10);
+    quiesce();
+    expect_header(first, PUNT, REASON_LISTS_ENDED, 0);
+    expect_header(second, PUNT, REASON_PUNTED, 0);
+    expect_header(third, PUNT, REASON_PUNTED, 0);
+    expect_command(stale, HAND_BACK_DONE, 0);
+    expect_command(taken, HAND_BACK_DONE, 1);
+    expect_header(searched, RECEIVE_DONE, 0, 1);
+
+    // a hand-back offered in the same cycle as a header of its context
+    for (int i = 0; i < 6; i++) begin
+      void'(send(11, 0, 9, 10));
+      quiesce();
+      ordered = 0;
+      void'(hand_back(11, model.punt_count[11], 0));
+      void'(receive_for(word_of(11, 0, 9), 10));
+      void'(send(11, 0, 9, 10));
+      quiesce();
+      ordered = 1;
+      if (model.punted[11])
+        void'(hand_back(11, model.punt_count[11], 7));
+      quiesce();
+    end
+
+    // a header right after the previous one released its head block
+    fill_receives(12, 5, 0);
+    for (int t = 0; t < 5; t++)
+      items[t] = send(12, 0, t, 20);
+    quiesce();
+    expect_header(items[4], RECEIVE_DONE, 0, 1);
+    check_state();
+
+    // the 20th and 16th positions right after the head block emptied
+    fill_receives(13, 4, 0);
+    for (int t = 0; t < 3; t++)
+      void'(send(13, 0, t, 20));
+    fill_receives(13, 20, 4);
+    quiesce();
+    items[0] = send(13, 0, 3, 20);
+    items[1] = send(13, 0, 23, 20);
+    items[2] = send(13, 0, 19, 20);
+    quiesce();
+    expect_header(items[1], RECEIVE_DONE, 0, 20);
+    expect_header(items[2], RECEIVE_DONE, 0, 16);
+
+    // a block released and taken again at once
+    fill_receives(14, 5, 0);
+    for (int t = 0; t < 3; t++)
+      void'(send(14, 0, t, 20));
+    quiesce();
+    items[0] = send(14, 0, 3, 20);
+    void'(receive_for(word_of(15, 0, 1), 20));
+    void'(receive_for(word_of(14, 0, 9), 20));
+    items[1] = send(14, 0, 4, 20);
+    items[2] = send(14, 0, 9, 20);
+    items[3] = send(15, 0, 1, 20);
+    quiesce();
+    expect_header(items[1], RECEIVE_DONE, 0, 1);
+    expect_header(items[2], RECEIVE_DONE, 0, 2);
+    expect_header(items[3], RECEIVE_DONE, 0, 1);
+
+    // posts that skip the search at the header rate
+    ordered = 0;
+    for (int k = 0; k < 60; k++) begin
+      command_item posted;
+      message_item item;
+      int c;
+      c = 16 + k % 4;
+      if (k % 3 == 0)
+        posted = post_overflow(word_of(c, 0, 500 + k), 56'd0, random_address(), 100, 0, 0);
+      else
+        posted = receive_for(word_of(c, 0, 500 + k), 100);
+      item = send(c, 0, 500 + k, $urandom_range(100));
+      item.after_command = posted.id;
+      while (k - int'(headers_total) >= 4)
+        @(posedge clk);
+    end
+    quiesce();
+
+    // an unexpected append in flight when a receive is posted
+    for (int k = 0; k < 8; k++) begin
+      message_item item;
+      void'(overflow_for(word_of(20, 0, 600 + k), 2000));
+      quiesce();
+      ordered = (k % 2 == 0);
+      item = send(20, 0, 600 + k, 20 + 30 * k);
+      found = receive_for(word_of(20, 0, 600 + k), 400);
+      if (k % 2 == 0)
+        found.after_header = item.id;
+      ordered = 1;
+      quiesce();
+    end
+
+    // two headers on one overflow entry
+    void'(post_overflow(word_of(21, 0, 1), 56'd0, random_address(), 300, 0, 100));
+    items[0] = send(21, 0, 1, 150);
+    items[1] = send(21, 0, 1, 100);
+    items[2] = send(21, 0, 1, 10);
+    quiesce();
+    expect_header(items[0], UNEXPECTED_LANDED, 0, 1);
+    expect_header(items[1], UNEXPECTED_LANDED, 0, 1);
+    expect_header(items[2], PUNT, REASON_LISTS_ENDED, 0);
+    check_state();
+    finish_run();
+  endtask
+
+  // MESSAGE LENGTHS AND OFFSETS
+  task automatic test_lengths();
+    message_item item;
+    command_item posted;
+    logic [63:0] base;
+    int length;
+    longint total_before_ring;
+    start_run();
+    configure_ring(12);
+    ordered = 0;
+
+    // back-to-back messages of 160 to 192 bytes at host offsets 0 and 31
+    for (int k = 0; k < 66; k++) begin
+      length = 160 + (k / 2) % 33;
+      base = {random_address()} & ~64'h1F;
+      posted = post_receive(word_of(k % 8, 0, k), 56'd0, base + ((k % 2 == 1) ? 64'd31 : 64'd0), 256, 16'(k));
+      item = send(k % 8, 0, k, length);
+      item.after_command = posted.id;
+      while (k - int'(headers_total) >= 4)
+        @(posedge clk);
+    end
+    quiesce();
+    ordered = 1;
+
+    // zero and one byte, as receives, overflow landings and punts
+    for (int k = 0; k < 4; k++) begin
+      base = random_address();
+      void'(post_receive(word_of(9, 0, k), 56'd0, base, 100, 16'(k)));
+      item = send(9, 0, k, k % 2);
+      void'(post_overflow(word_of(10, 0, k), 56'd0, base, 1000, 31 * k, 0));
+      item = send(10, 0, k, k % 2);
+    end
+    void'(send(11, 0, 1, 0));
+    void'(send(11, 0, 2, 1));
+    quiesce();
+    void'(hand_back(11, 2, 7));
+
+    // truncation of receives and overflow buffers
+    void'(post_receive(word_of(12, 0, 1), 56'd0, random_address(), 37, 16'h1234));
+    item = send(12, 0, 1, 100);
+    void'(post_receive(word_of(12, 0, 2), 56'd0, random_address(), 0, 16'h2345));
+    item = send(12, 0, 2, 50);
+    void'(post_overflow(word_of(13, 0, 1), 56'd0, random_address(), 200, 150, 0));
+    item = send(13, 0, 1, 100);
+    void'(post_overflow(word_of(13, 0, 2), 56'd0, random_address(), 200, 200, 0));
+    item = send(13, 0, 2, 20);
+    void'(post_overflow(word_of(13, 0, 3), 56'd0, random_address(), 200, 260, 0));
+    item = send(13, 0, 3, 20);
+    void'(post_overflow(word_of(13, 0, 4), 56'd0, random_address(), 1000, 0, 300));
+    for (int k = 0; k < 4; k++)
+      void'(send(13, 0, 4, 230));
+    quiesce();
+
+    // long messages, and punts that wrap the ring
+    void'(post_overflow(word_of(14, 0, 1), 56'd0, random_address(), 5000, 3, 0));
+    void'(send(14, 0, 1, 1024));
+    void'(post_receive(word_of(14, 0, 2), 56'd0, random_address(), 2000, 16'h1));
+    void'(send(14, 0, 2, 1100));
+    for (int k = 0; k < 6; k++)
+      void'(send(15, 0, k, 50 + 97 * k));
+    quiesce();
+    void'(hand_back(15, 6, 7));
+    check_state();
+
+    // a full ring holds headers back until firmware reads it, and then wraps
+    ring_reader_on = 0;
+    total_before_ring = headers_total;
+    for (int k = 0; k < 130; k++)
+      void'(send(16, 0, k, 1100));
+    wait_cycles(2800);
+    if (headers_total - total_before_ring >= 130 - 1)
+      fail("headers kept going with the ring full");
+    ring_reader_on = 1;
+    quiesce();
+    void'(hand_back(16, 130, 7));
+    check_state();
+    finish_run();
+  endtask
+
+  // BLOCK RELEASE AND AN EMPTY POOL
+  task automatic test_blocks();
+    message_item item;
+    command_item refused;
+    command_item overflow_refused;
+    command_item room;
+    int consume_order[12] = '{7, 6, 5, 4, 9, 11, 8, 10, 1, 3, 2, 0};
+    int c;
+    start_run();
+    ordered = 1;
+
+    // middle blocks emptied at the header rate before the head
+    fill_receives(1, 20, 0);
+    quiesce();
+    foreach (consume_order[i])
+      void'(send(1, 0, consume_order[i], 20));
+    expect_free(256 - 2);
+
+    // chain A B C D with one live entry left in B and in C
+    fill_receives(2, 16, 0);
+    for (int t = 4; t < 7; t++)
+      void'(send(2, 0, t, 8));
+    for (int t = 8; t < 11; t++)
+      void'(send(2, 0, t, 8));
+    quiesce();
+    void'(send(2, 0, 7, 8));
+    void'(send(2, 0, 11, 8));
+    expect_free(256 - 2 - 4);
+    for (int t = 0; t < 4; t++)
+      void'(send(2, 0, t, 8));
+    expect_free(256 - 2 - 1);
+    for (int t = 12; t < 16; t++)
+      void'(send(2, 0, t, 8));
+    expect_free(256 - 2);
+
+    // release stops after the first four blocks read
+    fill_receives(3, 24, 0);
+    for (int t = 4; t < 20; t++)
+      void'(send(3, 0, t, 8));
+    quiesce();
+    for (int t = 0; t < 4; t++)
+      void'(send(3, 0, t, 8));
+    expect_free(256 - 2 - 2);
+    void'(send(3, 0, 20, 8));
+    expect_free(256 - 2 - 1);
+    for (int t = 21; t < 24; t++)
+      void'(send(3, 0, t, 8));
+    expect_free(256 - 2);
+
+    // Overflow entries released by their minimum free space leave their block
+    // in the list until the next search reads it.
+    for (int k = 0; k < 8; k++)
+      void'(post_overflow(word_of(4, 0, k), 56'd0, random_address(), 100, 0, 60));
+    for (int k = 0; k < 8; k++) begin
+      item = send(4, 0, k, 50);
+    end
+    expect_free(256 - 2 - 3);
+    expect_header(item, UNEXPECTED_LANDED, 0, 4);
+
+    // unexpected messages found out of order
+    for (int k = 0; k < 8; k++) begin
+      item = send(4, 0, 100 + k, 10);
+    end
+    quiesce();
+    for (int k = 0; k < 8; k++)
+      void'(overflow_for(word_of(5, 0, k), 1000));
+    for (int k = 0; k < 8; k++)
+      void'(send(5, 0, k, 30));
+    for (int k = 7; k >= 0; k--)
+      void'(receive_for(word_of(5, 0, k), 30));
+    check_state();
+    void'(hand_back(4, 8, 7));
+    void'(hand_back(5, 0, 7));
+
+    // a receive refused while the unexpected list continues past five blocks
+    void'(post_overflow(word_of(29, 0, 0), {56{1'b1}}, random_address(), 100000, 0, 0));
+    for (int k = 0; k < 24; k++)
+      void'(send(29, 1, k, 8));
+    refused = receive_for(word_of(29, 1, 23), 8);
+    item = send(29, 0, 0, 8);
+    room = receive_for(word_of(29, 1, 2), 8);
+    quiesce();
+    expect_command(refused, POST_REFUSED, REASON_UNEXPECTED_CONTINUES);
+    expect_command(room, UNEXPECTED_FOUND, 0);
+
+    // an empty pool
+    quiesce();
+    void'(post_overflow(word_of(6, 0, 1), 56'd0, random_address(), 100000, 0, 0));
+    void'(receive_for(word_of(30, 0, 1), 10));
+    c = 7;
+    quiesce();
+    ordered = 0;
+    while (model.free_blocks() > 0) begin
+      void'(receive_for(word_of(c, 0, 9000 + model.list_length(c, PRIORITY_LIST)), 10));
+      wait_queues(2);
+      if (model.list_length(c, PRIORITY_LIST) >= 200)
+        c++;
+    end
+    quiesce();
+    ordered = 1;
+    while (model.list_length(c, PRIORITY_LIST) % 4 != 0) begin
+      void'(receive_for(word_of(c, 0, 9000 + model.list_length(c, PRIORITY_LIST)), 10));
+      quiesce();
+    end
+    item = send(6, 0, 1, 40);
+    refused = receive_for(word_of(c, 0, 1), 10);
+    overflow_refused = post_overflow(word_of(31, 0, 1), 56'd0, random_address(), 10, 0, 0);
+    room = receive_for(word_of(30, 0, 2), 10);
+    quiesce();
+    expect_header(item, PUNT, REASON_POOL_EMPTY, 0);
+    expect_command(refused, POST_REFUSED, REASON_POOL_EMPTY);
+    expect_command(overflow_refused, POST_REFUSED, REASON_POOL_EMPTY);
+    expect_command(room, 0, 0);
+    apb_quiet_read(FREE_BLOCKS);
+
+    // hand every list back and land the header again
+    void'(hand_back(6, 1, 0));
+    for (int k = 7; k <= c; k++) begin
+      void'(send(k, 0, 1, 10));
+      void'(hand_back(k, 1, 7));
+    end
+    item = send(6, 0, 1, 40);
+    quiesce();
+    expect_header(item, UNEXPECTED_LANDED, 0, 1);
+    check_state();
+    finish_run();
+  endtask
+
+  // EVENTS
+  task automatic test_events();
+    message_item item;
+    command_item found;
+    start_run();
+
+    // a long unexpected message found while it is still being written
+    for (int k = 0; k < 4; k++) begin
+      ordered = 1;
+      void'(overflow_for(word_of(1, 0, k), 5000));
+      quiesce();
+      ordered = 0;
+      item = send(1, 0, k, 1024);
+      found = receive_for(word_of(1, 0, k), 1024);
+      found.after_header = (k == 3) ? -1 : item.id;
+      found.idle_before = (k == 3) ? 0 : 2 * k;
+      if (k == 2)
+        dma_pulse = 2;
+      quiesce();
+      dma_pulse = 0;
+    end
+
+    // receives of long messages with the DMA stream stalled
+    ordered = 0;
+    dma_low_percent = 40;
+    for (int k = 0; k < 12; k++) begin
+      command_item posted;
+      posted = receive_for(word_of(2, 0, k), 600);
+      item = send(2, 0, k, 300 + 60 * k);
+      item.after_command = posted.id;
+      void'(unknown_command(4'd9));
+    end
+    quiesce();
+    dma_low_percent = 0;
+
+    // a full event queue
+    evt_force_low = 1;
+    for (int k = 0; k < 40; k++) begin
+      command_item posted;
+      posted = receive_for(word_of(3, 0, k), 100);
+      item = send(3, 0, k, 100);
+      item.after_command = posted.id;
+      if (k % 4 == 0)
+        void'(unknown_command(4'd15));
+    end
+    wait_cycles(600);
+    evt_force_low = 0;
+    quiesce();
+
+    // both streams stalled in turn
+    for (int k = 0; k < 30; k++) begin
+      command_item posted;
+      posted = receive_for(word_of(4, 0, k), 200);
+      item = send(4, 0, k, 200);
+      item.after_command = posted.id;
+    end
+    dma_force_low = 1;
+    wait_cycles(100);
+    evt_force_low = 1;
+    dma_force_low = 0;
+    wait_cycles(100);
+    evt_force_low = 0;
+    finish_run();
+  endtask
+
+  // RESETS
+  task automatic background_pairs(int count);
+    message_item item;
+    command_item posted;
+    int length;
+    logic [63:0] word;
+    for (int k = 0; k < count; k++) begin
+      length = $urandom_range(200);
+      word = word_of($urandom_range(7), 0, k);
+      posted = receive_for(word, length);
+      item = send_word(word, length);
+      item.after_command = posted.id;
+      wait_queues(4);
+    end
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] result;
+    bit error;
+    bit completed;
+    start_run();
+    ordered = 0;
+    firmware_on = 1;
+    firmware_flush = 7;
+
+    // core reset alone in mid-traffic with valid held across it
+    background_pairs(40);
+    for (int i = 0; i < 500 && h_state != H_OFFER; i++)
+      @(posedge clk);
+    fork
+      reset_pulse(1, 0);
+      apb_read(HEADER_COUNT, result);
+    join
+    background_pairs(10);
+    for (int i = 0; i < 500 && !(h_state == H_OFFER && c_state == C_BEAT0); i++)
+      @(posedge clk);
+    reset_pulse(1, 0);
+    apb_access(0, HEADER_COUNT, 0, result, error, completed, 1);
+    background_pairs(30);
+    quiesce();
+    check_state();
+
+    // DMA stalled through a core reset
+    background_pairs(20);
+    dma_force_low = 1;
+    wait_cycles(40);
+    reset_pulse(1, 0);
+    wait_cycles(20);
+    dma_force_low = 0;
+    background_pairs(20);
+    quiesce();
+
+    // APB reset alone in mid-traffic
+    fork
+      background_pairs(60);
+      begin
+        apb_read(HEADER_COUNT, result);
+        fork
+          apb_read(PUNT_COUNT, result);
+          begin
+            wait_cycles(30);
+            reset_pulse(0, 1);
+            apb_access(0, COMMAND_COUNT, 0, result, error, completed, 1);
+          end
+        join
+      end
+    join
+    quiesce();
+    check_state();
+
+    // both together
+    background_pairs(20);
+    fork
+      reset_pulse(1, 1);
+      apb_read(COMMAND_COUNT, result);
+    join
+    background_pairs(10);
+    reset_pulse(1, 1);
+    apb_access(0, RING_BASE_LO, 0, result, error, completed, 1);
+    background_pairs(20);
+    quiesce();
+
+    // resets at the minimum length from random states
+    for (int i = 0; i < 9; i++) begin
+      dma_low_percent = $urandom_range(1) * 20;
+      evt_low_percent = $urandom_range(1) * 20;
+      fork
+        begin
+          for (int k = 0; k < 30; k++)
+            random_operation(50);
+        end
+        begin
+          wait_cycles($urandom_range(400, 50));
+          fork
+            reset_pulse(i % 3 != 1, i % 3 != 0);
+            if ($urandom_range(1))
+              apb_read(12'(4 * $urandom_range(11)), result);
+          join
+        end
+      join
+      dma_low_percent = 0;
+      evt_low_percent = 0;
+      quiesce();
+      check_state();
+    end
+    finish_run();
+  endtask
+
+  // RESETS DURING REGISTER BRIDGE TRANSFERS
+  task automatic bridge_case(int kind, bit write, int step);
+    logic [31:0] result;
+    logic [31:0] value;
+    realtime first_edge;
+    real offset;
+    bit error;
+    bit completed;
+    while (configuring || apb_busy)
+      @(posedge apb_pclk);
+    offset = 3.7 * step;
+    offset = offset - 10.0 * $floor(offset / 10.0);
+    fork
+      begin
+        if (write)
+          apb_write(RING_BASE_LO, random_word());
+        else
+          apb_read(HEADER_COUNT, result);
+      end
+      begin
+        @(posedge apb_pclk);
+        first_edge = $realtime;
+        while ($realtime < first_edge + 10.0 * step + offset - clock_period)
+          @(posedge clk);
+        reset_pulse(kind != 1, kind != 0);
+      end
+    join
+    value = random_word();
+    if (write)
+      apb_access(1, RING_BASE_LO, value, result, error, completed, 1);
+    else
+      apb_access(0, HEADER_COUNT, 0, result, error, completed, 1);
+    apb_read(write ? RING_BASE_LO : HEADER_COUNT, result);
+  endtask
+
+  task automatic test_bridge();
+    logic [31:0] result;
+    realtime start;
+    int steps;
+    start_run();
+    ring_reader_on = 0;
+    ordered = 0;
+    firmware_on = 1;
+    firmware_flush = 7;
+
+    // length of one transfer in apb_pclk cycles
+    @(posedge apb_pclk);
+    start = $realtime;
+    apb_read(ID, result);
+    steps = int'(($realtime - start) / 10.0) + 1;
+    // RC reads with headers flowing, so that a repeated clear loses counts
+    pairs_on = 1;
+    fork
+      while (pairs_on)
+        background_pairs(1);
+    join_none
+    for (int kind = 0; kind < 3; kind++)
+      for (int step = 0; step < steps; step++)
+        bridge_case(kind, 0, step);
+    pairs_on = 0;
+
+    // Ring writes wait for a quiet core, because a punt may see a ring write
+    // at any point of its transfer.
+    quiesce();
+    for (int kind = 0; kind < 3; kind++)
+      for (int step = 0; step < steps; step++)
+        bridge_case(kind, 1, step);
+    finish_run();
+  endtask
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    for (int c = 0; c < CONTEXTS; c++) begin
+      firmware_punts[c] = 0;
+      firmware_pending[c] = 0;
+    end
+    for (int i = 0; i < 3; i++) begin
+      count_low[i] = 0;
+      count_high[i] = 0;
+      count_pending_limit[i] = -1;
+    end
+    for (int i = 0; i < 4; i++) begin
+      ring_alternative_valid[i] = 0;
+      ring_alternative[i] = 0;
+    end
+    model = new;
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "stalls": test_stalls();
+      "window": test_window();
+      "order": test_order();
+      "lengths": test_lengths();
+      "blocks": test_blocks();
+      "events": test_events();
+      "resets": test_resets();
+      "bridge": test_bridge();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  end
+
+endmodule
