@@ -286,3 +286,22 @@ Sign-off levels
 ---------------
 
 The block is one flat level. Sign-off times it whole, so there is no flat-timing script between levels and no timing model of a lower level.
+
+Floorplan
+---------
+
+The data flows west to east, so the floorplan follows it. The die is 1.5 times as tall as it is wide, with west and east as the long edges. Its size is derived from the netlist after the scan swap, so that cells, taps and macros fill 53% of the core with a core margin of 2.16 um. For the RTL of 2026-12-23 that gives a die of 163.94 by 245.16 um and a core of 38,444 um2 (run place-01). The outline is fixed at RTL freeze, which has not been declared yet.
+
+From west to east the floorplan holds:
+
+- a west strip of 25 um with the header and payload capture and the context table, because the context step follows the capture directly,
+- the key cluster, whose four banks form two mirrored pairs facing each other across a 15 um pin channel, one pair flush with the north core edge and one with the south,
+- a 15 um gap between the clusters, where ``clk`` and ``rst_n`` enter from the north edge, so the clock root stands beside its pin and no macro lies under it,
+- the descriptor cluster, laid out the same way,
+- an east strip of 30 um with the aligner and the DMA, event and command registers.
+
+A fakeram has all its pins on its west edge. The west macro of each pair is mirrored about the y axis, so both face the channel, and the upper pair is flipped about the x axis, so the address, enable and clock pins of all four lie at the band's edge while the read data pins lie at the far ends. A 70 um band across the middle carries the walker, the matcher's hit logic, the slot valid bits, the scheduler and the payload line, and the link macro stands in it at the mouth of the key channels. The plan's 10 um cluster gap became 15 um, because every strip, gap and band must be at least 15 um wide for its rows to get taps.
+
+The macros are found by master and instance name and placed by script (``flow/kofu_tme/floorplan.tcl``). Pins are placed by prefix: ``hdr_`` and ``pay_`` on the west edge, ``cmd_``, ``dma_`` and ``evt_`` on the east, ``apb_`` and ``scan_`` on the north.
+
+Signals route on M1 to M7. Power uses M8 and M9 only, with straps on M9 over the whole core and on M8 over the macros, and via stacks down to the M1 and M2 rails and to the macros' M4 supply pins. The block's supply pins are its M9 straps. Full-width M8 straps run parallel to the rails and cut off the rails beneath them, so M8 is used only over the macros.

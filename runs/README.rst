@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is at SS in ``func`` mode with OCV, aging and uncertainty in, on estimated wires. A record of each run that decided something is beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - synth-01
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - 50,015
+     - not placed
+     - ``synth-01.rst``
+   * - place-01
+     - detailed placement
+     - -2,148
+     - -17,990
+     - not timed
+     - not routed
+     - not routed
+     - 74,106
+     - 22,104 cells, 57.5% utilization
+     - ``place-01.rst``

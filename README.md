@@ -1,0 +1,46 @@
+# Kofu-TME
+
+Kofu-TME is the receive-side tag-matching engine of a dual-port 200G HPC NIC, one engine per port. It matches each incoming message header against the receives that the host has posted, four entries a cycle through four key banks, lands the payload in host memory through 256-bit DMA writes aligned to the host offset, and reports completions as events. Unmatched eager messages land in overflow buffers and wait on an unexpected list, and headers whose match lies too deep go to firmware. The block `kofu_tme` is closed as one flat level on ASAP7 at 900 MHz in the slow corner with a long-life grade (end-of-life aging derate, tighter transitions, clock trunks on M6 and M7). It holds nine SRAM macros and about 50,000 cells.
+
+<img src="runs/place-01.png" width="200" alt="placed kofu_tme">
+
+The block is not signed off. The RTL, testbench, models, constraints and the flow through placement are in place. Placed timing, the clock tree, routing and the sign-off run in both modes are the open work.
+
+## Targets
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock | 900 MHz (1.111 ns) at SS | WNS -2,148 ps after placement | `runs/place-01.rst` |
+| Latency, first header flit to first DMA write | at most 16 cycles, fixed | 14 cycles for every header | bench, every run that passes headers |
+| Header rate, matches in the first 16 positions | at most 6.0 cycles a header | BENCH_RATE | bench `test=workload` |
+| Cells | about 50,000 | 50,015 after synthesis at `CONTEXTS` 32 | `runs/synth-01.rst` |
+| Outline | 1.5 times as tall as wide | 163.94 by 245.16 um (1.495) | `runs/place-01.rst` |
+| Starting utilization | 53% | 53.0% at the floorplan, 57.5% placed | `runs/place-01.rst` |
+| SLVT share of instances | at most 35% | 0.5% placed | `runs/place-01.rst` |
+| Maximum transition | 75 ps data, 50 ps clock | not yet measured on a routed block | none |
+| Clock trunks on M6 and M7 | every clock net above the final buffer level | no clock tree yet | none |
+| Static IR drop | 3% per rail, SRAMs at 3 mW | not yet run | none |
+| Matching rules | no error in the Murphi models | no error found | `runs/model-01.rst` |
+
+## Layout of the repository
+
+| Path | Content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, file list in `rtl/files.f` |
+| `tb/` | the self-checking testbench and its reference model |
+| `model/` | Murphi models of the matching rules |
+| `constraints/` | `func.sdc` and `shift.sdc` |
+| `grade/` | the aging, transition and clock-trunk changes applied to a copy of the kit |
+| `flow/` | the Tcl flow library and the block's setup, floorplan, clock and ECO files |
+| `scripts/` | the project's own checks of the floorplan, constraints, cells and Vt mix |
+| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `doc/` | specification, interface, design review |
+| `runs/` | the table of runs and their records |
+
+## Use
+
+The project needs the `signoff` command of this machine, which is the project's sign-off, along with OpenROAD, Yosys, Verilator and Icarus. `make synth`, `make floorplan` and `make place` build the stages in `build/` (a database after each, rebuilt when the content of its inputs changes). `make model` runs the Murphi models (Debian package rumur).
+
+The test command is `make ci`. It runs `signoff run signoff/kofu_tme.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan and constraint checks, `signoff run --early` on the placed database, and the checks of the project's own scripts on bad inputs. `.ci/run` calls it.
+
+Open items stand in `signoff/pending` with their figures.
