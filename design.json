@@ -60,14 +60,15 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=stalls",
+      "+test=random +seed=3",
+      "+test=stalls +seed=4",
       "+test=window",
       "+test=order",
       "+test=lengths",
       "+test=blocks",
       "+test=events",
-      "+test=resets",
-      "+test=bridge"
+      "+test=resets +seed=5",
+      "+test=bridge +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

@@ -13,7 +13,11 @@ module kofu_tme_tb;
   localparam int APB_TIMEOUT = 200;       // apb_pclk cycles
   localparam int STALL_LIMIT = 5000;      // cycles without a transfer while work is pending
   localparam real RESET_NS = 40.0;
-  localparam real RECOVERY_NS = 60.0;     // after rst_n rises an access may still see the core in reset
+  localparam real SYNC_NS = 30.0;         // the APB side sees a core reset edge up to three apb_pclk later
+  localparam int SLOT = 6;
+  localparam int GUARD_LINES = 2049;      // ring lines of a 65,535-byte message
+  localparam int FREE_DELAY = 12;         // cycles freed ring lines take to reach the guard
+  localparam int DECIDE_MARGIN = 4;       // cycles before acceptance in which a ring write may already apply
   localparam int BRIDGE_MARGIN = 16;      // core cycles after apb_presetn falls in which a held access may land
 
   // ITEMS
@@ -277,6 +281,24 @@ module kofu_tme_tb;
   logic [31:0] ring_alternative[4];
   bit      configuring = 0;
 
+  // Ring settings, each possibly in effect from the start of its write until
+  // the next write of the same register has completed.
+  typedef struct {
+    int          index;
+    logic [31:0] value;
+    longint      from_cycle;
+    longint      until_cycle;
+  } ring_setting_t;
+
+  localparam longint FOREVER = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  ring_setting_t ring_history[$];
+  logic [58:0]   punt_bases[$];             // candidates for the punt being written
+  int            punt_sizes[$];
+  bit [15:0]     punt_sizes_of[longint];    // sizes a punt's writes allow, by serial of its last write
+  bit            slot_known = 0;
+  longint        slot_cycle = 0;
+
   // firmware reading the ring
   bit          ring_reader_on = 1;
   logic [15:0] firmware_wptr = 0;   // ring lines of the PUNT events seen
@@ -338,6 +360,8 @@ module kofu_tme_tb;
     end
     for (int i = 0; i < 4; i++)
       ring_alternative_valid[i] = 0;
+    ring_reset_history();
+    slot_known = 0;
     for (int c = 0; c < CONTEXTS; c++) begin
       firmware_punts[c] = 0;
       firmware_pending[c] = 0;
@@ -377,6 +401,12 @@ module kofu_tme_tb;
     end
     if (!checking)
       return;
+    if (hdr_ready) begin
+      if (slot_known && (cycle - slot_cycle) % SLOT != 0)
+        fail($sformatf("hdr_ready high %0d cycles after the slot start at cycle %0d", cycle - slot_cycle, slot_cycle));
+      slot_known = 1;
+      slot_cycle = cycle;
+    end
     monitor_east();
     monitor_west();
     monitor_command();
@@ -418,6 +448,8 @@ module kofu_tme_tb;
         fail($sformatf("event with none expected: %s", event_text(evt_data)));
       else begin
         expected_event = model.events.pop_front();
+        if (expected_event.ring_position >= 0)
+          expected_event.data[95:80] = punt_field_b(expected_event, evt_data[95:80]);
         if (evt_data != expected_event.data)
           fail($sformatf("event mismatch\n  expected %s\n  actual   %s", event_text(expected_event.data), event_text(evt_data)));
         if (expected_event.after_write >= 0 && last_write_done < expected_event.after_write)
@@ -438,6 +470,8 @@ module kofu_tme_tb;
       if (dma_ready) begin
         last_activity = cycle;
         expected_write = model.writes.pop_front();
+        if (expected_write.ring_position >= 0)
+          expected_write.line = punt_line(expected_write, dma_addr);
         if (dma_addr != expected_write.line || dma_strb != expected_write.strobe || dma_last != expected_write.last
             || ((dma_data ^ expected_write.data) & strobe_mask(expected_write.strobe)) != '0)
           fail($sformatf("DMA write mismatch (serial %0d)\n  expected line %h strobes %h last %0d data %h\n  actual   line %h strobes %h last %0d data %h",
@@ -452,6 +486,120 @@ module kofu_tme_tb;
     dma_saved_addr = dma_addr;
     dma_saved_last = dma_last;
   endtask
+
+  // RING SETTINGS
+  task automatic ring_reset_history();
+    ring_history.delete();
+    ring_history.push_back('{index: 0, value: 32'd0, from_cycle: cycle, until_cycle: FOREVER});
+    ring_history.push_back('{index: 1, value: 32'd0, from_cycle: cycle, until_cycle: FOREVER});
+    ring_history.push_back('{index: 2, value: 32'd15, from_cycle: cycle, until_cycle: FOREVER});
+    punt_bases.delete();
+    punt_sizes.delete();
+    punt_sizes_of.delete();
+  endtask
+
+  task automatic ring_write_started(int index, logic [31:0] value);
+    if (index < 0 || index > 2)
+      return;
+    ring_history.push_back('{index: index, value: ring_written(index, value), from_cycle: cycle, until_cycle: FOREVER});
+  endtask
+
+  // A completed write retires the older values, and a refused one never applied.
+  task automatic ring_write_ended(int index, logic [31:0] value, bit applied);
+    int last;
+    if (index < 0 || index > 2)
+      return;
+    last = -1;
+    foreach (ring_history[i])
+      if (ring_history[i].index == index && ring_history[i].until_cycle == FOREVER && ring_history[i].value == ring_written(index, value))
+        last = i;
+    if (last < 0)
+      return;
+    if (!applied) begin
+      ring_history[last].until_cycle = ring_history[last].from_cycle - 1;
+      return;
+    end
+    for (int i = 0; i < last; i++)
+      if (ring_history[i].index == index && ring_history[i].until_cycle == FOREVER)
+        ring_history[i].until_cycle = cycle;
+  endtask
+
+  function automatic void ring_values(int index, longint from_cycle, longint to_cycle, ref logic [31:0] values[$]);
+    values.delete();
+    foreach (ring_history[i])
+      if (ring_history[i].index == index && ring_history[i].from_cycle <= to_cycle && ring_history[i].until_cycle >= from_cycle)
+        values.push_back(ring_history[i].value);
+  endfunction
+
+  function automatic int largest_ring_size(longint from_cycle, longint to_cycle);
+    logic [31:0] sizes[$];
+    int largest;
+    ring_values(2, from_cycle, to_cycle, sizes);
+    largest = -1;
+    foreach (sizes[i])
+      if (int'(sizes[i][3:0]) > largest)
+        largest = int'(sizes[i][3:0]);
+    return largest;
+  endfunction
+
+  // The first write of a punt picks the ring settings it may have used, and
+  // its later writes and its event must agree with one of them.
+  function automatic logic [58:0] punt_line(write_t w, logic [58:0] actual);
+    logic [31:0] lows[$];
+    logic [31:0] highs[$];
+    logic [31:0] sizes[$];
+    logic [58:0] line;
+    logic [58:0] kept_bases[$];
+    int          kept_sizes[$];
+    bit [15:0]   allowed;
+    if (w.first) begin
+      punt_bases.delete();
+      punt_sizes.delete();
+      ring_values(0, w.decided - DECIDE_MARGIN, cycle, lows);
+      ring_values(1, w.decided - DECIDE_MARGIN, cycle, highs);
+      ring_values(2, w.decided - DECIDE_MARGIN, cycle, sizes);
+      foreach (lows[i])
+        foreach (highs[j])
+          foreach (sizes[k]) begin
+            punt_bases.push_back({highs[j], lows[i][31:5]});
+            punt_sizes.push_back(int'(sizes[k][3:0]));
+          end
+    end
+    foreach (punt_bases[i]) begin
+      line = punt_bases[i] + 59'(w.ring_position & ((1 << punt_sizes[i]) - 1));
+      if (line == actual) begin
+        kept_bases.push_back(punt_bases[i]);
+        kept_sizes.push_back(punt_sizes[i]);
+      end
+    end
+    if (kept_bases.size() == 0) begin
+      fail($sformatf("punt write to line %h fits no ring setting in effect since its header (ring line %0d, serial %0d)", actual, w.ring_position, w.serial));
+      return w.line;
+    end
+    punt_bases = kept_bases;
+    punt_sizes = kept_sizes;
+    if (w.last) begin
+      allowed = 0;
+      foreach (punt_sizes[i])
+        allowed[punt_sizes[i]] = 1;
+      punt_sizes_of[w.serial] = allowed;
+    end
+    return actual;
+  endfunction
+
+  function automatic logic [15:0] punt_field_b(event_t e, logic [15:0] actual);
+    if (!punt_sizes_of.exists(e.after_write)) begin
+      fail($sformatf("PUNT event before the ring writes of its message: %s", event_text(e.data)));
+      return e.data[95:80];
+    end
+    for (int size = 0; size < 16; size++)
+      if (punt_sizes_of[e.after_write][size] && actual == 16'(e.ring_position & ((1 << size) - 1))) begin
+        punt_sizes_of.delete(e.after_write);
+        return actual;
+      end
+    fail($sformatf("PUNT event gives ring line %0d, which fits no ring size of its writes (ring line %0d)", actual, e.ring_position));
+    return e.data[95:80];
+  endfunction
 
   // latency of a header, from its acceptance to the first cycle its first write is valid
   task automatic note_presented(write_t w);
@@ -515,16 +663,15 @@ module kofu_tme_tb;
     longint   serial;
     outcome_t result;
     last_activity = cycle;
+    check_ring_guard();
+    model.now = cycle;
     serial = model.header(hdr_data, h_item.payload);
     result = model.header_outcomes[model.header_outcomes.size() - 1];
     header_number_of[h_item.id] = model.header_outcomes.size() - 1;
     latency_queue.push_back('{serial: serial, accepted: cycle});
     header_times.push_back(cycle);
-    if (result.kind == PUNT) begin
+    if (result.kind == PUNT)
       punt_times.push_back(cycle);
-      if (int'(16'(model.ring_wptr - rptr_issued)) > (1 << model.ring_size))
-        fail($sformatf("punt wrote over ring lines that firmware has not read (write pointer %0d, read pointer %0d)", model.ring_wptr, rptr_issued));
-    end
     header_accept_cycle.push_back(cycle);
     headers_total++;
     west_beats_left = h_item.beats - 1;
@@ -532,6 +679,20 @@ module kofu_tme_tb;
     last_header_cycle = cycle;
     last_header_length = h_item.length;
     last_beat_cycle = cycle;
+  endtask
+
+  // Every earlier header is already decided in the model, so the lines it
+  // punted count as used and no reservation is left over.
+  task automatic check_ring_guard();
+    int size;
+    int used;
+    size = largest_ring_size(cycle - FREE_DELAY, cycle);
+    used = int'(16'(model.ring_wptr - rptr_issued));
+    if (size < 12)
+      fail($sformatf("header accepted with RING_SIZE %0d", size));
+    else if ((1 << size) - used < GUARD_LINES)
+      fail($sformatf("header accepted with %0d ring lines free (write pointer %0d, read pointer %0d, size %0d)",
+                     (1 << size) - used, model.ring_wptr, rptr_issued, size));
   endtask
 
   task automatic monitor_command();
@@ -849,16 +1010,28 @@ module kofu_tme_tb;
     int      index;
     logic [31:0] expected;
     string   name;
-    name = $sformatf("%s of 0x%03h", write ? "write" : "read", address);
+    name = $sformatf("%0s of 0x%03h", write ? "write" : "read", address);
+    index = ring_index(address);
     overlap = core_fall_time <= end_time && (core_rise_time < core_fall_time || core_rise_time > start_time);
-    recovering = !overlap && start_time - core_rise_time < RECOVERY_NS;
+    recovering = !overlap && start_time - core_rise_time < SYNC_NS;
+
+    // An access that meets a core reset may end either way until the APB side
+    // sees the reset, and whatever it did is cleared by the reset.
     if (overlap) begin
-      if (!error)
-        fail($sformatf("%s during a core reset ended without pslverr (access %0t to %0t, rst_n low %0t to %0t)", name, start_time, end_time, core_fall_time, core_rise_time));
+      if (write && mapped(address))
+        ring_write_ended(index, data, 0);
+      if (!error && start_time >= core_fall_time + SYNC_NS)
+        fail($sformatf("%s started while the APB side saw the core in reset ended without pslverr (access %0t to %0t, rst_n low %0t to %0t)",
+                       name, start_time, end_time, core_fall_time, core_rise_time));
+      if (!error && !mapped(address))
+        fail($sformatf("%s at an unmapped address ended without pslverr", name));
       return;
     end
-    if (recovering && error)
+    if (recovering && error) begin
+      if (write && mapped(address))
+        ring_write_ended(index, data, 0);
       return;
+    end
     if (!mapped(address)) begin
       if (!error)
         fail($sformatf("%s at an unmapped address ended without pslverr", name));
@@ -868,10 +1041,10 @@ module kofu_tme_tb;
     end
     if (error)
       fail($sformatf("%s ended with pslverr", name));
-    index = ring_index(address);
     if (write) begin
       if (index >= 0) begin
         model.write_register(address, data);
+        ring_write_ended(index, data, 1);
         ring_alternative_valid[index] = 0;
       end
       return;
@@ -969,6 +1142,8 @@ module kofu_tme_tb;
     apb_pwdata <= request_write ? request_data : random_word();
     start_time = $realtime;
     start_cycle = cycle;
+    if (request_write && mapped(request_address))
+      ring_write_started(ring_index(request_address), request_data);
     reply_completed = 0;
     reply_data = 0;
     reply_error = 0;
@@ -1198,23 +1373,19 @@ module kofu_tme_tb;
       join_none
   endtask
 
-  // The ring is set up before any header may punt into it, either on a quiet
-  // core or while a short ring holds headers back after a core reset, so the
-  // reference model takes each value when its write starts.
+  // Headers may punt while the ring is being set after a core reset, and
+  // such a punt may use either value of a register whose write is in flight.
   task automatic configure_ring(int size);
     logic [31:0] result;
     logic [31:0] value;
     configuring = 1;
-    while ($realtime < core_rise_time + RECOVERY_NS)
+    while ($realtime < core_rise_time + SYNC_NS)
       @(posedge apb_pclk);
     value = random_word();
-    model.write_register(RING_BASE_LO, value);
     apb_write(RING_BASE_LO, value);
     value = random_word();
-    model.write_register(RING_BASE_HI, value);
     apb_write(RING_BASE_HI, value);
     value = {28'($urandom), 4'(size)};
-    model.write_register(RING_SIZE, value);
     apb_write(RING_SIZE, value);
     apb_read(RING_BASE_LO, result);
     apb_read(RING_BASE_HI, result);
@@ -1222,9 +1393,13 @@ module kofu_tme_tb;
     configuring = 0;
   endtask
 
-  // firmware moves the read pointer after every 64 lines it has seen
+  // Firmware moves the read pointer after every 64 lines it has seen. It
+  // decides only once the bus is free, so that no pointer from before a core
+  // reset is written after it.
   initial forever begin
     @(posedge clk);
+    while (apb_busy)
+      @(posedge apb_pclk);
     if (ring_reader_on && checking && rst_n && 16'(firmware_wptr - rptr_issued) >= 16'd64) begin
       rptr_issued = firmware_wptr;
       apb_write(RING_RPTR, {16'($urandom), firmware_wptr});
@@ -1311,7 +1486,7 @@ module kofu_tme_tb;
     ordered = 0;
     for (int k = 0; k < total + lead; k++) begin
       if (k < total) begin
-        lengths[k] = $urandom_range(161);
+        lengths[k] = $urandom_range(160);
         words[k] = word_of($urandom_range(CONTEXTS - 1), $urandom_range(16'hFFFF), k);
         receives[k] = post_receive(words[k], 56'd0, random_address(), lengths[k] + $urandom_range(64), 16'($urandom));
       end
@@ -1329,6 +1504,8 @@ module kofu_tme_tb;
         fail($sformatf("workload header %0d did not hit among the first 16 positions", k));
     per_header = real'(header_accept_cycle[total - 1] - header_accept_cycle[first]) / real'(total - 1 - first);
     $display("FIGURE cycles_per_header %0.3f", per_header);
+    if (per_header > 6.0)
+      fail($sformatf("workload took %0.3f cycles per header, more than 6", per_header));
     finish_run();
   endtask
 
@@ -1778,11 +1955,91 @@ module kofu_tme_tb;
     wait_cycles(2800);
     if (headers_total - total_before_ring >= 130 - 1)
       fail("headers kept going with the ring full");
+    if (h_state == H_OFFER && (1 << model.ring_size) - int'(16'(model.ring_wptr - rptr_issued)) >= GUARD_LINES)
+      fail($sformatf("ring guard held a header with %0d lines free", (1 << model.ring_size) - int'(16'(model.ring_wptr - rptr_issued))));
+    release_ring();
     ring_reader_on = 1;
     quiesce();
     void'(hand_back(16, 130, 7));
     check_state();
+
+    // acceptance stops below RING_SIZE 12 and with the read pointer ahead of the write pointer
+    ring_reader_on = 0;
+    write_ring_size(11);
+    item = send(17, 0, 1, 10);
+    hold_check(item, "RING_SIZE 11");
+    write_ring_size(12);
+    release_wait(item, "RING_SIZE 12");
+    quiesce();
+    rptr_issued = model.ring_wptr + 16'd1;
+    apb_write(RING_RPTR, {16'd0, rptr_issued});
+    item = send(17, 0, 2, 10);
+    hold_check(item, "RING_RPTR ahead of RING_WPTR");
+    release_ring();
+    release_wait(item, "RING_RPTR corrected");
+    quiesce();
+
+    // the guard limit in rings of three sizes, with the read pointer moved back
+    guard_edge(15, GUARD_LINES, 1);
+    guard_edge(13, GUARD_LINES - 1, 0);
+    guard_edge(12, GUARD_LINES + 35, 2);
+    ring_reader_on = 1;
+    quiesce();
+    void'(hand_back(17, model.punt_count[17], 7));
+    void'(hand_back(18, model.punt_count[18], 7));
+    check_state();
     finish_run();
+  endtask
+
+  task automatic guard_edge(int size, int free_lines, int accepted);
+    longint earlier;
+    quiesce();
+    write_ring_size(size);
+    rptr_issued = model.ring_wptr - 16'((1 << size) - free_lines);
+    apb_write(RING_RPTR, {16'd0, rptr_issued});
+    earlier = headers_total;
+    for (int k = 0; k < 3; k++)
+      void'(send(18, 0, k, 1100));
+    wait_cycles(300);
+    if (headers_total - earlier != accepted)
+      fail($sformatf("%0d headers of 35 lines accepted with %0d lines free in a ring of %0d, expected %0d",
+                     headers_total - earlier, free_lines, 1 << size, accepted));
+    release_ring();
+    quiesce();
+  endtask
+
+  task automatic write_ring_size(int size);
+    apb_write(RING_SIZE, size);
+  endtask
+
+  task automatic hold_check(message_item item, string reason);
+    wait_cycles(200);
+    if (header_finished.exists(item.id))
+      fail($sformatf("header accepted with %s", reason));
+  endtask
+
+  // Freed lines reach the guard within 12 cycles, and the header then waits at most one slot.
+  task automatic release_wait(message_item item, string reason);
+    longint written;
+    written = cycle;
+    while (!header_finished.exists(item.id) && cycle - written <= FREE_DELAY + SLOT)
+      @(posedge clk);
+    if (!header_finished.exists(item.id))
+      fail($sformatf("header still held %0d cycles after %s", cycle - written, reason));
+  endtask
+
+  // firmware reads everything that has been punted
+  task automatic release_ring();
+    longint written;
+    longint earlier;
+    earlier = headers_total;
+    rptr_issued = firmware_wptr;
+    apb_write(RING_RPTR, {16'($urandom), firmware_wptr});
+    written = cycle;
+    while (headers_total == earlier && cycle - written <= FREE_DELAY + SLOT && h_state == H_OFFER)
+      @(posedge clk);
+    if (headers_total == earlier && h_state == H_OFFER)
+      fail($sformatf("header still held %0d cycles after RING_RPTR freed the ring", cycle - written));
   endtask
 
   // BLOCK RELEASE AND AN EMPTY POOL
@@ -1870,10 +2127,19 @@ module kofu_tme_tb;
     expect_command(refused, POST_REFUSED, REASON_UNEXPECTED_CONTINUES);
     expect_command(room, UNEXPECTED_FOUND, 0);
 
-    // an empty pool
+    // An empty pool, with the last consume before it in a block that is
+    // released and taken again by the fill.
     quiesce();
+    for (int k = 0; k < 4; k++)
+      void'(receive_for(word_of(6, 3, k), 10));
     void'(post_overflow(word_of(6, 0, 1), 56'd0, random_address(), 100000, 0, 0));
     void'(receive_for(word_of(30, 0, 1), 10));
+    for (int k = 0; k < 4; k++)
+      void'(post_overflow(word_of(30, 3, k), 56'd0, random_address(), 1000, 0, 0));
+    for (int k = 0; k < 4; k++)
+      void'(receive_for(word_of(28, 0, k), 10));
+    for (int k = 1; k <= 4; k++)
+      void'(send(28, 0, k % 4, 10));
     c = 7;
     quiesce();
     ordered = 0;
@@ -1889,26 +2155,44 @@ module kofu_tme_tb;
       void'(receive_for(word_of(c, 0, 9000 + model.list_length(c, PRIORITY_LIST)), 10));
       quiesce();
     end
+    room = post_overflow(word_of(6, 0, 2), 56'd0, random_address(), 100, 0, 0);
     item = send(6, 0, 1, 40);
     refused = receive_for(word_of(c, 0, 1), 10);
     overflow_refused = post_overflow(word_of(31, 0, 1), 56'd0, random_address(), 10, 0, 0);
-    room = receive_for(word_of(30, 0, 2), 10);
     quiesce();
+    expect_command(room, 0, 0);
     expect_header(item, PUNT, REASON_POOL_EMPTY, 0);
     expect_command(refused, POST_REFUSED, REASON_POOL_EMPTY);
     expect_command(overflow_refused, POST_REFUSED, REASON_POOL_EMPTY);
+    room = receive_for(word_of(30, 0, 2), 10);
+    overflow_refused = post_overflow(word_of(30, 0, 3), 56'd0, random_address(), 10, 0, 0);
+    quiesce();
     expect_command(room, 0, 0);
+    expect_command(overflow_refused, POST_REFUSED, REASON_POOL_EMPTY);
     apb_quiet_read(FREE_BLOCKS);
 
-    // hand every list back and land the header again
+    // consume every receive of the fill in order and land the header again
     void'(hand_back(6, 1, 0));
+    ordered = 0;
     for (int k = 7; k <= c; k++) begin
-      void'(send(k, 0, 1, 10));
-      void'(hand_back(k, 1, 7));
+      logic [63:0] keys[$];
+      int b;
+      b = model.head[model.list_index(k, PRIORITY_LIST)];
+      while (b >= 0) begin
+        for (int p = 0; p < model.fill[b]; p++)
+          keys.push_back(model.entries[b][p].key);
+        b = model.next_block[b];
+      end
+      foreach (keys[t]) begin
+        void'(send_word(keys[t], 10));
+        wait_queues(4);
+      end
     end
+    quiesce();
+    ordered = 1;
     item = send(6, 0, 1, 40);
     quiesce();
-    expect_header(item, UNEXPECTED_LANDED, 0, 1);
+    expect_header(item, UNEXPECTED_LANDED, 0, 5);
     check_state();
     finish_run();
   endtask
@@ -1975,6 +2259,38 @@ module kofu_tme_tb;
     dma_force_low = 0;
     wait_cycles(100);
     evt_force_low = 0;
+    quiesce();
+
+    // all three lists of every context, built in turn and then used in turn
+    ordered = 1;
+    for (int c = 0; c < CONTEXTS; c++) begin
+      for (int k = 0; k < 5; k++)
+        void'(receive_for(word_of(c, 1, k), 40));
+      void'(overflow_for(word_of(c, 2, 0), 100000));
+    end
+    for (int c = 0; c < CONTEXTS; c++)
+      for (int k = 0; k < 3; k++)
+        void'(send(c, 2, 0, 20 + 40 * k));
+    for (int c = CONTEXTS - 1; c >= 0; c--)
+      for (int k = 0; k < 5; k++)
+        void'(send(c, 1, k, 30));
+    for (int c = 0; c < CONTEXTS; c++)
+      for (int k = 0; k < 3; k++) begin
+        found = receive_for(word_of(c, 2, 0), 200);
+        found.after_header = -1;
+      end
+    quiesce();
+    foreach (model.header_outcomes[k])
+      if (k >= model.header_outcomes.size() - 8 * CONTEXTS && model.header_outcomes[k].kind == PUNT)
+        fail($sformatf("header %0d of the context sweep was punted", k));
+    check_state();
+
+    // more than 2,048 punts and headers between two count reads
+    ordered = 0;
+    for (int k = 0; k < 2100; k++) begin
+      void'(send(CONTEXTS + k % 200, 0, k, 0));
+      wait_queues(4);
+    end
     finish_run();
   endtask
 

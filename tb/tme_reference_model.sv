@@ -70,11 +70,14 @@ package tme_reference;
     bit           last;
     bit           first;
     longint       serial;
+    int           ring_position;  // unmasked ring line of a punt write, or -1
+    longint       decided;        // cycle of the header's acceptance
   } write_t;
 
   typedef struct {
     logic [127:0] data;
     longint       after_write;  // serial that must transfer first, or -1
+    int           ring_position;  // unmasked ring line in field B of a punt, or -1
   } event_t;
 
   typedef struct {
@@ -114,6 +117,7 @@ package tme_reference;
     logic [15:0] ring_rptr;
 
     logic [15:0] sequence_number;
+    longint      now;              // cycle of the transfer being processed
     int          headers;
     int          punts;
     int          commands;
@@ -159,7 +163,7 @@ package tme_reference;
       end
       ring_base_low = 0;
       ring_base_high = 0;
-      ring_size = 0;
+      ring_size = 15;
       ring_wptr = 0;
       ring_rptr = 0;
       sequence_number = 0;
@@ -338,6 +342,7 @@ package tme_reference;
       event_t e;
       e.data = {kind, code, field_c, field_b, field_a, word};
       e.after_write = after_write;
+      e.ring_position = -1;
       events.push_back(e);
     endfunction
 
@@ -362,6 +367,8 @@ package tme_reference;
         w.first = (i == 0);
         w.last = (i == lines - 1);
         w.serial = write_serial;
+        w.ring_position = -1;
+        w.decided = now;
         write_serial++;
         writes.push_back(w);
       end
@@ -373,9 +380,11 @@ package tme_reference;
       int ring_mask;
       int line;
       int first_line;
+      int first_position;
       beats = (length == 0) ? 1 : (length + 31) / 32;
       ring_mask = (1 << ring_size) - 1;
-      first_line = int'(ring_wptr) & ring_mask;
+      first_position = int'(ring_wptr);
+      first_line = first_position & ring_mask;
       for (int k = 0; k < beats; k++) begin
         line = (int'(ring_wptr) + k) & ring_mask;
         w.line = {ring_base_high, ring_base_low[31:5]} + 59'(line);
@@ -389,6 +398,8 @@ package tme_reference;
         w.first = (k == 0);
         w.last = (k == beats - 1);
         w.serial = write_serial;
+        w.ring_position = int'(ring_wptr) + k;
+        w.decided = now;
         write_serial++;
         writes.push_back(w);
       end
@@ -399,6 +410,7 @@ package tme_reference;
       end
       punts++;
       emit(PUNT, word, 16'(length), 16'(first_line), {8'd0, number}, reason, write_serial - 1);
+      events[events.size() - 1].ring_position = first_position;
     endfunction
 
     // HEADERS

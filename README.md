@@ -12,7 +12,7 @@ The block is not signed off. The RTL, testbench, models, constraints and the flo
 |---|---|---|---|
 | Core clock | 900 MHz (1.111 ns) at SS | WNS -2,148 ps after placement | `runs/place-01.rst` |
 | Latency, first header flit to first DMA write | at most 16 cycles, fixed | 14 cycles for every header | bench, every run that passes headers |
-| Header rate, matches in the first 16 positions | at most 6.0 cycles a header | BENCH_RATE | bench `test=workload` |
+| Header rate, matches in the first 16 positions | at most 6.0 cycles a header | 6.000 cycles a header | bench `test=workload` |
 | Cells | about 50,000 | 50,015 after synthesis at `CONTEXTS` 32 | `runs/synth-01.rst` |
 | Outline | 1.5 times as tall as wide | 163.94 by 245.16 um (1.495) | `runs/place-01.rst` |
 | Starting utilization | 53% | 53.0% at the floorplan, 57.5% placed | `runs/place-01.rst` |
