@@ -15,7 +15,7 @@ SIGNOFF_CONFIG ?= signoff/kofu_tme.toml
 export BLOCK_DIR BUILD PLATFORM THREADS RTL_FILES CONTEXTS
 
 .DELETE_ON_ERROR:
-.PHONY: platform synth floorplan place images checks check-floorplan check-constraints check-cells check-cases early ci-flow FORCE
+.PHONY: platform synth floorplan place images checks check-floorplan check-constraints check-cells check-cases early ci ci-flow model FORCE
 
 # PLATFORM COPY WITH THE GRADE
 GRADE := grade/aging.tcl grade/transitions.tcl grade/trunks.tcl
@@ -107,13 +107,28 @@ check-cells: $(BUILD)/place.odb
 checks: check-floorplan check-constraints check-cells
 
 early: $(BUILD)/place_global.odb
-	signoff run $(SIGNOFF_CONFIG) --early $<
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(BUILD)/early
 
-# CI: synthesis, floorplan and global placement, then the checks and the
-# early sign-off run on the globally placed database.
+# CI
+# A run counts only if its log ends on a verdict other than FAIL, so a crash
+# that leaves no verdict fails too.
+CI_SIGNOFF := build/signoff-ci
+
+ci:
+	mkdir -p $(BUILD)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_SIGNOFF) 2>&1 | tee $(BUILD)/ci-signoff.log
+	tail -1 $(BUILD)/ci-signoff.log | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)'
+	$(MAKE) ci-flow
+	$(MAKE) check-cases
+
 ci-flow: $(BUILD)/place_global.odb
 	$(MAKE) check-floorplan check-constraints
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place_global.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place_global.odb --out $(BUILD)/ci-early 2>&1 | tee $(BUILD)/ci-early.log
+	tail -1 $(BUILD)/ci-early.log | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)'
+
+# The model keeps its own build folder, which the exported BUILD would replace.
+model:
+	$(MAKE) -C model BUILD=../build/model
 
 # BAD-INPUT CASES
 # Each case damages a copy of a built database or brings its own constraints,

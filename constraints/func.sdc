@@ -46,11 +46,14 @@ set_output_delay {*}$registers -max 4500 $apb_out
 set_output_delay {*}$registers -min 0 $apb_out
 
 # NORTH: SCAN
-# Chain 0 holds the apb_pclk flops, so its ports take that clock's 45%.
+# Chain 0 holds the apb_pclk flops, so scan_in[0] takes that clock's 45%.
+# Every scan output, scan_out[0] too, is timed against clk, because its gate
+# passes scan_en, a clk input. The path from the chain 0 tail to scan_out[0]
+# then crosses from apb_pclk and is held by the crossing bound below.
 set scan_core_in {scan_en}
 set scan_core_out {}
-for {set chain 1} {$chain < 16} {incr chain} {
-    lappend scan_core_in "scan_in\[$chain\]"
+for {set chain 0} {$chain < 16} {incr chain} {
+    if {$chain > 0} { lappend scan_core_in "scan_in\[$chain\]" }
     lappend scan_core_out "scan_out\[$chain\]"
 }
 set_input_delay {*}$core -max 500 [get_ports $scan_core_in]
@@ -59,8 +62,6 @@ set_output_delay {*}$core -max 500 [get_ports $scan_core_out]
 set_output_delay {*}$core -min 0 [get_ports $scan_core_out]
 set_input_delay {*}$registers -max 4500 [get_ports {scan_in[0]}]
 set_input_delay {*}$registers -min 0 [get_ports {scan_in[0]}]
-set_output_delay {*}$registers -max 4500 [get_ports {scan_out[0]}]
-set_output_delay {*}$registers -min 0 [get_ports {scan_out[0]}]
 
 # CROSSINGS BETWEEN CLK AND APB_PCLK
 # The register bridge's level request and acknowledge, the data that the

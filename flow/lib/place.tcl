@@ -11,6 +11,13 @@ repair_design
 # The legalizer treats them as hard and fails in the channels, so they go.
 foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $blockage }
 detailed_placement
+
+# TIMING REPAIR
+# Repair swaps LVT for SLVT where sizing and buffering fall short, and the
+# cell check holds SLVT to its share.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 50 -max_utilization 65
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

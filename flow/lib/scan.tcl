@@ -229,3 +229,121 @@ proc connect_scan_output {block chain tail enable} {
     $gate setLocation {*}[$tail_flop getLocation]
     $gate setPlacementStatus PLACED
 }
+
+# SCAN ENABLE TREE
+# Repair strings a net of this fanout into a chain of buffers, so the enable
+# gets a tree from the placement instead. Loads are split by recursive
+# bisection into groups no larger than the fanout, each driven by a buffer at
+# its centroid, and the buffers of one level are the loads of the next.
+# The scan output gates stay on the port's own net beside their ports, in
+# SLVT, since in func mode the path from scan_en through them to scan_out has
+# only what the two port budgets leave of the period (78 ps).
+proc buffer_scan_enable {scan_enable leaf_fanout upper_fanout leaf_cell upper_cell root_cell gate_cell} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set enable [[$block findBTerm $scan_enable] getNet]
+
+    # Buffers that placement's repair put on the net go first.
+    set loads {}
+    set gates {}
+    set stale {}
+    foreach net [downstream_nets $enable] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match INV* $master]} { error "scan: inverter [[$iterm getInst] getName] on $scan_enable" }
+            if {[regexp {^(BUF|HB)} $master]} {
+                lappend stale [$iterm getInst]
+                continue
+            }
+            if {[drives_scan_output [$iterm getInst]]} {
+                lappend gates $iterm
+                continue
+            }
+            lassign [iterm_center $iterm] x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    foreach buffer $stale {
+        set output [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+    foreach iterm [concat [lmap load $loads { lindex $load 2 }] $gates] {
+        if {[$iterm getNet] ne $enable} {
+            $iterm disconnect
+            $iterm connect $enable
+        }
+    }
+    puts "scan: [llength $stale] buffers taken off $scan_enable, [llength $loads] loads, [llength $gates] output gates"
+
+    # OUTPUT GATES AT THEIR PORTS
+    set row_top [expr {[[$block getCoreArea] yMax] - round(0.27 * [$block getDbUnitsPerMicron])}]
+    foreach iterm $gates {
+        set gate [$iterm getInst]
+        set port [lindex [[[$gate findITerm Y] getNet] getBTerms] 0]
+        $gate swapMaster [$db findMaster $gate_cell]
+        $gate setLocation [[$port getBBox] xMin] $row_top
+        $gate setPlacementStatus PLACED
+    }
+
+    set level 0
+    set fanout $leaf_fanout
+    set cell $leaf_cell
+    while {[llength $loads] > 1} {
+        set master [$db findMaster $cell]
+        set buffers {}
+        set index 0
+        foreach group [bisect_loads $loads $fanout] {
+            set name "scan_enable_tree_${level}_$index"
+            set buffer [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block "scan_enable_${level}_$index"]
+            set sum_x 0
+            set sum_y 0
+            foreach load $group {
+                lassign $load x y iterm
+                $iterm disconnect
+                $iterm connect $net
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set x [expr {$sum_x / [llength $group]}]
+            set y [expr {$sum_y / [llength $group]}]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm Y] connect $net
+            set input [$buffer findITerm A]
+            $input connect $enable
+            lappend buffers [list $x $y $input]
+            incr index
+        }
+        puts "scan: enable tree level $level has [llength $buffers] buffers"
+        set loads $buffers
+        set fanout $upper_fanout
+        set cell $upper_cell
+        incr level
+    }
+
+    # ROOT AT THE PORT
+    set root [[lindex $loads 0 2] getInst]
+    $root swapMaster [$db findMaster $root_cell]
+    $root setLocation [[[$block findBTerm $scan_enable] getBBox] xMin] $row_top
+}
+
+proc iterm_center {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Halves a list of {x y load} at the median of its wider side until every
+# group holds at most fanout loads.
+proc bisect_loads {loads fanout} {
+    if {[llength $loads] <= $fanout} { return [list $loads] }
+    set xs [lsort -integer [lmap load $loads { lindex $load 0 }]]
+    set ys [lsort -integer [lmap load $loads { lindex $load 1 }]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $loads]
+    set middle [expr {[llength $sorted] / 2}]
+    return [concat [bisect_loads [lrange $sorted 0 [expr {$middle - 1}]] $fanout] \
+        [bisect_loads [lrange $sorted $middle end] $fanout]]
+}
