@@ -36,3 +36,13 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - 74,106
      - 22,104 cells, 57.5% utilization
      - ``place-01.rst``
+   * - place-02
+     - detailed placement
+     - -504
+     - -64
+     - not timed
+     - not routed
+     - not routed
+     - 72,788
+     - 57.2% utilization
+     - ``place-02.rst``

@@ -2,7 +2,7 @@
 
 Kofu-TME is the receive-side tag-matching engine of a dual-port 200G HPC NIC, one engine per port. It matches each incoming message header against the receives that the host has posted, four entries a cycle through four key banks, lands the payload in host memory through 256-bit DMA writes aligned to the host offset, and reports completions as events. Unmatched eager messages land in overflow buffers and wait on an unexpected list, and headers whose match lies too deep go to firmware. The block `kofu_tme` is closed as one flat level on ASAP7 at 900 MHz in the slow corner with a long-life grade (end-of-life aging derate, tighter transitions, clock trunks on M6 and M7). It holds nine SRAM macros and about 50,000 cells.
 
-<img src="runs/place-01.png" width="200" alt="placed kofu_tme">
+<img src="runs/place-02.png" width="200" alt="placed kofu_tme">
 
 The block is not signed off. The RTL, testbench, models, constraints and the flow through placement are in place. Placed timing, the clock tree, routing and the sign-off run in both modes are the open work.
 
@@ -10,13 +10,13 @@ The block is not signed off. The RTL, testbench, models, constraints and the flo
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS | WNS -2,148 ps after placement | `runs/place-01.rst` |
+| Core clock | 900 MHz (1.111 ns) at SS | WNS -504 ps after placement | `runs/place-02.rst` |
 | Latency, first header flit to first DMA write | at most 16 cycles, fixed | 14 cycles for every header | bench, every run that passes headers |
 | Header rate, matches in the first 16 positions | at most 6.0 cycles a header | 6.000 cycles a header | bench `test=workload` |
 | Cells | about 50,000 | 50,015 after synthesis at `CONTEXTS` 32 | `runs/synth-01.rst` |
 | Outline | 1.5 times as tall as wide | 163.94 by 245.16 um (1.495) | `runs/place-01.rst` |
-| Starting utilization | 53% | 53.0% at the floorplan, 57.5% placed | `runs/place-01.rst` |
-| SLVT share of instances | at most 35% | 0.5% placed | `runs/place-01.rst` |
+| Starting utilization | 53% | 53.0% at the floorplan, 57.2% placed | `runs/place-02.rst` |
+| SLVT share of instances | at most 35% | 2.2% placed | `runs/place-02.rst` |
 | Maximum transition | 75 ps data, 50 ps clock | not yet measured on a routed block | none |
 | Clock trunks on M6 and M7 | every clock net above the final buffer level | no clock tree yet | none |
 | Static IR drop | 3% per rail, SRAMs at 3 mW | not yet run | none |
