@@ -219,6 +219,12 @@ module tme_descriptor (
   logic [23:0]  new_offset;
   logic         releases;
   logic [63:0]  landing;
+  logic [23:0]  buffer_limit;              // inverted buffer length for the compares
+  logic [23:0]  offset_sum;
+  logic [1:0]   over_carry;
+  logic [1:0]   release_carry;
+  logic [24:0]  landing_low;
+  logic [39:0]  host_ones;                 // upper host bits below each position all set
 
   always_comb begin
     entry = use_forward ? forward_word : descriptor_read_data[128*read_slot +: 128];
@@ -230,17 +236,36 @@ module tme_descriptor (
   assign minimum_free  = entry[127:112];
   assign minimum_space = (minimum_free == 16'd0) ? 16'd1 : minimum_free;
 
+  // Each compare adds the inverted buffer length into its sum, so that one
+  // carry chain gives the result instead of an add followed by a compare.
+  assign buffer_limit  = ~buffer_length;
+  assign offset_sum    = offset + 24'(length);
+  assign over_carry    = 2'((26'(offset) + 26'(length) + 26'(buffer_limit)) >> 24);
+  assign release_carry = 2'((26'(offset) + 26'(length) + 26'(minimum_space) + 26'(buffer_limit)) >> 24);
+
   assign clamp  = (offset >= buffer_length);
-  assign over   = (25'(offset) + 25'(length) > 25'(buffer_length));
+  assign over   = (over_carry != 2'b00);
   assign space  = 17'(buffer_length - offset);
 
   assign priority_truncated = (24'(length) > buffer_length);
   assign priority_bytes     = priority_truncated ? 17'(buffer_length) : 17'(length);
   assign overflow_truncated = over && (length != 16'd0);
   assign overflow_bytes     = clamp ? 17'd0 : (over ? space : 17'(length));
-  assign new_offset         = clamp ? offset : (over ? buffer_length : offset + 24'(length));
-  assign releases           = clamp || over || (26'(offset) + 26'(length) + 26'(minimum_space) > 26'(buffer_length));
-  assign landing            = host + 64'(offset);
+  assign new_offset         = clamp ? offset : (over ? buffer_length : offset_sum);
+  assign releases           = clamp || over || (release_carry != 2'b00);
+
+  // Landing address
+  // The carry of the low add flips the upper host bits through masks built
+  // from the host alone. Written as a select of an increment, the carry would
+  // be folded into the front of a 40-bit chain by synthesis.
+  assign landing_low  = 25'(host[23:0]) + 25'(offset);
+  assign host_ones[0] = 1'b1;
+
+  for (genvar i = 1; i < 40; i++) begin : g_host_ones
+    assign host_ones[i] = &host[24 +: i];
+  end
+
+  assign landing = {host[63:24] ^ (host_ones & {40{landing_low[24]}}), landing_low[23:0]};
 
   // RESULTS, END OF CYCLE 11
   logic [1:0]   kind;
