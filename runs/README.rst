@@ -46,3 +46,13 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - 72,788
      - 57.2% utilization
      - ``place-02.rst``
+   * - place-03
+     - detailed placement
+     - -208
+     - -31
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - 21,944 cells, 57% utilization
+     - ``place-03.rst``
