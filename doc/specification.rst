@@ -271,7 +271,7 @@ Timing budgets
 
 The selects of the next-block multiplexer (forwarded link, end of the priority chain) are registered in the cycle of the read, so only a two-input select and the address fanout sit behind the link macro's output.
 
-The descriptor update starts from the registered descriptor word or its forwarded copy. The offset add, the minimum-free compare and the forwarding select fit in one cycle with the same derates. The payload's byte rotation is five levels of 2:1 selection across 256 bits, so it has its own cycle.
+The descriptor update starts from the registered descriptor word or its forwarded copy. The offset add, the minimum-free compare and the forwarding select must fit in one cycle with the same derates. After placement they do not yet, and the read multiplexer ahead of them is the worst path of run place-03. The payload's byte rotation is five levels of 2:1 selection across 256 bits, so it has its own cycle.
 
 Every macro input needs 50 ps of hold, which is about five delay cells at FF, so the pin channels keep room for them.
 
