@@ -15,7 +15,7 @@ SIGNOFF_CONFIG ?= signoff/kofu_tme.toml
 export BLOCK_DIR BUILD PLATFORM THREADS RTL_FILES CONTEXTS
 
 .DELETE_ON_ERROR:
-.PHONY: platform synth floorplan place images checks check-floorplan check-constraints check-cells check-cases early ci ci-flow model FORCE
+.PHONY: platform synth floorplan place cts grt route final views signoff final-checks images checks check-floorplan check-constraints check-cells check-cases early ci ci-flow model FORCE
 
 # PLATFORM COPY WITH THE GRADE
 GRADE := grade/aging.tcl grade/transitions.tcl grade/trunks.tcl
@@ -79,6 +79,107 @@ $(BUILD)/place.odb: $(STAMPS)/place.hash
 	$(OPENROAD) -log $(BUILD)/place.log flow/lib/place.tcl
 
 place: $(BUILD)/place.odb
+
+# CLOCK TREE
+$(STAMPS)/cts.hash: $(BUILD)/place.odb FORCE
+	@$(STAMP) $@ $(BUILD)/place.odb flow/lib/load.tcl flow/lib/scan.tcl flow/lib/cts.tcl $(BLOCK_DIR)/clock.tcl $(SETUP) constraints/func.sdc grade/aging.tcl $(STAMPS)/platform.hash
+
+$(BUILD)/cts_setup.odb: $(STAMPS)/cts.hash
+	$(OPENROAD) -log $(BUILD)/cts.log flow/lib/cts.tcl
+
+$(STAMPS)/cts_hold.hash: $(BUILD)/cts_setup.odb FORCE
+	@$(STAMP) $@ $(BUILD)/cts_setup.odb flow/lib/load.tcl flow/lib/cts_hold.tcl $(SETUP) constraints/func.sdc grade/aging.tcl
+
+$(BUILD)/cts.odb: $(STAMPS)/cts_hold.hash
+	$(OPENROAD) -log $(BUILD)/cts_hold.log flow/lib/cts_hold.tcl
+
+cts: $(BUILD)/cts.odb
+
+# ROUTING
+$(STAMPS)/grt.hash: $(BUILD)/cts.odb FORCE
+	@$(STAMP) $@ $(BUILD)/cts.odb flow/lib/load.tcl flow/lib/grt.tcl $(SETUP) constraints/func.sdc grade/aging.tcl
+
+$(BUILD)/grt_setup.odb: $(STAMPS)/grt.hash
+	$(OPENROAD) -log $(BUILD)/grt.log flow/lib/grt.tcl
+
+$(STAMPS)/grt_hold.hash: $(BUILD)/grt_setup.odb FORCE
+	@$(STAMP) $@ $(BUILD)/grt_setup.odb flow/lib/load.tcl flow/lib/grt_hold.tcl $(SETUP) constraints/func.sdc grade/aging.tcl
+
+$(BUILD)/grt.odb: $(STAMPS)/grt_hold.hash
+	$(OPENROAD) -log $(BUILD)/grt_hold.log flow/lib/grt_hold.tcl
+
+grt: $(BUILD)/grt.odb
+
+$(STAMPS)/route.hash: $(BUILD)/grt.odb FORCE
+	@$(STAMP) $@ $(BUILD)/grt.odb flow/lib/load.tcl flow/lib/route.tcl $(SETUP)
+
+$(BUILD)/route.odb: $(STAMPS)/route.hash
+	$(OPENROAD) -log $(BUILD)/route.log flow/lib/route.tcl
+
+route: $(BUILD)/route.odb
+
+# ECO AND FINAL VIEWS
+$(STAMPS)/final.hash: $(BUILD)/route.odb FORCE
+	@$(STAMP) $@ $(BUILD)/route.odb flow/lib/load.tcl flow/lib/finish.tcl $(BLOCK_DIR)/eco.tcl $(SETUP) constraints/func.sdc grade/aging.tcl
+
+$(BUILD)/final.odb: $(STAMPS)/final.hash
+	$(OPENROAD) -log $(BUILD)/final.log flow/lib/finish.tcl
+
+# The technology file lists its LEFs relative to the DEF's folder, so it is
+# written beside the DEF.
+KLAYOUT_TECH := $(BUILD)/klayout.lyt
+ORFS_UTIL := /opt/orfs/flow/util
+GDS_CELLS = $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+LAYOUT_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_256x32.lef
+
+$(KLAYOUT_TECH): $(BUILD)/final.odb
+	python3 $(ORFS_UTIL)/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+		--output $@ --lef-files $(LAYOUT_LEFS) --reference-dir $(BUILD) --use-relative-paths
+
+# The SRAM macros have no layout in the kit and stay empty cells.
+$(BUILD)/final.gds: $(BUILD)/final.odb $(KLAYOUT_TECH)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=kofu_tme -rd in_def=$(BUILD)/final.def \
+		-rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) \
+		-rd layer_map="" -r $(ORFS_UTIL)/def2stream.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	@grep -E "ERROR|WARNING" $(BUILD)/gds.log | head -20 || true
+
+final: $(BUILD)/final.gds
+
+# HAND-OFF VIEWS
+# Netlist, abstract, constraints, and parasitics and a timing model at each
+# corner, from the final database.
+$(BUILD)/views/done: $(BUILD)/final.gds flow/lib/views.tcl
+	mkdir -p $(BUILD)/views
+	cp $(BUILD)/final.v $(BUILD)/views/kofu_tme.v
+	cp $(BUILD)/final.gds $(BUILD)/views/kofu_tme.gds
+	VIEW_CORNER=slow $(OPENROAD) -log $(BUILD)/views_slow.log flow/lib/views.tcl
+	VIEW_CORNER=fast $(OPENROAD) -log $(BUILD)/views_fast.log flow/lib/views.tcl
+	touch $@
+
+views: $(BUILD)/views/done
+
+# FULL SIGN-OFF
+# Every check runs, and the target fails at the end if any of them failed.
+SIGNOFF_OUT := build/signoff-full
+
+signoff: $(BUILD)/final.gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee $(BUILD)/signoff.log; \
+	tail -1 $(BUILD)/signoff.log | grep -qE '^SIGNOFF (PASS|OPEN)' || status=1; \
+	$(MAKE) final-checks || status=1; \
+	exit $$status
+
+final-checks: $(BUILD)/final.gds
+	@status=0; \
+	CHECK_DB=$(BUILD)/final.odb $(CHECK) -log $(BUILD)/check_cells_final.log scripts/check_cells.tcl || status=1; \
+	CHECK_DB=$(BUILD)/final.odb $(CHECK) -log $(BUILD)/check_final.log scripts/check_floorplan.tcl || status=1; \
+	for corner in slow fast; do \
+		CHECK_DB=$(BUILD)/final.odb CHECK_CORNER=$$corner CHECK_TRUNKS=$(BUILD)/trunks_$$corner.txt \
+			$(CHECK) -log $(BUILD)/check_clock_$$corner.log scripts/check_clock.tcl || status=1; \
+	done; \
+	python3 scripts/check_clock_layers.py $(BUILD)/final.def $(BUILD)/trunks_slow.txt || status=1; \
+	exit $$status
 
 # PICTURES
 # The layout and the density map are drawn by klayout, since OpenROAD's

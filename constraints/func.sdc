@@ -49,7 +49,8 @@ set_output_delay {*}$registers -min 0 $apb_out
 # Chain 0 holds the apb_pclk flops, so scan_in[0] takes that clock's 45%.
 # Every scan output, scan_out[0] too, is timed against clk, because its gate
 # passes scan_en, a clk input. The path from the chain 0 tail to scan_out[0]
-# then crosses from apb_pclk and is held by the crossing bound below.
+# then crosses from apb_pclk and is held by the crossing bound below. With
+# scan_en low the outputs are constant, so these budgets bind in the flow.
 set scan_core_in {scan_en}
 set scan_core_out {}
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -62,6 +63,17 @@ set_output_delay {*}$core -max 500 [get_ports $scan_core_out]
 set_output_delay {*}$core -min 0 [get_ports $scan_core_out]
 set_input_delay {*}$registers -max 4500 [get_ports {scan_in[0]}]
 set_input_delay {*}$registers -min 0 [get_ports {scan_in[0]}]
+
+# SCAN ENABLE
+# The flow leaves scan_en free, so that hold repair sees the scan paths,
+# and judges its setup in shift mode instead.
+if {[info exists ::flow_scan_enable_free] && $::flow_scan_enable_free} {
+    # scan_en changes only between shift and capture, at the test clock.
+    set_false_path -setup -from [get_ports scan_en]
+} else {
+    # scan_en is low in functional operation.
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # CROSSINGS BETWEEN CLK AND APB_PCLK
 # The register bridge's level request and acknowledge, the data that the

@@ -1,5 +1,6 @@
 # Usage: CHECK_DB=build/flow/place_global.odb CHECK_MODE=func [CHECK_SDC=FILE] openroad -exit scripts/check_constraints.tcl
 source flow/lib/load.tcl
+set ::flow_scan_enable_free 0
 read_db $::env(CHECK_DB)
 read_corners slow
 set_parasitics

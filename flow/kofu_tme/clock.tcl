@@ -1,59 +1,129 @@
 source $::env(PLATFORM)/grade/trunks.tcl
+set block [ord::get_db_block]
 
 # TREE CELLS
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 
-# The platform estimates clock wire at 51 ohm/um; the trunks run on M6 and M7.
-set_wire_rc -clock -layer [lindex $grade_clock_trunk_layers 0]
+# The platform estimates clock wire at 51 ohm/um. Leaf nets route on the
+# lower layers and trunks on M6 and M7, so M5 stands for the average.
+set_wire_rc -clock -layer M5
+
+# CLOCK GATE COPIES
+# A gate with hundreds of registers gets a deep tree of its own, and its
+# enable must then arrive well ahead of the registers' clock. The gate is
+# copied for each group of nearby registers, so that every gate sits close
+# to the leaf level.
+set gate_group 24
+set gate_copies 0
+set gates [lmap inst [$block getInsts] { expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        lassign [iterm_center $iterm] x y
+        lappend loads [list $x $y $iterm]
+    }
+    if {[llength $loads] <= $gate_group} continue
+    set index 0
+    foreach group [bisect_loads $loads $gate_group] {
+        if {$index == 0} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$index"]
+            set net [odb::dbNet_create $block "[$output getName]_copy_$index"]
+            foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+            [$copy findITerm GCLK] connect $net
+            foreach load $group {
+                set iterm [lindex $load 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr gate_copies
+        }
+        set x [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 0 }]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group]))}]
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr index
+    }
+}
+puts "clock: $gate_copies clock gate copies for groups of at most $gate_group registers"
+detailed_placement
+
+# The copies load each enable net several times over, and the core reset
+# reaches every enable, so those nets are buffered again.
+estimate_parasitics -placement
+repair_design
+detailed_placement
 
 # SRAM CLOCK PINS
-# The tree builder would give the macros a tree of their own, clocked well
+# The tree builder would put the macros on a tree of their own, clocked well
 # ahead of the flops. Their clock pins leave the net for the build and join
 # the register tree afterwards.
 set macro_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
-    lappend macro_clock_pins [list $pin [$pin getNet]]
+    lappend macro_clock_pins [list $pin [[$pin getNet] getName]]
     $pin disconnect
 }
 
 # TREE
+# Dummy loads are left out, since the builder finds no layout for the
+# inverter that it picks with both corners loaded (CTS-0118).
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-# Each macro joins the leaf net whose register clock pin lies nearest to it.
+write_db $build/cts_tree.odb
+
+# ROOT BUFFER
+# The clock pin sits on the north edge over the gap between the clusters.
+# A buffer right below it drives the trunk down the gap to the tree's root.
+foreach clock {clk apb_pclk} {
+    set port [$block findBTerm $clock]
+    set pin_box [$port getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2000.0}]
+    set y [expr {[[$block getCoreArea] yMax] / 1000.0 - 2.0}]
+    insert_buffer -buffer_cell $clock_root_buffer -net $clock -location [list $x $y] \
+        -buffer_name ${clock}_root_buffer -net_name ${clock}_trunk
+}
+
+# MACRO TAPS
+# Each macro joins the ungated leaf net whose register clock pin lies nearest
+# to it, within the same clock.
+proc behind_gate {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [net_driver $net]
+        if {$driver eq ""} { return 0 }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} { return 1 }
+        set iterm [$inst findITerm A]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 0 }
+        set net [$iterm getNet]
+    }
+    return 0
+}
+
 foreach entry $macro_clock_pins {
-    lassign $entry pin root_net
+    lassign $entry pin clock
     lassign [$pin getAvgXY] found x y
     set best ""
     set best_distance 1e12
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [[$inst getMaster] getName]
-        if {![string match SDF* $master]} continue
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
         set clock_pin [$inst findITerm CLK]
+        set net [$clock_pin getNet]
+        if {[source_port $net] ne $clock || [behind_gate $net]} continue
         lassign [$clock_pin getAvgXY] found flop_x flop_y
         set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-        if {$distance < $best_distance && [source_port [$clock_pin getNet]] eq [$root_net getName]} {
+        if {$distance < $best_distance} {
             set best_distance $distance
-            set best [$clock_pin getNet]
+            set best $net
         }
     }
+    if {$best eq ""} { error "clock: no ungated leaf of $clock for [[$pin getInst] getName]" }
     $pin connect $best
+    puts "clock: [[$pin getInst] getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its nearest flop"
 }
-
-# TRUNK LAYERS
-# Nets that drive only tree buffers are trunks and route on M6 and M7 as
-# clock nets. Nets that reach a register, a clock gate or a macro are the
-# final level and route as signals.
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] getName] ni $clock_buffers} {
-            $net setSigType SIGNAL
-            break
-        }
-    }
-}
-set_routing_layers -clock [join $grade_clock_trunk_layers -]

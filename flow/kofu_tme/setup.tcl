@@ -83,3 +83,6 @@ set m9_strap_spacing 0.4
 set m9_strap_pitch 7.2
 set m9_strap_offset 1.8
 
+
+# FILL
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,26 +1,25 @@
 source flow/lib/load.tcl
 source flow/lib/scan.tcl
-read_stage $build/place.odb {slow fast}
+read_stage $build/place.odb slow
+set_routing_layers -signal [join $signal_routing_layers -]
 estimate_parasitics -placement
 
 # CLOCK TREE
 source $::env(BLOCK_DIR)/clock.tcl
+detailed_placement
 
 # Port budgets follow the mean clock arrival, so the constraints are read
 # again once the tree stands.
 set ::clock_tree_built 1
 source constraints/func.sdc
 
-# TIMING REPAIR
+# SETUP REPAIR
+# Setup is judged at SS alone, and a repair with both corners loaded ran
+# for over 25 minutes without finishing a pass, so hold follows in a
+# session of its own.
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 10
-detailed_placement
-check_placement
-
-# REPORTS
-report_clock_skew
 report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-write_db $build/cts.odb
+repair_timing -setup -repair_tns 20 -max_utilization 68
+detailed_placement
+report_worst_slack -max -digits 1
+write_db $build/cts_setup.odb

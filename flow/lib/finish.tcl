@@ -1,9 +1,15 @@
 source flow/lib/load.tcl
 read_stage $build/route.odb {slow fast}
+set ::clock_tree_built 1
+source constraints/func.sdc
+
+# ECO
 source $::env(BLOCK_DIR)/eco.tcl
 
 # FILL
-filler_placement [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L]
+# Fillers without metal of their own go in after routing, so no wire is
+# disturbed. Decap is left out for the same reason.
+filler_placement $filler_cells
 global_connect
 check_placement
 

@@ -1,5 +1,9 @@
 source $::env(BLOCK_DIR)/setup.tcl
 set build $::env(BUILD)
+
+# The flow keeps scan_en free in func mode, so that hold repair sees the
+# scan paths.
+set ::flow_scan_enable_free 1
 suppress_message STA 1212
 
 proc read_corners {corners} {

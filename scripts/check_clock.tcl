@@ -1,0 +1,121 @@
+# Usage: CHECK_DB=build/flow/final.odb CHECK_CORNER=slow openroad -exit scripts/check_clock.tcl
+source flow/lib/load.tcl
+set corner $::env(CHECK_CORNER)
+read_stage $::env(CHECK_DB) $corner
+set ::clock_tree_built 1
+source constraints/func.sdc
+source $::env(PLATFORM)/grade/trunks.tcl
+set block [ord::get_db_block]
+set skew_limit_ps 60.0
+set slew_limit_ps 50.0
+set failed 0
+
+proc fail {message} {
+    global failed
+    puts "FAIL $message"
+    set failed 1
+}
+
+# PARASITICS
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
+report_wns
+
+# CLOCK NETS
+# Each tree is traced from its port through buffers, inverters and clock
+# gates. A net whose loads are all buffers or inverters lies above the final
+# buffer level.
+proc tree_nets {port} {
+    global block
+    set nets {}
+    set queue [list [[$block findBTerm $port] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set loads 0
+        set trunk 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            incr loads
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV)} $name]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend queue [[$inst findITerm GCLK] getNet]
+                set trunk 0
+            } else {
+                set trunk 0
+            }
+        }
+        lappend nets [list $net [expr {$trunk && $loads > 0}]]
+    }
+    return $nets
+}
+
+# LATENCY, SKEW AND SLEW
+# Latency is the rising edge's arrival at every register and macro clock pin.
+proc rise_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$path eq "NULL"} { return "" }
+    return [expr {[$path arrival] * 1e12}]
+}
+
+set trunks {}
+foreach clock {clk apb_pclk} {
+    set arrivals {}
+    set worst_slew 0.0
+    set worst_slew_pin ""
+    set sinks 0
+    foreach entry [tree_nets $clock] {
+        lassign $entry net trunk
+        if {$trunk} { lappend trunks [$net getName] }
+        foreach iterm [$net getITerms] {
+            set pin [get_pins -quiet [$iterm getName]]
+            if {$pin eq ""} { fail "no timing pin for [$iterm getName]"; continue }
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst_slew} {
+                set worst_slew $slew
+                set worst_slew_pin [$iterm getName]
+            }
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set master [[$iterm getInst] getMaster]
+            if {![$master isBlock] && [regexp {^(BUF|INV|ICG)} [$master getName]]} continue
+            incr sinks
+            set arrival [rise_arrival $pin]
+            if {$arrival eq ""} { fail "no clock arrival at [$iterm getName]"; continue }
+            lappend arrivals $arrival
+        }
+    }
+    if {$sinks == 0} { fail "$clock reaches no register"; continue }
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set skew [expr {$high - $low}]
+    puts [format "clock %s %s: %d sinks, insertion delay %.1f to %.1f ps (mean %.1f), skew %.1f ps, worst slew %.1f ps at %s" \
+        $clock $corner $sinks $low $high $mean $skew $worst_slew $worst_slew_pin]
+    if {$skew > $skew_limit_ps} { fail [format "%s skew %.1f ps above %.0f ps" $clock $skew $skew_limit_ps] }
+    if {$corner eq "slow" && $worst_slew > $slew_limit_ps} {
+        fail [format "%s slew %.1f ps above %.0f ps at %s" $clock $worst_slew $slew_limit_ps $worst_slew_pin]
+    }
+}
+
+# TRUNK LAYERS
+# The trunk nets go to a file, and the layers of their routed wires are read
+# from the DEF by check_clock_layers.py.
+if {[info exists ::env(CHECK_TRUNKS)]} {
+    set channel [open $::env(CHECK_TRUNKS) w]
+    puts $channel [join $trunks \n]
+    close $channel
+}
+puts "clock: [llength $trunks] nets above the final buffer level"
+if {$failed} { exit 1 }
+puts "check_clock: pass"
