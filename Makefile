@@ -135,3 +135,41 @@ model:
 # and its check must fail.
 check-cases: $(BUILD)/pdn.odb $(BUILD)/place_global.odb $(BUILD)/place.odb
 	BLOCK_DIR=$(BLOCK_DIR) BUILD=$(BUILD) PLATFORM=$(PLATFORM) tclsh scripts/run_cases.tcl
+
+# SIMULATION CHECKS
+# The scan shift runs on the gate netlist in NETLIST, which by default is
+# written from SCAN_DB (the placed database of `make place`). The routed
+# netlist goes in as NETLIST=build/flow/final.v.
+SIM := build/sim
+SIM_THREADS ?= 3
+KIT_VERILOG ?= $(KIT)/verilog
+SIM_MACROS := $(KIT_VERILOG)/fakeram_256x128.v $(KIT_VERILOG)/fakeram7_256x32.v
+SCAN_DB ?= $(BUILD)/place.odb
+NETLIST ?= $(SIM)/place.v
+SYNTH_NETLIST ?= $(BUILD)/synth.v
+SIM_CELLS := $(SIM)/cells_icarus.v
+
+.PHONY: scan-sim xcheck xcheck-rtl xcheck-synth check-sim-cases
+
+$(SIM_CELLS): scripts/sim_cells.py $(SIM_MACROS)
+	python3 scripts/sim_cells.py $(KIT_VERILOG)/stdcell $@ --macros $(SIM_MACROS)
+
+$(SIM)/place.v: $(SCAN_DB) scripts/write_netlist.tcl
+	mkdir -p $(SIM)
+	NETLIST_DB=$< NETLIST_OUT=$@ openroad -no_init -no_splash -threads $(SIM_THREADS) -exit \
+		-log $(SIM)/write_netlist.log scripts/write_netlist.tcl
+
+scan-sim: $(NETLIST) $(SIM_CELLS)
+	scripts/scan_sim.sh $(NETLIST) $(SIM_CELLS) $(SIM)/scan/$(basename $(notdir $(NETLIST)))
+
+xcheck-rtl: $(SIM_CELLS)
+	@test -n "$(RTL_FILES)" || { echo "xcheck: no RTL files in $(RTL_LIST)"; exit 1; }
+	scripts/xcheck.sh $(SIM)/xcheck/rtl $(SIM_CELLS) $(RTL_FILES)
+
+xcheck-synth: $(SYNTH_NETLIST) $(SIM_CELLS)
+	scripts/xcheck.sh $(SIM)/xcheck/synth $(SIM_CELLS) $(SYNTH_NETLIST)
+
+xcheck: xcheck-rtl xcheck-synth
+
+check-sim-cases: $(NETLIST) $(SIM_CELLS)
+	SIM_PARALLEL=$(SIM_THREADS) scripts/run_sim_cases.sh $(NETLIST) $(SIM_CELLS) $(SIM)/cases
