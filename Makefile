@@ -139,7 +139,9 @@ check-cases: $(BUILD)/pdn.odb $(BUILD)/place_global.odb $(BUILD)/place.odb
 # SIMULATION CHECKS
 # The scan shift runs on the gate netlist in NETLIST, which by default is
 # written from SCAN_DB (the placed database of `make place`). The routed
-# netlist goes in as NETLIST=build/flow/final.v.
+# netlist goes in as NETLIST=build/flow/final.v. SCAN_SIMULATOR=verilator
+# builds it in about 5 minutes and runs it in seconds, in two states, where
+# Icarus takes about 11 minutes in four states.
 SIM := build/sim
 SIM_THREADS ?= 3
 KIT_VERILOG ?= $(KIT)/verilog
@@ -148,19 +150,22 @@ SCAN_DB ?= $(BUILD)/place.odb
 NETLIST ?= $(SIM)/place.v
 SYNTH_NETLIST ?= $(BUILD)/synth.v
 SIM_CELLS := $(SIM)/cells_icarus.v
+SCAN_SIMULATOR ?= icarus
+SCAN_CELLS := $(SIM)/cells_$(SCAN_SIMULATOR).v
 
 .PHONY: scan-sim xcheck xcheck-rtl xcheck-synth check-sim-cases
 
-$(SIM_CELLS): scripts/sim_cells.py $(SIM_MACROS)
-	python3 scripts/sim_cells.py $(KIT_VERILOG)/stdcell $@ --macros $(SIM_MACROS)
+$(SIM)/cells_%.v: scripts/sim_cells.py $(SIM_MACROS)
+	python3 scripts/sim_cells.py $(KIT_VERILOG)/stdcell $@ --simulator $* --macros $(SIM_MACROS)
 
 $(SIM)/place.v: $(SCAN_DB) scripts/write_netlist.tcl
 	mkdir -p $(SIM)
 	NETLIST_DB=$< NETLIST_OUT=$@ openroad -no_init -no_splash -threads $(SIM_THREADS) -exit \
 		-log $(SIM)/write_netlist.log scripts/write_netlist.tcl
 
-scan-sim: $(NETLIST) $(SIM_CELLS)
-	scripts/scan_sim.sh $(NETLIST) $(SIM_CELLS) $(SIM)/scan/$(basename $(notdir $(NETLIST)))
+scan-sim: $(NETLIST) $(SCAN_CELLS)
+	SIM_THREADS=$(SIM_THREADS) scripts/scan_sim.sh $(NETLIST) $(SCAN_CELLS) \
+		$(SIM)/scan/$(SCAN_SIMULATOR)/$(basename $(notdir $(NETLIST))) $(SCAN_SIMULATOR)
 
 xcheck-rtl: $(SIM_CELLS)
 	@test -n "$(RTL_FILES)" || { echo "xcheck: no RTL files in $(RTL_LIST)"; exit 1; }

@@ -76,10 +76,6 @@ for name, (master, pins) in instances.items():
 ports = set(re.findall(r"^\s*input\s+(?:\[\d+:\d+\]\s+)?(\w+)\s*;", body, re.M))
 
 
-def port_net(name):
-    return canonical(name)
-
-
 # CLOCK SOURCES
 def clock_port(net):
     inverted = False
@@ -130,15 +126,15 @@ def reach(net, end_net):
     return scan_inputs, ends, others
 
 
-scan_outputs = {port_net(f"scan_out[{chain}]") for chain in range(args.chains)}
+scan_outputs = {canonical(f"scan_out[{chain}]") for chain in range(args.chains)}
 on_chain = {}
 orders = []
 results = []
 failures = 0
 for chain in range(args.chains):
     expected_clock = args.chain_zero_clock if chain == 0 else args.core_clock
-    net = port_net(f"scan_in[{chain}]")
-    end_net = port_net(f"scan_out[{chain}]")
+    net = canonical(f"scan_in[{chain}]")
+    end_net = canonical(f"scan_out[{chain}]")
     length = 0
     parity = 0
     order = []
@@ -165,8 +161,8 @@ for chain in range(args.chains):
             order.append(flop)
             master, pins = instances[flop]
             clock, clock_inverted = clock_port(pins.get("CLK"))
-            edge = "SDFL" if master.startswith("SDFL") else "SDFH"
-            if clock != expected_clock or clock_inverted ^ (edge == "SDFL"):
+            falling = clock_inverted ^ master.startswith("SDFL")
+            if clock != expected_clock or falling:
                 problem = f"flop {flop} at {length} runs on {clock or 'no port'}, not the rising {expected_clock}"
             parity ^= path_parity ^ 1
             length += 1
