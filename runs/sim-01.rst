@@ -1,7 +1,7 @@
 sim-01: scan shift of the placed netlist and reset check of the RTL
 ===================================================================
 
-The gate netlist was written by OpenROAD (``read_db``, ``write_verilog``) from the placed database of the main build folder (``place.odb`` of 20:08 UTC), with ``make scan-sim SCAN_DB=/var/cache/kofu-build/flow/place.odb``. Every chain was traced in the netlist from its ``scan_in`` to its ``scan_out`` (``scripts/scan_chains.py``), through buffers and inverters, for its length, its clock and the inversion of its path. The shift then ran in Icarus 13 with the kit's standard-cell models and the kit's fakeram models, written per flavour into ``build/sim/cells_icarus.v`` at build time. ``scan_en`` was 1 and both resets inactive. The 15 ``clk`` chains shifted with ``apb_pclk`` stopped, then chain 0 with ``clk`` stopped, at 10 ns. Each chain took its length plus 32 bits of one pattern (32 alternating bits, then a 16-bit LFSR), rotated by 37 bits a chain, and had to return every bit after exactly its traced length with its traced inversion. Then ``scan_en`` fell with a 1 behind every gate, and every ``scan_out`` had to fall to 0.
+The gate netlist was written by OpenROAD (``read_db``, ``write_verilog``) from the placed database of the main build folder (``place.odb`` of 20:54 UTC, whose netlist is byte for byte that of the earlier database of 20:08), with ``make scan-sim SCAN_DB=/var/cache/kofu-build/flow/place.odb``. Every chain was traced in the netlist from its ``scan_in`` to its ``scan_out`` (``scripts/scan_chains.py``), through buffers and inverters, for its length, its clock and the inversion of its path. The shift then ran in Icarus 13 with the kit's standard-cell models and the kit's fakeram models, written per flavour into ``build/sim/cells_icarus.v`` at build time. ``scan_en`` was 1 and both resets inactive. The 15 ``clk`` chains shifted with ``apb_pclk`` stopped, then chain 0 with ``clk`` stopped, at 10 ns. Each chain took its length plus 32 bits of one pattern (32 alternating bits, then a 16-bit LFSR), rotated by 37 bits a chain, and had to return every bit after exactly its traced length with its traced inversion. Then ``scan_en`` fell with a 1 behind every gate, and every ``scan_out`` had to fall to 0.
 
 Every chain flushed. The traced lengths equal those of the stitching step in the placement log, and each chain inverts exactly when its length is odd, so the paths between the flops add no inversion.
 
