@@ -179,6 +179,8 @@ final-checks: $(BUILD)/final.gds
 			$(CHECK) -log $(BUILD)/check_clock_$$corner.log scripts/check_clock.tcl || status=1; \
 	done; \
 	python3 scripts/check_clock_layers.py $(BUILD)/final.def $(BUILD)/trunks_slow.txt || status=1; \
+	$(MAKE) scan-sim NETLIST=$(BUILD)/final.v SCAN_SIMULATOR=verilator || status=1; \
+	$(MAKE) xcheck || status=1; \
 	exit $$status
 
 # PICTURES
