@@ -124,12 +124,27 @@ module tme_descriptor (
     end
   end
 
+  // The carry of the low add flips the upper base bits through masks built
+  // from the base alone, as for the landing address below.
+  logic [16:0] ring_low;
+  logic [42:0] ring_ones;                  // upper base bits below each position all set
+  logic [42:0] ring_upper;
+
+  assign ring_low     = 17'(ring_base[20:5]) + 17'(ring_line);
+  assign ring_ones[0] = 1'b1;
+
+  for (genvar i = 1; i < 43; i++) begin : g_ring_ones
+    assign ring_ones[i] = &ring_base[21 +: i];
+  end
+
+  assign ring_upper = ring_base[63:21] ^ (ring_ones & {43{ring_low[16]}});
+
   always_ff @(posedge clk) begin
     if (punt_valid) begin
       ring_line <= ring_write_pointer & ring_mask;
     end
     if (phase == 3'd4) begin
-      ring_address <= {ring_base + 59'(ring_line), 5'd0};
+      ring_address <= {ring_upper, ring_low[15:0], 5'd0};
     end
   end
 
@@ -201,107 +216,71 @@ module tme_descriptor (
   end
 
   // DESCRIPTOR UPDATE, CYCLE 11
-  // Every bank and the forwarded word get their own offset add, clip,
-  // minimum-free compare and landing address, and the read select then picks
-  // finished results, so that the select and the bank wires stay off the adds.
-  logic [127:0] source_entry [5];
-  logic [63:0]  source_landing [5];
-  logic [23:0]  source_offset [5];
-  logic [16:0]  source_priority_bytes [5];
-  logic [16:0]  source_overflow_bytes [5];
-  logic [4:0]   source_priority_truncated;
-  logic [4:0]   source_overflow_truncated;
-  logic [4:0]   source_releases;
-
-  for (genvar s = 0; s < 5; s++) begin : g_source
-    logic [63:0] host;
-    logic [23:0] buffer_length;
-    logic [23:0] offset;
-    logic [15:0] minimum_space;
-    logic        clamp;
-    logic        over;
-    logic [23:0] buffer_limit;           // inverted buffer length for the compares
-    logic [1:0]  over_carry;
-    logic [1:0]  release_carry;
-    logic [24:0] landing_low;
-    logic [39:0] host_ones;              // upper host bits below each position all set
-
-    assign source_entry[s] = (s == 4) ? forward_word : descriptor_read_data[128*s +: 128];
-
-    assign host          = source_entry[s][63:0];
-    assign buffer_length = source_entry[s][87:64];
-    assign offset        = source_entry[s][111:88];
-    assign minimum_space = (source_entry[s][127:112] == 16'd0) ? 16'd1 : source_entry[s][127:112];
-
-    // Each compare adds the inverted buffer length into its sum, so that one
-    // carry chain gives the result instead of an add followed by a compare.
-    assign buffer_limit  = ~buffer_length;
-    assign over_carry    = 2'((26'(offset) + 26'(length) + 26'(buffer_limit)) >> 24);
-    assign release_carry = 2'((26'(offset) + 26'(length) + 26'(minimum_space) + 26'(buffer_limit)) >> 24);
-
-    assign clamp = (offset >= buffer_length);
-    assign over  = (over_carry != 2'b00);
-
-    assign source_priority_truncated[s] = (24'(length) > buffer_length);
-    assign source_priority_bytes[s]     = source_priority_truncated[s] ? 17'(buffer_length) : 17'(length);
-    assign source_overflow_truncated[s] = over && (length != 16'd0);
-    assign source_overflow_bytes[s]     = clamp ? 17'd0 : (over ? 17'(buffer_length - offset) : 17'(length));
-    assign source_offset[s]             = clamp ? offset : (over ? buffer_length : offset + 24'(length));
-    assign source_releases[s]           = clamp || over || (release_carry != 2'b00);
-
-    // The carry of the low add flips the upper host bits through masks built
-    // from the host alone. Written as a select of an increment, the carry would
-    // be folded into the front of a 40-bit chain by synthesis.
-    assign landing_low  = 25'(host[23:0]) + 25'(offset);
-    assign host_ones[0] = 1'b1;
-
-    for (genvar i = 1; i < 40; i++) begin : g_host_ones
-      assign host_ones[i] = &host[24 +: i];
-    end
-
-    assign source_landing[s] = {host[63:24] ^ (host_ones & {40{landing_low[24]}}), landing_low[23:0]};
-  end
-
-  // Read select
-  logic [4:0]   read_select;             // banks 0 to 3, then the forwarded word
+  // Offset add, clip and minimum-free compare are computed side by side from
+  // the word as read, so that the update fits one cycle.
   logic [127:0] entry;
   logic [63:0]  host;
   logic [23:0]  buffer_length;
+  logic [23:0]  offset;
   logic [15:0]  minimum_free;
-  logic [63:0]  landing;
-  logic [23:0]  new_offset;
+  logic [15:0]  minimum_space;
+  logic         clamp;
+  logic         over;
+  logic [16:0]  space;
   logic [16:0]  priority_bytes;
   logic [16:0]  overflow_bytes;
   logic         priority_truncated;
   logic         overflow_truncated;
+  logic [23:0]  new_offset;
   logic         releases;
-
-  assign read_select = {use_forward, {4{!use_forward}} & (4'b0001 << read_slot)};
+  logic [63:0]  landing;
+  logic [23:0]  buffer_limit;              // inverted buffer length for the compares
+  logic [23:0]  offset_sum;
+  logic [1:0]   over_carry;
+  logic [1:0]   release_carry;
+  logic [24:0]  landing_low;
+  logic [39:0]  host_ones;                 // upper host bits below each position all set
 
   always_comb begin
-    entry              = '0;
-    landing            = '0;
-    new_offset         = '0;
-    priority_bytes     = '0;
-    overflow_bytes     = '0;
-    priority_truncated = 1'b0;
-    overflow_truncated = 1'b0;
-    releases           = 1'b0;
-    for (int s = 0; s < 5; s++) begin
-      entry              |= source_entry[s] & {128{read_select[s]}};
-      landing            |= source_landing[s] & {64{read_select[s]}};
-      new_offset         |= source_offset[s] & {24{read_select[s]}};
-      priority_bytes     |= source_priority_bytes[s] & {17{read_select[s]}};
-      overflow_bytes     |= source_overflow_bytes[s] & {17{read_select[s]}};
-      priority_truncated |= source_priority_truncated[s] & read_select[s];
-      overflow_truncated |= source_overflow_truncated[s] & read_select[s];
-      releases           |= source_releases[s] & read_select[s];
-    end
+    entry = use_forward ? forward_word : descriptor_read_data[128*read_slot +: 128];
   end
 
   assign host          = entry[63:0];
   assign buffer_length = entry[87:64];
+  assign offset        = entry[111:88];
   assign minimum_free  = entry[127:112];
+  assign minimum_space = (minimum_free == 16'd0) ? 16'd1 : minimum_free;
+
+  // Each compare adds the inverted buffer length into its sum, so that one
+  // carry chain gives the result instead of an add followed by a compare.
+  assign buffer_limit  = ~buffer_length;
+  assign offset_sum    = offset + 24'(length);
+  assign over_carry    = 2'((26'(offset) + 26'(length) + 26'(buffer_limit)) >> 24);
+  assign release_carry = 2'((26'(offset) + 26'(length) + 26'(minimum_space) + 26'(buffer_limit)) >> 24);
+
+  assign clamp  = (offset >= buffer_length);
+  assign over   = (over_carry != 2'b00);
+  assign space  = 17'(buffer_length - offset);
+
+  assign priority_truncated = (24'(length) > buffer_length);
+  assign priority_bytes     = priority_truncated ? 17'(buffer_length) : 17'(length);
+  assign overflow_truncated = over && (length != 16'd0);
+  assign overflow_bytes     = clamp ? 17'd0 : (over ? space : 17'(length));
+  assign new_offset         = clamp ? offset : (over ? buffer_length : offset_sum);
+  assign releases           = clamp || over || (release_carry != 2'b00);
+
+  // Landing address
+  // The carry of the low add flips the upper host bits through masks built
+  // from the host alone. Written as a select of an increment, the carry would
+  // be folded into the front of a 40-bit chain by synthesis.
+  assign landing_low  = 25'(host[23:0]) + 25'(offset);
+  assign host_ones[0] = 1'b1;
+
+  for (genvar i = 1; i < 40; i++) begin : g_host_ones
+    assign host_ones[i] = &host[24 +: i];
+  end
+
+  assign landing = {host[63:24] ^ (host_ones & {40{landing_low[24]}}), landing_low[23:0]};
 
   // RESULTS, END OF CYCLE 11
   logic [1:0]   kind;

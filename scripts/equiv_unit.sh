@@ -2,6 +2,7 @@
 # Usage: scripts/equiv_unit.sh REVISION TOP FILE... [-- DAMAGE.sed]
 # Proves the unit TOP of the working tree equal to the same files at REVISION.
 # A sed script after "--" is applied to the working copy first, to see the check fail.
+# EQUIV_LIBRARY names files read on both sides unchanged, such as black boxes.
 set -euo pipefail
 
 revision=$1 top=$2
@@ -14,6 +15,7 @@ while [ $# -gt 0 ]; do
   shift
 done
 seq=${EQUIV_SEQ:-2}
+library=${EQUIV_LIBRARY:-}
 
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
@@ -35,18 +37,20 @@ gold_files=$(for file in "${files[@]}"; do printf '%s ' "$work/gold/$(basename "
 gate_files=$(for file in "${files[@]}"; do printf '%s ' "$work/gate/$(basename "$file")"; done)
 
 cat > "$work/equiv.ys" <<YOSYS
-read_slang -D SYNTHESIS --top $top --ignore-assertions $gold_files
+read_slang -D SYNTHESIS --top $top --ignore-assertions $library $gold_files
 hierarchy -top $top
 proc
 flatten
+memory
 opt_clean
 rename $top gold
 design -stash gold
 
-read_slang -D SYNTHESIS --top $top --ignore-assertions $gate_files
+read_slang -D SYNTHESIS --top $top --ignore-assertions $library $gate_files
 hierarchy -top $top
 proc
 flatten
+memory
 opt_clean
 rename $top gate
 design -stash gate

@@ -1,1 +1,1 @@
-s/source_overflow_truncated\[s\] = over \&\& (length != 16.d0);/source_overflow_truncated[s] = over;/
+s/assign overflow_truncated = over \&\& (length != 16.d0);/assign overflow_truncated = over;/
