@@ -56,3 +56,23 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - not counted
      - 21,944 cells, 57% utilization
      - ``place-03.rst``
+   * - place-04
+     - detailed placement
+     - -367
+     - -60
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - 22,443 um2, 57% utilization
+     - ``place-04.rst``
+   * - place-05
+     - detailed placement
+     - -187
+     - -166
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - 21,964 um2, 57% utilization
+     - ``place-05.rst``
