@@ -88,6 +88,7 @@ module kofu_tme #(
 
   // MATCH CORE SIGNALS
   logic [2:0]   phase;
+  logic         select_phase;
   logic         command_ready;
   logic         command_accept;
   logic         command_needs_frame;
@@ -264,6 +265,7 @@ module kofu_tme #(
     .event_space         (event_space),
     .ring_permit         (ring_permit),
     .phase               (phase),
+    .select_phase        (select_phase),
     .header_permit       (header_permit),
     .command_ready       (command_ready),
     .command_frame_start (command_frame_start),
@@ -319,7 +321,7 @@ module kofu_tme #(
   // CONTEXT TABLE
   // The step port serves the context step in phase 2 and the selecting frame's
   // punt count and unexpected list in phase 3. The lookup port serves commands.
-  assign table_step_context = (phase == 3'd3) ? select_context : step_context;
+  assign table_step_context = select_phase ? select_context : step_context;
   assign lookup_context     = command_context;
 
   tme_context_table #(

@@ -241,15 +241,25 @@ module tme_apb_regs #(
 
   // COUNTERS
   // A read clears a counter to the event of its own cycle, so no count is lost.
+  // The event arrives late in the cycle, so it only picks the held or the
+  // incremented count.
+  logic [31:0] header_base;
+  logic [31:0] punt_base;
+  logic [31:0] command_base;
+
+  assign header_base  = clear_header_count  ? 32'd0 : header_count;
+  assign punt_base    = clear_punt_count    ? 32'd0 : punt_count;
+  assign command_base = clear_command_count ? 32'd0 : command_count;
+
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       header_count  <= '0;
       punt_count    <= '0;
       command_count <= '0;
     end else begin
-      header_count  <= (clear_header_count  ? 32'd0 : header_count)  + 32'(count_header);
-      punt_count    <= (clear_punt_count    ? 32'd0 : punt_count)    + 32'(count_punt);
-      command_count <= (clear_command_count ? 32'd0 : command_count) + 32'(count_command);
+      header_count  <= count_header  ? header_base + 32'd1  : header_base;
+      punt_count    <= count_punt    ? punt_base + 32'd1    : punt_base;
+      command_count <= count_command ? command_base + 32'd1 : command_base;
     end
   end
 

@@ -124,12 +124,27 @@ module tme_descriptor (
     end
   end
 
+  // The carry of the low add flips the upper base bits through masks built
+  // from the base alone, as for the landing address below.
+  logic [16:0] ring_low;
+  logic [42:0] ring_ones;                  // upper base bits below each position all set
+  logic [42:0] ring_upper;
+
+  assign ring_low     = 17'(ring_base[20:5]) + 17'(ring_line);
+  assign ring_ones[0] = 1'b1;
+
+  for (genvar i = 1; i < 43; i++) begin : g_ring_ones
+    assign ring_ones[i] = &ring_base[21 +: i];
+  end
+
+  assign ring_upper = ring_base[63:21] ^ (ring_ones & {43{ring_low[16]}});
+
   always_ff @(posedge clk) begin
     if (punt_valid) begin
       ring_line <= ring_write_pointer & ring_mask;
     end
     if (phase == 3'd4) begin
-      ring_address <= {ring_base + 59'(ring_line), 5'd0};
+      ring_address <= {ring_upper, ring_low[15:0], 5'd0};
     end
   end
 
@@ -200,6 +215,29 @@ module tme_descriptor (
     end
   end
 
+  // The update's adds and carry compares are written as carry-save layers
+  // into a parallel-prefix add, because the default adders left them too deep
+  // behind the read multiplexer.
+  function automatic logic [25:0] prefix_sum(input logic [25:0] a, input logic [25:0] b);
+    logic [25:0] generate_bits;
+    logic [25:0] propagate_bits;
+    generate_bits  = a & b;
+    propagate_bits = a ^ b;
+    for (int distance = 1; distance < 26; distance *= 2) begin
+      for (int i = 25; i >= distance; i--) begin
+        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-distance]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-distance];
+      end
+    end
+    return a ^ b ^ {generate_bits[24:0], 1'b0};
+  endfunction
+
+  function automatic logic [51:0] carry_save(input logic [25:0] a, input logic [25:0] b, input logic [25:0] c);
+    logic [25:0] majority;
+    majority = (a & b) | (a & c) | (b & c);
+    return {a ^ b ^ c, majority[24:0], 1'b0};
+  endfunction
+
   // DESCRIPTOR UPDATE, CYCLE 11
   // Offset add, clip and minimum-free compare are computed side by side from
   // the word as read, so that the update fits one cycle.
@@ -221,6 +259,11 @@ module tme_descriptor (
   logic [63:0]  landing;
   logic [23:0]  buffer_limit;              // inverted buffer length for the compares
   logic [23:0]  offset_sum;
+  logic [51:0]  over_save;
+  logic [51:0]  release_first;
+  logic [51:0]  release_save;
+  logic [25:0]  over_total;
+  logic [25:0]  release_total;
   logic [1:0]   over_carry;
   logic [1:0]   release_carry;
   logic [24:0]  landing_low;
@@ -239,9 +282,14 @@ module tme_descriptor (
   // Each compare adds the inverted buffer length into its sum, so that one
   // carry chain gives the result instead of an add followed by a compare.
   assign buffer_limit  = ~buffer_length;
-  assign offset_sum    = offset + 24'(length);
-  assign over_carry    = 2'((26'(offset) + 26'(length) + 26'(buffer_limit)) >> 24);
-  assign release_carry = 2'((26'(offset) + 26'(length) + 26'(minimum_space) + 26'(buffer_limit)) >> 24);
+  assign offset_sum    = 24'(prefix_sum(26'(offset), 26'(length)));
+  assign over_save     = carry_save(26'(offset), 26'(length), 26'(buffer_limit));
+  assign release_first = carry_save(26'(offset), 26'(length), 26'(minimum_space));
+  assign release_save  = carry_save(release_first[51:26], release_first[25:0], 26'(buffer_limit));
+  assign over_total    = prefix_sum(over_save[51:26], over_save[25:0]);
+  assign release_total = prefix_sum(release_save[51:26], release_save[25:0]);
+  assign over_carry    = over_total[25:24];
+  assign release_carry = release_total[25:24];
 
   assign clamp  = (offset >= buffer_length);
   assign over   = (over_carry != 2'b00);
@@ -258,7 +306,7 @@ module tme_descriptor (
   // The carry of the low add flips the upper host bits through masks built
   // from the host alone. Written as a select of an increment, the carry would
   // be folded into the front of a 40-bit chain by synthesis.
-  assign landing_low  = 25'(host[23:0]) + 25'(offset);
+  assign landing_low  = 25'(prefix_sum(26'(host[23:0]), 26'(offset)));
   assign host_ones[0] = 1'b1;
 
   for (genvar i = 1; i < 40; i++) begin : g_host_ones

@@ -11,6 +11,7 @@ module tme_scheduler (
   input  logic [4:0]  event_space,
   input  logic        ring_permit,            // room in the firmware ring
   output logic [2:0]  phase,
+  output logic        select_phase,           // phase 3, from its own flop
   output logic        header_permit,
   output logic        command_ready,
   output logic        command_frame_start,    // phase 0 of a command frame
@@ -40,6 +41,16 @@ module tme_scheduler (
       phase <= 3'd4;
     end else begin
       phase <= next_phase;
+    end
+  end
+
+  // The context table's step port switches on phase 3 across many loads, so
+  // the decode has its own register.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      select_phase <= 1'b0;
+    end else begin
+      select_phase <= (next_phase == 3'd3);
     end
   end
 

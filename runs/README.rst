@@ -76,3 +76,13 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - not counted
      - 21,964 um2, 57% utilization
      - ``place-05.rst``
+   * - place-06
+     - detailed placement
+     - -37
+     - -1
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - 21,927 um2, 57% utilization
+     - ``place-06.rst``

@@ -40,4 +40,4 @@ The unit checks proved the APB unit (494 points) and the descriptor (2,104 point
 
 We also tried lowering ``synth_delay_target_ps`` from 950 to 550 and 400 in synthesis alone. Both netlists are identical to the one at 950, so ABC's mapping under this script does not respond to the target and the setting was left alone.
 
-The changes were reverted, so the branch holds the RTL of place-03 again, whose latest figure is the rerun in place-04. The damage scripts of these two checks went with them.
+The changes stay in the branch only because place-06 was built on top of them.

@@ -10,7 +10,7 @@ The block is not signed off. The RTL, testbench, models, constraints and the flo
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS | WNS -155.5 ps after placement | `runs/place-04.rst` |
+| Core clock | 900 MHz (1.111 ns) at SS | WNS -36.9 ps after placement | `runs/place-06.rst` |
 | Latency, first header flit to first DMA write | at most 16 cycles, fixed | 14 cycles for every header | bench, every run that passes headers |
 | Header rate, matches in the first 16 positions | at most 6.0 cycles a header | 6.000 cycles a header | bench `test=workload` |
 | Cells | about 50,000 | 50,015 after synthesis at `CONTEXTS` 32 | `runs/synth-01.rst` |
