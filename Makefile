@@ -15,7 +15,7 @@ SIGNOFF_CONFIG ?= signoff/kofu_tme.toml
 export BLOCK_DIR BUILD PLATFORM THREADS RTL_FILES CONTEXTS
 
 .DELETE_ON_ERROR:
-.PHONY: platform synth floorplan place cts grt route final views signoff final-checks images checks check-floorplan check-constraints check-cells check-cases early ci ci-flow model FORCE
+.PHONY: platform synth floorplan place cts grt route final views signoff final-checks check-layout-cases images checks check-floorplan check-constraints check-cells check-cases early ci ci-flow model FORCE
 
 # PLATFORM COPY WITH THE GRADE
 GRADE := grade/aging.tcl grade/transitions.tcl grade/trunks.tcl
@@ -181,6 +181,7 @@ final-checks: $(BUILD)/final.gds
 	python3 scripts/check_clock_layers.py $(BUILD)/final.def $(BUILD)/trunks_slow.txt || status=1; \
 	$(MAKE) scan-sim NETLIST=$(BUILD)/final.v SCAN_SIMULATOR=verilator || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) check-layout-cases || status=1; \
 	exit $$status
 
 # PICTURES
@@ -238,6 +239,10 @@ model:
 # and its check must fail.
 check-cases: $(BUILD)/pdn.odb $(BUILD)/place_global.odb $(BUILD)/place.odb
 	BLOCK_DIR=$(BLOCK_DIR) BUILD=$(BUILD) PLATFORM=$(PLATFORM) tclsh scripts/run_cases.tcl
+
+# The clock cases need the tree, so they run with the full sign-off.
+check-layout-cases: $(BUILD)/cts.odb
+	BLOCK_DIR=$(BLOCK_DIR) BUILD=$(BUILD) PLATFORM=$(PLATFORM) tclsh scripts/run_cases.tcl tests/cases/layout
 
 # SIMULATION CHECKS
 # The scan shift runs on the gate netlist in NETLIST, which by default is

@@ -271,7 +271,7 @@ Timing budgets
 
 The selects of the next-block multiplexer (forwarded link, end of the priority chain) are registered in the cycle of the read, so only a two-input select and the address fanout sit behind the link macro's output.
 
-The descriptor update starts from the registered descriptor word or its forwarded copy. The offset add, the minimum-free compare and the forwarding select must fit in one cycle with the same derates. After placement they do not yet, and the read multiplexer ahead of them is the worst path of run place-03. The payload's byte rotation is five levels of 2:1 selection across 256 bits, so it has its own cycle.
+The descriptor update starts from the registered descriptor word or its forwarded copy. The offset add, the minimum-free compare and the forwarding select must fit in one cycle with the same derates. The offset and landing-address adds are therefore 26-bit parallel-prefix adds, and the over-length and release compares reduce the three terms in a carry-save layer ahead of the same kind of add. With them the worst placed path is the clip of the overflow bytes, at -36.9 ps in run place-06. The payload's byte rotation is five levels of 2:1 selection across 256 bits, so it has its own cycle.
 
 Every macro input needs 50 ps of hold, which is about five delay cells at FF, so the pin channels keep room for them.
 
@@ -284,6 +284,17 @@ The block has full scan with 16 chains. Chain 0 holds the ``apb_pclk`` flops and
 
 The tester changes ``scan_en`` only between shift and capture, with both clocks stopped, so no mode times its edges. The flow leaves ``scan_en`` free in func mode with its setup paths cut, so that hold repair sees the scan paths (``SI`` to ``CLK``), which func mode with ``scan_en`` at 0 does not time. Sign-off times them in shift mode.
 
+Clock tree
+----------
+
+Both trees are built by the flow's tree builder from a placed netlist, with ``BUFx4`` to ``BUFx12`` cells in LVT (``flow/kofu_tme/clock.tcl``). Three steps around it follow from the plan.
+
+- A synthesized clock gate can have over 300 registers. Its own tree is then several levels deep, and its enable must arrive that much ahead of the registers' clock. Each gate with more than 24 registers is copied for every group of up to 24 nearby registers, found by bisecting their placement, and each copy stands at its group's centre. The copies share the enable and ``scan_en``.
+- The SRAM clock pins are taken off the net before the build, so that the builder does not give the macros a tree of their own, and each macro then joins the ungated leaf net of the register nearest to it.
+- After the build, a ``BUFx12`` is placed under each clock pin on the north edge and drives the net down the cluster gap to the tree's root. No unbuffered clock wire longer than the pin's own stub remains (DR12).
+
+Nets above the final buffer level route on M6 and M7 as the clock-trunk grade asks, and the leaf nets route on the signal layers. ``scripts/check_clock.tcl`` reports insertion delay, skew and the worst clock slew at each corner, and ``scripts/check_clock_layers.py`` sums the routed length of every trunk net by layer.
+
 Sign-off levels
 ---------------
 
@@ -292,7 +303,25 @@ The block is one flat level. Sign-off times it whole, so there is no flat-timing
 Floorplan
 ---------
 
-The data flows west to east, so the floorplan follows it. The die is 1.5 times as tall as it is wide, with west and east as the long edges. Its size is derived from the netlist after the scan swap, so that cells, taps and macros fill 53% of the core with a core margin of 2.16 um. For the RTL of 2026-12-23 that gives a die of 163.94 by 245.16 um and a core of 38,444 um2 (run place-01). The outline is fixed at RTL freeze, which has not been declared yet.
+The data flows west to east, so the floorplan follows it. The die is 1.5 times as tall as it is wide, with west and east as the long edges. Its size is derived from the netlist after the scan swap, so that cells, taps and macros fill 53% of the core with a core margin of 2.16 um. The RTL is frozen at the state of run place-06, and the outline is fixed with it.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - die
+     - 164.052
+     - 245.16
+     - 40,219
+   * - core
+     - 159.732
+     - 240.84
+     - 38,470
+
+The die is 1.494 times as tall as it is wide. The cells, taps and macros of the scan netlist take 20,156 um2, 52.4% of the core, and with the taps they fill 53% (floorplan of run route-01). From the freeze on, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 From west to east the floorplan holds:
 

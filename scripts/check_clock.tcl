@@ -1,6 +1,6 @@
 # Usage: CHECK_DB=build/flow/final.odb CHECK_CORNER=slow openroad -exit scripts/check_clock.tcl
 source flow/lib/load.tcl
-set corner $::env(CHECK_CORNER)
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
 read_stage $::env(CHECK_DB) $corner
 set ::clock_tree_built 1
 source constraints/func.sdc
@@ -24,6 +24,7 @@ foreach net [$block getNets] {
 if {$routed} {
     extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 } else {
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 }
 report_wns

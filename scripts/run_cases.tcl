@@ -1,15 +1,28 @@
-# Usage: tclsh scripts/run_cases.tcl
-# Every case in tests/cases must make its check fail with the expected words.
+# Usage: tclsh scripts/run_cases.tcl [FOLDER]
+# Every case in FOLDER (tests/cases by default) must make its check fail with
+# the expected words.
 
 set build $::env(BUILD)
 set openroad [list openroad -no_init -no_splash -threads $::env(THREADS) -exit]
 file mkdir $build/cases
 set missed 0
 
-foreach case [lsort [glob tests/cases/*.tcl tests/cases/*.sdc]] {
+set folder [expr {$argc ? [lindex $argv 0] : "tests/cases"}]
+foreach case [lsort [glob -nocomplain $folder/*.tcl $folder/*.sdc $folder/*.def]] {
     set name [file rootname [file tail $case]]
     set text [read [set channel [open $case]]][close $channel]
     set log $build/cases/$name.log
+    if {[file extension $case] eq ".def"} {
+        set failed [catch {exec python3 scripts/check_clock_layers.py $case [file rootname $case].txt >& $log.out}]
+        set output [read [set channel [open $log.out]]][close $channel]
+        if {$failed && [string first "FAIL trunk" $output] >= 0} {
+            puts "case $name: caught (FAIL trunk)"
+        } else {
+            puts "case $name: MISSED, the check did not fail with \"FAIL trunk\""
+            incr missed
+        }
+        continue
+    }
     if {[file extension $case] eq ".sdc"} {
         set says "FAIL func"
         set command [list env CHECK_DB=$build/place_global.odb CHECK_MODE=func CHECK_SDC=$case]

@@ -50,6 +50,16 @@ foreach gate $gates {
     }
 }
 puts "clock: $gate_copies clock gate copies for groups of at most $gate_group registers"
+
+# GATE SIZES
+# The builder puts no buffer under a small gate, so an ICGx1 would drive up
+# to 24 registers alone at about 100 ps of slew.
+set db [ord::get_db]
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set loads [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}]
+    $gate swapMaster [$db findMaster [expr {$loads > 8 ? "ICGx4_ASAP7_75t_L" : "ICGx2_ASAP7_75t_L"}]]
+}
 detailed_placement
 
 # The copies load each enable net several times over, and the core reset
@@ -91,8 +101,10 @@ foreach clock {clk apb_pclk} {
 }
 
 # MACRO TAPS
-# Each macro joins the ungated leaf net whose register clock pin lies nearest
-# to it, within the same clock.
+# A macro clock pin loads as much as 40 register clock pins, so each macro
+# gets a buffer of its own beside its pin. The buffer is a copy of the leaf
+# buffer of the nearest ungated register and hangs on that leaf buffer's
+# input, which gives the macro the registers' latency.
 proc behind_gate {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         set driver [net_driver $net]
@@ -123,7 +135,63 @@ foreach entry $macro_clock_pins {
             set best $net
         }
     }
-    if {$best eq ""} { error "clock: no ungated leaf of $clock for [[$pin getInst] getName]" }
-    $pin connect $best
-    puts "clock: [[$pin getInst] getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its nearest flop"
+    set macro [[$pin getInst] getName]
+    if {$best eq ""} { error "clock: no ungated leaf of $clock for $macro" }
+    set leaf [[net_driver $best] getInst]
+    set tap [odb::dbInst_create $block [$leaf getMaster] "${macro}_clock_tap"]
+    set tap_net [odb::dbNet_create $block "${macro}_clock"]
+    [$tap findITerm A] connect [[$leaf findITerm A] getNet]
+    [$tap findITerm Y] connect $tap_net
+    $pin connect $tap_net
+    $tap setLocation [expr {round($x) - 2000}] [expr {round($y)}]
+    $tap setPlacementStatus PLACED
+    puts "clock: $macro tapped beside [$leaf getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its nearest flop"
 }
+detailed_placement
+
+# GATED AND UNGATED BALANCE
+# The builder balances the ungated register tree against the clock gates'
+# own pins, so the registers behind the gates come out about 80 ps later.
+# Delay buffers ahead of the ungated tree's root close most of that.
+set_propagated_clock [all_clocks]
+proc median_arrivals {clock} {
+    global block
+    set gated {}
+    set ungated {}
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        set net [$clock_pin getNet]
+        if {[source_port $net] ne $clock} continue
+        set vertex [lindex [[get_pins [$clock_pin getName]] vertices] 0]
+        set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+        if {$path eq "NULL"} continue
+        if {[behind_gate $net]} { lappend gated [$path arrival] } else { lappend ungated [$path arrival] }
+    }
+    if {![llength $gated] || ![llength $ungated]} { error "clock: no arrivals at the registers of $clock" }
+    set gated [lsort -real $gated]
+    set ungated [lsort -real $ungated]
+    return [list [expr {[lindex $gated [expr {[llength $gated] / 2}]] * 1e12}] \
+        [expr {[lindex $ungated [expr {[llength $ungated] / 2}]] * 1e12}]]
+}
+
+set register_root [$block findInst clkbuf_regs_0_clk]
+if {$register_root eq "NULL"} { error "clock: no root buffer of the ungated register tree" }
+for {set step 0} {$step < 8} {incr step} {
+    estimate_parasitics -placement
+    report_worst_slack -max -digits 1
+    lassign [median_arrivals clk] gated ungated
+    puts [format "clock: median arrival %.1f ps behind gates, %.1f ps ungated" $gated $ungated]
+    if {$gated - $ungated < 15.0} break
+    set box [$register_root getBBox]
+    insert_buffer -buffer_cell $clock_root_buffer -load_pins [list [get_pins [$register_root getName]/A]] \
+        -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+        -buffer_name clock_balance_$step -net_name clock_balance_$step
+}
+detailed_placement
+
+# LONG WIRES
+# The builder leaves some sinks over 100 um from their leaf buffer, with
+# about 90 ps of slew at SS, so clock wires are held to 40 um.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 40

@@ -4,12 +4,10 @@ set ::clock_tree_built 1
 source constraints/func.sdc
 set_routing_layers -signal [join $signal_routing_layers -]
 
-# HOLD REPAIR
+# HOLD
+# Hold is repaired once, after global routing, because a repair here with
+# both corners loaded ran for over 45 minutes. This session only reports.
 estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin 10 -max_utilization 70
-detailed_placement
 optimize_mirroring
 check_placement -verbose
 

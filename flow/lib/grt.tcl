@@ -23,7 +23,7 @@ global_route -end_incremental -congestion_report_file $build/congestion_repair_d
 # As after the tree, setup is repaired at SS alone and hold in a session
 # with both corners.
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 20 -max_utilization 70
+repair_timing -setup -repair_tns 0 -skip_last_gasp -max_utilization 70
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair_timing.rpt

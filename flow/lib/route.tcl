@@ -3,6 +3,17 @@ read_stage $build/grt.odb {slow fast}
 source $::env(PLATFORM)/grade/trunks.tcl
 set_routing_layers -signal [join $signal_routing_layers -] -clock [join $grade_clock_trunk_layers -]
 
+# REPORTS AT GLOBAL ROUTE
+set ::clock_tree_built 1
+source constraints/func.sdc
+estimate_parasitics -global_routing
+report_clock_skew
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/grt_paths.txt
+
 # DETAILED ROUTE
 detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer [lindex $signal_routing_layers 0] \
     -top_routing_layer [lindex $signal_routing_layers end] -verbose 1
