@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is at SS in ``func`` mode with OCV, aging and uncertainty in, on estimated wires. A record of each run that decided something is beside this table.
+Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is at SS in ``func`` mode with OCV, aging and uncertainty in, on estimated wires. Runs from cts-01 on have propagated clocks. A record of each run that decided something is beside this table.
 
 .. list-table::
    :header-rows: 1
@@ -86,3 +86,23 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - not counted
      - 21,927 um2, 57% utilization
      - ``place-06.rst``
+   * - cts-01
+     - clock tree (trials, place-03 RTL)
+     - -265.1 after setup repair
+     - not read
+     - 13,193 endpoints miss at SS or FF
+     - not routed
+     - not routed
+     - not counted
+     - not read
+     - ``cts-01.rst``
+   * - route-01
+     - global route; detailed route in its first pass
+     - -197.9
+     - -154.7
+     - -147.2 ps at SS, -89.5 ps at FF (7,398 endpoints)
+     - none at an adjustment of 0.10
+     - not finished
+     - 50,279 after synthesis
+     - 22,874 um2, 59% utilization
+     - ``route-01.rst``

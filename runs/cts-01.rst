@@ -1,7 +1,7 @@
 cts-01: first clock trees
 =========================
 
-The first tree was built on the place-03 RTL with the stock builder, macros taken off the net before the build and put back on the nearest register leaf. Four faults showed in its paths and in ``scripts/check_clock.tcl``, and each got a change in ``flow/kofu_tme/clock.tcl`` or the constraints.
+The first tree was built on the place-03 RTL with the stock builder, macros taken off the net before the build and put back on the nearest register leaf. After setup repair its WNS was -265.1 ps, and 13,193 endpoints missed hold at SS or FF. Four faults showed in its paths and in ``scripts/check_clock.tcl``, and each got a change in ``flow/kofu_tme/clock.tcl`` or the constraints.
 
 - ``scan_en`` was timed at 1.111 ns in func mode, so after the tree it failed by up to 440 ps into the ``apb_pclk`` flops through the crossing bound (the input delay counts from the clk registers' mean arrival, 574 ps). ``scan_en`` is now 0 by case analysis in ``func.sdc``. The flow keeps it free with its setup cut, so that hold repair still sees the scan paths.
 - Synthesized clock gates drive up to 372 registers, and the builder gave each a tree of three levels. The gates' clock pins then arrived about 130 ps before their registers, and enable paths failed the gating check by up to 225 ps. Each gate is now copied for every group of at most 24 nearby registers (516 copies), and gates are sized to ``ICGx2`` or ``ICGx4``, since the builder puts no buffer under a small gate and an ``ICGx1`` gave about 100 ps of slew.

@@ -15,8 +15,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/grt_paths.txt
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer [lindex $signal_routing_layers 0] \
-    -top_routing_layer [lindex $signal_routing_layers end] -verbose 1
+detailed_route -output_drc $build/route_drc.rpt -verbose 1
 
 # ANTENNAS
 # The kit states no antenna rules, so the check reports nothing to repair.

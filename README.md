@@ -4,22 +4,25 @@ Kofu-TME is the receive-side tag-matching engine of a dual-port 200G HPC NIC, on
 
 <img src="runs/place-02.png" width="200" alt="placed kofu_tme">
 
-The block is not signed off. The RTL, testbench, models, constraints and the flow through placement are in place. Placed timing, the clock tree, routing and the sign-off run in both modes are the open work.
+The block is not signed off. The RTL is frozen (outline below), the testbench, models, constraints and the flow run from synthesis to a routed GDS, and the first sign-off run of the routed block stands in `runs/route-01.rst`. Setup after the clock tree, hold, and the clock tree's skew are the open work, listed with their figures in `signoff/pending`.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS | WNS -36.9 ps after placement | `runs/place-06.rst` |
+| Core clock | 900 MHz (1.111 ns) at SS | WNS -36.9 ps after placement; -197.9 ps after global routing with the clock tree | `runs/place-06.rst`, `runs/route-01.rst` |
+| Hold | no negative slack at SS and FF | 7,398 endpoints miss at FF (worst -89.5 ps), worst -147.2 ps at SS, not repaired | `runs/route-01.rst` |
 | Latency, first header flit to first DMA write | at most 16 cycles, fixed | 14 cycles for every header | bench, every run that passes headers |
 | Header rate, matches in the first 16 positions | at most 6.0 cycles a header | 6.000 cycles a header | bench `test=workload` |
-| Cells | about 50,000 | 50,015 after synthesis at `CONTEXTS` 32 | `runs/synth-01.rst` |
-| Outline | 1.5 times as tall as wide | 163.94 by 245.16 um (1.495) | `runs/place-01.rst` |
-| Starting utilization | 53% | 53.0% at the floorplan, 57.2% placed | `runs/place-02.rst` |
-| SLVT share of instances | at most 35% | 2.2% placed | `runs/place-02.rst` |
-| Maximum transition | 75 ps data, 50 ps clock | not yet measured on a routed block | none |
-| Clock trunks on M6 and M7 | every clock net above the final buffer level | no clock tree yet | none |
+| Cells | about 50,000 | 50,279 after synthesis at `CONTEXTS` 32, 76,081 after global routing | `runs/route-01.rst` |
+| Outline (RTL freeze) | 1.5 times as tall as wide | die 164.052 by 245.16 um (1.494), core 159.732 by 240.84 um | `runs/route-01.rst` |
+| Starting utilization | 53% | 53% with taps at the floorplan, 57% placed, 59.5% after global routing | `runs/route-01.rst` |
+| SLVT share of instances | at most 35% | 3.8% after global routing | `runs/route-01.rst` |
+| Clock skew (project target) | 60 ps | 124.9 ps at SS, 71.8 ps at FF, estimated wires | `runs/route-01.rst` |
+| Maximum transition | 75 ps data, 50 ps clock | clock 50.5 ps at SS at a macro tap buffer, estimated wires | `runs/route-01.rst` |
+| Clock trunks on M6 and M7 | every clock net above the final buffer level | 1,779 such nets after the tree; their layers are read from the routed DEF, which does not exist yet | `runs/route-01.rst` |
 | Static IR drop | 3% per rail, SRAMs at 3 mW | not yet run | none |
+| Scan | 16 chains flush | 16 chains pass on the netlist after global routing | `runs/route-01.rst` |
 | Matching rules | no error in the Murphi models | no error found | `runs/model-01.rst` |
 
 ## Layout of the repository
@@ -39,7 +42,7 @@ The block is not signed off. The RTL, testbench, models, constraints and the flo
 
 ## Use
 
-The project needs the `signoff` command of this machine, which is the project's sign-off, along with OpenROAD, Yosys, Verilator and Icarus. `make synth`, `make floorplan` and `make place` build the stages in `build/` (a database after each, rebuilt when the content of its inputs changes). `make model` runs the Murphi models (Debian package rumur).
+The project needs the `signoff` command of this machine, which is the project's sign-off, along with OpenROAD, Yosys, Verilator and Icarus. `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route` and `make final` build the stages in `build/` up to the GDS (a database after each, rebuilt when the content of its inputs changes). `make views` writes the hand-off views, and `make signoff` runs the whole `signoff` command on the final database and then the project's own checks of the final layout (cells and Vt mix, floorplan, clock skew, slew and trunk layers, scan shift, four-state check, and their bad-input cases). `make model` runs the Murphi models (Debian package rumur).
 
 The test command is `make ci`. It runs `signoff run signoff/kofu_tme.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan and constraint checks, `signoff run --early` on the placed database, and the checks of the project's own scripts on bad inputs. `.ci/run` calls it.
 
