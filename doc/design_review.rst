@@ -71,7 +71,7 @@ The plan was reviewed against the requirements before design work, and again aft
      - The clock pin sat over a macro, and 86 um of unbuffered M7 gives 52 ps of slew.
      - medium
      - ``clk`` and ``rst_n`` on the north edge over the gap between the clusters, with the root buffer beside the pin.
-     - clock slew report after clock tree synthesis
+     - ``scripts/check_clock.tcl`` after global routing (run route-01): the pin drives the root ``BUFx12`` beside it at 14 ps of slew, and the worst clock slew at SS is 50.5 ps, at a macro's tap buffer and not on the root net
    * - R2.1
      - Chain A, B, C, D with B and C each holding one live entry. Consecutive headers consume both, each queueing a predecessor link from a stale view, and C ends up in the chain and on the free list.
      - high

@@ -71,6 +71,7 @@ proc rise_arrival {pin} {
 }
 
 set trunks {}
+set reached [dict create]
 foreach clock {clk apb_pclk} {
     set arrivals {}
     set worst_slew 0.0
@@ -88,6 +89,7 @@ foreach clock {clk apb_pclk} {
                 set worst_slew_pin [$iterm getName]
             }
             if {[$iterm getIoType] ne "INPUT"} continue
+            dict set reached [$iterm getName] 1
             set master [[$iterm getInst] getMaster]
             if {![$master isBlock] && [regexp {^(BUF|INV|ICG)} [$master getName]]} continue
             incr sinks
@@ -107,6 +109,24 @@ foreach clock {clk apb_pclk} {
     if {$corner eq "slow" && $worst_slew > $slew_limit_ps} {
         fail [format "%s slew %.1f ps above %.0f ps at %s" $clock $worst_slew $slew_limit_ps $worst_slew_pin]
     }
+}
+
+# UNREACHED SINKS
+# Every register, clock gate and macro clock pin must lie on one of the trees.
+set unreached {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set pin [$inst findITerm clk]
+    } elseif {[regexp {^(SDF|DFF|ICG)} [$master getName]]} {
+        set pin [$inst findITerm CLK]
+    } else {
+        continue
+    }
+    if {![dict exists $reached [$pin getName]]} { lappend unreached [$pin getName] }
+}
+if {[llength $unreached]} {
+    fail "[llength $unreached] clock pins on no tree, such as [lrange $unreached 0 2]"
 }
 
 # TRUNK LAYERS
