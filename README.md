@@ -2,7 +2,7 @@
 
 Kofu-TME is the receive-side tag-matching engine of a dual-port 200G HPC NIC, one engine per port. It matches each incoming message header against the receives that the host has posted, four entries a cycle through four key banks, lands the payload in host memory through 256-bit DMA writes aligned to the host offset, and reports completions as events. Unmatched eager messages land in overflow buffers and wait on an unexpected list, and headers whose match lies too deep go to firmware. The block `kofu_tme` is closed as one flat level on ASAP7 at 900 MHz in the slow corner with a long-life grade (end-of-life aging derate, tighter transitions, clock trunks on M6 and M7). It holds nine SRAM macros and about 50,000 cells.
 
-<img src="runs/place-02.png" width="200" alt="placed kofu_tme">
+<img src="runs/route-01.png" width="200" alt="kofu_tme after global routing">
 
 The block is not signed off. The RTL is frozen (outline below), the testbench, models, constraints and the flow run from synthesis to a routed GDS, and the first sign-off run of the routed block stands in `runs/route-01.rst`. Setup after the clock tree, hold, and the clock tree's skew are the open work, listed with their figures in `signoff/pending`.
 
