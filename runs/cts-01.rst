@@ -28,4 +28,4 @@ Two tree trials on the place-06 netlist, without the last two changes, measured 
 
 Sorting the registers showed the cause of the skew. The builder balances the ungated register tree against the clock gates' own pins, so the registers behind the gates came out about 80 ps later (median 564 against 483 ps). The flow now measures both medians after the build and puts ``BUFx12`` delay buffers ahead of the ungated tree's root until they are within 15 ps. In the build of run route-01 one buffer brought the medians to 501.6 and 502.0 ps.
 
-Setup repair after the tree is limited to the worst endpoint (``-repair_tns 0``), because with propagated clocks a repair step took about a second. A repair of 20% of the endpoints ran for 30 minutes and moved WNS by 25 ps. Hold repair with both corners loaded ran for 50 minutes on 13,193 endpoints without finishing, so hold is repaired once, after global routing, at the fast corner.
+Setup repair after the tree is limited to the worst endpoint (``-repair_tns 0``), because with propagated clocks a repair step took about a second. A repair of 20% of the endpoints ran for 30 minutes and moved WNS by 25 ps. Hold repair with both corners loaded ran for 28 minutes on 13,193 endpoints without a progress line and was stopped. After global routing it was tried at the fast corner alone (run route-01), where it showed no progress line in 12 minutes either, so the flow now only reports hold and the ECO stage is to repair it.

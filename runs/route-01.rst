@@ -60,6 +60,6 @@ The project's clock check on the globally routed database (``scripts/check_clock
 
 Hold misses on 7,398 endpoints at FF, mostly scan paths (``SI``) between registers of different leaves, port registers and macro data inputs. ``repair_timing -hold`` with the fast corner alone showed no progress line in 12 minutes and was stopped, so the routed block carries the misses. The scan shift simulation on the netlist of this stage passed on all 16 chains (Verilator, 85 and 951 to 953 flops), and the four-state check passed on the frozen RTL and its synthesized netlist.
 
-The layout after global routing is in ``route-01.png`` (cells by flavour, macros in blue) and its density map in ``route-01-density.png``.
+The layout after global routing is in ``route-01.png`` (flops in orange, logic in green, buffers in red, macros in blue) and its density map in ``route-01-density.png``.
 
 Detailed routing started at 00:12 and was still in its first pass at the landing of this record, so the routed database, the GDS and the sign-off run of both modes do not exist yet. Nothing in this record rests on them.

@@ -5,8 +5,8 @@ source constraints/func.sdc
 set_routing_layers -signal [join $signal_routing_layers -]
 
 # HOLD
-# Hold is repaired once, after global routing, because a repair here with
-# both corners loaded ran for over 45 minutes. This session only reports.
+# Hold is not repaired here, because a repair with both corners loaded ran
+# for 28 minutes without a progress line. This session only reports.
 estimate_parasitics -placement
 optimize_mirroring
 check_placement -verbose
