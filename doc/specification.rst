@@ -282,7 +282,7 @@ Test
 
 The block has full scan with 16 chains. Chain 0 holds the ``apb_pclk`` flops and chains 1 to 15 the ``clk`` flops, stitched by placement. No chain mixes clocks, so no lockup latch is needed. The clock gates are ``ICGx1_ASAP7_75t_L`` cells in ``tme_clock_gate``, with ``scan_en`` on the test-enable pin. Only the four reset synchronizer flops have an asynchronous reset. ASAP7 has no scan flop with one, so they stay off the chains. Each ``scan_out`` is gated by ``scan_en``. In shift mode ``scan_en`` is 1 and both resets are held inactive by case analysis. In func mode ``scan_en`` is 0 by case analysis, so the scan outputs are constant there.
 
-The tester changes ``scan_en`` only between shift and capture, with both clocks stopped, so no mode times its edges. The flow leaves ``scan_en`` free in func mode with its setup paths cut, so that hold repair sees the scan paths (``SI`` to ``CLK``), which func mode with ``scan_en`` at 0 does not time. Sign-off times them in shift mode.
+The tester changes ``scan_en`` only between shift and capture, with both clocks stopped, so no mode times its edges. The flow leaves ``scan_en`` free in func mode with its setup paths cut, so that hold repair sees the scan paths (``SI`` to ``CLK``) whatever the case analysis of func mode leaves of them. Sign-off times them in shift mode.
 
 Clock tree
 ----------
