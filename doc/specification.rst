@@ -290,7 +290,8 @@ Clock tree
 Both trees are built by the flow's tree builder from a placed netlist, with ``BUFx4`` to ``BUFx12`` cells in LVT (``flow/kofu_tme/clock.tcl``). Three steps around it follow from the plan.
 
 - A synthesized clock gate can have over 300 registers. Its own tree is then several levels deep, and its enable must arrive that much ahead of the registers' clock. Each gate with more than 24 registers is copied for every group of up to 24 nearby registers, found by bisecting their placement, and each copy stands at its group's centre. The copies share the enable and ``scan_en``.
-- The SRAM clock pins are taken off the net before the build, so that the builder does not give the macros a tree of their own, and each macro then joins the ungated leaf net of the register nearest to it.
+- The SRAM clock pins are taken off the net before the build, so that the builder does not give the macros a tree of their own. A macro clock pin loads as much as 40 register clock pins, so each macro then gets its own copy of the leaf buffer of the nearest ungated register, on that buffer's input.
+- The builder balances the ungated register tree against the clock gates' own pins, which leaves the registers behind the gates later. Delay buffers ahead of the ungated tree's root bring the two medians within 15 ps.
 - After the build, a ``BUFx12`` is placed under each clock pin on the north edge and drives the net down the cluster gap to the tree's root. No unbuffered clock wire longer than the pin's own stub remains (DR12).
 
 Nets above the final buffer level route on M6 and M7 as the clock-trunk grade asks, and the leaf nets route on the signal layers. ``scripts/check_clock.tcl`` reports insertion delay, skew and the worst clock slew at each corner, and ``scripts/check_clock_layers.py`` sums the routed length of every trunk net by layer.
