@@ -62,4 +62,4 @@ Hold misses on 7,398 endpoints at FF, mostly scan paths (``SI``) between registe
 
 The layout after global routing is in ``route-01.png`` (flops in orange, logic in green, buffers in red, macros in blue) and its density map in ``route-01-density.png``.
 
-Detailed routing started at 00:12 and was still in its first pass at the landing of this record, so the routed database, the GDS and the sign-off run of both modes do not exist yet. Nothing in this record rests on them.
+Detailed routing started at 00:12 and was still in its first pass at the landing of this record (70% of the first pass done at 00:59, with 15,007 violations open), so the routed database, the GDS and the sign-off run of both modes do not exist yet. Nothing in this record rests on them.
