@@ -110,8 +110,14 @@ $(BUILD)/grt.odb: $(STAMPS)/grt_hold.hash
 
 grt: $(BUILD)/grt.odb
 
+# ROUTE_ITERATIONS caps the detailed router's passes (its own default is 64).
+# A capped run gives a routed database with the violations that are left,
+# for the stages after it; the cap is part of the stage's stamp.
+ROUTE_ITERATIONS ?= 64
+export ROUTE_ITERATIONS
+
 $(STAMPS)/route.hash: $(BUILD)/grt.odb FORCE
-	@$(STAMP) $@ $(BUILD)/grt.odb flow/lib/load.tcl flow/lib/route.tcl $(SETUP)
+	@STAMP_VALUES="ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)" $(STAMP) $@ $(BUILD)/grt.odb flow/lib/load.tcl flow/lib/route.tcl $(SETUP)
 
 $(BUILD)/route.odb: $(STAMPS)/route.hash
 	$(OPENROAD) -log $(BUILD)/route.log flow/lib/route.tcl

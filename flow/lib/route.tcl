@@ -15,7 +15,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/grt_paths.txt
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/route_drc.rpt -verbose 1
+# The make variable ROUTE_ITERATIONS caps the router's passes.
+detailed_route -output_drc $build/route_drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
 
 # ANTENNAS
 # The kit states no antenna rules, so the check reports nothing to repair.
