@@ -67,7 +67,15 @@ set signal_routing_layers {M2 M7}
 set routing_adjustment 0.25
 
 # PLACEMENT
-set place_density 0.62
+# Standard cells take about 45% of the area that the macros leave. At a
+# density of 0.62 the placer left the corners beside the strips empty and
+# packed register clusters to 98% in 10 um bins once the tree and the delay
+# cells were in (route-02), and detailed routing left 49,066 violations on
+# M2 and M3. The lower density spreads cells over the whole free area, and
+# the padding (in sites, left and right) keeps room for pin access.
+set place_density 0.50
+set global_padding {1 1}
+set detail_padding {0 1}
 set tap_distance 25
 
 # SCAN

@@ -32,4 +32,9 @@ proc read_stage {odb corners} {
     set_parasitics
     read_sdc constraints/func.sdc
     set_dont_use $dont_use
+    # Every legalisation keeps the block's padding around each cell.
+    global detail_padding
+    if {[info exists detail_padding]} {
+        set_placement_padding -global -left [lindex $detail_padding 0] -right [lindex $detail_padding 1]
+    }
 }

@@ -16,7 +16,8 @@ set_global_routing_layer_adjustment [join $signal_routing_layers -] $routing_adj
 # placement neither buffers it nor weighs its unbuffered paths.
 set_dont_touch [get_nets scan_en]
 set_false_path -from [get_ports scan_en]
-global_placement -density $place_density -timing_driven
+global_placement -density $place_density -timing_driven \
+    -pad_left [lindex $global_padding 0] -pad_right [lindex $global_padding 1]
 unset_path_exceptions -from [get_ports scan_en]
 unset_dont_touch [get_nets scan_en]
 
