@@ -100,11 +100,7 @@ foreach clock {clk apb_pclk} {
         -buffer_name ${clock}_root_buffer -net_name ${clock}_trunk
 }
 
-# MACRO TAPS
-# A macro clock pin loads as much as 40 register clock pins, so each macro
-# gets a buffer of its own beside its pin. The buffer is a copy of the leaf
-# buffer of the nearest ungated register and hangs on that leaf buffer's
-# input, which gives the macro the registers' latency.
+# Whether a clock gate drives the net, directly or through buffers.
 proc behind_gate {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         set driver [net_driver $net]
@@ -117,6 +113,124 @@ proc behind_gate {net} {
     }
     return 0
 }
+
+# REGISTER LEAVES ON THE GATE TREE
+# The builder gives the ungated registers a tree of their own beside the
+# tree of the clock gates, and pads it with delay buffers to match. In
+# route-02 a path from a gated register to an ungated one shared only the
+# first 54 ps of its clock paths, so the 5% OCV and the 6% aging derate
+# counted on about 500 ps of each side: some 80 ps lost to setup, and as
+# much to hold, where 7,987 endpoints missed before repair. Each leaf
+# buffer of the ungated tree is hung instead on the leaf net of the nearest
+# clock gate, through one buffer that stands for the gate's own delay, so
+# that gated and ungated registers share the tree down to its leaves. The
+# ungated tree's upper levels and delay buffers are then left without load
+# and removed.
+set leaf_delay_cell BUFx12_ASAP7_75t_L
+
+# Buffers that drive only the clock pins of ungated registers of a clock.
+proc register_leaf_buffers {clock} {
+    global block
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        set loads 0
+        set flops 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            incr loads
+            if {[string match SDF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} { incr flops }
+        }
+        if {$loads == 0 || $flops != $loads || [llength [$net getBTerms]]} continue
+        if {[source_port $net] ne $clock || [behind_gate $net]} continue
+        lappend leaves $inst
+    }
+    return $leaves
+}
+
+# Clock buffers and inverters of a clock whose output has no load, removed
+# until none is left. Returns the count.
+proc remove_unloaded_clock_buffers {clock} {
+    global block
+    set removed 0
+    while 1 {
+        set unloaded {}
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            if {![string match BUF* $master] && ![string match INV* $master]} continue
+            set output [$inst findITerm Y]
+            set input [$inst findITerm A]
+            if {$output eq "NULL" || $input eq "NULL" || [$input getNet] eq "NULL"} continue
+            set net [$output getNet]
+            if {$net ne "NULL"} {
+                if {[llength [$net getBTerms]]} continue
+                set loads 0
+                foreach iterm [$net getITerms] { if {[$iterm getIoType] eq "INPUT"} { incr loads } }
+                if {$loads} continue
+            }
+            if {[source_port [$input getNet]] ne $clock} continue
+            lappend unloaded [list $inst $net]
+        }
+        if {![llength $unloaded]} break
+        foreach entry $unloaded {
+            lassign $entry inst net
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            incr removed
+        }
+    }
+    return $removed
+}
+
+set gate_pins {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm CLK]
+    if {[$pin getNet] eq "NULL" || [source_port [$pin getNet]] ne "clk"} continue
+    lassign [iterm_center $pin] x y
+    lappend gate_pins [list $x $y [$pin getNet]]
+}
+if {![llength $gate_pins]} { error "clock: no clock gates on clk" }
+set leaf_delays {}
+set index 0
+foreach leaf [register_leaf_buffers clk] {
+    lassign [iterm_center [$leaf findITerm A]] x y
+    set best ""
+    set best_distance 1e12
+    foreach entry $gate_pins {
+        lassign $entry gate_x gate_y net
+        set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $net
+        }
+    }
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_delay_cell] "clock_leaf_delay_$index"]
+    set delay_net [odb::dbNet_create $block "clock_leaf_delay_$index"]
+    $delay_net setSigType CLOCK
+    [$delay findITerm A] connect $best
+    [$delay findITerm Y] connect $delay_net
+    set input [$leaf findITerm A]
+    $input disconnect
+    $input connect $delay_net
+    set box [$leaf getBBox]
+    $delay setLocation [$box xMin] [$box yMin]
+    $delay setPlacementStatus PLACED
+    lappend leaf_delays $delay
+    incr index
+}
+puts "clock: [llength $leaf_delays] ungated leaf buffers of clk hung on the gate tree"
+puts "clock: [remove_unloaded_clock_buffers clk] clock buffers without load removed"
+detailed_placement
+
+# MACRO TAPS
+# A macro clock pin loads as much as 40 register clock pins, so each macro
+# gets a buffer of its own beside its pin. The buffer is a copy of the leaf
+# buffer of the nearest ungated register and hangs on that leaf buffer's
+# input, which gives the macro the registers' latency.
 
 foreach entry $macro_clock_pins {
     lassign $entry pin clock
@@ -150,9 +264,11 @@ foreach entry $macro_clock_pins {
 detailed_placement
 
 # GATED AND UNGATED BALANCE
-# The builder balances the ungated register tree against the clock gates'
-# own pins, so the registers behind the gates come out about 80 ps later.
-# Delay buffers ahead of the ungated tree's root close most of that.
+# The ungated leaves hang one buffer below the gates' leaf nets, and the
+# gated registers sit behind the gate and the tree below it. While the
+# gated median comes out later by more than the tolerance, each ungated
+# leaf gets one more delay buffer ahead of it; while it comes out earlier,
+# the stand-in buffers are taken out again.
 set_propagated_clock [all_clocks]
 proc median_arrivals {clock} {
     global block
@@ -175,18 +291,45 @@ proc median_arrivals {clock} {
         [expr {[lindex $ungated [expr {[llength $ungated] / 2}]] * 1e12}]]
 }
 
-set register_root [$block findInst clkbuf_regs_0_clk]
-if {$register_root eq "NULL"} { error "clock: no root buffer of the ungated register tree" }
-for {set step 0} {$step < 8} {incr step} {
+proc add_leaf_delays {delays prefix} {
+    global leaf_delay_cell
+    set added {}
+    set index 0
+    foreach delay $delays {
+        set box [$delay getBBox]
+        lappend added [insert_buffer -buffer_cell $leaf_delay_cell -load_pins [list [get_pins [$delay getName]/A]] \
+            -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+            -buffer_name ${prefix}_$index -net_name ${prefix}_$index]
+        incr index
+    }
+    return $added
+}
+
+for {set step 0} {$step < 4} {incr step} {
     estimate_parasitics -placement
     report_worst_slack -max -digits 1
     lassign [median_arrivals clk] gated ungated
     puts [format "clock: median arrival %.1f ps behind gates, %.1f ps ungated" $gated $ungated]
-    if {$gated - $ungated < 15.0} break
-    set box [$register_root getBBox]
-    insert_buffer -buffer_cell $clock_root_buffer -load_pins [list [get_pins [$register_root getName]/A]] \
-        -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
-        -buffer_name clock_balance_$step -net_name clock_balance_$step
+    if {abs($gated - $ungated) < 15.0} break
+    if {$gated > $ungated} {
+        add_leaf_delays $leaf_delays clock_balance_$step
+        detailed_placement
+    } elseif {$step == 0} {
+        # Bypass the stand-ins: each leaf takes the gate's leaf net directly.
+        foreach delay $leaf_delays {
+            set source [[$delay findITerm A] getNet]
+            set output [[$delay findITerm Y] getNet]
+            foreach iterm [$output getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} continue
+                $iterm disconnect
+                $iterm connect $source
+            }
+        }
+        puts "clock: [remove_unloaded_clock_buffers clk] stand-in buffers removed"
+        set leaf_delays {}
+    } else {
+        break
+    }
 }
 detailed_placement
 

@@ -5,8 +5,7 @@
 # against 503.0 ps ungated at SS), because a gated register sits behind more
 # leaf nets, and leaf nets on the lower layers are slower than the estimate.
 # This stage measures the medians on the global routes and puts delay
-# buffers ahead of the ungated tree's root until they are within the
-# tolerance.
+# buffers ahead of the ungated leaves until they are within the tolerance.
 
 # Whether a clock gate drives the net, directly or through buffers.
 proc balance_behind_gate {net} {
@@ -50,27 +49,40 @@ proc balance_medians {clock} {
         [expr {[lindex $ungated [expr {[llength $ungated] / 2}]] * 1e12}]]
 }
 
-# Options: -clock name, -root instance (the ungated tree's root buffer),
-# -buffer master, -tolerance ps, -steps n, -prefix name.
-proc balance_register_tree {args} {
-    array set option {-clock clk -root clkbuf_regs_0_clk -buffer BUFx12_ASAP7_75t_L -tolerance 10 -steps 6
+# Options: -clock name, -pattern (the names of the buffers that hang each
+# ungated leaf on the gate tree), -buffer master, -tolerance ps, -steps n,
+# -prefix name. While the gated median is later by more than the tolerance,
+# each of those buffers gets one more buffer ahead of its input.
+proc balance_leaf_delays {args} {
+    array set option {-clock clk -pattern clock_leaf_delay_* -buffer BUFx12_ASAP7_75t_L -tolerance 15 -steps 3
         -prefix route_balance}
     array set option $args
     set block [ord::get_db_block]
-    set root [$block findInst $option(-root)]
-    if {$root eq "NULL"} { error "balance: no instance $option(-root)" }
+    set delays {}
+    foreach inst [$block getInsts] {
+        if {[string match $option(-pattern) [$inst getName]]} { lappend delays $inst }
+    }
     for {set step 0} {$step < $option(-steps)} {incr step} {
         estimate_parasitics -global_routing
         lassign [balance_medians $option(-clock)] gated ungated
         puts [format "balance: step %d, median arrival %.1f ps behind gates, %.1f ps ungated" $step $gated $ungated]
         if {$gated - $ungated < $option(-tolerance)} break
-        # Each buffer goes right ahead of the root's input, so the buffers
-        # form a chain in front of it.
-        set box [$root getBBox]
+        if {![llength $delays]} {
+            puts "balance: no leaf delay buffers to add to"
+            break
+        }
         global_route -start_incremental
-        insert_buffer -buffer_cell $option(-buffer) -load_pins [list [get_pins [$root getName]/A]] \
-            -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
-            -buffer_name $option(-prefix)_$step -net_name $option(-prefix)_$step
+        # Placement estimates while editing, so that each insertion does not
+        # reroute the nets.
+        estimate_parasitics -placement
+        set index 0
+        foreach delay $delays {
+            set box [$delay getBBox]
+            insert_buffer -buffer_cell $option(-buffer) -load_pins [list [get_pins [$delay getName]/A]] \
+                -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+                -buffer_name $option(-prefix)_${step}_$index -net_name $option(-prefix)_${step}_$index
+            incr index
+        }
         detailed_placement
         global_route -end_incremental
     }

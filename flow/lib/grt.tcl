@@ -17,7 +17,7 @@ global_route -end_incremental -congestion_report_file $build/congestion_repair_d
 
 # GATED AND UNGATED BALANCE
 source flow/lib/balance.tcl
-balance_register_tree -clock clk -root clkbuf_regs_0_clk -tolerance 10 -steps 6 -prefix route_balance
+balance_leaf_delays -clock clk -pattern clock_leaf_delay_* -tolerance 15 -steps 3 -prefix route_balance
 
 # SETUP REPAIR
 # As after the tree, setup is repaired at SS alone and hold in a session
