@@ -1,4 +1,4 @@
-THREADS ?= 8
+THREADS ?= 4
 CONTEXTS ?=
 KIT ?= /opt/orfs/flow/platforms/asap7
 RTL_LIST ?= rtl/files.f
@@ -110,26 +110,38 @@ $(BUILD)/grt.odb: $(STAMPS)/grt_hold.hash
 
 grt: $(BUILD)/grt.odb
 
-# ROUTE_ITERATIONS caps the detailed router's passes (its own default is 64).
-# A capped run gives a routed database with the violations that are left,
-# for the stages after it; the cap is part of the stage's stamp.
-ROUTE_ITERATIONS ?= 64
+# ROUTE_ITERATIONS is the router's last pass (its -droute_end_iter; the
+# router's own default is 64, 0 runs the first pass alone, and 1 ran passes
+# 0 and 1 in route-02). A capped run gives a routed database with the
+# violations that are left, for the stages after it; the cap is part of the
+# stage's stamp. Run route-03 took the first pass alone, since the second
+# pass of route-02 would have taken about three hours.
+ROUTE_ITERATIONS ?= 0
 export ROUTE_ITERATIONS
+# Detailed routing takes most of the run, so it gets most of the cores; its
+# result repeats at a fixed thread count.
+ROUTE_THREADS ?= 14
 
 $(STAMPS)/route.hash: $(BUILD)/grt.odb FORCE
 	@STAMP_VALUES="ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)" $(STAMP) $@ $(BUILD)/grt.odb flow/lib/load.tcl flow/lib/route.tcl $(SETUP)
 
 $(BUILD)/route.odb: $(STAMPS)/route.hash
-	$(OPENROAD) -log $(BUILD)/route.log flow/lib/route.tcl
+	openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(BUILD)/route.log flow/lib/route.tcl
 
 route: $(BUILD)/route.odb
 
 # ECO AND FINAL VIEWS
+# ECO_ROUNDS sets the rounds of hold repair on the routed database
+# ($(BLOCK_DIR)/eco.tcl); each round that adds cells routes again, so the
+# stage runs with the router's threads.
+ECO_ROUNDS ?= 0
+export ECO_ROUNDS
+
 $(STAMPS)/final.hash: $(BUILD)/route.odb FORCE
-	@$(STAMP) $@ $(BUILD)/route.odb flow/lib/load.tcl flow/lib/finish.tcl $(BLOCK_DIR)/eco.tcl $(SETUP) constraints/func.sdc grade/aging.tcl
+	@STAMP_VALUES="ECO_ROUNDS=$(ECO_ROUNDS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)" $(STAMP) $@ $(BUILD)/route.odb flow/lib/load.tcl flow/lib/finish.tcl flow/lib/hold.tcl $(BLOCK_DIR)/eco.tcl $(SETUP) constraints/func.sdc grade/aging.tcl
 
 $(BUILD)/final.odb: $(STAMPS)/final.hash
-	$(OPENROAD) -log $(BUILD)/final.log flow/lib/finish.tcl
+	openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(BUILD)/final.log flow/lib/finish.tcl
 
 # The technology file lists its LEFs relative to the DEF's folder, so it is
 # written beside the DEF.

@@ -1,1 +1,42 @@
-# No ECO edits exist yet: the frozen design is rebuilt as it is.
+# ECO ON THE ROUTED DATABASE
+# The routed block is timed with parasitics extracted from its wires, at
+# both corners. Hold misses that routing brought are mended by delay cells
+# ahead of the failing endpoints (flow/lib/hold.tcl with -routed 1): the
+# cells already placed stay where they are, the nets whose pins changed lose
+# their wires, and detailed routing routes them again. The make variable
+# ECO_ROUNDS gives the number of rounds; with 0 the database stays as routed
+# and only the extracted timing is reported.
+source flow/lib/hold.tcl
+set eco_rounds $::env(ECO_ROUNDS)
+set eco_spef $build/eco.spef
+set_propagated_clock [all_clocks]
+
+# One extraction serves both corners: the kit's extraction rules have one
+# process corner.
+proc eco_parasitics {} {
+    global eco_spef
+    extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+    write_spef $eco_spef
+    foreach corner {slow fast} { read_spef -corner $corner $eco_spef }
+}
+
+eco_parasitics
+puts "eco: extracted timing before the ECO"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1
+
+if {$eco_rounds > 0} {
+    set added [repair_hold_endpoints -hold_margin 3 -setup_margin 10 -rounds $eco_rounds -prefix eco_hold \
+        -routed 1 -parasitics eco_parasitics]
+    if {$added} {
+        detailed_route -output_drc $build/eco_drc.rpt -verbose 1 -droute_end_iter $::env(ROUTE_ITERATIONS)
+        eco_parasitics
+        puts "eco: extracted timing after the ECO"
+        report_worst_slack -max -digits 1
+        report_worst_slack -min -digits 1
+        report_tns -max -digits 1
+        report_tns -min -digits 1
+    }
+}

@@ -73,7 +73,7 @@ set routing_adjustment 0.25
 # cells were in (route-02), and detailed routing left 49,066 violations on
 # M2 and M3. The lower density spreads cells over the whole free area, and
 # the padding (in sites, left and right) keeps room for pin access.
-set place_density 0.50
+set place_density 0.62
 set global_padding {1 1}
 set detail_padding {0 1}
 set tap_distance 25
