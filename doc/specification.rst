@@ -291,12 +291,19 @@ Both trees are built by the flow's tree builder from a placed netlist, with ``BU
 
 - A synthesized clock gate can have over 300 registers. Its own tree is then several levels deep, and its enable must arrive that much ahead of the registers' clock. Each gate with more than 24 registers is copied for every group of up to 24 nearby registers, found by bisecting their placement, and each copy stands at its group's centre. The copies share the enable and ``scan_en``.
 - The SRAM clock pins are taken off the net before the build, so that the builder does not give the macros a tree of their own. A macro clock pin loads as much as 40 register clock pins, so each macro then gets its own copy of the leaf buffer of the nearest ungated register, on that buffer's input.
-- The builder balances the ungated register tree against the clock gates' own pins, which leaves the registers behind the gates later. Delay buffers ahead of the ungated tree's root bring the two medians within 15 ps.
+- The builder gives the ungated registers a tree of their own beside the tree of the clock gates and pads it with delay buffers, so that the two met only at the root trunk. A path between a gated and an ungated register then shared only the first 54 ps of its clock paths (run route-02), and the OCV and aging derates counted on about 500 ps of each side. Each leaf buffer of the ungated tree is therefore hung on the leaf net of the nearest clock gate, through one ``BUFx12`` that stands for the gate's own delay, and the ungated tree's upper levels and delay buffers, then without load, are removed. While the median arrival of the gated registers is more than 15 ps later than that of the ungated ones, each ungated leaf gets one more ``BUFx12`` ahead of it; while it is more than 15 ps earlier, the stand-in buffers are taken out.
 - After the build, a ``BUFx12`` is placed under each clock pin on the north edge and drives the net down the cluster gap to the tree's root. No unbuffered clock wire longer than the pin's own stub remains (DR12).
 
-After global routing the registers behind the gates come out later again, because they sit behind more leaf nets and the leaf nets on the lower layers are slower than the placement estimate (median 558.6 ps against 503.0 ps ungated at SS in run route-01). The global routing stage therefore measures both medians on the global routes and puts ``BUFx12`` buffers ahead of the ungated tree's root until they are within 10 ps (``flow/lib/balance.tcl``). The SRAM taps hang on the ungated tree, so they move later with it, while an SRAM read starts with 254 ps of clock to output. Hanging each tap two tree levels higher was measured in run route-02 and is not yet in the flow.
+After global routing the gated and ungated medians are measured again on the global routes, and while the gated median is more than 15 ps later, each stand-in buffer gets another ``BUFx12`` ahead of it (``flow/lib/balance.tcl``). The SRAM taps hang on the input of an ungated leaf buffer, so they share the stand-in with that leaf. Hanging each tap two tree levels higher was measured in run route-02 and is not in the flow.
 
 Nets above the final buffer level route on M6 and M7 as the clock-trunk grade asks, and the leaf nets route on the signal layers. ``scripts/check_clock.tcl`` reports insertion delay, skew and the worst clock slew at each corner, and ``scripts/check_clock_layers.py`` sums the routed length of every trunk net by layer.
+
+Placement and routing
+---------------------
+
+Global placement targets a density of 0.62 and pads every cell by one site on each side; every legalisation after it keeps one free site to the right of each cell (``flow/kofu_tme/setup.tcl``, ``flow/lib/place_global.tcl``, ``flow/lib/load.tcl``). The tree, the repairs and the hold cells add about 20 points of fill where the registers gather, and without the padding the fullest 10 um bins reached 97% (run route-02), where detailed routing found no room on M2 and M3. The padding costs setup slack at placement (run route-03).
+
+The global router reserves part of each layer for detailed routing: 40% of M2, 30% of M3, 15% of M4 and 10% of M5 to M7 (``flow/lib/grt_settings.tcl``), so that more wire goes to M4 and M5, since M2 and M3 carry the pin access of the cells. Detailed routing runs up to the pass that ``ROUTE_ITERATIONS`` names (``flow/lib/route.tcl``). The ECO stage on the routed database (``flow/kofu_tme/eco.tcl``) extracts the wires' parasitics, reports timing at both corners, and with ``ECO_ROUNDS`` above 0 puts delay cells ahead of endpoints that miss hold and routes the changed nets again.
 
 Hold repair
 -----------

@@ -116,3 +116,13 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - 85,695 after hold repair
      - 23,597 um2, 61% utilization
      - ``route-02.rst``
+   * - route-03
+     - detailed route, first pass only; GDS; whole sign-off run
+     - -176.5 on extracted wires
+     - -137.3 on extracted wires
+     - worst -99.7 ps, TNS -8.2 ns on extracted wires; 331 endpoints below 0 ps after hold repair
+     - none after the repairs
+     - 31,063 violations after the first pass
+     - 9,642 hold cells added
+     - not read
+     - ``route-03.rst``

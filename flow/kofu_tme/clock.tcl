@@ -190,6 +190,10 @@ foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set pin [$inst findITerm CLK]
     if {[$pin getNet] eq "NULL" || [source_port [$pin getNet]] ne "clk"} continue
+    # A gate whose clock comes through another gate has a gated net at its
+    # pin, which must not clock an ungated register (run route-03 hung
+    # ungated leaves on such nets).
+    if {[behind_gate [$pin getNet]]} continue
     lassign [iterm_center $pin] x y
     lappend gate_pins [list $x $y [$pin getNet]]
 }
@@ -209,7 +213,9 @@ foreach leaf [register_leaf_buffers clk] {
         }
     }
     set delay [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_delay_cell] "clock_leaf_delay_$index"]
-    set delay_net [odb::dbNet_create $block "clock_leaf_delay_$index"]
+    # The net's name differs from the buffer's, since a parasitics file
+    # cannot tell a net's node from an instance's pin of the same name.
+    set delay_net [odb::dbNet_create $block "clock_leaf_delay_net_$index"]
     $delay_net setSigType CLOCK
     [$delay findITerm A] connect $best
     [$delay findITerm Y] connect $delay_net
@@ -299,7 +305,7 @@ proc add_leaf_delays {delays prefix} {
         set box [$delay getBBox]
         lappend added [insert_buffer -buffer_cell $leaf_delay_cell -load_pins [list [get_pins [$delay getName]/A]] \
             -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
-            -buffer_name ${prefix}_$index -net_name ${prefix}_$index]
+            -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index]
         incr index
     }
     return $added

@@ -80,7 +80,7 @@ proc balance_leaf_delays {args} {
             set box [$delay getBBox]
             insert_buffer -buffer_cell $option(-buffer) -load_pins [list [get_pins [$delay getName]/A]] \
                 -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
-                -buffer_name $option(-prefix)_${step}_$index -net_name $option(-prefix)_${step}_$index
+                -buffer_name $option(-prefix)_${step}_$index -net_name $option(-prefix)_net_${step}_$index
             incr index
         }
         detailed_placement

@@ -2,24 +2,24 @@
 
 Kofu-TME is the receive-side tag-matching engine of a dual-port 200G HPC NIC, one engine per port. It matches each incoming message header against the receives that the host has posted, four entries a cycle through four key banks, lands the payload in host memory through 256-bit DMA writes aligned to the host offset, and reports completions as events. Unmatched eager messages land in overflow buffers and wait on an unexpected list, and headers whose match lies too deep go to firmware. The block `kofu_tme` is closed as one flat level on ASAP7 at 900 MHz in the slow corner with a long-life grade (end-of-life aging derate, tighter transitions, clock trunks on M6 and M7). It holds nine SRAM macros and about 50,000 cells.
 
-<img src="runs/route-02.png" width="200" alt="kofu_tme after global routing and hold repair (route-02)">
+<img src="runs/route-03.png" width="200" alt="kofu_tme after global routing and hold repair (route-03)">
 
-The block is not signed off, and no routed database exists yet. The RTL is frozen (outline below). The testbench, models and constraints are in place, and `make signoff` rebuilt the block from a clean checkout through global routing and hold repair in run `runs/route-02.rst`. Its detailed routing left 49,066 violations after the first pass and had not finished when the run was stopped, so the GDS, the full sign-off run of both modes, IR drop and the final checks have not run. Detailed routing, setup after the clock tree and the clock tree's skew are the open work, listed with their figures in `signoff/pending`.
+The block is not signed off. The RTL is frozen (outline below). Run `runs/route-03.rst` took the block through detailed routing to a GDS for the first time, with the router stopped after its first pass (31,063 violations left), and the whole `signoff` command ran on that GDS; its record and the misses are in the run's record and in `signoff/pending`. That run's tree stage hung two leaves of ungated registers on gated clock nets and gave nets and buffers equal names, which stopped the netlist reads of sign-off; both faults are fixed in `flow/kofu_tme/clock.tcl`, and no run has been made with the fixes. Routing to a clean layout, setup and hold, and the clock tree's skew are the open work.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS | WNS -36.9 ps after placement; -171.4 ps (TNS -133.5 ns) after global routing, the clock tree and hold repair | `runs/place-06.rst`, `runs/route-02.rst` |
-| Hold | no negative slack at SS and FF | 70 endpoints below 0 ps after hold repair at global route (worst -25.3 ps at SS, -23.0 ps at FF), from 7,987 endpoints below 5 ps before it | `runs/route-02.rst` |
+| Core clock | 900 MHz (1.111 ns) at SS | WNS -36.9 ps after placement (route-02's placement); -176.5 ps (TNS -137.3 ns) on the routed database of route-03 with extracted parasitics | `runs/place-06.rst`, `runs/route-03.rst` |
+| Hold | no negative slack at SS and FF | worst -99.7 ps (TNS -8.2 ns) on the routed database of route-03 with extracted parasitics; 331 endpoints below 0 ps after hold repair at global route, from 8,521 below 5 ps before it | `runs/route-03.rst` |
 | Latency, first header flit to first DMA write | at most 16 cycles, fixed | 14 cycles for every header | bench, every run that passes headers |
 | Header rate, matches in the first 16 positions | at most 6.0 cycles a header | 6.000 cycles a header | bench `test=workload` |
-| Cells | about 50,000 | 50,279 after synthesis at `CONTEXTS` 32, 85,695 after global routing with 9,623 hold cells | `runs/route-02.rst` |
+| Cells | about 50,000 | 50,279 after synthesis at `CONTEXTS` 32; 9,642 hold cells added at global route in route-03 | `runs/route-03.rst` |
 | Outline (RTL freeze) | 1.5 times as tall as wide | die 164.052 by 245.16 um (1.494), core 159.732 by 240.84 um | `runs/route-01.rst` |
-| Starting utilization | 53% | 53% with taps at the floorplan, 57% placed, 61.3% after global routing and hold repair | `runs/route-02.rst` |
-| SLVT share of instances | at most 35% | 3.2% after global routing and hold repair | `runs/route-02.rst` |
-| Clock skew (project target) | 60 ps | 134.2 ps at SS, 82.7 ps at FF, placement wire estimate after global routing | `runs/route-02.rst` |
-| Maximum transition | 75 ps data, 50 ps clock | clock 50.5 ps at SS at a macro tap buffer, placement wire estimate | `runs/route-02.rst` |
+| Starting utilization | 53% | 53% with taps at the floorplan, 57% placed, 61.3% after global routing and hold repair (route-02) | `runs/route-02.rst` |
+| SLVT share of instances | at most 35% | 3.2% after global routing and hold repair (route-02) | `runs/route-02.rst` |
+| Clock skew (project target) | 60 ps | 284.3 ps at SS, placement wire estimate after global routing of route-03 (134.2 ps in route-02) | `runs/route-03.rst` |
+| Maximum transition | 75 ps data, 50 ps clock | clock 84.9 ps at SS at a stand-in buffer of the tree, placement wire estimate after global routing of route-03 | `runs/route-03.rst` |
 | Clock trunks on M6 and M7 | every clock net above the final buffer level | 1,781 such nets after global routing; their layers are read from the routed DEF, which does not exist yet | `runs/route-02.rst` |
 | Static IR drop | 3% per rail, SRAMs at 3 mW | not yet run | none |
 | Scan | 16 chains flush | 16 chains pass on the netlist after global routing of route-01 | `runs/route-01.rst` |
@@ -42,7 +42,7 @@ The block is not signed off, and no routed database exists yet. The RTL is froze
 
 ## Use
 
-The project needs the `signoff` command of this machine, which is the project's sign-off, along with OpenROAD, Yosys, Verilator and Icarus. `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route` and `make final` build the stages in `build/` up to the GDS (a database after each, rebuilt when the content of its inputs changes). `make grt` includes the balance of the gated and ungated registers on the global routes and the hold repair by delay cells (see the specification's sections Clock tree and Hold repair). `make views` writes the hand-off views, and `make signoff` runs the whole `signoff` command on the final database and then the project's own checks of the final layout (cells and Vt mix, floorplan, clock skew, slew and trunk layers, scan shift, four-state check, and their bad-input cases). `make signoff SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv`, which the sign-off's record check compares later runs with. `make model` runs the Murphi models (Debian package rumur).
+The project needs the `signoff` command of this machine, which is the project's sign-off, along with OpenROAD, Yosys, Verilator and Icarus. `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route` and `make final` build the stages in `build/` up to the GDS (a database after each, rebuilt when the content of its inputs changes). `make grt` includes the balance of the gated and ungated registers on the global routes and the hold repair by delay cells (see the specification's sections Clock tree, Placement and routing, and Hold repair). `make route` stops after the router pass that `ROUTE_ITERATIONS` names (0 by default, the first pass alone), and `make final` runs the ECO stage, which extracts the wires and reports timing, with `ECO_ROUNDS` rounds of hold repair on the routed database (0 by default). Flow stages run with `THREADS` (4) and detailed routing and the final stage with `ROUTE_THREADS` (14); results repeat at fixed thread counts. `make views` writes the hand-off views, and `make signoff` runs the whole `signoff` command on the final database and then the project's own checks of the final layout (cells and Vt mix, floorplan, clock skew, slew and trunk layers, scan shift, four-state check, and their bad-input cases). `make signoff SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv`, which the sign-off's record check compares later runs with. `make model` runs the Murphi models (Debian package rumur).
 
 The test command is `make ci`. It runs `signoff run signoff/kofu_tme.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan and constraint checks, `signoff run --early` on the placed database, and the checks of the project's own scripts on bad inputs. `.ci/run` calls it.
 
