@@ -20,6 +20,22 @@ proc eco_parasitics {} {
     foreach corner {slow fast} { read_spef -corner $corner $eco_spef }
 }
 
+# NAME CLASHES
+# A net with the name of an instance makes the Verilog netlist unreadable
+# (a wire and a cell of one name) and its nodes in a parasitics file read
+# as pins. Run route-03's tree stage named its stand-in buffers and their
+# nets alike, so such nets get the suffix _net here.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    if {[$block findNet ${name}_net] ne "NULL"} { error "eco: cannot rename $name, ${name}_net exists" }
+    $net rename ${name}_net
+    incr renamed
+}
+puts "eco: $renamed nets renamed apart from instances of the same name"
+
 eco_parasitics
 puts "eco: extracted timing before the ECO"
 report_worst_slack -max -digits 1
