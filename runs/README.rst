@@ -118,9 +118,9 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - ``route-02.rst``
    * - route-03
      - detailed route, first pass only; GDS; whole sign-off run
-     - -176.5 on extracted wires
+     - -182.6 on extracted wires
      - -137.3 on extracted wires
-     - worst -99.7 ps, TNS -8.2 ns on extracted wires; 331 endpoints below 0 ps after hold repair
+     - worst -99.8 ps, TNS -8.2 ns on extracted wires; 331 endpoints below 0 ps after hold repair
      - none after the repairs
      - 31,063 violations after the first pass
      - 9,642 hold cells added

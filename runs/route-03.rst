@@ -159,14 +159,16 @@ The detailed routing stage started at 11:00 with fourteen threads. Pin access to
 
 (M1 adds 46 spacing and 17 recheck violations.) The wire came to 664,568 um, 40% of it on M3 (263,415 um) and 17% on M2 (112,734 um), with 880,071 vias. The stage then stopped, as ``ROUTE_ITERATIONS=0`` asks, and wrote the routed database.
 
-The final stage (fourteen threads) extracted the wires with the kit's extraction rules and reported, with both corners loaded: setup WNS -176.5 ps and TNS -137.3 ns, hold WNS -99.7 ps and TNS -8.2 ns. Reading back its parasitics file gave over 1,000 warnings (STA-1652) of the kind ``pin clock_leaf_delay_10:8 not found``: the stand-in buffers and their output nets had the same names, so nodes of those nets were read as pins, and those nets' parasitics are incomplete in that report. The nets are now named ``clock_leaf_delay_net_N``; no run has been made with the change. The stage placed 418,457 fillers and wrote the GDS (the SRAMs stay empty cells) at 11:57.
+The final stage (fourteen threads) extracted the wires with the kit's extraction rules and reported, with both corners loaded: setup WNS -176.5 ps and TNS -137.3 ns, hold WNS -99.7 ps and TNS -8.2 ns. Reading back its parasitics file gave over 1,000 warnings (STA-1652) of the kind ``pin clock_leaf_delay_10:8 not found``: the stand-in buffers and their output nets had the same names, so nodes of those nets were read as pins, and those nets' parasitics are incomplete in that report. The nets are now named ``clock_leaf_delay_net_N``; no run has been made with the change. The final stage run again with the renaming step (see Sign-off) read its parasitics without a warning and reported setup WNS -182.6 ps and TNS -137.3 ns, hold WNS -99.8 ps and TNS -8.2 ns; these are the run's figures on extracted wires. The stage placed 418,457 fillers and wrote the GDS (the SRAMs stay empty cells) at 11:57.
 
 Scratch reads of the database after hold repair, placement estimates (``scripts/check_clock.tcl`` and a sink list): the clk sinks arrive from 372.9 to 657.2 ps at SS (skew 284.3 ps, against 134.2 ps in route-02), with 11,532 of 14,283 sinks between 550 and 600 ps. The earliest are four ``u_aligner.queue_occupied`` registers at 390 ps, whose leaf hangs on a gate-tree leaf net that arrives early, and registers of ``u_apb_regs`` at 480 ps, whose leaf was not moved and stays on what is left of the old ungated tree. The latest, at 650 to 672 ps, sit behind buffers that the long-wire repair put on gated leaf nets of ``u_payload_line``. The worst clock slew is 84.9 ps at the input of ``clock_leaf_delay_107``. The sink list also showed 2 of the 309 stand-in buffers hung on a net behind a clock gate (a gate clocked through another gate): the registers of those two leaves, among them ``u_event.in_flight`` and ``u_event.next_done``, are gated in this run's netlist, which changes the function. ``flow/kofu_tme/clock.tcl`` now leaves such gates out of the choice; no run has been made with the fix.
 
 Sign-off
 --------
 
-The whole sign-off command ran on this database and GDS from 14:10 (``signoff run signoff/kofu_tme.toml --out build/signoff-full --record``, in the main checkout with the build folder of this run). ``crossings`` and ``equiv`` stopped with an error: Yosys could not read the final netlist, since the cell ``clock_leaf_delay_0`` has the name of a wire declared before it (the stand-in buffers and their nets share names, as above). Those checks did not judge the design.
+A first whole sign-off run on this database and GDS began at 14:10 (``signoff run signoff/kofu_tme.toml --out build/signoff-full --record``, in the main checkout with the build folder of this run). Seven checks stopped with an error, since Yosys could not read the final netlist: the cell ``clock_leaf_delay_0`` had the name of a wire declared before it (``rtl``, ``structure``, ``crossings``, ``equiv``, ``gatesim`` on the final netlist, ``power`` and ``ir``). Before it was stopped at 14:20, it had passed ``lock``, ``size``, ``placement``, ``grid``, ``bench`` and ``coverage``, and ``lvs`` had failed with 1,736 shorts (the router's first pass left them) and 42 database wires, vias or pins on M2 missing from the GDS, at x 15.954 um and 159.594 um among others; that cause was not read.
+
+The ECO stage now renames every net that carries an instance's name (commit 538e7cf; 309 nets here). Since the tree-stage fix of commit 0d99271 would have made make rebuild from the tree stage, the final stage and the GDS were run again by hand on this run's routed database, with the commands and settings of the Makefile (``flow/lib/finish.tcl`` at fourteen threads, ``ECO_ROUNDS=0``, then ``def2stream.py``), and the whole sign-off command ran again on the result from about 14:25.
 
 SIGNOFF_TABLE
 

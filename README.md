@@ -10,8 +10,8 @@ The block is not signed off. The RTL is frozen (outline below). Run `runs/route-
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS | WNS -36.9 ps after placement (route-02's placement); -176.5 ps (TNS -137.3 ns) on the routed database of route-03 with extracted parasitics | `runs/place-06.rst`, `runs/route-03.rst` |
-| Hold | no negative slack at SS and FF | worst -99.7 ps (TNS -8.2 ns) on the routed database of route-03 with extracted parasitics; 331 endpoints below 0 ps after hold repair at global route, from 8,521 below 5 ps before it | `runs/route-03.rst` |
+| Core clock | 900 MHz (1.111 ns) at SS | WNS -36.9 ps after placement (route-02's placement); -182.6 ps (TNS -137.3 ns) on the routed database of route-03 with extracted parasitics | `runs/place-06.rst`, `runs/route-03.rst` |
+| Hold | no negative slack at SS and FF | worst -99.8 ps (TNS -8.2 ns) on the routed database of route-03 with extracted parasitics; 331 endpoints below 0 ps after hold repair at global route, from 8,521 below 5 ps before it | `runs/route-03.rst` |
 | Latency, first header flit to first DMA write | at most 16 cycles, fixed | 14 cycles for every header | bench, every run that passes headers |
 | Header rate, matches in the first 16 positions | at most 6.0 cycles a header | 6.000 cycles a header | bench `test=workload` |
 | Cells | about 50,000 | 50,279 after synthesis at `CONTEXTS` 32; 9,642 hold cells added at global route in route-03 | `runs/route-03.rst` |
