@@ -71,8 +71,10 @@ set routing_adjustment 0.25
 # density of 0.62 the placer left the corners beside the strips empty and
 # packed register clusters to 98% in 10 um bins once the tree and the delay
 # cells were in (route-02), and detailed routing left 49,066 violations on
-# M2 and M3. The lower density spreads cells over the whole free area, and
-# the padding (in sites, left and right) keeps room for pin access.
+# M2 and M3. The padding (in sites, left and right) inflates each cell in
+# global placement and keeps a free site beside it in every legalisation,
+# which spreads the clusters and leaves room for pin access. Densities of
+# 0.50 and 0.56 spread further but cost more setup slack (run route-03).
 set place_density 0.62
 set global_padding {1 1}
 set detail_padding {0 1}
