@@ -170,7 +170,38 @@ A first whole sign-off run on this database and GDS began at 14:10 (``signoff ru
 
 The ECO stage now renames every net that carries an instance's name (commit 538e7cf; 309 nets here). Since the tree-stage fix of commit 0d99271 would have made make rebuild from the tree stage, the final stage and the GDS were run again by hand on this run's routed database, with the commands and settings of the Makefile (``flow/lib/finish.tcl`` at fourteen threads, ``ECO_ROUNDS=0``, then ``def2stream.py``), and the whole sign-off command ran again on the result from about 14:25.
 
-SIGNOFF_TABLE
+The check lines of that run, as the command printed them (figures and open items are in its report, ``build/signoff-full/report.json``, and in ``signoff/pending``):
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 45 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    7 of 7 items passed, 68 s
+    PASS  design       14 of 14 items passed, 90 s
+    PASS  placement    4 of 4 items passed, 106 s
+    PASS  crossings    7 of 7 items passed, 202 s
+    PASS  bench        16 of 16 items passed, 294 s
+    PASS  coverage     3 of 3 items passed, 328 s
+    FAIL  equiv        5 of 6 items passed, 646 s
+    FAIL  gatesim      21 of 24 items passed, 766 s
+    FAIL  lvs          5 of 7 items passed, 774 s
+    PASS  parasitics   3 of 3 items passed, 917 s
+    FAIL  electrical   6 of 13 items passed, 917 s
+    OPEN  slack        32 of 39 items passed, 926 s
+    PASS  corners      11 of 11 items passed, 926 s
+    PASS  grid         7 of 7 items passed, 957 s
+    PASS  power        4 of 4 items passed, 1118 s
+    FAIL  drc          2 of 28 items passed, 1331 s
+    PASS  mutants      2 of 2 items passed, 1394 s
+    PASS  ir           2 of 2 items passed, 1640 s
+    PASS  macros       11 of 11 items passed, 1641 s
+    FAIL  rtl          4 of 6 items passed, 1843 s
+    FAIL  routing      4 of 50 items passed, 2250 s
+
+The run had not ended when this record was written: the checks not listed above (among them ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``goals`` and ``record``) have no result here, and ``runs/signoff.csv`` was not written by it.
 
 Trials on the side
 ------------------

@@ -21,7 +21,7 @@ The block is not signed off. The RTL is frozen (outline below). Run `runs/route-
 | Clock skew (project target) | 60 ps | 284.3 ps at SS, placement wire estimate after global routing of route-03 (134.2 ps in route-02) | `runs/route-03.rst` |
 | Maximum transition | 75 ps data, 50 ps clock | clock 84.9 ps at SS at a stand-in buffer of the tree, placement wire estimate after global routing of route-03 | `runs/route-03.rst` |
 | Clock trunks on M6 and M7 | every clock net above the final buffer level | 1,781 such nets after global routing; their layers are read from the routed DEF, which does not exist yet | `runs/route-02.rst` |
-| Static IR drop | 3% per rail, SRAMs at 3 mW | not yet run | none |
+| Static IR drop | 3% per rail, SRAMs at 3 mW | within the limit: sign-off's `ir` check passed on route-03's layout (static; the SRAM power is what the configuration states, so an estimate) | `runs/route-03.rst` |
 | Scan | 16 chains flush | 16 chains pass on the netlist after global routing of route-01 | `runs/route-01.rst` |
 | Matching rules | no error in the Murphi models | no error found | `runs/model-01.rst` |
 
