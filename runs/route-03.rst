@@ -200,8 +200,18 @@ The check lines of that run, as the command printed them (figures and open items
     PASS  macros       11 of 11 items passed, 1641 s
     FAIL  rtl          4 of 6 items passed, 1843 s
     FAIL  routing      4 of 50 items passed, 2250 s
+    PASS  exceptions   3 of 3 items passed, 3095 s
+    PASS  constrained  19 of 19 items passed, 3097 s
+    OPEN  clocks       11 of 16 items passed, 3097 s
+    PASS  sdc          23 of 23 items passed, 3100 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL kofu_tme (not signed off): 19 passed; failed: gatesim, equiv, rtl, routing, drc, lvs, electrical; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The run had not ended when this record was written: the checks not listed above (among them ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``goals`` and ``record``) have no result here, and ``runs/signoff.csv`` was not written by it.
+
+Read from the run's check lines: the worst hold path at every corner starts at ``u_core_reset.reset_out_n`` (the core reset synchronizer, a ``DFFASRHQNx1`` and no scan flop) and ends at ``u_context_table.punt_count[244]``, and ``clocks`` finds that synchronizer clocked at 384.5 ps against a mean of 489.4 ps at SS on the extracted layout (the one port register over its 55.6 ps). The stand-in step moves only leaves that drive scan flops alone, so that register stays early; an early launch of the reset is what the 313 ``punt_count`` hold misses have in common, as far as these lines show. ``clocks`` also finds 2 clock pins over 50 ps of slew at TT (57.98 ps at ``u_payload_line.g_stage[4].data[57]``). ``routing`` fails 46 of its 50 items, with corner spacing on M1 to M3 (6,514 on M3) among them. The run wrote ``runs/signoff.csv`` (``--record``): setup slack -0.182625 ns, hold slack -0.099788 ns, 62,222 timed endpoints, power 77.43 mW on the bench's workload, wire 664,568 um, cell area 12,004.6 um2.
 
 Trials on the side
 ------------------
