@@ -213,6 +213,8 @@ The check lines of that run, as the command printed them (figures and open items
 
 Read from the run's check lines: the worst hold path at every corner starts at ``u_core_reset.reset_out_n`` (the core reset synchronizer, a ``DFFASRHQNx1`` and no scan flop) and ends at ``u_context_table.punt_count[244]``, and ``clocks`` finds that synchronizer clocked at 384.5 ps against a mean of 489.4 ps at SS on the extracted layout (the one port register over its 55.6 ps). The stand-in step moves only leaves that drive scan flops alone, so that register stays early; an early launch of the reset is what the 313 ``punt_count`` hold misses have in common, as far as these lines show. ``clocks`` also finds 2 clock pins over 50 ps of slew at TT (57.98 ps at ``u_payload_line.g_stage[4].data[57]``). ``routing`` fails 46 of its 50 items, with corner spacing on M1 to M3 (6,514 on M3) among them. The run wrote ``runs/signoff.csv`` (``--record``): setup slack -0.182625 ns, hold slack -0.099788 ns, 62,222 timed endpoints, power 77.43 mW on the bench's workload, wire 664,568 um, cell area 12,004.6 um2.
 
+The project's own checks of the final layout (``make final-checks``: cells and Vt mix, floorplan, clock skew and trunk layers on the final database, scan shift and the four-state check on the final netlist) were not run on this layout in the session.
+
 Trials on the side
 ------------------
 

@@ -4,7 +4,7 @@ Kofu-TME is the receive-side tag-matching engine of a dual-port 200G HPC NIC, on
 
 <img src="runs/route-03.png" width="200" alt="kofu_tme after global routing and hold repair (route-03)">
 
-The block is not signed off. The RTL is frozen (outline below). Run `runs/route-03.rst` took the block through detailed routing to a GDS for the first time, with the router stopped after its first pass (31,063 violations left), and the whole `signoff` command ran on that GDS; its record and the misses are in the run's record and in `signoff/pending`. That run's tree stage hung two leaves of ungated registers on gated clock nets and gave nets and buffers equal names, which stopped the netlist reads of sign-off; both faults are fixed in `flow/kofu_tme/clock.tcl`, and no run has been made with the fixes. Routing to a clean layout, setup and hold, and the clock tree's skew are the open work.
+The block is not signed off. The RTL is frozen (outline below). Run `runs/route-03.rst` took the block through detailed routing to a GDS for the first time, with the router stopped after its first pass (31,063 violations left), and the whole `signoff` command ran on that GDS (SIGNOFF FAIL: 19 checks passed, 7 failed, slack and clocks open); the misses are in the run's record and in `signoff/pending`. The project's own checks of the final layout (`make final-checks`) have not been run on it. That run's tree stage hung two leaves of ungated registers on gated clock nets and gave nets and buffers equal names, which stopped the netlist reads of sign-off; both faults are fixed in `flow/kofu_tme/clock.tcl`, and no run has been made with the fixes. Routing to a clean layout, setup and hold, and the clock tree's skew are the open work.
 
 ## Targets
 
