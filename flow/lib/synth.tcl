@@ -22,6 +22,16 @@ if {[info exists ::env(CONTEXTS)] && $::env(CONTEXTS) ne ""} { lappend parameter
 read_slang -D SYNTHESIS --top $design {*}$parameters --ignore-assertions {*}$rtl_files
 hierarchy -check -top $design
 
+# ARRAYS
+# Arrays are mapped to flops one word at a time before the generic pass.
+# Its memory passes would pack neighbouring words into one wide word with new
+# bit names, and the register names must stay those of the RTL for equivalence.
+yosys proc
+yosys flatten
+yosys memory_collect
+yosys memory_map
+opt_clean
+
 # GENERIC
 synth -top $design -flatten -noabc -run :check
 
