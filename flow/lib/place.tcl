@@ -1,6 +1,11 @@
 source flow/lib/load.tcl
 read_stage $build/place_global.odb slow
 
+# PORT BUFFERS
+# Every data port gets a buffer of its own beside the pin, so the block's
+# timing model sees one known cell at each port, whatever lies behind it.
+buffer_ports -inputs -outputs
+
 # ELECTRICAL REPAIR
 set_routing_layers -signal [join $signal_routing_layers -] -clock [join $signal_routing_layers -]
 estimate_parasitics -placement
