@@ -277,6 +277,11 @@ Every macro input needs 50 ps of hold, which is about five delay cells at FF, so
 
 Port budgets leave each port register inside the block 1,078 ps less the external delay: 633 ps at the west, 523 ps at the east, and 5,467 ps of the APB's 10 ns.
 
+Synthesis
+---------
+
+Yosys maps the RTL to the kit's LVT cells and infers a clock gate for every group of eight or more registers with one enable (``flow/lib/synth.tcl``). Every array is mapped to flops one word at a time right after reading. The generic pass would otherwise take the queues for memories and pack neighbouring words into one wide word with new bit names, and the sign-off check against the RTL, which pairs registers by name, then left the queues and every register behind them unproved (run synth-02). Each flop takes the name of the register bit it drives.
+
 Test
 ----
 
@@ -306,6 +311,8 @@ Placement and routing
 ---------------------
 
 Global placement targets a density of 0.62 and pads every cell by one site on each side; every legalisation after it keeps one free site to the right of each cell (``flow/kofu_tme/setup.tcl``, ``flow/lib/place_global.tcl``, ``flow/lib/load.tcl``). The tree, the repairs and the hold cells add about 20 points of fill where the registers gather, and without the padding the fullest 10 um bins reached 97% (run route-02), where detailed routing found no room on M2 and M3. The padding costs setup slack at placement (run route-03).
+
+Every data port has a buffer of its own beside its pin, put in at placement (``flow/lib/place.tcl``), so that the block's timing model sees one known cell at each port. In route-04, without them, 48 ports met logic directly.
 
 The global router reserves part of each layer for detailed routing: 40% of M2, 30% of M3, 15% of M4 and 10% of M5 to M7 (``flow/lib/grt_settings.tcl``), so that more wire goes to M4 and M5, since M2 and M3 carry the pin access of the cells. Detailed routing runs up to the pass that ``ROUTE_ITERATIONS`` names (``flow/lib/route.tcl``). The ECO stage on the routed database (``flow/kofu_tme/eco.tcl``) extracts the wires' parasitics, reports timing at both corners, and with ``ECO_ROUNDS`` above 0 puts delay cells ahead of endpoints that miss hold and routes the changed nets again.
 

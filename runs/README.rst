@@ -136,3 +136,13 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - 83,417 after hold repair (4,932 hold cells)
      - 23,529 um2, 61% utilization
      - ``route-04.rst``
+   * - synth-02
+     - synthesis and floorplan; ``rtl`` check alone
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 50,622 after synthesis
+     - 53% utilization at the floorplan
+     - ``synth-02.rst``
