@@ -275,7 +275,13 @@ if {$stitched > 0} {
         set chained [expr {$chained + $length}]
         set expected [expr {$chain == 0 ? "apb_pclk" : "clk"}]
         if {[dict keys $clocks] ne $expected} { fail "chain $chain holds flops of [dict keys $clocks], not $expected" }
+        # The port buffer, and any buffer that repair adds, stands between
+        # the scan output gate and the pin.
         set output_driver [net_driver [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+        while {$output_driver ne "" && [regexp {^(BUF|INV|HB)} [[[$output_driver getInst] getMaster] getName]]} {
+            set input_net [[[$output_driver getInst] findITerm A] getNet]
+            set output_driver [expr {$input_net eq "NULL" ? "" : [net_driver $input_net]}]
+        }
         set reaches 0
         if {$output_driver ne ""} {
             foreach iterm [[$output_driver getInst] getITerms] {

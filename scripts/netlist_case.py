@@ -63,11 +63,33 @@ def flop(chain, position):
 
 
 def output_gate(chain):
-    match = re.search(r"^\s*AND2\w*\s+(\\\S+ |\w+)\s*\([^;]*?\.Y\(scan_out\[" + str(chain) + r"\]\)\);",
-                      text, re.M | re.S)
-    if match is None:
-        sys.exit(f"netlist_case: no AND2 drives scan_out[{chain}]")
-    return match.group(1).strip().lstrip("\\")
+    # The port buffer, where there is one, stands between the gate and the pin.
+    net = f"scan_out[{chain}]"
+    for _ in range(8):
+        match = re.search(r"^\s*(\w+)\s+(\\\S+ |\w+)\s*\([^;]*?\.Y\(" + re.escape(net) + r"\)\);",
+                          text, re.M | re.S)
+        if match is None:
+            break
+        master, name = match.group(1), match.group(2).strip().lstrip("\\")
+        if master.startswith("AND2"):
+            return name
+        if not master.startswith("BUF"):
+            break
+        net = pin_of(name, "A").strip()
+    sys.exit(f"netlist_case: no AND2 drives scan_out[{chain}]")
+
+
+def from_scan_enable(net):
+    # Repair can buffer the enable ahead of the gate under a new net name.
+    for _ in range(16):
+        if "scan_en" in net:
+            return True
+        match = re.search(r"^\s*(BUF\w*)\s+(\\\S+ |\w+)\s*\([^;]*?\.Y\(" + re.escape(net) + r"\)\);",
+                          text, re.M | re.S)
+        if match is None:
+            return False
+        net = pin_of(match.group(2).strip().lstrip("\\"), "A").strip()
+    return False
 
 
 edits = 0
@@ -87,7 +109,7 @@ for line in args.case.read_text().splitlines():
             set_pin(name, "QN", nets[other][1])
     elif words[0] == "ungate" and len(words) == 2:
         gate = output_gate(words[1])
-        enable = [pin for pin in ("A", "B") if "scan_en" in pin_of(gate, pin)]
+        enable = [pin for pin in ("A", "B") if from_scan_enable(pin_of(gate, pin).strip())]
         if len(enable) != 1:
             sys.exit(f"netlist_case: the gate of scan_out[{words[1]}] has no single scan_en input")
         set_pin(gate, enable[0], "1'b1")

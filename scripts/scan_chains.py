@@ -99,6 +99,21 @@ def clock_port(net):
 
 
 # CHAIN TRACING
+def through_buffers(net):
+    """Nets reached from a net through buffers and inverters, with their parity."""
+    found = {net: 0}
+    frontier = [net]
+    while frontier:
+        current = frontier.pop()
+        for name, pin in loads.get(current, []):
+            master, pins = instances[name]
+            output = pins.get("Y")
+            if PASS_THROUGH.match(master) and pin == "A" and output is not None and output not in found:
+                found[output] = found[current] ^ bool(INVERTING.match(master))
+                frontier.append(output)
+    return found
+
+
 def reach(net, end_net):
     """Scan inputs and the chain's end reached from a net through buffers and inverters."""
     scan_inputs, ends, others = [], [], []
@@ -119,10 +134,13 @@ def reach(net, end_net):
                 if output not in seen:
                     seen.add(output)
                     frontier.append((output, parity ^ bool(INVERTING.match(master))))
-            elif master.startswith("AND2") and output == end_net:
-                ends.append(parity)
-            elif master.startswith("AND2") and output in scan_outputs:
-                others.append(output)
+            elif master.startswith("AND2") and output is not None:
+                # The port buffer stands between the scan output gate and the pin.
+                beyond = through_buffers(output)
+                if end_net in beyond:
+                    ends.append(parity ^ beyond[end_net])
+                else:
+                    others.extend(other for other in beyond if other in scan_outputs)
     return scan_inputs, ends, others
 
 
