@@ -146,3 +146,13 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - 50,622 after synthesis
      - 53% utilization at the floorplan
      - ``synth-02.rst``
+   * - route-05
+     - clean rebuild with ``make signoff``: two router passes, GDS, whole sign-off run, project checks
+     - -479.1 on extracted wires
+     - -357.5 in sign-off
+     - worst -46.7 ps, TNS -1.14 ns on extracted wires; 75 endpoints below 0 ps after hold repair
+     - 3 cells over after the first global route, one of them by 199 tracks; the incremental routes wrote no report
+     - 8,304 violations after the second pass
+     - 77,321 after hold repair (5,029 hold cells)
+     - 23,674 um2, 62% utilization
+     - ``route-05.rst``
