@@ -165,3 +165,12 @@ The port buffers put a ``BUFx2`` between each scan output gate and its pin, and 
 
    chain  6  clk  length  953  inverted  compared  985  mismatched  0  unknown  0  out 1 then 0 with scan_en=0  PASS
    SCAN SHIFT PASS: 16 chains
+
+``make check-sim-cases`` on the same final netlist (Icarus) caught four of its five cases. The case that holds the scan enable of flop 300 of chain 9 low made the shift fail on chain 9, but with every compared bit unknown and none mismatched, while the case expects mismatched bits, so the run counts it as missed:
+
+.. code-block:: text
+
+   chain  9  clk  length  952  true  compared  984  mismatched  0  unknown  984  out x then 0 with scan_en=0  FAIL
+   case scan_enable_held: MISSED, the check failed without '^chain  9 .*mismatched +[1-9].*FAIL$'
+
+The miss stands in ``signoff/pending``. Why the held flop now spreads unknowns along the chain was not read.
