@@ -110,14 +110,14 @@ $(BUILD)/grt.odb: $(STAMPS)/grt_hold.hash
 
 grt: $(BUILD)/grt.odb
 
-# ROUTE_ITERATIONS is the router's last pass (its -droute_end_iter; the
-# router's own default is 64, 0 runs the first pass alone, and 1 ran passes
-# 0 and 1 in route-02). A capped run gives a routed database with the
-# violations that are left, for the stages after it; the cap is part of the
-# stage's stamp. Run route-03 took the first pass alone, since the second
-# pass of route-02 would have taken about three hours; route-04 ran passes
-# 0 and 1.
-ROUTE_ITERATIONS ?= 1
+# ROUTE_ITERATIONS is the router's last pass (its -droute_end_iter). The
+# default, 64, is the router's own: it stops at the first pass that ends with
+# no violation, so a routed run goes to convergence. A smaller cap (0 runs
+# the first pass alone) gives a routed database with the violations that are
+# left, for trials of the stages after it; the cap is part of the stage's
+# stamp. Route-03 ran the first pass alone and route-04 and route-05 ran
+# passes 0 and 1, on the earlier default of 1.
+ROUTE_ITERATIONS ?= 64
 export ROUTE_ITERATIONS
 # Detailed routing takes most of the run, so it gets most of the cores; its
 # result repeats at a fixed thread count.

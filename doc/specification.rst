@@ -381,7 +381,7 @@ Global placement targets a density of 0.62 and pads every cell by one site on ea
 
 Every data port has a buffer of its own beside its pin, put in at placement (``flow/lib/place.tcl``), so that the block's timing model sees one known cell at each port. In route-04, without them, 48 ports met logic directly.
 
-The global router reserves part of each layer for detailed routing: 40% of M2, 30% of M3, 15% of M4 and 10% of M5 to M7 (``flow/lib/grt_settings.tcl``), so that more wire goes to M4 and M5, since M2 and M3 carry the pin access of the cells. Detailed routing runs up to the pass that ``ROUTE_ITERATIONS`` names (``flow/lib/route.tcl``). The ECO stage on the routed database (``flow/kofu_tme/eco.tcl``, ``flow/lib/eco_round.tcl``) extracts the wires' parasitics and reports timing at both corners. Each of its ``ECO_ROUNDS`` rounds repairs the electrical limits, then setup by sizing and then by buffering, then hold by delay cells, all inside an incremental global route so that every changed net gets a route; the cells already placed are locked while the new ones are legalized, the changed nets lose their wires, and detailed routing and a new extraction follow. On route-05's routed database the repairs took setup from -479.1 ps to about -202 ps on estimates for the changed nets, but no round has yet run through its detailed route, whose first pass visits the whole block.
+The global router reserves part of each layer for detailed routing: 40% of M2, 30% of M3, 15% of M4 and 10% of M5 to M7 (``flow/lib/grt_settings.tcl``), so that more wire goes to M4 and M5, since M2 and M3 carry the pin access of the cells. Detailed routing runs until a pass ends with no violation, up to the pass that ``ROUTE_ITERATIONS`` names (64 by default, the router's own; ``flow/lib/route.tcl``). The ECO stage on the routed database (``flow/kofu_tme/eco.tcl``, ``flow/lib/eco_round.tcl``) extracts the wires' parasitics and reports timing at both corners. Each of its ``ECO_ROUNDS`` rounds repairs the electrical limits, then setup by sizing and then by buffering, then hold by delay cells, all inside an incremental global route so that every changed net gets a route; the cells already placed are locked while the new ones are legalized, the changed nets lose their wires, and detailed routing and a new extraction follow. On route-05's routed database the repairs took setup from -479.1 ps to about -202 ps on estimates for the changed nets, but no round has yet run through its detailed route, whose first pass visits the whole block.
 
 Hold repair
 -----------
