@@ -345,6 +345,8 @@ After the first global route the flow therefore finds every trunk whose guides r
 
 The 12 clock pins over 50 ps at TT in route-05's sign-off sit on five leaf nets of context table, matcher and list manager registers at x 49 to 70 um, y 143 to 175 um, around the same cell. Their global routes already detoured, and ``u_context_table.head[120]`` read 328.6 ps at SS on route-05's global routes. In the routed layout its net of four registers, 12 by 21 um across, had 234 um of wire, 229 um of it on M2 to M5, up to the north edge and back. Every leaf net of the gate level spans at most 20 um, and no clock pin of run cts-02 is over 50 ps on its global routes.
 
+On route-07's global routes one trunk, ``clknet_6_1__leaf_clk`` with six leaf buffers over 40 by 56 um, reached 53.5 ps at SS. After the balance on the global routes, every tree net whose sinks see more than 45 ps at SS therefore gets a second driver of the same cell on the same input, placed amid the half of its loads farther from the first, and that half moves over (``flow/lib/grt.tcl``). Both drivers stay at one level, so the moved sinks come earlier by the wire delay saved. On route-07's database this split two nets and left the worst clock sink at 44.1 ps at SS (scratch run on its global routes).
+
 ``scripts/check_clock.tcl`` reports insertion delay, skew and the worst clock slew at each corner, on the extracted wires of a routed database, on the global routes of a globally routed one, and on placement estimates before that. It fails when a clock net with loads has no parasitics. The extractor's results reach the timer only through a parasitics file, so the check writes the file and reads it back, and it sets the kit's via resistance on the technology first, since the LEF leaves it at zero. Before this, the check timed route-05's final database on pin loads alone. The skew is taken over every register and SRAM clock pin except the four descriptor banks, whose lead the check reports on its own. On a global route the check also measures the trunks' guides against M6 and M7 with the same 3 um allowance that ``scripts/check_clock_layers.py`` applies to the routed DEF.
 
 .. list-table:: Clock tree on the global routes, clk
@@ -389,6 +391,8 @@ Hold repair
 Hold is repaired once the block is routed globally, with the slow and fast corners loaded together (``flow/lib/grt_hold.tcl`` and ``flow/lib/hold.tcl``). ``repair_timing -hold`` showed no progress in 12 minutes on this block with propagated clocks, so the flow puts one of the kit's ``HB1xp67`` to ``HB4xp67`` delay cells a round right ahead of each endpoint that misses hold by more than the 5 ps margin at SS or FF. A cell there delays only the paths that end at that pin, so it goes in only where the endpoint's setup slack at SS stays at least 20 ps after the cell's late delay. The cells of each round are routed incrementally, and the rounds stop when no endpoint can take another cell. Endpoints whose setup slack allows no cell are listed in the stage's log and stay as misses.
 
 The delay cells are barred from synthesis and timing repair (the kit's ``xp`` cells), and only this stage uses them, by name.
+
+The delay cells are weak. Ahead of an SRAM pin or on a long wire their output passes the slew limit, and the setup repair sizes cells after the first electrical repair. On route-07's global routes, after hold repair, 907 pins were over 75 ps at SS, 130 of them delay cell outputs (up to 110.9 ps). The flow therefore repairs the electrical limits again after the hold rounds, with 5% margin on slew and capacitance, and where that swaps a delay cell for a buffer the endpoint comes back in up to three more hold rounds, which put in ``BUFx2`` cells. The first electrical repair after global routing keeps 10% margin, for the difference between global routes and extraction. In a scratch run on route-07's database the repair after hold left no pin over the limit on the global routes.
 
 Sign-off levels
 ---------------

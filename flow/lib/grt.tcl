@@ -12,7 +12,7 @@ global_route -congestion_report_file $build/congestion.rpt
 # ELECTRICAL REPAIR
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair_design.rpt
@@ -20,6 +20,63 @@ global_route -end_incremental -congestion_report_file $build/congestion_repair_d
 # GATED AND UNGATED BALANCE
 source flow/lib/balance.tcl
 balance_leaf_delays -clock clk -pattern clock_leaf_delay_* -tolerance 15 -steps 3 -prefix route_balance
+
+# SLOW CLOCK NETS
+# A tree net whose far sinks see more than 45 ps of slew at SS gets a second
+# driver of the same cell on the same input, placed amid the half of its
+# loads farther from the first, and that half moves over. Both drivers stay
+# at one level, so the moved sinks come earlier by the wire delay saved and
+# never later. On route-07's global routes clknet_6_1__leaf_clk, six leaf
+# buffers over 40 by 56 um, reached 53.5 ps against the 50 ps limit.
+set block [ord::get_db_block]
+estimate_parasitics -global_routing
+set slow_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [balance_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set pin [get_pins -quiet [$iterm getName]]
+        if {$pin eq ""} continue
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y $iterm]
+    }
+    if {$worst > 45.0 && [llength $loads] >= 2} { lappend slow_nets [list $net $driver $loads $worst] }
+}
+global_route -start_incremental
+set split 0
+foreach entry $slow_nets {
+    lassign $entry net driver loads worst
+    set inst [$driver getInst]
+    lassign [$inst getLocation] driver_x driver_y
+    set far [lsort -real -decreasing -index 3 [lmap load $loads {
+        concat $load [expr {abs([lindex $load 0] - $driver_x) + abs([lindex $load 1] - $driver_y)}] }]]
+    set moved [lrange $far 0 [expr {[llength $far] / 2 - 1}]]
+    set x [expr {round([tcl::mathop::+ {*}[lmap load $moved { lindex $load 0 }]] / double([llength $moved]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap load $moved { lindex $load 1 }]] / double([llength $moved]))}]
+    set clone [odb::dbInst_create $block [$inst getMaster] clock_split_$split]
+    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    set clone_net [odb::dbNet_create $block clock_split_net_$split]
+    $clone_net setSigType CLOCK
+    [$clone findITerm Y] connect $clone_net
+    foreach load $moved {
+        [lindex $load 2] disconnect
+        [lindex $load 2] connect $clone_net
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    puts [format "clock: %s at %.1f ps, %d of %d loads to clock_split_%d" [$net getName] $worst \
+        [llength $moved] [llength $loads] $split]
+    incr split
+}
+detailed_placement
+global_route -end_incremental
+# Database edits leave the estimate stale (EST-0104 in the next repair).
+estimate_parasitics -placement
 
 # SETUP REPAIR
 # As after the tree, setup is repaired at SS alone and hold in a session

@@ -14,6 +14,21 @@ source flow/lib/grt_settings.tcl
 source flow/lib/hold.tcl
 repair_hold_endpoints -hold_margin 5 -setup_margin 20 -rounds 6 -prefix hold
 
+# ELECTRICAL REPAIR AFTER HOLD
+# The delay cells drive SRAM pins and long wires too, and the setup repair
+# sizes cells after the first electrical repair. Route-07's global routes
+# had 907 pins over 75 ps at SS after hold repair, 130 of them delay cell
+# outputs. Where the repair swaps a delay cell for a buffer, the endpoint
+# comes up again in the next hold round, which puts in a buffer of its own
+# (a delay cell ahead of an SRAM pin is too weak for it).
+estimate_parasitics -global_routing
+repair_design -slew_margin 5 -cap_margin 5 -max_utilization 70
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+set hold_cells {BUFx2_ASAP7_75t_L 25 0}
+repair_hold_endpoints -hold_margin 5 -setup_margin 20 -rounds 3 -prefix hold_after
+
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 report_tns -min -digits 1
