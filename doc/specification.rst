@@ -392,7 +392,7 @@ Hold is repaired once the block is routed globally, with the slow and fast corne
 
 The delay cells are barred from synthesis and timing repair (the kit's ``xp`` cells), and only this stage uses them, by name.
 
-The delay cells are weak. Ahead of an SRAM pin or on a long wire their output passes the slew limit, and the setup repair sizes cells after the first electrical repair. On route-07's global routes, after hold repair, 907 pins were over 75 ps at SS, 130 of them delay cell outputs (up to 110.9 ps). The flow therefore repairs the electrical limits again after the hold rounds, with 5% margin on slew and capacitance, and where that swaps a delay cell for a buffer the endpoint comes back in up to three more hold rounds, which put in ``BUFx2`` cells. The first electrical repair after global routing keeps 10% margin, for the difference between global routes and extraction. In a scratch run on route-07's database the repair after hold left no pin over the limit on the global routes.
+The delay cells are weak. Ahead of an SRAM pin or on a long wire their output passes the slew limit, and the setup repair sizes cells after the first electrical repair. On route-07's global routes, after hold repair, 907 pins were over 75 ps at SS, 130 of them delay cell outputs (up to 110.9 ps). The flow therefore repairs the electrical limits again after the hold rounds, with 5% margin on slew and capacitance, and where that swaps a delay cell for a buffer the endpoint comes back in up to three more hold rounds, which put in ``BUFx2`` cells. The first electrical repair after global routing keeps 10% margin, for the difference between global routes and extraction. The repair leaves the output port buffers alone, so a port buffer whose output is over 60 ps at SS then steps up two sizes (``BUFx2`` to ``BUFx4f``). In scratch runs on route-07's database the repair after hold and the hold rounds behind it left 220 pins over the limit on the global routes, all of them output ports and their buffers, which legalization had moved up to 14 um from their pins. Stepping up 343 port buffers left one pin over the limit (76.2 ps at SS). Setup went from -46.8 ps to -89.3 ps, because the 134 um net of ``u_descriptor.read_slot[0]``, at 130 ps of slew before, got two repeaters, so that the descriptor read path now shows its delay.
 
 Sign-off levels
 ---------------

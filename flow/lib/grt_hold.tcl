@@ -24,8 +24,35 @@ repair_hold_endpoints -hold_margin 5 -setup_margin 20 -rounds 6 -prefix hold
 estimate_parasitics -global_routing
 repair_design -slew_margin 5 -cap_margin 5 -max_utilization 70
 global_route -start_incremental
+
+# OUTPUT PORT BUFFERS
+# The repair leaves the port buffers' slew alone. On route-07's global
+# routes, after the repair above, 220 pins over 75 ps were output ports and
+# their BUFx2 buffers, which legalization had moved up to 14 um from the pin
+# with the port's 10 fF load. A buffer over 60 ps steps up two sizes.
+set block [ord::get_db_block]
+set port_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set resized 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+    set driver ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "" || [get_property [get_pins [$driver getName]] slew_max] <= 60.0} continue
+    set inst [$driver getInst]
+    set index [lsearch $port_buffers [[$inst getMaster] getName]]
+    if {$index < 0 || $index == [llength $port_buffers] - 1} {
+        puts "port: [$bterm getName] driven by [[$inst getMaster] getName], not resized"
+        continue
+    }
+    replace_cell [get_cells [$inst getName]] [lindex $port_buffers [expr {min($index + 2, [llength $port_buffers] - 1)}]]
+    incr resized
+}
+puts "port: $resized output buffers stepped up"
 detailed_placement
 global_route -end_incremental
+estimate_parasitics -placement
 set hold_cells {BUFx2_ASAP7_75t_L 25 0}
 repair_hold_endpoints -hold_margin 5 -setup_margin 20 -rounds 3 -prefix hold_after
 
