@@ -186,6 +186,16 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - not counted
      - not counted
      - ``sim-02.rst``
+   * - sim-03
+     - bench and mutants with the wrap test and the full delivery queue (working checkout)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not counted
+     - not counted
+     - ``sim-03.rst``
    * - route-06
      - ``make grt`` of commit fee5488 (scratch build), stopped after hold repair on global routes
      - -1.0 after placement, -95.1 after the tree, -345.7 after hold repair

@@ -23,6 +23,13 @@ what = "constant_output"
 names = ["evt_data[123]", "evt_data[127]"]
 reason = "the event type runs from 1 to 7 and the code from 0 to 7 (doc/interface.rst, evt_data), so the top bit of each 4-bit field is always 0"
 
+# The sequence number wrap needs about 394,000 cycles, and the main list already holds its twelve runs.
+[[extra_bench]]
+top = "kofu_tme_tb"
+files = ["tb/tme_reference_model.sv", "tb/kofu_tme_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=wrap"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

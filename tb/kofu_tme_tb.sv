@@ -1664,6 +1664,8 @@ module kofu_tme_tb;
     firmware_on = 0;
     foreach (BACKLOG_PATTERNS[i])
       delivery_backlog(BACKLOG_PATTERNS[i], BACKLOG_LENGTHS[i]);
+    four_deliveries(0, 100);
+    four_deliveries(1, 283);
     finish_run();
   endtask
 
@@ -1671,9 +1673,7 @@ module kofu_tme_tb;
   // a long one, leave three deliveries of the four-entry queue waiting for
   // their first beats. The patterns and lengths were found by a search over
   // random stalls, and each pattern starts in the cycle after the first
-  // header's acceptance. Searches over some 100,000 patterns never left four
-  // waiting, so a fault in the move from the fourth entry to the third (one of
-  // the sign-off's mutants) is not reached.
+  // header's acceptance.
   localparam logic [63:0] BACKLOG_PATTERNS [3] = '{64'hffffffac314a7841, 64'hb07217929f3b2a0c, 64'hffffeba022481e94};
   localparam int BACKLOG_LENGTHS [3][8] = '{'{143, 92, 58, 36, 58, 25, 35, 43},
                                             '{70, 24, 91, 75, 57, 51, 88, 112},
@@ -1695,6 +1695,71 @@ module kofu_tme_tb;
     dma_pattern_start = header_accept_cycle[header_accept_cycle.size() - 1] + 1;
     quiesce();
     dma_pattern_start = -1;
+  endtask
+
+  // A full queue. A long message, whose last beat comes two cycles before the
+  // next slot, fills the payload line ahead of four short ones offered in the
+  // next four slots. From the cycle before the first short header's slot,
+  // dma_ready is low in the sixth, first and fourth cycle of each slot. The
+  // output drains to one line just before the slot starts, so hdr_ready still
+  // rises, and stalls again right after, so the line moves three cycles a slot. The first short
+  // message's beat is then still in the line when the fourth header's delivery
+  // arrives, 12 cycles after its acceptance, and the long stall that follows
+  // holds all four. The reach depends on the present depth of the east output
+  // stage, so the slots of the five headers are checked here but the queue
+  // itself is not seen from the ports.
+  localparam int LONG_LENGTH = 544;
+  localparam int LONG_SPACING = 18;       // cycles, three slots
+  localparam int SHORT_LENGTHS [3] = '{20, 17, 9};
+
+  task automatic four_deliveries(bit punted, int last_length);
+    message_item items[5];
+    int          lengths[5];
+    int          context_number[5];
+    logic [95:0] pattern;
+    longint      earlier;
+    longint      first_cycle;
+    int          step;
+
+    // lists
+    quiesce();
+    ordered = 0;
+    lengths = '{LONG_LENGTH, SHORT_LENGTHS[0], SHORT_LENGTHS[1], SHORT_LENGTHS[2], last_length};
+    for (int n = 0; n < 5; n++) begin
+      context_number[n] = punted ? CONTEXTS + 40 + n : 24 + n;
+      if (!punted && model.punted[context_number[n]])
+        void'(hand_back(context_number[n], model.punt_count[context_number[n]], 7));
+    end
+    quiesce();
+    if (!punted)
+      for (int n = 0; n < 5; n++)
+        void'(receive_for(word_of(context_number[n], 0, 3000 + n), lengths[n]));
+    quiesce();
+
+    // headers, with the stall pattern timed from the long one
+    earlier = headers_total;
+    for (int n = 0; n < 5; n++)
+      items[n] = send(context_number[n], 0, 3000 + n, lengths[n]);
+    while (headers_total == earlier)
+      @(posedge clk);
+    pattern = '0;
+    for (int i = 0; i < 96; i++) begin
+      step = i + 2 - LONG_SPACING;        // cycles after the first short header's acceptance
+      if (step == -1 || step >= 3 * SLOT || (step >= 0 && (step % SLOT == 0 || step % SLOT == 3 || step % SLOT == 5)))
+        pattern[i] = 1;
+    end
+    dma_pattern = pattern;
+    dma_pattern_start = header_accept_cycle[earlier] + 1;
+    quiesce();
+    dma_pattern_start = -1;
+
+    first_cycle = header_accept_cycle[earlier];
+    for (int n = 1; n < 5; n++)
+      if (header_accept_cycle[earlier + n] - first_cycle != LONG_SPACING + SLOT * (n - 1))
+        fail($sformatf("scenario: short header %0d accepted %0d cycles after the long one, planned %0d",
+                       n, header_accept_cycle[earlier + n] - first_cycle, LONG_SPACING + SLOT * (n - 1)));
+    for (int n = 0; n < 5; n++)
+      expect_header(items[n], punted ? PUNT : RECEIVE_DONE, REASON_CONTEXT_RANGE, 0);
   endtask
 
   // SEARCH WINDOW
@@ -2383,11 +2448,8 @@ module kofu_tme_tb;
   // The refusal is offered while the long message is written, and the short
   // header behind it is accepted before the refusal is reported.
   //
-  // Three of the sign-off's mutants in the event wait are out of reach. A count
-  // of messages in flight that is 128 too high holds back only an
-  // UNEXPECTED_FOUND whose message landed some 65,400 headers earlier, once the
-  // 16-bit sequence number has wrapped, which takes about 400,000 cycles. A
-  // wait forced on an event that reports no data (a refusal, a release or a
+  // Two of the sign-off's mutants in the event wait are out of reach. A wait
+  // forced on an event that reports no data (a refusal, a release or a
   // HAND_BACK_DONE) waits for the header decided last before it, whose own
   // event is ahead of it and waits for the same write. After a core reset such
   // an event carries number 0, as the first header will, but as we read the
@@ -2421,6 +2483,74 @@ module kofu_tme_tb;
     dma_force_low = 0;
     quiesce();
     expect_command(refused, POST_REFUSED, REASON_OPCODE);
+  endtask
+
+  // SEQUENCE NUMBER WRAP
+  // The 16-bit sequence number wraps only after 65,536 headers, about 394,000
+  // cycles at the full rate, so this test has a run of its own. Zero-length
+  // punts to contexts out of range keep every header at six cycles. Messages
+  // land at numbers 0, 7 and 65,528 and are found later. An UNEXPECTED_FOUND
+  // must leave once its message's last write has transferred, also when the
+  // sequence count has come round to within a few numbers of the message's
+  // own (8 short of it for the first, equal to it for the second). The model checks
+  // every event's number after the wrap, and the final register reads see
+  // HEADER_COUNT and PUNT_COUNT past 65,535 and RING_WPTR wrapped.
+  localparam int SEQUENCE_SPAN = 65536;
+
+  int wrap_number = 0;                    // sequence number of the next header queued
+
+  task automatic wrap_fill(int next_number);
+    while (wrap_number < next_number) begin
+      void'(send(CONTEXTS + wrap_number % 200, 0, wrap_number, 0));
+      wrap_number++;
+      wait_queues(4);
+    end
+  endtask
+
+  function automatic message_item wrap_land();
+    message_item item;
+    item = send(1, 0, wrap_number, 40);
+    wrap_number++;
+    return item;
+  endfunction
+
+  task automatic test_wrap();
+    message_item landed[3];
+    command_item found[3];
+    int          numbers[3] = '{0, 7, SEQUENCE_SPAN - 8};
+    cycle_limit = SLOT * SEQUENCE_SPAN + 20000;
+    start_run();
+    ordered = 1;
+    foreach (numbers[i])
+      void'(overflow_for(word_of(1, 0, numbers[i]), 1000));
+    quiesce();
+
+    // landings before the wrap
+    ordered = 0;
+    landed[0] = wrap_land();
+    wrap_fill(numbers[1]);
+    landed[1] = wrap_land();
+    wrap_fill(numbers[2]);
+    quiesce();
+    ordered = 1;
+    found[0] = receive_for(word_of(1, 0, numbers[0]), 40);
+    quiesce();
+
+    // across the wrap
+    ordered = 0;
+    landed[2] = wrap_land();
+    wrap_fill(SEQUENCE_SPAN + numbers[1]);
+    quiesce();
+    ordered = 1;
+    found[1] = receive_for(word_of(1, 0, numbers[1]), 40);
+    found[2] = receive_for(word_of(1, 0, numbers[2]), 40);
+    quiesce();
+
+    foreach (landed[i]) begin
+      expect_header(landed[i], UNEXPECTED_LANDED, 0, 0);
+      expect_command(found[i], UNEXPECTED_FOUND, 0);
+    end
+    finish_run();
   endtask
 
   // RESETS
@@ -2629,6 +2759,7 @@ module kofu_tme_tb;
       "lengths": test_lengths();
       "blocks": test_blocks();
       "events": test_events();
+      "wrap": test_wrap();
       "resets": test_resets();
       "bridge": test_bridge();
       default: fail($sformatf("unknown test %s", test_name));
