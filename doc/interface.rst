@@ -375,7 +375,7 @@ Events leave in the order in which their headers and commands take effect. An ev
 Back-pressure
 -------------
 
-``dma_ready`` and ``evt_ready`` may fall in any cycle and stay low for any time. Every DMA write and every event then transfers exactly once, in order, with its data unchanged. While the east streams are stalled the engine stops accepting headers, payload and commands: ``hdr_ready``, ``pay_ready`` and ``cmd_ready`` fall within two cycles of the stall, and the engine still takes the header or beat that was offered in those cycles. The 14-cycle latency holds only while both east streams are ready.
+``dma_ready`` and ``evt_ready`` may fall in any cycle and stay low for any time. Every DMA write and every event then transfers exactly once, in order, with its data unchanged. While the east streams are stalled the engine stops accepting headers, payload and commands. ``hdr_ready``, ``pay_ready`` and ``cmd_ready`` fall within two cycles of the stall, and the engine still takes the header or beat that was offered in those cycles. The 14-cycle latency holds only while both east streams are ready.
 
 Registers
 ---------
@@ -494,4 +494,4 @@ Where requests meet
    * - a reset and a transfer in the same cycle
      - the transfer is not accepted, because ready is low
    * - a hand-back and a header of the same context
-     - acceptance order; a header accepted after an effective hand-back is searched in hardware
+     - acceptance order, and a header accepted after an effective hand-back is searched in hardware

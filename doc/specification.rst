@@ -3,12 +3,12 @@ Kofu-TME specification
 
 Kofu-TME is the receive-side tag-matching engine of a dual-port 200G HPC NIC. The chip has one engine per port. Each engine matches incoming message headers against the receives that the host has posted, lands the payload in host memory, and reports completions. We harden it as one flat block, ``kofu_tme``, on ASAP7 at 900 MHz in the slow corner (SS, 0.63 V, 100 C) with the long-life grade applied. It holds nine SRAM macros and about 50,000 standard cells.
 
-What is seen at the ports and registers, and the matching rules, are in the interface specification (``doc/interface.rst``). This document describes how the block realises them: the pipeline, the memories, clocks and resets, test, and the floorplan.
+The ports, the registers and the matching rules are given in the interface specification (``doc/interface.rst``).
 
 Function
 --------
 
-Headers arrive from the packet parser on a 128-bit stream with their payload beside them on a 256-bit stream. Each header carries a 64-bit match word (context, source rank and tag). Matching walks the context's priority list of posted receives and then its overflow list of host buffers for unexpected eager data, four entries a cycle, through four key banks. A priority hit lands the payload in the receive's buffer. An overflow hit lands it at the overflow buffer's local offset, advances the offset, and appends the header to the context's unexpected list, which receives posted later search first. A DMA stage aligns the payload to its host byte offset and emits 32-byte write commands, followed by a completion event. A header whose match lies beyond the first five blocks goes to firmware through a ring in host memory. Registers sit behind APB on their own clock.
+Headers arrive from the packet parser on a 128-bit stream with their payload beside them on a 256-bit stream. Each header carries a 64-bit match word (context, source rank and tag). Matching walks the context's priority list of posted receives and then its overflow list of host buffers for unexpected eager data, four entries a cycle, through four key banks. A priority hit lands the payload in the receive's buffer. An overflow hit lands it at the overflow buffer's local offset, advances the offset, and appends the header to the context's unexpected list, which receives posted later search first. A DMA stage aligns the payload to its host byte offset and emits 32-byte write commands, followed by a completion event. A header whose match lies beyond the first five blocks goes to firmware through a ring in host memory. Registers sit behind APB on a separate clock.
 
 The engine sustains one header every six cycles when the match lies within the first 16 positions searched, and the latency from a header's acceptance to its first DMA write is 14 cycles for every header.
 
@@ -21,7 +21,7 @@ Units
    * - Module
      - Job
    * - ``tme_ingress``
-     - west capture with a spare payload beat, header spacing, ``hdr_ready`` and ``pay_ready``
+     - west capture, header spacing, ``hdr_ready`` and ``pay_ready``
    * - ``tme_payload_line``
      - registered payload stages from west to east, gated by the advance enable
    * - ``tme_scheduler``
@@ -37,7 +37,7 @@ Units
    * - ``tme_matcher``
      - four masked compares a cycle, first valid hit in list order
    * - ``tme_list_manager``
-     - appends, head release, free-block cache, link write queue
+     - appends, head release, block pool, link writes
    * - ``tme_descriptor``
      - descriptor read, offset add, minimum-free compare, forwarding, write-back
    * - ``tme_aligner``
@@ -72,7 +72,7 @@ Memories
      - 32 bits
      - next-block pointer
 
-Block ``b`` is row ``b`` of all eight banks, so one block read returns four entries, and slot ``i`` of every block lives in key bank ``i`` and descriptor bank ``i``. There are 256 blocks and 1,024 positions shared by every list of every context.
+Block ``b`` is row ``b`` of all eight banks, so one block read returns four entries, and slot ``i`` of each block lives in key bank ``i`` and descriptor bank ``i``. There are 256 blocks and 1,024 positions shared by all lists of all contexts.
 
 .. list-table:: Key bank word
    :header-rows: 1
@@ -113,9 +113,9 @@ Block ``b`` is row ``b`` of all eight banks, so one block read returns four entr
    * - ``[31:8]``
      - unused, written 0
 
-The valid bit of each position lives in flops, so consuming or releasing an entry needs no SRAM write. The heads, tails and tail fill counts of every list sit in flops, so a walk knows where a chain ends and never follows a tail block's link word. A new block's link word therefore needs no clearing, and no SRAM is initialised after reset.
+Consuming or releasing an entry needs no SRAM write, because the valid bit of each position lives in flops. The heads, tails and tail fill counts of all lists sit in flops, so a walk knows where a chain ends and never follows a tail block's link word. A new block's link word therefore needs no clearing, and no SRAM is initialised after reset.
 
-Each macro sits behind a wrapper. The read data of a fakeram is valid only in the cycle after a read and cannot be held, so every reader registers it in that cycle.
+Each macro sits behind a wrapper. Each reader registers the read data of a fakeram in the cycle after the read, because the data is valid only in that cycle and cannot be held.
 
 Header pipeline
 ---------------
@@ -182,9 +182,9 @@ Every header, and every command that must search, owns a frame of six cycles tha
      - cycle 10
      - cycles 11 to 15
 
-Consecutive frames overlap. Frame n+1 reads its list head in cycle 8 of frame n and walks in cycles 9 to 13, while frame n selects its hit in cycle 9 and writes back afterwards. Three mechanisms keep every frame's outcome equal to processing the items one at a time in acceptance order.
+Consecutive frames overlap. Frame n+1 reads its list head in cycle 8 of frame n and walks in cycles 9 to 13, while frame n selects its hit in cycle 9 and writes back afterwards. The following mechanisms keep each frame's outcome equal to processing the items one at a time in acceptance order.
 
-- Appends are made visible by timing. A post carried in frame n writes its key in cycle 8, its tail link in cycle 7 or 8, and sets its valid bit at the end of cycle 8. Frame n's own walk, which reads until cycle 7, does not see it, and frame n+1, which reads from cycle 9, does.
+- Appends are made visible by timing. A post carried in frame n writes its key in cycle 8, its tail link in cycle 7 or 8, and sets its valid bit at the end of cycle 8. The walk of frame n, which reads until cycle 7, does not see it, and frame n+1, which reads from cycle 9, does.
 - Valid bits are taken as a snapshot in the cycle after each block read, consistent with the key data of that read. At select the snapshot is masked with the one consume or release that the previous frame decided after the snapshot was taken.
 - A hit in block k is final when block k is compared, because no block ahead of it had one. Head releases are therefore written by the end of cycle 7, and the next frame's context step in cycle 8 starts past a released head block. A release uses the link words that the walk returned, which is why only the first four reads, whose links are read, can release a block. An overflow entry released by the minimum-free rule is known only in cycle 11, so its block stays in the list for the next search to release. That search counts the late release when it tests its head block by cycle 7, and the mask at select covers it.
 - The next frame's context step takes the writes of the current frame's cycle 8 by forwarding: a carried append, and the priority append of a searching receive that missed.
@@ -202,9 +202,9 @@ Lists and the pool
 
 Appends fill the tail block's next position and take a new block from the pool when the tail is full. A block is released to the pool only from the head of its list, by a search that read it among its first four reads, as the interface specification states. The engine therefore never rewrites a predecessor's link, and releasing neighbouring blocks in consecutive frames cannot leave a freed block in a chain. Dead blocks in the middle of a list stay linked until they reach the head.
 
-The pool is a map of 256 free bits in flops, reset to all free, with a registered pick of the first free block and an exact count for ``FREE_BLOCKS``. A block's four valid bits are cleared when it is allocated, so no SRAM is initialised. The plan kept the free list in the link macro behind a cache, but the link macro has no spare read cycle for a free-list pop at the full header rate (four walk reads and two writes in every frame), so the list moved to flops. The link macro therefore holds only the chains. A hand-back flush walks its chains at one block a cycle while new frames wait.
+The pool is a map of 256 free bits in flops, reset to all free, with a registered pick of the first free block and an exact count for ``FREE_BLOCKS``. A block's four valid bits are cleared when it is allocated, so no SRAM is initialised. The free list is kept in flops because the link macro has no spare read cycle for a free-list pop at the full header rate (four walk reads and two writes in every frame). The link macro therefore holds only the chains. A hand-back flush walks its chains at one block a cycle while new frames wait.
 
-Tail links are written in the link macro's write cycles of the frame that appends them, so the next walk follows them. A link write never waits, so no queue is needed.
+Tail links are written in the link macro's write cycles of the frame that appends them, so the next walk follows them. A link write never waits and needs no queue.
 
 Punts
 -----
@@ -218,7 +218,7 @@ Back-pressure
 
 The match pipeline never stops. Back-pressure from ``dma_ready`` or ``evt_ready`` fills the east skid buffers, whose occupancy freezes the payload line and the output stage through clock-gate enables and stops new frames. Frames already in flight complete into a queue of four deliveries ahead of the aligner, which pairs each delivery with its first payload beat when the line moves again. The east hold is registered from the ready inputs and the skid occupancy, so ``hdr_ready`` and ``pay_ready`` fall a cycle before the line can freeze and no beat ever reaches a frozen line. The west capture therefore needs no spare entry.
 
-Events leave in processing order from a queue of 16. An event that reports a message's data waits until the aligner reports that message's last write, and messages complete in sequence order. New frames stop while fewer than eight queue entries are free, so every frame in flight has room for its events.
+Events leave in processing order from a queue of 16. An event that reports a message's data waits until the aligner reports that message's last write, and messages complete in sequence order. New frames stop while fewer than eight queue entries are free, so that each frame in flight has room for its events.
 
 Clocks
 ------
@@ -246,11 +246,11 @@ The only crossings are the register bridge (a level request and acknowledge, wit
 Resets
 ------
 
-Each domain has its own active-low reset, ``rst_n`` and ``apb_presetn``. Each passes through a two-flop synchronizer that asserts asynchronously and releases on its own clock. Control registers take the synchronized reset synchronously, and datapath registers have no reset. Every clock-gate enable is forced on while its domain's reset is asserted, so gated control registers see the reset. The ready outputs are forced low asynchronously while their domain's reset is asserted.
+Each domain has its own active-low reset, ``rst_n`` and ``apb_presetn``. Each passes through a two-flop synchronizer that asserts asynchronously and releases on the clock of its domain. Control registers take the synchronized reset synchronously, and datapath registers have no reset. Every clock-gate enable is forced on while its domain's reset is asserted, so that gated control registers see the reset. The ready outputs are forced low asynchronously while their domain's reset is asserted.
 
 The register bridge uses a four-phase level handshake, so a reset can only lower a request and never replays one. Each side sees the other side's reset through a synchronizer, clears its half of the handshake, and the APB side completes an access that was in flight with ``apb_pslverr``.
 
-The minimum reset length follows from the slower clock. The other side must see the reset through its two-flop synchronizer (two edges of its clock) and clear its half of the handshake on the next edge, and one more period covers the asynchronous phase between the clocks. That is four ``apb_pclk`` periods, 40 ns, for either reset. The core's own pipeline clears at the first ``clk`` edge, because every control register resets synchronously with its clock gate forced on, and 40 ns is 36 ``clk`` periods.
+The minimum reset length follows from the slower clock. The other side must see the reset through its two-flop synchronizer (two edges of its clock) and clear its half of the handshake on the next edge, and one more period covers the asynchronous phase between the clocks. That is four ``apb_pclk`` periods, 40 ns, for either reset. The core pipeline clears at the first ``clk`` edge, because every control register resets synchronously with its clock gate forced on, and 40 ns is 36 ``clk`` periods.
 
 Timing budgets
 --------------
@@ -271,7 +271,7 @@ Timing budgets
 
 The selects of the next-block multiplexer (forwarded link, end of the priority chain) are registered in the cycle of the read, so only a two-input select and the address fanout sit behind the link macro's output.
 
-The descriptor update starts from the registered descriptor word or its forwarded copy. The offset add, the minimum-free compare and the forwarding select must fit in one cycle with the same derates. The offset and landing-address adds are therefore 26-bit parallel-prefix adds, and the over-length and release compares reduce the three terms in a carry-save layer ahead of the same kind of add. With them the worst placed path is the clip of the overflow bytes, at -36.9 ps in run place-06. The payload's byte rotation is five levels of 2:1 selection across 256 bits, so it has its own cycle.
+The descriptor update starts from the registered descriptor word or its forwarded copy. The offset add, the minimum-free compare and the forwarding select must fit in one cycle with the same derates. The offset and landing-address adds are therefore 26-bit parallel-prefix adds, and the over-length and release compares reduce the three terms in a carry-save layer ahead of the same kind of add. With them the worst placed path is the clip of the overflow bytes, at -36.9 ps in run place-06. The payload's byte rotation is five levels of 2:1 selection across 256 bits and has a cycle to itself.
 
 Every macro input needs 50 ps of hold, which is about five delay cells at FF, so the pin channels keep room for them.
 
@@ -285,7 +285,7 @@ Yosys maps the RTL to the kit's LVT cells and infers a clock gate for every grou
 Test
 ----
 
-The block has full scan with 16 chains. Chain 0 holds the ``apb_pclk`` flops and chains 1 to 15 the ``clk`` flops, stitched by placement and reordered after the clock tree (see below). No chain mixes clocks, so no lockup latch is needed. The clock gates are ``ICGx1_ASAP7_75t_L`` cells in ``tme_clock_gate``, with ``scan_en`` on the test-enable pin. Only the four reset synchronizer flops have an asynchronous reset. ASAP7 has no scan flop with one, so they stay off the chains. Each ``scan_out`` is gated by ``scan_en``. In shift mode ``scan_en`` is 1 and both resets are held inactive by case analysis. In func mode ``scan_en`` is 0 by case analysis, so the scan outputs are constant there.
+The block has full scan with 16 chains. Chain 0 holds the ``apb_pclk`` flops and chains 1 to 15 the ``clk`` flops, stitched by placement and reordered after the clock tree (see below). Because no chain mixes clocks, no lockup latch is needed. The clock gates are ``ICGx1_ASAP7_75t_L`` cells in ``tme_clock_gate``, with ``scan_en`` on the test-enable pin. Only the four reset synchronizer flops have an asynchronous reset. They stay off the chains, because ASAP7 has no scan flop with an asynchronous reset. Each ``scan_out`` is gated by ``scan_en``. In shift mode ``scan_en`` is 1 and both resets are held inactive by case analysis. In func mode ``scan_en`` is 0 by case analysis, so the scan outputs are constant there.
 
 The tester changes ``scan_en`` only between shift and capture, with both clocks stopped, so no mode times its edges. The flow leaves ``scan_en`` free in func mode with its setup paths cut, so that hold repair sees the scan paths (``SI`` to ``CLK``) whatever the case analysis of func mode leaves of them. Sign-off times them in shift mode.
 
@@ -328,11 +328,11 @@ The tree is built in these steps.
 - The descriptor banks' stand-ins hang two tree levels higher after the build, so that their read data comes earlier. The descriptor update behind them missed by up to 96 ps at placement in run synth-03, while their inputs, which come from registers, had 260 ps or more to spare. In run cts-02 the four banks are clocked 62 to 69 ps ahead of the mean at SS.
 - The builder's H-tree stops at regions of up to 15 leaf buffers unless a fanout limit is set, and such regions gave nets of 60 um with 96 ps of slew at SS on placement estimates, so a fanout limit of 8 holds during the build. The tree buffers are ``BUFx16f``, and each leaf ``BUFx12`` drives up to four gate-level cells within 15 um.
 - The aligner's transport gate (``u_aligner.u_transport_gate``) clocks other gates. Its copies for those gates move after the build from their leaf net to the net above it, so that the outer gate takes the place of the leaf buffer and the inner gates' registers stay near the median.
-- A ``BUFx16f`` below each clock pin on the north edge drives the trunk down the cluster gap to the tree's root, and a trunk longer than 60 um gets a second one halfway. No unbuffered clock wire longer than the pin's own stub remains (DR12).
+- A ``BUFx16f`` below each clock pin on the north edge drives the trunk down the cluster gap to the tree's root, and a trunk longer than 60 um gets a second one halfway. No unbuffered clock wire is longer than the pin stub (DR12).
 
 The leaves are then balanced (``flow/lib/balance.tcl``). A gate-level cell that the builder left on a net above the leaf buffers gets a leaf buffer of its own. A gate-level cell whose registers arrive more than 20 ps from the median moves to the leaf net within 25 um that brings them closest, as long as that net then holds at most four cells. A gate-level cell faster than the median gate delay by more than 3 ps then steps down one size of its family, ``ICGx8DC`` to ``ICGx2p67DC`` (whose clock inputs load alike) or ``BUFx12f`` to ``BUFx8``, while its output slew stays within 45 ps. After global routing the flow routes again every trunk that left M6 and M7 (see below) and moves gate-level cells once more by the same rule on the global routes. While the median of the gated registers is then more than 15 ps later than that of the ungated ones, each stand-in gets another ``BUFx12`` ahead of it.
 
-The tree step still moves a register that the builder left on a net of the upper levels to the nearest ungated leaf net of its clock, and a leaf net of one or two registers that arrives more than 50 ps ahead of the median to the nearest leaf net within 15 ps of it (``flow/lib/cts_hold.tcl``). Neither happened in run cts-02.
+The tree step also moves a register that the builder left on a net of the upper levels to the nearest ungated leaf net of its clock, and a leaf net of one or two registers that arrives more than 50 ps ahead of the median to the nearest leaf net within 15 ps of it (``flow/lib/cts_hold.tcl``). Neither happened in run cts-02.
 
 The chains are stitched by placement before the tree exists, so most links join flops on different leaf nets, whose clock paths part high in the tree, and the derates then count on both sides below that point. After the tree, each chain keeps its flops and its last flop and is reordered so that the flops of one leaf net follow each other (``flow/lib/scan_order.tcl``). Leaf groups follow each other from the scan input by the nearest group centre, and flops within a group by the nearest flop. A synchronizer's second stage stays behind its first. On run route-03's tree this raised the links within one leaf net from 3,562 to 11,581 of 14,343, and the hold endpoints below 5 ps at placement estimates fell from 9,173 to 4,987 (scan inputs from 5,540 to 1,386). The reordered links can be tens of microns long, so the flow's stages leave them untimed for setup, which sign-off judges in shift mode.
 
@@ -347,7 +347,7 @@ The 12 clock pins over 50 ps at TT in route-05's sign-off sit on five leaf nets 
 
 On route-07's global routes one trunk, ``clknet_6_1__leaf_clk`` with six leaf buffers over 40 by 56 um, reached 53.5 ps at SS. After the balance on the global routes, every tree net whose sinks see more than 45 ps at SS therefore gets a second driver of the same cell on the same input, placed amid the half of its loads farther from the first, and that half moves over (``flow/lib/grt.tcl``). Both drivers stay at one level, so the moved sinks come earlier by the wire delay saved. On route-07's database this split two nets and left the worst clock sink at 44.1 ps at SS (scratch run on its global routes).
 
-``scripts/check_clock.tcl`` reports insertion delay, skew and the worst clock slew at each corner, on the extracted wires of a routed database, on the global routes of a globally routed one, and on placement estimates before that. It fails when a clock net with loads has no parasitics. The extractor's results reach the timer only through a parasitics file, so the check writes the file and reads it back, and it sets the kit's via resistance on the technology first, since the LEF leaves it at zero. Before this, the check timed route-05's final database on pin loads alone. The skew is taken over every register and SRAM clock pin except the four descriptor banks, whose lead the check reports on its own. On a global route the check also measures the trunks' guides against M6 and M7 with the same 3 um allowance that ``scripts/check_clock_layers.py`` applies to the routed DEF.
+``scripts/check_clock.tcl`` reports insertion delay, skew and the worst clock slew at each corner, on the extracted wires of a routed database, on the global routes of a globally routed one, and on placement estimates before that. It fails when a clock net with loads has no parasitics. The extractor's results reach the timer only through a parasitics file, so the check writes the file and reads it back, and it sets the kit's via resistance on the technology first, since the LEF leaves it at zero. The skew is taken over every register and SRAM clock pin except the four descriptor banks, whose lead the check reports separately. On a global route the check also measures the trunks' guides against M6 and M7 with the same 3 um allowance that ``scripts/check_clock_layers.py`` applies to the routed DEF.
 
 .. list-table:: Clock tree on the global routes, clk
    :header-rows: 1
@@ -374,16 +374,16 @@ On route-07's global routes one trunk, ``clknet_6_1__leaf_clk`` with six leaf bu
      - 2,125 and 22
      - 133 and 0
 
-On route-05's extracted final database the check now reads a skew of 194.2 ps at SS and 150.3 ps at FF, where it had read 105.7 and 63.9 ps on pin loads alone. Run cts-02 stops at global routing, so its tree has not been extracted.
+On route-05's extracted final database the check reads a skew of 194.2 ps at SS and 150.3 ps at FF, against 105.7 and 63.9 ps when the same database is timed on pin loads alone. Run cts-02 stops at global routing, so its tree has not been extracted.
 
 Placement and routing
 ---------------------
 
-Global placement targets a density of 0.62 and pads every cell by one site on each side; every legalisation after it keeps one free site to the right of each cell (``flow/kofu_tme/setup.tcl``, ``flow/lib/place_global.tcl``, ``flow/lib/load.tcl``). The tree, the repairs and the hold cells add about 20 points of fill where the registers gather, and without the padding the fullest 10 um bins reached 97% (run route-02), where detailed routing found no room on M2 and M3. The padding costs setup slack at placement (run route-03).
+Global placement targets a density of 0.62 and pads every cell by one site on each side. Each later legalisation keeps one free site to the right of each cell (``flow/kofu_tme/setup.tcl``, ``flow/lib/place_global.tcl``, ``flow/lib/load.tcl``). The tree, the repairs and the hold cells add about 20 points of fill where the registers gather, and without the padding the fullest 10 um bins reached 97% (run route-02), where detailed routing found no room on M2 and M3. The padding costs setup slack at placement (run route-03).
 
-Every data port has a buffer of its own beside its pin, put in at placement (``flow/lib/place.tcl``), so that the block's timing model sees one known cell at each port. In route-04, without them, 48 ports met logic directly.
+Each data port has a dedicated buffer beside its pin, put in at placement (``flow/lib/place.tcl``), so that the block's timing model sees one known cell at each port. In route-04, without them, 48 ports met logic directly.
 
-The global router reserves part of each layer for detailed routing: 40% of M2, 30% of M3, 15% of M4 and 10% of M5 to M7 (``flow/lib/grt_settings.tcl``), so that more wire goes to M4 and M5, since M2 and M3 carry the pin access of the cells. Detailed routing runs until a pass ends with no violation, up to the pass that ``ROUTE_ITERATIONS`` names (64 by default, the router's own; ``flow/lib/route.tcl``). The ECO stage on the routed database (``flow/kofu_tme/eco.tcl``, ``flow/lib/eco_round.tcl``) extracts the wires' parasitics and reports timing at both corners. Each of its ``ECO_ROUNDS`` rounds repairs the electrical limits, then setup by sizing and then by buffering, then hold by delay cells, all inside an incremental global route so that every changed net gets a route; the cells already placed are locked while the new ones are legalized, the changed nets lose their wires, and detailed routing and a new extraction follow. On route-05's routed database the repairs took setup from -479.1 ps to about -202 ps on estimates for the changed nets, but no round has yet run through its detailed route, whose first pass visits the whole block.
+The global router reserves part of each layer for detailed routing: 40% of M2, 30% of M3, 15% of M4 and 10% of M5 to M7 (``flow/lib/grt_settings.tcl``), so that more wire goes to M4 and M5, since M2 and M3 carry the pin access of the cells. Detailed routing runs until a pass ends with no violation, up to the pass that ``ROUTE_ITERATIONS`` names (``flow/lib/route.tcl``). It defaults to 64, as the router does. The ECO stage on the routed database (``flow/kofu_tme/eco.tcl``, ``flow/lib/eco_round.tcl``) extracts the wires' parasitics and reports timing at both corners. Each of its ``ECO_ROUNDS`` rounds repairs the electrical limits, then setup by sizing and then by buffering, then hold by delay cells, all inside an incremental global route so that each changed net gets a route. The cells already placed are locked while the new ones are legalized, the changed nets lose their wires, and detailed routing and a new extraction follow. On route-05's routed database the repairs took setup from -479.1 ps to about -202 ps on estimates for the changed nets, but no round has been run through its detailed route, whose first pass visits the whole block.
 
 Hold repair
 -----------
@@ -392,17 +392,17 @@ Hold is repaired once the block is routed globally, with the slow and fast corne
 
 The delay cells are barred from synthesis and timing repair (the kit's ``xp`` cells), and only this stage uses them, by name.
 
-The delay cells are weak. Ahead of an SRAM pin or on a long wire their output passes the slew limit, and the setup repair sizes cells after the first electrical repair. On route-07's global routes, after hold repair, 907 pins were over 75 ps at SS, 130 of them delay cell outputs (up to 110.9 ps). The flow therefore repairs the electrical limits again after the hold rounds, with 5% margin on slew and capacitance, and where that swaps a delay cell for a buffer the endpoint comes back in up to three more hold rounds, which put in ``BUFx2`` cells. The first electrical repair after global routing keeps 10% margin, for the difference between global routes and extraction. The repair leaves the output port buffers alone, so a port buffer whose output is over 60 ps at SS then steps up two sizes (``BUFx2`` to ``BUFx4f``). In scratch runs on route-07's database the repair after hold and the hold rounds behind it left 220 pins over the limit on the global routes, all of them output ports and their buffers, which legalization had moved up to 14 um from their pins. Stepping up 343 port buffers left one pin over the limit (76.2 ps at SS). Setup went from -46.8 ps to -89.3 ps, because the 134 um net of ``u_descriptor.read_slot[0]``, at 130 ps of slew before, got two repeaters, so that the descriptor read path now shows its delay.
+The delay cells are weak. Ahead of an SRAM pin or on a long wire their output passes the slew limit, and the setup repair sizes cells after the first electrical repair. On route-07's global routes, after hold repair, 907 pins were over 75 ps at SS, 130 of them delay cell outputs (up to 110.9 ps). The flow therefore repairs the electrical limits again after the hold rounds, with 5% margin on slew and capacitance, and where that swaps a delay cell for a buffer the endpoint comes back in up to three more hold rounds, which put in ``BUFx2`` cells. The first electrical repair after global routing keeps 10% margin, for the difference between global routes and extraction. The repair leaves the output port buffers alone, so a port buffer whose output is over 60 ps at SS then steps up two sizes (``BUFx2`` to ``BUFx4f``). In scratch runs on route-07's database the repair after hold and the hold rounds behind it left 220 pins over the limit on the global routes, all of them output ports and their buffers, which legalization had moved up to 14 um from their pins. Stepping up 343 port buffers left one pin over the limit (76.2 ps at SS). Setup went from -46.8 ps to -89.3 ps because the 134 um net of ``u_descriptor.read_slot[0]``, which had 130 ps of slew, got two repeaters, and the descriptor read path then showed its delay.
 
 Sign-off levels
 ---------------
 
-The block is one flat level. Sign-off times it whole, so there is no flat-timing script between levels and no timing model of a lower level.
+The block is one flat level. Because sign-off times it whole, there is no flat-timing script between levels and no timing model of a lower level.
 
 Floorplan
 ---------
 
-The data flows west to east, so the floorplan follows it. The die is 1.5 times as tall as it is wide, with west and east as the long edges. Its size was derived from the netlist after the scan swap, so that cells, taps and macros fill 53% of the core with a core margin of 2.16 um. The RTL is frozen at the state of run place-06, and the outline is fixed with it: the floorplan script takes the die from ``flow/kofu_tme/setup.tcl`` and no longer derives it from the netlist.
+The floorplan follows the data flow from west to east. The die is 1.5 times as tall as it is wide, with west and east as the long edges. Its size is derived from the netlist after the scan swap so that cells, taps and macros fill 53% of the core with a core margin of 2.16 um. The RTL is frozen at the state of run place-06, and the outline is fixed with it. The floorplan script takes the die from ``flow/kofu_tme/setup.tcl``.
 
 .. list-table:: Outline at RTL freeze
    :header-rows: 1
@@ -430,8 +430,8 @@ From west to east the floorplan holds:
 - the descriptor cluster, laid out the same way,
 - an east strip of 30 um with the aligner and the DMA, event and command registers.
 
-A fakeram has all its pins on its west edge. The west macro of each pair is mirrored about the y axis, so both face the channel, and the upper pair is flipped about the x axis, so the address, enable and clock pins of all four lie at the band's edge while the read data pins lie at the far ends. A 70 um band across the middle carries the walker, the matcher's hit logic, the slot valid bits, the scheduler and the payload line, and the link macro stands in it just west of the mouths of the key channels, mirrored so that its pins face them across a 2 um gap. In route-05 it stood in the mouths themselves, where the first global route found one cell 199 tracks over. Moved out of them, it left that cell clear, but the overflow moved into the mouth of the upper key channel (run place-07), because its cause was a pile of clock gates there (see the clock tree section). The plan's 10 um cluster gap became 15 um, because every strip, gap and band must be at least 15 um wide for its rows to get taps.
+A fakeram has all its pins on its west edge. The west macro of each pair is mirrored about the y axis, so both face the channel, and the upper pair is flipped about the x axis, so the address, enable and clock pins of all four lie at the band's edge while the read data pins lie at the far ends. A 70 um band across the middle carries the walker, the matcher's hit logic, the slot valid bits, the scheduler and the payload line, and the link macro stands in it just west of the mouths of the key channels, mirrored so that its pins face them across a 2 um gap. In route-05 it stood in the mouths themselves, where the first global route found one cell 199 tracks over. With the macro outside the mouths that cell is clear, but in run place-07 the overflow appeared in the mouth of the upper key channel, because its cause was a pile of clock gates there (see the clock tree section). The cluster gap is 15 um because every strip, gap and band must be at least 15 um wide for its rows to get taps.
 
 The macros are found by master and instance name and placed by script (``flow/kofu_tme/floorplan.tcl``). Pins are placed by prefix: ``hdr_`` and ``pay_`` on the west edge, ``cmd_``, ``dma_`` and ``evt_`` on the east, ``apb_`` and ``scan_`` on the north.
 
-Signals route on M1 to M7. Power uses M8 and M9 only, with straps on M9 over the whole core and on M8 over the macros, and via stacks down to the M1 and M2 rails and to the macros' M4 supply pins. The block's supply pins are its M9 straps. Full-width M8 straps run parallel to the rails and cut off the rails beneath them, so M8 is used only over the macros.
+Signals route on M1 to M7. Power uses M8 and M9 only, with straps on M9 over the whole core and on M8 over the macros, and via stacks down to the M1 and M2 rails and to the macros' M4 supply pins. The block's supply pins are its M9 straps. M8 is used only over the macros, because full-width M8 straps would run parallel to the rails and cut off the rails beneath them.
