@@ -156,9 +156,13 @@ $(KLAYOUT_TECH): $(BUILD)/final.odb
 	python3 $(ORFS_UTIL)/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
 		--output $@ --lef-files $(LAYOUT_LEFS) --reference-dir $(BUILD) --use-relative-paths
 
-# The SRAM macros have no layout in the kit and stay empty cells.
-$(BUILD)/final.gds: $(BUILD)/final.odb $(KLAYOUT_TECH)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=kofu_tme -rd in_def=$(BUILD)/final.def \
+# The SRAM macros have no layout in the kit and stay empty cells. The
+# stream reads a copy of the DEF with one wire segment a statement
+# (scripts/def_stream.py), since the reader gives a joined path only the
+# extensions of its end points.
+$(BUILD)/final.gds: $(BUILD)/final.odb $(KLAYOUT_TECH) scripts/def_stream.py
+	python3 scripts/def_stream.py $(BUILD)/final.def $(BUILD)/final_stream.def
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=kofu_tme -rd in_def=$(BUILD)/final_stream.def \
 		-rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) \
 		-rd layer_map="" -r $(ORFS_UTIL)/def2stream.py > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
 	@grep -E "ERROR|WARNING" $(BUILD)/gds.log | head -20 || true
