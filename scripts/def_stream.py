@@ -56,7 +56,17 @@ def split_statement(text, layers):
         position += 1
     statements = []
     previous = None
+    patch = False
     for token in tokens[position:]:
+        if patch:
+            if not re.fullmatch(r"\(\s*-?\d+\s+-?\d+\s+-?\d+\s+-?\d+\s*\)", token):
+                raise ValueError(f"RECT without its four offsets in: {text}")
+            statements.append(f"{layer}{taper} ( {previous[0]} {previous[1]} ) RECT {token}")
+            patch = False
+            continue
+        if token == "RECT" and previous is not None:
+            patch = True
+            continue
         point = POINT.fullmatch(token)
         if point:
             x, y, extension = point.groups()
@@ -74,6 +84,8 @@ def split_statement(text, layers):
             previous = (previous[0], previous[1], None)
         else:
             raise ValueError(f"unexpected token {token!r} in: {text}")
+    if patch:
+        raise ValueError(f"RECT without its four offsets in: {text}")
     if not statements:
         statements.append(text.strip())
     return statements

@@ -1,9 +1,16 @@
 # PARASITICS
 # One extraction serves both corners, since the kit's extraction rules have
-# one process corner.
+# one process corner. extract_parasitics drops the router's patches from the
+# wires of the database that it reads (all 116,068 of route-08's routed
+# database), and route-08's final database, written after it, broke the M2
+# minimum area 18,694 times. The extraction therefore runs on a copy, in a
+# process of its own.
 proc eco_parasitics {spef} {
-    extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-    write_spef $spef
+    global build
+    write_db $build/extract.odb
+    exec env EXTRACT_DB=$build/extract.odb EXTRACT_SPEF=$spef \
+        openroad -no_init -no_splash -threads 4 -exit -log $build/extract.log flow/lib/extract.tcl >@ stdout 2>@ stderr
+    file delete $build/extract.odb
     foreach corner {slow fast} { read_spef -corner $corner $spef }
 }
 
