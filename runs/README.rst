@@ -226,3 +226,13 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - 71,898 after hold repair
      - 23,470 um2, 61% utilization
      - ``route-07.rst``
+   * - route-08
+     - ``make signoff SIGNOFF_ARGS=--record`` of commit 48ea8a4 (clean clone, moved forward before its global route and during detailed routing as its record states), then ``signoff run --release``
+     - -53.4 after placement, -101.1 after hold repair, -100.9 extracted
+     - -24.8 after placement, -107.1 after hold repair, -79.6 extracted
+     - worst -0.8 ps at FF, 3 endpoints (2,597 hold cells)
+     - none after the first global route
+     - router 0 after 8 passes; sign-off 7 of 9 DRC items and 16 of 21 routing items fail (patches dropped by the extraction)
+     - 72,847
+     - 11,719 um2 of cells, 61.2% utilization
+     - ``route-08.rst``
