@@ -153,6 +153,29 @@ Three causes behind the layout items
 - The 28 missing M2 shapes are the ends of wire segments behind a router stub of extension 0. The database gives each segment its own square end, and the DEF reader of the stream step gave the joined path only the extensions of its end points. At 80.934 23.643 um the database holds M2 from x 80.931 to 81.018 um and the GDS held it from 80.937 um. Commit 43e67ed streams from a copy of the DEF with one segment a statement (``scripts/def_stream.py``), and sign-off's ``lvs`` check on route-08's database with that GDS passed (scratch run). With the extraction moved, the final DEF holds one segment a statement already.
 - V6 spacing (10,744) sits in the power grid's via arrays between M6 and M7, where the check advises a wider cut pitch in ``add_pdn_connect``. It is a floorplan-stage change and was not made.
 
+The final stage again, on route-08's routed database
+----------------------------------------------------
+
+In a copy of route-08's build, the final stage of commit 68aa814 (extraction on a copy of the database, ``ECO_ROUNDS`` 0, 14 threads) and the stream step of commit 43e67ed ran again on ``route.odb``, followed by ``signoff run --only routing,drc,lvs``. The final DEF kept all 116,068 patches and the timing before the ECO was the same (-100.9 ps, TNS -79.6 ns, hold -0.8 ps at FF, 223 slew violators at SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - route-08
+     - final stage again
+   * - ``routing``
+     - 16 of 21 items fail
+     - every item passes (the check asks for its pending row to go)
+   * - ``lvs``
+     - 28 M2 shapes missing from the GDS
+     - passes
+   * - ``drc`` (85 of 425 windows)
+     - 7 of 9 items fail
+     - 2 of 5 fail: V6 spacing (10,744) and V1 corner spacing with end caps (2)
+
+The V6 markers sit in the power grid's via stacks, whose default cut pitch puts the V6 cuts 34 nm apart against the deck's 45 nm. Commit c17d3ef gives the stacks an 80 nm cut pitch, and a scratch run of the power grid stage on route-08's floorplan wrote V6 arrays with 48 nm between cuts. It has not been through DRC, since that needs a new layout.
+
 Project checks of the final layout
 ----------------------------------
 
