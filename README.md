@@ -4,7 +4,7 @@ Kofu-TME is the receive-side tag-matching engine of a dual-port 200G HPC NIC, on
 
 <img src="runs/route-08.png" width="200" alt="kofu_tme routed and filled, release 1.0 (route-08)">
 
-Release 1.0 is commit 48ea8a4, built by run route-08 (`runs/route-08.rst`): `make signoff SIGNOFF_ARGS=--record` on a clean clone, then `signoff run signoff/kofu_tme.toml --release`. Both gave SIGNOFF FAIL, so **the block is not signed off**. Its open items stand in `signoff/pending`. Detailed routing converged to no violation, and hold, clock skew, clock slew at TT in sign-off, scan shift, four-state check, static IR drop and the function checks pass. Setup misses by 100.9 ps at SS, hold by 0.8 ps at three FF endpoints, and 221 data pins are over the slew limit at SS. The layout items (routing, DRC, LVS) fail mostly because the final stage dropped the router's patches and the stream step dropped 28 wire ends. Commits after the release fix both causes and repeat the clock net split, and were tried in scratch runs on route-08's database only. `make views` writes the hand-off views, and `doc/integration.rst` and `doc/grade_record.rst` give their use and the grade's cost.
+Release 1.0 is commit 48ea8a4, built by run route-08 (`runs/route-08.rst`): `make signoff SIGNOFF_ARGS=--record` on a clean clone, then `signoff run signoff/kofu_tme.toml --release`. Both gave SIGNOFF FAIL, so **the block is not signed off**. Its open items stand in `signoff/pending`. Detailed routing converged to no violation, and hold, clock skew, clock slew at TT in sign-off, scan shift, four-state check, static IR drop and the function checks pass. Setup misses by 100.9 ps at SS, hold by 0.8 ps at three FF endpoints, and 221 data pins are over the slew limit at SS. The layout items (routing, DRC, LVS) fail mostly because the final stage dropped the router's patches and the stream step dropped 28 wire ends. Commits after the release fix both causes, widen the cut pitch of the power grid's via stacks for the V6 spacing rule and repeat the clock net split. They were tried in scratch runs on route-08's database only: with the final stage run again, the routing and LVS checks pass and DRC keeps V6 spacing and two V1 corner markers. `make views` writes the hand-off views, and `doc/integration.rst` and `doc/grade_record.rst` give their use and the grade's cost.
 
 ## Targets
 
