@@ -236,3 +236,13 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - 72,847
      - 11,719 um2 of cells, 61.2% utilization
      - ``route-08.rst``
+   * - route-09
+     - ``make final ECO_ROUNDS=1 ROUTE_THREADS=10`` in a copy of route-08's build, with the extraction of commit 68aa814
+     - -73.7 on estimates after the round's repairs, -98.2 routed and extracted
+     - -57.7 on estimates, -101.7 routed and extracted
+     - worst +2.7 ps at FF, none below 0 ps
+     - not applicable (incremental global route)
+     - router 0 after 5 passes
+     - not counted
+     - not counted
+     - ``route-09.rst``

@@ -224,11 +224,9 @@ proc eco_round {round args} {
     puts "eco: round $round sizing took [eco_minutes $step] min"
     eco_report "round $round after sizing"
 
-    set step [clock seconds]
-    repair_timing -setup -setup_margin $option(-setup_margin) -max_utilization $option(-max_utilization) \
-        -max_iterations $option(-setup_iterations) -sequence "sizeup,swap,buffer,clone" -skip_last_gasp
-    puts "eco: round $round buffering took [eco_minutes $step] min"
-    eco_report "round $round after buffering"
+    # A buffering pass after the sizing took route-09's setup from -74.4 to
+    # -73.7 ps and its TNS from -25.0 to -57.7 ns, and route-05's TNS from
+    # -73.4 to -94.6 ns, so the round sizes only.
 
     # HOLD
     set failing [hold_failing_endpoints $option(-hold_margin)]
