@@ -11,7 +11,7 @@ Release 1.0 is commit 48ea8a4, built by run route-08 (`runs/route-08.rst`): `mak
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock | 900 MHz (1.111 ns) at SS | -100.9 ps, TNS -79.6 ns, 2,226 of 31,120 endpoints in sign-off (extracted) | route-08, commit 48ea8a4 |
-| Hold | no negative slack at SS and FF | -0.8 ps at FF on 3 endpoints, none at SS or TT (2,597 hold cells) | route-08 |
+| Hold | no negative slack at SS and FF | -0.8 ps at FF on 3 endpoints, none at SS or TT (2,597 hold cells); one ECO round on that database passes hold at every corner in sign-off | route-08; route-09 (scratch copy) |
 | Latency, first header flit to first DMA write | at most 16 cycles, fixed | 14 cycles for every header | bench, route-08's sign-off |
 | Header rate, matches in the first 16 positions | at most 6.0 cycles a header | 6.000 cycles a header | bench `test=workload`, route-08's sign-off |
 | Cells | about 50,000 | 50,909 after synthesis, 72,847 placed with repairs, tree and hold cells | route-08 |
