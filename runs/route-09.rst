@@ -74,7 +74,7 @@ The round repaired hold and nearly all slew, but not setup. The placement estima
 Sign-off on this database
 -------------------------
 
-``signoff run --only routing,drc,lvs,slack,electrical,clocks`` on route-09's final database (the ``clocks`` check had not finished when this record was written):
+``signoff run --only routing,drc,lvs,slack,electrical,clocks`` on route-09's final database. Its ``clocks`` check passes as well (it asks for the pending row of that checkout to go), and its hold slack figure is +2.2 ps.
 
 .. list-table::
    :header-rows: 1
