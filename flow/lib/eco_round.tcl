@@ -185,12 +185,12 @@ proc eco_check_guides {names} {
     }
 }
 
-# Options: -spef file, -slew_margin and -cap_margin (percent), -setup_margin,
+# Options: -spef file, -slew_margin, -hold_slew_margin and -cap_margin (percent), -setup_margin,
 # -hold_margin and -hold_setup_margin (ps), -max_utilization (percent),
 # -setup_iterations (-max_iterations of repair_timing), -route_iterations (the
 # router's last pass), -prefix (names of delay cells).
 proc eco_round {round args} {
-    array set option {-slew_margin 0 -cap_margin 0 -setup_margin 0 -hold_margin 3 -hold_setup_margin 10
+    array set option {-slew_margin 0 -hold_slew_margin 5 -cap_margin 0 -setup_margin 0 -hold_margin 3 -hold_setup_margin 10
         -max_utilization 70 -setup_iterations 200 -route_iterations 1 -prefix eco}
     array set option $args
     global build
@@ -231,6 +231,15 @@ proc eco_round {round args} {
     # HOLD
     set failing [hold_failing_endpoints $option(-hold_margin)]
     hold_insert_cells $failing $option(-hold_margin) $option(-hold_setup_margin) $option(-prefix)_hold_$round
+
+    # ELECTRICAL LIMITS BEHIND HOLD
+    # Route-09's delay cells left 27 pins over the slew limit at SS, because
+    # no repair saw their nets, so the electrical repair runs again here.
+    set step [clock seconds]
+    repair_design -slew_margin $option(-hold_slew_margin) -cap_margin $option(-cap_margin) \
+        -max_utilization $option(-max_utilization)
+    puts "eco: round $round repair_design behind hold took [eco_minutes $step] min"
+    eco_report "round $round after hold"
 
     # LEGALIZE AND ROUTE
     set step [clock seconds]
