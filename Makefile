@@ -135,7 +135,7 @@ route: $(BUILD)/route.odb
 # ECO_ROUNDS sets the rounds of repair on the routed database
 # ($(BLOCK_DIR)/eco.tcl). Every round ends in a detailed route whose first
 # pass sweeps the whole block, so the stage runs with the router's threads.
-ECO_ROUNDS ?= 1
+ECO_ROUNDS ?= 0
 export ECO_ROUNDS
 
 $(STAMPS)/final.hash: $(BUILD)/route.odb FORCE
