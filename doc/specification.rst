@@ -434,4 +434,4 @@ A fakeram has all its pins on its west edge. The west macro of each pair is mirr
 
 The macros are found by master and instance name and placed by script (``flow/kofu_tme/floorplan.tcl``). Pins are placed by prefix: ``hdr_`` and ``pay_`` on the west edge, ``cmd_``, ``dma_`` and ``evt_`` on the east, ``apb_`` and ``scan_`` on the north.
 
-Signals route on M1 to M7. Power uses M8 and M9 only, with straps on M9 over the whole core and on M8 over the macros, and via stacks down to the M1 and M2 rails and to the macros' M4 supply pins. The stacks use an 80 nm cut pitch, which puts 48 nm between V6 cuts against the 45 nm of sign-off's deck (the default 34 nm gave 10,744 markers in route-08). The block's supply pins are its M9 straps. M8 is used only over the macros, because full-width M8 straps would run parallel to the rails and cut off the rails beneath them.
+Signals route on M1 to M7. Power uses M8 and M9 only, with straps on M9 over the whole core and on M8 over the macros, and via stacks down to the M1 and M2 rails and to the macros' M4 supply pins. The stacks use the 114 nm cut pitch of the M8 to M9 arrays, which puts 82 nm between V6 cuts against the 45 nm of sign-off's deck and 74 nm between V8 cuts against 57 nm. The default pitch gave 10,744 V6 markers in route-08, and an 80 nm pitch cleared them but gave 10,746 V8 markers in route-10. The block's supply pins are its M9 straps. M8 is used only over the macros, because full-width M8 straps would run parallel to the rails and cut off the rails beneath them.
