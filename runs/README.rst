@@ -246,3 +246,33 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - not counted
      - not counted
      - ``route-09.rst``
+   * - synth-04
+     - ABC's ``map -D 600`` in place of ``&nf``, to global route (scratch build on the RTL of place-08)
+     - -9.1 after placement, -119.2 after hold repair
+     - -0.03 after placement, -93.2 after hold repair
+     - not counted
+     - not counted
+     - not routed
+     - 56,063 after synthesis
+     - 19,210 um2 after synthesis, 53.87% utilization at floorplan (check fails)
+     - ``synth-04.rst``
+   * - place-08
+     - register copies, counter and slot decode changes, and ungated list tails (scratch builds x1, x5, x6), none kept
+     - -86.2 after placement, -161.5 after hold repair (x6)
+     - -9.3 after placement, -177.9 after hold repair (x6)
+     - 6 endpoints below 0 ps after hold repair (x6)
+     - not counted
+     - not routed
+     - 52,294 after synthesis (x6)
+     - 19,057 um2 after synthesis, 53.47% utilization at floorplan (x6)
+     - ``place-08.rst``
+   * - route-10
+     - ``make signoff SIGNOFF_ARGS=--record`` of commit 635c293 (clean clone); its ECO round stopped in detailed routing, and the final stage and sign-off ran again with ``ECO_ROUNDS=0``, the flow of commit 908e89a
+     - -53.4 after placement, -117.8 after hold repair, -117.3 extracted
+     - -24.8 after placement, -113.0 after hold repair, -88.3 extracted
+     - worst -2.0 ps at FF, 4 endpoints (2,580 hold cells)
+     - none after the first global route
+     - router 0 after 8 passes; sign-off routing and lvs pass, DRC 3 of 6 items fail (V8 spacing 10,746, M7 width 40, V1 corner 2)
+     - 72,849
+     - 11,719 um2 of cells, 61.2% utilization
+     - ``route-10.rst``
