@@ -79,7 +79,7 @@ Sign-off
      - pass; 1.22%; 75.9 mW; 29 of 30 and 18 of 20
      - pass; 1.22%; 75.9 mW; 29 of 30 and 18 of 20
 
-The 80 nm cut pitch cleared V6 spacing, but it also spaced the 40 nm V8 cuts 40 nm apart against the deck's 57 nm. Commit e0143ef sets the stacks to the 114 nm pitch of the M8 to M9 arrays (82 nm between V6 cuts and 74 nm between V8 cuts in a scratch run of the power grid stage, not yet through DRC). The 40 M7 width markers (``M7.W.3``, a width that is an even multiple of the minimum) lie on the M7 pads of the same stacks over the core rails, 0.192 um long, for example at x 55.73 to 55.92 um, y 77.06 um. The new pitch changes those pads, and whether the marker goes was not checked.
+The 80 nm cut pitch cleared V6 spacing, but it also spaced the 40 nm V8 cuts 40 nm apart against the deck's 57 nm. Commit e0143ef sets the stacks to the 114 nm pitch of the M8 to M9 arrays (82 nm between V6 cuts and 74 nm between V8 cuts in a scratch run of the power grid stage, not yet through DRC). The 40 M7 width markers (``M7.W.3``, a width that is an even multiple of the minimum) lie on the M7 pads of the same stacks over the core rails, 0.192 um long, for example at x 55.73 to 55.92 um, y 77.06 um. The three-cut arrays of the 80 nm pitch made those pads 192 nm wide, six times M7's 32 nm minimum width. At the 114 nm pitch the scratch run's arrays have two or four cuts, and their M7 pads are 146 and 374 nm wide, no multiple of the minimum. Neither change has been through DRC.
 
 Project checks
 --------------
