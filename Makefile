@@ -133,9 +133,9 @@ route: $(BUILD)/route.odb
 
 # ECO AND FINAL VIEWS
 # ECO_ROUNDS sets the rounds of repair on the routed database
-# ($(BLOCK_DIR)/eco.tcl). Every round ends in a detailed route whose first
-# pass sweeps the whole block, so the stage runs with the router's threads.
-ECO_ROUNDS ?= 0
+# ($(BLOCK_DIR)/eco.tcl). Every round ends in a detailed route of the whole
+# block, so the stage runs with the router's threads.
+ECO_ROUNDS ?= 1
 export ECO_ROUNDS
 
 $(STAMPS)/final.hash: $(BUILD)/route.odb FORCE

@@ -121,67 +121,22 @@ proc eco_legalize {snapshot} {
     return [llength $held]
 }
 
-proc eco_destroy_wires {names} {
-    set block [ord::get_db_block]
-    set destroyed 0
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-    return $destroyed
-}
-
-# DETAILED ROUTE
-# On a routed block the router can stop with DRT-1231 (a pin without access
-# point) on nets that kept their wires. The wires of the nets named in those
-# messages are destroyed, and the router runs again.
-proc eco_detailed_route {drc_report iterations attempts} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $iterations
-        } message]
-        set text [utl::teeStringEnd]
-        if {!$failed} return
-        set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $text]
-        set nets {}
-        foreach {match pin} $pins {
-            set slash [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-            if {$inst eq "NULL"} continue
-            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-            dict set nets [[$iterm getNet] getName] 1
-        }
-        if {![dict size $nets]} { error "eco: detailed_route failed: $message" }
-        puts "eco: detailed_route attempt $attempt stopped on [dict size $nets] pins without access; their nets lose their wires"
-        eco_destroy_wires [dict keys $nets]
-    }
-    error "eco: detailed_route still failed after $attempts attempts"
-}
-
 # ROUND
 proc eco_minutes {start} {
     return [format %.1f [expr {([clock seconds] - $start) / 60.0}]]
 }
 
 # The detailed router routes a net only inside its global route.
-proc eco_check_guides {names} {
+proc eco_check_guides {} {
     set block [ord::get_db_block]
     set missing {}
-    foreach name $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [llength [$net getGuides]]} continue
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [llength [$net getGuides]]} continue
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-        lappend missing $name
+        lappend missing [$net getName]
     }
     if {[llength $missing]} {
-        error "eco: [llength $missing] changed nets have no global route, among them [lrange $missing 0 4]"
+        error "eco: [llength $missing] nets have no global route, among them [lrange $missing 0 4]"
     }
 }
 
@@ -242,23 +197,35 @@ proc eco_round {round args} {
     eco_report "round $round after hold"
 
     # LEGALIZE AND ROUTE
+    # Route-10's round kept the wires of unchanged nets, and its detailed
+    # route stopped three times on DRT-1231 at a flop pin of an unchanged
+    # net among unchanged cells, another pin each time. Every signal net
+    # therefore loses its wires and the whole block is routed again inside
+    # the global routes, as in the routing stage.
     set step [clock seconds]
     set held [eco_legalize $snapshot]
     set changed [eco_changed_nets $snapshot]
-    set destroyed [eco_destroy_wires $changed]
-    puts "eco: round $round kept $held cells in place, [llength $changed] nets changed, $destroyed wires destroyed"
+    puts "eco: round $round kept $held cells in place, [llength $changed] nets changed"
     global_route -end_incremental -congestion_report_file $build/eco_congestion_$round.rpt
-    write_db $build/eco_${round}_placed.odb
-    eco_check_guides $changed
-    eco_report "round $round placed"
-    puts "eco: round $round legalization and global route took [eco_minutes $step] min"
-
     if {![llength $changed]} {
         puts "eco: round $round changed nothing"
         return 0
     }
+    set destroyed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+    puts "eco: round $round removed the wires of $destroyed nets"
+    write_db $build/eco_${round}_placed.odb
+    eco_check_guides
+    eco_report "round $round placed"
+    puts "eco: round $round legalization and global route took [eco_minutes $step] min"
+
     set step [clock seconds]
-    eco_detailed_route $build/eco_drc_$round.rpt $option(-route_iterations) 3
+    detailed_route -output_drc $build/eco_drc_$round.rpt -drc_report_iter_step 1 -verbose 1 \
+        -droute_end_iter $option(-route_iterations)
     puts "eco: round $round detailed_route took [eco_minutes $step] min"
 
     set step [clock seconds]
