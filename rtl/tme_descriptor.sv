@@ -125,19 +125,24 @@ module tme_descriptor (
   end
 
   // The carry of the low add flips the upper base bits through masks built
-  // from the base alone, as for the landing address below.
+  // from the base alone, as for the landing address below. ABC folded this
+  // carry into the masks' chain too (13 gates at placement in run place-09).
   logic [16:0] ring_low;
+  (* keep *)
+  logic        ring_carry;
+  (* keep *)
   logic [42:0] ring_ones;                  // upper base bits below each position all set
   logic [42:0] ring_upper;
 
   assign ring_low     = 17'(ring_base[20:5]) + 17'(ring_line);
+  assign ring_carry   = ring_low[16];
   assign ring_ones[0] = 1'b1;
 
   for (genvar i = 1; i < 43; i++) begin : g_ring_ones
     assign ring_ones[i] = &ring_base[21 +: i];
   end
 
-  assign ring_upper = ring_base[63:21] ^ (ring_ones & {43{ring_low[16]}});
+  assign ring_upper = ring_base[63:21] ^ (ring_ones & {43{ring_carry}});
 
   always_ff @(posedge clk) begin
     if (punt_valid) begin
@@ -188,8 +193,9 @@ module tme_descriptor (
   logic         forward_valid;
   logic [9:0]   forward_slot;
   logic [127:0] forward_word;
+  logic         forward_hit;
   logic         use_forward;
-  logic [1:0]   read_slot;
+  logic [3:0]   read_slot;                 // one-hot bank
   logic         handback_flag;
   logic [7:0]   handback_number;
   logic [15:0]  handback_resolved;
@@ -198,21 +204,25 @@ module tme_descriptor (
 
   assign read_enable = (phase == 3'd4) && (outcome_kind != KindNone);
 
+  assign forward_hit = forward_valid && (forward_slot == {outcome_block, outcome_slot});
+
   always_ff @(posedge clk) begin
     if (phase == 3'd4) begin
-      use_forward    <= forward_valid && (forward_slot == {outcome_block, outcome_slot});
+      use_forward    <= forward_hit;
       frame_handback <= outcome_command && command_handback;
       cookie         <= command_cookie;
     end
   end
 
-  // The read slot loads only with a read, so synthesis does not merge it with
-  // the release slot, and each drives its own side of the block: the read
-  // multiplexer here and the release compare in the matcher. A frame without
-  // a read uses no field of the entry.
+  // The entry is an AND-OR of the four banks and the forwarded word, with a
+  // register for each of the five selects, so that each drives only the 128
+  // gates beside its own word. As two encoded bits and a forward select in
+  // route-10, the selects reached the four banks through 250 ps of buffers
+  // ahead of the update. The bank selects load only with a read, and a frame
+  // without a read uses no field of the entry.
   always_ff @(posedge clk) begin
     if (read_enable) begin
-      read_slot <= outcome_slot;
+      read_slot <= forward_hit ? 4'b0000 : (4'b0001 << outcome_slot);
     end
   end
 
@@ -276,10 +286,16 @@ module tme_descriptor (
   logic [1:0]   over_carry;
   logic [1:0]   release_carry;
   logic [24:0]  landing_low;
+  (* keep *)
+  logic         landing_carry;
+  (* keep *)
   logic [39:0]  host_ones;                 // upper host bits below each position all set
 
   always_comb begin
-    entry = use_forward ? forward_word : descriptor_read_data[128*read_slot +: 128];
+    entry = forward_word & {128{use_forward}};
+    for (int i = 0; i < 4; i++) begin
+      entry = entry | (descriptor_read_data[128*i +: 128] & {128{read_slot[i]}});
+    end
   end
 
   assign host          = entry[63:0];
@@ -313,16 +329,18 @@ module tme_descriptor (
 
   // Landing address
   // The carry of the low add flips the upper host bits through masks built
-  // from the host alone. Written as a select of an increment, the carry would
-  // be folded into the front of a 40-bit chain by synthesis.
-  assign landing_low  = 25'(prefix_sum(26'(host[23:0]), 26'(offset)));
-  assign host_ones[0] = 1'b1;
+  // from the host alone. The carry and the masks are kept as nets, because
+  // ABC otherwise folds the carry into the front of the masks' AND chain,
+  // where it passed nine more gates in route-10.
+  assign landing_low   = 25'(prefix_sum(26'(host[23:0]), 26'(offset)));
+  assign landing_carry = landing_low[24];
+  assign host_ones[0]  = 1'b1;
 
   for (genvar i = 1; i < 40; i++) begin : g_host_ones
     assign host_ones[i] = &host[24 +: i];
   end
 
-  assign landing = {host[63:24] ^ (host_ones & {40{landing_low[24]}}), landing_low[23:0]};
+  assign landing = {host[63:24] ^ (host_ones & {40{landing_carry}}), landing_low[23:0]};
 
   // RESULTS, END OF CYCLE 11
   logic [1:0]   kind;

@@ -156,14 +156,36 @@ module tme_matcher (
 
   assign previous_punt_here = previous_punt && (previous_context == frame_context);
 
+  // RELEASE MASKS
+  // The release slot is compared with each block number as both registers
+  // load, so the select starts from a registered mask and not from the
+  // compares, which were on route-10's worst paths into the context table.
+  // The descriptor loads the release slot from the outcome in phase 4.
+  logic [9:0] release_slot_next;
+  logic [7:0] block_number_next [5];
+  logic [3:0] release_hit [5];               // slot of the release, when it lies in block k
   logic [3:0] release_mask [5];
+
+  assign release_slot_next = (phase == 3'd4) ? {outcome_block, outcome_slot} : release_slot;
 
   always_comb begin
     for (int k = 0; k < 5; k++) begin
-      release_mask[k] = 4'b0000;
-      if (release_valid && release_slot[9:2] == block_number[k]) begin
-        release_mask[k][release_slot[1:0]] = 1'b1;
+      block_number_next[k] = (compare_valid && compare_index == 3'(k)) ? compare_block : block_number[k];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 5; k++) begin
+      release_hit[k] <= 4'b0000;
+      if (release_slot_next[9:2] == block_number_next[k]) begin
+        release_hit[k][release_slot_next[1:0]] <= 1'b1;
       end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      release_mask[k] = release_valid ? release_hit[k] : 4'b0000;
     end
   end
 
