@@ -271,7 +271,7 @@ Timing budgets
 
 The selects of the next-block multiplexer (forwarded link, end of the priority chain) are registered in the cycle of the read, so only a two-input select and the address fanout sit behind the link macro's output.
 
-The descriptor update starts from the registered descriptor word or its forwarded copy. The offset add, the minimum-free compare and the forwarding select must fit in one cycle with the same derates. The offset and landing-address adds are therefore 26-bit parallel-prefix adds, and the over-length and release compares reduce the three terms in a carry-save layer ahead of the same kind of add. With them the worst placed path is the clip of the overflow bytes, at -36.9 ps in run place-06. The payload's byte rotation is five levels of 2:1 selection across 256 bits and has a cycle to itself.
+The descriptor update starts from the read data as the bank's output register holds it, or from the forwarded copy of the last word written, and it is not registered again before the adds. The offset add, the minimum-free compare and the forwarding select must fit in one cycle with the same derates. The offset and landing-address adds are therefore 26-bit parallel-prefix adds, and the over-length and release compares reduce the three terms in a carry-save layer ahead of the same kind of add. With them the worst placed path is the clip of the overflow bytes, at -36.9 ps in run place-06. The payload's byte rotation is five levels of 2:1 selection across 256 bits and has a cycle to itself.
 
 Every macro input needs 50 ps of hold, which is about five delay cells at FF, so the pin channels keep room for them.
 
@@ -424,13 +424,15 @@ The die is 1.494 times as tall as it is wide. The cells, taps and macros of the 
 
 From west to east the floorplan holds:
 
-- a west strip of 25 um with the header and payload capture and the context table, because the context step follows the capture directly,
+- a west strip of 21.8 um with the header and payload capture and the context table, because the context step follows the capture directly,
 - the key cluster, whose four banks form two mirrored pairs facing each other across a 15 um pin channel, one pair flush with the north core edge and one with the south,
 - a 15 um gap between the clusters, where ``clk`` and ``rst_n`` enter from the north edge, so the clock root stands beside its pin and no macro lies under it,
-- the descriptor cluster, laid out the same way,
-- an east strip of 30 um with the aligner and the DMA, event and command registers.
+- the descriptor cluster, laid out the same way but with its banks turned the other way up (below),
+- an east strip of 26.1 um with the aligner and the DMA, event and command registers.
 
-A fakeram has all its pins on its west edge. The west macro of each pair is mirrored about the y axis, so both face the channel, and the upper pair is flipped about the x axis, so the address, enable and clock pins of all four lie at the band's edge while the read data pins lie at the far ends. A 70 um band across the middle carries the walker, the matcher's hit logic, the slot valid bits, the scheduler and the payload line, and the link macro stands in it just west of the mouths of the key channels, mirrored so that its pins face them across a 2 um gap. In route-05 it stood in the mouths themselves, where the first global route found one cell 199 tracks over. With the macro outside the mouths that cell is clear, but in run place-07 the overflow appeared in the mouth of the upper key channel, because its cause was a pile of clock gates there (see the clock tree section). The cluster gap is 15 um because every strip, gap and band must be at least 15 um wide for its rows to get taps.
+The two strips share what the clusters and the gap leave of the core width in the ratio 25 to 30.
+
+A fakeram has all its pins on its west edge, with the read data at one end, the write data in the middle and the address, enable and clock pins at the other end. The west macro of each pair is mirrored about the y axis, so both face the channel. In the key cluster the upper pair is flipped about the x axis, so the address, enable and clock pins of all four lie at the band's edge, for the block walk, while the read data pins and the compare logic beside them lie at the far ends. In the descriptor cluster the lower pair is flipped instead, so the read data pins lie at the band's edge and the address pins at the far ends. The descriptor update adds behind the read in the same cycle, and with the read data at the far ends (route-10) each bit crossed about 100 um to the update logic, up to 250 ps at SS. The descriptor addresses come from registers, so they have the cycle to reach the far ends. A 70 um band across the middle carries the walker, the matcher's hit logic, the slot valid bits, the scheduler and the payload line, and the link macro stands in it just west of the mouths of the key channels, mirrored so that its pins face them across a 2 um gap. In route-05 it stood in the mouths themselves, where the first global route found one cell 199 tracks over. With the macro outside the mouths that cell is clear, but in run place-07 the overflow appeared in the mouth of the upper key channel, because its cause was a pile of clock gates there (see the clock tree section). The cluster gap is 15 um because every strip, gap and band must be at least 15 um wide for its rows to get taps.
 
 The macros are found by master and instance name and placed by script (``flow/kofu_tme/floorplan.tcl``). Pins are placed by prefix: ``hdr_`` and ``pay_`` on the west edge, ``cmd_``, ``dma_`` and ``evt_`` on the east, ``apb_`` and ``scan_`` on the north.
 

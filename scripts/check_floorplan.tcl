@@ -72,16 +72,27 @@ foreach inst [$block getInsts] {
 if {[llength $banks] != 8 || $link eq ""} { fail "expected 8 banks and a link macro" }
 set upper_bottom $core_north
 set lower_top $core_south
+# Key banks turn their address pins to the band and descriptor banks their
+# read data pins, which lie at the other end of the master's pin edge.
 foreach bank $banks {
     set box [$bank getBBox]
     set orient [$bank getOrient]
     if {![$bank isFixed]} { fail "[$bank getName] is not fixed" }
+    if {[string match *desc_bank* [$bank getName]]} {
+        set band_pins "read data"
+        set north_orients {R0 MY}
+        set south_orients {R180 MX}
+    } else {
+        set band_pins address
+        set north_orients {R180 MX}
+        set south_orients {R0 MY}
+    }
     if {[$box yMax] == $core_north} {
         set upper_bottom [expr {min($upper_bottom, [$box yMin])}]
-        if {$orient ni {R180 MX}} { fail "[$bank getName] on the north edge is $orient, not flipped about x" }
+        if {$orient ni $north_orients} { fail "[$bank getName] on the north edge is $orient, its $band_pins pins do not face the band" }
     } elseif {[$box yMin] == $core_south} {
         set lower_top [expr {max($lower_top, [$box yMax])}]
-        if {$orient ni {R0 MY}} { fail "[$bank getName] on the south edge is $orient" }
+        if {$orient ni $south_orients} { fail "[$bank getName] on the south edge is $orient, its $band_pins pins do not face the band" }
     } else {
         fail "[$bank getName] is not flush with the north or south core edge"
     }

@@ -52,18 +52,26 @@ proc snap {value step} {
 }
 
 # A cluster is two mirrored pairs facing across their pin channel. Lower
-# macros sit flush on the south core edge, upper ones flipped about the x
-# axis sit flush on the north edge, so address, enable and clock pins face
-# the band.
-proc place_cluster {banks x core_south core_north} {
+# macros sit flush on the south core edge and upper ones on the north edge.
+# The key banks turn their address, enable and clock pins to the band, for
+# the block walk. The descriptor banks turn their read data pins to it, since
+# the update adds behind the read. With its address pins at the band, the
+# read data of route-10 crossed 100 um from the far ends of the cluster and
+# took up to 250 ps to reach the update logic.
+proc place_cluster {banks x core_south core_north band_pins} {
     global bank_width bank_height pin_channel
     lassign $banks upper_west upper_east lower_west lower_east
     set east_x [expr {$x + $bank_width + $pin_channel}]
     set upper_y [expr {$core_north - $bank_height}]
-    place_macro -macro_name [$upper_west getName] -location [list $x $upper_y] -orientation R180
-    place_macro -macro_name [$upper_east getName] -location [list $east_x $upper_y] -orientation MX
-    place_macro -macro_name [$lower_west getName] -location [list $x $core_south] -orientation MY
-    place_macro -macro_name [$lower_east getName] -location [list $east_x $core_south] -orientation R0
+    if {$band_pins eq "address"} {
+        lassign {R180 MX MY R0} upper_west_orientation upper_east_orientation lower_west_orientation lower_east_orientation
+    } else {
+        lassign {MY R0 R180 MX} upper_west_orientation upper_east_orientation lower_west_orientation lower_east_orientation
+    }
+    place_macro -macro_name [$upper_west getName] -location [list $x $upper_y] -orientation $upper_west_orientation
+    place_macro -macro_name [$upper_east getName] -location [list $east_x $upper_y] -orientation $upper_east_orientation
+    place_macro -macro_name [$lower_west getName] -location [list $x $core_south] -orientation $lower_west_orientation
+    place_macro -macro_name [$lower_east getName] -location [list $east_x $core_south] -orientation $lower_east_orientation
 }
 
 # OUTLINE
@@ -95,8 +103,8 @@ proc build_floorplan {} {
     # MACROS
     set key_x [snap [expr {$core_west + $west}] $site_width]
     set descriptor_x [snap [expr {$key_x + $cluster_width + $cluster_gap}] $site_width]
-    place_cluster $key_banks $key_x $core_south $core_north
-    place_cluster $descriptor_banks $descriptor_x $core_south $core_north
+    place_cluster $key_banks $key_x $core_south $core_north address
+    place_cluster $descriptor_banks $descriptor_x $core_south $core_north data
 
     # The link macro sits in the band just west of the mouths of the key
     # channels, mirrored so that its pins face them across a gap of 2 um.

@@ -1,6 +1,6 @@
 set case_db pdn
 set case_check check_floorplan
-set case_says "not flipped about x"
+set case_says "address pins do not face the band"
 
 set block [ord::get_db_block]
 set bank [$block findInst u_key_bank0.u_ram]
