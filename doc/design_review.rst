@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again after a second reading of the plan that worked cases through the header pipeline. Each row gives the failing case, its severity, the fix that the specification now carries, and the bench run or flow run that covers it. Bench runs are named by their plusargs in ``design.json``.
+The plan was reviewed against the requirements before design work, and again after a second reading of the plan that worked cases through the header pipeline. Each row gives the failing case, its severity, the fix that the specification now carries, and the bench run or flow run that covers it. Bench runs are named by their plusargs in ``design.json``. Rows F1 to F5 come from a review of one later change, the descriptor banks turned with their read data pins to the band, against the requirements and the changed specification.
 
 .. list-table::
    :header-rows: 1
@@ -127,3 +127,28 @@ The plan was reviewed against the requirements before design work, and again aft
      - medium
      - The free list moved to a 256-bit map in flops. This departs from the requirement that the link macro hold the free list, and it stays open in ``signoff/pending``.
      - ``test=blocks``
+   * - F1
+     - The descriptor banks turned with their read data pins to the band (run place-09) bring the host address bits nearest, 69 to 84 um closer, while the offset, length and minimum-free fields that the adds and compares also need come only 11 to 47 um closer.
+     - medium
+     - No change to the word layout. Build d of run place-09 left the update within 2.5 ps of its limit at global route, and a wrapper that reorders the bits stays in reserve if the routed runs need it.
+     - run place-09, the routed runs after it
+   * - F2
+     - The specification said that the update starts from the registered descriptor word. Read as a register after the bank, that would leave the read path about 550 ps of slack, and neither the banks' early clock nor their turn would help.
+     - medium
+     - The specification states that the update starts from the read data as the bank's output register holds it, with no register before the adds.
+     - the specification's header pipeline section
+   * - F3
+     - The descriptor address, enable and write data pins move 68 to 83 um farther from the band while the banks are clocked early, which a budget at 2.5 ps/um puts at -16 to +28 ps of margin before routing.
+     - medium
+     - None needed on the measured figures. On build d's global routes the worst input keeps 111.7 ps of setup slack at SS (write data of ``u_desc_bank2``).
+     - run place-09, sign-off's setup check
+   * - F4
+     - The banks' clock pins lie at the closed ends of the channels, and ``scripts/check_clock.tcl`` reports the banks' lead without a bound, so a lost lead would pass the check while the update depends on it.
+     - medium
+     - On build d's global routes the clock pins see 27 to 31 ps of slew and the lead is 52.5 to 59.1 ps at SS, and the trunks stay on M6 and M7. A bound on the lead is not yet in the check; sign-off's setup and hold checks see any loss of it.
+     - run place-09, ``scripts/check_clock.tcl``
+   * - F5
+     - The specification's strips (25 and 30 um) with two 48.44 um clusters and the 15 um gap come to 166.88 um, more than the 159.73 um core.
+     - low
+     - The specification gives the strips' measured widths, 21.8 and 26.1 um, which share the remaining width in the ratio 25 to 30.
+     - ``make floorplan`` (``floorplan.log``)

@@ -383,7 +383,7 @@ Global placement targets a density of 0.62 and pads every cell by one site on ea
 
 Each data port has a dedicated buffer beside its pin, put in at placement (``flow/lib/place.tcl``), so that the block's timing model sees one known cell at each port. In route-04, without them, 48 ports met logic directly.
 
-The global router reserves part of each layer for detailed routing: 40% of M2, 30% of M3, 15% of M4 and 10% of M5 to M7 (``flow/lib/grt_settings.tcl``), so that more wire goes to M4 and M5, since M2 and M3 carry the pin access of the cells. Detailed routing runs until a pass ends with no violation, up to the pass that ``ROUTE_ITERATIONS`` names (``flow/lib/route.tcl``). It defaults to 64, as the router does. The ECO stage on the routed database (``flow/kofu_tme/eco.tcl``, ``flow/lib/eco_round.tcl``) extracts the wires' parasitics and reports timing at both corners. The extraction runs on a copy of the database in a process of its own (``flow/lib/extract.tcl``), because ``extract_parasitics`` drops the router's patches from the wires that it reads and rewrites them as joined paths. In route-08 the final database lost all 116,068 patches that way, and sign-off's routing check found the M2 minimum area broken 18,694 times. The GDS is streamed from a copy of the final DEF with one wire segment a statement (``scripts/def_stream.py``), because the stream step's DEF reader gives the points of one statement a single path with only the extensions of its end points, which dropped 28 wire ends on M2 in route-08. Each of its ``ECO_ROUNDS`` rounds repairs the electrical limits, then setup by sizing, then hold by delay cells, then the electrical limits again for the nets of the delay cells, all inside an incremental global route so that each changed net gets a route. The cells already placed are locked while the new ones are legalized, the changed nets lose their wires, and detailed routing and a new extraction follow. One round on route-08's routed database (run route-09, with a buffering pass that the round no longer makes) took 70 minutes, 38 of them in the detailed route, whose first pass visits the whole block. It took hold at FF from -0.8 to +2.7 ps and the pins over 75 ps at SS from 223 to 29, but setup only from -100.9 to -98.2 ps, with TNS from -79.6 to -101.7 ns, because the changed nets were judged on placement estimates that their routes did not keep. In route-10 the round's sizing took setup from -117.3 to -65.0 ps on its estimates and the repair behind the delay cells left no pin over the slew limit, but its detailed route stopped three times on a flop pin without an access point (``DRT-1231``), each time on another pin next to the changed cells, and the stage gave up after the third. ``ECO_ROUNDS`` therefore stays 0 by default.
+The global router reserves part of each layer for detailed routing: 40% of M2, 30% of M3, 15% of M4 and 10% of M5 to M7 (``flow/lib/grt_settings.tcl``), so that more wire goes to M4 and M5, since M2 and M3 carry the pin access of the cells. Detailed routing runs until a pass ends with no violation, up to the pass that ``ROUTE_ITERATIONS`` names (``flow/lib/route.tcl``). It defaults to 64, as the router does. The ECO stage on the routed database (``flow/kofu_tme/eco.tcl``, ``flow/lib/eco_round.tcl``) extracts the wires' parasitics and reports timing at both corners. The extraction runs on a copy of the database in a process of its own (``flow/lib/extract.tcl``), because ``extract_parasitics`` drops the router's patches from the wires that it reads and rewrites them as joined paths. In route-08 the final database lost all 116,068 patches that way, and sign-off's routing check found the M2 minimum area broken 18,694 times. The GDS is streamed from a copy of the final DEF with one wire segment a statement (``scripts/def_stream.py``), because the stream step's DEF reader gives the points of one statement a single path with only the extensions of its end points, which dropped 28 wire ends on M2 in route-08. Each of its ``ECO_ROUNDS`` rounds repairs the electrical limits with 10% margin, then setup by sizing, then hold by delay cells with 5 ps margin, then the electrical limits again for the nets of the delay cells, all inside an incremental global route so that each changed net gets a route. The cells already placed are locked while the new ones are legalized. Every signal net then loses its wires, and the whole block is routed again inside its global routes, followed by a new extraction. The margins cover the change of each net's coupling when its neighbours are routed again. One round on route-08's routed database, which routed only the changed nets (run route-09), took hold at FF from -0.8 to +2.7 ps and the pins over 75 ps at SS from 223 to 29, but setup only from -100.9 to -98.2 ps, because the changed nets were judged on placement estimates that their routes did not keep. In route-10 that round's sizing took setup from -117.3 to -65.0 ps on its estimates, but its detailed route stopped three times on a flop pin without an access point (``DRT-1231``), each time a pin of a net that had kept its wires among cells that had not changed. The whole-block route avoids that state. ``ECO_ROUNDS`` is 1 by default, and no run has yet completed a round of the whole-block route.
 
 Hold repair
 -----------
@@ -432,8 +432,8 @@ From west to east the floorplan holds:
 
 The two strips share what the clusters and the gap leave of the core width in the ratio 25 to 30.
 
-A fakeram has all its pins on its west edge, with the read data at one end, the write data in the middle and the address, enable and clock pins at the other end. The west macro of each pair is mirrored about the y axis, so both face the channel. In the key cluster the upper pair is flipped about the x axis, so the address, enable and clock pins of all four lie at the band's edge, for the block walk, while the read data pins and the compare logic beside them lie at the far ends. In the descriptor cluster the lower pair is flipped instead, so the read data pins lie at the band's edge and the address pins at the far ends. The descriptor update adds behind the read in the same cycle, and with the read data at the far ends (route-10) each bit crossed about 100 um to the update logic, up to 250 ps at SS. The descriptor addresses come from registers, so they have the cycle to reach the far ends. A 70 um band across the middle carries the walker, the matcher's hit logic, the slot valid bits, the scheduler and the payload line, and the link macro stands in it just west of the mouths of the key channels, mirrored so that its pins face them across a 2 um gap. In route-05 it stood in the mouths themselves, where the first global route found one cell 199 tracks over. With the macro outside the mouths that cell is clear, but in run place-07 the overflow appeared in the mouth of the upper key channel, because its cause was a pile of clock gates there (see the clock tree section). The cluster gap is 15 um because every strip, gap and band must be at least 15 um wide for its rows to get taps.
+A fakeram has all its pins on its west edge, with the read data at one end, the write data in the middle and the address, enable and clock pins at the other end. The west macro of each pair is mirrored about the y axis, so both face the channel. In the key cluster the upper pair is flipped about the x axis, so the address, enable and clock pins of all four lie at the band's edge, for the block walk, while the read data pins and the compare logic beside them lie at the far ends. In the descriptor cluster the lower pair is flipped instead, so the read data pins lie at the band's edge and the address pins at the far ends. The descriptor update adds behind the read in the same cycle, and with the read data at the far ends (route-10) each bit crossed about 100 um to the update logic, up to 250 ps at SS. The descriptor addresses and write data come from registers and have the cycle to reach the far ends (at least 111.7 ps of setup slack at SS on the global routes of run place-09). A 70 um band across the middle carries the walker, the matcher's hit logic, the slot valid bits, the scheduler and the payload line, and the link macro stands in it just west of the mouths of the key channels, mirrored so that its pins face them across a 2 um gap. In route-05 it stood in the mouths themselves, where the first global route found one cell 199 tracks over. With the macro outside the mouths that cell is clear, but in run place-07 the overflow appeared in the mouth of the upper key channel, because its cause was a pile of clock gates there (see the clock tree section). The cluster gap is 15 um because every strip, gap and band must be at least 15 um wide for its rows to get taps.
 
 The macros are found by master and instance name and placed by script (``flow/kofu_tme/floorplan.tcl``). Pins are placed by prefix: ``hdr_`` and ``pay_`` on the west edge, ``cmd_``, ``dma_`` and ``evt_`` on the east, ``apb_`` and ``scan_`` on the north.
 
-Signals route on M1 to M7. Power uses M8 and M9 only, with straps on M9 over the whole core and on M8 over the macros, and via stacks down to the M1 and M2 rails and to the macros' M4 supply pins. The stacks use the 114 nm cut pitch of the M8 to M9 arrays, which puts 82 nm between V6 cuts against the 45 nm of sign-off's deck and 74 nm between V8 cuts against 57 nm. The default pitch gave 10,744 V6 markers in route-08, and an 80 nm pitch cleared them but gave 10,746 V8 markers in route-10. The block's supply pins are its M9 straps. M8 is used only over the macros, because full-width M8 straps would run parallel to the rails and cut off the rails beneath them.
+Signals route on M1 to M7. Power uses M8 and M9 only, with straps on M9 over the whole core and on M8 over the macros, and via stacks down to the M1 and M2 rails and to the macros' M4 supply pins. The stacks use the 114 nm cut pitch of the M8 to M9 arrays, which puts 82 nm between V6 cuts against the 45 nm of sign-off's deck and 74 nm between V8 cuts against 57 nm. The default pitch gave 10,744 V6 markers in route-08, and an 80 nm pitch cleared them but gave 10,746 V8 markers in route-10. A row holds at most three cuts, which keeps the stacks' pads on M3 near 250 nm and those on M7 at 260 nm. With four cuts the M3 pads were 370 nm, and the router of route-11 stalled at 50 violations against them. The block's supply pins are its M9 straps. M8 is used only over the macros, because full-width M8 straps would run parallel to the rails and cut off the rails beneath them.

@@ -276,3 +276,23 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - 72,849
      - 11,719 um2 of cells, 61.2% utilization
      - ``route-10.rst``
+   * - route-11
+     - ``make signoff SIGNOFF_ARGS=--record`` of commit b274920 (clean clone); detailed routing stalled and was killed out of memory in pass 9
+     - -53.4 after placement, -106.2 after hold repair
+     - -24.8 after placement, -106.2 after hold repair
+     - none below 4.6 ps after hold repair
+     - none after the first global route
+     - router 50 after 9 passes, all on M3 against the power grid's four-cut pads
+     - not counted
+     - not counted
+     - ``route-11.rst``
+   * - place-09
+     - one-hot descriptor read selects, registered release masks, kept carry nets and descriptor banks turned (scratch builds a to d; d became commits c6e81ca and 7ad4ecc)
+     - +2.3 after placement, -38.1 after hold repair (d)
+     - 0 after placement, -0.26 after hold repair (d)
+     - none below 0 ps after hold repair (d)
+     - none after the first global route (d)
+     - not routed
+     - not counted
+     - 18,953 um2 after synthesis, 53.2% utilization at floorplan (d)
+     - ``place-09.rst``
