@@ -73,7 +73,10 @@ if {[llength $banks] != 8 || $link eq ""} { fail "expected 8 banks and a link ma
 set upper_bottom $core_north
 set lower_top $core_south
 # Key banks turn their address pins to the band and descriptor banks their
-# read data pins, which lie at the other end of the master's pin edge.
+# read data pins, which lie at the other end of the master's pin edge. A bank
+# is flush with its core edge within half an M4 track, by which placement
+# moves it to put its pins on the tracks.
+set track_snap [expr {[[[[ord::get_db] getTech] findLayer M4] getPitch] / 2}]
 foreach bank $banks {
     set box [$bank getBBox]
     set orient [$bank getOrient]
@@ -87,10 +90,10 @@ foreach bank $banks {
         set north_orients {R180 MX}
         set south_orients {R0 MY}
     }
-    if {[$box yMax] == $core_north} {
+    if {[$box yMax] <= $core_north && $core_north - [$box yMax] <= $track_snap} {
         set upper_bottom [expr {min($upper_bottom, [$box yMin])}]
         if {$orient ni $north_orients} { fail "[$bank getName] on the north edge is $orient, its $band_pins pins do not face the band" }
-    } elseif {[$box yMin] == $core_south} {
+    } elseif {[$box yMin] >= $core_south && [$box yMin] - $core_south <= $track_snap} {
         set lower_top [expr {max($lower_top, [$box yMax])}]
         if {$orient ni $south_orients} { fail "[$bank getName] on the south edge is $orient, its $band_pins pins do not face the band" }
     } else {

@@ -52,7 +52,7 @@ proc snap {value step} {
 }
 
 # A cluster is two mirrored pairs facing across their pin channel. Lower
-# macros sit flush on the south core edge and upper ones on the north edge.
+# macros sit on the south core edge and upper ones on the north edge.
 # The key banks turn their address, enable and clock pins to the band, for
 # the block walk. The descriptor banks turn their read data pins to it, since
 # the update adds behind the read. With its address pins at the band, the
@@ -68,10 +68,25 @@ proc place_cluster {banks x core_south core_north band_pins} {
     } else {
         lassign {MY R0 R180 MX} upper_west_orientation upper_east_orientation lower_west_orientation lower_east_orientation
     }
-    place_macro -macro_name [$upper_west getName] -location [list $x $upper_y] -orientation $upper_west_orientation
-    place_macro -macro_name [$upper_east getName] -location [list $east_x $upper_y] -orientation $upper_east_orientation
-    place_macro -macro_name [$lower_west getName] -location [list $x $core_south] -orientation $lower_west_orientation
-    place_macro -macro_name [$lower_east getName] -location [list $east_x $core_south] -orientation $lower_east_orientation
+    place_bank $upper_west $x $upper_y $upper_west_orientation $core_north
+    place_bank $upper_east $east_x $upper_y $upper_east_orientation $core_north
+    place_bank $lower_west $x $core_south $lower_west_orientation $core_north
+    place_bank $lower_east $east_x $core_south $lower_east_orientation $core_north
+}
+
+# place_macro moves a macro so that its pins sit on the routing tracks. For
+# the descriptor banks' orientations that is 24 nm up, which takes the upper
+# pair out of the core, so such a bank goes down by twice the overshoot and
+# ends 24 nm inside the edge.
+proc place_bank {bank x y orientation core_north} {
+    global dbu
+    set north [expr {round($core_north * $dbu)}]
+    place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orientation
+    set overshoot [expr {[[$bank getBBox] yMax] - $north}]
+    if {$overshoot <= 0} return
+    $bank setPlacementStatus NONE
+    place_macro -macro_name [$bank getName] -location [list $x [expr {$y - 2.0 * $overshoot / $dbu}]] -orientation $orientation
+    if {[[$bank getBBox] yMax] > $north} { error "floorplan: [$bank getName] leaves the core after the track snap" }
 }
 
 # OUTLINE
