@@ -296,3 +296,13 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - not counted
      - 18,953 um2 after synthesis, 53.2% utilization at floorplan (d)
      - ``place-09.rst``
+   * - route-12
+     - ``make final ECO_ROUNDS=1`` in a copy of route-10's build with the ECO scripts of commit b274920 (whole-block reroute)
+     - -68.7 on estimates after sizing, -90.2 routed and extracted
+     - -13.1 on estimates after sizing, -26.3 routed and extracted
+     - worst +1.6 ps at FF, none below 0 ps (stage report)
+     - not applicable (incremental global route)
+     - router 0 after 9 passes
+     - not counted
+     - not counted
+     - ``route-12.rst``
