@@ -306,3 +306,13 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - not counted
      - not counted
      - ``route-12.rst``
+   * - route-13
+     - ``make signoff SIGNOFF_ARGS=--record ECO_ROUNDS=0`` of commit beb61e2 (clean clone), the first full run of place-09's RTL and floorplan
+     - +3.2 after placement, -64.6 after hold repair, -63.5 extracted
+     - 0 after placement, -21.5 after hold repair, -7.6 extracted
+     - worst -6.0 ps at FF, 1 endpoint (2,763 hold cells)
+     - none after the first global route
+     - router 0 after 16 passes; sign-off routing and lvs pass, DRC 1 of 4 items fails (V1 corner 2)
+     - 51,432 after synthesis
+     - 11,767 um2 of cells, 61.3% utilization
+     - ``route-13.rst``
