@@ -336,3 +336,13 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - 49,043 after synthesis (s5)
      - 52.9% utilization at floorplan (s5)
      - ``place-10.rst``
+   * - route-15
+     - ``make signoff SIGNOFF_ARGS=--record`` of commit 21721cb (clean clone), the first full run of place-10's RTL, the moved clock gate hooks and the ECO round's 20 ps and 20% margins
+     - +0.7 after placement, -9.0 after hold repair, +20.1 on estimates after the round's sizing, -0.67 extracted
+     - 0 after placement, -0.04 after hold repair, -0.0008 extracted
+     - worst +2.5 ps at FF, none below 0 ps
+     - none after the first global route
+     - router 0 after 13 passes, ECO reroute 0 after 32; sign-off routing and lvs pass, DRC has no marker in its judged rules
+     - 48,547 after synthesis, 81,000 at the end
+     - 11,856 um2 of cells, 61.5% utilization
+     - ``route-15.rst``

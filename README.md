@@ -2,31 +2,31 @@
 
 Kofu-TME is the receive-side tag-matching engine of a dual-port 200G HPC NIC, one engine per port. It matches each incoming message header against the receives that the host has posted, four entries a cycle through four key banks, lands the payload in host memory through 256-bit DMA writes aligned to the host offset, and reports completions as events. Unmatched eager messages land in overflow buffers and wait on an unexpected list, and headers whose match lies too deep go to firmware. The block `kofu_tme` is closed as one flat level on ASAP7 at 900 MHz in the slow corner with a long-life grade (end-of-life aging derate, tighter transitions, clock trunks on M6 and M7). It holds nine SRAM macros and about 50,000 cells.
 
-<img src="runs/route-14.png" width="200" alt="kofu_tme routed and filled (route-14)">
+<img src="runs/route-15.png" width="200" alt="kofu_tme routed and filled (route-15)">
 
 Release 1.0 is commit 48ea8a4, built by run route-08 (`runs/route-08.rst`): `make signoff SIGNOFF_ARGS=--record` on a clean clone, then `signoff run signoff/kofu_tme.toml --release`. Both gave SIGNOFF FAIL, so **the block is not signed off**. Its open items stand in `signoff/pending`. `make views` writes the hand-off views, and `doc/integration.rst` and `doc/grade_record.rst` give their use and the grade's cost, measured on route-08's database.
 
-The latest full run is route-14 (`runs/route-14.rst`), `make signoff SIGNOFF_ARGS=--record` of commit 0fb1f5f on a clean clone with the default ECO round. Its design is route-13's, and route-13's routed database was taken in because the global route came out identical. It gave SIGNOFF OPEN with 24 checks passed, so the block is not signed off: setup misses by 28.8 ps at SS (TNS 0.43 ns, 56 endpoints; route-13 without the round: 63.5 ps and 7.6 ns), hold passes at every corner, 23 data pins at SS and 2 at FF are over the slew limit, DRC fails only on two V1 corner markers, and 20 clock trunks run more than 3 um below M6. Routing, LVS, the clock check, IR drop and the bench pass. Since then the RTL reads the slot valid bits by one-hot halves of the block number, registers the release mask, and turns the DMA and event output entries into rings (`runs/place-10.rst`), which took a scratch build to -2.5 ps at global route after hold repair (route-13: -64.6 ps) and to -3.7 ps in sign-off when routed without an ECO round (route-13: -63.5 ps). The platform copy now moves the clock gates' M1 hooks out of their clock pins, and the same scratch build showed no V1 corner marker in the deck's sampled windows. No full run of these changes has been made yet.
+The latest full run is route-15 (`runs/route-15.rst`), `make signoff SIGNOFF_ARGS=--record` of commit 21721cb on a clean clone with the default ECO round. It is the first full run of the slot valid read by one-hot halves, the registered release mask, the DMA and event output rings, the clock gates' M1 hooks moved out of their clock pins and the ECO round's 20 ps and 20% margins. It gave SIGNOFF FAIL with 23 checks passed, so **the block is not signed off**. Setup misses by 0.67 ps at SS on 2 endpoints (route-14: 28.8 ps on 56), hold passes at every corner, one data pin is over the slew limit at SS (76.1 ps), and DRC has no marker left in its judged rules. Routing, LVS, IR drop, the bench, equivalence and the gate-level bench pass. The rtl check, which passed in route-13 and route-14, fails on 24 RTL registers that synthesis merged into others and on their fanout. The project's clock check fails on one clock pin at 66.0 ps at SS, on a third-level tree net that the repeated second-driver step made 126 um long, and 26 clock trunks run more than 3 um below M6.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS | -28.8 ps, TNS -0.43 ns, 56 of 31,142 endpoints in sign-off after one ECO round; -2.5 ps at global route after hold repair with the RTL of commit d763e78 (scratch build, not routed) | route-14, commit 0fb1f5f; place-10 |
-| Hold | no negative slack at SS and FF | none below 0 ps at SS, TT or FF (worst +3.7 ps) after one ECO round | route-14 |
-| Latency, first header flit to first DMA write | at most 16 cycles, fixed | 14 cycles for every header | bench, route-14's sign-off |
-| Header rate, matches in the first 16 positions | at most 6.0 cycles a header | 6.000 cycles a header | bench `test=workload`, route-14's sign-off |
-| Cells | about 50,000 | 51,432 after synthesis (route-14); 49,043 with the RTL of place-10 (scratch build s5) | route-14, place-10 |
-| Outline (RTL freeze) | 1.5 times as tall as wide, die area 40,218 to 40,220 um2 | die 164.052 by 245.16 um (1.494, 40,219 um2), fixed in `flow/kofu_tme/setup.tcl` | route-14 (sign-off `goals`) |
-| Starting utilization | 53% | 53.2% with taps at the floorplan, 61.5% routed | route-14 |
-| SLVT share of instances | at most 35% | 2.8% | route-14 (`scripts/check_cells.tcl`) |
-| Clock skew (project target) | 60 ps | 42.3 ps at SS and 27.7 ps at FF on extracted wires, the four descriptor banks clocked 55.8 to 57.6 ps early on purpose and reported apart; insertion 296.6 to 339.0 ps at SS against the specification's 300 ps budget | route-14 (`scripts/check_clock.tcl`) |
-| Maximum transition | 75 ps data, 50 ps clock | data: 23 pins over at SS (worst 88.0 ps), none at TT, 2 at FF (75.9 ps) after one ECO round; clock: none over in sign-off, worst 43.9 ps at SS by the project's check | route-14 |
-| Clock trunks on M6 and M7 | every clock net above the final buffer level | 20 of 126 nets run 3.0 to 15.2 um below M6, against a 3 um allowance | route-14 (`scripts/check_clock_layers.py`) |
-| Detailed routing | no violation | none after 16 passes and none after the ECO round's reroute (9 passes); sign-off's routing and LVS checks pass; DRC fails on 2 V1 corner markers | route-14 |
-| Static IR drop | 3% per rail, SRAMs at 3 mW | 1.34% (9.4 mV, VSS), static, SRAM power as configured, so an estimate | route-14 (sign-off `ir`) |
-| Scan | 16 chains flush | 16 chains pass on the final netlist (Verilator) | route-14 |
-| Mutants caught | the sign-off's bars | 29 of 30 over all logic, 18 of 20 over control logic; 28 of 30 and 18 of 20 on the RTL and bench of place-10 | route-14 (sign-off `mutants`); place-10 |
+| Core clock | 900 MHz (1.111 ns) at SS | -0.67 ps, TNS -0.8 ps, 2 of 31,283 endpoints in sign-off after one ECO round | route-15, commit 21721cb |
+| Hold | no negative slack at SS and FF | none below 0 ps at SS, TT or FF (worst +2.5 ps) after one ECO round | route-15 |
+| Latency, first header flit to first DMA write | at most 16 cycles, fixed | 14 cycles for every header | bench, route-15's sign-off |
+| Header rate, matches in the first 16 positions | at most 6.0 cycles a header | 6.000 cycles a header | bench `test=workload`, route-15's sign-off |
+| Cells | about 50,000 | 48,547 after synthesis | route-15 |
+| Outline (RTL freeze) | 1.5 times as tall as wide, die area 40,218 to 40,220 um2 | die 164.052 by 245.16 um (1.494, 40,219 um2), fixed in `flow/kofu_tme/setup.tcl` | route-15 (sign-off `goals`) |
+| Starting utilization | 53% | 52.8% with taps at the floorplan, 61.5% routed | route-15 |
+| SLVT share of instances | at most 35% | 3.3% | route-15 (`scripts/check_cells.tcl`) |
+| Clock skew (project target) | 60 ps | 53.4 ps at SS and 37.7 ps at FF on extracted wires, the four descriptor banks clocked 60.9 to 62.7 ps early on purpose and reported apart; insertion 299.8 to 353.2 ps at SS against the specification's 300 ps budget | route-15 (`scripts/check_clock.tcl`) |
+| Maximum transition | 75 ps data, 50 ps clock | data: 1 pin over at SS (76.1 ps), none at TT or FF after one ECO round; clock: none over in sign-off, but the project's check reads 66.0 ps at SS and 60.9 ps at FF at `clock_split_23/A` | route-15 |
+| Clock trunks on M6 and M7 | every clock net above the final buffer level | 26 of 143 nets run below M6 beyond a 3 um allowance, one of them 39.3 um on M4 and M5, the others 3.0 to 8.1 um | route-15 (`scripts/check_clock_layers.py`) |
+| Detailed routing | no violation | none after 13 passes and none after the ECO round's reroute (32 passes); sign-off's routing and LVS checks pass; DRC has no marker in its judged rules | route-15 |
+| Static IR drop | 3% per rail, SRAMs at 3 mW | 1.34% (9.4 mV), static, SRAM power as configured, so an estimate | route-15 (sign-off `ir`) |
+| Scan | 16 chains flush | 16 chains pass on the final netlist (Verilator) | route-15 |
+| Mutants caught | the sign-off's bars | 28 of 30 over all logic, 18 of 20 over control logic | route-15 (sign-off `mutants`) |
 | Matching rules | no error in the Murphi models | no error found | `runs/model-01.rst` |
 
 ## Layout of the repository
