@@ -102,7 +102,7 @@ The rtl check compares the final netlist with the RTL register by register. It p
    unmatched registers: u_descriptor.first_event[95:80], u_descriptor.ring_permit,
                         u_scheduler.next_sequence[15:0], u_scheduler.reserved_bubble[0]
 
-Each of the 24 is a register that synthesis merged into another with the same inputs and enable. ``u_descriptor.cookie`` and ``u_descriptor.command_stage_cookie`` both load ``command_cookie`` in phase 4, and ``u_scheduler.header_taken`` and ``u_ingress.header_valid`` both load ``header_accept``. The netlist of route-14 lacked the same registers under these names, and its rtl check passed. The equivalence check of the final netlist with the synthesized one, the bench on the final netlist (gatesim, 24 items) and the bench on the RTL (16 runs) pass. A second ``signoff run --only rtl`` on this run's files, alone on the machine, failed in the same way, so the failure does not come from the load of the full run. Whether the netlist or the check's matching is at fault is not yet known, and the row ``kofu_tme:rtl`` stays open in ``signoff/pending``.
+Each of the 24 is a register that synthesis merged into another with the same inputs and enable. ``u_descriptor.cookie`` and ``u_descriptor.command_stage_cookie`` both load ``command_cookie`` in phase 4, and ``u_scheduler.header_taken`` and ``u_ingress.header_valid`` both load ``header_accept``. The netlist of route-14 lacked the same registers under these names, and its rtl check passed. The equivalence check of the final netlist with the synthesized one, the bench on the final netlist (gatesim, 24 items) and the bench on the RTL (16 runs) pass. A second ``signoff run --only rtl`` on this run's files, alone on the machine, failed in the same way, so the failure does not come from the load of the full run. A third, with the 24 registers listed as moved by synthesis (a ``[[retimed]]`` entry in a scratch copy of the configuration, not committed), gave the same counts, so the fanout's differences do not rest on those registers alone. Whether the netlist or the check's matching is at fault is not yet known, and the row ``kofu_tme:rtl`` stays open in ``signoff/pending``.
 
 Project checks
 --------------
