@@ -107,7 +107,7 @@ Each of the 24 is a register that synthesis merged into another with the same in
 Project checks
 --------------
 
-``scripts/check_clock.tcl`` fails at both corners on one clock pin: 66.0 ps at SS and 60.9 ps at FF at ``clock_split_23/A``, against 50 ps. Skew is 53.4 ps at SS and 37.7 ps at FF, the four descriptor banks lead by 60.9 to 62.7 ps at SS and 35.9 to 37.0 ps at FF (inside their bounds), and insertion at SS is 299.8 to 353.2 ps. The slow pin sits on ``clknet_3_5_0_clk``, a net of the third tree level whose driver stands at (51.8, 157.7) um and whose load ``clock_split_23`` stands at (106.3, 225.5) um, with 126 um of wire on M6 and M7. The second-driver step after the global route split 15 nets in its first pass (route-14: 5), and its later passes split again nets whose loads included the earlier splits' drivers. ``clock_split_23`` was added to ``clknet_5_23_0_clk`` for one of its three loads, ``clock_split_17``, the second driver of ``clknet_6_47__leaf_clk`` at the far end of that leaf trunk, so each pass moved the slow wire one level up the tree. The step's own estimate on the global routes put ``clknet_3_5_0_clk`` at 49.8 ps before its last split, and sign-off's own timing finds no clock pin over the limit, while the project's check sets the kit's via resistance before it extracts. The leaf trunks that the first pass split run far: ``clknet_6_58__leaf_clk`` from (138.0, 174.7) um and ``clknet_6_47__leaf_clk`` from (61.0, 151.2) um to leaf buffers at x 78 to 116 um and y 207 to 234 um, about 60 um away. That corner of the north holds 112 of ``u_context_table.punt_count``'s flops beside the APB registers, far from the context table's west strip. Why placement put them there and why the builder gave that region no driver of its own were not traced.
+``scripts/check_clock.tcl`` fails at both corners on one clock pin: 66.0 ps at SS and 60.9 ps at FF at ``clock_split_23/A``, against 50 ps. Skew is 53.4 ps at SS and 37.7 ps at FF, the four descriptor banks lead by 60.9 to 62.7 ps at SS and 35.9 to 37.0 ps at FF (inside their bounds), and insertion at SS is 299.8 to 353.2 ps. The slow pin sits on ``clknet_3_5_0_clk``, a net of the third tree level whose driver stands at (51.8, 157.7) um and whose load ``clock_split_23`` stands at (106.3, 225.5) um, with 126 um of wire on M6 and M7. The second-driver step after the global route split 15 nets in its first pass (route-14: 5), and its later passes split again nets whose loads included the earlier splits' drivers. ``clock_split_23`` was added to ``clknet_5_23_0_clk`` for one of its three loads, ``clock_split_17``, the second driver of ``clknet_6_47__leaf_clk`` at the far end of that leaf trunk, so each pass moved the slow wire one level up the tree. The step's own estimate on the global routes put ``clknet_3_5_0_clk`` at 49.8 ps before its last split, and sign-off's own timing finds no clock pin over the limit. The difference between sign-off's extraction and the check's was not traced. The leaf trunks that the first pass split run far: ``clknet_6_58__leaf_clk`` from (138.0, 174.7) um and ``clknet_6_47__leaf_clk`` from (61.0, 151.2) um to leaf buffers at x 78 to 116 um and y 207 to 234 um, about 60 um away. That corner of the north holds 112 of ``u_context_table.punt_count``'s flops beside the APB registers, far from the context table's west strip. Why placement put them there and why the builder gave that region no driver of its own were not traced.
 
 The trunk check fails on 26 of 143 nets. One net, ``clknet_6_11__leaf_clk``, runs 39.3 um on M4 and M5 and none on M6 or M7; it is the trunk that the flow's second global route of low trunks left below M6 (``balance: 1 trunks below M6 and M7 after routing them again``). The other 25 run 3.0 to 8.1 um below M6. On the routed DEF of scratch build s5 (same flow, 22 failures) the wires below M6 longer than 0.4 um fall into three kinds: M3 runs of 1 to 2.3 um where the stack to M6 lands beside its pin and not on it (``clknet_6_38__leaf_clk``, ``clknet_6_43__leaf_clk``), joins on M2 to M4 between leaf buffers one or two gcells apart (``clknet_6_13__leaf_clk``, six leaf buffers inside 3 by 3 um), and M5 runs of 2.8 to 3.9 um beside an M7 guide that lies over an M9 strap, where the power stacks' pads stand every 0.54 um (``clknet_6_57__leaf_clk``, ``clknet_6_41__leaf_clk``).
 
