@@ -33,7 +33,14 @@ yosys memory_map
 opt_clean
 
 # GENERIC
+# Registers of the RTL with the same inputs and enable would be merged
+# here, and the rtl check of route-15 found no partner for 24 of them
+# (u_descriptor.cookie merged into command_stage_cookie, for one), so every
+# flop is kept through the pass. Flops that drive nothing still go.
+setattr -set keep 1 {t:$dff} {t:$adff} {t:$dffe} {t:$adffe} {t:$sdff} {t:$sdffe} {t:$sdffce} {t:$dffsr} {t:$aldff}
 synth -top $design -flatten -noabc -extra-map +/choices/sklansky.v -run :check
+setattr -unset keep t:*DFF*
+opt_clean
 
 # CLOCK GATES
 if {$clock_gate_min_flops > 0} {
