@@ -246,6 +246,69 @@ foreach name $early_taps {
     puts "clock: $name tapped $level levels above its leaf, on [$source_net getName]"
 }
 
+# TREE BUFFERS NEAR THEIR LOADS
+# The builder stands each buffer at the centre of its region, and where the
+# registers are sparse the loads can lie far off. In route-15,
+# clkbuf_6_47__f_clk at (62, 151) um drove six leaf buffers at x 79 to 85 um
+# and y 210 to 233 um, 63 ps of slew on the global route, and the slow net
+# splits after the global route then chained up the tree to a 126 um net.
+# Such a buffer moves from its driver towards the centre of its loads, to
+# where its input wire and its longest output wire are about equal. Levels
+# go from the root down, so that each buffer sees where its driver went.
+set moved_buffers 0
+set level_nets [list [[$block findBTerm clk] getNet]]
+while {[llength $level_nets]} {
+    set next_nets {}
+    foreach net $level_nets {
+        set source [net_driver $net]
+        if {$source eq ""} {
+            set box [[lindex [$net getBTerms] 0] getBBox]
+            set source_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set source_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
+            lassign [iterm_center $source] source_x source_y
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set buffer [$iterm getInst]
+            if {![string match clkbuf_* [$buffer getName]]} continue
+            set output [[$buffer findITerm Y] getNet]
+            lappend next_nets $output
+            set loads {}
+            foreach load [$output getITerms] {
+                if {[$load getIoType] eq "INPUT"} { lappend loads [concat [iterm_center $load] $load] }
+            }
+            if {![llength $loads]} continue
+            lassign [group_center $loads] center_x center_y
+            lassign [iterm_center $iterm] buffer_x buffer_y
+            set spread 0
+            set reach 0
+            foreach load $loads {
+                lassign $load x y
+                set spread [expr {max($spread, abs($x - $center_x) + abs($y - $center_y))}]
+                set reach [expr {max($reach, abs($x - $buffer_x) + abs($y - $buffer_y))}]
+            }
+            set before [expr {max(abs($buffer_x - $source_x) + abs($buffer_y - $source_y), $reach)}]
+            set way [expr {abs($center_x - $source_x) + abs($center_y - $source_y)}]
+            if {$way == 0} continue
+            set step [expr {min($way, max(0, ($way + $spread) / 2))}]
+            set after [expr {max($step, $way - $step + $spread)}]
+            if {$before - $after < 10 * $dbu} continue
+            set x [expr {round($source_x + ($center_x - $source_x) * double($step) / $way)}]
+            set y [expr {round($source_y + ($center_y - $source_y) * double($step) / $way)}]
+            set master [$buffer getMaster]
+            $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            puts [format "clock: %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, longest wire %.1f to %.1f um" \
+                [$buffer getName] [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}] \
+                [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+                [expr {$before / double($dbu)}] [expr {$after / double($dbu)}]]
+            incr moved_buffers
+        }
+    }
+    set level_nets $next_nets
+}
+puts "clock: $moved_buffers tree buffers moved towards their loads"
+
 # Netlist edits outside the repair commands leave the parasitics estimate
 # stale, and the next repair command then stops (EST-0104).
 estimate_parasitics -placement
