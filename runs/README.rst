@@ -346,3 +346,23 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - 48,547 after synthesis, 81,000 at the end
      - 11,856 um2 of cells, 61.5% utilization
      - ``route-15.rst``
+   * - synth-05
+     - synthesis and floorplan with every flop kept through the generic pass (scratch build; commit 929cba1), sign-off's ``rtl`` check on the floorplan database
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 48,467 after synthesis
+     - 18,827 um2 after synthesis
+     - ``synth-05.rst``
+   * - cts-03
+     - tree buffers moved towards their loads, on route-15's placement, to the hold stage of the global route (scratch builds c1 and c2; c1 became commit 94f737d)
+     - -8.4 after hold repair (c1), -4.3 (c2)
+     - -0.016 after hold repair (c1), -0.004 (c2)
+     - +5.0 ps after hold repair
+     - none after the first global route
+     - not routed
+     - not counted
+     - as route-15
+     - ``cts-03.rst``
