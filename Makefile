@@ -140,7 +140,7 @@ ECO_ROUNDS ?= 1
 export ECO_ROUNDS
 
 $(STAMPS)/final.hash: $(BUILD)/route.odb FORCE
-	@STAMP_VALUES="ECO_ROUNDS=$(ECO_ROUNDS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)" $(STAMP) $@ $(BUILD)/route.odb flow/lib/load.tcl flow/lib/finish.tcl flow/lib/scan_order.tcl flow/lib/hold.tcl flow/lib/eco_round.tcl flow/lib/extract.tcl flow/lib/grt_settings.tcl $(BLOCK_DIR)/eco.tcl $(SETUP) constraints/func.sdc grade/aging.tcl
+	@STAMP_VALUES="ECO_ROUNDS=$(ECO_ROUNDS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)" $(STAMP) $@ $(BUILD)/route.odb flow/lib/load.tcl flow/lib/finish.tcl flow/lib/swap.tcl flow/lib/scan_order.tcl flow/lib/hold.tcl flow/lib/eco_round.tcl flow/lib/extract.tcl flow/lib/grt_settings.tcl $(BLOCK_DIR)/eco.tcl $(SETUP) constraints/func.sdc grade/aging.tcl
 
 $(BUILD)/final.odb: $(STAMPS)/final.hash
 	openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(BUILD)/final.log flow/lib/finish.tcl

@@ -328,6 +328,7 @@ The tree is built in these steps.
 - The descriptor banks' stand-ins hang two tree levels higher after the build, so that their read data comes earlier. The descriptor update behind them missed by up to 96 ps at placement in run synth-03, while their inputs, which come from registers, had 260 ps or more to spare. In run cts-02 the four banks are clocked 62 to 69 ps ahead of the mean at SS.
 - The builder's H-tree stops at regions of up to 15 leaf buffers unless a fanout limit is set, and such regions gave nets of 60 um with 96 ps of slew at SS on placement estimates, so a fanout limit of 8 holds during the build. The tree buffers are ``BUFx16f``, and each leaf ``BUFx12`` drives up to four gate-level cells within 15 um.
 - The aligner's transport gate (``u_aligner.u_transport_gate``) clocks other gates. Its copies for those gates move after the build from their leaf net to the net above it, so that the outer gate takes the place of the leaf buffer and the inner gates' registers stay near the median.
+- Each tree buffer whose loads lie far off then moves from its driver towards their centre, to where its input wire and its longest output wire are about equal, if that shortens the longer of the two by 10 um or more. Levels go from the root down. The builder stands each buffer at the centre of its region, and in the north band, where the punt counts and APB registers are sparse, route-15's level-6 buffers stood 30 to 80 um from their loads (63 to 76 ps of slew on the global routes). In run cts-03 the step moved 84 buffers, and the global routes then had no tree net above the leaf level over 45 ps.
 - A ``BUFx16f`` below each clock pin on the north edge drives the trunk down the cluster gap to the tree's root, and a trunk longer than 60 um gets a second one halfway. No unbuffered clock wire is longer than the pin stub (DR12).
 
 The leaves are then balanced (``flow/lib/balance.tcl``). A gate-level cell that the builder left on a net above the leaf buffers gets a leaf buffer of its own. A gate-level cell whose registers arrive more than 20 ps from the median moves to the leaf net within 25 um that brings them closest, as long as that net then holds at most four cells. A gate-level cell faster than the median gate delay by more than 3 ps then steps down one size of its family, ``ICGx8DC`` to ``ICGx2p67DC`` (whose clock inputs load alike) or ``BUFx12f`` to ``BUFx8``, while its output slew stays within 45 ps. After global routing the flow routes again every trunk that left M6 and M7 (see below) and moves gate-level cells once more by the same rule on the global routes. While the median of the gated registers is then more than 15 ps later than that of the ungated ones, each stand-in gets another ``BUFx12`` ahead of it.
@@ -345,7 +346,7 @@ After the first global route the flow therefore finds every trunk whose guides r
 
 The 12 clock pins over 50 ps at TT in route-05's sign-off sit on five leaf nets of context table, matcher and list manager registers at x 49 to 70 um, y 143 to 175 um, around the same cell. Their global routes already detoured, and ``u_context_table.head[120]`` read 328.6 ps at SS on route-05's global routes. In the routed layout its net of four registers, 12 by 21 um across, had 234 um of wire, 229 um of it on M2 to M5, up to the north edge and back. Every leaf net of the gate level spans at most 20 um, and no clock pin of run cts-02 is over 50 ps on its global routes.
 
-On route-07's global routes one trunk, ``clknet_6_1__leaf_clk`` with six leaf buffers over 40 by 56 um, reached 53.5 ps at SS. After the balance on the global routes, every tree net whose sinks see more than 45 ps at SS therefore gets a second driver of the same cell on the same input, placed amid the half of its loads farther from the first, and that half moves over (``flow/lib/grt.tcl``). Both drivers stay at one level, so the moved sinks come earlier by the wire delay saved. On route-07's database this split two nets and left the worst clock sink at 44.1 ps at SS (scratch run on its global routes). A split net can still be slow at its far half, and each new driver loads the net above it, so the step repeats up to three times. In route-08 a single pass split two nets, and ``clknet_6_21__leaf_clk`` went from 73.6 to 53.6 ps at the aligner's inner clock gates. A scratch run of the repeated step on route-08's database after hold repair split three more nets and left the worst clock sink at 44.7 ps, with setup 5.2 ps worse (-106.3 ps) before any repair.
+On route-07's global routes one trunk, ``clknet_6_1__leaf_clk`` with six leaf buffers over 40 by 56 um, reached 53.5 ps at SS. After the balance on the global routes, every tree net whose sinks see more than 45 ps at SS therefore gets a second driver of the same cell on the same input, placed amid the half of its loads farther from the first, and that half moves over (``flow/lib/grt.tcl``). Both drivers stay at one level, so the moved sinks come earlier by the wire delay saved. On route-07's database this split two nets and left the worst clock sink at 44.1 ps at SS (scratch run on its global routes). A split net can still be slow at its far half, and each new driver loads the net above it, so the step repeats up to three times. In route-08 a single pass split two nets, and ``clknet_6_21__leaf_clk`` went from 73.6 to 53.6 ps at the aligner's inner clock gates. A scratch run of the repeated step on route-08's database after hold repair split three more nets and left the worst clock sink at 44.7 ps, with setup 5.2 ps worse (-106.3 ps) before any repair. In route-15 the step made 26 splits in three passes and climbed from slow level-6 nets to ``clknet_3_5_0_clk``, which left ``clock_split_23/A`` at 66.0 ps at SS in the routed layout. With the tree buffers moved towards their loads, one pass split 12 leaf nets in run cts-03.
 
 ``scripts/check_clock.tcl`` reports insertion delay, skew and the worst clock slew at each corner, on the extracted wires of a routed database, on the global routes of a globally routed one, and on placement estimates before that. It fails when a clock net with loads has no parasitics. The extractor's results reach the timer only through a parasitics file, so the check writes the file and reads it back, and it sets the kit's via resistance on the technology first, since the LEF leaves it at zero. The skew is taken over every register and SRAM clock pin except the four descriptor banks, whose lead the check reports separately and holds between 45 and 85 ps at SS and between 25 and 50 ps at FF. That is two tree levels with about a third of their delay either way, because the descriptor update needs the lead and the banks' inputs and hold margins would not stand much more. On a global route the check also measures the trunks' guides against M6 and M7 with the same 3 um allowance that ``scripts/check_clock_layers.py`` applies to the routed DEF.
 
@@ -384,6 +385,8 @@ Global placement targets a density of 0.62 and pads every cell by one site on ea
 Each data port has a dedicated buffer beside its pin, put in at placement (``flow/lib/place.tcl``), so that the block's timing model sees one known cell at each port. In route-04, without them, 48 ports met logic directly.
 
 The global router reserves part of each layer for detailed routing: 40% of M2, 30% of M3, 15% of M4 and 10% of M5 to M7 (``flow/lib/grt_settings.tcl``), so that more wire goes to M4 and M5, since M2 and M3 carry the pin access of the cells. Detailed routing runs until a pass ends with no violation, up to the pass that ``ROUTE_ITERATIONS`` names (``flow/lib/route.tcl``). It defaults to 64, as the router does. The ECO stage on the routed database (``flow/kofu_tme/eco.tcl``, ``flow/lib/eco_round.tcl``) extracts the wires' parasitics and reports timing at both corners. The extraction runs on a copy of the database in a process of its own (``flow/lib/extract.tcl``), because ``extract_parasitics`` drops the router's patches from the wires that it reads and rewrites them as joined paths. In route-08 the final database lost all 116,068 patches that way, and sign-off's routing check found the M2 minimum area broken 18,694 times. The GDS is streamed from a copy of the final DEF with one wire segment a statement (``scripts/def_stream.py``), because the stream step's DEF reader gives the points of one statement a single path with only the extensions of its end points, which dropped 28 wire ends on M2 in route-08. Each of its ``ECO_ROUNDS`` rounds repairs the electrical limits with 20% margin, then setup by sizing with 20 ps margin, then hold by delay cells with 5 ps margin, then the electrical limits again for the nets of the delay cells, all inside an incremental global route so that each changed net gets a route. The cells already placed are locked while the new ones are legalized. Every signal net then loses its wires, and the whole block is routed again inside its global routes, followed by a new extraction. The margins cover the change of each net's coupling when its neighbours are routed again. Route-14's round, at 10% and no setup margin, gave back 18.8 ps of setup in its reroute and kept 23 pins over the slew limit at SS, so the margins were raised. In route-15 the raised margins took setup to +20.1 ps on the round's estimate, the reroute gave back 18.3 ps, and sign-off found 2 endpoints at -0.67 ps and one pin over the slew limit at SS (76.1 ps). One round on route-08's routed database, which routed only the changed nets (run route-09), took hold at FF from -0.8 to +2.7 ps and the pins over 75 ps at SS from 223 to 29, but setup only from -100.9 to -98.2 ps, because the changed nets were judged on placement estimates that their routes did not keep. In route-10 that round's sizing took setup from -117.3 to -65.0 ps on its estimates, but its detailed route stopped three times on a flop pin without an access point (``DRT-1231``), each time a pin of a net that had kept its wires among cells that had not changed. The whole-block route avoids that state. On route-10's database one such round (run route-12, 62.5 minutes, the route converged in nine passes) took setup from -117.3 to -90.2 ps and TNS from -88.5 to -26.3 ns, hold at FF from +0.2 to +1.6 ps and the pins over 75 ps at SS from 213 to 15, on the stage's own extraction. ``ECO_ROUNDS`` is 1 by default.
+
+After the rounds a threshold swap takes the last picoseconds without touching a wire (``flow/lib/swap.tcl``). Every L cell on a path with less than 5 ps of setup slack, and the driver of every data pin over 70 ps at SS, changes to its SL twin, which has the same footprint and pins. A swap goes back if a hold path through the cell falls below 2 ps. The margins cover the difference between the flow's extraction and sign-off's, which read route-15's final database at +1.8 ps and -0.67 ps. The swap runs in a process of its own, because the rounds' global routes hook the global router into every cell change of their session: a swap there crashed openroad, and with an incremental route open it lost 568 nets to LVS (route-14). On route-15's final database the swap changed 53 cells and took setup from +1.8 to +5.5 ps on the flow's extraction and the pins over 75 ps at SS from 1 to 0, with hold unchanged (run eco-01).
 
 Hold repair
 -----------

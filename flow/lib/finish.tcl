@@ -8,21 +8,12 @@ scan_links_untimed_for_setup
 # ECO
 source $::env(BLOCK_DIR)/eco.tcl
 
-# FILL
-# Fillers without metal of their own go in after routing, so no wire is
-# disturbed. Decap is left out for the same reason.
-# Each flavour has its own implant layer, and a gap takes only fillers of
-# its own flavour (DPL-0050 with the L fillers alone), so every filler is
-# given in each flavour of the kit.
-set fillers {}
-foreach filler $filler_cells {
-    foreach tag $vt_tags { lappend fillers [regsub {_ASAP7_75t_[A-Z]+$} $filler _ASAP7_75t_$tag] }
-}
-filler_placement [lsort -unique $fillers]
-global_connect
-check_placement
-
-# VIEWS
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
+# THRESHOLD SWAP, FILL AND VIEWS
+# The rounds' global routes in this session hook the global router into
+# every cell change, and swapping a cell then crashed openroad (signal 11 in
+# GlobalRouter::addDirtyNet), or with an incremental route left open, lost
+# 568 nets to LVS (route-14). The swap therefore runs in a process that has
+# not routed, which then fills the rows and writes the views.
+write_db $build/eco.odb
+exec openroad -no_init -no_splash -threads 4 -exit -log $build/swap.log \
+    flow/lib/swap.tcl >@ stdout 2>@ stderr

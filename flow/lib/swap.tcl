@@ -1,0 +1,136 @@
+source flow/lib/load.tcl
+read_stage $build/eco.odb {slow fast}
+set ::clock_tree_built 1
+source constraints/func.sdc
+source flow/lib/scan_order.tcl
+scan_links_untimed_for_setup
+source flow/lib/eco_round.tcl
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} { read_spef -corner $corner $build/eco.spef }
+eco_report "before the threshold swap"
+
+# THRESHOLD SWAP
+# The ECO round's reroute gives back up to 21 ps of setup (route-15), so
+# the last few picoseconds are taken by swapping cells of the failing paths
+# to the SL twin of their L cell. The twins have the same footprint and
+# pins, so every wire stays as routed and no reroute follows. A swap is
+# kept only if no hold path through the cell falls below 2 ps. The 5 ps
+# margin covers the difference between this extraction and sign-off's
+# (route-15: +1.8 ps here, -0.67 ps in sign-off).
+set block [ord::get_db_block]
+set db [ord::get_db]
+set setup_margin_ps 5.0
+set hold_floor_ps 2.0
+set data_slew_ps 70.0
+
+proc swap_candidate {pin_name} {
+    global block db tried
+    set slash [string last / $pin_name]
+    if {$slash < 0} { return "" }
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || [dict exists $tried [$inst getName]]} { return "" }
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} { return "" }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return "" }
+    }
+    set twin [$db findMaster [regsub {_ASAP7_75t_L$} [$master getName] _ASAP7_75t_SL]]
+    if {$twin eq "NULL" || $twin eq $master || [$twin getWidth] != [$master getWidth]} { return "" }
+    return [list $inst $twin]
+}
+
+proc swap_cells {candidates} {
+    global swapped tried
+    set pass_swapped {}
+    foreach {name entry} $candidates {
+        lassign $entry inst twin
+        dict set swapped $name [[$inst getMaster] getName]
+        dict set tried $name 1
+        $inst swapMaster $twin
+        lappend pass_swapped $name
+    }
+    return $pass_swapped
+}
+
+# Swaps of one pass that sit on a hold path below the floor go back.
+proc swap_hold_back {pass_swapped} {
+    global block db swapped hold_floor_ps
+    set reverted 0
+    foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_floor_ps] {
+        foreach pin [[$end path] pins] {
+            set pin_name [get_full_name $pin]
+            set name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+            if {[lsearch -exact $pass_swapped $name] < 0 || ![dict exists $swapped $name]} continue
+            [$block findInst $name] swapMaster [$db findMaster [dict get $swapped $name]]
+            dict unset swapped $name
+            incr reverted
+        }
+    }
+    return $reverted
+}
+
+set swapped {}
+set tried {}
+for {set pass 1} {$pass <= 10} {incr pass} {
+    set candidates {}
+    set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin_ps]
+    foreach end $ends {
+        foreach pin [[$end path] pins] {
+            if {[get_property $pin direction] ne "output"} continue
+            set candidate [swap_candidate [get_full_name $pin]]
+            if {$candidate ne ""} { dict set candidates [[lindex $candidate 0] getName] $candidate }
+        }
+    }
+    if {![dict size $candidates]} break
+    set pass_swapped [swap_cells $candidates]
+    set reverted [swap_hold_back $pass_swapped]
+    puts [format "swap: setup pass %d, %d endpoints under %.0f ps, %d cells swapped, %d back for hold, WNS %.1f ps" \
+        $pass [llength $ends] $setup_margin_ps [llength $pass_swapped] $reverted [expr {[sta::worst_slack_cmd max] * 1e12}]]
+}
+
+# SLEW
+# Drivers of data pins over 70 ps at SS get their twin too, for the same
+# margin against sign-off's extraction. Clock nets are left as they are.
+set_max_transition $data_slew_ps [current_design]
+set slew_report $build/swap_slew.txt
+report_check_types -max_slew -scenes slow -violators -digits 1 > $slew_report
+set candidates {}
+set channel [open $slew_report]
+while {[gets $channel line] >= 0} {
+    if {![string match *VIOLATED* $line]} continue
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {$pin eq ""} { error "swap: no pin [lindex $line 0] in $slew_report" }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} continue
+        set candidate [swap_candidate [$iterm getName]]
+        if {$candidate ne ""} { dict set candidates [[lindex $candidate 0] getName] $candidate }
+    }
+}
+close $channel
+set_max_transition 75 [current_design]
+set pass_swapped [swap_cells $candidates]
+set reverted [swap_hold_back $pass_swapped]
+puts "swap: [llength $pass_swapped] drivers of pins over $data_slew_ps ps swapped, $reverted back for hold"
+puts "swap: [dict size $swapped] cells swapped to their SL twin"
+eco_report "after the threshold swap"
+
+# FILL
+# Fillers without metal of their own go in after routing, so no wire is
+# disturbed. Decap is left out for the same reason.
+# Each flavour has its own implant layer, and a gap takes only fillers of
+# its own flavour (DPL-0050 with the L fillers alone), so every filler is
+# given in each flavour of the kit.
+set fillers {}
+foreach filler $filler_cells {
+    foreach tag $vt_tags { lappend fillers [regsub {_ASAP7_75t_[A-Z]+$} $filler _ASAP7_75t_$tag] }
+}
+filler_placement [lsort -unique $fillers]
+global_connect
+check_placement
+
+# VIEWS
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
