@@ -366,3 +366,13 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - not counted
      - as route-15
      - ``cts-03.rst``
+   * - eco-01
+     - threshold swap of ``flow/lib/swap.tcl`` on route-15's final database (scratch build), sign-off's slack, electrical, lvs, drc, routing and clocks checks
+     - +5.5 extracted (route-15: -0.67)
+     - 0 extracted
+     - worst +2.5 ps at FF, none below 0 ps
+     - not applicable (no wire changed)
+     - sign-off routing, lvs and drc pass
+     - route-15's and 53 cells swapped to SL
+     - as route-15
+     - ``eco-01.rst``
