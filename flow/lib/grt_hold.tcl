@@ -23,6 +23,12 @@ repair_hold_endpoints -hold_margin 5 -setup_margin 20 -rounds 6 -prefix hold
 # (a delay cell ahead of an SRAM pin is too weak for it).
 estimate_parasitics -global_routing
 repair_design -slew_margin 5 -cap_margin 5 -max_utilization 70
+
+# The repair sees no timing. In route-16 it put two more buffers on the
+# wire from the descriptor read select to the update (36 ps), and setup
+# went from +0.5 to -35.6 ps, so setup is repaired again behind it.
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 0 -skip_last_gasp -max_utilization 70
 global_route -start_incremental
 
 # OUTPUT PORT BUFFERS
