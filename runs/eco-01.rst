@@ -46,9 +46,14 @@ Results
    * - ``slack`` and ``electrical``
      - fail
      - pass (their pending rows are then the only failure)
-   * - ``lvs``, ``drc``, ``routing``
+   * - ``lvs``, ``drc``, ``routing``, ``clocks``
      - pass
      - pass
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 1853 s
+   figures: wire_length_um=6.3755e+05 period_ns=1.111 setup_slack_ns=0.005506 hold_slack_ns=0.002546
 
 The swap took about 2 minutes after the database and parasitics were read. It became part of the final stage in commit 2b9003c.
 
