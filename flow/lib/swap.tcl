@@ -23,12 +23,16 @@ set setup_margin_ps 5.0
 set hold_floor_ps 2.0
 set data_slew_ps 70.0
 
-proc swap_candidate {pin_name} {
-    global block db tried
-    set slash [string last / $pin_name]
-    if {$slash < 0} { return "" }
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL" || [dict exists $tried [$inst getName]]} { return "" }
+# The instance behind a timing pin, or "" for a port. The database keeps
+# the escaped names of the netlist, so pins are matched as objects.
+proc swap_pin_inst {pin} {
+    if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL" || $iterm eq ""} { return "" }
+    return [$iterm getInst]
+}
+
+proc swap_candidate {inst} {
+    global db tried
+    if {$inst eq "" || [dict exists $tried [$inst getName]]} { return "" }
     set master [$inst getMaster]
     if {[$master isBlock] || [string match ICG* [$master getName]]} { return "" }
     foreach iterm [$inst getITerms] {
@@ -58,8 +62,9 @@ proc swap_hold_back {pass_swapped} {
     set reverted 0
     foreach end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_floor_ps] {
         foreach pin [[$end path] pins] {
-            set pin_name [get_full_name $pin]
-            set name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+            set inst [swap_pin_inst $pin]
+            if {$inst eq ""} continue
+            set name [$inst getName]
             if {[lsearch -exact $pass_swapped $name] < 0 || ![dict exists $swapped $name]} continue
             [$block findInst $name] swapMaster [$db findMaster [dict get $swapped $name]]
             dict unset swapped $name
@@ -77,7 +82,7 @@ for {set pass 1} {$pass <= 10} {incr pass} {
     foreach end $ends {
         foreach pin [[$end path] pins] {
             if {[get_property $pin direction] ne "output"} continue
-            set candidate [swap_candidate [get_full_name $pin]]
+            set candidate [swap_candidate [swap_pin_inst $pin]]
             if {$candidate ne ""} { dict set candidates [[lindex $candidate 0] getName] $candidate }
         }
     }
@@ -98,13 +103,15 @@ set candidates {}
 set channel [open $slew_report]
 while {[gets $channel line] >= 0} {
     if {![string match *VIOLATED* $line]} continue
-    set pin [get_pins -quiet [lindex $line 0]]
-    if {$pin eq ""} { error "swap: no pin [lindex $line 0] in $slew_report" }
+    # The report escapes brackets in names, as get_pins expects them.
+    regexp {^\s*(\S+)} $line -> name
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { error "swap: no pin $name in $slew_report" }
     set net [[sta::sta_to_db_pin $pin] getNet]
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] ne "OUTPUT"} continue
-        set candidate [swap_candidate [$iterm getName]]
+        set candidate [swap_candidate [$iterm getInst]]
         if {$candidate ne ""} { dict set candidates [[lindex $candidate 0] getName] $candidate }
     }
 }
