@@ -55,7 +55,7 @@ Results
    PASS  clocks       16 of 16 items passed, 1853 s
    figures: wire_length_um=6.3755e+05 period_ns=1.111 setup_slack_ns=0.005506 hold_slack_ns=0.002546
 
-The swap took about 2 minutes after the database and parasitics were read. It became part of the final stage in commit 2b9003c.
+The swap took about 2 minutes after the database and parasitics were read. It became part of the final stage in commit 2b9003c. The script looked cells up by the timer's pin names, which lack the escapes that the database keeps in the netlist's names, so it skipped cells with brackets in their names. Commit 7bd2fa5 takes them as database objects, and a rerun on the same database swapped 54 cells (34 in the first pass) with the same figures on the flow's extraction; sign-off was not run on the rerun.
 
 Not checked
 -----------
