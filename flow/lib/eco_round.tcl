@@ -12,6 +12,14 @@ proc eco_parasitics {spef} {
         openroad -no_init -no_splash -threads 4 -exit -log $build/extract.log flow/lib/extract.tcl >@ stdout 2>@ stderr
     file delete $build/extract.odb
     foreach corner {slow fast} { read_spef -corner $corner $spef }
+
+    # The port budgets count from the register nearest the mean clock
+    # arrival, which sign-off picks with the extracted wires in. Picked
+    # before them, route-16's was another register, and sign-off found 35
+    # input ports missing hold at FF by up to 5.4 ps that the round had
+    # seen at +0.8 ps. The constraints are therefore read again here.
+    source constraints/func.sdc
+    scan_links_untimed_for_setup
 }
 
 # FIGURES

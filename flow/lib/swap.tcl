@@ -1,12 +1,15 @@
 source flow/lib/load.tcl
 read_stage $build/eco.odb {slow fast}
+
+# The parasitics go in ahead of the constraints, as in sign-off, since the
+# port budgets count from the register nearest the mean clock arrival.
+foreach corner {slow fast} { read_spef -corner $corner $build/eco.spef }
 set ::clock_tree_built 1
 source constraints/func.sdc
 source flow/lib/scan_order.tcl
 scan_links_untimed_for_setup
 source flow/lib/eco_round.tcl
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} { read_spef -corner $corner $build/eco.spef }
 eco_report "before the threshold swap"
 
 # THRESHOLD SWAP
