@@ -2,31 +2,31 @@
 
 Kofu-TME is the receive-side tag-matching engine of a dual-port 200G HPC NIC, one engine per port. It matches each incoming message header against the receives that the host has posted, four entries a cycle through four key banks, lands the payload in host memory through 256-bit DMA writes aligned to the host offset, and reports completions as events. Unmatched eager messages land in overflow buffers and wait on an unexpected list, and headers whose match lies too deep go to firmware. The block `kofu_tme` is closed as one flat level on ASAP7 at 900 MHz in the slow corner with a long-life grade (end-of-life aging derate, tighter transitions, clock trunks on M6 and M7). It holds nine SRAM macros and about 50,000 cells.
 
-<img src="runs/route-15.png" width="200" alt="kofu_tme routed and filled (route-15)">
+<img src="runs/route-16.png" width="200" alt="kofu_tme routed and filled (route-16)">
 
 Release 1.0 is commit 48ea8a4, built by run route-08 (`runs/route-08.rst`): `make signoff SIGNOFF_ARGS=--record` on a clean clone, then `signoff run signoff/kofu_tme.toml --release`. Both gave SIGNOFF FAIL, so **the block is not signed off**. Its open items stand in `signoff/pending`. `make views` writes the hand-off views, and `doc/integration.rst` and `doc/grade_record.rst` give their use and the grade's cost, measured on route-08's database.
 
-The latest full run is route-15 (`runs/route-15.rst`), `make signoff SIGNOFF_ARGS=--record` of commit 21721cb on a clean clone with the default ECO round. It is the first full run of the slot valid read by one-hot halves, the registered release mask, the DMA and event output rings, the clock gates' M1 hooks moved out of their clock pins and the ECO round's 20 ps and 20% margins. It gave SIGNOFF FAIL with 23 checks passed, so **the block is not signed off**. Setup misses by 0.67 ps at SS on 2 endpoints (route-14: 28.8 ps on 56), hold passes at every corner, one data pin is over the slew limit at SS (76.1 ps), and DRC has no marker left in its judged rules. Routing, LVS, IR drop, the bench, equivalence and the gate-level bench pass. The rtl check, which passed in route-13 and route-14, fails on 24 RTL registers that synthesis merged into others and on their fanout. The project's clock check fails on one clock pin at 66.0 ps at SS, on a third-level tree net that the repeated second-driver step made 126 um long, and 26 clock trunks run more than 3 um below M6.
+The latest full run is route-16 (`runs/route-16.rst`), `make signoff SIGNOFF_ARGS=--record` in a clean clone that was brought forward to commit d43aa8a while it ran, on inputs of that commit's content. It is the first full run of the flops kept through synthesis, the tree buffers moved towards their loads, the setup repair behind the electrical repair after hold and the threshold swap after the ECO round. It gave SIGNOFF FAIL with 24 checks passed, failed only on the rtl check's stale pending row, so **the block is not signed off**. Setup passes at SS (+6.5 ps) and the rtl check passes by proof. Hold misses by 5.4 ps at FF on 35 input endpoints, because the ECO stage chose the port budgets' reference register before its extraction while sign-off chooses it after (fixed in commit 1a4e90b, not yet run), and 36 data pins at SS are over the slew limit (worst 99.7 ps) on nets that the ECO round judged on placement estimates. Routing, LVS, DRC, IR drop, the bench, equivalence and the gate-level bench pass. The project's clock check passes at SS and FF, and 25 clock trunks run more than 3 um below M6.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS | -0.67 ps, TNS -0.8 ps, 2 of 31,283 endpoints in sign-off after one ECO round | route-15, commit 21721cb |
-| Hold | no negative slack at SS and FF | none below 0 ps at SS, TT or FF (worst +2.5 ps) after one ECO round | route-15 |
-| Latency, first header flit to first DMA write | at most 16 cycles, fixed | 14 cycles for every header | bench, route-15's sign-off |
-| Header rate, matches in the first 16 positions | at most 6.0 cycles a header | 6.000 cycles a header | bench `test=workload`, route-15's sign-off |
-| Cells | about 50,000 | 48,547 after synthesis | route-15 |
-| Outline (RTL freeze) | 1.5 times as tall as wide, die area 40,218 to 40,220 um2 | die 164.052 by 245.16 um (1.494, 40,219 um2), fixed in `flow/kofu_tme/setup.tcl` | route-15 (sign-off `goals`) |
-| Starting utilization | 53% | 52.8% with taps at the floorplan, 61.5% routed | route-15 |
-| SLVT share of instances | at most 35% | 3.3% | route-15 (`scripts/check_cells.tcl`) |
-| Clock skew (project target) | 60 ps | 53.4 ps at SS and 37.7 ps at FF on extracted wires, the four descriptor banks clocked 60.9 to 62.7 ps early on purpose and reported apart; insertion 299.8 to 353.2 ps at SS against the specification's 300 ps budget | route-15 (`scripts/check_clock.tcl`) |
-| Maximum transition | 75 ps data, 50 ps clock | data: 1 pin over at SS (76.1 ps), none at TT or FF after one ECO round; clock: none over in sign-off, but the project's check reads 66.0 ps at SS and 60.9 ps at FF at `clock_split_23/A` | route-15 |
-| Clock trunks on M6 and M7 | every clock net above the final buffer level | 26 of 143 nets run below M6 beyond a 3 um allowance, one of them 39.3 um on M4 and M5, the others 3.0 to 8.1 um | route-15 (`scripts/check_clock_layers.py`) |
-| Detailed routing | no violation | none after 13 passes and none after the ECO round's reroute (32 passes); sign-off's routing and LVS checks pass; DRC has no marker in its judged rules | route-15 |
-| Static IR drop | 3% per rail, SRAMs at 3 mW | 1.34% (9.4 mV), static, SRAM power as configured, so an estimate | route-15 (sign-off `ir`) |
-| Scan | 16 chains flush | 16 chains pass on the final netlist (Verilator) | route-15 |
-| Mutants caught | the sign-off's bars | 28 of 30 over all logic, 18 of 20 over control logic | route-15 (sign-off `mutants`) |
+| Core clock | 900 MHz (1.111 ns) at SS | +6.5 ps in sign-off after one ECO round and the threshold swap | route-16, commit d43aa8a |
+| Hold | no negative slack at SS and FF | -5.4 ps at FF on 35 input endpoints (TNS -34.5 ps); +4.4 ps at SS and +1.0 ps at TT | route-16 |
+| Latency, first header flit to first DMA write | at most 16 cycles, fixed | 14 cycles for every header | bench, route-16's sign-off |
+| Header rate, matches in the first 16 positions | at most 6.0 cycles a header | 6.000 cycles a header | bench `test=workload`, route-16's sign-off |
+| Cells | about 50,000 | 48,458 after synthesis | route-16 |
+| Outline (RTL freeze) | 1.5 times as tall as wide, die area 40,218 to 40,220 um2 | die 164.052 by 245.16 um (1.494, 40,219 um2), fixed in `flow/kofu_tme/setup.tcl` | route-16 (sign-off `goals`) |
+| Starting utilization | 53% | 52.9% with taps at the floorplan, 61.4% routed | route-16 |
+| SLVT share of instances | at most 35% | 3.0% (2,394 of 79,760 cells) | route-16 (`scripts/check_cells.tcl`) |
+| Clock skew (project target) | 60 ps | 53.3 ps at SS and 37.6 ps at FF on extracted wires, the four descriptor banks clocked 50.7 to 61.2 ps early at SS on purpose and reported apart; insertion 287.3 to 340.6 ps at SS against the specification's 300 ps budget | route-16 (`scripts/check_clock.tcl`) |
+| Maximum transition | 75 ps data, 50 ps clock | data: 36 pins over at SS (worst 99.7 ps), none at TT or FF; clock: worst 45.3 ps at SS and 34.8 ps at FF in the project's check, none over in sign-off | route-16 |
+| Clock trunks on M6 and M7 | every clock net above the final buffer level | 25 of 127 nets run below M6 beyond a 3 um allowance, at 3.2 to 7.4 um each; all on M6 and M7 on the global routes | route-16 (`scripts/check_clock_layers.py`) |
+| Detailed routing | no violation | none after 17 passes and none after the ECO round's reroute (17 passes); sign-off's routing, LVS and DRC checks pass | route-16 |
+| Static IR drop | 3% per rail, SRAMs at 3 mW | 1.34% (9.4 mV), static, SRAM power as configured, so an estimate | route-16 (sign-off `ir`) |
+| Scan | 16 chains flush | 16 chains pass on the final netlist (Verilator) | route-16 |
+| Mutants caught | the sign-off's bars | 28 of 30 over all logic, 18 of 20 over control logic | route-16 (sign-off `mutants`) |
 | Matching rules | no error in the Murphi models | no error found | `runs/model-01.rst` |
 
 ## Layout of the repository
