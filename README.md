@@ -6,7 +6,7 @@ Kofu-TME is the receive-side tag-matching engine of a dual-port 200G HPC NIC, on
 
 Release 1.0 is commit 48ea8a4, built by run route-08 (`runs/route-08.rst`): `make signoff SIGNOFF_ARGS=--record` on a clean clone, then `signoff run signoff/kofu_tme.toml --release`. Both gave SIGNOFF FAIL, so **the block is not signed off**. Its open items stand in `signoff/pending`. `make views` writes the hand-off views, and `doc/integration.rst` and `doc/grade_record.rst` give their use and the grade's cost, measured on route-08's database.
 
-The latest full run is route-16 (`runs/route-16.rst`), `make signoff SIGNOFF_ARGS=--record` in a clean clone that was brought forward to commit d43aa8a while it ran, on inputs of that commit's content. It is the first full run of the flops kept through synthesis, the tree buffers moved towards their loads, the setup repair behind the electrical repair after hold and the threshold swap after the ECO round. It gave SIGNOFF FAIL with 24 checks passed, failed only on the rtl check's stale pending row, so **the block is not signed off**. Setup passes at SS (+6.5 ps) and the rtl check passes by proof. Hold misses by 5.4 ps at FF on 35 input endpoints, because the ECO stage chose the port budgets' reference register before its extraction while sign-off chooses it after (fixed in commit 1a4e90b, not yet run), and 36 data pins at SS are over the slew limit (worst 99.7 ps) on nets that the ECO round judged on placement estimates. Routing, LVS, DRC, IR drop, the bench, equivalence and the gate-level bench pass. The project's clock check passes at SS and FF, and 25 clock trunks run more than 3 um below M6.
+The latest full run is route-16 (`runs/route-16.rst`), `make signoff SIGNOFF_ARGS=--record` in a clean clone that was brought forward to commit d43aa8a while it ran, on inputs of that commit's content. It is the first full run of the flops kept through synthesis, the tree buffers moved towards their loads, the setup repair behind the electrical repair after hold and the threshold swap after the ECO round. It gave SIGNOFF FAIL with 24 checks passed. Its only failure was the rtl check's pending row, which nothing failed under and which is now removed, and slack and electrical stayed open, so **the block is not signed off**. Setup passes at SS (+6.5 ps) and the rtl check passes by proof. Hold misses by 5.4 ps at FF on 35 input endpoints, because the ECO stage chose the port budgets' reference register before its extraction while sign-off chooses it after (the fix in commit 1a4e90b has not been through a full run), and 36 data pins at SS are over the slew limit (worst 99.7 ps) on nets that the ECO round judged on placement estimates. Routing, LVS, DRC, IR drop, the bench, equivalence and the gate-level bench pass. The project's clock check passes at SS and FF, and 25 clock trunks run more than 3 um below M6.
 
 ## Targets
 
