@@ -349,6 +349,8 @@ module tme_aligner #(
   assign dma_last  = front_last;
 
   // FREEZE AND HOLD
+  // The hold follows a stall of the front entry, not dma_ready alone, so a
+  // ready that is low while nothing waits stops no slot.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       advance      <= 1'b1;
@@ -356,7 +358,7 @@ module tme_aligner #(
       message_done <= 1'b0;
     end else begin
       advance      <= !out_valid[1];
-      east_hold    <= !dma_ready | out_valid[1];
+      east_hold    <= (out_valid[0] & !dma_ready) | out_valid[1];
       message_done <= out_leave & front_last;
     end
   end

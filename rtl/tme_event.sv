@@ -169,7 +169,8 @@ module tme_event #(
 
   // OUTPUT ENTRIES
   // The three entries form a ring with one-hot head and tail pointers, as in
-  // the aligner, so evt_ready moves the pointers and loads no entry.
+  // the aligner, so evt_ready moves the pointers and loads no entry. The hold
+  // follows a stall of the front entry, as the east hold does.
   assign out_enter = queue_pop;
   assign out_leave = out_valid[0] & evt_ready;
   assign out_write = out_enter ? out_tail : 3'b000;
@@ -192,7 +193,7 @@ module tme_event #(
       if (out_enter) begin
         out_tail <= {out_tail[1:0], out_tail[2]};
       end
-      event_hold <= !evt_ready | out_valid[1];
+      event_hold <= (out_valid[0] & !evt_ready) | out_valid[1];
     end
   end
 

@@ -3,6 +3,7 @@ module tme_scheduler (
   input  logic        clk,
   input  logic        core_reset_n,
   input  logic        header_accept,          // cycle 0 of a header frame
+  input  logic        header_offered,         // hdr_valid at the pin
   input  logic        command_accept,         // last beat of a command at the pin
   input  logic        command_needs_frame,    // classification in phase 4
   input  logic        flush_busy,
@@ -20,16 +21,18 @@ module tme_scheduler (
 
   // Three frames can hold events that are not yet pushed, up to three each.
   localparam logic [4:0] EventReserve = 5'd9;
+  localparam logic [4:0] HeaderSlotsPerCommand = 5'd21;
 
   logic [2:0]  next_phase;
   logic [2:0]  reserved_bubble;              // slots one to three ahead
   logic [2:0]  reserved_command;
-  logic        slot_has_header;
-  logic [2:0]  header_slots;                 // header slots since the last command frame
+  logic        header_taken;                 // cycle 1 of a header frame
+  logic [4:0]  header_slots;                 // header slots since the last command frame
+  logic        rate_open;                    // enough header slots since then
   logic [15:0] next_sequence;
   logic        resources_ok;
-  logic        rate_ok;
   logic        next_slot_free;
+  logic        command_open;
   logic        slot_end;
 
   // SLOT COUNTER
@@ -79,42 +82,37 @@ module tme_scheduler (
     end
   end
 
-  // SLOT OCCUPANCY
-  always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
-      slot_has_header <= 1'b0;
-    end else if (slot_end) begin
-      slot_has_header <= 1'b0;
-    end else begin
-      slot_has_header <= slot_has_header || header_accept;
-    end
-  end
-
   // SEARCH COMMAND RATE
-  // After a command frame, commands wait for seven header slots while headers keep coming.
+  // A command frame costs three slots with its empty ones. While a header
+  // waits at the end of a slot, the next command is taken only after 21 header
+  // slots since the last command frame, so headers keep at least 21 slots in 24.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      header_slots <= 3'd7;
+      header_slots <= 5'd0;
+      rate_open    <= 1'b1;
     end else if (slot_end && reserved_command[0]) begin
-      header_slots <= 3'd0;
-    end else if (slot_end && (slot_has_header || header_accept) && header_slots != 3'd7) begin
-      header_slots <= header_slots + 3'd1;
+      header_slots <= 5'd0;
+      rate_open    <= 1'b0;
+    end else if (header_taken && !rate_open) begin
+      header_slots <= header_slots + 5'd1;
+      rate_open    <= (header_slots == HeaderSlotsPerCommand - 5'd1);
     end
   end
-
-  assign rate_ok = (header_slots == 3'd7) || !slot_has_header;
 
   // READY GENERATION
   assign resources_ok      = !east_hold && !event_hold && !flush_busy && (event_space >= EventReserve);
   assign next_slot_free    = !reserved_bubble[0] && !reserved_command[0];
+  assign command_open      = next_slot_free && resources_ok;
 
   assign header_permit = core_reset_n && slot_end && next_slot_free && resources_ok && ring_permit;
 
+  // hdr_valid comes late from the west pins, so it only selects between two
+  // values that registers give early.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       command_ready <= 1'b0;
     end else if (slot_end) begin
-      command_ready <= next_slot_free && resources_ok && rate_ok;
+      command_ready <= header_offered ? (command_open && rate_open) : command_open;
     end else begin
       command_ready <= (next_phase <= 3'd3) && command_ready && !command_accept && resources_ok;
     end
@@ -124,8 +122,6 @@ module tme_scheduler (
   // The count advances in the cycle after the accept, which comes late from the
   // west pins. Accepts are at least six cycles apart, so the next capture
   // always sees the advanced count.
-  logic header_taken;
-
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       header_taken <= 1'b0;
