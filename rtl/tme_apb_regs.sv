@@ -94,8 +94,11 @@ module tme_apb_regs #(
   // APB SIDE
   // An access starts in its access phase once the previous handshake has
   // fully returned to zero. While the core is seen in reset it ends at once
-  // with an error, and a core reset during the handshake ends it the same way.
-  assign start = apb_psel & apb_penable & !busy & !pready_q & !acknowledge_seen;
+  // with an error and raises no request, and a core reset during the
+  // handshake ends it the same way. The acknowledge is not waited for while
+  // the core is seen in reset, because its flop clears only on a clk edge
+  // and can hold 1 from power-up for as long as clk is stopped.
+  assign start = apb_psel & apb_penable & !busy & !pready_q & (!core_up | !acknowledge_seen);
 
   always_ff @(posedge apb_pclk) begin
     if (!apb_reset_n) begin
@@ -133,8 +136,10 @@ module tme_apb_regs #(
     end
   end
 
+  // Load the fields only for a request. A core whose clk restarts in reset
+  // can still see an old request for two edges and sample them.
   always_ff @(posedge apb_pclk) begin
-    if (start) begin
+    if (start & core_up) begin
       request_address <= apb_paddr;
       request_write   <= apb_pwrite;
       request_wdata   <= apb_pwdata;
