@@ -1,12 +1,12 @@
 BUILD ?= ../build/model
-THREADS ?= 4
+THREADS ?= 2
 LIMIT ?= 300
 RUMUR = rumur --threads $(THREADS) --deadlock-detection stuck
 CC = cc -O2 -mcx16
 
 PASSING = messages-0 messages-6 pipeline-0
-FAILING = messages-1 messages-2 messages-3 messages-4 messages-5 \
-          pipeline-1 pipeline-2 pipeline-3 pipeline-4 pipeline-5 pipeline-6
+FAILING = messages-1 messages-2 messages-3 messages-4 messages-5 messages-7 messages-8 \
+          pipeline-1 pipeline-2 pipeline-3 pipeline-4 pipeline-5 pipeline-6 pipeline-7
 
 .PHONY: all faults clean
 .SECONDARY:

@@ -1,19 +1,19 @@
 const
   VARIANT: 0;             -- 0 as specified, others are the known-bad cases in the Makefile
 
-  BLOCK_SLOTS: 2;         -- positions a block (four in the design)
-  LIST_BLOCKS: 2;
+  NARROW: VARIANT >= 5 & VARIANT <= 8;   -- one-position window, so U outgrows it
+  BLOCK_SLOTS: (NARROW ? 1 : 2);          -- positions a block (four in the design)
+  LIST_BLOCKS: (NARROW ? 3 : 2);
   POSITIONS: BLOCK_SLOTS * LIST_BLOCKS;
-  NARROW: VARIANT = 5 | VARIANT = 6;   -- one-block window, so U outgrows it
   POOL_BLOCKS: (NARROW ? 4 : 3);
   WINDOW_BLOCKS: (NARROW ? 1 : 5);
   LINK_READS: 4;
 
-  HEADERS: (NARROW ? 3 : 2);
-  RECEIVES: (NARROW ? 1 : 2);
-  OVERFLOWS: (NARROW ? 2 : 3);
-  HAND_BACKS: (NARROW ? 0 : 2);
-  LENGTH_MAX: 2;          -- lines of 32 bytes
+  HEADERS: 2;
+  RECEIVES: (NARROW ? 3 : 2);
+  OVERFLOWS: (NARROW ? 1 : 3);
+  HAND_BACKS: 1;
+  LENGTH_MAX: (NARROW ? 1 : 2);         -- lines of 32 bytes
   RING_LINES: (VARIANT = 1 ? 3 : 4);
   OVERFLOW_LINES: 3;
   ANY_TAG: 2;
@@ -28,6 +28,8 @@ const
   HAND_BACK_COUNT: VARIANT != 3;
   EVENTS_WAIT_FOR_DATA: VARIANT != 4;
   RECEIVE_WINDOW_REFUSE: VARIANT != 5;
+  DEPTH_PUNT: VARIANT != 7;
+  HAND_BACK_AFTER_PUNT: NARROW & VARIANT != 8;   -- firmware hands back only a context it has seen punted
 
 type
   header_id: 0..HEADERS-1;
@@ -85,6 +87,8 @@ type
     lines: length;
     count: punt_count;
     accepted: boolean;
+    flush: boolean;
+    depth: boolean;       -- POST_REFUSED with reason 7
   end;
 
   header_state: enum { WAITING, ACCEPTED, MATCHED, IN_UNEXPECTED, FOUND, PUNTED, FLUSHED };
@@ -128,6 +132,7 @@ var
     reported: boolean;
     unexpected_open: boolean;   -- landed as seen by the host, not yet found
     firmware_seen: boolean;
+    taken: boolean;             -- delivered to a receive, by the engine or by the host
   end;
   next_header: 0..HEADERS;
 
@@ -135,6 +140,7 @@ var
     state: receive_state;
     key: receive_key;
     open: boolean;
+    waiting: boolean;     -- refused for depth and waiting in software for a message
   end;
   next_receive: 0..RECEIVES;
 
@@ -145,8 +151,10 @@ var
   next_overflow: 0..OVERFLOWS;
 
   firmware_count: punt_count;
+  firmware_punted: boolean;      -- firmware has seen the context punted since its last hand-back
   hand_back_open: boolean;
   hand_backs_sent: 0..HAND_BACKS;
+  host_took_unexpected: boolean; -- the host matched a message that is still in U
 
 -- DESCRIPTORS
 
@@ -271,11 +279,12 @@ begin
   pending_beats[b.header] := pending_beats[b.header] + 1;
 end;
 
-procedure refuse(i: item);
+procedure refuse(i: item; depth: boolean);
 var e: event;
 begin
   undefine e;
   e.kind := POST_REFUSED;
+  e.depth := depth;
   if i.kind = POST_RECEIVE then
     e.receive := i.id;
     receives[i.id].state := R_REFUSED;
@@ -487,7 +496,7 @@ var hit: boolean; hit_position: position; u_read: 0..LIST_BLOCKS; continued: boo
 begin
   alias r: i.id do
     if punted then
-      refuse(i);
+      refuse(i, false);
       return;
     end;
 
@@ -532,11 +541,15 @@ begin
 
     unlink_head(UNEXPECTED, 0, u_read);
     if continued & RECEIVE_WINDOW_REFUSE then
-      refuse(i);
+      -- the punt count stays and no PUNT is written
+      refuse(i, true);
+      if DEPTH_PUNT then
+        punted := true;
+      end;
       return;
     end;
     if !can_append(PRIORITY) then
-      refuse(i);
+      refuse(i, false);
       return;
     end;
 
@@ -553,7 +566,7 @@ end;
 procedure process_overflow(i: item);
 begin
   if punted | !can_append(OVERFLOW) then
-    refuse(i);
+    refuse(i, false);
     return;
   end;
   overflows[i.id].state := O_LINKED;
@@ -567,6 +580,7 @@ begin
   e.kind := HAND_BACK_DONE;
   e.count := i.count;
   e.accepted := punted & (i.count = punts | !HAND_BACK_COUNT);
+  e.flush := e.accepted & i.flush;
   if e.accepted then
     punted := false;
     if i.flush then
@@ -587,6 +601,46 @@ begin
     end;
   end;
   push_event(e);
+end;
+
+-- HOST MATCHING
+
+-- A receive refused for depth takes the earliest message that the host has
+-- seen land and no receive has taken, or waits for the next one.
+procedure match_in_software(r: receive_id);
+var found: boolean;
+begin
+  found := false;
+  for h: header_id do
+    if !found & headers[h].unexpected_open & matches(receives[r].key, headers[h].tag) then
+      found := true;
+      headers[h].unexpected_open := false;
+      headers[h].taken := true;
+      host_took_unexpected := true;
+    end;
+  end;
+  receives[r].waiting := !found;
+end;
+
+procedure deliver(h: header_id; r: receive_id);
+begin
+  assert !headers[h].taken "message delivered twice";
+  for q: receive_id do
+    if q < r & receives[q].waiting then
+      assert !matches(receives[q].key, headers[h].tag) "receive took a message that an earlier receive waits for";
+    end;
+  end;
+  headers[h].taken := true;
+end;
+
+function receive_waits(): boolean;
+begin
+  for r: receive_id do
+    if receives[r].waiting then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 -- COMPLETION
@@ -644,12 +698,14 @@ begin
     headers[h].reported := false;
     headers[h].unexpected_open := false;
     headers[h].firmware_seen := false;
+    headers[h].taken := false;
   end;
   next_header := 0;
   undefine receives;
   for r: receive_id do
     receives[r].state := R_UNPOSTED;
     receives[r].open := false;
+    receives[r].waiting := false;
   end;
   next_receive := 0;
   for o: overflow_id do
@@ -658,8 +714,10 @@ begin
   end;
   next_overflow := 0;
   firmware_count := 0;
+  firmware_punted := false;
   hand_back_open := false;
   hand_backs_sent := 0;
+  host_took_unexpected := false;
 end;
 
 -- PARSER
@@ -689,7 +747,7 @@ end;
 
 ruleset k: receive_key do
   rule "host posts a receive"
-    next_receive < RECEIVES & command_count < COMMAND_DEPTH
+    next_receive < RECEIVES & command_count < COMMAND_DEPTH & (k != ANY_TAG | !NARROW)
   ==>
   begin
     alias r: next_receive do
@@ -720,9 +778,13 @@ begin
   end;
 end;
 
+-- The firmware empties the lists whenever the host holds a message that is
+-- still in U, and keeps the context while a receive waits in software.
 ruleset flush: boolean do
   rule "firmware hands the context back"
     hand_backs_sent < HAND_BACKS & !hand_back_open & command_count < COMMAND_DEPTH
+    & (flush | !host_took_unexpected) & !receive_waits()
+    & (firmware_punted | !HAND_BACK_AFTER_PUNT)
   ==>
   begin
     undefine commands[command_count];
@@ -856,6 +918,7 @@ begin
           "RECEIVE_DONE ahead of its data";
       end;
     end;
+    deliver(e.header, e.receive);
     receives[e.receive].open := false;
     headers[e.header].reported := true;
 
@@ -869,9 +932,18 @@ begin
     end;
     headers[e.header].reported := true;
     headers[e.header].unexpected_open := true;
+    for q: receive_id do
+      if receives[q].waiting & headers[e.header].unexpected_open & matches(receives[q].key, headers[e.header].tag) then
+        receives[q].waiting := false;
+        headers[e.header].unexpected_open := false;
+        headers[e.header].taken := true;
+        host_took_unexpected := true;
+      end;
+    end;
 
   case UNEXPECTED_FOUND:
     assert receives[e.receive].open "UNEXPECTED_FOUND for a receive the host does not have open";
+    deliver(e.header, e.receive);
     assert headers[e.header].unexpected_open "UNEXPECTED_FOUND for a message the host has not seen land";
     for i: 0..OVERFLOW_LINES-1 do
       if i >= e.line & i < e.line + e.lines then
@@ -897,6 +969,7 @@ begin
       ring_free := ring_free + e.lines;
     end;
     firmware_count := e.count;
+    firmware_punted := HAND_BACK_AFTER_PUNT;
     headers[e.header].reported := true;
     headers[e.header].firmware_seen := true;
 
@@ -904,6 +977,10 @@ begin
     if !isundefined(e.receive) then
       assert receives[e.receive].open "POST_REFUSED for a receive the host does not have open";
       receives[e.receive].open := false;
+      if e.depth then
+        match_in_software(e.receive);
+        firmware_punted := firmware_punted | (DEPTH_PUNT & HAND_BACK_AFTER_PUNT);
+      end;
     else
       assert overflows[e.buffer].open "POST_REFUSED for a buffer the host does not have open";
       overflows[e.buffer].open := false;
@@ -912,6 +989,12 @@ begin
   case HAND_BACK_DONE:
     assert hand_back_open "HAND_BACK event without a hand-back";
     hand_back_open := false;
+    if e.accepted then
+      firmware_punted := false;
+      if e.flush then
+        host_took_unexpected := false;
+      end;
+    end;
   end;
 end;
 

@@ -8,7 +8,7 @@ const
   LAST_AGE: 14;
   FRAMES: 3;
   LINK_QUEUE: 2;
-  POSITIONS: 12;          -- positions a list in the atomic model
+  POSITIONS: 14;          -- positions a list in the atomic model
   MAX_ID: 31;
   MAX_SEQ: 9;
   HEADERS: 4;
@@ -24,6 +24,7 @@ const
   QUARANTINE: VARIANT != 4;
   CARRIED_AFTER_MISS: VARIANT != 5;
   EARLY_HEAD_UPDATE: VARIANT != 4 & VARIANT != 6;
+  DEPTH_PUNT: VARIANT != 7;
 
 type
   block_id: 0..BLOCKS-1;
@@ -71,6 +72,7 @@ type
     next: block_id;
     to_overflow: boolean;
     ended: boolean;
+    continues: boolean;   -- the chain goes on past the fifth read
     address: array [read_index] of block_id;
     read_list: array [read_index] of list_kind;
     read_fill: array [read_index] of 0..BLOCK_SLOTS;
@@ -296,7 +298,7 @@ begin
 end;
 
 procedure reference_receive(receive_key: key; new_id: entry_id; var result: outcome);
-var reads: 0..POSITIONS; found: boolean;
+var reads: 0..POSITIONS; found: boolean; continues: boolean;
 begin
   undefine result;
   if reference_punted then
@@ -307,6 +309,7 @@ begin
   if reads > READS then
     reads := READS;
   end;
+  continues := reference_blocks(UNEXPECTED) > reads;
   found := false;
   for q: position do
     if !found & q < reference[UNEXPECTED].count & q / BLOCK_SLOTS < reads then
@@ -319,7 +322,11 @@ begin
     end;
   end;
   reference_unlink(UNEXPECTED, 0, reads);
-  if !found then
+  if !found & continues then
+    -- depth refusal, the context is punted without a count
+    reference_punted := true;
+    result.kind := REFUSED;
+  elsif !found then
     reference_append(PRIORITY, receive_key, new_id, 0);
     result.kind := APPENDED;
   end;
@@ -635,6 +642,21 @@ begin
   place(OVERFLOW, 4); settle_links();
 end;
 
+-- A search that misses in five blocks of U while U goes on punts the context
+startstate "unexpected list past the search"
+begin
+  clear_all();
+  place(PRIORITY, 1); settle_links();
+  place(OVERFLOW, 3); settle_links();
+  for i: 0..9 do
+    place(UNEXPECTED, 2);
+    if i % 2 = 1 then
+      settle_links();
+    end;
+  end;
+  place(UNEXPECTED, 1); settle_links();
+end;
+
 -- FRAME STEPS
 
 function masked(f: frame; b: block_id; s: slot_index): boolean;
@@ -717,6 +739,7 @@ begin
     f.next := link[b];
   else
     f.ended := true;
+    f.continues := true;
     undefine f.next;
   end;
 end;
@@ -819,6 +842,9 @@ begin
     elsif f.hit then
       got.kind := FOUND;
       got.id := f.read_id[f.hit_read][f.hit_slot];
+    elsif f.continues then
+      got.kind := REFUSED;
+      punted := punted | DEPTH_PUNT;
     else
       got.kind := APPENDED;
     end;
@@ -934,7 +960,7 @@ begin
     if f.carried != NOTHING then
       carried_append(f);
     end;
-    if f.search & !f.punt_seen & !f.hit then
+    if f.search & !f.punt_seen & !f.hit & !f.continues then
       append_table(PRIORITY, b, s);
       append_entry(b, s, f.receive_key, f.new_id, 0);
     end;
@@ -1000,6 +1026,7 @@ begin
   f.punt_seen := false;
   f.to_overflow := false;
   f.ended := false;
+  f.continues := false;
   f.hit := false;
   f.unexpected_append := false;
 end;

@@ -170,6 +170,7 @@ module kofu_tme #(
   logic         overflow_land;
   logic         punt_valid;
   logic         punt_table;
+  logic         punt_counted;
   logic         outcome_header;
   logic         outcome_command;
   logic [1:0]   outcome_kind;
@@ -178,6 +179,7 @@ module kofu_tme #(
   logic [1:0]   outcome_slot;
 
   logic         undo_valid;
+  logic [8:0]   pool_count;
   logic [8:0]   free_count;
   logic         unexpected_pending;
   logic [7:0]   unexpected_pending_context;
@@ -259,6 +261,7 @@ module kofu_tme #(
     .clk                 (clk),
     .core_reset_n        (core_reset_n),
     .header_accept       (header_accept),
+    .header_offered      (hdr_valid),
     .command_accept      (command_accept),
     .command_needs_frame (command_needs_frame),
     .flush_busy          (flush_busy),
@@ -308,7 +311,7 @@ module kofu_tme #(
     .unexpected_pending_context (unexpected_pending_context),
     .unexpected_pending_slot    (unexpected_pending_slot),
     .unexpected_pending_block   (unexpected_pending_block),
-    .free_count                 (free_count),
+    .pool_count                 (pool_count),
     .command_frame_start        (command_frame_start),
     .outcome_kind               (outcome_kind),
     .outcome_reason             (outcome_reason),
@@ -368,6 +371,7 @@ module kofu_tme #(
     .undo_fill          (undo_fill),
     .undo_empties       (undo_empties),
     .punt_valid         (punt_table),
+    .punt_count_valid   (punt_counted),
     .punt_context       (select_context),
     .handback_valid     (handback_valid),
     .handback_context   (handback_context),
@@ -495,6 +499,7 @@ module kofu_tme #(
     .overflow_land      (overflow_land),
     .punt_valid         (punt_valid),
     .punt_table         (punt_table),
+    .punt_counted       (punt_counted),
     .outcome_header     (outcome_header),
     .outcome_command    (outcome_command),
     .outcome_kind       (outcome_kind),
@@ -531,6 +536,7 @@ module kofu_tme #(
     .cascade_free_block         (cascade_free_block),
     .flush_block_valid          (flush_block_valid),
     .flush_block                (flush_block),
+    .pool_count                 (pool_count),
     .free_count                 (free_count),
     .unexpected_pending         (unexpected_pending),
     .unexpected_pending_context (unexpected_pending_context),

@@ -38,7 +38,7 @@ module tme_command (
   input  logic [7:0]   unexpected_pending_context,
   input  logic [1:0]   unexpected_pending_slot,
   input  logic         unexpected_pending_block,
-  input  logic [8:0]   free_count,
+  input  logic [8:0]   pool_count,
 
   // Command frame
   input  logic         command_frame_start,
@@ -119,13 +119,18 @@ module tme_command (
 
   // CLASSIFICATION
   // A post is carried in the write cycles of the current frame unless it must
-  // search, could take a block that the frame's header may still need, or would
-  // write the key bank that an unexpected append of the previous frame writes.
+  // search, would leave no block for the unexpected append that the frame's
+  // header may still make, or would write the key bank that an unexpected
+  // append of the previous frame writes. The previous frame's append takes its
+  // block in this cycle, the post in phase 1 and the header's append in phase 4
+  // of the next slot. Three cycles apart, each finds the registered pick of the
+  // pool updated by the one before, which needs two.
   logic        target_live;
   logic [1:0]  target_fill;
   logic        needs_block;
   logic [1:0]  target_slot;
   logic [8:0]  free_available;
+  logic        pool_short;
   logic        must_search;
   logic        must_wait;
   logic        classify;
@@ -135,14 +140,15 @@ module tme_command (
   assign target_fill    = append_list ? lookup_overflow_fill : lookup_priority_fill;
   assign needs_block    = !target_live || target_fill == 2'd3;
   assign target_slot    = needs_block ? 2'd0 : target_fill + 2'd1;
-  assign free_available = free_count - {8'd0, unexpected_pending && unexpected_pending_block};
+  assign free_available = pool_count - {8'd0, unexpected_pending && unexpected_pending_block};
+  assign pool_short     = (free_available == 9'd0) || (frame_overflow_possible && free_available == 9'd1);
 
   assign must_search = command_search &&
                        (lookup_unexpected_live ||
                         (unexpected_pending && unexpected_pending_context == command_context) ||
                         (frame_header && frame_context == command_context && frame_overflow_possible));
 
-  assign must_wait = (needs_block && (free_available == 9'd0 || frame_overflow_possible)) ||
+  assign must_wait = (needs_block && pool_short) ||
                      (unexpected_pending && unexpected_pending_slot == target_slot);
 
   assign classify       = (phase == 3'd4) && held && !waiting;
@@ -176,11 +182,13 @@ module tme_command (
       if (post && !(command_search && outcome_kind == KindUnexpected)) begin
         if (!lookup_in_range) begin
           command_reason = 3'd4;
+        end else if (command_search && outcome_reason == 3'd7) begin
+          // The select found the context live and has just punted it, so the
+          // flag read here is the refusal's own.
+          command_reason = 3'd7;
         end else if (lookup_punted) begin
           command_reason = 3'd2;
-        end else if (command_search && outcome_reason == 3'd7) begin
-          command_reason = 3'd7;
-        end else if (needs_block && free_count == 9'd0) begin
+        end else if (needs_block && pool_count == 9'd0) begin
           command_reason = 3'd3;
         end else begin
           append_request = 1'b1;

@@ -57,6 +57,7 @@ module tme_context_table #(
 
   // Punt of the selecting frame's context, phase 3
   input  logic        punt_valid,
+  input  logic        punt_count_valid,     // a header punt, not a depth refusal
   input  logic [7:0]  punt_context,
 
   // Hand-back
@@ -242,9 +243,10 @@ module tme_context_table #(
   end
 
   // PUNT STATE
-  // A punt increments its context's count once, in phase 3. The count is read
-  // on a port of its own, addressed by the selecting frame's context register,
-  // so that the step port's phase select is not in front of the increment.
+  // A header punt increments its context's count once, in phase 3, and a depth
+  // refusal sets the flag alone. The count is read on a port of its own,
+  // addressed by the selecting frame's context register, so that the step
+  // port's phase select is not in front of the increment.
   logic [15:0] punt_read;
   logic [15:0] next_count;
 
@@ -265,8 +267,10 @@ module tme_context_table #(
         punt_flag[c]  <= 1'b0;
         punt_count[16*c +: 16] <= 16'd0;
       end else if (punt_valid && punt_context == 8'(c)) begin
-        punt_flag[c]  <= 1'b1;
-        punt_count[16*c +: 16] <= next_count;
+        punt_flag[c] <= 1'b1;
+        if (punt_count_valid) begin
+          punt_count[16*c +: 16] <= next_count;
+        end
       end else if (handback_valid && handback_context == 8'(c)) begin
         punt_flag[c] <= 1'b0;
       end

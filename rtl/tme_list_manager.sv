@@ -32,7 +32,8 @@ module tme_list_manager (
   input  logic [31:0]  cascade_free_block,
   input  logic         flush_block_valid,
   input  logic [7:0]   flush_block,
-  output logic [8:0]   free_count,
+  output logic [8:0]   pool_count,            // blocks in the free map
+  output logic [8:0]   free_count,            // FREE_BLOCKS, a carried post's block counted until the post stands
 
   // Pending unexpected append for command classification
   output logic         unexpected_pending,
@@ -97,7 +98,8 @@ module tme_list_manager (
   logic [7:0]   candidate;
   logic         allocate;
   logic [255:0] returned;
-  logic [3:0]   returned_count;
+  logic [2:0]   cascade_count;
+  logic         undo_return;
 
   // First free block, found as a tree of four-way priority picks.
   function automatic logic [1:0] first_of_four(input logic [3:0] bits);
@@ -146,29 +148,29 @@ module tme_list_manager (
     candidate_block <= candidate;
   end
 
+  assign undo_return = undo_valid && plan_new_block;
+
   always_comb begin
-    returned       = 256'd0;
-    returned_count = 4'd0;
+    returned      = 256'd0;
+    cascade_count = 3'd0;
     for (int k = 0; k < 4; k++) begin
       if (cascade_free[k]) begin
         returned[cascade_free_block[8*k +: 8]] = 1'b1;
-        returned_count = returned_count + 4'd1;
+        cascade_count = cascade_count + 3'd1;
       end
     end
     if (flush_block_valid) begin
       returned[flush_block] = 1'b1;
-      returned_count = returned_count + 4'd1;
     end
-    if (undo_valid && plan_new_block) begin
+    if (undo_return) begin
       returned[append_block] = 1'b1;
-      returned_count = returned_count + 4'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       free_map   <= {256{1'b1}};
-      free_count <= 9'd256;
+      pool_count <= 9'd256;
     end else begin
       for (int b = 0; b < 256; b++) begin
         if (returned[b]) begin
@@ -177,7 +179,7 @@ module tme_list_manager (
           free_map[b] <= 1'b0;
         end
       end
-      free_count <= free_count + {5'd0, returned_count} - {8'd0, allocate};
+      pool_count <= pool_count + 9'(cascade_count) + 9'(flush_block_valid) + 9'(undo_return) - 9'(allocate);
     end
   end
 
@@ -311,7 +313,7 @@ module tme_list_manager (
   logic [7:0]  unexpected_block;
 
   assign unexpected_new_block = !step_unexpected[18] || step_unexpected[1:0] == 2'd3;
-  assign unexpected_blocked   = unexpected_new_block && (free_count == 9'd0);
+  assign unexpected_blocked   = unexpected_new_block && (pool_count == 9'd0);
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
@@ -376,6 +378,35 @@ module tme_list_manager (
   assign unexpected_write = unexpected_key_write;
   assign allocate_valid   = allocate;
   assign allocate_block   = candidate_block;
+
+  // FREE_BLOCKS
+  // A frame's cascade, its unexpected append and the block of the post carried
+  // behind it show together in phase 4, when the post is known to stand, so a
+  // read never sees a block that an undo gives back.
+  logic [2:0] cascade_shown;
+  logic       post_shown;
+  logic       unexpected_shown;
+
+  assign post_shown       = (phase == 3'd4) && committed && plan_new_block && !undo_valid;
+  assign unexpected_shown = unexpected_commit && unexpected_pending_block;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      cascade_shown <= 3'd0;
+    end else if (phase == 3'd2) begin
+      cascade_shown <= cascade_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      free_count <= 9'd256;
+    end else if (phase == 3'd4) begin
+      free_count <= free_count + 9'(cascade_shown) + 9'(flush_block_valid) - 9'(post_shown) - 9'(unexpected_shown);
+    end else begin
+      free_count <= free_count + 9'(flush_block_valid);
+    end
+  end
 
   // SLOT VALID BITS
   assign set_valid = (append_write && phase == 3'd2) || unexpected_commit;

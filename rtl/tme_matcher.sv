@@ -57,7 +57,8 @@ module tme_matcher (
   output logic [9:0]   consume_slot,
   output logic         overflow_land,         // overflow hit that appends to the unexpected list
   output logic         punt_valid,            // any punted header
-  output logic         punt_table,            // punted header of a context in range
+  output logic         punt_table,            // punted header or depth refusal of a context in range
+  output logic         punt_counted,          // punted header of a context in range
 
   // Outcome, cycles 10 to 13
   output logic         outcome_header,
@@ -278,6 +279,7 @@ module tme_matcher (
   logic       select_in_range;
   logic       select_punted;
   logic       select_continues;
+  logic       select_depth;                   // a search walked past the fifth block with no punt
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
@@ -295,6 +297,7 @@ module tme_matcher (
       select_in_range  <= frame_in_range;
       select_punted    <= frame_punted || previous_punt_here;
       select_continues <= walk_continues;
+      select_depth     <= frame_command && frame_in_range && !frame_punted && !previous_punt_here && walk_continues;
     end
   end
 
@@ -366,7 +369,7 @@ module tme_matcher (
       end
     end else if (select_command && select_effective && hit_found) begin
       select_kind = KindUnexpected;
-    end else if (select_command && select_continues) begin
+    end else if (select_depth) begin
       select_reason = 3'd7;
     end
   end
@@ -375,7 +378,15 @@ module tme_matcher (
   assign consume_slot  = {hit_block, hit_slot};
   assign overflow_land = (phase == 3'd3) && (select_kind == KindOverflow);
   assign punt_valid    = (phase == 3'd3) && select_header && (select_reason != 3'd0);
-  assign punt_table    = punt_valid && select_in_range;
+  assign punt_counted  = punt_valid && select_in_range;
+
+  // A depth refusal punts its context through the same flag write and
+  // forwarding as a header, but stays out of punt_valid, so the count, the
+  // ring and the PUNT event are left alone.
+  logic depth_refusal;
+
+  assign depth_refusal = (phase == 3'd3) && select_depth && !hit_found;
+  assign punt_table    = punt_counted || depth_refusal;
 
   // OUTCOME
   always_ff @(posedge clk) begin

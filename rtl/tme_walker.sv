@@ -266,8 +266,15 @@ module tme_walker (
       compare_active <= read_active;
       compare_tail   <= read_is_tail;
     end
+  end
+
+  // The flag is cleared at each context step, because a hand-back does not walk
+  // and its select would otherwise see the last walk's flag as a depth refusal.
+  always_ff @(posedge clk) begin
     if (reading && read_index == 3'd4) begin
       walk_continues <= read_active && !read_chain_ends;
+    end else if (step_load) begin
+      walk_continues <= 1'b0;
     end
   end
 
