@@ -30,6 +30,19 @@ files = ["tb/tme_reference_model.sv", "tb/kofu_tme_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=wrap"]
 
+# Runs beyond the main list's twelve. The APB run starts from a random power-up state.
+[[extra_bench]]
+top = "kofu_tme_tb"
+files = ["tb/tme_reference_model.sv", "tb/kofu_tme_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=apb_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+3",
+            "+test=fairness",
+            "+test=header_rate",
+            "+test=ready_runs",
+            "+test=ready_traffic +seed=8",
+            "+test=free_blocks",
+            "+test=depth_refusal"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

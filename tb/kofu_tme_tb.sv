@@ -39,6 +39,8 @@ module kofu_tme_tb;
     longint       after_header;
     int           idle_before;
     int           split;
+    longint       last_at = -1;           // cycle in which the last beat is to transfer
+    longint       last_after = -1;        // header that the last beat waits for
   endclass
 
   // PORTS
@@ -151,11 +153,15 @@ module kofu_tme_tb;
   endfunction
 
   // CLOCKS
+  bit clock_held = 0;                     // clk stays low while set
+
   initial begin
     void'($value$plusargs("period_ns=%f", clock_period));
     clock_high = $floor(clock_period * 500.0) / 1000.0;
     forever begin
-      #(clock_period - clock_high) clk = 1;
+      #(clock_period - clock_high);
+      if (!clock_held)
+        clk = 1;
       #(clock_high) clk = 0;
     end
   end
@@ -216,6 +222,9 @@ module kofu_tme_tb;
   bit evt_force_low = 0;
   logic [95:0] dma_pattern = '0;          // dma_ready low in cycle dma_pattern_start + i where bit i is set
   longint      dma_pattern_start = -1;
+  int          dma_period = 0;            // ready high one cycle in a period, counted from period_origin
+  int          evt_period = 0;
+  longint      period_origin = 0;
 
   // MONITOR STATE
   typedef struct {
@@ -282,6 +291,9 @@ module kofu_tme_tb;
   bit      ring_alternative_valid[4];
   logic [31:0] ring_alternative[4];
   bit      configuring = 0;
+  int      apb_wait_limit = APB_TIMEOUT;
+  string   apb_case = "";                // added to the message of an access that does not end
+  int      free_blocks_fixed = -1;       // value every FREE_BLOCKS read must return, or -1
 
   // Ring settings, each possibly in effect from the start of its write until
   // the next write of the same register has completed.
@@ -725,6 +737,9 @@ module kofu_tme_tb;
       firmware_pending[c] = 0;
       if (firmware_on && !data[120] && 16'(firmware_punts[c]) != data[15:0])
         firmware_hand_back(c);
+    end else if (data[127:124] == POST_REFUSED && data[123:120] == REASON_UNEXPECTED_CONTINUES) begin
+      if (firmware_on && !firmware_pending[c])
+        firmware_hand_back(c);
     end
   endtask
 
@@ -820,6 +835,10 @@ module kofu_tme_tb;
   endtask
 
   // COMMAND DRIVER
+  function automatic bit last_beat_due();
+    return cycle + 1 >= c_item.last_at && (c_item.last_after < 0 || header_finished.exists(c_item.last_after));
+  endfunction
+
   task automatic drive_command();
     bit transfer;
     transfer = cmd_valid && cmd_ready && rst_n;
@@ -829,14 +848,14 @@ module kofu_tme_tb;
         c_state = C_IDLE;
       end else begin
         c_split = c_item.split;
-        c_state = (c_split > 0) ? C_SPLIT : C_BEAT1;
+        c_state = (c_split > 0 || !last_beat_due()) ? C_SPLIT : C_BEAT1;
       end
     end else if (c_state == C_BEAT1 && transfer) begin
       command_finished[c_item.id] = 1;
       c_state = C_IDLE;
     end else if (c_state == C_SPLIT) begin
       c_split--;
-      if (c_split <= 0)
+      if (c_split <= 0 && last_beat_due())
         c_state = C_BEAT1;
     end
 
@@ -914,9 +933,17 @@ module kofu_tme_tb;
       evt = 0;
     if (dma_pattern_start >= 0 && cycle >= dma_pattern_start && cycle < dma_pattern_start + 96 && dma_pattern[cycle - dma_pattern_start])
       dma = 0;
+    if (dma_period > 0 && !period_high(dma_period))
+      dma = 0;
+    if (evt_period > 0 && !period_high(evt_period))
+      evt = 0;
     dma_ready <= dma;
     evt_ready <= evt;
   endtask
+
+  function automatic bit period_high(int period);
+    return ((cycle - period_origin) % period + period) % period == 0;
+  endfunction
 
   function automatic bit bench_idle();
     return header_queue.size() == 0 && h_state == H_IDLE && command_queue.size() == 0 && c_state == C_IDLE
@@ -1073,6 +1100,8 @@ module kofu_tme_tb;
       FREE_BLOCKS: begin
         if (result > 256)
           fail($sformatf("FREE_BLOCKS read %0d", result));
+        if (free_blocks_fixed >= 0 && result != free_blocks_fixed)
+          fail($sformatf("FREE_BLOCKS read %0d while the pool held %0d blocks throughout", result, free_blocks_fixed));
         if (quiet && result != model.free_blocks())
           fail($sformatf("FREE_BLOCKS read %0d, expected %0d", result, model.free_blocks()));
       end
@@ -1170,8 +1199,9 @@ module kofu_tme_tb;
           break;
         end
         waits++;
-        if (waits > APB_TIMEOUT) begin
-          fail($sformatf("APB %s of 0x%03h did not end", request_write ? "write" : "read", request_address));
+        if (waits > apb_wait_limit) begin
+          fail($sformatf("APB %0s of 0x%03h did not end within %0d apb_pclk cycles of its access phase%0s",
+                         request_write ? "write" : "read", request_address, apb_wait_limit, apb_case));
           break;
         end
       end
@@ -1441,6 +1471,8 @@ module kofu_tme_tb;
     evt_burst_percent = 0;
     dma_force_low = 0;
     evt_force_low = 0;
+    dma_period = 0;
+    evt_period = 0;
     firmware_on = 0;
     quiesce();
     while (apb_busy)
@@ -2302,17 +2334,6 @@ module kofu_tme_tb;
     void'(hand_back(4, 8, 7));
     void'(hand_back(5, 0, 7));
 
-    // a receive refused while the unexpected list continues past five blocks
-    void'(post_overflow(word_of(29, 0, 0), {56{1'b1}}, random_address(), 100000, 0, 0));
-    for (int k = 0; k < 24; k++)
-      void'(send(29, 1, k, 8));
-    refused = receive_for(word_of(29, 1, 23), 8);
-    item = send(29, 0, 0, 8);
-    room = receive_for(word_of(29, 1, 2), 8);
-    quiesce();
-    expect_command(refused, POST_REFUSED, REASON_UNEXPECTED_CONTINUES);
-    expect_command(room, UNEXPECTED_FOUND, 0);
-
     // An empty pool, with the last consume before it in a block that is
     // released and taken again by the fill.
     quiesce();
@@ -2380,6 +2401,17 @@ module kofu_tme_tb;
     quiesce();
     expect_header(item, UNEXPECTED_LANDED, 0, 5);
     check_state();
+
+    // A receive refused while the unexpected list continues past five blocks
+    // leaves its context punted, so the core reset follows at once.
+    void'(post_overflow(word_of(29, 0, 0), {56{1'b1}}, random_address(), 100000, 0, 0));
+    for (int k = 0; k < 24; k++)
+      void'(send(29, 1, k, 8));
+    room = receive_for(word_of(29, 1, 2), 8);
+    refused = receive_for(word_of(29, 1, 23), 8);
+    quiesce();
+    expect_command(room, UNEXPECTED_FOUND, 0);
+    expect_command(refused, POST_REFUSED, REASON_UNEXPECTED_CONTINUES);
 
     // After a core reset the pool gives out blocks first free, so 162 blocks of
     // receives put the next list's head on block 162. Two headers land in the
@@ -2809,6 +2841,517 @@ module kofu_tme_tb;
     finish_run();
   endtask
 
+  // APB ACCESSES DURING CORE RESET
+  localparam int RESET_ACCESS_LIMIT = 8;  // apb_pclk cycles for an access refused during core reset
+  localparam int HANDSHAKE_STEPS = 24;     // three clk cycles apart, to past the end of an access
+
+  always @(posedge apb_pclk)
+    if (checking && clock_held && !rst_n && (hdr_ready || pay_ready || cmd_ready))
+      fail("hdr_ready, pay_ready or cmd_ready high while rst_n is low and clk is stopped");
+
+  // Each access starts once the APB side sees the core in reset, and must
+  // end with pslverr whether or not clk runs.
+  task automatic refused_accesses();
+    logic [31:0] result;
+    bit error;
+    bit completed;
+    while ($realtime < core_fall_time + SYNC_NS)
+      @(posedge apb_pclk);
+    apb_wait_limit = RESET_ACCESS_LIMIT;
+    apb_access(0, ID, 0, result, error, completed);
+    apb_access(0, FREE_BLOCKS, 0, result, error, completed);
+    apb_access(1, RING_BASE_LO, random_word(), result, error, completed);
+    apb_access(0, HEADER_COUNT, 0, result, error, completed);
+    apb_access(0, 12'h100, 0, result, error, completed);
+    apb_wait_limit = APB_TIMEOUT;
+  endtask
+
+  // clk starts under the reset, which is held 40 ns more before it ends.
+  // At power-up the outputs are unknown until the first clk edge under the
+  // reset, so the port checks wait for two edges.
+  task automatic restart_core(bit power_up);
+    if (power_up)
+      checking = 0;
+    clock_held = 0;
+    wait_cycles(2);
+    checking = 1;
+    wait_cycles(38);
+    #0.3;
+    rst_n = 1;
+    wait_cycles(12);
+    configure_ring(12 + $urandom_range(3));
+  endtask
+
+  task automatic test_apb_reset();
+    logic [31:0] result;
+
+    // Power-up with clk stopped. The reset pins come up high and fall 1 ps
+    // later, so that their asynchronous clears see an edge.
+    clock_held = 1;
+    rst_n = 1;
+    apb_presetn = 1;
+    #0.001;
+    rst_n = 0;
+    apb_presetn = 0;
+    #20;
+    checking = 1;
+    #20;
+    apb_presetn = 1;
+    apb_case = " after power-up with clk stopped";
+    refused_accesses();
+    restart_core(1);
+    apb_read(ID, result);
+    background_pairs(20);
+    quiesce();
+
+    // A core reset with clk stopped at a point of a running access, from its
+    // setup phase to past its end, leaves the bridge anywhere in its handshake.
+    for (int step = 0; step < HANDSHAKE_STEPS; step++) begin
+      while (apb_busy || configuring)
+        @(posedge apb_pclk);
+      apb_case = $sformatf(" after clk stopped %0d cycles into an access", 3 * step);
+      fork
+        apb_read(step % 2 ? FREE_BLOCKS : ID, result);
+        begin
+          wait (apb_psel);
+          wait_cycles(3 * step);
+          #0.3;
+          clock_held = 1;
+          rst_n = 0;
+        end
+      join
+      refused_accesses();
+      restart_core(0);
+      apb_read(ID, result);
+    end
+    apb_case = "";
+    finish_run();
+  endtask
+
+  // COMMAND FRAMES WHILE HEADERS WAIT
+  localparam real FAIR_HEADER_CYCLES = 6.86;  // 21 header slots in every 24
+  localparam int FAIR_HEADERS = 400;
+
+  task automatic test_fairness();
+    message_item items[FAIR_HEADERS];
+    command_item posts[FAIR_HEADERS];
+    longint earlier;
+    longint first_cycle;
+    longint last_cycle;
+    int granted;
+    real per_header;
+    start_run();
+    ordered = 1;
+
+    // receives for every header, and eight unexpected messages that every post must search
+    fill_receives(1, FAIR_HEADERS + 20, 0);
+    void'(post_overflow(word_of(2, 0, 0), {56{1'b1}}, random_address(), 100000, 0, 0));
+    for (int k = 0; k < 8; k++)
+      void'(send(2, 1, k, 20));
+    quiesce();
+
+    // one-beat headers and searching posts offered together
+    ordered = 0;
+    earlier = headers_total;
+    for (int k = 0; k < FAIR_HEADERS; k++) begin
+      items[k] = send(1, 0, k, $urandom_range(32, 1));
+      posts[k] = receive_for(word_of(2, 2, k), 64);
+    end
+    while (headers_total < earlier + FAIR_HEADERS)
+      @(posedge clk);
+    first_cycle = header_accept_cycle[earlier];
+    last_cycle = header_accept_cycle[earlier + FAIR_HEADERS - 1];
+    granted = 0;
+    foreach (command_times[i])
+      if (command_times[i] > first_cycle && command_times[i] < last_cycle)
+        granted++;
+    per_header = real'(last_cycle - first_cycle) / real'(FAIR_HEADERS - 1);
+    $display("fairness: %0d headers at %0.3f cycles each, %0d posts accepted among them", FAIR_HEADERS, per_header, granted);
+    if (per_header > FAIR_HEADER_CYCLES)
+      fail($sformatf("headers took %0.3f cycles each with searching posts waiting, more than %0.2f", per_header, FAIR_HEADER_CYCLES));
+    quiesce();
+    for (int k = 0; k < FAIR_HEADERS; k++) begin
+      expect_header(items[k], RECEIVE_DONE, 0, 0);
+      expect_command(posts[k], 0, 0);
+    end
+    finish_run();
+  endtask
+
+  // POSTS AT THE HEADER RATE
+  // Context 3 has an overflow buffer for rank 7, which no header carries,
+  // behind a receive for every header. After each header's acceptance one
+  // post goes to context 4, whose lists are empty, or to context 3 itself.
+  localparam int RATE_HEADERS = 300;
+  localparam int RATE_SKIP = 10;          // headers before the measured ones
+
+  string rate_misses = "";
+
+  task automatic header_rate_case(int target, bit overflow);
+    message_item items[RATE_HEADERS];
+    command_item posts[RATE_HEADERS];
+    longint earlier;
+    real per_header;
+    string name;
+    name = $sformatf("%0s into context %0d", overflow ? "POST_OVERFLOW" : "POST_RECEIVE", target);
+
+    // lists
+    ordered = 1;
+    for (int k = 0; k < RATE_HEADERS; k++)
+      void'(post_receive(word_of(3, 0, k), 56'd0, random_address(), 160 + $urandom_range(40), 16'($urandom)));
+    void'(post_overflow(word_of(3, 7, 0), {24'd0, 32'hFFFF_FFFF}, random_address(), 100000, 0, 0));
+    quiesce();
+
+    // headers back to back, each followed by its post
+    ordered = 0;
+    earlier = headers_total;
+    for (int k = 0; k < RATE_HEADERS; k++) begin
+      items[k] = send(3, 0, k, $urandom_range(160));
+      if (overflow)
+        posts[k] = overflow_for(word_of(target, 5, k), 1000);
+      else
+        posts[k] = receive_for(word_of(target, 5, k), 64);
+      posts[k].after_header = items[k].id;
+    end
+    quiesce();
+    per_header = real'(header_accept_cycle[earlier + RATE_HEADERS - 1] - header_accept_cycle[earlier + RATE_SKIP])
+                 / real'(RATE_HEADERS - 1 - RATE_SKIP);
+    $display("header rate with a %0s after each header: %0.3f cycles a header", name, per_header);
+    if (per_header > 6.0)
+      rate_misses = $sformatf("%0s, %0.3f with a %0s after each", rate_misses, per_header, name);
+    for (int k = 0; k < RATE_HEADERS; k++) begin
+      expect_header(items[k], RECEIVE_DONE, 0, 0);
+      expect_command(posts[k], 0, 0);
+    end
+  endtask
+
+  task automatic test_header_rate();
+    start_run();
+    header_rate_case(4, 0);
+    reset_pulse(1, 0);
+    wait_cycles(20);
+    while (configuring)
+      @(posedge clk);
+    header_rate_case(4, 1);
+    reset_pulse(1, 0);
+    wait_cycles(20);
+    while (configuring)
+      @(posedge clk);
+    header_rate_case(3, 1);
+    if (rate_misses != "")
+      fail($sformatf("headers took more than 6 cycles each%0s", rate_misses));
+    finish_run();
+  endtask
+
+  // SHORT READY RUNS
+  // After a core reset with nothing in flight, one ready input is high one
+  // cycle in two or in four, counted from 0 to 5 cycles after the reset ends.
+  // A 0-byte header and an unknown command must be taken and their write and
+  // events delivered within READY_RUN_LIMIT cycles of the reset's end. That
+  // takes about 40 cycles (8 for the ready outputs to rise, one slot, the
+  // 14-cycle latency, and up to three cycles of wait for each of the write and
+  // the two events), and the limit allows for the holds that those waits add.
+  localparam int READY_RUN_LIMIT = 200;
+
+  function automatic string ready_text(string name, int period);
+    return (period > 0) ? $sformatf("%0s high one cycle in %0d", name, period) : $sformatf("%0s high", name);
+  endfunction
+
+  task automatic ready_case(bit on_events, int period, int offset);
+    message_item item;
+    command_item refused;
+    longint released;
+    bit done;
+    quiesce();
+    @(posedge clk);
+    #0.3;
+    rst_n = 0;
+    #(RESET_NS);
+    rst_n = 1;
+    @(posedge clk);
+    released = cycle;
+    period_origin = released + offset;
+    if (on_events)
+      evt_period = period;
+    else
+      dma_period = period;
+    item = send(1, 0, offset, 0);
+    refused = unknown_command(4'd11);
+    done = 0;
+    while (!done && cycle - released < READY_RUN_LIMIT) begin
+      @(posedge clk);
+      done = header_finished.exists(item.id) && command_finished.exists(refused.id)
+             && model.writes.size() == 0 && model.events.size() == 0;
+    end
+    if (!done)
+      fail($sformatf("%0s from offset %0d after a core reset: after %0d cycles the header is %0s, the command %0s, and %0d writes and %0d events are left",
+                     ready_text(on_events ? "evt_ready" : "dma_ready", period), offset, cycle - released,
+                     header_finished.exists(item.id) ? "taken" : "not taken", command_finished.exists(refused.id) ? "taken" : "not taken",
+                     model.writes.size(), model.events.size()));
+    dma_period = 0;
+    evt_period = 0;
+  endtask
+
+  task automatic test_ready_runs();
+    start_run();
+    ordered = 0;
+    for (int on_events = 0; on_events < 2; on_events++)
+      for (int period = 2; period <= 4; period += 2)
+        for (int offset = 0; offset < SLOT; offset++)
+          ready_case(on_events, period, offset);
+    wait_cycles(CLEAN_WINDOW);
+    background_pairs(4);
+    finish_run();
+  endtask
+
+  // Traffic of messages up to 160 bytes with the east taking one transfer in
+  // two or four cycles. Draining all that the engine holds (four deliveries
+  // of five beats and 16 events) at one transfer in four cycles takes 144
+  // cycles, so an offered header or command must be taken within 300.
+  localparam int ACCEPT_LIMIT = 300;
+
+  bit     watching = 0;
+  longint next_tag = 0;
+
+  task automatic watch_acceptance();
+    longint last_taken;
+    last_taken = cycle;
+    while (watching) begin
+      @(posedge clk);
+      if ((hdr_valid && pay_valid && hdr_ready) || (cmd_valid && cmd_ready) || !((hdr_valid && pay_valid) || cmd_valid))
+        last_taken = cycle;
+      else if (cycle - last_taken > ACCEPT_LIMIT)
+        fail($sformatf("no header or command taken for %0d cycles with one offered (%0s, %0s)",
+                       cycle - last_taken, ready_text("dma_ready", dma_period), ready_text("evt_ready", evt_period)));
+    end
+  endtask
+
+  task automatic short_operation();
+    message_item item;
+    command_item posted;
+    logic [63:0] word;
+    int length;
+    word = word_of($urandom_range(7), $urandom_range(3), int'(next_tag++));
+    length = $urandom_range(160);
+    case ($urandom_range(9))
+      0, 1, 2, 3, 4: begin
+        posted = receive_for(word, length);
+        item = send_word(word, length);
+        item.after_command = posted.id;
+      end
+      5: begin
+        posted = overflow_for(word, 2 * length);
+        item = send_word(word, length);
+        item.after_command = posted.id;
+        posted = receive_for(word, length);
+        posted.after_header = item.id;
+      end
+      6: void'(unknown_command(4'd9));
+      7: void'(send(CONTEXTS + $urandom_range(40), 0, 0, length));
+      8: void'(send_word(word, length));
+      default: wait_cycles($urandom_range(6));
+    endcase
+    wait_queues(4);
+  endtask
+
+  task automatic test_ready_traffic();
+    start_run();
+    ordered = 0;
+    firmware_on = 1;
+    firmware_flush = 7;
+    watching = 1;
+    fork
+      watch_acceptance();
+    join_none
+    for (int period = 2; period <= 4; period += 2)
+      for (int offset = 0; offset < period; offset++)
+        for (int streams = 1; streams <= 3; streams++) begin
+          period_origin = cycle + offset;
+          dma_period = streams[0] ? period : 0;
+          evt_period = streams[1] ? period : 0;
+          for (int i = 0; i < 6; i++)
+            short_operation();
+        end
+    dma_period = 0;
+    evt_period = 0;
+    wait_cycles(CLEAN_WINDOW);
+    background_pairs(4);
+    quiesce();
+    watching = 0;
+    finish_run();
+  endtask
+
+  // FREE_BLOCKS WHILE A CARRIED POST IS REFUSED
+  // Context 5 is punted with empty lists and handed back. A header of it
+  // that matches nothing is planned 16 to 40 cycles later and punts it
+  // again, and a post into it is accepted 1 to 3 cycles after that header,
+  // so it is refused. No block is taken, and FREE_BLOCKS is read back to back
+  // throughout.
+  //
+  // A read samples the pool at one point of its transfer, so each header is
+  // placed a planned number of cycles after the start of a read, and the
+  // plan steps through more than a read's length. apb_pclk edges fall on
+  // only two phases of the six-cycle slot grid, so the sweep is repeated
+  // after core resets one clk cycle apart, which move the grid.
+  localparam int LEAD_FIRST = 26;         // cycles from a read's start to the header's slot
+  localparam int LEAD_STEPS = 25;         // three cycles apart, over more than a read
+
+  bit free_reading = 0;
+  int gap_count[5] = '{default: 0};      // posts by cycles after their header, the last for 4 or more
+
+  task automatic free_reader();
+    logic [31:0] result;
+    while (free_reading)
+      apb_read(FREE_BLOCKS, result);
+  endtask
+
+  function automatic longint next_slot(longint from);
+    return slot_cycle + SLOT * ((from - slot_cycle + SLOT - 1) / SLOT);
+  endfunction
+
+  task automatic refused_carry(int lead, int delay, int gap, bit overflow);
+    command_item back;
+    command_item posted;
+    message_item item;
+    longint slot;
+    longint header_cycle;
+    longint post_cycle;
+
+    // hand-back, timed back from the planned slot
+    @(posedge apb_psel);
+    slot = next_slot(cycle + lead);
+    while (cycle < slot - delay - 3)
+      @(posedge clk);
+    back = hand_back(5, model.punt_count[5], 0);
+    while (!command_finished.exists(back.id))
+      @(posedge clk);
+    if (slot < command_times[command_times.size() - 1] + delay)
+      slot = next_slot(command_times[command_times.size() - 1] + delay);
+    if (slot < cycle + 5)
+      slot = next_slot(cycle + 5);
+    while (cycle < slot - 4)
+      @(posedge clk);
+
+    // the post's first beat goes ahead and its last waits for the header and the planned cycle
+    item = send(5, 0, 2, 0);
+    if (overflow)
+      posted = post_overflow(word_of(5, 0, 3), 56'd0, random_address(), 100, 0, 0);
+    else
+      posted = receive_for(word_of(5, 0, 3), 10);
+    posted.last_at = slot + 1 + gap;
+    posted.last_after = item.id;
+    while (!command_finished.exists(posted.id))
+      @(posedge clk);
+    wait_cycles(2);
+    header_cycle = header_accept_cycle[header_accept_cycle.size() - 1];
+    post_cycle = command_times[command_times.size() - 1];
+    gap_count[(post_cycle - header_cycle < 5) ? post_cycle - header_cycle : 4]++;
+    expect_command(back, HAND_BACK_DONE, 1);
+    expect_header(item, PUNT, REASON_LISTS_ENDED, 0);
+    expect_command(posted, POST_REFUSED, REASON_PUNTED);
+  endtask
+
+  task automatic test_free_blocks();
+    start_run();
+    ordered = 0;
+    ring_reader_on = 0;
+    for (int point = 0; point < 3; point++) begin
+      free_reading = 0;
+      while (apb_busy || configuring)
+        @(posedge apb_pclk);
+      @(posedge apb_pclk);
+      wait_cycles(point + 1);
+      #0.3;
+      rst_n = 0;
+      #(RESET_NS);
+      rst_n = 1;
+      wait_cycles(20);
+      void'(send(5, 0, 1, 0));
+      quiesce();
+      free_blocks_fixed = 256;
+      free_reading = 1;
+      fork
+        free_reader();
+      join_none
+
+      // leads over a read's length, with every delay from 16 to 40
+      for (int step = 0; step < LEAD_STEPS; step++)
+        refused_carry(LEAD_FIRST + 3 * step, 16 + step, step % 3, (step + point) % 2 == 0);
+    end
+    free_reading = 0;
+    while (apb_busy)
+      @(posedge apb_pclk);
+    free_blocks_fixed = -1;
+    ring_reader_on = 1;
+    $display("free_blocks: posts accepted 0, 1, 2, 3 and 4 or more cycles after their headers: %0d, %0d, %0d, %0d, %0d",
+             gap_count[0], gap_count[1], gap_count[2], gap_count[3], gap_count[4]);
+    finish_run();
+  endtask
+
+  // DEPTH REFUSAL
+  // Context 6 lands 24 messages, six blocks of its unexpected list. A receive
+  // for message 22 is refused, since the search ends before it, and the
+  // context goes to firmware, which takes message 22 in software. The posts
+  // and the header that follow are refused and punted, and firmware hands the
+  // context back with its unexpected list emptied. A new receive for tag 22
+  // then waits for the next such message.
+  task automatic test_depth_refusal();
+    message_item landed[24];
+    message_item punted_header;
+    message_item later[3];
+    command_item deep;
+    command_item early[20];
+    command_item stale;
+    command_item back;
+    command_item again[3];
+    start_run();
+    ordered = 1;
+
+    // unexpected list past five blocks
+    void'(post_overflow(word_of(6, 0, 0), {56{1'b1}}, random_address(), 100000, 0, 0));
+    for (int k = 0; k < 24; k++)
+      landed[k] = send(6, 1, k, 8 + k);
+    quiesce();
+    for (int k = 0; k < 24; k++)
+      expect_header(landed[k], UNEXPECTED_LANDED, 0, 0);
+
+    // refusal, with the context taken over by firmware
+    deep = receive_for(word_of(6, 1, 22), 64);
+    quiesce();
+    expect_command(deep, POST_REFUSED, REASON_UNEXPECTED_CONTINUES);
+    if (!model.punted[6])
+      fail("scenario: context 6 not punted by the depth refusal");
+    check_state();
+    for (int k = 0; k < 20; k++)
+      early[k] = receive_for(word_of(6, 1, k), 64);
+    punted_header = send(6, 1, 30, 16);
+    quiesce();
+    for (int k = 0; k < 20; k++)
+      expect_command(early[k], POST_REFUSED, REASON_PUNTED);
+    expect_header(punted_header, PUNT, REASON_PUNTED, 0);
+
+    // hand-back with the count before the punt, then with the current one
+    stale = hand_back(6, 0, 3'b100);
+    quiesce();
+    back = hand_back(6, model.punt_count[6], 3'b100);
+    quiesce();
+    expect_command(stale, HAND_BACK_DONE, 0);
+    expect_command(back, HAND_BACK_DONE, 1);
+    check_state();
+
+    // receives for tag 22 taken in posting order
+    for (int k = 0; k < 3; k++)
+      again[k] = receive_for(word_of(6, 1, 22), 64);
+    for (int k = 0; k < 3; k++)
+      later[k] = send(6, 1, 22, 10 * k);
+    quiesce();
+    for (int k = 0; k < 3; k++) begin
+      expect_command(again[k], 0, 0);
+      expect_header(later[k], RECEIVE_DONE, 0, 0);
+    end
+    check_state();
+    finish_run();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2840,6 +3383,13 @@ module kofu_tme_tb;
       "wrap": test_wrap();
       "resets": test_resets();
       "bridge": test_bridge();
+      "apb_reset": test_apb_reset();
+      "fairness": test_fairness();
+      "header_rate": test_header_rate();
+      "ready_runs": test_ready_runs();
+      "ready_traffic": test_ready_traffic();
+      "free_blocks": test_free_blocks();
+      "depth_refusal": test_depth_refusal();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end

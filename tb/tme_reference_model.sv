@@ -610,7 +610,11 @@ package tme_reference;
         return;
       end
       release_from_head(unexpected_list);
+
+      // A match may lie past the search, so firmware takes the context over,
+      // with no PUNT event and the punt count unchanged.
       if (continues) begin
+        punted[context_number] = 1;
         refuse(key, extra, REASON_UNEXPECTED_CONTINUES);
         return;
       end
