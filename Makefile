@@ -277,8 +277,9 @@ model:
 check-cases: $(BUILD)/pdn.odb $(BUILD)/place_global.odb $(BUILD)/place.odb
 	BLOCK_DIR=$(BLOCK_DIR) BUILD=$(BUILD) PLATFORM=$(PLATFORM) tclsh scripts/run_cases.tcl
 
-# The clock cases need the tree, so they run with the full sign-off.
-check-layout-cases: $(BUILD)/cts.odb
+# The clock cases need the tree and its global routes, so they run with the
+# full sign-off.
+check-layout-cases: $(BUILD)/cts.odb $(BUILD)/grt.odb
 	BLOCK_DIR=$(BLOCK_DIR) BUILD=$(BUILD) PLATFORM=$(PLATFORM) tclsh scripts/run_cases.tcl tests/cases/layout
 
 # SIMULATION CHECKS

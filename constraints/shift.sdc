@@ -13,8 +13,10 @@ set_max_transition 75 [current_design]
 set_max_transition -clock_path 50 [all_clocks]
 
 # SHIFT MODE
-# Shift mode selects the scan inputs of every flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# Every scan flop takes its scan input. The 1 is held on the flops' SE pins
+# and not on scan_en, because OpenSTA passes no clock edge through a clock
+# gate whose SE is held at 1, and every flop behind a gate would go untimed.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
 # Both resets stay inactive while the chains shift.
 set_case_analysis 1 [get_ports rst_n]
 # Both resets stay inactive while the chains shift.
@@ -30,7 +32,7 @@ set core [at_mean_arrival clk]
 set registers [at_mean_arrival apb_pclk]
 
 # WEST, EAST AND SCAN PORTS OF CLK
-set core_in [get_ports -filter "direction == input" {hdr_* pay_* cmd_* dma_* evt_*}]
+set core_in [get_ports -filter "direction == input" {hdr_* pay_* cmd_* dma_* evt_* scan_en}]
 set core_out [get_ports -filter "direction == output" {hdr_* pay_* cmd_* dma_* evt_*}]
 for {set chain 1} {$chain < 16} {incr chain} {
     lappend core_in [get_ports "scan_in\[$chain\]"]
@@ -48,6 +50,13 @@ set_input_delay {*}$registers -max 4500 $apb_in
 set_input_delay {*}$registers -min 0 $apb_in
 set_output_delay {*}$registers -max 4500 $apb_out
 set_output_delay {*}$registers -min 0 $apb_out
+
+# SCAN ENABLE
+# scan_en is free in this mode and reaches the SE pins of the clock gates of
+# both clocks and the scan output gates. It changes only between shift and
+# capture, with both clocks stopped, so its setup is not timed, and it keeps
+# the scan ports' budget for hold.
+set_false_path -setup -from [get_ports scan_en]
 
 # CROSSINGS BETWEEN CLK AND APB_PCLK
 # Functional crossings remain in the netlist while shifting and keep the same

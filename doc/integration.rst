@@ -183,7 +183,7 @@ Sign-off times the clock ports with a ``BUFx4_ASAP7_75t_L`` driver, and the mode
      - 4,500 ps
      - none
 
-Every minimum delay is 0. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs load 10 fF. In ``shift`` mode every data and scan port has 4,500 ps against its clock, with ``scan_in[0]`` and ``scan_out[0]`` on ``apb_pclk``, while ``scan_en`` and both resets are held by case analysis. ``kofu_tme_func.sdc`` and ``kofu_tme_shift.sdc`` give these budgets with ideal clocks against the clock at the port, and they name no pin inside the block. They are written by the timer, so they carry none of the reasons that ``constraints/func.sdc`` and ``constraints/shift.sdc`` give for each exception.
+Every minimum delay is 0. Inputs are driven by ``BUFx4_ASAP7_75t_L`` and outputs load 10 fF. In ``shift`` mode every data and scan port has 4,500 ps against its clock, ``scan_en`` included, with ``scan_in[0]`` and ``scan_out[0]`` on ``apb_pclk``, and both resets are held by case analysis. ``kofu_tme_func.sdc`` and ``kofu_tme_shift.sdc`` give these budgets with ideal clocks against the clock at the port, and they name no pin inside the block. They are written by the timer, so they carry none of the reasons that ``constraints/func.sdc`` and ``constraints/shift.sdc`` give for each exception.
 
 Route-08 misses two of these budgets. Timed at SS in ``func`` mode with the extracted parasitics (a scratch read of the final database with the views' SPEF), the worst path from a west input misses setup by 15.6 ps (``pay_valid`` to the enable of the clock gate ``_80707__copy_2``) and the worst from an east input by 17.7 ps (``dma_ready`` to ``u_aligner.out_address[0][53]``). The outputs meet theirs by 305.3 ps (west) and 241.7 ps (east), and every port path meets hold, the closest by 16.7 ps (``cmd_data[78]``).
 
@@ -282,7 +282,11 @@ The block has 16 scan chains with ``scan_in[i]`` and ``scan_out[i]`` on the nort
 
 That is 14,364 flops. The four reset synchronizer flops are not on a chain, since the kit has no scan flop with an asynchronous reset. No chain mixes clocks, so there is no lockup latch.
 
-``scan_en`` high selects the scan input of every flop and opens every clock gate, and ``scan_out`` is 0 while ``scan_en`` is low. The tester changes ``scan_en`` only between shift and capture with both clocks stopped, and holds both resets inactive while the chains shift. In functional operation ``scan_en`` is held low. Sign-off's ``shift`` mode of route-08 has 575.9 ps of setup slack at SS, and hold misses by 0.8 ps at FF as in ``func`` mode. The shift of all 16 chains passes on route-08's final netlist in Verilator (``runs/route-08.rst``).
+``scan_en`` high selects the scan input of every flop and opens every clock gate, and ``scan_out`` is 0 while ``scan_en`` is low. The tester changes ``scan_en`` only between shift and capture with both clocks stopped, and holds both resets inactive while the chains shift. In functional operation ``scan_en`` is held low. The shift of all 16 chains passes on route-08's final netlist in Verilator (``runs/route-08.rst``).
+
+In ``shift`` mode the constraints hold the ``SE`` pin of every scan flop at 1 and leave ``scan_en`` itself free, because OpenSTA passes no clock edge through a clock gate whose ``SE`` is held at 1. The flops behind the clock gates, and the scan outputs of the chains that end on them, are therefore timed in ``shift`` mode, and ``scripts/check_constraints.tcl`` fails on any unconstrained endpoint in either mode. ``scan_en`` keeps the scan ports' budget, which bounds its hold at the clock gates and the scan output gates, and its setup is not timed.
+
+Sign-off's ``shift`` figures of route-08, 575.9 ps of setup slack at SS and hold 0.8 ps short at FF as in ``func`` mode, were taken with ``scan_en`` held at 1. They cover the ungated flops and the ports only, not the flops behind the clock gates.
 
 The grade on a fresh platform
 -----------------------------

@@ -59,8 +59,9 @@ foreach line [lrange [split [sta::redirect_string_end] \n] 1 end] { dict set una
 
 # CLOCK NETS
 # Each tree is traced from its port through buffers, inverters and clock
-# gates. A net whose loads are all buffers or inverters lies above the final
-# buffer level.
+# gates. A net above the final buffer level drives buffers, inverters and
+# clock gates only, and no register or SRAM clock pin. Each entry also tells
+# whether the net drives a clock gate.
 proc tree_nets {port} {
     global block
     set nets {}
@@ -69,6 +70,7 @@ proc tree_nets {port} {
         set net [lindex $queue 0]
         set queue [lrange $queue 1 end]
         set loads 0
+        set gates 0
         set trunk 1
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} continue
@@ -79,12 +81,12 @@ proc tree_nets {port} {
                 lappend queue [[$inst findITerm Y] getNet]
             } elseif {[string match ICG* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
                 lappend queue [[$inst findITerm GCLK] getNet]
-                set trunk 0
+                incr gates
             } else {
                 set trunk 0
             }
         }
-        lappend nets [list $net [expr {$trunk && $loads > 0}]]
+        lappend nets [list $net [expr {$trunk && $loads > 0}] [expr {$gates > 0}]]
     }
     return $nets
 }
@@ -103,6 +105,7 @@ proc rise_arrival {pin} {
 set early_sinks *desc_bank*
 
 set trunks {}
+set gate_trunks 0
 set bare {}
 set reached [dict create]
 foreach clock {clk apb_pclk} {
@@ -112,8 +115,11 @@ foreach clock {clk apb_pclk} {
     set worst_slew_pin ""
     set sinks 0
     foreach entry [tree_nets $clock] {
-        lassign $entry net trunk
-        if {$trunk} { lappend trunks [$net getName] }
+        lassign $entry net trunk gates
+        if {$trunk} {
+            lappend trunks [$net getName]
+            if {$gates} { incr gate_trunks }
+        }
         set driven 0
         set loaded 0
         foreach iterm [$net getITerms] {
@@ -189,15 +195,16 @@ if {[llength $unreached]} {
 
 # TRUNK LAYERS
 # The trunk nets go to a file, and the layers of their routed wires are read
-# from the DEF by check_clock_layers.py. On a global route the guides are
-# measured here the same way. A guide that spans one gcell is pin access,
-# and a longer one counts with its length.
+# from the DEF by check_clock_layers.py, which traces the trees in the DEF by
+# the same rule and fails on a net that the file misses. On a global route
+# the guides are measured here the same way. A guide that spans one gcell is
+# pin access, and a longer one counts with its length.
 if {[info exists ::env(CHECK_TRUNKS)]} {
     set channel [open $::env(CHECK_TRUNKS) w]
     puts $channel [join $trunks \n]
     close $channel
 }
-puts "clock: [llength $trunks] nets above the final buffer level"
+puts "clock: [llength $trunks] nets above the final buffer level, $gate_trunks of them driving clock gates"
 if {$guided && !$routed} {
     set dbu [$block getDbUnitsPerMicron]
     set low_trunks 0

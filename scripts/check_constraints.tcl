@@ -24,12 +24,8 @@ if {[catch {source $sdc} message]} {
     exit 1
 }
 
-# OpenSTA passes no clock edge through a clock gate whose test enable is held
-# at 1, so registers behind gates look unconstrained in shift mode. Endpoints
-# are judged in func mode, and sign-off times shift mode in full.
-set unconstrained [expr {$mode eq "func"}]
 set failures 0
-foreach issue [sta::check_timing_cmd 1 1 1 1 $unconstrained 1 1] {
+foreach issue [sta::check_timing_cmd 1 1 1 1 1 1 1] {
     set objects [lrange $issue 1 end]
     if {[string match "*set_input_delay*" [lindex $issue 0]]} {
         set objects [lmap object $objects { expr {$object in $asynchronous_inputs ? [continue] : $object} }]

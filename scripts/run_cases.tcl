@@ -24,8 +24,11 @@ foreach case [lsort [glob -nocomplain $folder/*.tcl $folder/*.sdc $folder/*.def]
         continue
     }
     if {[file extension $case] eq ".sdc"} {
-        set says "FAIL func"
-        set command [list env CHECK_DB=$build/place_global.odb CHECK_MODE=func CHECK_SDC=$case]
+        set mode func
+        regexp {set case_mode (\S+)} $text -> mode
+        set says "FAIL $mode"
+        regexp {set case_says "([^"]+)"} $text -> says
+        set command [list env CHECK_DB=$build/place_global.odb CHECK_MODE=$mode CHECK_SDC=$case]
         set script scripts/check_constraints.tcl
     } else {
         regexp {set case_db (\S+)} $text -> source_db

@@ -246,8 +246,8 @@ proc balance_inner_sinks {clock buffer} {
 
 # TRUNK LAYERS
 # Clock nets above the final buffer level whose global route runs more than
-# the allowance below the trunk layers. A guide that spans one gcell carries
-# pin access only.
+# the allowance below the trunk layers. Such a net drives buffers, inverters
+# and clock gates only. A guide that spans one gcell carries pin access only.
 proc balance_low_trunks {layers allowance} {
     set block [ord::get_db_block]
     set low {}
@@ -258,7 +258,11 @@ proc balance_low_trunks {layers allowance} {
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} continue
             incr loads
-            if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set trunk 0; break }
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[regexp {^(BUF|INV)} $master]} continue
+            if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} continue
+            set trunk 0
+            break
         }
         if {!$trunk || !$loads || [balance_driver $net] eq ""} continue
         set length 0

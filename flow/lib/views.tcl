@@ -138,6 +138,15 @@ if {$step eq "layout"} {
     read_corners slow
     set ::clock_tree_built 0
     source constraints/$mode.sdc
+
+    # Inside the block shift mode holds the scan flops' SE pins, so that the
+    # flops behind the clock gates are timed. At the boundary the same state
+    # is scan_en at 1.
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
+        unset_path_exceptions -setup -from [get_ports scan_en]
+        set_case_analysis 1 [get_ports scan_en]
+    }
     write_sdc -no_timestamp $views/kofu_tme_$mode.sdc
 } elseif {$step eq "model"} {
     set corner $::env(VIEW_CORNER)
