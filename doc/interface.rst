@@ -6,7 +6,7 @@ Kofu-TME takes packet headers and their payload from the parser at the west edge
 Ports
 -----
 
-Every stream is a valid/ready stream. A beat transfers in a cycle in which valid and ready are both high at the rising edge of ``clk``. Data is stable while valid is high and ready is low. All ports except the APB ports are synchronous to ``clk``.
+Every stream is a valid/ready stream. A beat transfers in a cycle in which valid and ready are both high at the rising edge of ``clk``. Data is stable while valid is high and ready is low, and the engine keeps ``dma_valid`` and ``evt_valid`` high until their beat transfers. All ports except the APB ports are synchronous to ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -160,9 +160,9 @@ The header carries the match word and the message length.
 
 Bits ``[63:0]`` form the match word. A message has ``max(1, ceil(length / 32))`` payload beats, and ``pay_last`` is high on the last one. Payload bytes beyond the length are ignored.
 
-A header transfers together with the first beat of its payload, in a cycle in which ``hdr_valid``, ``pay_valid`` and ``hdr_ready`` are high. ``pay_ready`` is high in every such cycle. The parser must present the header and the first beat together, and ``hdr_valid`` with ``pay_valid`` low transfers nothing. The remaining beats of the message then transfer on the payload stream alone. While the engine waits for the next header, ``pay_ready`` is high only together with ``hdr_ready``, and a beat transfers only with a header.
+A header transfers together with the first beat of its payload, in a cycle in which ``hdr_valid``, ``pay_valid`` and ``hdr_ready`` are high. ``pay_ready`` is high in every such cycle. The parser must present the header and the first beat together, and ``hdr_valid`` with ``pay_valid`` low transfers nothing. The remaining beats of the message then transfer on the payload stream alone. Commands are taken while these beats arrive, as at other times, and their events wait behind the message's own. While the engine waits for the next header, ``pay_ready`` is high only together with ``hdr_ready``, and a beat transfers only with a header.
 
-The cycle in which a header transfers is its acceptance cycle. A new header is accepted no earlier than ``max(6, ceil((length + 31) / 32))`` cycles after the previous header, where length is the previous header's, and no earlier than two cycles after the previous message's last beat. Messages of up to 160 bytes therefore go at one header every six cycles. Headers are accepted only at the start of a six-cycle slot, so a header that must wait longer than six cycles waits for the next slot after its spacing, and ``hdr_ready`` is high only in a slot's first cycle.
+The cycle in which a header transfers is its acceptance cycle. A new header is accepted no earlier than ``max(6, ceil((length + 31) / 32))`` cycles after the previous header, where length is the previous header's, and no earlier than two cycles after the previous message's last beat. Messages of up to 160 bytes therefore go at one header every six cycles. Headers are accepted only at the start of a six-cycle slot, and slots follow each other every six cycles from the end of reset. A header that must wait longer than six cycles waits for the next slot after its spacing, and ``hdr_ready`` is high only in a slot's first cycle.
 
 Commands
 --------
@@ -235,35 +235,37 @@ Matching
 
 Each context has three lists: the priority list of posted receives, the overflow list of host buffers for unexpected eager data, and the unexpected list of messages that landed in an overflow buffer. Headers and commands take effect one at a time, in acceptance order. A header and a command accepted in the same cycle take effect header first. Each one sees the effects of every earlier one and of no later one.
 
-Entries are kept in blocks of four positions, taken from a pool of 256 blocks that all lists share. A list is a chain of blocks. A post fills the next position of its list's tail block, and a new block is taken from the pool when the tail's four positions are filled. A position holds a live entry from its post until the entry is consumed or released. Blocks return to the pool only from the head of a list, and only through a search that read them. After a search has consumed its hit, it looks at the head block of each list that it read. While that head block has all four positions filled, holds no live entry and was among the search's first four block reads, the block is released and the next block becomes the head. An overflow entry released by the minimum-free rule is released after this step, so its block stays in the list until a later search reads it. Blocks in the middle of a list stay in the chain, and their dead positions still count as positions.
+Entries are kept in blocks of four positions, taken from a pool of 256 blocks that all lists share. A list is a chain of blocks. A post fills the next position of its list's tail block, and a new block is taken from the pool when the tail's four positions are filled. A position holds a live entry from its post until the entry is consumed or released. Blocks return to the pool only from the head of a list, and only through a search that read them. After a search, and after consuming its hit if it has one, it looks at the head block of each list that it read. While that head block has all four positions filled, holds no live entry and was among the search's first four block reads, the block is released and the next block becomes the head. An overflow entry released by the minimum-free rule is released after this step, so its block stays in the list until a later search reads it. Blocks in the middle of a list stay in the chain, and their dead positions still count as positions.
 
 An entry matches a word when ``((word ^ key) & ~mask) == 0``. The context bits of the mask are always 0.
 
 A header searches the first five blocks of its context's chain, which is the priority list followed by the overflow list. The priority tail block contributes only its filled positions, and the search then continues at the overflow head. The first live matching position in this order is the hit. A header whose match lies among the first 16 positions searched is always matched in hardware. The outcome is one of the following.
 
 - Priority hit. The receive is consumed. The payload is written from the receive's host address, and bytes beyond the buffer length are not written. The event is ``RECEIVE_DONE``.
-- Overflow hit. The payload is written from host address plus local offset, and bytes beyond the buffer length are not written. The offset advances by the bytes written. The entry is released when the space left (length minus offset) is zero or less than its minimum free space, and an ``OVERFLOW_RELEASED`` event follows. The header is appended to the context's unexpected list with its landing address, bytes written and sequence number, and the event is ``UNEXPECTED_LANDED``. If the pool has no block for that append, after the blocks that the search itself released have returned to it, the header is punted instead. The offset and the entry then stay as they were, and only the head blocks that the search released stay released.
+- Overflow hit. The payload is written from host address plus local offset, and bytes beyond the buffer length are not written. The offset advances by the bytes written, which are fewer than the message length when the message is truncated. The entry is released when the space left (length minus offset) is zero or less than its minimum free space, and an ``OVERFLOW_RELEASED`` event follows. The header is appended to the context's unexpected list with its landing address, bytes written and sequence number, and the event is ``UNEXPECTED_LANDED``. If the pool has no block for that append, after the blocks that the search itself released have returned to it, the header is punted instead. The offset and the entry then stay as they were, and only the head blocks that the search released stay released.
 - No hit. The header is punted.
 
 A header is also punted without a search when its context is in the punted state or its context number is ``CONTEXTS`` or more.
 
-``POST_RECEIVE`` first searches the first five blocks of its context's unexpected list. An unexpected message matches when ``((message word ^ key) & ~mask) == 0`` with the receive's key and mask. On a hit the unexpected entry is consumed, the receive is not posted, and the event is ``UNEXPECTED_FOUND``. On a miss the receive is appended to the priority list, with no event, unless the unexpected list continues past the five blocks. The receive is then refused with ``POST_REFUSED``, because a matching message may lie further on, and the host matches it in software. ``POST_OVERFLOW`` appends the buffer to the overflow list, with no event. A post to a context in the punted state, to a context number of ``CONTEXTS`` or more, or one that needs a block while the pool is empty changes nothing and completes with ``POST_REFUSED``.
+``POST_RECEIVE`` first searches the first five blocks of its context's unexpected list. An unexpected message matches when ``((message word ^ key) & ~mask) == 0`` with the receive's key and mask. On a hit the unexpected entry is consumed, the receive is not posted, and the event is ``UNEXPECTED_FOUND``. On a miss the receive is appended to the priority list, with no event, unless the unexpected list continues past the five blocks. The receive is then refused with ``POST_REFUSED``, because a matching message may lie further on, and the host matches it in software. The refusal also puts the context in the punted state, with no ``PUNT`` event and the punt count unchanged, so that the context's later headers and posts reach firmware in order behind it. ``POST_OVERFLOW`` appends the buffer to the overflow list, with no event. A post to a context in the punted state, to a context number of ``CONTEXTS`` or more, or one that needs a block while the pool is empty changes nothing and completes with ``POST_REFUSED``.
 
 Punts and hand-back
 -------------------
 
 A punt writes the payload to the firmware ring and reports the header in a ``PUNT`` event. The ring starts at ``RING_BASE`` and holds ``2^RING_SIZE`` lines of 32 bytes. The payload starts at line ``RING_WPTR mod 2^RING_SIZE`` and each further beat goes to the next line, wrapping at the ring's end. ``RING_WPTR`` then advances by the number of beats written. Firmware writes ``RING_RPTR`` to the first line that it has not yet read, and the engine never overwrites a line between the two pointers. It reserves, for every accepted header, the lines that the header would write if punted, and ``hdr_ready`` stays low while fewer than 2,049 lines (the lines of a 65,535-byte message) remain free beyond the reservations. ``RING_SIZE`` therefore resets to 15 (32,768 lines), and a value below 12 stops header acceptance. Freed lines reach the guard a few cycles after the ``RING_RPTR`` write or the select that frees them, so ``hdr_ready`` can stay low for up to 12 cycles after the lines are free. A ``RING_RPTR`` ahead of ``RING_WPTR``, or more than ``2^RING_SIZE`` lines behind it, stops header acceptance until firmware corrects it. A punt puts its context in the punted state and increments the context's 16-bit punt count, which wraps. Firmware counts the ``PUNT`` events of a context to know the count.
 
-``HAND_BACK`` takes effect only when its context is in the punted state and its count equals the context's punt count. The context then leaves the punted state, and each list named by the command's flush bits is emptied and its blocks returned to the pool. Otherwise nothing changes. ``HAND_BACK_DONE`` reports which happened. A hand-back issued by firmware before all ``PUNT`` events of the context have reached it therefore carries an old count and is ignored, and the context stays punted. Firmware must hand back within 65,535 punts of the context, or the count aliases.
+``HAND_BACK`` takes effect only when its context is in the punted state and its count equals the context's punt count. The context then leaves the punted state, and each list named by the command's flush bits is emptied and its blocks returned to the pool. Otherwise nothing changes. ``HAND_BACK_DONE`` reports which happened. A hand-back issued by firmware before all ``PUNT`` events of the context have reached it therefore carries an old count and is ignored, and the context stays punted. A context whose headers keep arriving stays punted until they pause long enough for firmware to see the last ``PUNT`` event and for its ``HAND_BACK`` to be accepted before the context's next header. Firmware must hand back within 65,535 punts of the context, or the count aliases.
 
-While a context is punted, its posts are refused, so the host passes them to firmware in order with the punted headers. Firmware can empty the lists at hand-back and post the remaining receives again.
+While a context is punted, its posts are refused, so the host passes them to firmware in order with the punted headers. Firmware can empty the lists at hand-back and post the remaining receives again. After a depth refusal the unexpected list still holds the message that the host matched in software, so firmware must empty that list at hand-back and match its other messages in software. A depth refusal leaves the count as it was, so a hand-back takes effect on it with the current count. Firmware must therefore hand a context back only after it has seen the context punted, by a ``PUNT`` event or by a ``POST_REFUSED`` with reason 7.
 
 DMA writes
 ----------
 
 Each header writes its bytes from a start address: the receive buffer's host address, the overflow buffer's host address plus offset, or the ring line. Bytes written are the message length, clipped at the buffer end. The writes cover every 32-byte host line that those bytes touch, in ascending order, one beat a line, and ``dma_strb`` enables exactly the message's bytes in each line. A header that writes no byte (a zero-length message, or a full buffer) makes one write to the line of its start address with all strobes low. ``dma_last`` is high on the last write of each header.
 
-The first DMA write of every header is valid exactly 14 cycles after the header's acceptance cycle, whatever the outcome, while ``dma_ready`` and ``evt_ready`` are high. This latency is fixed, and the limit is 16. With every match among the first 16 positions and messages of up to 160 bytes, the engine accepts one header every six cycles, also with one receive posted per header.
+The first DMA write of every header is valid exactly 14 cycles after the header's acceptance cycle, whatever the outcome, when ``dma_ready`` and ``evt_ready`` have both been high from 16 cycles before the acceptance cycle until that write. This latency is fixed, and the limit is 16. A header accepted soon after a stall can find writes that the stall held back still ahead of its own, and its first write then comes later. With every match among the first 16 positions and messages of up to 160 bytes, the engine accepts one header every six cycles, also with one carried post per header.
+
+Headers and commands share the slots. A ``POST_OVERFLOW``, and a ``POST_RECEIVE`` into a context whose unexpected list is empty with no header of that context in flight, need no search. Such a post is carried in the slot of the header being processed and costs no header slot, also when that header may take a block for an unexpected append. It is processed in a slot of its own only when the pool cannot serve both the post and that append (for example with one free block while that header can land in an overflow buffer), or when it fills the same position of a block, first to fourth, as the unexpected append of the header before. Every ``HAND_BACK`` and every ``POST_RECEIVE`` that must search is processed in a slot of its own too. Such a command takes three slots: an empty slot, its own slot and another empty slot. When no header waits, it gets the next free slot. A header waits when ``hdr_valid`` is high in a slot's last cycle. While headers wait, a command is taken only once 21 slots have held headers since the last such command, so commands get at most one slot in eight, their empty slots included, and waiting headers go at 6.86 cycles or better. This wait applies to every command, a post that needs no search included.
 
 Events
 ------
@@ -328,7 +330,7 @@ Events
      - ``POST_REFUSED``
      - key of the post
      - 0
-     - bits ``[127:112]`` of the post's second beat
+     - bits ``[127:112]`` of the post's second beat, 0 for a one-beat command
      - 0
      - reason
    * - 6
@@ -340,7 +342,7 @@ Events
      - 0
    * - 7
      - ``HAND_BACK_DONE``
-     - context in ``[63:56]``, count in ``[15:0]``
+     - context in ``[63:56]``, the command's count in ``[15:0]``
      - 0
      - 0
      - 0
@@ -368,6 +370,8 @@ The sequence number counts accepted headers from 0 after reset and wraps at 16 b
    * - 7
      - the unexpected list continues past the five blocks searched
 
+A refused post reports the first reason that applies in the order 4, 2, 7, 3.
+
 A header gives one of ``RECEIVE_DONE``, ``UNEXPECTED_LANDED`` or ``PUNT``, and an overflow hit that releases its entry gives ``OVERFLOW_RELEASED`` right after ``UNEXPECTED_LANDED``. A ``POST_RECEIVE`` gives ``UNEXPECTED_FOUND``, ``POST_REFUSED`` or nothing, a ``POST_OVERFLOW`` gives ``POST_REFUSED`` or nothing, and ``HAND_BACK`` gives ``HAND_BACK_DONE``.
 
 Events leave in the order in which their headers and commands take effect. An event that reports a message's data (``RECEIVE_DONE``, ``UNEXPECTED_LANDED``, ``PUNT`` and ``UNEXPECTED_FOUND``) leaves only after that message's last DMA write has transferred. The engine holds up to 16 events, and it stops accepting headers and commands before their events could not be held.
@@ -375,12 +379,12 @@ Events leave in the order in which their headers and commands take effect. An ev
 Back-pressure
 -------------
 
-``dma_ready`` and ``evt_ready`` may fall in any cycle and stay low for any time. Every DMA write and every event then transfers exactly once, in order, with its data unchanged. While the east streams are stalled the engine stops accepting headers, payload and commands. ``hdr_ready``, ``pay_ready`` and ``cmd_ready`` fall within two cycles of the stall, and the engine still takes the header or beat that was offered in those cycles. The 14-cycle latency holds only while both east streams are ready.
+``dma_ready`` and ``evt_ready`` may fall in any cycle and stay low for any time. Every DMA write and every event then transfers exactly once, in order, with its data unchanged. The east is stalled in a cycle in which ``dma_valid`` or ``evt_valid`` is high and its ready is low. While the east is stalled the engine stops accepting headers, payload and commands. ``hdr_ready``, ``pay_ready`` and ``cmd_ready`` fall within two cycles of the stall, and the engine still takes the header or beat that was offered in those cycles. They follow stalls and the writes and events that a stall leaves queued, never a ready input alone, so a low ``dma_ready`` or ``evt_ready`` stops nothing while nothing waits at the east. With a ready that is high one cycle in two or one cycle in four, headers and commands are still accepted at a lower rate, whatever the alignment of the pattern to the slots.
 
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses on APB. The core holds them, and each access crosses to the core and back, so ``apb_pready`` is low for several ``apb_pclk`` cycles. Reserved bits read 0. Writes to read-only registers are ignored without an error. An address not in the table completes with ``apb_pslverr`` high, reads 0 and changes nothing.
+Registers are 32 bits wide at word addresses on APB. The core holds them, and each access crosses to the core and back, so ``apb_pready`` is low for several ``apb_pclk`` cycles. Reserved bits read 0. Writes to read-only and read-clear registers are ignored without an error. An address not in the table completes with ``apb_pslverr`` high, reads 0 and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -458,14 +462,16 @@ Registers are 32 bits wide at word addresses on APB. The core holds them, and ea
 
 An RC register returns its count and clears in the same access. An event that would count in the cycle of the clear is kept, so the next read includes it. A write to ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE`` applies to punts decided after the write reaches the core, and its order against headers already accepted is free. Firmware sets the ring before traffic starts.
 
+``FREE_BLOCKS`` reads the pool as if every header and command had taken effect whole, in acceptance order. A block taken by a post that is then refused therefore never shows in it. Two changes show in steps: a hand-back flush returns its blocks one a cycle, and the head blocks that a searching ``POST_RECEIVE`` releases show one slot before the block that its append to the priority list takes.
+
 Resets
 ------
 
 Each domain has its own reset, and either may be asserted alone or with the other. Each reset must be held low for at least 40 ns, which is four ``apb_pclk`` periods and 36 ``clk`` periods, so that the other domain's synchronizer sees it and the register bridge clears both halves of its handshake.
 
-``rst_n`` alone clears the core. All lists become empty, all blocks return to the pool, every context leaves the punted state with count 0, ``RING_WPTR``, ``RING_RPTR``, the sequence number and the counts become 0, and the registers take their reset values. ``hdr_ready``, ``pay_ready`` and ``cmd_ready`` fall as soon as ``rst_n`` falls, asynchronously, and stay low until the core is ready again, at most 8 cycles after ``rst_n`` rises. They are gated by ``rst_n`` at the pin as well as by the synchronized reset, so they read 0 whenever ``rst_n`` is low, also at power-up before the first ``clk`` edge. ``dma_valid`` and ``evt_valid`` are low from the first ``clk`` edge after ``rst_n`` falls. A DMA write, event or partly transferred message in flight is dropped, and a two-beat command whose first beat transferred before the reset is dropped. The APB side sees the core reset through a synchronizer, up to three ``apb_pclk`` cycles after ``rst_n`` falls and again after it rises. An access that the core has not acknowledged when the APB side sees the core reset, or one started while the APB side sees the core in reset, completes with ``apb_pslverr`` high and changes nothing that survives the reset. An access that the core acknowledged before that completes normally. After a core reset the ring registers hold their reset values (base 0, 32,768 lines), so headers accepted before firmware sets the ring again are punted from host address 0.
+``rst_n`` alone clears the core. All lists become empty, all blocks return to the pool, every context leaves the punted state with count 0, ``RING_WPTR``, ``RING_RPTR``, the sequence number and the counts become 0, and the registers take their reset values. ``hdr_ready``, ``pay_ready`` and ``cmd_ready`` fall as soon as ``rst_n`` falls, asynchronously, and stay low until the core is ready again, at most 8 cycles after ``rst_n`` rises. They are gated by ``rst_n`` at the pin as well as by the synchronized reset, so they read 0 whenever ``rst_n`` is low, also at power-up before the first ``clk`` edge. ``dma_valid`` and ``evt_valid`` are low from the first ``clk`` edge after ``rst_n`` falls. A DMA write, event or partly transferred message in flight is dropped, and a two-beat command whose first beat transferred before the reset is dropped. The APB side sees the core reset through a synchronizer, up to three ``apb_pclk`` cycles after ``rst_n`` falls and again after it rises. An access that the core has not acknowledged when the APB side sees the core reset, or one started while the APB side sees the core in reset, completes with ``apb_pslverr`` high and changes nothing that survives the reset. An access that the core acknowledged before that completes normally. One started while the core is seen in reset ends within a few ``apb_pclk`` cycles, whether or not ``clk`` runs. After a core reset the ring registers hold their reset values (base 0, 32,768 lines), so headers accepted before firmware sets the ring again are punted from host address 0.
 
-``apb_presetn`` alone clears the APB side of the register bridge. The core and its registers keep their state and traffic goes on. An access that was in flight when ``apb_presetn`` fell is performed by the core at most once. It is not repeated after the reset, so a read of an RC register clears it at most once. APB outputs are 0 while ``apb_presetn`` is low. They are gated by the APB side's reset synchronizer, whose flops clear asynchronously as soon as ``apb_presetn`` is low, so no ``apb_pclk`` edge is needed.
+``apb_presetn`` alone clears the APB side of the register bridge. The core and its registers keep their state and traffic goes on. An access that was in flight when ``apb_presetn`` fell is performed by the core at most once. It is not repeated after the reset, so a read of an RC register clears it at most once. APB outputs are 0 while ``apb_presetn`` is low. They are gated by the APB side's reset synchronizer, whose flops clear asynchronously as soon as ``apb_presetn`` is low, so no ``apb_pclk`` edge is needed, and ``apb_pclk`` may stop while ``apb_presetn`` is low.
 
 A transfer offered in the first cycle after either reset ends is either accepted and processed as in normal operation or not accepted, as the ready outputs show.
 

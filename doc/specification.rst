@@ -195,14 +195,18 @@ Where a hazard is rare, the engine stalls instead of forwarding. Unexpected appe
 Commands
 --------
 
-A command is held in ``tme_command`` until its frame or append slot. While a command that needs a search waits, ``hdr_ready`` stays low, so no header overtakes it. Commands that must search take a frame when no header waits, and one frame in every eight while headers wait. A ``POST_OVERFLOW``, and a ``POST_RECEIVE`` into a context whose unexpected list is empty with no header of that context in flight, need no search. They are carried as appends in the write cycles of the current frame, ordered after that frame's header, so receives posted at the header rate cost no header frames.
+A command is held in ``tme_command`` until its frame or append slot. While a command that needs a frame waits, ``hdr_ready`` stays low, so no header overtakes it. Such a command takes three slots: an empty slot, its frame and another empty slot. The empty slot ahead lets the header before it finish its unexpected append, and the one behind lets the command's own append commit before the next context step. Every ``HAND_BACK`` takes a frame in this way.
+
+A header waits when ``hdr_valid`` is high in a slot's last cycle (phase 5). When no header waits, a command is taken for the next free slot. While a header waits, a command is taken only once 21 slots have held headers since the last command frame, so headers keep at least 21 slots in 24 and go at 6.86 cycles a header or better, also when every command needs a frame. ``cmd_ready`` is decided before the opcode is known, so this wait applies to every command, and a post that needs no search also waits behind a recent command frame while headers keep arriving.
+
+A ``POST_OVERFLOW``, and a ``POST_RECEIVE`` into a context whose unexpected list is empty with no header of that context in flight, need no search. They are carried as appends in the write cycles of the current frame, ordered after that frame's header, whenever the pool can serve both the post and the unexpected append that the frame's header may make. The free blocks, less any that the previous frame's unexpected append is still to take, must then cover two allocations, or one when the frame's header cannot append. Posts at the header rate therefore cost no header frames, also when the headers' context has an overflow buffer. A post that needs no search waits for a frame of its own only when the pool cannot serve both, or when its position falls in the key bank that the previous frame's unexpected append writes in the same cycle.
 
 Lists and the pool
 ------------------
 
 Appends fill the tail block's next position and take a new block from the pool when the tail is full. A block is released to the pool only from the head of its list, by a search that read it among its first four reads, as the interface specification states. The engine therefore never rewrites a predecessor's link, and releasing neighbouring blocks in consecutive frames cannot leave a freed block in a chain. Dead blocks in the middle of a list stay linked until they reach the head.
 
-The pool is a map of 256 free bits in flops, reset to all free, with a registered pick of the first free block and an exact count for ``FREE_BLOCKS``. A block's four valid bits are cleared when it is allocated, so no SRAM is initialised. The free list is kept in flops because the link macro has no spare read cycle for a free-list pop at the full header rate (four walk reads and two writes in every frame). The link macro therefore holds only the chains. A hand-back flush walks its chains at one block a cycle while new frames wait.
+The pool is a map of 256 free bits in flops, reset to all free, with a registered pick of the first free block. The pick serves both allocations that a frame can make, the carried post's in cycle 7 and the unexpected append's in cycle 10, because they fall three cycles apart. The pool keeps two counts. The exact count of free bits serves the command classification. ``FREE_BLOCKS`` reads a count of its own, which takes a frame's head releases, its unexpected append and its carried post's block together in cycle 10, once select has shown that the post stands, so a post that is taken back after a punt never shows in it. A block's four valid bits are cleared when it is allocated, so no SRAM is initialised. The free list is kept in flops because the link macro has no spare read cycle for a free-list pop at the full header rate (four walk reads and two writes in every frame). The link macro therefore holds only the chains. A hand-back flush walks its chains at one block a cycle while new frames wait.
 
 Tail links are written in the link macro's write cycles of the frame that appends them, so the next walk follows them. A link write never waits and needs no queue.
 
@@ -211,12 +215,12 @@ Punts
 
 The firmware ring is guarded by a read pointer that firmware advances. At acceptance every header reserves the ring lines that it would write if it were punted, and the reservation becomes the write pointer's advance or is dropped at select. ``hdr_ready`` stays low while fewer than 2,049 lines, the lines of the longest message, remain free beyond the reservations.
 
-Each context has a punted flag and a 16-bit punt count in the context table. The context step reads them with the previous frame's punt applied, and select checks again. A punt writes the payload to the firmware ring at the ring write pointer and advances the pointer by the beats written. Ring writes start at a 32-byte line, so a punt never needs more output beats than the spacing allows.
+Each context has a punted flag and a 16-bit punt count in the context table. The context step reads them with the previous frame's punt applied, and select checks again. A ``POST_RECEIVE`` that is refused for depth (reason 7) sets the punted flag at its select in the same way as a header punt, but leaves the count alone and writes neither the ring nor a ``PUNT`` event. Later frames and carried posts of the context see the flag exactly as after a header punt, so a hand-back is needed before the context is matched in hardware again. A punt writes the payload to the firmware ring at the ring write pointer and advances the pointer by the beats written. Ring writes start at a 32-byte line, so a punt never needs more output beats than the spacing allows.
 
 Back-pressure
 -------------
 
-The match pipeline never stops. Back-pressure from ``dma_ready`` or ``evt_ready`` fills the east skid buffers, whose occupancy freezes the payload line and the output stage through clock-gate enables and stops new frames. Frames already in flight complete into a queue of four deliveries ahead of the aligner, which pairs each delivery with its first payload beat when the line moves again. The east hold is registered from the ready inputs and the skid occupancy, so ``hdr_ready`` and ``pay_ready`` fall a cycle before the line can freeze and no beat ever reaches a frozen line. The west capture therefore needs no spare entry. The three output entries of the aligner and of the event stage each form a ring with one-hot head and tail pointers, and an entry loads only when a line or an event enters it, so ``dma_ready`` and ``evt_ready`` move the pointers and reach no enable of the entries.
+The match pipeline never stops. Back-pressure from ``dma_ready`` or ``evt_ready`` fills the east skid buffers, whose occupancy freezes the payload line and the output stage through clock-gate enables and stops new frames. Frames already in flight complete into a queue of four deliveries ahead of the aligner, which pairs each delivery with its first payload beat when the line moves again. The east holds are registered from stalls (an output valid while its ready is low) and the skid occupancy, so ``hdr_ready`` and ``pay_ready`` fall a cycle before the line can freeze and no beat ever reaches a frozen line. The west capture therefore needs no spare entry. A ready input that is low while its output has nothing to send raises no hold, because a ready pattern that is low in the last cycle of every slot would otherwise block every header and command slot for as long as it lasts. The three output entries of the aligner and of the event stage each form a ring with one-hot head and tail pointers, and an entry loads only when a line or an event enters it, so ``dma_ready`` and ``evt_ready`` move the pointers and reach no enable of the entries.
 
 Events leave in processing order from a queue of 16. An event that reports a message's data waits until the aligner reports that message's last write, and messages complete in sequence order. New frames stop while fewer than eight queue entries are free, so that each frame in flight has room for its events.
 
@@ -248,7 +252,7 @@ Resets
 
 Each domain has its own active-low reset, ``rst_n`` and ``apb_presetn``. Each passes through a two-flop synchronizer that asserts asynchronously and releases on the clock of its domain. Control registers take the synchronized reset synchronously, and datapath registers have no reset. Every clock-gate enable is forced on while its domain's reset is asserted, so that gated control registers see the reset. The ready outputs are forced low asynchronously while their domain's reset is asserted.
 
-The register bridge uses a four-phase level handshake, so a reset can only lower a request and never replays one. Each side sees the other side's reset through a synchronizer, clears its half of the handshake, and the APB side completes an access that was in flight with ``apb_pslverr``.
+The register bridge uses a four-phase level handshake, so a reset can only lower a request and never replays one. Each side sees the other side's reset through a synchronizer, clears its half of the handshake, and the APB side completes an access that was in flight with ``apb_pslverr``. An access that starts while the APB side sees the core in reset starts whatever the synchronized acknowledge holds, and completes with ``apb_pslverr`` within a few ``apb_pclk`` cycles without changing anything. The core's acknowledge flop clears only on a ``clk`` edge and can power up high, so with ``clk`` stopped the access would otherwise never start.
 
 The minimum reset length follows from the slower clock. The other side must see the reset through its two-flop synchronizer (two edges of its clock) and clear its half of the handshake on the next edge, and one more period covers the asynchronous phase between the clocks. That is four ``apb_pclk`` periods, 40 ns, for either reset. The core pipeline clears at the first ``clk`` edge, because every control register resets synchronously with its clock gate forced on, and 40 ns is 36 ``clk`` periods.
 
@@ -285,9 +289,9 @@ Yosys maps the RTL to the kit's LVT cells and infers a clock gate for every grou
 Test
 ----
 
-The block has full scan with 16 chains. Chain 0 holds the ``apb_pclk`` flops and chains 1 to 15 the ``clk`` flops, stitched by placement and reordered after the clock tree (see below). Because no chain mixes clocks, no lockup latch is needed. The clock gates are ``ICGx1_ASAP7_75t_L`` cells in ``tme_clock_gate``, with ``scan_en`` on the test-enable pin. Only the four reset synchronizer flops have an asynchronous reset. They stay off the chains, because ASAP7 has no scan flop with an asynchronous reset. Each ``scan_out`` is gated by ``scan_en``. In shift mode ``scan_en`` is 1 and both resets are held inactive by case analysis. In func mode ``scan_en`` is 0 by case analysis, so the scan outputs are constant there.
+The block has full scan with 16 chains. Chain 0 holds the ``apb_pclk`` flops and chains 1 to 15 the ``clk`` flops, stitched by placement and reordered after the clock tree (see below). Because no chain mixes clocks, no lockup latch is needed. The clock gates are ``ICGx1_ASAP7_75t_L`` cells in ``tme_clock_gate``, with ``scan_en`` on the test-enable pin. Only the four reset synchronizer flops have an asynchronous reset. They stay off the chains, because ASAP7 has no scan flop with an asynchronous reset. Each ``scan_out`` is gated by ``scan_en``. In shift mode the ``SE`` pin of every scan flop is held at 1 and both resets are held inactive by case analysis, while ``scan_en`` itself stays free. OpenSTA passes no clock edge through a clock gate whose ``SE`` is held at 1, so holding ``scan_en`` would leave every flop behind a clock gate, and every ``scan_out`` whose chain ends on one, untimed. In func mode ``scan_en`` is 0 by case analysis, so the scan outputs are constant there.
 
-The tester changes ``scan_en`` only between shift and capture, with both clocks stopped, so no mode times its edges. The flow leaves ``scan_en`` free in func mode with its setup paths cut, so that hold repair sees the scan paths (``SI`` to ``CLK``) whatever the case analysis of func mode leaves of them. Sign-off times them in shift mode.
+The tester changes ``scan_en`` only between shift and capture, with both clocks stopped, so no mode times its setup. In shift mode it keeps the scan ports' budget of 4,500 ps against ``clk`` for hold. The flow leaves ``scan_en`` free in func mode with its setup paths cut, so that hold repair sees the scan paths (``SI`` to ``CLK``) whatever the case analysis of func mode leaves of them. Sign-off times them in shift mode, behind the clock gates too, and ``scripts/check_constraints.tcl`` fails on an unconstrained endpoint in either mode.
 
 Clock tree
 ----------
@@ -337,7 +341,7 @@ The tree step also moves a register that the builder left on a net of the upper 
 
 The chains are stitched by placement before the tree exists, so most links join flops on different leaf nets, whose clock paths part high in the tree, and the derates then count on both sides below that point. After the tree, each chain keeps its flops and its last flop and is reordered so that the flops of one leaf net follow each other (``flow/lib/scan_order.tcl``). Leaf groups follow each other from the scan input by the nearest group centre, and flops within a group by the nearest flop. A synchronizer's second stage stays behind its first. On run route-03's tree this raised the links within one leaf net from 3,562 to 11,581 of 14,343, and the hold endpoints below 5 ps at placement estimates fell from 9,173 to 4,987 (scan inputs from 5,540 to 1,386). The reordered links can be tens of microns long, so the flow's stages leave them untimed for setup, which sign-off judges in shift mode.
 
-Nets above the final buffer level route on M6 and M7 as the clock-trunk grade asks, and the leaf nets route on the signal layers. In route-05, 140 of the 2,125 such nets ran more than 3 um below M6 in the routed DEF.
+Nets above the final buffer level route on M6 and M7 as the clock-trunk grade asks. Such a net drives buffers, inverters and clock gates only, and no register or SRAM clock pin, so the nets that feed clock gates and the copies of the aligner's outer transport gate count as trunks as well as those that feed stand-in buffers. The nets from the gate-level cells to the register and SRAM clock pins route on the signal layers. The project's clock check, the reroute of low trunks and ``scripts/check_clock_layers.py``, which traces the trees in the routed DEF itself and fails on a trunk that the list misses, all use this rule. In route-05, 140 of the 2,125 such nets ran more than 3 um below M6 in the routed DEF.
 
 - 118 had their global route on M6 and M7, and detailed routing joined their pins on M2 to M5 inside the pin-access guides. 104 of them were the first net below a clock gate, where the builder's subtree root drove two buffers a few microns apart. The gate level has no such subtrees.
 - 22 had global routes below M6. A scratch run of route-05's first global route left 8 trunks there, among them 6 of the 22, although the gcells read along them used 1 or 2 of their 9 tracks on M6 and M7 (``clknet_4_10__leaf_clk`` ran on M4 and M5 alone), and an incremental route of those 8 nets put all of them on M6 and M7. The other 16 came from the incremental routes of the repairs, 10 of them at x 55 to 59 um, y 148 to 158 um, around the cell below ``u_key_bank1`` that the first global route found 199 tracks over.
