@@ -21,14 +21,14 @@ module tme_scheduler (
 
   // Three frames can hold events that are not yet pushed, up to three each.
   localparam logic [4:0] EventReserve = 5'd9;
-  localparam logic [4:0] HeaderSlotsPerCommand = 5'd21;
+  localparam logic [4:0] SlotsPerCommand = 5'd21;
 
   logic [2:0]  next_phase;
   logic [2:0]  reserved_bubble;              // slots one to three ahead
   logic [2:0]  reserved_command;
   logic        header_taken;                 // cycle 1 of a header frame
-  logic [4:0]  header_slots;                 // header slots since the last command frame
-  logic        rate_open;                    // enough header slots since then
+  logic [4:0]  slots_since_command;
+  logic        rate_open;                    // 21 slots since the last command frame
   logic [15:0] next_sequence;
   logic        resources_ok;
   logic        next_slot_free;
@@ -84,18 +84,20 @@ module tme_scheduler (
 
   // SEARCH COMMAND RATE
   // A command frame costs three slots with its empty ones. While a header
-  // waits at the end of a slot, the next command is taken only after 21 header
-  // slots since the last command frame, so headers keep at least 21 slots in 24.
+  // waits at the end of a slot, the next command is taken only after 21 slots
+  // since the last command frame, so streaming headers keep 21 slots in 24.
+  // Every slot counts, also one that no header could take (spacing of a long
+  // message, ring guard), so commands are never held longer than 21 slots.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      header_slots <= 5'd0;
-      rate_open    <= 1'b1;
+      slots_since_command <= 5'd0;
+      rate_open           <= 1'b1;
     end else if (slot_end && reserved_command[0]) begin
-      header_slots <= 5'd0;
-      rate_open    <= 1'b0;
-    end else if (header_taken && !rate_open) begin
-      header_slots <= header_slots + 5'd1;
-      rate_open    <= (header_slots == HeaderSlotsPerCommand - 5'd1);
+      slots_since_command <= 5'd0;
+      rate_open           <= 1'b0;
+    end else if (slot_end && !rate_open) begin
+      slots_since_command <= slots_since_command + 5'd1;
+      rate_open           <= (slots_since_command == SlotsPerCommand - 5'd1);
     end
   end
 
