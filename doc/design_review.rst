@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again after a second reading of the plan that worked cases through the header pipeline. Each row gives the failing case, its severity, the fix that the specification now carries, and the bench run or flow run that covers it. Bench runs are named by their plusargs in ``design.json``. Rows F1 to F5 come from a review of one later change, the descriptor banks turned with their read data pins to the band, against the requirements and the changed specification.
+The plan was reviewed against the requirements before design work, and again after a second reading of the plan that worked cases through the header pipeline. Each row gives the failing case, its severity, the fix that the specification now carries, and the bench run or flow run that covers it. Bench runs are named by their plusargs in ``design.json``. Rows F1 to F5 come from a review of one later change, the descriptor banks turned with their read data pins to the band, against the requirements and the changed specification. Rows G1 to G8 come from a review of a second change, the command share while headers wait, the holds taken from stalls, the carried post's pool condition, ``FREE_BLOCKS``, the depth refusal's punt and the register bridge in a core reset, against the requirements and the changed specification.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +152,43 @@ The plan was reviewed against the requirements before design work, and again aft
      - low
      - The specification gives the strips' measured widths, 21.8 and 26.1 um, which share the remaining width in the ratio 25 to 30.
      - ``make floorplan`` (``floorplan.log``)
+   * - G1
+     - The APB side sees the core in reset for up to three ``apb_pclk`` cycles after the core runs again. Read as raising a request, an access in that window would be performed by the core (a ``HEADER_COUNT`` read clearing the count) while it ends with ``apb_pslverr``.
+     - high
+     - None needed in the design, which raises no request while it sees the core in reset and loads the request fields only for a request. The specification now says so, and gives the window.
+     - ``test=apb_reset`` (accesses in reset with ``clk`` stopped); the window after the core runs again has no bench case of its own
+   * - G2
+     - A carried post that fills the position of the previous frame's unexpected append takes a command's three slots and the 21-slot wait, and with headers that land in every frame it can meet the append again after each wait, so such posts go at one in 24 slots.
+     - medium
+     - Stated in both documents, with the headers' share (21 slots in 24) kept. The design is unchanged.
+     - the specification's Commands section
+   * - G3
+     - The carried post's pool condition did not say when the post is classified, so a reading in cycle 0 or 1 would carry a post that takes the block that its header's append needs.
+     - medium
+     - The specification gives the classification in phase 4 of the post's slot, after the previous post's block (phase 1) and with the previous append's block subtracted, and defines when a header cannot append.
+     - ``test=header_rate``
+   * - G4
+     - Counting only slots that took a header, a command behind back-to-back 65,535-byte messages waited for 21 acceptances, about 41,000 cycles, and a header held by the ring guard held every command.
+     - medium
+     - Every slot counts towards the 21, so a command waits at most 21 slots, and streaming headers keep 21 slots in 24 (``test=fairness``: 6.857 cycles a header).
+     - ``test=long_messages``, ``test=fairness``
+   * - G5
+     - After a depth refusal firmware must flush the unexpected list and match its messages in software, and no event gives a flushed message's landing address.
+     - medium
+     - The interface states how firmware finds it: the context's ``UNEXPECTED_LANDED`` events in order and the overflow buffers posted to it. No event is added.
+     - the interface's Punts and hand-back section
+   * - G6
+     - A searching ``POST_RECEIVE`` that needs a block with the pool empty, whose own search releases a head block, had three possible outcomes.
+     - medium
+     - Its releases return to the pool before its pool check (cycle 7 against cycle 10 of its frame) and stay released when it is refused. Stated in the interface.
+     - the interface's Matching section; no bench case of its own
+   * - G7
+     - With ``rst_n`` released while ``clk`` stays stopped, the outcome of an APB access was not given.
+     - medium
+     - The APB side sees the core's synchronized reset, which does not rise until ``clk`` runs, so every such access ends with ``apb_pslverr``. Stated in the specification.
+     - ``test=apb_reset`` covers ``rst_n`` low only
+   * - G8
+     - Whether ``PUNT_COUNT`` counts a depth refusal was not stated, and a header in the first 16 positions was said to be always matched in hardware.
+     - low
+     - ``PUNT_COUNT`` counts ``PUNT`` events only, and a punted context's headers are the stated exception.
+     - ``test=depth_refusal`` (the punted state after the refusal, and its closing check that the ``PUNT_COUNT`` reads add up to the model's punts)

@@ -239,7 +239,7 @@ Entries are kept in blocks of four positions, taken from a pool of 256 blocks th
 
 An entry matches a word when ``((word ^ key) & ~mask) == 0``. The context bits of the mask are always 0.
 
-A header searches the first five blocks of its context's chain, which is the priority list followed by the overflow list. The priority tail block contributes only its filled positions, and the search then continues at the overflow head. The first live matching position in this order is the hit. A header whose match lies among the first 16 positions searched is always matched in hardware. The outcome is one of the following.
+A header searches the first five blocks of its context's chain, which is the priority list followed by the overflow list. The priority tail block contributes only its filled positions, and the search then continues at the overflow head. The first live matching position in this order is the hit. A header whose match lies among the first 16 positions searched is matched in hardware, unless its context is in the punted state. The outcome is one of the following.
 
 - Priority hit. The receive is consumed. The payload is written from the receive's host address, and bytes beyond the buffer length are not written. The event is ``RECEIVE_DONE``.
 - Overflow hit. The payload is written from host address plus local offset, and bytes beyond the buffer length are not written. The offset advances by the bytes written, which are fewer than the message length when the message is truncated. The entry is released when the space left (length minus offset) is zero or less than its minimum free space, and an ``OVERFLOW_RELEASED`` event follows. The header is appended to the context's unexpected list with its landing address, bytes written and sequence number, and the event is ``UNEXPECTED_LANDED``. If the pool has no block for that append, after the blocks that the search itself released have returned to it, the header is punted instead. The offset and the entry then stay as they were, and only the head blocks that the search released stay released.
@@ -247,7 +247,7 @@ A header searches the first five blocks of its context's chain, which is the pri
 
 A header is also punted without a search when its context is in the punted state or its context number is ``CONTEXTS`` or more.
 
-``POST_RECEIVE`` first searches the first five blocks of its context's unexpected list. An unexpected message matches when ``((message word ^ key) & ~mask) == 0`` with the receive's key and mask. On a hit the unexpected entry is consumed, the receive is not posted, and the event is ``UNEXPECTED_FOUND``. On a miss the receive is appended to the priority list, with no event, unless the unexpected list continues past the five blocks. The receive is then refused with ``POST_REFUSED``, because a matching message may lie further on, and the host matches it in software. The refusal also puts the context in the punted state, with no ``PUNT`` event and the punt count unchanged, so that the context's later headers and posts reach firmware in order behind it. ``POST_OVERFLOW`` appends the buffer to the overflow list, with no event. A post to a context in the punted state, to a context number of ``CONTEXTS`` or more, or one that needs a block while the pool is empty changes nothing and completes with ``POST_REFUSED``.
+``POST_RECEIVE`` first searches the first five blocks of its context's unexpected list. An unexpected message matches when ``((message word ^ key) & ~mask) == 0`` with the receive's key and mask. On a hit the unexpected entry is consumed, the receive is not posted, and the event is ``UNEXPECTED_FOUND``. On a miss the receive is appended to the priority list, with no event, unless the unexpected list continues past the five blocks. The receive is then refused with ``POST_REFUSED``, because a matching message may lie further on, and the host matches it in software. The refusal also puts the context in the punted state, with no ``PUNT`` event and the punt count unchanged, so that the context's later headers and posts reach firmware in order behind it. ``POST_OVERFLOW`` appends the buffer to the overflow list, with no event. A post to a context in the punted state, to a context number of ``CONTEXTS`` or more, or one that needs a block while the pool is empty changes nothing and completes with ``POST_REFUSED``. The head blocks that a searching ``POST_RECEIVE`` releases return to the pool before its own pool check, and they stay released when it is refused.
 
 Punts and hand-back
 -------------------
@@ -256,7 +256,7 @@ A punt writes the payload to the firmware ring and reports the header in a ``PUN
 
 ``HAND_BACK`` takes effect only when its context is in the punted state and its count equals the context's punt count. The context then leaves the punted state, and each list named by the command's flush bits is emptied and its blocks returned to the pool. Otherwise nothing changes. ``HAND_BACK_DONE`` reports which happened. A hand-back issued by firmware before all ``PUNT`` events of the context have reached it therefore carries an old count and is ignored, and the context stays punted. A context whose headers keep arriving stays punted until they pause long enough for firmware to see the last ``PUNT`` event and for its ``HAND_BACK`` to be accepted before the context's next header. Firmware must hand back within 65,535 punts of the context, or the count aliases.
 
-While a context is punted, its posts are refused, so the host passes them to firmware in order with the punted headers. Firmware can empty the lists at hand-back and post the remaining receives again. After a depth refusal the unexpected list still holds the message that the host matched in software, so firmware must empty that list at hand-back and match its other messages in software. A depth refusal leaves the count as it was, so a hand-back takes effect on it with the current count. Firmware must therefore hand a context back only after it has seen the context punted, by a ``PUNT`` event or by a ``POST_REFUSED`` with reason 7.
+While a context is punted, its posts are refused, so the host passes them to firmware in order with the punted headers. Firmware can empty the lists at hand-back and post the remaining receives again. After a depth refusal the unexpected list still holds the message that the host matched in software, so firmware must empty that list at hand-back and match its other messages in software. A flush reports no entry. Firmware finds each flushed message's landing place from the ``UNEXPECTED_LANDED`` events of the context, in order, and the overflow buffers posted to it, by the matching and offset rules above. A depth refusal leaves the count as it was, so a hand-back takes effect on it with the current count. Firmware must therefore hand a context back only after it has seen the context punted, by a ``PUNT`` event or by a ``POST_REFUSED`` with reason 7.
 
 DMA writes
 ----------
@@ -265,7 +265,7 @@ Each header writes its bytes from a start address: the receive buffer's host add
 
 The first DMA write of every header is valid exactly 14 cycles after the header's acceptance cycle, whatever the outcome, when ``dma_ready`` and ``evt_ready`` have both been high from 16 cycles before the acceptance cycle until that write. This latency is fixed, and the limit is 16. A header accepted soon after a stall can find writes that the stall held back still ahead of its own, and its first write then comes later. With every match among the first 16 positions and messages of up to 160 bytes, the engine accepts one header every six cycles, also with one carried post per header.
 
-Headers and commands share the slots. A ``POST_OVERFLOW``, and a ``POST_RECEIVE`` into a context whose unexpected list is empty with no header of that context in flight, need no search. Such a post is carried in the slot of the header being processed and costs no header slot, also when that header may take a block for an unexpected append. It is processed in a slot of its own only when the pool cannot serve both the post and that append (for example with one free block while that header can land in an overflow buffer), or when it fills the same position of a block, first to fourth, as the unexpected append of the header before. Every ``HAND_BACK`` and every ``POST_RECEIVE`` that must search is processed in a slot of its own too. Such a command takes three slots: an empty slot, its own slot and another empty slot. When no header waits, it gets the next free slot. A header waits when ``hdr_valid`` is high in a slot's last cycle. While headers wait, a command is taken only once 21 slots have held headers since the last such command, so commands get at most one slot in eight, their empty slots included, and waiting headers go at 6.86 cycles or better. This wait applies to every command, a post that needs no search included.
+Headers and commands share the slots. A ``POST_OVERFLOW``, and a ``POST_RECEIVE`` into a context whose unexpected list is empty with no header of that context in flight, need no search. Such a post is carried in the slot of the header being processed and costs no header slot, also when that header may take a block for an unexpected append. It is processed in a slot of its own only when the pool cannot serve both the post and that append (for example with one free block while that header can land in an overflow buffer), or when it fills the same position of a block, first to fourth, as the unexpected append of the previous frame's header. Such a post then costs a command's three slots and the wait below, and with headers that land in an overflow buffer in every frame it can meet the same position again after each wait, so such posts can go as slowly as one in 24 slots while the headers keep 21 of them. Every ``HAND_BACK`` and every ``POST_RECEIVE`` that must search is processed in a slot of its own too. Such a command takes three slots: an empty slot, its own slot and another empty slot. When no header waits, it gets the next free slot. A header waits when ``hdr_valid`` is high in a slot's last cycle. While headers wait, a command is taken only once 21 slots have passed since the last such command, so commands get at most one slot in eight, their empty slots included, and waiting headers go at 6.86 cycles or better. Every slot counts, also one that the spacing of a long message or the ring guard keeps from taking a header, so no command waits longer than 21 slots for this reason. This wait applies to every command, a post that needs no search included.
 
 Events
 ------
@@ -448,7 +448,7 @@ Registers are 32 bits wide at word addresses on APB. The core holds them, and ea
      - ``PUNT_COUNT``
      - RC
      - 0
-     - punts since the last read
+     - ``PUNT`` events since the last read (a depth refusal is not counted)
    * - ``0x02C``
      - ``COMMAND_COUNT``
      - RC

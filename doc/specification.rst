@@ -197,9 +197,9 @@ Commands
 
 A command is held in ``tme_command`` until its frame or append slot. While a command that needs a frame waits, ``hdr_ready`` stays low, so no header overtakes it. Such a command takes three slots: an empty slot, its frame and another empty slot. The empty slot ahead lets the header before it finish its unexpected append, and the one behind lets the command's own append commit before the next context step. Every ``HAND_BACK`` takes a frame in this way.
 
-A header waits when ``hdr_valid`` is high in a slot's last cycle (phase 5). When no header waits, a command is taken for the next free slot. While a header waits, a command is taken only once 21 slots have held headers since the last command frame, so headers keep at least 21 slots in 24 and go at 6.86 cycles a header or better, also when every command needs a frame. ``cmd_ready`` is decided before the opcode is known, so this wait applies to every command, and a post that needs no search also waits behind a recent command frame while headers keep arriving.
+A header waits when ``hdr_valid`` is high in a slot's last cycle (phase 5). When no header waits, a command is taken for the next free slot. While a header waits, a command is taken only once 21 slots have passed since the last command frame, so streaming headers keep 21 slots in 24 and go at 6.86 cycles a header or better, also when every command needs a frame. Every slot counts, also one that no header could take because of a long message's spacing or the ring guard, so a command never waits more than 21 slots behind headers that cannot go. ``cmd_ready`` is decided before the opcode is known, so this wait applies to every command, and a post that needs no search also waits behind a recent command frame while headers keep arriving.
 
-A ``POST_OVERFLOW``, and a ``POST_RECEIVE`` into a context whose unexpected list is empty with no header of that context in flight, need no search. They are carried as appends in the write cycles of the current frame, ordered after that frame's header, whenever the pool can serve both the post and the unexpected append that the frame's header may make. The free blocks, less any that the previous frame's unexpected append is still to take, must then cover two allocations, or one when the frame's header cannot append. Posts at the header rate therefore cost no header frames, also when the headers' context has an overflow buffer. A post that needs no search waits for a frame of its own only when the pool cannot serve both, or when its position falls in the key bank that the previous frame's unexpected append writes in the same cycle.
+A ``POST_OVERFLOW``, and a ``POST_RECEIVE`` into a context whose unexpected list is empty with no header of that context in flight, need no search. They are carried as appends in the write cycles of the current frame, ordered after that frame's header, whenever the pool can serve both the post and the unexpected append that the frame's header may make. The post is classified in phase 4 of the slot in which it is accepted. By then the previous frame's carried post has taken its block (phase 1), and the block that the previous frame's unexpected append takes in that same cycle is subtracted. A post that needs a new block is then carried when two blocks remain, or one when the frame's header cannot append, which is when its context has no live overflow list at the header's context step. Posts at the header rate therefore cost no header frames, also when the headers' context has an overflow buffer. A post that needs no search waits for a frame of its own only when the pool cannot serve both, or when its position falls in the key bank that the previous frame's unexpected append writes in the same cycle. In that case it costs a command's three slots and the 21-slot wait, and with headers that land in every frame it can meet the append's position again after each wait.
 
 Lists and the pool
 ------------------
@@ -252,7 +252,7 @@ Resets
 
 Each domain has its own active-low reset, ``rst_n`` and ``apb_presetn``. Each passes through a two-flop synchronizer that asserts asynchronously and releases on the clock of its domain. Control registers take the synchronized reset synchronously, and datapath registers have no reset. Every clock-gate enable is forced on while its domain's reset is asserted, so that gated control registers see the reset. The ready outputs are forced low asynchronously while their domain's reset is asserted.
 
-The register bridge uses a four-phase level handshake, so a reset can only lower a request and never replays one. Each side sees the other side's reset through a synchronizer, clears its half of the handshake, and the APB side completes an access that was in flight with ``apb_pslverr``. An access that starts while the APB side sees the core in reset starts whatever the synchronized acknowledge holds, and completes with ``apb_pslverr`` within a few ``apb_pclk`` cycles without changing anything. The core's acknowledge flop clears only on a ``clk`` edge and can power up high, so with ``clk`` stopped the access would otherwise never start.
+The register bridge uses a four-phase level handshake, so a reset can only lower a request and never replays one. Each side sees the other side's reset through a synchronizer, clears its half of the handshake, and the APB side completes an access that was in flight with ``apb_pslverr``. The APB side sees the core's synchronized reset, which rises two ``clk`` edges after ``rst_n``. An access that starts while the APB side sees the core in reset starts whatever the synchronized acknowledge holds, raises no request to the core, and completes with ``apb_pslverr`` two ``apb_pclk`` cycles into its access phase. The core's acknowledge flop clears only on a ``clk`` edge and can power up high, so with ``clk`` stopped the access would otherwise never start. With ``clk`` stopped after ``rst_n`` rises, the core stays in reset and every access ends in this way, and for up to three ``apb_pclk`` cycles after the core leaves reset an access still ends in this way without reaching the core.
 
 The minimum reset length follows from the slower clock. The other side must see the reset through its two-flop synchronizer (two edges of its clock) and clear its half of the handshake on the next edge, and one more period covers the asynchronous phase between the clocks. That is four ``apb_pclk`` periods, 40 ns, for either reset. The core pipeline clears at the first ``clk`` edge, because every control register resets synchronously with its clock gate forced on, and 40 ns is 36 ``clk`` periods.
 
