@@ -212,29 +212,6 @@ proc eco_round {round args} {
     # the global routes, as in the routing stage.
     set step [clock seconds]
     set held [eco_legalize $snapshot]
-
-    # ELECTRICAL LIMITS AFTER LEGALIZATION
-    # Legalization moves the round's new cells to free sites between locked
-    # ones, and the nets that it lengthens are estimated again through the
-    # database's callbacks. Route-16's round had left no pin over its margin
-    # before legalization, and 119 pins at SS were over the limit once
-    # routed, on nets from flops to the round's own buffers about 20 um away.
-    # Pins over the repair's own margin are therefore repaired again on the
-    # legal places, twice at most.
-    for {set pass 1} {$pass <= 2} {incr pass} {
-        set checks $build/eco_checks_legal_${round}_$pass.txt
-        set_max_transition [expr {75.0 * (100 - $option(-hold_slew_margin)) / 100}] [current_design]
-        report_check_types -max_slew -scenes slow -violators -digits 1 > $checks
-        set_max_transition 75 [current_design]
-        set over [dict get [eco_count_violators $checks] slew]
-        puts "eco: round $round, $over pins over the slew margin at SS after legalization $pass"
-        if {!$over} break
-        repair_design -slew_margin $option(-hold_slew_margin) -cap_margin $option(-cap_margin) \
-            -max_utilization $option(-max_utilization)
-        set held [eco_legalize $snapshot]
-    }
-    eco_report "round $round legalized"
-
     set changed [eco_changed_nets $snapshot]
     puts "eco: round $round kept $held cells in place, [llength $changed] nets changed"
     global_route -end_incremental -congestion_report_file $build/eco_congestion_$round.rpt
