@@ -376,6 +376,16 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - route-15's and 53 cells swapped to SL
      - as route-15
      - ``eco-01.rst``
+   * - eco-02
+     - pilot of ``make final`` with commit f0a2431's round on commit 46a6f4c's design, rebuilt to the detailed route in a worktree; stopped in the round's reroute
+     - +3.6 extracted before the round, +21.9 on estimates after its sizing
+     - 0
+     - -5.7 ps at FF before the round with the constraints read after extraction, +4.3 ps after its hold repair (estimates)
+     - none
+     - router 0 after 17 passes; the round's reroute not finished
+     - as route-16
+     - as route-16
+     - ``eco-02.rst``
    * - route-16
      - ``make signoff SIGNOFF_ARGS=--record`` in a clean clone brought to d43aa8a while it ran (see the record), the first full run of synth-05, cts-03 and eco-01's steps; one ECO round and the threshold swap
      - +1.6 after placement, +0.3 after hold repair, +21.9 on estimates after the round's sizing, +6.5 extracted
