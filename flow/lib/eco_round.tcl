@@ -129,6 +129,59 @@ proc eco_legalize {snapshot} {
     return [llength $held]
 }
 
+# STALE PARASITICS
+# A net that a repair splits keeps the extracted parasitics of its old pins,
+# and the timer then sees its new loads with almost no wire. In run eco-02
+# the round reported no pin over the slew limit, while a fresh estimate of
+# the same placement read 102.7 ps at wire54617/A, which route-16's reroute
+# left at 99.7 ps. The nets that the round has changed therefore leave the
+# extraction and are estimated from their placement, and every other net
+# keeps its extracted parasitics.
+proc eco_reestimate {snapshot spef kept} {
+    set changed {}
+    foreach name [eco_changed_nets $snapshot] { dict set changed [string map {\\ {}} $name] 1 }
+
+    set in [open $spef]
+    set out [open $kept w]
+    set names {}
+    set section header
+    set skip 0
+    set dropped 0
+    while {[gets $in line] >= 0} {
+        if {$section eq "header"} {
+            if {[string match {[*]NAME_MAP*} $line]} { set section map }
+            puts $out $line
+            continue
+        }
+        if {$section eq "map"} {
+            if {[regexp {^[*](\d+) (\S+)$} $line -> index name]} {
+                dict set names *$index [string map {\\ {}} $name]
+                puts $out $line
+                continue
+            }
+            if {$line eq ""} {
+                puts $out $line
+                continue
+            }
+            set section nets
+        }
+        if {[string match {[*]D_NET *} $line]} {
+            set net [lindex [split $line] 1]
+            if {[dict exists $names $net]} { set net [dict get $names $net] }
+            set skip [dict exists $changed [string map {\\ {}} $net]]
+            if {$skip} { incr dropped }
+        }
+        if {!$skip} { puts $out $line }
+        if {[string match {[*]END*} $line]} { set skip 0 }
+    }
+    close $in
+    close $out
+
+    estimate_parasitics -placement
+    foreach corner {slow fast} { read_spef -corner $corner $kept }
+    puts "eco: [dict size $changed] changed nets estimated from placement, $dropped left the extraction"
+}
+
 # ROUND
 proc eco_minutes {start} {
     return [format %.1f [expr {([clock seconds] - $start) / 60.0}]]
@@ -175,6 +228,8 @@ proc eco_round {round args} {
     repair_design -slew_margin $option(-slew_margin) -cap_margin $option(-cap_margin) \
         -max_utilization $option(-max_utilization)
     puts "eco: round $round repair_design took [eco_minutes $step] min"
+    set kept $build/eco_kept_$round.spef
+    eco_reestimate $snapshot $option(-spef) $kept
     eco_report "round $round after repair_design"
 
     # SETUP
@@ -202,7 +257,29 @@ proc eco_round {round args} {
     repair_design -slew_margin $option(-hold_slew_margin) -cap_margin $option(-cap_margin) \
         -max_utilization $option(-max_utilization)
     puts "eco: round $round repair_design behind hold took [eco_minutes $step] min"
+    eco_reestimate $snapshot $option(-spef) $kept
     eco_report "round $round after hold"
+
+    # Delay cells and repair buffers split more nets, which are judged
+    # again on their own estimates. In run eco-03 the delay cells' outputs
+    # read up to 92.7 ps and hold at FF -3.4 ps once estimated, so hold and
+    # the electrical limits are repaired again until both hold, three times
+    # at most.
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set checks $build/eco_checks_estimated_${round}_$pass.txt
+        report_check_types -max_slew -max_capacitance -max_fanout -scenes slow -violators -digits 1 > $checks
+        set counts [eco_count_violators $checks]
+        set failing [hold_failing_endpoints 0]
+        if {![llength $failing] && ![dict get $counts slew] && ![dict get $counts capacitance]} break
+        if {[llength $failing]} {
+            set failing [hold_failing_endpoints $option(-hold_margin)]
+            hold_insert_cells $failing $option(-hold_margin) $option(-hold_setup_margin) $option(-prefix)_hold_${round}_$pass
+        }
+        repair_design -slew_margin $option(-hold_slew_margin) -cap_margin $option(-cap_margin) \
+            -max_utilization $option(-max_utilization)
+        eco_reestimate $snapshot $option(-spef) $kept
+        eco_report "round $round repaired again $pass"
+    }
 
     # LEGALIZE AND ROUTE
     # Route-10's round kept the wires of unchanged nets, and its detailed
