@@ -32,7 +32,7 @@ set core [at_mean_arrival clk]
 set registers [at_mean_arrival apb_pclk]
 
 # WEST, EAST AND SCAN PORTS OF CLK
-set core_in [get_ports -filter "direction == input" {hdr_* pay_* cmd_* dma_* evt_* scan_en}]
+set core_in [get_ports -filter "direction == input" {hdr_* pay_* cmd_* dma_* evt_*}]
 set core_out [get_ports -filter "direction == output" {hdr_* pay_* cmd_* dma_* evt_*}]
 for {set chain 1} {$chain < 16} {incr chain} {
     lappend core_in [get_ports "scan_in\[$chain\]"]
@@ -53,10 +53,12 @@ set_output_delay {*}$registers -min 0 $apb_out
 
 # SCAN ENABLE
 # scan_en is free in this mode and reaches the SE pins of the clock gates of
-# both clocks and the scan output gates. It changes only between shift and
-# capture, with both clocks stopped, so its setup is not timed, and it keeps
-# the scan ports' budget for hold.
-set_false_path -setup -from [get_ports scan_en]
+# both clocks and the scan output gates. The tester changes it only between
+# shift and capture, with both clocks stopped, so it has no budget against
+# either clock. Its paths are counted from the pin and bounded to one core
+# period, which also covers those into apb_pclk.
+set_input_delay -clock clk 0 [get_ports scan_en]
+set_max_delay 1111 -from [get_ports scan_en]
 
 # CROSSINGS BETWEEN CLK AND APB_PCLK
 # Functional crossings remain in the netlist while shifting and keep the same
