@@ -160,7 +160,7 @@ The header carries the match word and the message length.
 
 Bits ``[63:0]`` form the match word. A message has ``max(1, ceil(length / 32))`` payload beats, and ``pay_last`` is high on the last one. Payload bytes beyond the length are ignored.
 
-A header transfers together with the first beat of its payload, in a cycle in which ``hdr_valid``, ``pay_valid`` and ``hdr_ready`` are high. ``pay_ready`` is high in every such cycle. The parser must present the header and the first beat together, and ``hdr_valid`` with ``pay_valid`` low transfers nothing. The remaining beats of the message then transfer on the payload stream alone. Commands are taken while these beats arrive, as at other times, and their events wait behind the message's own. While the engine waits for the next header, ``pay_ready`` is high only together with ``hdr_ready``, and a beat transfers only with a header.
+A header transfers together with the first beat of its payload, in a cycle in which ``hdr_valid``, ``pay_valid`` and ``hdr_ready`` are high. ``pay_ready`` is high in every such cycle. The parser must present the header and the first beat together, and ``hdr_valid`` with ``pay_valid`` low transfers nothing. ``hdr_valid`` may rise while the previous message's beats still transfer, and the header then waits at the pins. The remaining beats of the message then transfer on the payload stream alone. Commands are taken while these beats arrive, as at other times, and their events wait behind the message's own. While the engine waits for the next header, ``pay_ready`` is high only together with ``hdr_ready``, and a beat transfers only with a header.
 
 The cycle in which a header transfers is its acceptance cycle. A new header is accepted no earlier than ``max(6, ceil((length + 31) / 32))`` cycles after the previous header, where length is the previous header's, and no earlier than two cycles after the previous message's last beat. Messages of up to 160 bytes therefore go at one header every six cycles. Headers are accepted only at the start of a six-cycle slot, and slots follow each other every six cycles from the end of reset. A header that must wait longer than six cycles waits for the next slot after its spacing, and ``hdr_ready`` is high only in a slot's first cycle.
 

@@ -3352,6 +3352,197 @@ module kofu_tme_tb;
     finish_run();
   endtask
 
+  // COMMANDS BETWEEN LONG MESSAGES
+  // Messages of 4,096 bytes go back to back, and each header is presented
+  // during the beats of the message before it, so it waits through slots that
+  // the spacing keeps it from taking. A command frame is offered after the
+  // second header, and a further command behind it, at offsets across the
+  // message. Every slot counts towards the 21 that follow a command frame, so
+  // the further command must not wait for 21 headers. The command ahead holds
+  // it for three slots of its own and 21 more (144 cycles), and the first of
+  // them starts up to a slot after that command is taken, which gives the
+  // limit of 150 cycles. A command with no command frame in that span is taken
+  // for the next free slot. The last case repeats this with 65,535-byte
+  // messages.
+  localparam int STREAM_LENGTH = 4096;
+  localparam int STREAM_MESSAGES = 6;
+  localparam int LARGEST_LENGTH = 65535;
+  localparam int LARGEST_MESSAGES = 3;
+  localparam int STREAM_CASES = 8;
+  localparam int HELD_LIMIT = 25 * SLOT;          // cycles after the command ahead
+  localparam int FREE_LIMIT = 2 * SLOT;           // cycles after the offer
+  localparam int LAST_COMMAND_DELAY = 40;         // cycles into the last message's beats
+  localparam int STREAM_TIMEOUT = 10000;
+
+  int frame_delays[STREAM_CASES] = '{0, 19, 43, 64, 88, 107, 125, 130};   // after the second header
+  int held_delays[STREAM_CASES] = '{0, 7, 29, 60, 85, 111, 136, 143};     // after the command frame
+
+  bit           early_headers = 0;
+  bit           early_forced = 0;
+  logic [127:0] early_header;
+  longint       offer_cycle[longint];         // by command, first cycle its first beat can transfer
+  string        stream_misses = "";
+  string        stream_unreached = "";
+  int           held_shortest = 1 << 30;
+  int           held_longest = 0;
+
+  // The driver lowers hdr_valid while a message's beats arrive. A parser with
+  // the next header queued presents it at once, so that header is forced onto
+  // the pins until the driver offers it with its first beat.
+  always @(negedge clk) begin
+    if (early_headers && h_state == H_BEATS && header_queue.size() > 0) begin
+      early_header = header_queue[0].header;
+      force hdr_valid = 1'b1;
+      force hdr_data = early_header;
+      early_forced = 1;
+    end else if (early_forced) begin
+      release hdr_valid;
+      release hdr_data;
+      early_forced = 0;
+    end
+    if (early_headers && c_state == C_BEAT0 && !offer_cycle.exists(c_item.id))
+      offer_cycle[c_item.id] = cycle + 1;
+  end
+
+  always @(posedge clk)
+    if (early_forced && hdr_ready && pay_valid)
+      fail("header taken while the beats of the message before it arrive");
+
+  task automatic stream_wait(bit header, longint id, string name);
+    longint deadline;
+    deadline = cycle + STREAM_TIMEOUT;
+    while (header ? !header_finished.exists(id) : !command_finished.exists(id)) begin
+      @(posedge clk);
+      if (cycle > deadline)
+        fail($sformatf("watchdog: %0s not taken within %0d cycles", name, STREAM_TIMEOUT));
+    end
+  endtask
+
+  function automatic longint command_taken(command_item item);
+    return command_times[command_number_of[item.id]];
+  endfunction
+
+  function automatic longint header_taken(message_item item);
+    return header_times[header_number_of[item.id]];
+  endfunction
+
+  // Any command ahead may have taken a frame, so it holds this one unless it
+  // was taken long enough before the offer.
+  task automatic check_wait(command_item item, string name, int index);
+    longint taken;
+    longint ahead;
+    longint limit;
+    taken = command_taken(item);
+    ahead = command_times[command_number_of[item.id] - 1];
+    limit = offer_cycle[item.id] + FREE_LIMIT + item.beats - 1;
+    if (ahead + HELD_LIMIT > limit)
+      limit = ahead + HELD_LIMIT;
+    if (taken > limit)
+      stream_misses = $sformatf("%0s\n  case %0d: %0s offered at cycle %0d, taken at %0d, %0d cycles after the command ahead (limit %0d)",
+                                stream_misses, index, name, offer_cycle[item.id], taken, taken - ahead, limit);
+  endtask
+
+  task automatic stream_case(int index, int length, int messages, int frame_delay, int held_delay);
+    message_item items[];
+    command_item frame;
+    command_item held;
+    command_item last;
+    longint frame_taken;
+    longint held_taken;
+    int tag;
+    int between;
+
+    // receives for the messages
+    ordered = 1;
+    tag = STREAM_MESSAGES * index;
+    for (int k = 0; k < messages; k++)
+      void'(receive_for(word_of(7, 0, tag + k), length));
+    quiesce();
+
+    // messages back to back
+    ordered = 0;
+    early_headers = 1;
+    items = new[messages];
+    for (int k = 0; k < messages; k++)
+      items[k] = send(7, 0, tag + k, length);
+
+    // command frame, then a command behind it
+    stream_wait(1, items[1].id, "second long header");
+    wait_cycles(frame_delay);
+    if (index % 2 == 0)
+      frame = hand_back(9, 0, 3'b111);
+    else
+      frame = receive_for(word_of(2, 1, index), 64);
+    if (index % 4 < 2)
+      held = hand_back(10, 0, 3'b000);
+    else
+      held = unknown_command(4'(12 + index % 4));
+    held.idle_before = held_delay;
+    stream_wait(0, held.id, "command behind the command frame");
+
+    // command in the last message's beats, with no header behind it
+    stream_wait(1, items[messages - 1].id, "last long header");
+    wait_cycles(LAST_COMMAND_DELAY);
+    last = unknown_command(4'd0);
+    stream_wait(0, last.id, "command in the last message's beats");
+    early_headers = 0;
+    quiesce();
+
+    // waits
+    check_wait(frame, "command frame", index);
+    check_wait(held, "command behind it", index);
+    check_wait(last, "command in the last message", index);
+    frame_taken = command_taken(frame);
+    held_taken = command_taken(held);
+    if (offer_cycle[held.id] >= header_taken(items[messages - 1]))
+      stream_unreached = $sformatf("%0s\n  case %0d: command offered at cycle %0d, after the last long header at %0d",
+                                   stream_unreached, index, offer_cycle[held.id], header_taken(items[messages - 1]));
+    if (held_taken - frame_taken < held_shortest)
+      held_shortest = int'(held_taken - frame_taken);
+    if (held_taken - frame_taken > held_longest)
+      held_longest = int'(held_taken - frame_taken);
+    between = 0;
+    foreach (items[k])
+      if (header_taken(items[k]) > frame_taken && header_taken(items[k]) < held_taken)
+        between++;
+    $display("long_messages case %0d: frame offered %0d cycles after the second header, waited %0d; next command offered %0d cycles after it, waited %0d, taken %0d cycles after the frame with %0d headers between; last command waited %0d",
+             index, offer_cycle[frame.id] - header_taken(items[1]), frame_taken - offer_cycle[frame.id],
+             offer_cycle[held.id] - frame_taken, held_taken - offer_cycle[held.id], held_taken - frame_taken, between,
+             command_taken(last) - offer_cycle[last.id]);
+
+    // outcomes
+    foreach (items[k])
+      expect_header(items[k], RECEIVE_DONE, 0, 0);
+    expect_command(frame, (index % 2 == 0) ? HAND_BACK_DONE : UNEXPECTED_FOUND, 0);
+    if (index % 4 < 2)
+      expect_command(held, HAND_BACK_DONE, 0);
+    else
+      expect_command(held, POST_REFUSED, REASON_OPCODE);
+    expect_command(last, POST_REFUSED, REASON_OPCODE);
+  endtask
+
+  task automatic test_long_messages();
+    start_run();
+    cycle_limit = 30000;
+
+    // unexpected messages for the searching posts
+    ordered = 1;
+    void'(post_overflow(word_of(2, 0, 0), {56{1'b1}}, random_address(), 100000, 0, 0));
+    for (int k = 0; k < STREAM_CASES; k++)
+      void'(send(2, 1, k, 20));
+    quiesce();
+
+    for (int index = 0; index < STREAM_CASES; index++)
+      stream_case(index, STREAM_LENGTH, STREAM_MESSAGES, frame_delays[index], held_delays[index]);
+    stream_case(STREAM_CASES, LARGEST_LENGTH, LARGEST_MESSAGES, 1000, 70);
+    $display("long_messages: commands behind a command frame taken %0d to %0d cycles after it, limit %0d", held_shortest, held_longest, HELD_LIMIT);
+    if (stream_misses != "")
+      fail($sformatf("commands waited too long between long messages:%0s", stream_misses));
+    if (stream_unreached != "")
+      fail($sformatf("run did not reach its case, a command behind the frame offered while long headers wait:%0s", stream_unreached));
+    finish_run();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -3390,6 +3581,7 @@ module kofu_tme_tb;
       "ready_traffic": test_ready_traffic();
       "free_blocks": test_free_blocks();
       "depth_refusal": test_depth_refusal();
+      "long_messages": test_long_messages();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
