@@ -386,6 +386,16 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - as route-16
      - as route-16
      - ``eco-02.rst``
+   * - eco-03
+     - the final stage's round with the changed nets on fresh estimates (commit 948cdb9) on eco-02's routed database; stopped in the round's reroute
+     - +1.8 on estimates after the first electrical repair, +21.5 after sizing
+     - 0
+     - +5.0 ps at FF on estimates before the reroute
+     - none
+     - not rerouted; 5 pins over 75 ps at SS on estimates
+     - as route-16
+     - as route-16
+     - ``eco-03.rst``
    * - route-16
      - ``make signoff SIGNOFF_ARGS=--record`` in a clean clone brought to d43aa8a while it ran (see the record), the first full run of synth-05, cts-03 and eco-01's steps; one ECO round and the threshold swap
      - +1.6 after placement, +0.3 after hold repair, +21.9 on estimates after the round's sizing, +6.5 extracted
