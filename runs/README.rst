@@ -376,6 +376,16 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - route-15's and 53 cells swapped to SL
      - as route-15
      - ``eco-01.rst``
+   * - route-16
+     - ``make signoff SIGNOFF_ARGS=--record`` in a clean clone brought to d43aa8a while it ran (see the record), the first full run of synth-05, cts-03 and eco-01's steps; one ECO round and the threshold swap
+     - +1.6 after placement, +0.3 after hold repair, +21.9 on estimates after the round's sizing, +6.5 extracted
+     - 0 after placement, 0 after hold repair, 0 extracted
+     - worst -5.4 ps at FF on 35 input endpoints in sign-off (the stage saw +0.8 ps)
+     - none after the first global route
+     - router 0 after 17 passes, ECO reroute 0 after 17; sign-off routing, lvs and drc pass
+     - 48,458 after synthesis (sign-off figure), 71,840 placed
+     - 11,784 um2 of cells, 61.4% utilization
+     - ``route-16.rst``
    * - eco-02
      - pilot of ``make final`` with commit f0a2431's round on commit 46a6f4c's design, rebuilt to the detailed route in a worktree; stopped in the round's reroute
      - +3.6 extracted before the round, +21.9 on estimates after its sizing
@@ -396,13 +406,3 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - as route-16
      - as route-16
      - ``eco-03.rst``
-   * - route-16
-     - ``make signoff SIGNOFF_ARGS=--record`` in a clean clone brought to d43aa8a while it ran (see the record), the first full run of synth-05, cts-03 and eco-01's steps; one ECO round and the threshold swap
-     - +1.6 after placement, +0.3 after hold repair, +21.9 on estimates after the round's sizing, +6.5 extracted
-     - 0 after placement, 0 after hold repair, 0 extracted
-     - worst -5.4 ps at FF on 35 input endpoints in sign-off (the stage saw +0.8 ps)
-     - none after the first global route
-     - router 0 after 17 passes, ECO reroute 0 after 17; sign-off routing, lvs and drc pass
-     - 48,458 after synthesis (sign-off figure), 71,840 placed
-     - 11,784 um2 of cells, 61.4% utilization
-     - ``route-16.rst``
