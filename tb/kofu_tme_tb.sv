@@ -257,8 +257,18 @@ module kofu_tme_tb;
   longint   header_accept_cycle[$];
   int       header_number_of[longint];
   int       command_number_of[longint];
+  longint   header_cycle_of[longint];
+  longint   command_cycle_of[longint];
   int       commands_since_reset = 0;
   int       core_resets = 0;
+
+  typedef struct {
+    longint       cycle;
+    logic [127:0] data;
+  } logged_event_t;
+
+  bit            event_logging = 0;
+  logged_event_t event_log[$];
 
   // register counts since the last core reset, by acceptance cycle
   longint header_times[$];
@@ -468,6 +478,8 @@ module kofu_tme_tb;
           fail($sformatf("event mismatch\n  expected %s\n  actual   %s", event_text(expected_event.data), event_text(evt_data)));
         if (expected_event.after_write >= 0 && last_write_done < expected_event.after_write)
           fail($sformatf("event left before the last DMA write of its message: %s", event_text(evt_data)));
+        if (event_logging)
+          event_log.push_back('{cycle: cycle, data: evt_data});
         firmware_event(evt_data);
       end
     end
@@ -682,6 +694,7 @@ module kofu_tme_tb;
     serial = model.header(hdr_data, h_item.payload);
     result = model.header_outcomes[model.header_outcomes.size() - 1];
     header_number_of[h_item.id] = model.header_outcomes.size() - 1;
+    header_cycle_of[h_item.id] = cycle;
     latency_queue.push_back('{serial: serial, accepted: cycle});
     header_times.push_back(cycle);
     if (result.kind == PUNT)
@@ -715,8 +728,10 @@ module kofu_tme_tb;
     last_activity = cycle;
     if (model.command_beat(cmd_data)) begin
       command_times.push_back(cycle);
-      if (c_state == C_BEAT0 || c_state == C_BEAT1)
+      if (c_state == C_BEAT0 || c_state == C_BEAT1) begin
         command_number_of[c_item.id] = model.command_outcomes.size() - 1;
+        command_cycle_of[c_item.id] = cycle;
+      end
       commands_since_reset++;
     end
   endtask
@@ -2844,6 +2859,7 @@ module kofu_tme_tb;
   // APB ACCESSES DURING CORE RESET
   localparam int RESET_ACCESS_LIMIT = 8;  // apb_pclk cycles for an access refused during core reset
   localparam int HANDSHAKE_STEPS = 24;     // three clk cycles apart, to past the end of an access
+  localparam int HELD_MINIMUM = 1;         // stops with the access in flight acknowledged
 
   always @(posedge apb_pclk)
     if (checking && clock_held && !rst_n && (hdr_ready || pay_ready || cmd_ready))
@@ -2884,6 +2900,11 @@ module kofu_tme_tb;
 
   task automatic test_apb_reset();
     logic [31:0] result;
+    bit      error;
+    bit      completed;
+    realtime stopped;
+    realtime ended;
+    int      held;
 
     // Power-up with clk stopped. The reset pins come up high and fall 1 ps
     // later, so that their asynchronous clears see an edge.
@@ -2906,31 +2927,46 @@ module kofu_tme_tb;
 
     // A core reset with clk stopped at a point of a running access, from its
     // setup phase to past its end, leaves the bridge anywhere in its handshake.
+    // An access that ends without pslverr after clk stopped was acknowledged
+    // by the core before the stop, and that acknowledge stays high until clk
+    // runs again, so the refused accesses behind it start with it high.
+    held = 0;
     for (int step = 0; step < HANDSHAKE_STEPS; step++) begin
       while (apb_busy || configuring)
         @(posedge apb_pclk);
       apb_case = $sformatf(" after clk stopped %0d cycles into an access", 3 * step);
       fork
-        apb_read(step % 2 ? FREE_BLOCKS : ID, result);
+        begin
+          apb_access(0, step % 2 ? FREE_BLOCKS : ID, 0, result, error, completed);
+          ended = $realtime;
+        end
         begin
           wait (apb_psel);
           wait_cycles(3 * step);
           #0.3;
           clock_held = 1;
           rst_n = 0;
+          stopped = $realtime;
         end
       join
+      if (completed && !error && ended > stopped)
+        held++;
       refused_accesses();
       restart_core(0);
       apb_read(ID, result);
     end
     apb_case = "";
+    $display("apb_reset: reached %0d of %0d core resets with clk stopped after the core acknowledged the access in flight", held, HANDSHAKE_STEPS);
+    if (held < HELD_MINIMUM)
+      fail($sformatf("run did not reach its case: %0d core resets stopped clk with the access in flight acknowledged and not yet ended, at least %0d needed",
+                     held, HELD_MINIMUM));
     finish_run();
   endtask
 
   // COMMAND FRAMES WHILE HEADERS WAIT
   localparam real FAIR_HEADER_CYCLES = 6.86;  // 21 header slots in every 24
   localparam int FAIR_HEADERS = 400;
+  localparam int FAIR_POSTS_MINIMUM = 16;     // a post in every 25 header slots
 
   task automatic test_fairness();
     message_item items[FAIR_HEADERS];
@@ -2969,6 +3005,8 @@ module kofu_tme_tb;
     $display("fairness: %0d headers at %0.3f cycles each, %0d posts accepted among them", FAIR_HEADERS, per_header, granted);
     if (per_header > FAIR_HEADER_CYCLES)
       fail($sformatf("headers took %0.3f cycles each with searching posts waiting, more than %0.2f", per_header, FAIR_HEADER_CYCLES));
+    if (granted < FAIR_POSTS_MINIMUM)
+      fail($sformatf("run did not reach its case: %0d posts accepted among %0d waiting headers, at least %0d needed", granted, FAIR_HEADERS, FAIR_POSTS_MINIMUM));
     quiesce();
     for (int k = 0; k < FAIR_HEADERS; k++) begin
       expect_header(items[k], RECEIVE_DONE, 0, 0);
@@ -2983,14 +3021,18 @@ module kofu_tme_tb;
   // post goes to context 4, whose lists are empty, or to context 3 itself.
   localparam int RATE_HEADERS = 300;
   localparam int RATE_SKIP = 10;          // headers before the measured ones
+  localparam int RATE_POSTS_MINIMUM = RATE_HEADERS - RATE_SKIP;  // posts taken ahead of the last header
 
   string rate_misses = "";
+  string rate_unreached = "";
 
   task automatic header_rate_case(int target, bit overflow);
     message_item items[RATE_HEADERS];
     command_item posts[RATE_HEADERS];
     longint earlier;
+    longint last_header;
     real per_header;
+    int among;
     string name;
     name = $sformatf("%0s into context %0d", overflow ? "POST_OVERFLOW" : "POST_RECEIVE", target);
 
@@ -3015,7 +3057,15 @@ module kofu_tme_tb;
     quiesce();
     per_header = real'(header_accept_cycle[earlier + RATE_HEADERS - 1] - header_accept_cycle[earlier + RATE_SKIP])
                  / real'(RATE_HEADERS - 1 - RATE_SKIP);
-    $display("header rate with a %0s after each header: %0.3f cycles a header", name, per_header);
+    last_header = header_cycle_of[items[RATE_HEADERS - 1].id];
+    among = 0;
+    for (int k = 0; k < RATE_HEADERS; k++)
+      if (command_cycle_of[posts[k].id] < last_header)
+        among++;
+    $display("header rate with a %0s after each header: %0.3f cycles a header, reached %0d of %0d posts taken among the headers",
+             name, per_header, among, RATE_HEADERS);
+    if (among < RATE_POSTS_MINIMUM)
+      rate_unreached = $sformatf("%0s, %0d with a %0s after each", rate_unreached, among, name);
     if (per_header > 6.0)
       rate_misses = $sformatf("%0s, %0.3f with a %0s after each", rate_misses, per_header, name);
     for (int k = 0; k < RATE_HEADERS; k++) begin
@@ -3039,6 +3089,9 @@ module kofu_tme_tb;
     header_rate_case(3, 1);
     if (rate_misses != "")
       fail($sformatf("headers took more than 6 cycles each%0s", rate_misses));
+    if (rate_unreached != "")
+      fail($sformatf("run did not reach its case: fewer than %0d of %0d posts taken ahead of the last header%0s",
+                     RATE_POSTS_MINIMUM, RATE_HEADERS, rate_unreached));
     finish_run();
   endtask
 
@@ -3052,6 +3105,17 @@ module kofu_tme_tb;
   // the two events), and the limit allows for the holds that those waits add.
   localparam int READY_RUN_LIMIT = 200;
 
+  // The case of a run is reached when its ready input was low in the last
+  // cycle of every slot from the start of the pattern to the slot that took
+  // the header. Offsets 0 to 5 give that alignment for both periods.
+  int ready_tracing = 0;                  // 1 for dma_ready, 2 for evt_ready
+  bit ready_low[longint];                 // by the cycle in which the value stands
+  int ready_aligned[2][2];                // by stream and period
+
+  always @(negedge clk)
+    if (ready_tracing > 0)
+      ready_low[cycle + 1] = (ready_tracing == 2) ? !evt_ready : !dma_ready;
+
   function automatic string ready_text(string name, int period);
     return (period > 0) ? $sformatf("%0s high one cycle in %0d", name, period) : $sformatf("%0s high", name);
   endfunction
@@ -3060,7 +3124,9 @@ module kofu_tme_tb;
     message_item item;
     command_item refused;
     longint released;
+    longint last_cycle;
     bit done;
+    bit aligned;
     quiesce();
     @(posedge clk);
     #0.3;
@@ -3076,12 +3142,21 @@ module kofu_tme_tb;
       dma_period = period;
     item = send(1, 0, offset, 0);
     refused = unknown_command(4'd11);
+
+    // The pattern drives ready from the next rising edge on, so tracing
+    // starts at the second falling edge.
+    ready_low.delete();
+    repeat (2)
+      @(negedge clk);
+    ready_tracing = on_events ? 2 : 1;
+
     done = 0;
     while (!done && cycle - released < READY_RUN_LIMIT) begin
       @(posedge clk);
       done = header_finished.exists(item.id) && command_finished.exists(refused.id)
              && model.writes.size() == 0 && model.events.size() == 0;
     end
+    ready_tracing = 0;
     if (!done)
       fail($sformatf("%0s from offset %0d after a core reset: after %0d cycles the header is %0s, the command %0s, and %0d writes and %0d events are left",
                      ready_text(on_events ? "evt_ready" : "dma_ready", period), offset, cycle - released,
@@ -3089,6 +3164,16 @@ module kofu_tme_tb;
                      model.writes.size(), model.events.size()));
     dma_period = 0;
     evt_period = 0;
+
+    // low in the last cycle of every traced slot before the header's
+    if (header_cycle_of.exists(item.id)) begin
+      last_cycle = header_cycle_of[item.id] - 1;
+      aligned = ready_low.exists(last_cycle);
+      for (longint x = last_cycle; ready_low.exists(x); x -= SLOT)
+        aligned &= ready_low[x];
+      if (aligned)
+        ready_aligned[on_events][period / 4]++;
+    end
   endtask
 
   task automatic test_ready_runs();
@@ -3098,6 +3183,12 @@ module kofu_tme_tb;
       for (int period = 2; period <= 4; period += 2)
         for (int offset = 0; offset < SLOT; offset++)
           ready_case(on_events, period, offset);
+    $display("ready_runs: reached %0d, %0d, %0d and %0d of %0d runs each low in the last cycle of every slot (dma_ready one in 2, one in 4, evt_ready one in 2, one in 4)",
+             ready_aligned[0][0], ready_aligned[0][1], ready_aligned[1][0], ready_aligned[1][1], SLOT);
+    foreach (ready_aligned[stream, length])
+      if (ready_aligned[stream][length] == 0)
+        fail($sformatf("run did not reach its case: no run of %0s was low in the last cycle of every slot before the header was taken",
+                       ready_text(stream ? "evt_ready" : "dma_ready", 2 + 2 * length)));
     wait_cycles(CLEAN_WINDOW);
     background_pairs(4);
     finish_run();
@@ -3111,6 +3202,21 @@ module kofu_tme_tb;
 
   bit     watching = 0;
   longint next_tag = 0;
+  int     pattern_headers[2];             // by period, one in 2 or one in 4
+  int     pattern_commands[2];
+  int     pattern_stalls[2];
+  int     pattern_index;
+
+  always @(posedge clk)
+    if (watching && (dma_period > 0 || evt_period > 0)) begin
+      pattern_index = (dma_period > 0 ? dma_period : evt_period) / 4;
+      if (hdr_valid && pay_valid && hdr_ready)
+        pattern_headers[pattern_index]++;
+      if (cmd_valid && cmd_ready)
+        pattern_commands[pattern_index]++;
+      if ((dma_valid && !dma_ready) || (evt_valid && !evt_ready))
+        pattern_stalls[pattern_index]++;
+    end
 
   task automatic watch_acceptance();
     longint last_taken;
@@ -3173,6 +3279,12 @@ module kofu_tme_tb;
         end
     dma_period = 0;
     evt_period = 0;
+    $display("ready_traffic: reached %0d headers, %0d command beats and %0d stall cycles with the east taking one transfer in 2, and %0d, %0d and %0d in 4",
+             pattern_headers[0], pattern_commands[0], pattern_stalls[0], pattern_headers[1], pattern_commands[1], pattern_stalls[1]);
+    for (int length = 0; length < 2; length++)
+      if (pattern_headers[length] == 0 || pattern_commands[length] == 0 || pattern_stalls[length] == 0)
+        fail($sformatf("run did not reach its case: with the east taking one transfer in %0d, %0d headers and %0d command beats were taken over %0d stall cycles",
+                       2 + 2 * length, pattern_headers[length], pattern_commands[length], pattern_stalls[length]));
     wait_cycles(CLEAN_WINDOW);
     background_pairs(4);
     quiesce();
@@ -3181,22 +3293,37 @@ module kofu_tme_tb;
   endtask
 
   // FREE_BLOCKS WHILE A CARRIED POST IS REFUSED
-  // Context 5 is punted with empty lists and handed back. A header of it
-  // that matches nothing is planned 16 to 40 cycles later and punts it
-  // again, and a post into it is accepted 1 to 3 cycles after that header,
-  // so it is refused. No block is taken, and FREE_BLOCKS is read back to back
-  // throughout.
+  // Context 5 is punted with empty lists and handed back. Headers of a
+  // context out of range then take every slot, and once 22 or more of them
+  // have gone, so that commands are taken again while headers wait, a header
+  // of context 5 that matches nothing punts it again. The last beat of a post
+  // into context 5 is offered 0 to 3 cycles after that header, so the post is
+  // ordered behind it and refused. No block is taken, and FREE_BLOCKS is read
+  // back to back throughout.
   //
-  // A read samples the pool at one point of its transfer, so each header is
-  // placed a planned number of cycles after the start of a read, and the
-  // plan steps through more than a read's length. apb_pclk edges fall on
-  // only two phases of the six-cycle slot grid, so the sweep is repeated
+  // A read samples the pool at one point of its transfer, so each header of
+  // context 5 is placed a planned number of cycles after the start of a read,
+  // and the plan steps through more than a read's length. apb_pclk edges fall
+  // on only two phases of the six-cycle slot grid, so the sweep is repeated
   // after core resets one clk cycle apart, which move the grid.
+  //
+  // A POST_OVERFLOW taken in the slot of that header is carried in its frame.
+  // A POST_RECEIVE finds the header in flight and searches in a frame of its
+  // own, so only the POST_OVERFLOW cases count towards CARRIED_MINIMUM.
   localparam int LEAD_FIRST = 26;         // cycles from a read's start to the header's slot
   localparam int LEAD_STEPS = 25;         // three cycles apart, over more than a read
+  localparam int FILLERS_MINIMUM = 22;    // one more than the header slots that reopen the command share
+  localparam int PLAN_FILLERS = FILLERS_MINIMUM - LEAD_FIRST / SLOT;  // taken before a read is picked to time the header
+  localparam int CARRIED_MINIMUM = 38;    // every POST_OVERFLOW of the three sweeps
 
-  bit free_reading = 0;
-  int gap_count[5] = '{default: 0};      // posts by cycles after their header, the last for 4 or more
+  bit     free_reading = 0;
+  longint read_start = -1;
+  int     gap_count[5] = '{default: 0};  // posts by cycles after their header, the last for 4 or more
+  int     overflow_posts = 0;
+  int     carried_posts = 0;
+
+  always @(posedge apb_psel)
+    read_start = cycle;
 
   task automatic free_reader();
     logic [31:0] result;
@@ -3208,43 +3335,97 @@ module kofu_tme_tb;
     return slot_cycle + SLOT * ((from - slot_cycle + SLOT - 1) / SLOT);
   endfunction
 
-  task automatic refused_carry(int lead, int delay, int gap, bit overflow);
+  function automatic int logged_event(logic [3:0] kind, logic [63:0] word, logic [3:0] code);
+    foreach (event_log[i])
+      if (event_log[i].data[127:124] == kind && event_log[i].data[63:0] == word && event_log[i].data[123:120] == code)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int logged_count(logic [3:0] kind, int context_number, logic [3:0] code);
+    int count;
+    count = 0;
+    foreach (event_log[i])
+      if (event_log[i].data[127:124] == kind && event_log[i].data[63:56] == 8'(context_number) && event_log[i].data[123:120] == code)
+        count++;
+    return count;
+  endfunction
+
+  task automatic refused_carry(int lead, int gap, bit overflow);
     command_item back;
     command_item posted;
     message_item item;
-    longint slot;
-    longint header_cycle;
-    longint post_cycle;
+    logic [63:0] key;
+    longint      first_header;
+    longint      watch_from;
+    longint      slot;
+    longint      next;
+    longint      offset;
+    int          punt_index;
+    int          refused_index;
 
-    // hand-back, timed back from the planned slot
-    @(posedge apb_psel);
-    slot = next_slot(cycle + lead);
-    while (cycle < slot - delay - 3)
-      @(posedge clk);
+    // hand-back with no header waiting
+    event_log.delete();
     back = hand_back(5, model.punt_count[5], 0);
     while (!command_finished.exists(back.id))
-      @(posedge clk);
-    if (slot < command_times[command_times.size() - 1] + delay)
-      slot = next_slot(command_times[command_times.size() - 1] + delay);
-    if (slot < cycle + 5)
-      slot = next_slot(cycle + 5);
-    while (cycle < slot - 4)
-      @(posedge clk);
+      @(negedge clk);
 
-    // the post's first beat goes ahead and its last waits for the header and the planned cycle
-    item = send(5, 0, 2, 0);
-    if (overflow)
-      posted = post_overflow(word_of(5, 0, 3), 56'd0, random_address(), 100, 0, 0);
-    else
-      posted = receive_for(word_of(5, 0, 3), 10);
-    posted.last_at = slot + 1 + gap;
-    posted.last_after = item.id;
-    while (!command_finished.exists(posted.id))
-      @(posedge clk);
-    wait_cycles(2);
-    header_cycle = header_accept_cycle[header_accept_cycle.size() - 1];
-    post_cycle = command_times[command_times.size() - 1];
-    gap_count[(post_cycle - header_cycle < 5) ? post_cycle - header_cycle : 4]++;
+    // The queue keeps one header behind the one offered, so that every slot
+    // takes one up to the slot planned for context 5. The loop runs on the
+    // falling edge, after the bench has seen the rising one.
+    first_header = headers_total;
+    watch_from = -1;
+    slot = -1;
+    item = null;
+    key = word_of(5, 0, 3);
+    void'(send(CONTEXTS + 1, 0, 0, 0));
+    while (item == null) begin
+      @(negedge clk);
+      if (slot < 0 && headers_total - first_header >= PLAN_FILLERS) begin
+        if (watch_from < 0)
+          watch_from = cycle;
+        else if (read_start >= watch_from)
+          slot = next_slot(read_start + lead);
+      end
+      if (header_queue.size() == 0 && h_state == H_OFFER) begin
+        next = next_slot(cycle + 1) + SLOT;
+        if (slot < 0 || next < slot)
+          void'(send(CONTEXTS + 1, 0, 0, 0));
+        else begin
+          item = send(5, 0, 2, 0);
+          if (overflow)
+            posted = post_overflow(key, 56'd0, random_address(), 100, 0, 0);
+          else
+            posted = receive_for(key, 10);
+          posted.last_at = slot + gap;
+          posted.last_after = (gap == 0) ? h_item.id : item.id;
+        end
+      end
+    end
+
+    // Both are taken, the header in its planned slot. A post planned for
+    // the header's own cycle waits only for the header before, so it would
+    // pass a late one.
+    while (!header_finished.exists(item.id) || !command_finished.exists(posted.id))
+      @(negedge clk);
+    if (header_cycle_of[item.id] != slot)
+      fail($sformatf("scenario: header of context 5 accepted at cycle %0d, planned for %0d", header_cycle_of[item.id], slot));
+    if (headers_total - first_header - 1 < FILLERS_MINIMUM)
+      fail($sformatf("scenario: %0d headers of other contexts ahead of the header of context 5, planned %0d or more",
+                     headers_total - first_header - 1, FILLERS_MINIMUM));
+    offset = command_cycle_of[posted.id] - header_cycle_of[item.id];
+    gap_count[(offset >= 0 && offset < 4) ? offset : 4]++;
+
+    // refusal behind the punt
+    while (model.events.size() > 0 || model.writes.size() > 0)
+      @(negedge clk);
+    punt_index = logged_event(PUNT, item.header[63:0], REASON_LISTS_ENDED);
+    refused_index = logged_event(POST_REFUSED, key, REASON_PUNTED);
+    if (overflow) begin
+      overflow_posts++;
+      if (offset >= 0 && offset < SLOT && punt_index >= 0 && refused_index > punt_index)
+        carried_posts++;
+    end
     expect_command(back, HAND_BACK_DONE, 1);
     expect_header(item, PUNT, REASON_LISTS_ENDED, 0);
     expect_command(posted, POST_REFUSED, REASON_PUNTED);
@@ -3254,6 +3435,7 @@ module kofu_tme_tb;
     start_run();
     ordered = 0;
     ring_reader_on = 0;
+    event_logging = 1;
     for (int point = 0; point < 3; point++) begin
       free_reading = 0;
       while (apb_busy || configuring)
@@ -3273,17 +3455,23 @@ module kofu_tme_tb;
         free_reader();
       join_none
 
-      // leads over a read's length, with every delay from 16 to 40
+      // leads over a read's length, each post offset with both kinds of post
       for (int step = 0; step < LEAD_STEPS; step++)
-        refused_carry(LEAD_FIRST + 3 * step, 16 + step, step % 3, (step + point) % 2 == 0);
+        refused_carry(LEAD_FIRST + 3 * step, step % 4, (step / 4 + point) % 2 == 0);
     end
     free_reading = 0;
     while (apb_busy)
       @(posedge apb_pclk);
     free_blocks_fixed = -1;
     ring_reader_on = 1;
+    event_logging = 0;
     $display("free_blocks: posts accepted 0, 1, 2, 3 and 4 or more cycles after their headers: %0d, %0d, %0d, %0d, %0d",
              gap_count[0], gap_count[1], gap_count[2], gap_count[3], gap_count[4]);
+    $display("free_blocks: reached %0d of %0d POST_OVERFLOW posts carried in the frame of the header that punts their context",
+             carried_posts, overflow_posts);
+    if (carried_posts < CARRIED_MINIMUM)
+      fail($sformatf("run did not reach its case: %0d of %0d POST_OVERFLOW posts were taken in the slot of the header that punts their context and refused behind its PUNT, at least %0d needed",
+                     carried_posts, overflow_posts, CARRIED_MINIMUM));
     finish_run();
   endtask
 
@@ -3305,6 +3493,7 @@ module kofu_tme_tb;
     command_item again[3];
     start_run();
     ordered = 1;
+    event_logging = 1;
 
     // unexpected list past five blocks
     void'(post_overflow(word_of(6, 0, 0), {56{1'b1}}, random_address(), 100000, 0, 0));
@@ -3349,6 +3538,9 @@ module kofu_tme_tb;
       expect_header(later[k], RECEIVE_DONE, 0, 0);
     end
     check_state();
+    event_logging = 0;
+    $display("depth_refusal: reached refusals with reason 7 %0d, then refusals with reason 2 %0d and punts with reason 2 %0d, in context 6",
+             logged_count(POST_REFUSED, 6, REASON_UNEXPECTED_CONTINUES), logged_count(POST_REFUSED, 6, REASON_PUNTED), logged_count(PUNT, 6, REASON_PUNTED));
     finish_run();
   endtask
 
