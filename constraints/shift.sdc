@@ -55,10 +55,16 @@ set_output_delay {*}$registers -min 0 $apb_out
 # scan_en is free in this mode and reaches the SE pins of the clock gates of
 # both clocks and the scan output gates. The tester changes it only between
 # shift and capture, with both clocks stopped, so it has no budget against
-# either clock. Its paths are counted from the pin and bounded to one core
-# period, which also covers those into apb_pclk.
-set_input_delay -clock clk 0 [get_ports scan_en]
+# either clock. Its paths are counted from the pin at the mean register clock
+# arrival and bounded to one core period, which also covers those into
+# apb_pclk.
+set_input_delay {*}$core 0 [get_ports scan_en]
 set_max_delay 1111 -from [get_ports scan_en]
+# Each scan_out is gated by scan_en, and the tester reads the chains only
+# after the clocks run again, so the path from scan_en to scan_out is not
+# timed. scan_shift_tb checks it with the clocks stopped: every scan_out
+# must fall to 0 once scan_en falls.
+set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
 
 # CROSSINGS BETWEEN CLK AND APB_PCLK
 # Functional crossings remain in the netlist while shifting and keep the same
