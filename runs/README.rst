@@ -406,3 +406,13 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - as route-16
      - as route-16
      - ``eco-03.rst``
+   * - route-17
+     - ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of e283eab brought to cbfaa5e before its final stage (see the record), the first layout of the mended command share, holds, pool, ``FREE_BLOCKS``, depth refusal and bridge, and of eco-03's round
+     - +2.7 after placement, +3.8 after hold repair, +23.2 on estimates after the round, -46.8 routed, -24.2 extracted after the swap (sign-off)
+     - 0 after placement, 0 after hold repair, -0.06 in sign-off
+     - passes at SS, TT and FF in func mode (sign-off); shift-mode scan outputs -162.8 ps, untimed since 7e242b3
+     - none
+     - router 0 after 10 passes, ECO reroute 0 after 33; sign-off routing, lvs and drc pass
+     - 49,058 after synthesis, 81,439 final
+     - 61.6% utilization
+     - ``route-17.rst``
