@@ -291,7 +291,7 @@ Test
 
 The block has full scan with 16 chains. Chain 0 holds the ``apb_pclk`` flops and chains 1 to 15 the ``clk`` flops, stitched by placement and reordered after the clock tree (see below). Because no chain mixes clocks, no lockup latch is needed. The clock gates are ``ICGx1_ASAP7_75t_L`` cells in ``tme_clock_gate``, with ``scan_en`` on the test-enable pin. Only the four reset synchronizer flops have an asynchronous reset. They stay off the chains, because ASAP7 has no scan flop with an asynchronous reset. Each ``scan_out`` is gated by ``scan_en``. In shift mode the ``SE`` pin of every scan flop is held at 1 and both resets are held inactive by case analysis, while ``scan_en`` itself stays free. OpenSTA passes no clock edge through a clock gate whose ``SE`` is held at 1, so holding ``scan_en`` would leave every flop behind a clock gate, and every ``scan_out`` whose chain ends on one, untimed. In func mode ``scan_en`` is 0 by case analysis, so the scan outputs are constant there.
 
-The tester changes ``scan_en`` only between shift and capture, with both clocks stopped, so no mode times its setup. In shift mode it keeps the scan ports' budget of 4,500 ps against ``clk`` for hold. The flow leaves ``scan_en`` free in func mode with its setup paths cut, so that hold repair sees the scan paths (``SI`` to ``CLK``) whatever the case analysis of func mode leaves of them. Sign-off times them in shift mode, behind the clock gates too, and ``scripts/check_constraints.tcl`` fails on an unconstrained endpoint in either mode.
+The tester changes ``scan_en`` only between shift and capture, with both clocks stopped, so no mode times its setup. In shift mode it keeps the scan ports' budget of 4,500 ps against ``clk`` for hold. The flow leaves ``scan_en`` free in func mode with its setup paths cut, so that hold repair sees the scan paths (``SI`` to ``CLK``) whatever the case analysis of func mode leaves of them. Sign-off times them in shift mode, behind the clock gates too, and ``scripts/check_constraints.tcl`` fails on an unconstrained endpoint in either mode. In shift mode ``scan_en`` counts from the mean clock arrival with a zero budget and one core period to every endpoint, and its path to the gated scan outputs is not timed, because the tester reads the chains only after the clocks run again.
 
 Clock tree
 ----------

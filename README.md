@@ -2,32 +2,32 @@
 
 Kofu-TME is the receive-side tag-matching engine of a dual-port 200G HPC NIC, one engine per port. It matches each incoming message header against the receives that the host has posted, four entries a cycle through four key banks, lands the payload in host memory through 256-bit DMA writes aligned to the host offset, and reports completions as events. Unmatched eager messages land in overflow buffers and wait on an unexpected list, and headers whose match lies too deep go to firmware. The block `kofu_tme` is closed as one flat level on ASAP7 at 900 MHz in the slow corner with a long-life grade (end-of-life aging derate, tighter transitions, clock trunks on M6 and M7). It holds nine SRAM macros and about 50,000 cells.
 
-<img src="runs/route-16.png" width="200" alt="kofu_tme routed and filled (route-16)">
+<img src="runs/route-17.png" width="200" alt="kofu_tme routed and filled (route-17)">
 
 Release 1.0 is commit 48ea8a4, built by run route-08 (`runs/route-08.rst`): `make signoff SIGNOFF_ARGS=--record` on a clean clone, then `signoff run signoff/kofu_tme.toml --release`. Both gave SIGNOFF FAIL, so **the block is not signed off**. Its open items stand in `signoff/pending`. `make views` writes the hand-off views, and `doc/integration.rst` and `doc/grade_record.rst` give their use and the grade's cost, measured on route-08's database.
 
-The latest full run is route-16 (`runs/route-16.rst`), `make signoff SIGNOFF_ARGS=--record` in a clean clone that was brought forward to commit d43aa8a while it ran, on inputs of that commit's content. It is the first full run of the flops kept through synthesis, the tree buffers moved towards their loads, the setup repair behind the electrical repair after hold and the threshold swap after the ECO round. It gave SIGNOFF FAIL with 24 checks passed. Its only failure was the rtl check's pending row, which nothing failed under and which is now removed, and slack and electrical stayed open, so **the block is not signed off**. Setup passes at SS (+6.5 ps) and the rtl check passes by proof. Hold misses by 5.4 ps at FF on 35 input endpoints, because the ECO stage chose the port budgets' reference register before its extraction while sign-off chooses it after (the fix in commit 1a4e90b has not been through a full run), and 36 data pins at SS are over the slew limit (worst 99.7 ps) on nets that the ECO round judged on placement estimates. Routing, LVS, DRC, IR drop, the bench, equivalence and the gate-level bench pass. The project's clock check passes at SS and FF, and 25 clock trunks run more than 3 um below M6.
+The latest full run is route-17 (`runs/route-17.rst`), `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit e283eab that was brought forward to cbfaa5e before its final stage. It is the first layout of the mended command share (commands wait for 21 slots after a command frame while a header waits), the holds taken from stalls, the carried post's pool condition, the count behind `FREE_BLOCKS`, the depth refusal that punts its context and the register bridge that ends an access during a core reset with `apb_pslverr`, with the trunk list that counts clock gate inputs and the ECO round on fresh estimates of the nets that it changes. Sign-off found setup at SS 24.2 ps short on 6 clock gate enables behind the command decode, 27 data pins over the slew limit at SS, and the paths from `scan_en` to the gated scan outputs missing in shift mode, where `scan_en` settles with the clocks stopped (commit 7e242b3 leaves them untimed with a written reason, and sign-off's slack check on route-17's database then fails only setup at SS); hold passes at every corner in func mode. 174 of 531 clock trunks run more than 3 um below M6. Sign-off gave SIGNOFF OPEN with 25 checks passed and slack and electrical open on their pending rows, so **the block is not signed off**. Routing, LVS, DRC, equivalence, the rtl check, crossings, the bench, the gate-level bench, coverage, mutants, power and IR drop pass, and the project's clock check passes at SS and FF.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS | +6.5 ps in sign-off after one ECO round and the threshold swap | route-16, commit d43aa8a |
-| Hold | no negative slack at SS and FF | -5.4 ps at FF on 35 input endpoints (TNS -34.5 ps); +4.4 ps at SS and +1.0 ps at TT | route-16 |
-| Latency, first header flit to first DMA write | at most 16 cycles, fixed | 14 cycles for every header | bench, route-16's sign-off |
-| Header rate, matches in the first 16 positions | at most 6.0 cycles a header | 6.000 cycles a header | bench `test=workload`, route-16's sign-off |
-| Cells | about 50,000 | 48,458 after synthesis | route-16 |
-| Outline (RTL freeze) | 1.5 times as tall as wide, die area 40,218 to 40,220 um2 | die 164.052 by 245.16 um (1.494, 40,219 um2), fixed in `flow/kofu_tme/setup.tcl` | route-16 (sign-off `goals`) |
-| Starting utilization | 53% | 52.9% with taps at the floorplan, 61.4% routed | route-16 |
-| SLVT share of instances | at most 35% | 3.0% (2,394 of 79,760 cells) | route-16 (`scripts/check_cells.tcl`) |
-| Clock skew (project target) | 60 ps | 53.3 ps at SS and 37.6 ps at FF on extracted wires, the four descriptor banks clocked 50.7 to 61.2 ps early at SS on purpose and reported apart; insertion 287.3 to 340.6 ps at SS against the specification's 300 ps budget | route-16 (`scripts/check_clock.tcl`) |
-| Maximum transition | 75 ps data, 50 ps clock | data: 36 pins over at SS (worst 99.7 ps), none at TT or FF; clock: worst 45.3 ps at SS and 34.8 ps at FF in the project's check, none over in sign-off | route-16 |
-| Clock trunks on M6 and M7 | every clock net above the final buffer level | 25 of 127 nets run below M6 beyond a 3 um allowance, at 3.2 to 7.4 um each; all on M6 and M7 on the global routes | route-16 (`scripts/check_clock_layers.py`) |
-| Detailed routing | no violation | none after 17 passes and none after the ECO round's reroute (17 passes); sign-off's routing, LVS and DRC checks pass | route-16 |
-| Static IR drop | 3% per rail, SRAMs at 3 mW | 1.34% (9.4 mV), static, SRAM power as configured, so an estimate | route-16 (sign-off `ir`) |
-| Scan | 16 chains flush | 16 chains pass on the final netlist (Verilator) | route-16 |
-| Mutants caught | the sign-off's bars | 28 of 30 over all logic, 18 of 20 over control logic | route-16 (sign-off `mutants`) |
-| Matching rules | no error in the Murphi models | no error found | `runs/model-01.rst` |
+| Core clock | 900 MHz (1.111 ns) at SS | -24.2 ps in sign-off on 6 endpoints (TNS -62.3 ps), `u_command.beat_one[58]` through the command decode to the clock gate enable `_76894__copy_38/ENA`, after one ECO round and the threshold swap | route-17, commit cbfaa5e |
+| Hold | no negative slack at SS and FF | passes at SS, TT and FF in func mode; in shift mode the paths from `scan_en` to the scan outputs missed hold by 162.8 ps and setup by 3.615 ns; with commit 7e242b3's constraints, which leave them untimed, sign-off's slack check on the same database finds hold at least +2.6 ps | route-17 |
+| Latency, first header flit to first DMA write | at most 16 cycles, fixed | 14 cycles for every header | bench, route-17's sign-off |
+| Header rate, matches in the first 16 positions | at most 6.0 cycles a header | 6.000 cycles a header, also with one post per header into a context with an overflow buffer (`test=header_rate`); 6.857 with a searching post waiting behind every header (`test=fairness`) | bench, route-17's sign-off |
+| Cells | about 50,000 | 49,058 after synthesis (sign-off counts 49,100) | route-17 |
+| Outline (RTL freeze) | 1.5 times as tall as wide, die area 40,218 to 40,220 um2 | die 164.052 by 245.16 um (1.494, 40,219 um2), fixed in `flow/kofu_tme/setup.tcl` | route-17 (sign-off `goals`) |
+| Starting utilization | 53% | 52.9% with taps at the floorplan, 61.6% routed | route-17 |
+| SLVT share of instances | at most 35% | 3.6% (2,904 of 81,439 cells) | route-17 (`scripts/check_cells.tcl`) |
+| Clock skew (project target) | 60 ps | 48.8 ps at SS and 35.2 ps at FF on extracted wires, the four descriptor banks clocked 51.1 to 60.3 ps early at SS on purpose and reported apart; insertion 283.4 to 332.2 ps at SS against the specification's 300 ps budget | route-17 (`scripts/check_clock.tcl`) |
+| Maximum transition | 75 ps data, 50 ps clock | data: 27 pins over at SS (worst `wire55080/A` 98.6 ps), the inputs of the ECO round's own buffers; clock: worst 44.3 ps at SS and 34.9 ps at FF in the project's check | route-17 |
+| Clock trunks on M6 and M7 | every clock net above the final buffer level | 174 of 531 nets (the list now holds the nets into clock gates) run below M6 beyond a 3 um allowance, mostly M2 and M3 pieces at the gates' clock pins | route-17 (`scripts/check_clock_layers.py`) |
+| Detailed routing | no violation | none after 10 passes and none after the ECO round's reroute (33 passes); sign-off's routing and LVS checks pass | route-17 |
+| Static IR drop | 3% per rail, SRAMs at 3 mW | 1.34% (9.4 mV), static, SRAM power as configured, so an estimate; power 76.0 mW | route-17 (sign-off `ir`) |
+| Scan | 16 chains flush | 16 chains pass on the final netlist (Verilator) | route-17 |
+| Mutants caught | the sign-off's bars | 28 of 30 over all logic, 19 of 20 over control logic | route-17 (sign-off `mutants`) |
+| Matching rules | no error in the Murphi models | no error found, the depth refusal's punt included | `runs/model-02.rst` |
 
 ## Layout of the repository
 
