@@ -60,7 +60,7 @@ Sign-off
            fail output_setup/shift/SS: -3.615 ns (at least 0), scan_en to scan_out[10]; 16 of 529 endpoints miss, by 57.38 ns in all
            fail output_hold/shift/SS: -0.16278 ns (at least 0), scan_en to scan_out[1]; 15 of 529 endpoints miss, by 1.859 ns in all
 
-Hold passes at SS, TT and FF in func mode, where route-16 missed by 5.4 ps at FF: the final stage now picks the port budgets' reference register after its extraction, as sign-off does (commit 1a4e90b). Routing, LVS, DRC, equivalence, the rtl check, crossings, the bench, the gate-level bench and coverage pass.
+The verdict was SIGNOFF OPEN with 25 checks passed, slack and electrical open on their pending rows. Hold passes at SS, TT and FF in func mode, where route-16 missed by 5.4 ps at FF: the final stage now picks the port budgets' reference register after its extraction, as sign-off does (commit 1a4e90b). Routing, LVS, DRC, equivalence, the rtl check, crossings, the bench, the gate-level bench, coverage, clocks, power (76.0 mW) and IR drop (1.34%) pass. Mutants: 28 of 30 over all logic and 19 of 20 over control logic, with survivors 20 (a release mask's set bit), 24 (``u_descriptor.event_wait`` stuck at 1) and 96 (``u_descriptor.header_frame`` stuck at 1 in the first event's wait), which have no better test yet.
 
 In shift mode ``scan_en`` had a zero budget at the ideal clock and one core period to every endpoint (commit 1752c59), which also bounded its paths to the scan outputs against their 4,500 ps budget. Each ``scan_out`` is gated by ``scan_en``, which settles with the clocks stopped, so commit 7e242b3 leaves that path untimed with a written reason and counts ``scan_en`` from the mean clock arrival. Sign-off's slack check alone on route-17's database with that file (``signoff run --only slack``) passes 38 of 39 items, hold at least +2.6 ps, and fails only setup at SS.
 
