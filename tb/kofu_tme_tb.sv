@@ -1525,7 +1525,7 @@ module kofu_tme_tb;
   // WORKLOAD
   // One receive is posted per header, a few headers ahead, so every match is
   // among the first positions of its context.
-  task automatic test_workload();
+  task automatic test_workload(bit catch_all);
     message_item item;
     command_item receives[330];
     logic [63:0] words[330];
@@ -1538,6 +1538,15 @@ module kofu_tme_tb;
     first = 60;
     lead = 6;
     start_run();
+
+    // With catch_all, every context takes unexpected eager data into a
+    // catch-all overflow buffer, for a rank that no header of the run carries.
+    if (catch_all) begin
+      for (int c = 0; c < CONTEXTS; c++)
+        void'(post_overflow(word_of(c, 24'h010000, 0), 56'd0, random_address(), 4096, 0, 64));
+      quiesce();
+    end
+
     ordered = 0;
     for (int k = 0; k < total + lead; k++) begin
       if (k < total) begin
@@ -3755,7 +3764,8 @@ module kofu_tme_tb;
     end
     model = new;
     case (test_name)
-      "workload": test_workload();
+      "workload": test_workload(0);
+      "workload_catch_all": test_workload(1);
       "random": test_random();
       "stalls": test_stalls();
       "window": test_window();

@@ -15,7 +15,7 @@ The latest full run is route-17 (`runs/route-17.rst`), `make signoff SIGNOFF_ARG
 | Core clock | 900 MHz (1.111 ns) at SS | -24.2 ps in sign-off on 6 endpoints (TNS -62.3 ps), `u_command.beat_one[58]` through the command decode to the clock gate enable `_76894__copy_38/ENA`, after one ECO round and the threshold swap | route-17, commit cbfaa5e |
 | Hold | no negative slack at SS and FF | passes at SS, TT and FF in func mode; in shift mode the paths from `scan_en` to the scan outputs missed hold by 162.8 ps and setup by 3.615 ns; with commit 7e242b3's constraints, which leave them untimed, sign-off's slack check on the same database finds hold at least +2.6 ps | route-17 |
 | Latency, first header flit to first DMA write | at most 16 cycles, fixed | 14 cycles for every header | bench, route-17's sign-off |
-| Header rate, matches in the first 16 positions | at most 6.0 cycles a header | 6.000 cycles a header, also with one post per header into a context with an overflow buffer (`test=header_rate`); 6.857 with a searching post waiting behind every header (`test=fairness`) | bench, route-17's sign-off |
+| Header rate, matches in the first 16 positions | at most 6.0 cycles a header | 6.000 cycles a header, also with one post per header into a context with an overflow buffer (`test=header_rate`); 6.857 with a searching post waiting behind every header (`test=fairness`); **8.320** when every context of the workload has a catch-all overflow buffer (`test=workload_catch_all`, a listed miss outside the run lists) | bench, route-17's sign-off |
 | Cells | about 50,000 | 49,058 after synthesis (sign-off counts 49,100) | route-17 |
 | Outline (RTL freeze) | 1.5 times as tall as wide, die area 40,218 to 40,220 um2 | die 164.052 by 245.16 um (1.494, 40,219 um2), fixed in `flow/kofu_tme/setup.tcl` | route-17 (sign-off `goals`) |
 | Starting utilization | 53% | 52.9% with taps at the floorplan, 61.6% routed | route-17 |
