@@ -199,7 +199,7 @@ A command is held in ``tme_command`` until its frame or append slot. While a com
 
 A header waits when ``hdr_valid`` is high in a slot's last cycle (phase 5). When no header waits, a command is taken for the next free slot. While a header waits, a command is taken only once 21 slots have passed since the last command frame, so streaming headers keep 21 slots in 24 and go at 6.86 cycles a header or better, also when every command needs a frame. Every slot counts, also one that no header could take because of a long message's spacing or the ring guard, so a command never waits more than 21 slots behind headers that cannot go. ``cmd_ready`` is decided before the opcode is known, so this wait applies to every command, and a post that needs no search also waits behind a recent command frame while headers keep arriving.
 
-A ``POST_OVERFLOW``, and a ``POST_RECEIVE`` into a context whose unexpected list is empty with no header of that context in flight, need no search. They are carried as appends in the write cycles of the current frame, ordered after that frame's header, whenever the pool can serve both the post and the unexpected append that the frame's header may make. The post is classified in phase 4 of the slot in which it is accepted. By then the previous frame's carried post has taken its block (phase 1), and the block that the previous frame's unexpected append takes in that same cycle is subtracted. A post that needs a new block is then carried when two blocks remain, or one when the frame's header cannot append, which is when its context has no live overflow list at the header's context step. Posts at the header rate therefore cost no header frames, also when the headers' context has an overflow buffer. A post that needs no search waits for a frame of its own only when the pool cannot serve both, or when its position falls in the key bank that the previous frame's unexpected append writes in the same cycle. In that case it costs a command's three slots and the 21-slot wait, and with headers that land in every frame it can meet the append's position again after each wait.
+A ``POST_OVERFLOW`` needs no search, and neither does a ``POST_RECEIVE`` into a context whose unexpected list is empty, with no unexpected append of that context decided and no header of that context in flight that can land and that the receive matches. A header can land only when its context has a live overflow list at its context step. The receive's key is compared with the frame header's match word under the receive's ignore mask in phase 3, and the result is registered for phase 4, so a receive accepted in phase 3 counts as matching. Such posts are carried as appends in the write cycles of the current frame, ordered after that frame's header, whenever the pool can serve both the post and the unexpected append that the frame's header may make. The post is classified in phase 4 of the slot in which it is accepted. By then the previous frame's carried post has taken its block (phase 1), and the block that the previous frame's unexpected append takes in that same cycle is subtracted. A post that needs a new block is then carried when two blocks remain, or one when the frame's header cannot append, which is when its context has no live overflow list at the header's context step. Posts at the header rate therefore cost no header frames, also when the headers' context has an overflow buffer. A post that needs no search waits for a frame of its own only when the pool cannot serve both, or when its position falls in the key bank that the previous frame's unexpected append writes in the same cycle. In that case it costs a command's three slots and the 21-slot wait, and with headers that land in every frame it can meet the append's position again after each wait.
 
 Lists and the pool
 ------------------

@@ -306,6 +306,7 @@ module kofu_tme #(
     .lookup_in_range            (lookup_in_range),
     .frame_header               (frame_header),
     .frame_context              (frame_context),
+    .frame_word                 (frame_word),
     .frame_overflow_possible    (frame_overflow_possible),
     .unexpected_pending         (unexpected_pending),
     .unexpected_pending_context (unexpected_pending_context),

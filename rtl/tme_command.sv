@@ -33,6 +33,7 @@ module tme_command (
   // State of the frame in flight
   input  logic         frame_header,
   input  logic [7:0]   frame_context,
+  input  logic [63:0]  frame_word,
   input  logic         frame_overflow_possible,
   input  logic         unexpected_pending,
   input  logic [7:0]   unexpected_pending_context,
@@ -143,10 +144,20 @@ module tme_command (
   assign free_available = pool_count - {8'd0, unexpected_pending && unexpected_pending_block};
   assign pool_short     = (free_available == 9'd0) || (frame_overflow_possible && free_available == 9'd1);
 
+  // A receive need not search for the frame's header when it cannot match
+  // that header's word. The compare is registered, so it is one cycle old at
+  // classification and a command accepted in the cycle before counts as a match.
+  logic frame_word_met;
+
+  always_ff @(posedge clk) begin
+    frame_word_met <= ((command_key[55:0] ^ frame_word[55:0]) & ~command_mask[55:0]) == 56'd0;
+  end
+
   assign must_search = command_search &&
                        (lookup_unexpected_live ||
                         (unexpected_pending && unexpected_pending_context == command_context) ||
-                        (frame_header && frame_context == command_context && frame_overflow_possible));
+                        (frame_header && frame_context == command_context && frame_overflow_possible &&
+                         (frame_word_met || count_command)));
 
   assign must_wait = (needs_block && pool_short) ||
                      (unexpected_pending && unexpected_pending_slot == target_slot);
