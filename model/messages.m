@@ -645,10 +645,10 @@ end;
 
 -- COMPLETION
 
-function header_in_flight(): boolean;
+function matching_header_in_flight(key: receive_key): boolean;
 begin
   for f: 0..FRAME_DEPTH-1 do
-    if f < frame_count & frames[f].kind = HEADER then
+    if f < frame_count & frames[f].kind = HEADER & matches(key, headers[frames[f].id].tag) then
       return true;
     end;
   end;
@@ -805,7 +805,7 @@ rule "engine accepts a command"
 begin
   frames[frame_count] := commands[0];
   if commands[0].kind = POST_RECEIVE then
-    frames[frame_count].skip := lists[UNEXPECTED].fill = 0 & (!SKIP_NEEDS_IDLE | !header_in_flight());
+    frames[frame_count].skip := lists[UNEXPECTED].fill = 0 & (!SKIP_NEEDS_IDLE | !matching_header_in_flight(receives[commands[0].id].key));
   end;
   frame_count := frame_count + 1;
   for c: 0..COMMAND_DEPTH-1 do

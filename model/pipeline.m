@@ -1031,10 +1031,10 @@ begin
   f.unexpected_append := false;
 end;
 
-function header_in_flight(): boolean;
+function matching_header_in_flight(receive_key: key): boolean;
 begin
   for g: 0..FRAMES-1 do
-    if g < frame_count & frames[g].header then
+    if g < frame_count & frames[g].header & matches(receive_key, frames[g].tag) then
       return true;
     end;
   end;
@@ -1164,7 +1164,7 @@ ruleset k: 0..ANY_KEY do
   end;
 
   rule "receive carried without a search"
-    phase = 0 & frame_count < FRAMES & commands_left > 0 & empty[UNEXPECTED] & !header_in_flight()
+    phase = 0 & frame_count < FRAMES & commands_left > 0 & empty[UNEXPECTED] & !matching_header_in_flight(k)
   ==>
   var f: frame; result: outcome;
   begin
