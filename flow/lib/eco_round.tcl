@@ -134,10 +134,13 @@ proc eco_legalize {snapshot} {
 # and the timer then sees its new loads with almost no wire. In run eco-02
 # the round reported no pin over the slew limit, while a fresh estimate of
 # the same placement read 102.7 ps at wire54617/A, which route-16's reroute
-# left at 99.7 ps. The nets that the round has changed therefore leave the
-# extraction and are estimated from their placement, and every other net
-# keeps its extracted parasitics.
+# left at 99.7 ps. The nets that the round has changed therefore take their
+# placement estimates, and every other net keeps its extracted parasitics.
+# read_spef drops the parasitics of every net that its file leaves out, so
+# the estimates are written to a file of their own and the changed nets'
+# sections are copied from it into the kept file, in its units (eco-04).
 proc eco_reestimate {snapshot spef kept} {
+    global build
     set changed {}
     foreach name [eco_changed_nets $snapshot] { dict set changed [string map {\\ {}} $name] 1 }
 
@@ -149,6 +152,10 @@ proc eco_reestimate {snapshot spef kept} {
     set dropped 0
     while {[gets $in line] >= 0} {
         if {$section eq "header"} {
+            if {[regexp {^[*](C|R)_UNIT (\S+) (\S+)$} $line -> quantity value unit]} {
+                set expected [dict get {C {1 PF} R {1 OHM}} $quantity]
+                if {[list $value $unit] ne $expected} { error "eco: $spef has *${quantity}_UNIT $value $unit" }
+            }
             if {[string match {[*]NAME_MAP*} $line]} { set section map }
             puts $out $line
             continue
@@ -175,11 +182,56 @@ proc eco_reestimate {snapshot spef kept} {
         if {[string match {[*]END*} $line]} { set skip 0 }
     }
     close $in
+
+    # The estimate file gives capacitance in fF and resistance in kohm.
+    set estimate $build/eco_estimate.spef
+    estimate_parasitics -placement -spef_file $estimate
+    set estimate [file rootname $estimate]_slow.spef
+    set in [open $estimate]
+    set copied 0
+    set take 0
+    set part ""
+    while {[gets $in line] >= 0} {
+        if {[regexp {^[*](C|R)_UNIT (\S+) (\S+)$} $line -> quantity value unit]} {
+            set expected [dict get {C {1 FF} R {1 KOHM}} $quantity]
+            if {[list $value $unit] ne $expected} { error "eco: $estimate has *${quantity}_UNIT $value $unit" }
+        }
+        if {[regexp {^[*]D_NET (\S+) (\S+)$} $line -> net total]} {
+            set take [dict exists $changed [string map {\\ {}} $net]]
+            if {$take} {
+                incr copied
+                puts $out "*D_NET $net [expr {$total * 1e-3}]"
+            }
+            set part ""
+            continue
+        }
+        if {!$take} continue
+        switch -glob -- $line {
+            {[*]CAP*} { set part cap }
+            {[*]RES*} { set part res }
+            {[*]CONN*} { set part conn }
+            {[*]END*} { set part ""; set take 0 }
+            default {
+                set fields [split $line]
+                if {$part eq "cap" && [llength $fields] >= 3} {
+                    set line [join [lreplace $fields end end [expr {[lindex $fields end] * 1e-3}]]]
+                } elseif {$part eq "res" && [llength $fields] == 4} {
+                    set line [join [lreplace $fields end end [expr {[lindex $fields end] * 1e3}]]]
+                } elseif {$part ne "conn" && $line ne ""} {
+                    error "eco: unread line in $estimate: $line"
+                }
+            }
+        }
+        puts $out $line
+    }
+    close $in
     close $out
 
-    estimate_parasitics -placement
     foreach corner {slow fast} { read_spef -corner $corner $kept }
-    puts "eco: [dict size $changed] changed nets estimated from placement, $dropped left the extraction"
+    puts "eco: [dict size $changed] changed nets estimated from placement, $dropped left the extraction, $copied estimates copied"
+    if {$copied != [dict size $changed]} {
+        puts "eco: [expr {[dict size $changed] - $copied}] changed nets have no estimate"
+    }
 }
 
 # ROUND
@@ -289,6 +341,29 @@ proc eco_round {round args} {
     # the global routes, as in the routing stage.
     set step [clock seconds]
     set held [eco_legalize $snapshot]
+
+    # The placer moved route-17's new cells by up to 23 um (run eco-04), which
+    # took setup from +20.1 to +8.2 ps on the estimates and left one input at
+    # 108.6 ps, so the repairs run again on the legalized cells, twice at most.
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        eco_reestimate $snapshot $option(-spef) $kept
+        eco_report "round $round legalized $pass"
+        set checks $build/eco_checks_legalized_${round}_$pass.txt
+        report_check_types -max_slew -max_capacitance -max_fanout -scenes slow -violators -digits 1 > $checks
+        set counts [eco_count_violators $checks]
+        set failing [hold_failing_endpoints 0]
+        set setup_short [expr {[sta::worst_slack_cmd max] * 1e12 < $option(-setup_margin) / 2.0}]
+        if {!$setup_short && ![llength $failing] && ![dict get $counts slew] && ![dict get $counts capacitance]} break
+        repair_design -slew_margin $option(-hold_slew_margin) -cap_margin $option(-cap_margin) \
+            -max_utilization $option(-max_utilization)
+        repair_timing -setup -setup_margin $option(-setup_margin) -max_utilization $option(-max_utilization) \
+            -max_iterations $option(-setup_iterations) -sequence "sizeup,swap" -skip_last_gasp
+        if {[llength $failing]} {
+            set failing [hold_failing_endpoints $option(-hold_margin)]
+            hold_insert_cells $failing $option(-hold_margin) $option(-hold_setup_margin) $option(-prefix)_hold_${round}_legal_$pass
+        }
+        set held [eco_legalize $snapshot]
+    }
     set changed [eco_changed_nets $snapshot]
     puts "eco: round $round kept $held cells in place, [llength $changed] nets changed"
     global_route -end_incremental -congestion_report_file $build/eco_congestion_$round.rpt
@@ -305,6 +380,7 @@ proc eco_round {round args} {
     puts "eco: round $round removed the wires of $destroyed nets"
     write_db $build/eco_${round}_placed.odb
     eco_check_guides
+    eco_reestimate $snapshot $option(-spef) $kept
     eco_report "round $round placed"
     puts "eco: round $round legalization and global route took [eco_minutes $step] min"
 
