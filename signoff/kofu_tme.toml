@@ -42,7 +42,8 @@ plusargs = ["+test=apb_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+3",
             "+test=ready_traffic +seed=8",
             "+test=free_blocks",
             "+test=depth_refusal",
-            "+test=long_messages"]
+            "+test=long_messages",
+            "+test=select_mask"]
 
 [[mode]]
 name = "func"

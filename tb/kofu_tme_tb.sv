@@ -3744,6 +3744,73 @@ module kofu_tme_tb;
     finish_run();
   endtask
 
+  // SELECT MASK
+  // A receive consumed, or an overflow entry released, at the given position
+  // by the header one frame ahead. The header behind has the same match word
+  // and must take the next position.
+  task automatic masked_pair(int c, int position, bit overflow);
+    message_item first;
+    message_item second;
+    longint      earlier;
+    logic [3:0]  kind;
+
+    // lists
+    kind = overflow ? UNEXPECTED_LANDED : RECEIVE_DONE;
+    for (int i = 1; i < position; i++)
+      if (overflow)
+        void'(overflow_for(word_of(c, 0, 100 + i), 100000));
+      else
+        void'(receive_for(word_of(c, 0, 100 + i), 64));
+    if (overflow) begin
+      void'(post_overflow(word_of(c, 0, 7777), 56'd0, random_address(), 100, 0, 60));   // released by 50 bytes
+      void'(post_overflow(word_of(c, 0, 7777), 56'd0, random_address(), 1000, 0, 0));
+    end else begin
+      void'(receive_for(word_of(c, 0, 7777), 50));
+      void'(receive_for(word_of(c, 0, 7777), 50));
+    end
+    quiesce();
+
+    // consecutive frames
+    earlier = headers_total;
+    first = send(c, 0, 7777, 50);
+    second = send(c, 0, 7777, 40);
+    quiesce();
+    expect_next_frame(earlier);
+    expect_header(first, kind, 0, position);
+    if (overflow && !model.header_outcomes[header_number_of[first.id]].released)
+      fail($sformatf("scenario: header %0d left its overflow entry live", first.id));
+    if (position < 20)
+      expect_header(second, kind, 0, position + 1);
+    else
+      expect_header(second, PUNT, REASON_CHAIN_CONTINUES, 0);
+
+    // A hand-back takes effect only on a punted context, so a header that
+    // matches nothing punts it first, and the flush then empties its lists.
+    if (!model.punted[c]) begin
+      void'(send(c, 0, 9999, 8));
+      quiesce();
+    end
+    void'(hand_back(c, model.punt_count[c], 7));
+    quiesce();
+    if (model.punted[c])
+      fail($sformatf("scenario: context %0d still punted after its hand-back", c));
+  endtask
+
+  task automatic test_select_mask();
+    cycle_limit = 20000;
+    start_run();
+    ordered = 1;
+
+    // every position of the walk, in both lists
+    for (int position = 1; position <= 20; position++) begin
+      masked_pair(position, position, 0);
+      masked_pair(CONTEXTS - position, position, 1);
+    end
+    expect_free(BLOCKS);
+    check_state();
+    finish_run();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -3784,6 +3851,7 @@ module kofu_tme_tb;
       "free_blocks": test_free_blocks();
       "depth_refusal": test_depth_refusal();
       "long_messages": test_long_messages();
+      "select_mask": test_select_mask();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
