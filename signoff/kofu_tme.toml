@@ -43,7 +43,9 @@ plusargs = ["+test=apb_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+3",
             "+test=free_blocks",
             "+test=depth_refusal",
             "+test=long_messages",
-            "+test=select_mask"]
+            "+test=select_mask",
+            "+test=workload_catch_all",
+            "+test=post_beside_header"]
 
 [[mode]]
 name = "func"

@@ -3811,6 +3811,193 @@ module kofu_tme_tb;
     finish_run();
   endtask
 
+  // RECEIVES BESIDE A LANDING HEADER
+  // Context 12 has a catch-all overflow buffer, so each of its headers that
+  // misses the priority list lands. A lead header of the context is followed
+  // by two more in the next two slots, and the last beat of a POST_RECEIVE
+  // into the context is offered at a planned offset from the lead header's
+  // acceptance, either long after its first beat or right behind it. The key
+  // matches the lead header exactly, through a rank or a tag ignore mask, or
+  // not at all, and a receive that matches nothing is later taken by a header
+  // of its own key.
+  //
+  // Every case starts with the unexpected list of the context empty. Fillers
+  // then land until its block is full, and a receive for every message left
+  // empties it again, since only a search that consumes a full block's last
+  // entry returns the block.
+  //
+  // A post offered where cmd_ready is low goes at a later offset, so cases
+  // are counted by the offset at which the post was taken. Every offset in
+  // the range at which some post was taken must be reached with each key and
+  // both beat timings, and so must the lead header's own cycle and the fourth
+  // cycle of each slot.
+  localparam int BESIDE_CONTEXT = 12;
+  localparam int BESIDE_OFFERED = -8;            // first offset offered
+  localparam int BESIDE_FIRST = -6;              // offsets counted, from the lead header's acceptance
+  localparam int BESIDE_LAST = 15;
+  localparam int BESIDE_OFFSETS = BESIDE_LAST - BESIDE_FIRST + 1;
+  localparam int BESIDE_LEAD = 16;               // cycles from planning to the lead header's slot
+  localparam int BESIDE_REOPEN = 24 * SLOT;      // cycles after the last command
+
+  string beside_kinds[4] = '{"exact key", "rank ignored", "tag ignored", "no match"};
+  bit    beside_reached[BESIDE_OFFSETS][4][2];
+  int    beside_taken[BESIDE_OFFSETS];
+  int    beside_cases = 0;
+  int    beside_fillers = 0;
+  int    beside_found = 0;
+  int    beside_posted = 0;
+
+  task automatic beside_case(int offset, int kind, bit split);
+    message_item lead;
+    message_item last_header;
+    message_item late;
+    command_item posted;
+    logic [63:0] word;
+    logic [63:0] key;
+    logic [55:0] mask;
+    logic [63:0] left[$];
+    longint      slot;
+    longint      actual;
+    int          list;
+    int          b;
+    int          pad;
+
+    // Headers that wait keep every command out for 21 slots after a command
+    // frame, so the case starts only once the cleanup posts are that far behind.
+    while (cycle < command_times[command_times.size() - 1] + BESIDE_REOPEN)
+      @(posedge clk);
+
+    // keys
+    word = word_of(BESIDE_CONTEXT, 1, 32'h0100_0000 + beside_cases);
+    key = word;
+    mask = 56'd0;
+    case (kind)
+      1: begin
+        key[55:32] ^= 24'(1 << $urandom_range(23));
+        mask = {24'hFF_FFFF, 32'd0};
+      end
+      2: begin
+        key[31:0] ^= 32'(1 << $urandom_range(31));
+        mask = {24'd0, 32'hFFFF_FFFF};
+      end
+      3: if (offset & 1) begin
+        key[31:0] ^= 32'(1 << $urandom_range(23));
+        mask = {24'hFF_FFFF, 32'd0};
+      end else
+        key[55:32] ^= 24'(1 << $urandom_range(23));
+      default: ;
+    endcase
+
+    // lead header offered one cycle ahead of its slot, the post timed against it
+    @(negedge clk);
+    slot = next_slot(cycle + BESIDE_LEAD);
+    lead = send_word(word, $urandom_range(96, 1));
+    lead.idle_before = int'(slot - cycle) - 3;
+    void'(send(BESIDE_CONTEXT, 2, 32'h0200_0000 + 2 * beside_cases, $urandom_range(96)));
+    last_header = send(BESIDE_CONTEXT, 2, 32'h0200_0001 + 2 * beside_cases, $urandom_range(96));
+    posted = post_receive(key, mask, random_address(), $urandom_range(128), 16'($urandom));
+    posted.last_at = slot + offset;
+    posted.last_after = (offset > 0) ? lead.id : -1;
+    if (!split)
+      posted.idle_before = int'(slot - cycle) + offset - 3;
+    beside_cases++;
+    while (!header_finished.exists(last_header.id) || !command_finished.exists(posted.id))
+      @(negedge clk);
+
+    actual = command_cycle_of[posted.id] - header_cycle_of[lead.id];
+    if (actual >= BESIDE_FIRST && actual <= BESIDE_LAST) begin
+      beside_reached[actual - BESIDE_FIRST][kind][split] = 1;
+      beside_taken[actual - BESIDE_FIRST]++;
+    end
+    if (kind < 3 && actual >= 0) begin
+      expect_header(lead, UNEXPECTED_LANDED, 0, 0);
+      expect_command(posted, UNEXPECTED_FOUND, 0);
+      beside_found++;
+    end else begin
+      expect_header(lead, (kind < 3) ? RECEIVE_DONE : UNEXPECTED_LANDED, 0, 0);
+      expect_command(posted, 0, 0);
+      beside_posted++;
+    end
+
+    // fillers up to a whole block, and a header for a receive that missed
+    list = model.list_index(BESIDE_CONTEXT, UNEXPECTED_LIST);
+    pad = (4 - model.list_length(BESIDE_CONTEXT, UNEXPECTED_LIST) % 4) % 4;
+    for (int k = 0; k < pad; k++)
+      last_header = send(BESIDE_CONTEXT, 3, 32'h0300_0000 + beside_fillers++, $urandom_range(96));
+    late = null;
+    if (kind == 3) begin
+      late = send_word(key, $urandom_range(96));
+      last_header = late;
+    end
+    while (!header_finished.exists(last_header.id))
+      @(negedge clk);
+    if (late != null)
+      expect_header(late, RECEIVE_DONE, 0, 0);
+
+    // one receive for each message left, posted once the fillers are taken
+    b = model.head[list];
+    while (b >= 0) begin
+      for (int p = 0; p < model.fill[b]; p++)
+        if (model.live[b][p])
+          left.push_back(model.entries[b][p].key);
+      b = model.next_block[b];
+    end
+    foreach (left[i])
+      void'(post_receive(left[i], 56'd0, random_address(), $urandom_range(128), 16'($urandom)));
+    quiesce();
+    if (model.head[list] >= 0)
+      fail($sformatf("scenario: unexpected list of context %0d not emptied after case %0d", BESIDE_CONTEXT, beside_cases - 1));
+  endtask
+
+  task automatic test_post_beside_header();
+    string missing;
+    string idle;
+    int counted;
+    int reached;
+    start_run();
+    cycle_limit = 90000;
+    foreach (beside_reached[i, j, k])
+      beside_reached[i][j][k] = 0;
+    foreach (beside_taken[i])
+      beside_taken[i] = 0;
+    ordered = 1;
+    void'(post_overflow(word_of(BESIDE_CONTEXT, 0, 0), {56{1'b1}}, random_address(), 1000000, 0, 0));
+    quiesce();
+
+    ordered = 0;
+    for (int offset = BESIDE_OFFERED; offset <= BESIDE_LAST; offset++) begin
+      for (int kind = 0; kind < 4; kind++)
+        for (int split = 0; split < 2; split++)
+          beside_case(offset, kind, split);
+      apb_quiet_read(FREE_BLOCKS);
+    end
+
+    // reach
+    missing = "";
+    idle = "";
+    counted = 0;
+    reached = 0;
+    for (int offset = BESIDE_FIRST; offset <= BESIDE_LAST; offset++) begin
+      if (beside_taken[offset - BESIDE_FIRST] == 0)
+        idle = $sformatf("%0s %0d", idle, offset);
+      if (beside_taken[offset - BESIDE_FIRST] == 0 && offset % SLOT != 0 && (offset - 3) % SLOT != 0)
+        continue;
+      for (int kind = 0; kind < 4; kind++)
+        for (int split = 0; split < 2; split++) begin
+          counted++;
+          if (beside_reached[offset - BESIDE_FIRST][kind][split])
+            reached++;
+          else
+            missing = $sformatf("%0s\n  offset %0d, %0s, %0s", missing, offset, beside_kinds[kind], split ? "split beats" : "beats back to back");
+        end
+    end
+    $display("post_beside_header: %0d cases, %0d receives found their message and %0d were posted; reached %0d of %0d offset, key and timing cases from %0d to %0d; no post taken at offsets%0s",
+             beside_cases, beside_found, beside_posted, reached, counted, BESIDE_FIRST, BESIDE_LAST, (idle == "") ? " (none)" : idle);
+    if (missing != "")
+      fail($sformatf("run did not reach its case, receives not taken at these offsets from the lead header:%0s", missing));
+    finish_run();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -3852,6 +4039,7 @@ module kofu_tme_tb;
       "depth_refusal": test_depth_refusal();
       "long_messages": test_long_messages();
       "select_mask": test_select_mask();
+      "post_beside_header": test_post_beside_header();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
