@@ -416,3 +416,23 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - 49,058 after synthesis, 81,439 final
      - 61.6% utilization
      - ``route-17.rst``
+   * - eco-04
+     - the final stage's round on route-17's routed database, with the changed nets' estimates copied into the kept extraction (commit 021ed84); stopped before the reroute
+     - -54.3 after the first electrical repair, +20.1 after sizing, +18.4 on fresh estimates after legalization
+     - 0
+     - +4.2 ps at FF on estimates before the reroute
+     - none
+     - not rerouted; 26 pins over 75 ps at SS on estimates after legalization
+     - as route-17
+     - as route-17
+     - ``eco-04.rst``
+   * - route-18
+     - ``make signoff SIGNOFF_ARGS=--record ROUTE_THREADS=12`` in a clean clone of e7eae02 brought to 7c9f3a2 before sign-off (see the record), the first layout of the receive's keyed skip and of eco-04's round
+     - +0.7 after placement, -8.3 after hold repair, +19.1 on estimates after the round, +1.3 routed, +8.9 extracted after the swap (sign-off)
+     - 0 after placement, -0.008 after hold repair, 0 in sign-off
+     - passes at SS, TT and FF in both modes (sign-off), +3.7 ps at FF
+     - none
+     - router 0 after 8 passes, ECO reroute 0 after 19; sign-off routing, lvs and drc pass
+     - 48,848 after synthesis, 80,891 final
+     - 61.5% utilization
+     - ``route-18.rst``
