@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again after a second reading of the plan that worked cases through the header pipeline. Each row gives the failing case, its severity, the fix that the specification now carries, and the bench run or flow run that covers it. Bench runs are named by their plusargs in ``design.json``. Rows F1 to F5 come from a review of one later change, the descriptor banks turned with their read data pins to the band, against the requirements and the changed specification. Rows G1 to G8 come from a review of a second change, the command share while headers wait, the holds taken from stalls, the carried post's pool condition, ``FREE_BLOCKS``, the depth refusal's punt and the register bridge in a core reset, against the requirements and the changed specification.
+The plan was reviewed against the requirements before design work, and again after a second reading of the plan that worked cases through the header pipeline. Each row gives the failing case, its severity, the fix that the specification now carries, and the bench run or flow run that covers it. Bench runs are named by their plusargs in ``design.json``. Rows F1 to F5 come from a review of one later change, the descriptor banks turned with their read data pins to the band, against the requirements and the changed specification. Rows G1 to G8 come from a review of a second change, the command share while headers wait, the holds taken from stalls, the carried post's pool condition, ``FREE_BLOCKS``, the depth refusal's punt and the register bridge in a core reset, against the requirements and the changed specification. Rows G9 to G13 come from a review of a third change, the receive that skips its search when it cannot match the header of its own slot, against the requirements and the changed specification and interface.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +192,28 @@ The plan was reviewed against the requirements before design work, and again aft
      - low
      - ``PUNT_COUNT`` counts ``PUNT`` events only, and a punted context's headers are the stated exception.
      - ``test=depth_refusal`` (the punted state after the refusal, and its closing check that the ``PUNT_COUNT`` reads add up to the model's punts)
+   * - G9
+     - A header of context C consumes the last live entry of C's full priority tail block, which its walk then releases, while a carried ``POST_RECEIVE`` of C with another key extends that tail into a new block in the same frame. No rule said which update wins, so the documents allowed a lost receive or a freed block left in a chain. The same holds for a carried ``POST_OVERFLOW`` and an overflow block emptied by the minimum-free rule, a case older than the change.
+     - high
+     - None needed in the design. The specification states the outcome: the post's new block becomes the list's head as well as its tail.
+     - ``test=carried_beside_header`` (24 priority and 12 overflow cases, the emptied block first, second or third in its list)
+   * - G10
+     - A carried post of C takes a new block in cycle 7, while the header of its frame, also of C, is punted only in cycle 9. The documents gave the post's refusal and the ``FREE_BLOCKS`` count, but not that C's tail, fill and the exact pool are restored.
+     - high
+     - None needed in the design. The specification states that the refused post is taken back whole, its block returned and its context's tail and fill unchanged.
+     - ``test=carried_beside_header`` (8 cases, later positions and ``FREE_BLOCKS`` checked), ``test=free_blocks``
+   * - G11
+     - A receive that matches the landing header of its own slot searches two slots later, and its context step falls in the cycle of that header's unexpected append, which the forwarding rules did not name.
+     - medium
+     - None needed in the design. The specification gives the append's table write in cycle 13 of the header's frame and its key and valid bit in cycle 14, against the search's context step in cycle 14 and walk from cycle 15, as in the pipeline model.
+     - ``test=post_beside_header``, Murphi ``pipeline-0`` and ``pipeline-3``
+   * - G12
+     - The two documents disagreed on the skip rule's terms: when a header counts as one that can land, whether the previous slot's header is compared, the pool condition, what an empty list is, and which header "the previous frame's" is.
+     - low
+     - The interface and the specification now use the same terms: a list is empty when it holds no block, a header can land when its context has an overflow list at its context step, only the header of the receive's own slot is compared, and the pool condition counts the earlier slots' posts and appends.
+     - the interface's Commands section; ``test=post_beside_header`` and ``test=header_rate`` measure the two sides
+   * - G13
+     - The claim that posts at the header rate cost no header frames when the headers' context has an overflow buffer is false for receives that match the header of their own slot, such as masked receives reposted at the header rate.
+     - low
+     - The specification limits the claim to posts that do not match the header of their own slot.
+     - none, a statement of the limit

@@ -188,7 +188,8 @@ Consecutive frames overlap. Frame n+1 reads its list head in cycle 8 of frame n 
 - Valid bits are taken as a snapshot in the cycle after each block read, consistent with the key data of that read. At select the snapshot is masked with the one consume or release that the previous frame decided after the snapshot was taken.
 - A hit in block k is final when block k is compared, because no block ahead of it had one. Head releases are therefore written by the end of cycle 7, and the next frame's context step in cycle 8 starts past a released head block. A release uses the link words that the walk returned, which is why only the first four reads, whose links are read, can release a block. An overflow entry released by the minimum-free rule is known only in cycle 11, so its block stays in the list for the next search to release. That search counts the late release when it tests its head block by cycle 7, and the mask at select covers it.
 - The next frame's context step takes the writes of the current frame's cycle 8 by forwarding: a carried append, and the priority append of a searching receive that missed.
-- A carried append waits for its frame's header. If that header is of the same context and is punted, the post is refused, because it is ordered after the punt.
+- A carried append waits for its frame's header. If that header is of the same context and is punted, the post is refused, because it is ordered after the punt. The refused post is taken back whole: its block returns to the pool, and its context's tail and fill keep the values from before it.
+- When the frame's header empties and releases the tail block that a carried post of the same context extends, the post's new block becomes the list's head as well as its tail.
 
 Where a hazard is rare, the engine stalls instead of forwarding. Unexpected appends decided in frame n land in frame n+1's write cycles, and only a search command reads the unexpected list, so a search command whose context has a header in flight waits one frame. A header's unexpected append writes the context table in cycle 13 of its frame and the key and valid bit in cycle 14, so a search frame of that context, which starts two slots after the header at the earliest, reads the table in its context step in cycle 14 and walks from cycle 15. The descriptor write-back of frame n lands before frame n+1 reads its descriptor in cycle 16, and a forwarding register of the last word written gives the next header on the same entry the updated offset and minimum-free outcome as well.
 

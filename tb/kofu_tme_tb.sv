@@ -3316,9 +3316,9 @@ module kofu_tme_tb;
   // on only two phases of the six-cycle slot grid, so the sweep is repeated
   // after core resets one clk cycle apart, which move the grid.
   //
-  // A POST_OVERFLOW taken in the slot of that header is carried in its frame.
-  // A POST_RECEIVE finds the header in flight and searches in a frame of its
-  // own, so only the POST_OVERFLOW cases count towards CARRIED_MINIMUM.
+  // A post taken in the slot of that header is carried in its frame, since
+  // context 5 has no overflow list. Only the POST_OVERFLOW cases count towards
+  // CARRIED_MINIMUM.
   localparam int LEAD_FIRST = 26;         // cycles from a read's start to the header's slot
   localparam int LEAD_STEPS = 25;         // three cycles apart, over more than a read
   localparam int FILLERS_MINIMUM = 22;    // one more than the header slots that reopen the command share
@@ -3998,6 +3998,337 @@ module kofu_tme_tb;
     finish_run();
   endtask
 
+  // CARRIED POSTS BESIDE A HEADER OF THEIR CONTEXT
+  // A post carried in the frame of a header of its own context is appended
+  // in that frame's write cycles while the header empties or punts the same
+  // lists. Three families of cases are run:
+  //
+  // - The header consumes the last live receive of a full priority tail
+  //   block, which is released, and a carried POST_RECEIVE needs a new block.
+  // - The header lands in the last live entry of a full overflow tail block
+  //   and releases it by its minimum free space, and a carried POST_OVERFLOW
+  //   needs a new block behind it.
+  // - The header is punted and a carried post of its context that needs a
+  //   new block is refused behind it.
+  //
+  // With blocks ahead of the tail, a header of the context one slot earlier
+  // takes the last live entry of the first of them. A consumed receive lets
+  // that header release them, while a buffer released by its minimum free
+  // space leaves them for the case header's search to release. A case is
+  // reached when the post's last beat transfers in one of the first three
+  // cycles of the header's slot and the header offered behind it is taken
+  // in the next slot, so the post took no frame.
+  localparam int CARRY_LEAD = 16;                // cycles from planning to the first header's slot
+  localparam int CARRY_REOPEN = 24 * SLOT;       // cycles after the last command
+  localparam int CARRY_LIVE_TAG = 7777;
+  localparam int CARRY_POST_TAG = 8888;
+  localparam int CARRY_MISS_TAG = 4444;
+
+  string carry_families[3] = '{"priority tail emptied", "overflow tail emptied", "header punted"};
+  int    carry_cases[3] = '{default: 0};
+  int    carry_reached[3] = '{default: 0};
+  int    carry_offsets[3] = '{default: 0};
+  int    carry_total = 0;
+  string carry_missed = "";
+
+  function automatic int carry_context();
+    return 1 + carry_total % (CONTEXTS - 1);
+  endfunction
+
+  // The headers go in consecutive slots, the case header after the one
+  // ahead if there is one, then a header of a context out of range.
+  task automatic carry_frame(int family, string name, bit frame_ahead, logic [63:0] ahead_word, logic [63:0] word,
+                             logic [127:0] first, logic [127:0] second,
+                             output message_item ahead, output message_item item, output command_item posted);
+    message_item follower;
+    longint      slot;
+    longint      actual;
+    string       miss;
+
+    if (command_times.size() > 0)
+      while (cycle < command_times[command_times.size() - 1] + CARRY_REOPEN)
+        @(posedge clk);
+
+    // headers and post
+    ordered = 0;
+    @(negedge clk);
+    slot = next_slot(cycle + CARRY_LEAD);
+    ahead = null;
+    if (frame_ahead) begin
+      ahead = send_word(ahead_word, 50);
+      ahead.idle_before = int'(slot - cycle) - 3;
+      slot += SLOT;
+    end
+    item = send_word(word, 50);
+    if (!frame_ahead)
+      item.idle_before = int'(slot - cycle) - 3;
+    follower = send(CONTEXTS + 1, 0, carry_total, 0);
+    posted = command(first, second, 2);
+    posted.last_at = slot + carry_total % 3;
+    posted.last_after = (carry_total % 3 > 0) ? item.id : -1;
+    while (!header_finished.exists(follower.id) || !command_finished.exists(posted.id))
+      @(negedge clk);
+    ordered = 1;
+
+    // reach
+    miss = "";
+    actual = command_cycle_of[posted.id] - header_cycle_of[item.id];
+    if (header_cycle_of[item.id] != slot)
+      miss = $sformatf("header taken at cycle %0d, planned %0d", header_cycle_of[item.id], slot);
+    else if (frame_ahead && header_cycle_of[ahead.id] != slot - SLOT)
+      miss = $sformatf("header ahead taken %0d cycles before the case header", slot - header_cycle_of[ahead.id]);
+    else if (actual < 0 || actual > 2)
+      miss = $sformatf("last beat of the post %0d cycles after the header", actual);
+    else if (header_cycle_of[follower.id] != slot + SLOT)
+      miss = $sformatf("header behind taken %0d cycles after the case header, so the post took a frame", header_cycle_of[follower.id] - slot);
+    carry_cases[family]++;
+    carry_total++;
+    if (miss == "") begin
+      carry_reached[family]++;
+      carry_offsets[actual]++;
+    end else
+      carry_missed = $sformatf("%0s\n  %0s, %0s: %0s", carry_missed, carry_families[family], name, miss);
+  endtask
+
+  function automatic logic [127:0] carry_first(logic [3:0] opcode, logic [63:0] key);
+    return {opcode, 4'($urandom), 56'd0, key};
+  endfunction
+
+  task automatic carry_clean(int c, int free_before);
+    message_item missed;
+    command_item back;
+    if (!model.punted[c]) begin
+      missed = send(c, 0, CARRY_MISS_TAG, 0);
+      quiesce();
+      expect_header(missed, PUNT, REASON_LISTS_ENDED, 0);
+    end
+    expect_free(free_before);
+    back = hand_back(c, model.punt_count[c], 7);
+    expect_free(BLOCKS);
+    expect_command(back, HAND_BACK_DONE, 1);
+  endtask
+
+  // PRIORITY TAIL EMPTIED
+  task automatic emptied_priority(int ahead, int live_slot, bit overflow);
+    message_item killer;
+    message_item item;
+    message_item found;
+    message_item later;
+    command_item posted;
+    logic [63:0] next_key;
+    logic [63:0] last_key;
+    int          c;
+    string       name;
+    c = carry_context();
+    name = $sformatf("context %0d, %0d blocks ahead, live slot %0d, %0s overflow buffer", c, ahead, live_slot, overflow ? "with" : "no");
+
+    // lists
+    ordered = 1;
+    for (int b = 0; b < ahead; b++)
+      for (int p = 0; p < 4; p++)
+        void'(receive_for(word_of(c, 1 + b, p), 64));
+    for (int p = 0; p < 4; p++)
+      void'(receive_for(word_of(c, 0, (p == live_slot) ? CARRY_LIVE_TAG : p), 64));
+    if (overflow)
+      void'(post_overflow(word_of(c, 9, 0), 56'd0, random_address(), 100000, 0, 0));
+
+    // every receive consumed but the tail's live one and the last of the first block
+    for (int b = 0; b < ahead; b++)
+      for (int p = 0; p < 4; p++)
+        if (b > 0 || p < 3)
+          void'(send(c, 1 + b, p, 20));
+    for (int p = 0; p < 4; p++)
+      if (p != live_slot)
+        void'(send(c, 0, p, 20));
+    quiesce();
+
+    // case frame
+    next_key = word_of(c, 0, CARRY_POST_TAG);
+    carry_frame(0, name, ahead > 0, word_of(c, 1, 3), word_of(c, 0, CARRY_LIVE_TAG),
+                carry_first(POST_RECEIVE, next_key), {16'($urandom), 24'd0, 24'(100), random_address()},
+                killer, item, posted);
+    quiesce();
+    if (ahead > 0)
+      expect_header(killer, RECEIVE_DONE, 0, 4);
+    expect_header(item, RECEIVE_DONE, 0, live_slot + 1);
+    expect_command(posted, 0, 0);
+    expect_free(BLOCKS - 1 - overflow);
+
+    // new receive in a block of its own
+    last_key = word_of(c, 0, CARRY_POST_TAG + 1);
+    found = send_word(next_key, 40);
+    void'(receive_for(last_key, 64));
+    later = send_word(last_key, 40);
+    quiesce();
+    expect_header(found, RECEIVE_DONE, 0, 1);
+    expect_header(later, RECEIVE_DONE, 0, 2);
+    carry_clean(c, BLOCKS - 1 - overflow);
+  endtask
+
+  // OVERFLOW TAIL EMPTIED
+  // Every overflow buffer holds 100 bytes with a minimum free space of 60,
+  // so a 50-byte landing releases it.
+  task automatic emptied_overflow(int ahead, int live_slot);
+    message_item killer;
+    message_item item;
+    message_item found;
+    message_item again;
+    command_item posted;
+    logic [63:0] next_key;
+    int          c;
+    int          landed;
+    string       name;
+    c = carry_context();
+    name = $sformatf("context %0d, %0d blocks ahead, live slot %0d", c, ahead, live_slot);
+
+    // lists
+    ordered = 1;
+    for (int b = 0; b < ahead; b++)
+      for (int p = 0; p < 4; p++)
+        void'(post_overflow(word_of(c, 1 + b, p), 56'd0, random_address(), 100, 0, 60));
+    for (int p = 0; p < 4; p++)
+      void'(post_overflow(word_of(c, 0, (p == live_slot) ? CARRY_LIVE_TAG : p), 56'd0, random_address(), 100, 0, 60));
+
+    // every buffer released but the tail's live one and the last of the first block
+    for (int b = 0; b < ahead; b++)
+      for (int p = 0; p < 4; p++)
+        if (b > 0 || p < 3)
+          void'(send(c, 1 + b, p, 50));
+    for (int p = 0; p < 4; p++)
+      if (p != live_slot)
+        void'(send(c, 0, p, 50));
+    quiesce();
+
+    // case frame
+    next_key = word_of(c, 0, CARRY_POST_TAG);
+    carry_frame(1, name, ahead > 0, word_of(c, 1, 3), word_of(c, 0, CARRY_LIVE_TAG),
+                carry_first(POST_OVERFLOW, next_key), {16'd0, 24'd0, 24'(100000), random_address()},
+                killer, item, posted);
+    quiesce();
+    if (ahead > 0)
+      expect_header(killer, UNEXPECTED_LANDED, 0, 4);
+    expect_header(item, UNEXPECTED_LANDED, 0, 4 * ahead + live_slot + 1);
+    if (!model.header_outcomes[header_number_of[item.id]].released)
+      fail($sformatf("scenario: header %0d left its overflow entry live", item.id));
+    expect_command(posted, 0, 0);
+
+    // The emptied tail stays in the list until the next search reads it.
+    landed = 4 * ahead + 4;
+    expect_free(BLOCKS - 2 - (landed + 3) / 4);
+    found = send_word(next_key, 40);
+    again = send_word(next_key, 40);
+    quiesce();
+    expect_header(found, UNEXPECTED_LANDED, 0, 5);
+    expect_header(again, UNEXPECTED_LANDED, 0, 1);
+    landed += 2;
+    carry_clean(c, BLOCKS - 1 - (landed + 3) / 4);
+  endtask
+
+  // HEADER PUNTED
+  // The target list is empty or has one full block of live entries. With
+  // the context already punted the header is punted without a search.
+  task automatic punted_carry(bit overflow, bit full, bit already);
+    message_item unused;
+    message_item item;
+    message_item fresh;
+    message_item refused;
+    command_item posted;
+    command_item back;
+    logic [63:0] key;
+    logic [63:0] fresh_key;
+    logic [3:0]  kind;
+    int          c;
+    int          free_before;
+    string       name;
+    c = carry_context();
+    name = $sformatf("context %0d, %0s into %0s list, %0s", c, overflow ? "POST_OVERFLOW" : "POST_RECEIVE",
+                     full ? "a full" : "an empty", already ? "context punted" : "lists ended");
+
+    // lists
+    ordered = 1;
+    if (full)
+      for (int p = 0; p < 4; p++)
+        if (overflow)
+          void'(post_overflow(word_of(c, 1, p), 56'd0, random_address(), 100000, 0, 0));
+        else
+          void'(receive_for(word_of(c, 1, p), 64));
+    if (already)
+      void'(send(c, 0, CARRY_MISS_TAG, 0));
+    quiesce();
+    free_before = model.free_blocks();
+
+    // case frame, FREE_BLOCKS read throughout
+    free_blocks_fixed = free_before;
+    free_reading = 1;
+    fork
+      free_reader();
+    join_none
+    key = word_of(c, 2, 7);
+    carry_frame(2, name, 0, '0, word_of(c, 0, 6666),
+                carry_first(overflow ? POST_OVERFLOW : POST_RECEIVE, key), {16'($urandom), 24'd0, 24'(100000), random_address()},
+                unused, item, posted);
+    quiesce();
+    free_reading = 0;
+    while (apb_busy)
+      @(posedge apb_pclk);
+    free_blocks_fixed = -1;
+    expect_header(item, PUNT, already ? REASON_PUNTED : REASON_LISTS_ENDED, 0);
+    expect_command(posted, POST_REFUSED, REASON_PUNTED);
+    expect_free(free_before);
+
+    // after the hand-back a fresh entry takes the place the post would have taken
+    kind = overflow ? UNEXPECTED_LANDED : RECEIVE_DONE;
+    fresh_key = word_of(c, 2, 8);
+    back = hand_back(c, model.punt_count[c], 0);
+    if (overflow)
+      void'(post_overflow(fresh_key, 56'd0, random_address(), 100000, 0, 0));
+    else
+      void'(receive_for(fresh_key, 64));
+    fresh = send_word(fresh_key, 40);
+    refused = send_word(key, 40);
+    quiesce();
+    expect_command(back, HAND_BACK_DONE, 1);
+    expect_header(fresh, kind, 0, full ? 5 : 1);
+    expect_header(refused, PUNT, REASON_LISTS_ENDED, 0);
+    carry_clean(c, BLOCKS - (full ? 2 : 1) - overflow);
+  endtask
+
+  task automatic test_carried_beside_header();
+    string summary;
+    int    all_cases;
+    int    all_reached;
+    cycle_limit = 60000;
+    start_run();
+    ordered = 1;
+
+    for (int ahead = 0; ahead < 3; ahead++)
+      for (int live_slot = 0; live_slot < 4; live_slot++)
+        for (int overflow = 0; overflow < 2; overflow++)
+          emptied_priority(ahead, live_slot, overflow);
+    for (int ahead = 0; ahead < 3; ahead++)
+      for (int live_slot = 0; live_slot < 4; live_slot++)
+        emptied_overflow(ahead, live_slot);
+    for (int overflow = 0; overflow < 2; overflow++)
+      for (int full = 0; full < 2; full++)
+        for (int already = 0; already < 2; already++)
+          punted_carry(overflow, full, already);
+
+    // reach
+    summary = "";
+    all_cases = 0;
+    all_reached = 0;
+    for (int f = 0; f < 3; f++) begin
+      summary = $sformatf("%0s%0s%0s %0d of %0d", summary, (f > 0) ? ", " : "", carry_families[f], carry_reached[f], carry_cases[f]);
+      all_cases += carry_cases[f];
+      all_reached += carry_reached[f];
+    end
+    $display("carried_beside_header: reached %0d of %0d cases (%0s); posts taken 0, 1 and 2 cycles into the header's slot: %0d, %0d, %0d",
+             all_reached, all_cases, summary, carry_offsets[0], carry_offsets[1], carry_offsets[2]);
+    if (carry_missed != "")
+      fail($sformatf("run did not reach its case, posts not carried in the frame of their header:%0s", carry_missed));
+    finish_run();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -4040,6 +4371,7 @@ module kofu_tme_tb;
       "long_messages": test_long_messages();
       "select_mask": test_select_mask();
       "post_beside_header": test_post_beside_header();
+      "carried_beside_header": test_carried_beside_header();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
