@@ -1,7 +1,7 @@
 sim-05: bench runs for the receive beside its header, and the surviving mutants
 ===============================================================================
 
-Three runs joined the second ``[[extra_bench]]`` list of ``signoff/kofu_tme.toml``, each written from the interface and the specification. They were built with Verilator 5.046 under the sign-off bench's flags, one build for each design, and every listed run (24 in all) passes on commit 7c9f3a2.
+Four runs joined the second ``[[extra_bench]]`` list of ``signoff/kofu_tme.toml``, each written from the interface and the specification. They were built with Verilator 5.046 under the sign-off bench's flags, one build for each design, and every listed run (25 in all) passes on commit 28f451f.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +18,9 @@ Three runs joined the second ``[[extra_bench]]`` list of ``signoff/kofu_tme.toml
    * - ``test=select_mask`` (a consume or an overflow release at every walk position 1 to 20, with the next header of the same word one frame behind)
      - a copy with the release mask's set bit inverted for every block: DMA write mismatch at cycle 907
      - pass, 14,126 cycles
+   * - ``test=carried_beside_header`` (a post carried in the frame of a header of its own context that empties and releases the tail block that the post extends, 36 cases, or that is punted, 8 cases; design review rows G9 and G10)
+     - not run on a damaged design; it fails when a case is not reached as planned
+     - pass, 44 of 44 cases reached, 33,019 cycles
 
 Commands transfer only in the first four cycles of a slot, so ``post_beside_header`` reaches no receive at offsets -2, -1, 4, 5, 10 and 11 from the header. It prints those offsets and does not require them. The interface now states when ``cmd_ready`` can be high.
 
