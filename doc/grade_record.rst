@@ -117,7 +117,7 @@ Clock trunk layers
 
 ``grade/trunks.tcl`` records M6 and M7 as the trunk layers in the platform copy. The global and detailed routers then keep every clock net above the final buffer level to M6 and M7 (``set_routing_layers -clock``), while the leaf nets use the signal layers.
 
-``scripts/check_clock_layers.py`` on route-08's final DEF and its list of 128 trunk nets (``trunks_slow.txt``) gives the trunk wire by layer:
+``scripts/check_clock_layers.py`` on route-08's final DEF and its list of 128 trunk nets (``trunks_slow.txt``) gives the trunk wire by layer. That list was made under the earlier rule, which counted a net as a trunk only when every load was a buffer or an inverter. It leaves out every net that feeds a clock gate, which the specification (Clock tree) now counts as a trunk, so the figures below cover only part of route-08's trunks.
 
 .. list-table:: Trunk wire by layer, route-08 final DEF
    :header-rows: 1
@@ -137,7 +137,7 @@ Clock trunk layers
      - 2,186.1
      - 2,335.0
 
-Of these nets, 21 run more than the 3 um of pin access below M6 (3.1 to 5.9 um), so the check fails, and 237.8 um of trunk wire lies on M2 to M5 in all.
+Of these 128 nets, 21 run more than the 3 um of pin access below M6 (3.1 to 5.9 um), so the check fails, and 237.8 um of trunk wire lies on M2 to M5 in all.
 
 The grade's cost is the upper-layer capacity that the trunks take from the 256-bit payload, which crosses the block from west to east in the middle band between the macro rows (y 86.16 to 159.00 um). ``scripts/grade_tracks.py`` counts, at every cut across the tracks, the tracks on which a shape leaves no legal wire. Of the 128 trunk nets, 13 carry the tree builder's rule of double spacing, so each of their wires takes three tracks. Note that the via stacks under each M9 strap land on M6 and M7 at every rail, so the supply takes tracks on both layers too.
 
