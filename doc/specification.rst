@@ -191,7 +191,7 @@ Consecutive frames overlap. Frame n+1 reads its list head in cycle 8 of frame n 
 - A carried append waits for its frame's header. If that header is of the same context and is punted, the post is refused, because it is ordered after the punt. The refused post is taken back whole: its block returns to the pool, and its context's tail and fill keep the values from before it.
 - When the frame's header empties and releases the tail block that a carried post of the same context extends, the post's new block becomes the list's head as well as its tail.
 
-Where a hazard is rare, the engine stalls instead of forwarding. Unexpected appends decided in frame n land in frame n+1's write cycles, and only a search command reads the unexpected list, so a search command whose context has a header in flight waits one frame. A header's unexpected append writes the context table in cycle 13 of its frame and the key and valid bit in cycle 14, so a search frame of that context, which starts two slots after the header at the earliest, reads the table in its context step in cycle 14 and walks from cycle 15. The descriptor write-back of frame n lands before frame n+1 reads its descriptor in cycle 16, and a forwarding register of the last word written gives the next header on the same entry the updated offset and minimum-free outcome as well.
+Where a hazard is rare, the engine stalls instead of forwarding. Unexpected appends decided in frame n land in frame n+1's write cycles, and only a search command reads the unexpected list, so a search command whose context has a header in flight waits one frame. A header's unexpected append writes the context table in cycle 13 of its frame and the key and valid bit in cycle 14 (the key can be held to a later write cycle, see Commands), so a search frame of that context, which starts two slots after the header at the earliest, reads the table in its context step in cycle 14 and walks from cycle 15. The descriptor write-back of frame n lands before frame n+1 reads its descriptor in cycle 16, and a forwarding register of the last word written gives the next header on the same entry the updated offset and minimum-free outcome as well.
 
 Commands
 --------
@@ -200,7 +200,9 @@ A command is held in ``tme_command`` until its frame or append slot. While a com
 
 A header waits when ``hdr_valid`` is high in a slot's last cycle (phase 5). When no header waits, a command is taken for the next free slot. While a header waits, a command is taken only once 21 slots have passed since the last command frame, so streaming headers keep 21 slots in 24 and go at 6.86 cycles a header or better, also when every command needs a frame. Every slot counts, also one that no header could take because of a long message's spacing or the ring guard, so a command never waits more than 21 slots behind headers that cannot go. ``cmd_ready`` is decided before the opcode is known, so this wait applies to every command, and a post that needs no search also waits behind a recent command frame while headers keep arriving.
 
-A ``POST_OVERFLOW`` needs no search, and neither does a ``POST_RECEIVE`` into a context whose unexpected list holds no block, with no unexpected append of that context decided, unless the header of its own slot is of that context, can land, and matches the receive. A header can land only when its context has a live overflow list at its context step. The receive's key is compared with the frame header's match word under the receive's ignore mask in phase 3, and the result is registered for phase 4, so a receive accepted in phase 3 counts as matching. Such posts are carried as appends in the write cycles of the current frame, ordered after that frame's header, whenever the pool can serve both the post and the unexpected append that the frame's header may make. The post is classified in phase 4 of the slot in which it is accepted. By then the previous frame's carried post has taken its block (phase 1), and the block that the previous frame's unexpected append takes in that same cycle is subtracted. A post that needs a new block is then carried when two blocks remain, or one when the frame's header cannot append, which is when its context has no live overflow list at the header's context step. Posts at the header rate that do not match the header of their own slot therefore cost no header frames, also when the headers' context has an overflow buffer. A post that needs no search waits for a frame of its own only when the pool cannot serve both, or when its position falls in the key bank that the previous frame's unexpected append writes in the same cycle. In that case it costs a command's three slots and the 21-slot wait, and with headers that land in every frame it can meet the append's position again after each wait.
+A ``POST_OVERFLOW`` needs no search, and neither does a ``POST_RECEIVE`` into a context whose unexpected list holds no block, with no unexpected append of that context decided, unless the header of its own slot is of that context, can land, and matches the receive. A header can land only when its context has a live overflow list at its context step. The receive's key is compared with the frame header's match word under the receive's ignore mask in phase 3, and the result is registered for phase 4, so a receive accepted in phase 3 counts as matching. Such posts are carried as appends in the write cycles of the current frame, ordered after that frame's header, whenever the pool can serve both the post and the unexpected append that the frame's header may make. The post is classified in phase 4 of the slot in which it is accepted. By then the previous frame's carried post has taken its block (phase 1), and the block that the previous frame's unexpected append takes in that same cycle is subtracted. A post that needs a new block is then carried when two blocks remain, or one when the frame's header cannot append, which is when its context has no live overflow list at the header's context step. Posts at the header rate that do not match the header of their own slot therefore cost no header frames, also when the headers' context has an overflow buffer. A post that needs no search otherwise waits for a frame of its own only when the pool cannot serve both, or in the one case of key bank use below.
+
+The post's key and the previous frame's unexpected key are both written in cycle 8 of the current frame, and each position of a block lives in one key bank. When the two fall in the same bank, the post writes, because the next frame's walk reads it, and the unexpected key is held in ``tme_list_manager`` and written in the next write cycle. If the next carried post falls in the held key's bank again, the key stays held one more frame. Only a search reads the unexpected list. The key is written in the second slot after the last post that kept it held, and a search frame starts three slots after that post at the earliest, because the post was its slot's command and a search is accepted in a later slot and walks two slots after it. The unexpected entry's valid bit is still set in cycle 14, and nothing reads the entry before its key is written. The engine holds one key at a time. A held key must therefore be written before the unexpected append of the current frame's header, so a post whose bank is taken by the previous frame's unexpected key or by a held key takes a frame of its own when the current header can append to the same bank. That needs the header's unexpected tail, which is registered at its context step and advanced by one when the previous frame's append is of the same context.
 
 Lists and the pool
 ------------------

@@ -185,6 +185,8 @@ module kofu_tme #(
   logic [7:0]   unexpected_pending_context;
   logic [1:0]   unexpected_pending_slot;
   logic         unexpected_pending_block;
+  logic         unexpected_deferred;
+  logic [1:0]   unexpected_deferred_slot;
   logic [9:0]   unexpected_slot;
   logic         table_append_valid;
   logic [7:0]   table_append_context;
@@ -312,6 +314,10 @@ module kofu_tme #(
     .unexpected_pending_context (unexpected_pending_context),
     .unexpected_pending_slot    (unexpected_pending_slot),
     .unexpected_pending_block   (unexpected_pending_block),
+    .unexpected_deferred        (unexpected_deferred),
+    .unexpected_deferred_slot   (unexpected_deferred_slot),
+    .step_unexpected_live       (step_unexpected[18]),
+    .step_unexpected_fill       (step_unexpected[1:0]),
     .pool_count                 (pool_count),
     .command_frame_start        (command_frame_start),
     .outcome_kind               (outcome_kind),
@@ -543,6 +549,8 @@ module kofu_tme #(
     .unexpected_pending_context (unexpected_pending_context),
     .unexpected_pending_slot    (unexpected_pending_slot),
     .unexpected_pending_block   (unexpected_pending_block),
+    .unexpected_deferred        (unexpected_deferred),
+    .unexpected_deferred_slot   (unexpected_deferred_slot),
     .unexpected_slot            (unexpected_slot),
     .unexpected_write           (unexpected_write),
     .table_append_valid         (table_append_valid),

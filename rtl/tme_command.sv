@@ -39,6 +39,10 @@ module tme_command (
   input  logic [7:0]   unexpected_pending_context,
   input  logic [1:0]   unexpected_pending_slot,
   input  logic         unexpected_pending_block,
+  input  logic         unexpected_deferred,   // an unexpected key held for the next write cycle
+  input  logic [1:0]   unexpected_deferred_slot,
+  input  logic         step_unexpected_live,  // context step, phase 2
+  input  logic [1:0]   step_unexpected_fill,
   input  logic [8:0]   pool_count,
 
   // Command frame
@@ -120,12 +124,11 @@ module tme_command (
 
   // CLASSIFICATION
   // A post is carried in the write cycles of the current frame unless it must
-  // search, would leave no block for the unexpected append that the frame's
-  // header may still make, or would write the key bank that an unexpected
-  // append of the previous frame writes. The previous frame's append takes its
-  // block in this cycle, the post in phase 1 and the header's append in phase 4
-  // of the next slot. Three cycles apart, each finds the registered pick of the
-  // pool updated by the one before, which needs two.
+  // search, or would leave no block for the unexpected append that the frame's
+  // header may still make. The previous frame's append takes its block in this
+  // cycle, the post in phase 1 and the header's append in phase 4 of the next
+  // slot. Three cycles apart, each finds the registered pick of the pool
+  // updated by the one before, which needs two.
   logic        target_live;
   logic [1:0]  target_fill;
   logic        needs_block;
@@ -159,8 +162,30 @@ module tme_command (
                         (frame_header && frame_context == command_context && frame_overflow_possible &&
                          (frame_word_met || count_command)));
 
-  assign must_wait = (needs_block && pool_short) ||
-                     (unexpected_pending && unexpected_pending_slot == target_slot);
+  // KEY BANK
+  // The post keeps its key write in phase 2 of the next slot, and an unexpected
+  // key of the same bank waits one slot more, which no search can notice. The
+  // held key must then be written before the frame's own header can append to
+  // the same bank, so a post that would hold a key there takes a frame.
+  logic [1:0] step_append_slot;
+  logic [1:0] header_append_slot;
+  logic       bank_taken;
+  logic       bank_blocked;
+
+  always_ff @(posedge clk) begin
+    if (phase == 3'd2) begin
+      step_append_slot <= step_unexpected_live ? step_unexpected_fill + 2'd1 : 2'd0;
+    end
+  end
+
+  assign header_append_slot = (unexpected_pending && unexpected_pending_context == frame_context) ?
+                              unexpected_pending_slot + 2'd1 : step_append_slot;
+  assign bank_taken         = (unexpected_pending && unexpected_pending_slot == target_slot) ||
+                              (unexpected_deferred && unexpected_deferred_slot == target_slot);
+  assign bank_blocked       = bank_taken && frame_header && frame_overflow_possible &&
+                              header_append_slot == target_slot;
+
+  assign must_wait = (needs_block && pool_short) || bank_blocked;
 
   assign classify       = (phase == 3'd4) && held && !waiting;
   assign frame_complete = (phase == 3'd4) && held && waiting && (frame_step == 2'd2);

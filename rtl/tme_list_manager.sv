@@ -40,6 +40,8 @@ module tme_list_manager (
   output logic [7:0]   unexpected_pending_context,
   output logic [1:0]   unexpected_pending_slot,
   output logic         unexpected_pending_block,
+  output logic         unexpected_deferred,   // its key waits for the next write cycle
+  output logic [1:0]   unexpected_deferred_slot,
   output logic [9:0]   unexpected_slot,       // {block, slot} of the last unexpected append
   output logic         unexpected_write,      // its descriptor is written in the next phase 1
 
@@ -412,17 +414,56 @@ module tme_list_manager (
   assign set_valid = (append_write && phase == 3'd2) || unexpected_commit;
   assign set_slot  = unexpected_commit ? {unexpected_block, unexpected_next_slot} : {append_block, plan_slot};
 
+  // DEFERRED UNEXPECTED KEY
+  // The post's key and the previous frame's unexpected key share write cycle 8.
+  // When they meet in one bank the post writes, because the next header's walk
+  // reads it, and the unexpected key is written in the next write cycle. Only
+  // a searching command reads an unexpected list, and its frame comes at least
+  // two slots after the post's own, so it always finds the key written. A held
+  // key whose bank the next post takes again waits once more, which is just
+  // as safe, and the classification keeps the frame's own unexpected append
+  // out of the held key's bank.
+  logic       unexpected_key_due;
+  logic       post_key_due;
+  logic       hold_unexpected;
+  logic       hold_again;
+  logic [7:0] deferred_block;
+  logic [63:0] deferred_word;
+
+  assign unexpected_key_due = (phase == 3'd2) && unexpected_key_write;
+  assign post_key_due       = (phase == 3'd2) && append_write;
+  assign hold_unexpected    = unexpected_key_due && post_key_due && plan_slot == unexpected_slot[1:0];
+  assign hold_again         = unexpected_deferred && post_key_due && plan_slot == unexpected_deferred_slot;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      unexpected_deferred <= 1'b0;
+    end else if (phase == 3'd2) begin
+      unexpected_deferred <= hold_unexpected || hold_again;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_unexpected) begin
+      unexpected_deferred_slot <= unexpected_slot[1:0];
+      deferred_block           <= unexpected_slot[9:2];
+      deferred_word            <= unexpected_word;
+    end
+  end
+
   // MACRO WRITES
-  // The post's key and the previous frame's unexpected key share write cycle 8,
-  // and the post is only carried when they fall in different banks.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      key_write_enable[i]      = 1'b0;
-      key_write_block[8*i +: 8] = append_block;
+      key_write_enable[i]          = 1'b0;
+      key_write_block[8*i +: 8]    = append_block;
       key_write_data[128*i +: 128] = plan_key;
-      if (phase == 3'd2 && append_write && plan_slot == 2'(i)) begin
+      if (post_key_due && plan_slot == 2'(i)) begin
         key_write_enable[i] = 1'b1;
-      end else if (phase == 3'd2 && unexpected_key_write && unexpected_slot[1:0] == 2'(i)) begin
+      end else if (phase == 3'd2 && unexpected_deferred && unexpected_deferred_slot == 2'(i)) begin
+        key_write_enable[i]          = 1'b1;
+        key_write_block[8*i +: 8]    = deferred_block;
+        key_write_data[128*i +: 128] = {64'd0, deferred_word};
+      end else if (unexpected_key_due && unexpected_slot[1:0] == 2'(i)) begin
         key_write_enable[i]          = 1'b1;
         key_write_block[8*i +: 8]    = unexpected_slot[9:2];
         key_write_data[128*i +: 128] = {64'd0, unexpected_word};
