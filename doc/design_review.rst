@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again after a second reading of the plan that worked cases through the header pipeline. Each row gives the failing case, its severity, the fix that the specification now carries, and the bench run or flow run that covers it. Bench runs are named by their plusargs in ``design.json``. Rows F1 to F5 come from a review of one later change, the descriptor banks turned with their read data pins to the band, against the requirements and the changed specification. Rows G1 to G8 come from a review of a second change, the command share while headers wait, the holds taken from stalls, the carried post's pool condition, ``FREE_BLOCKS``, the depth refusal's punt and the register bridge in a core reset, against the requirements and the changed specification. Rows G9 to G13 come from a review of a third change, the receive that skips its search when it cannot match the header of its own slot, against the requirements and the changed specification and interface.
+The plan was reviewed against the requirements before design work, and again after a second reading of the plan that worked cases through the header pipeline. Each row gives the failing case, its severity, the fix that the specification now carries, and the bench run or flow run that covers it. Bench runs are named by their plusargs in ``design.json``. Rows F1 to F5 come from a review of one later change, the descriptor banks turned with their read data pins to the band, against the requirements and the changed specification. Rows G1 to G8 come from a review of a second change, the command share while headers wait, the holds taken from stalls, the carried post's pool condition, ``FREE_BLOCKS``, the depth refusal's punt and the register bridge in a core reset, against the requirements and the changed specification. Rows G9 to G13 come from a review of a third change, the receive that skips its search when it cannot match the header of its own slot, against the requirements and the changed specification and interface. Rows G14 to G16 come from a review of a fourth change, the carried post that keeps its key write and holds the previous slot's unexpected key for a later write cycle, against the same documents. It found no case in which a held key is lost, read before it is written or written into a reused block.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +217,18 @@ The plan was reviewed against the requirements before design work, and again aft
      - low
      - The specification limits the claim to posts that do not match the header of their own slot.
      - none, a statement of the limit
+   * - G14
+     - A carried ``POST_OVERFLOW`` whose header is punted is refused in cycle 9, after it has written its key in cycle 8 and forwarded its append to the next header's context step. The interface did not say whether such a post still holds a key or lets the next header count as one that can append, so the next post's frame was open.
+     - low
+     - None needed in the design. The interface and the specification state that a carried post counts for the bank and pool tests in its slot's write cycle whatever its outcome.
+     - Murphi ``pipeline-0`` (a refused post may hold a key)
+   * - G15
+     - The interface said that a key stays held while each following post fills its position, which could be read across a slot without a post, where the key is in fact written.
+     - low
+     - The interface now says the post carried in each following slot.
+     - ``test=post_beside_landing``
+   * - G16
+     - The specification named the previous frame where the interface named the previous slot's header, and its claim that a search starts three slots after the post that holds a key rested on the empty slot ahead of a command frame never being the slot that accepts it, which no document said.
+     - low
+     - The specification uses the previous slot and states that the empty slot ahead of a command frame is always the slot after the command's own.
+     - Murphi ``pipeline-8`` (a search in the slot after a carried post reads a held key)

@@ -25,6 +25,7 @@ const
   CARRIED_AFTER_MISS: VARIANT != 5;
   EARLY_HEAD_UPDATE: VARIANT != 4 & VARIANT != 6;
   DEPTH_PUNT: VARIANT != 7;
+  POST_BUBBLE: VARIANT != 8;
 
 type
   block_id: 0..BLOCKS-1;
@@ -40,6 +41,7 @@ type
   block_state: enum { LINKED, QUARANTINED, FREE };
   carry_kind: enum { NOTHING, CARRY_RECEIVE, CARRY_OVERFLOW };
   outcome_kind: enum { HIT, PUNT, FOUND, APPENDED, REFUSED };
+  hold_choice: enum { WRITE_NOW, DEFER_KEY, HOLD_KEY };
 
   outcome: record
     kind: outcome_kind;
@@ -66,6 +68,7 @@ type
     new_id: entry_id;
     expect: outcome;
     expect_carried: outcome_kind;
+    hold: hold_choice;    -- what the carried post does to an unexpected key due in its cycle 8
 
     punt_seen: boolean;
     list: list_kind;
@@ -115,6 +118,14 @@ var
   late_seq: seq;
   late_block: block_id;
   late_slot: slot_index;
+
+  -- HELD KEY
+  held: boolean;
+  held_block: block_id;
+  held_slot: slot_index;
+  held_tag: tag;
+  held_id: entry_id;
+  held_wait: 0..6;
 
   -- FRAMES
   frames: array [0..FRAMES-1] of frame;
@@ -544,6 +555,12 @@ begin
   undefine late_seq;
   undefine late_block;
   undefine late_slot;
+  held := false;
+  undefine held_block;
+  undefine held_slot;
+  undefine held_tag;
+  undefine held_id;
+  undefine held_wait;
   undefine frames;
   frame_count := 0;
   for q: seq do
@@ -764,6 +781,9 @@ begin
     return;
   end;
   for s: slot_index do
+    if f.read_valid[r][s] & !masked(f, b, s) then
+      assert !isundefined(f.read_key[r][s]) "walk read a valid slot whose key is still held";
+    end;
     if !f.hit & f.read_valid[r][s] & !masked(f, b, s) then
       if (f.header & matches(f.read_key[r][s], f.tag))
          | (f.search & receive_matches(f.receive_key, f.read_key[r][s])) then
@@ -916,6 +936,16 @@ begin
   assert got = f.expect_carried "carried post differs from the atomic model";
 end;
 
+function next_post_defers(f: frame): boolean;
+begin
+  for g: 0..FRAMES-1 do
+    if g < frame_count & frames[g].seq = f.seq + 1 & frames[g].hold = DEFER_KEY then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
 procedure step(var f: frame);
 var b: block_id; s: slot_index;
 begin
@@ -960,6 +990,11 @@ begin
     if f.carried != NOTHING then
       carried_append(f);
     end;
+    -- held key waits behind this post
+    if f.hold = HOLD_KEY & held & held_wait = 0 then
+      held_wait := 6;
+    end;
+    f.hold := WRITE_NOW;
     if f.search & !f.punt_seen & !f.hit & !f.continues then
       append_table(PRIORITY, b, s);
       append_entry(b, s, f.receive_key, f.new_id, 0);
@@ -981,8 +1016,19 @@ begin
     append_table(UNEXPECTED, f.unexpected_block, f.unexpected_slot);
   end;
 
+  -- U append key, held back while the next frame's post writes
   if f.age = 14 & f.unexpected_append then
-    append_entry(f.unexpected_block, f.unexpected_slot, f.tag, f.new_id, 0);
+    if !held & next_post_defers(f) then
+      valid[f.unexpected_block][f.unexpected_slot] := true;
+      held := true;
+      held_block := f.unexpected_block;
+      held_slot := f.unexpected_slot;
+      held_tag := f.tag;
+      held_id := f.new_id;
+      held_wait := 6;
+    else
+      append_entry(f.unexpected_block, f.unexpected_slot, f.tag, f.new_id, 0);
+    end;
   end;
 end;
 
@@ -990,10 +1036,29 @@ end;
 -- frames' writes of the same cycle (the context step forwarding).
 procedure clock();
 begin
+  -- The held count is taken down ahead of the steps, so that a key held in a
+  -- header's cycle 14 is due in its cycle 20 and a post in that cycle can
+  -- still hold it on.
+  if held then
+    held_wait := held_wait - 1;
+  end;
+
   for g: 0..FRAMES-1 do
     if g < frame_count then
       step(frames[g]);
     end;
+  end;
+
+  -- HELD KEY
+  if held & held_wait = 0 then
+    keys[held_block][held_slot] := held_tag;
+    ids[held_block][held_slot] := held_id;
+    held := false;
+    undefine held_block;
+    undefine held_slot;
+    undefine held_tag;
+    undefine held_id;
+    undefine held_wait;
   end;
 
   if frame_count > 0 & frames[0].age = LAST_AGE then
@@ -1023,6 +1088,7 @@ begin
   f.header := false;
   f.search := false;
   f.carried := NOTHING;
+  f.hold := WRITE_NOW;
   f.punt_seen := false;
   f.to_overflow := false;
   f.ended := false;
@@ -1051,6 +1117,36 @@ begin
     end;
   end;
   return false;
+end;
+
+-- A command frame follows an empty slot and its own acceptance slot, neither
+-- of which carries a post, so a key held behind a post is written before any
+-- search reads it.
+function post_in_flight(): boolean;
+begin
+  for g: 0..FRAMES-1 do
+    if g < frame_count & frames[g].carried != NOTHING & frames[g].age < 12 then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+-- Only choices that can take effect are offered. A post defers the unexpected
+-- key of the previous frame's header when no key is held in that cycle, and
+-- holds on a key only if the previous frame's post deferred or held one.
+function hold_allowed(choice: hold_choice): boolean;
+begin
+  if choice = WRITE_NOW then
+    return true;
+  end;
+  if frame_count = 0 | frames[frame_count - 1].age != 6 then
+    return false;
+  end;
+  if choice = DEFER_KEY then
+    return frames[frame_count - 1].header & frames[frame_count - 1].hold = WRITE_NOW;
+  end;
+  return frames[frame_count - 1].hold != WRITE_NOW;
 end;
 
 -- LIST CHECKS
@@ -1118,9 +1214,10 @@ end;
 
 -- INPUTS
 
-ruleset t: tag; carry: boolean do
+ruleset t: tag; carry: boolean; choice: hold_choice do
   rule "header accepted"
     phase = 0 & frame_count < FRAMES & headers_left > 0 & (!carry | commands_left > 0)
+    & (carry | choice = WRITE_NOW) & hold_allowed(choice)
   ==>
   var f: frame; result: outcome;
   begin
@@ -1133,6 +1230,7 @@ ruleset t: tag; carry: boolean do
     headers_left := headers_left - 1;
     if carry then
       f.carried := CARRY_OVERFLOW;
+      f.hold := choice;
       f.carried_id := next_id;
       next_id := next_id + 1;
       reference_overflow(f.carried_id, result);
@@ -1148,6 +1246,7 @@ end;
 ruleset k: 0..ANY_KEY do
   rule "receive accepted with a search"
     phase = 0 & frame_count < FRAMES & commands_left > 0 & (!SEARCH_BUBBLE | !search_waits())
+    & (!POST_BUBBLE | !post_in_flight())
   ==>
   var f: frame;
   begin
@@ -1162,14 +1261,18 @@ ruleset k: 0..ANY_KEY do
     frame_count := frame_count + 1;
     clock();
   end;
+end;
 
+ruleset k: 0..ANY_KEY; choice: hold_choice do
   rule "receive carried without a search"
     phase = 0 & frame_count < FRAMES & commands_left > 0 & empty[UNEXPECTED] & !matching_header_in_flight(k)
+    & hold_allowed(choice)
   ==>
   var f: frame; result: outcome;
   begin
     open_frame(f);
     f.carried := CARRY_RECEIVE;
+    f.hold := choice;
     f.carried_key := k;
     f.carried_id := next_id;
     next_id := next_id + 1;
