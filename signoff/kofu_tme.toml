@@ -46,7 +46,8 @@ plusargs = ["+test=apb_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+3",
             "+test=select_mask",
             "+test=workload_catch_all",
             "+test=post_beside_header",
-            "+test=carried_beside_header"]
+            "+test=carried_beside_header",
+            "+test=post_beside_landing"]
 
 [[mode]]
 name = "func"

@@ -4329,6 +4329,282 @@ module kofu_tme_tb;
     finish_run();
   endtask
 
+  // POSTS BESIDE LANDING HEADERS
+  // Every header of context 16 lands in one overflow buffer, which it hits at
+  // the first position searched. One post into context 17 goes with each
+  // header, its last beat in the header's acceptance cycle or three cycles
+  // later. The list that the posts extend already holds 0 to 3 entries, so
+  // the post's position in its block takes each alignment against the append
+  // of the header one slot ahead. A lead header starts the appends, so a
+  // list that starts empty puts every post on that append's position.
+  //
+  // In the ordering cases only four headers have a post, each followed by a
+  // header of the post's key. They are 30 slots apart, so a post that takes
+  // a frame of its own cannot hold back the next one, and the slot ahead of
+  // each post carries no command, so its last beat can meet offset 0.
+  localparam int LANDING_SOURCE = 16;
+  localparam int LANDING_TARGET = 17;
+  localparam int LANDING_RANK = 3;
+  localparam int LANDING_POST_RANK = 5;
+  localparam int LANDING_FILLER_RANK = 9;
+  localparam int LANDING_HEADERS = 200;
+  localparam int LANDING_SKIP = 10;              // headers before the measured ones
+  localparam int LANDING_POSTS_MINIMUM = 190;    // posts taken ahead of the last header
+  localparam int LANDING_ORDER_HEADERS = 100;
+  localparam int LANDING_REOPEN = 24 * SLOT;     // cycles after the last command
+  localparam int LANDING_BUFFER = 100;           // released by a 50-byte landing
+  localparam int LANDING_MIN_FREE = 60;
+  localparam int LANDING_RECEIVE = 200;
+
+  int          landing_checked[4] = '{8, 37, 66, 95};  // one of each append position
+  message_item landing_items[$];                     // lead header first
+  command_item landing_posts[$];
+  int          landing_header_of[$];                 // index in landing_items of each post's header
+  int          landing_append[longint];              // append position by acceptance cycle
+  bit          landing_reached[2][2][4];             // kind, ordering case, alignment
+  string       landing_misses = "";
+
+  function automatic string landing_kind(bit overflow);
+    return overflow ? "POST_OVERFLOW" : "POST_RECEIVE";
+  endfunction
+
+  function automatic command_item landing_post(bit overflow, logic [63:0] key);
+    if (overflow)
+      return post_overflow(key, 56'd0, random_address(), LANDING_BUFFER, 0, LANDING_MIN_FREE);
+    return post_receive(key, 56'd0, random_address(), LANDING_RECEIVE, 16'($urandom));
+  endfunction
+
+  task automatic landing_restart();
+    reset_pulse(1, 0);
+    wait_cycles(20);
+    while (configuring)
+      @(posedge clk);
+  endtask
+
+  task automatic landing_lists(bit overflow, int fill);
+    ordered = 1;
+    void'(post_overflow(word_of(LANDING_SOURCE, LANDING_RANK, 0), {24'd0, 32'hFFFF_FFFF}, random_address(), 24'hFF_FFFF, 0, 64));
+    for (int i = 0; i < fill; i++)
+      void'(landing_post(overflow, word_of(LANDING_TARGET, LANDING_FILLER_RANK, i)));
+    quiesce();
+    while (cycle < command_times[command_times.size() - 1] + LANDING_REOPEN)
+      @(posedge clk);
+  endtask
+
+  // Offset 0 is planned one slot after the header ahead, because the last
+  // beat must already be on the pins when the post's own header is taken.
+  task automatic landing_timing(int offset);
+    message_item base;
+    foreach (landing_posts[k]) begin
+      base = landing_items[landing_header_of[k] - ((offset == 0) ? 1 : 0)];
+      while (!header_cycle_of.exists(base.id))
+        @(negedge clk);
+      landing_posts[k].last_at = header_cycle_of[base.id] + ((offset == 0) ? SLOT : offset);
+    end
+  endtask
+
+  task automatic landing_offer(bit overflow, int offset, int headers, bit ordering);
+    message_item item;
+    command_item posted;
+    int          checked;
+    int          landed[logic [7:0]];
+
+    landing_items.delete();
+    landing_posts.delete();
+    landing_header_of.delete();
+    ordered = 0;
+    landing_items.push_back(send(LANDING_SOURCE, LANDING_RANK, 32'hFFFF_0000, $urandom_range(160)));
+    checked = 0;
+    for (int k = 0; k < headers; k++) begin
+      landing_items.push_back(send(LANDING_SOURCE, LANDING_RANK, k, $urandom_range(160)));
+      if (ordering && (checked == 4 || k != landing_checked[checked]))
+        continue;
+      posted = landing_post(overflow, word_of(LANDING_TARGET, LANDING_POST_RANK, k));
+      posted.last_at = FOREVER;
+      landing_posts.push_back(posted);
+      landing_header_of.push_back(landing_items.size() - 1);
+      if (ordering) begin
+        item = send_word(posted.beat[0][63:0], overflow ? 50 : $urandom_range(160));
+        item.after_command = posted.id;
+        landing_items.push_back(item);
+        checked++;
+      end
+    end
+    fork
+      landing_timing(offset);
+    join_none
+    while (!header_finished.exists(landing_items[landing_items.size() - 1].id)
+           || !command_finished.exists(landing_posts[landing_posts.size() - 1].id))
+      @(negedge clk);
+    quiesce();
+
+    // appends of the landing headers, each list empty at the start
+    landing_append.delete();
+    landed.delete();
+    foreach (landing_items[i]) begin
+      item = landing_items[i];
+      if (item.header[63:56] == 8'(LANDING_SOURCE))
+        expect_header(item, UNEXPECTED_LANDED, 0, 1);
+      if (model.header_outcomes[header_number_of[item.id]].kind != UNEXPECTED_LANDED)
+        continue;
+      if (!landed.exists(item.header[63:56]))
+        landed[item.header[63:56]] = 0;
+      landing_append[header_cycle_of[item.id]] = landed[item.header[63:56]] % 4;
+      landed[item.header[63:56]]++;
+    end
+    foreach (landing_posts[k])
+      expect_command(landing_posts[k], 0, 0);
+  endtask
+
+  // Post position in its block less the position of the append one slot
+  // ahead of the post's slot, or 4 when that slot holds no landing header.
+  function automatic int landing_alignment(int k, int fill);
+    longint taken;
+    longint ahead;
+    taken = command_cycle_of[landing_posts[k].id];
+    ahead = taken - ((taken - slot_cycle) % SLOT + SLOT) % SLOT - SLOT;
+    if (!landing_append.exists(ahead))
+      return 4;
+    return ((fill + k) % 4 - landing_append[ahead] + 4) % 4;
+  endfunction
+
+  function automatic longint landing_offset(int k);
+    return command_cycle_of[landing_posts[k].id] - header_cycle_of[landing_items[landing_header_of[k]].id];
+  endfunction
+
+  // A buffer released by its minimum free space leaves its block for the
+  // next search, which then finds its hit behind four dead positions.
+  task automatic landing_check(bit overflow, int fill);
+    message_item checks[$];
+    logic [63:0] key;
+    int          position;
+    ordered = 1;
+    for (int i = 0; i < fill + LANDING_HEADERS; i++) begin
+      key = (i < fill) ? word_of(LANDING_TARGET, LANDING_FILLER_RANK, i) : word_of(LANDING_TARGET, LANDING_POST_RANK, i - fill);
+      checks.push_back(send_word(key, overflow ? 50 : $urandom_range(160)));
+    end
+    quiesce();
+    foreach (checks[i]) begin
+      position = i % 4 + 1;
+      if (overflow && i > 0 && i % 4 == 0)
+        position = 5;
+      expect_header(checks[i], overflow ? UNEXPECTED_LANDED : RECEIVE_DONE, 0, position);
+      if (overflow && !model.header_outcomes[header_number_of[checks[i].id]].released)
+        fail($sformatf("scenario: header %0d left its overflow entry live", checks[i].id));
+    end
+  endtask
+
+  task automatic landing_stream(bit overflow, int fill, int offset);
+    string  name;
+    longint last;
+    longint actual;
+    real    per_header;
+    int     among;
+    int     timing[7];
+    int     aligned[5];
+    int     a;
+    name = $sformatf("%0s, %0d entries ahead, offset %0d", landing_kind(overflow), fill, offset);
+
+    landing_lists(overflow, fill);
+    landing_offer(overflow, offset, LANDING_HEADERS, 0);
+
+    // rate and reach
+    last = header_cycle_of[landing_items[LANDING_HEADERS].id];
+    per_header = real'(last - header_cycle_of[landing_items[1 + LANDING_SKIP].id]) / real'(LANDING_HEADERS - 1 - LANDING_SKIP);
+    among = 0;
+    timing = '{default: 0};
+    aligned = '{default: 0};
+    foreach (landing_posts[k]) begin
+      if (command_cycle_of[landing_posts[k].id] < last)
+        among++;
+      actual = landing_offset(k);
+      timing[(actual >= 0 && actual < SLOT) ? actual : SLOT]++;
+      a = landing_alignment(k, fill);
+      aligned[a]++;
+      if (a < 4 && actual >= 0 && actual < SLOT)
+        landing_reached[overflow][0][a] = 1;
+    end
+    $display("post_beside_landing %0s: %0.3f cycles a header, %0d of %0d posts taken among the headers; posts taken 0 to 5 cycles after their header and later: %0d, %0d, %0d, %0d, %0d, %0d, %0d; alignment 0 to 3 and none: %0d, %0d, %0d, %0d, %0d",
+             name, per_header, among, LANDING_HEADERS, timing[0], timing[1], timing[2], timing[3], timing[4], timing[5], timing[6],
+             aligned[0], aligned[1], aligned[2], aligned[3], aligned[4]);
+    if (per_header > 6.0 || among < LANDING_POSTS_MINIMUM)
+      landing_misses = $sformatf("%0s\n  %0s: %0.3f cycles a header, %0d of %0d posts taken among the headers",
+                                 landing_misses, name, per_header, among, LANDING_HEADERS);
+
+    landing_check(overflow, fill);
+  endtask
+
+  // A header of the target context, with the key of the post ahead of it,
+  // goes right behind the post and must find it.
+  task automatic landing_order(bit overflow, int fill, int offset);
+    message_item item;
+    longint      taken;
+    longint      slots;
+    longint      actual;
+    int          k;
+    int          a;
+    string       name;
+    name = $sformatf("%0s, %0d entries ahead, offset %0d", landing_kind(overflow), fill, offset);
+
+    landing_lists(overflow, fill);
+    landing_offer(overflow, offset, LANDING_ORDER_HEADERS, 1);
+
+    k = 0;
+    foreach (landing_items[i]) begin
+      item = landing_items[i];
+      if (item.header[63:56] != 8'(LANDING_TARGET))
+        continue;
+      while (landing_posts[k].beat[0][63:0] != item.header[63:0])
+        k++;
+      expect_header(item, overflow ? UNEXPECTED_LANDED : RECEIVE_DONE, 0, fill + k + 1);
+      taken = command_cycle_of[landing_posts[k].id];
+      slots = (header_cycle_of[item.id] - (taken - ((taken - slot_cycle) % SLOT + SLOT) % SLOT)) / SLOT;
+      actual = landing_offset(k);
+      a = landing_alignment(k, fill);
+      $display("post_beside_landing ordering %0s: post %0d at block position %0d, alignment %0d, taken %0d cycles after its header; header of its key %0d slots later",
+               name, k, (fill + k) % 4 + 1, a, actual, slots);
+      if (a < 4 && actual >= 0 && actual < SLOT && header_cycle_of[landing_items[i - 1].id] <= taken)
+        landing_reached[overflow][1][a] = 1;
+    end
+  endtask
+
+  task automatic test_post_beside_landing();
+    string unreached;
+    bit    started;
+    cycle_limit = 150000;
+    start_run();
+    foreach (landing_reached[i, j, a])
+      landing_reached[i][j][a] = 0;
+
+    started = 0;
+    for (int overflow = 0; overflow < 2; overflow++)
+      for (int fill = 0; fill < 4; fill++)
+        for (int offset = 0; offset <= 3; offset += 3) begin
+          if (started)
+            landing_restart();
+          started = 1;
+          landing_stream(overflow, fill, offset);
+        end
+    for (int overflow = 0; overflow < 2; overflow++)
+      for (int fill = 0; fill < 4; fill++)
+        for (int offset = 0; offset <= 3; offset += 3) begin
+          landing_restart();
+          landing_order(overflow, fill, offset);
+        end
+
+    // reach
+    unreached = "";
+    for (int overflow = 0; overflow < 2; overflow++)
+      for (int ordering = 0; ordering < 2; ordering++)
+        for (int a = 0; a < 4; a++)
+          if (!landing_reached[overflow][ordering][a])
+            unreached = $sformatf("%0s\n  %0s %0s, alignment %0d", unreached, landing_kind(overflow), ordering ? "ordering case" : "stream", a);
+    if (landing_misses != "" || unreached != "")
+      fail($sformatf("%0s%0s%0s%0s", (landing_misses == "") ? "" : "headers took more than 6 cycles each or posts fell behind:", landing_misses,
+                     (unreached == "") ? "" : "\nrun did not reach its case, no post taken in the slot of its header at:", unreached));
+    finish_run();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -4372,6 +4648,7 @@ module kofu_tme_tb;
       "select_mask": test_select_mask();
       "post_beside_header": test_post_beside_header();
       "carried_beside_header": test_carried_beside_header();
+      "post_beside_landing": test_post_beside_landing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
