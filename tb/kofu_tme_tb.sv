@@ -4472,6 +4472,27 @@ module kofu_tme_tb;
     return command_cycle_of[landing_posts[k].id] - header_cycle_of[landing_items[landing_header_of[k]].id];
   endfunction
 
+  // Every landed header of context 16 is taken back by a receive of its own
+  // word. They go in acceptance order, so each hits in the head block, and
+  // an unexpected key that a carried post held back must be in its bank.
+  task automatic landing_found(string name);
+    command_item found[$];
+    outcome_t    result;
+    ordered = 1;
+    foreach (landing_items[i])
+      if (landing_items[i].header[63:56] == 8'(LANDING_SOURCE))
+        found.push_back(post_receive(landing_items[i].header[63:0], 56'd0, random_address(), LANDING_RECEIVE, 16'($urandom)));
+    quiesce();
+
+    foreach (found[i]) begin
+      expect_command(found[i], UNEXPECTED_FOUND, 0);
+      result = model.command_outcomes[command_number_of[found[i].id]];
+      if (result.position != i % 4 + 1)
+        fail($sformatf("scenario: receive %0d of %0s found its message at position %0d, intended %0d", i, name, result.position, i % 4 + 1));
+    end
+    $display("post_beside_landing %0s: %0d receives found their landed headers", name, found.size());
+  endtask
+
   // A buffer released by its minimum free space leaves its block for the
   // next search, which then finds its hit behind four dead positions.
   task automatic landing_check(bit overflow, int fill);
@@ -4531,6 +4552,7 @@ module kofu_tme_tb;
       landing_misses = $sformatf("%0s\n  %0s: %0.3f cycles a header, %0d of %0d posts taken among the headers",
                                  landing_misses, name, per_header, among, LANDING_HEADERS);
 
+    landing_found(name);
     landing_check(overflow, fill);
   endtask
 
@@ -4571,7 +4593,7 @@ module kofu_tme_tb;
   task automatic test_post_beside_landing();
     string unreached;
     bit    started;
-    cycle_limit = 150000;
+    cycle_limit = 180000;
     start_run();
     foreach (landing_reached[i, j, a])
       landing_reached[i][j][a] = 0;
