@@ -436,3 +436,13 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - 48,848 after synthesis, 80,891 final
      - 61.5% utilization
      - ``route-18.rst``
+   * - route-19
+     - ``make signoff SIGNOFF_ARGS=--record ROUTE_THREADS=12`` in a clean clone of 4ef9257 brought to 32e6663 before sign-off (see the record), the first layout of the held unexpected key
+     - +1.1 after placement, +11.5 after hold repair, +19.2 on estimates after the round, -6.0 routed, +6.4 extracted after the swap (sign-off)
+     - 0 after placement, 0 after hold repair, 0 in sign-off
+     - passes at SS, TT and FF in both modes (sign-off), +1.2 ps at FF
+     - none
+     - router 0 after 19 passes, ECO reroute 0 after 12; sign-off routing, lvs and drc pass
+     - 49,326 after synthesis, 82,647 final
+     - 62.1% utilization
+     - ``route-19.rst``
