@@ -85,4 +85,11 @@ Project checks
    * - layout cases
      - every case caught
 
-The lead of ``u_desc_bank1`` grew from route-18's 49.1 to 60.4 ps range to 91.1 ps at SS, while setup, whose worst path now starts at ``u_desc_bank2``'s read data, and hold pass in sign-off. Its clock path was not traced in this run. Because the undamaged layout already fails the lead check and the trunk check, the cases ``bank_lead_lost``, ``gate_trunk_on_m4`` and ``trunk_on_m3`` are caught on messages that route-19 gives without damage, so on this layout they show nothing. The trunks that stay below M6 are again short pieces where the nets reach the clock pins of gates and leaf buffers set close together.
+The lead of ``u_desc_bank1`` grew from route-18's 49.1 to 60.4 ps range to 91.1 ps at SS, while setup, whose worst path now starts at ``u_desc_bank2``'s read data, and hold pass in sign-off. Its early tap ``clock_early_tap_7`` hangs on the level-3 buffer ``clkbuf_3_7_0_clk``, while the taps of banks 0, 2 and 3 hang on the level-5 buffers ``clkbuf_5_29_0_clk`` and ``clkbuf_5_8_0_clk``. In route-18 banks 0 and 1 shared ``clkbuf_5_29_0_clk``. The build placed this bank's stand-in one level higher than the others in route-19's tree, and the rule that lifts each stand-in two levels kept the difference, which is about one level of delay. The clock stage's log shows it:
+
+.. code-block:: text
+
+   clock: clock_early_tap_7 tapped 2 levels above its leaf, on clknet_3_7_0_clk
+   clock: clock_early_tap_8 tapped 2 levels above its leaf, on clknet_5_29_0_clk
+
+The rule in ``flow/kofu_tme/clock.tcl`` counts levels from the stand-in's place in the built tree, not from the root, and was not changed in this run. Because the undamaged layout already fails the lead check and the trunk check, the cases ``bank_lead_lost``, ``gate_trunk_on_m4`` and ``trunk_on_m3`` are caught on messages that route-19 gives without damage, so on this layout they show nothing. The trunks that stay below M6 are again short pieces where the nets reach the clock pins of gates and leaf buffers set close together.
