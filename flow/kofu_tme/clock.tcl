@@ -233,17 +233,35 @@ foreach name $upper_gates {
 }
 
 # EARLY SRAM CLOCKS
+# Every bank is tapped at one depth from the clock port, the deepest bank's
+# leaf less early_levels. The builder can leave one bank's stand-in a buffer
+# nearer the root than the others, and a lift counted from each stand-in kept
+# that difference (route-19's u_desc_bank1 led by 91.1 ps at SS).
+set tap_paths {}
 foreach name $early_taps {
-    set pin [[$block findInst $name] findITerm A]
-    set source_net [$pin getNet]
-    for {set level 0} {$level < $early_levels} {incr level} {
-        set input [[[net_driver $source_net] getInst] findITerm A]
+    set net [[[$block findInst $name] findITerm A] getNet]
+    set path [list $net]
+    while {[set driver [net_driver $net]] ne ""} {
+        set input [[$driver getInst] findITerm A]
         if {$input eq "NULL" || [$input getNet] eq "NULL"} break
-        set source_net [$input getNet]
+        set net [$input getNet]
+        lappend path $net
     }
+    lappend tap_paths $name $path
+}
+
+set tap_depth 0
+foreach {name path} $tap_paths {
+    set tap_depth [expr {max($tap_depth, [llength $path] - 1 - $early_levels)}]
+}
+
+foreach {name path} $tap_paths {
+    set levels [expr {max(0, [llength $path] - 1 - $tap_depth)}]
+    set source_net [lindex $path $levels]
+    set pin [[$block findInst $name] findITerm A]
     $pin disconnect
     $pin connect $source_net
-    puts "clock: $name tapped $level levels above its leaf, on [$source_net getName]"
+    puts "clock: $name tapped on [$source_net getName], $levels above its leaf and $tap_depth below the port"
 }
 
 # TREE BUFFERS NEAR THEIR LOADS
