@@ -446,3 +446,13 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - 49,326 after synthesis, 82,647 final
      - 62.1% utilization
      - ``route-19.rst``
+   * - cts-04
+     - ``make cts`` on route-19's placement with every descriptor bank tapped at one depth from the clock port (commit 8c5f51b); stopped after the clock stage
+     - not timed for setup
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - as route-19
+     - as route-19
+     - ``cts-04.rst``

@@ -20,7 +20,7 @@ The latest full run is route-19 (`runs/route-19.rst`), `make signoff SIGNOFF_ARG
 | Outline (RTL freeze) | 1.5 times as tall as wide, die area 40,218 to 40,220 um2 | die 164.052 by 245.16 um (1.494, 40,219 um2), fixed in `flow/kofu_tme/setup.tcl` | route-19 (sign-off `goals`) |
 | Starting utilization | 53% | 53.2% with taps at the floorplan, 62.1% routed | route-19 |
 | SLVT share of instances | at most 35% | 3.1% (2,587 of 82,647 cells) | route-19 (`scripts/check_cells.tcl`) |
-| Clock skew (project target) | 60 ps | 49.6 ps at SS and 33.4 ps at FF on extracted wires; the four descriptor banks are clocked early on purpose and reported apart, 56.7 to 91.1 ps at SS, and **`u_desc_bank1` is outside the specification's 45 to 85 ps at SS (91.1 ps) and 25 to 50 ps at FF (57.1 ps)**, because its early tap hangs one buffer nearer the root than the other banks' taps; insertion 291.9 to 341.5 ps at SS against the specification's 300 ps budget | route-19 (`scripts/check_clock.tcl`) |
+| Clock skew (project target) | 60 ps | 49.6 ps at SS and 33.4 ps at FF on extracted wires; the four descriptor banks are clocked early on purpose and reported apart, 56.7 to 91.1 ps at SS, and **`u_desc_bank1` is outside the specification's 45 to 85 ps at SS (91.1 ps) and 25 to 50 ps at FF (57.1 ps)**, because its early tap hangs one buffer nearer the root than the other banks' taps (commit 8c5f51b, after route-19 and not yet in a routed layout, taps every bank at one depth: 44.9 to 55.0 ps on the clock stage's estimates, run cts-04); insertion 291.9 to 341.5 ps at SS against the specification's 300 ps budget | route-19 (`scripts/check_clock.tcl`) |
 | Maximum transition | 75 ps data, 50 ps clock | data: **25 pins over at SS** (worst `_46984_/A` 88.1 ps), none at TT or FF, at hold delay cells on the west input paths and the capture flops behind them; clock: worst 46.4 ps at SS and 36.0 ps at FF in the project's check | route-19 |
 | Clock trunks on M6 and M7 | every clock net above the final buffer level | **176 of 549 nets** run below M6 beyond a 3 um allowance, up to 8.0 um, short M2 to M5 pieces where the nets reach the clock pins of gates and leaf buffers; one on the global routes after its reroute | route-19 (`scripts/check_clock_layers.py`) |
 | Detailed routing | no violation | none after 19 passes and none after the ECO round's reroute (12 passes); sign-off's routing and LVS checks pass | route-19 |
