@@ -37,6 +37,6 @@ A damaged copy of 4ef9257 that never writes a held key fails at the first receiv
      expected type 3 code 0 C 000000 B 56d7 A 0023 word 5b3a247f3a79a989
      actual   type 5 code 7 C 000000 B 56d7 A 0000 word 10000003ffff0000
 
-The receive found nothing in the first block and was refused with reason 7. That run was a build without optimization, and the failure on 60a328e predates the receives.
+The receive found nothing in the first block and was refused with reason 7. That run was a build without optimization. The run on 60a328e in the table was made before the receives joined the streams.
 
 Offset 0 is reached only in the ordering cases. In a stream the next post's first beat cannot transfer in a slot whose command has already completed, so after the first post each last beat transfers one cycle after its header's acceptance. The run prints the cycles after the header at which each post was taken.
