@@ -265,7 +265,7 @@ Each header writes its bytes from a start address: the receive buffer's host add
 
 The first DMA write of every header is valid exactly 14 cycles after the header's acceptance cycle, whatever the outcome, when ``dma_ready`` and ``evt_ready`` have both been high from 16 cycles before the acceptance cycle until that write. This latency is fixed, and the limit is 16. A header accepted soon after a stall can find writes that the stall held back still ahead of its own, and its first write then comes later. With every match among the first 16 positions and messages of up to 160 bytes, the engine accepts one header every six cycles, also with one carried post per header.
 
-Headers and commands share the slots. ``cmd_ready`` can be high only in the first four cycles of a slot, and at most one command, both beats of a post included, completes its transfer in a slot. A ``POST_OVERFLOW`` needs no search. A ``POST_RECEIVE`` needs none when its context's unexpected list holds no block (a block stays in the list while it has an unused position, even when every message in it has been taken), no header of that context accepted in an earlier slot is still to be appended to that list, and the header accepted in the receive's own slot, if it is of that context, cannot be appended or does not match the receive. A header counts as one that can be appended when its context has an overflow list in the third cycle of the header's slot, where the header reads its context's lists, whether or not the header then lands, and the receive matches it when its key equals the header's match word outside the receive's ignore mask. A ``POST_RECEIVE`` whose last beat transfers in the fourth cycle of a slot is taken as matching that slot's header. Such a post is carried in the slot of the header being processed and costs no header slot, also when that header may take a block for an unexpected append. It is processed in a slot of its own only when it needs a new block and the pool, after the posts and appends of earlier slots, holds no free block, or one while that header can be appended, or when three writes would meet in one position of a block. That is when the post fills the same position, first to fourth, as the unexpected append of the header accepted in the previous slot or an append that is still held, and the header accepted in the post's own slot can be appended at that same position too. A header is appended at the position after its context's unexpected tail, which is the first position of a new block when the list holds no block or its tail block is full. An append is held when a post carried in the next slot fills its position, and stays held while the post carried in each following slot fills that position again. A carried post counts for these tests, and for the pool test above, in its slot's write cycle whatever its outcome, also when it is refused after its slot's header is punted. Every ``HAND_BACK`` and every ``POST_RECEIVE`` that must search is processed in a slot of its own too. Such a command takes three slots: an empty slot, its own slot and another empty slot. When no header waits, it gets the next free slot. A header waits when ``hdr_valid`` is high in a slot's last cycle. While headers wait, a command is taken only once 21 slots have passed since the last such command, so commands get at most one slot in eight, their empty slots included, and waiting headers go at 6.86 cycles or better. Every slot counts, also one that the spacing of a long message or the ring guard keeps from taking a header, so no command waits longer than 21 slots for this reason. This wait applies to every command, a post that needs no search included.
+Headers and commands share the slots. ``cmd_ready`` can be high only in the first four cycles of a slot, and at most one command, both beats of a post included, completes its transfer in a slot. A ``POST_OVERFLOW`` needs no search. A ``POST_RECEIVE`` needs none when its context's unexpected list holds no block (a block stays in the list while it has an unused position, even when every message in it has been taken), no header of that context accepted in an earlier slot is still to be appended to that list, and the header accepted in the receive's own slot, if it is of that context, cannot be appended or does not match the receive. A header counts as one that can be appended when its context has an overflow list in the third cycle of the header's slot, where the header reads its context's lists, whether or not the header then lands, and the receive matches it when its key equals the header's match word outside the receive's ignore mask. A ``POST_RECEIVE`` whose last beat transfers in the fourth cycle of a slot is taken as matching that slot's header. Such a post is carried in the slot of the header being processed and costs no header slot, also when that header may take a block for an unexpected append. It is processed in a slot of its own only when it needs a new block and the pool, after the posts and appends of earlier slots, holds no free block, or one while that header can be appended, or when four unexpected appends are held. An unexpected append is held when the post carried in the next slot fills the same position of a block, first to fourth, or when an append held earlier waits for that position. Held appends of one position are written one a slot, in slots whose carried post fills another position. A header is appended at the position after its context's unexpected tail, which is the first position of a new block when the list holds no block or its tail block is full. A carried post counts for these tests, and for the pool test above, in its slot's write cycle whatever its outcome, also when it is refused after its slot's header is punted. A command that needs a slot of its own is taken for one only when no unexpected append is held, and until then each slot stays empty, so no header accepted after the command overtakes it. Every ``HAND_BACK`` and every ``POST_RECEIVE`` that must search is processed in a slot of its own too. Such a command takes three slots: an empty slot, its own slot and another empty slot. When no header waits, it gets the next free slot. A header waits when ``hdr_valid`` is high in a slot's last cycle. While headers wait, a command is taken only once 21 slots have passed since the last such command, so commands get at most one slot in eight, their empty slots included, and waiting headers go at 6.86 cycles or better. Every slot counts, also one that the spacing of a long message or the ring guard keeps from taking a header, so no command waits longer than 21 slots for this reason. This wait applies to every command, a post that needs no search included.
 
 Events
 ------

@@ -14,6 +14,8 @@ const
   HEADERS: 4;
   COMMANDS: 2;
   IDLES: 2;
+  ENTRIES: 2;             -- held keys (four in the design), all that two posts can hold
+  KEEP_SETS: 8;           -- subsets of the held keys and the key falling due
 
   ANY_KEY: 2;             -- masked key, matches every tag
   FILLER: 3;              -- key no header carries
@@ -25,7 +27,8 @@ const
   CARRIED_AFTER_MISS: VARIANT != 5;
   EARLY_HEAD_UPDATE: VARIANT != 4 & VARIANT != 6;
   DEPTH_PUNT: VARIANT != 7;
-  POST_BUBBLE: VARIANT != 8;
+  WAIT_FOR_HELD_KEYS: VARIANT != 8;
+  WAIT_FOR_POSTS: VARIANT != 9;
 
 type
   block_id: 0..BLOCKS-1;
@@ -41,7 +44,7 @@ type
   block_state: enum { LINKED, QUARANTINED, FREE };
   carry_kind: enum { NOTHING, CARRY_RECEIVE, CARRY_OVERFLOW };
   outcome_kind: enum { HIT, PUNT, FOUND, APPENDED, REFUSED };
-  hold_choice: enum { WRITE_NOW, DEFER_KEY, HOLD_KEY };
+  keep_set: 0..KEEP_SETS-1;   -- bit i keeps held key i
 
   outcome: record
     kind: outcome_kind;
@@ -68,7 +71,6 @@ type
     new_id: entry_id;
     expect: outcome;
     expect_carried: outcome_kind;
-    hold: hold_choice;    -- what the carried post does to an unexpected key due in its cycle 8
 
     punt_seen: boolean;
     list: list_kind;
@@ -119,13 +121,14 @@ var
   late_block: block_id;
   late_slot: slot_index;
 
-  -- HELD KEY
-  held: boolean;
-  held_block: block_id;
-  held_slot: slot_index;
-  held_tag: tag;
-  held_id: entry_id;
-  held_wait: 0..6;
+  -- HELD KEYS
+  held: array [0..ENTRIES] of record      -- one more for the key falling due
+    block: block_id;
+    slot: slot_index;
+    tag: tag;
+    id: entry_id;
+  end;
+  held_count: 0..ENTRIES+1;
 
   -- FRAMES
   frames: array [0..FRAMES-1] of frame;
@@ -555,12 +558,8 @@ begin
   undefine late_seq;
   undefine late_block;
   undefine late_slot;
-  held := false;
-  undefine held_block;
-  undefine held_slot;
-  undefine held_tag;
-  undefine held_id;
-  undefine held_wait;
+  undefine held;
+  held_count := 0;
   undefine frames;
   frame_count := 0;
   for q: seq do
@@ -936,16 +935,6 @@ begin
   assert got = f.expect_carried "carried post differs from the atomic model";
 end;
 
-function next_post_defers(f: frame): boolean;
-begin
-  for g: 0..FRAMES-1 do
-    if g < frame_count & frames[g].seq = f.seq + 1 & frames[g].hold = DEFER_KEY then
-      return true;
-    end;
-  end;
-  return false;
-end;
-
 procedure step(var f: frame);
 var b: block_id; s: slot_index;
 begin
@@ -990,11 +979,6 @@ begin
     if f.carried != NOTHING then
       carried_append(f);
     end;
-    -- held key waits behind this post
-    if f.hold = HOLD_KEY & held & held_wait = 0 then
-      held_wait := 6;
-    end;
-    f.hold := WRITE_NOW;
     if f.search & !f.punt_seen & !f.hit & !f.continues then
       append_table(PRIORITY, b, s);
       append_entry(b, s, f.receive_key, f.new_id, 0);
@@ -1016,49 +1000,68 @@ begin
     append_table(UNEXPECTED, f.unexpected_block, f.unexpected_slot);
   end;
 
-  -- U append key, held back while the next frame's post writes
+  -- U append valid bit, key due in this write cycle
   if f.age = 14 & f.unexpected_append then
-    if !held & next_post_defers(f) then
-      valid[f.unexpected_block][f.unexpected_slot] := true;
-      held := true;
-      held_block := f.unexpected_block;
-      held_slot := f.unexpected_slot;
-      held_tag := f.tag;
-      held_id := f.new_id;
-      held_wait := 6;
-    else
-      append_entry(f.unexpected_block, f.unexpected_slot, f.tag, f.new_id, 0);
+    valid[f.unexpected_block][f.unexpected_slot] := true;
+    held[held_count].block := f.unexpected_block;
+    held[held_count].slot := f.unexpected_slot;
+    held[held_count].tag := f.tag;
+    held[held_count].id := f.new_id;
+    held_count := held_count + 1;
+  end;
+end;
+
+function kept(keep: keep_set; i: 0..ENTRIES): boolean;
+var rest: keep_set;
+begin
+  rest := keep;
+  for j: 0..ENTRIES do
+    if j < i then
+      rest := rest / 2;
     end;
   end;
+  return rest % 2 = 1;
+end;
+
+-- The model has no key banks, so the write cycle may keep any held key and
+-- the key falling due, as a bank taken by the post would.
+procedure write_held_keys(keep: keep_set);
+var count: 0..ENTRIES+1;
+begin
+  count := 0;
+  for i: 0..ENTRIES do
+    if i < held_count then
+      if kept(keep, i) then
+        held[count] := held[i];
+        count := count + 1;
+      else
+        assert state[held[i].block] = LINKED "held key written into a released block";
+        keys[held[i].block][held[i].slot] := held[i].tag;
+        ids[held[i].block][held[i].slot] := held[i].id;
+      end;
+    end;
+  end;
+  for i: 0..ENTRIES do
+    if i >= count then
+      undefine held[i];
+    end;
+  end;
+  held_count := count;
 end;
 
 -- One clock: frames act oldest first, so a younger frame sees the older
 -- frames' writes of the same cycle (the context step forwarding).
-procedure clock();
+procedure clock(keep: keep_set);
 begin
-  -- The held count is taken down ahead of the steps, so that a key held in a
-  -- header's cycle 14 is due in its cycle 20 and a post in that cycle can
-  -- still hold it on.
-  if held then
-    held_wait := held_wait - 1;
-  end;
-
   for g: 0..FRAMES-1 do
     if g < frame_count then
       step(frames[g]);
     end;
   end;
 
-  -- HELD KEY
-  if held & held_wait = 0 then
-    keys[held_block][held_slot] := held_tag;
-    ids[held_block][held_slot] := held_id;
-    held := false;
-    undefine held_block;
-    undefine held_slot;
-    undefine held_tag;
-    undefine held_id;
-    undefine held_wait;
+  -- write cycle, cycle 8 and 14
+  if phase = 1 then
+    write_held_keys(keep);
   end;
 
   if frame_count > 0 & frames[0].age = LAST_AGE then
@@ -1088,7 +1091,6 @@ begin
   f.header := false;
   f.search := false;
   f.carried := NOTHING;
-  f.hold := WRITE_NOW;
   f.punt_seen := false;
   f.to_overflow := false;
   f.ended := false;
@@ -1119,34 +1121,62 @@ begin
   return false;
 end;
 
--- A command frame follows an empty slot and its own acceptance slot, neither
--- of which carries a post, so a key held behind a post is written before any
--- search reads it.
-function post_in_flight(): boolean;
+-- A key is held only in a write cycle with a carried post or while another is
+-- held, so a search that starts with none held and no post still to write
+-- reads every key it finds valid.
+function key_may_be_held(): boolean;
 begin
+  if WAIT_FOR_HELD_KEYS & held_count > 0 then
+    return true;
+  end;
   for g: 0..FRAMES-1 do
-    if g < frame_count & frames[g].carried != NOTHING & frames[g].age < 12 then
+    if WAIT_FOR_POSTS & g < frame_count & frames[g].carried != NOTHING & frames[g].age < 8 then
       return true;
     end;
   end;
   return false;
 end;
 
--- Only choices that can take effect are offered. A post defers the unexpected
--- key of the previous frame's header when no key is held in that cycle, and
--- holds on a key only if the previous frame's post deferred or held one.
-function hold_allowed(choice: hold_choice): boolean;
+-- Only choices that take effect are offered. Without a post every bank that
+-- holds keys writes one, and the key falling due is held only in such a bank.
+function keep_allowed(keep: keep_set): boolean;
+var post: boolean; due: boolean; count: 0..ENTRIES+1; kept_count: 0..ENTRIES+1; old_written: boolean;
 begin
-  if choice = WRITE_NOW then
-    return true;
+  if phase != 1 then
+    return keep = 0;
   end;
-  if frame_count = 0 | frames[frame_count - 1].age != 6 then
-    return false;
+
+  post := false;
+  due := false;
+  for g: 0..FRAMES-1 do
+    if g < frame_count then
+      if frames[g].age = 7 & frames[g].carried != NOTHING then
+        post := true;
+      end;
+      if frames[g].age = 13 & frames[g].unexpected_append then
+        due := true;
+      end;
+    end;
   end;
-  if choice = DEFER_KEY then
-    return frames[frame_count - 1].header & frames[frame_count - 1].hold = WRITE_NOW;
+  count := held_count + (due ? 1 : 0);
+
+  kept_count := 0;
+  old_written := false;
+  for i: 0..ENTRIES do
+    if kept(keep, i) then
+      if i >= count then
+        return false;
+      end;
+      kept_count := kept_count + 1;
+    elsif i < held_count then
+      old_written := true;
+    end;
   end;
-  return frames[frame_count - 1].hold != WRITE_NOW;
+
+  if post then
+    return kept_count <= ENTRIES;
+  end;
+  return keep = 0 | old_written;
 end;
 
 -- LIST CHECKS
@@ -1214,10 +1244,10 @@ end;
 
 -- INPUTS
 
-ruleset t: tag; carry: boolean; choice: hold_choice do
+ruleset t: tag; carry: boolean do
   rule "header accepted"
-    phase = 0 & frame_count < FRAMES & headers_left > 0 & (!carry | commands_left > 0)
-    & (carry | choice = WRITE_NOW) & hold_allowed(choice)
+    phase = 0 & frame_count < FRAMES & headers_left > 0
+    & (!carry | commands_left > 0 & held_count < ENTRIES)
   ==>
   var f: frame; result: outcome;
   begin
@@ -1230,7 +1260,6 @@ ruleset t: tag; carry: boolean; choice: hold_choice do
     headers_left := headers_left - 1;
     if carry then
       f.carried := CARRY_OVERFLOW;
-      f.hold := choice;
       f.carried_id := next_id;
       next_id := next_id + 1;
       reference_overflow(f.carried_id, result);
@@ -1239,14 +1268,14 @@ ruleset t: tag; carry: boolean; choice: hold_choice do
     end;
     frames[frame_count] := f;
     frame_count := frame_count + 1;
-    clock();
+    clock(0);
   end;
 end;
 
 ruleset k: 0..ANY_KEY do
   rule "receive accepted with a search"
     phase = 0 & frame_count < FRAMES & commands_left > 0 & (!SEARCH_BUBBLE | !search_waits())
-    & (!POST_BUBBLE | !post_in_flight())
+    & !key_may_be_held()
   ==>
   var f: frame;
   begin
@@ -1259,20 +1288,19 @@ ruleset k: 0..ANY_KEY do
     commands_left := commands_left - 1;
     frames[frame_count] := f;
     frame_count := frame_count + 1;
-    clock();
+    clock(0);
   end;
 end;
 
-ruleset k: 0..ANY_KEY; choice: hold_choice do
+ruleset k: 0..ANY_KEY do
   rule "receive carried without a search"
     phase = 0 & frame_count < FRAMES & commands_left > 0 & empty[UNEXPECTED] & !matching_header_in_flight(k)
-    & hold_allowed(choice)
+    & held_count < ENTRIES
   ==>
   var f: frame; result: outcome;
   begin
     open_frame(f);
     f.carried := CARRY_RECEIVE;
-    f.hold := choice;
     f.carried_key := k;
     f.carried_id := next_id;
     next_id := next_id + 1;
@@ -1282,7 +1310,7 @@ ruleset k: 0..ANY_KEY; choice: hold_choice do
     commands_left := commands_left - 1;
     frames[frame_count] := f;
     frame_count := frame_count + 1;
-    clock();
+    clock(0);
   end;
 end;
 
@@ -1295,18 +1323,23 @@ begin
   idles_left := idles_left - 1;
   frames[frame_count] := f;
   frame_count := frame_count + 1;
-  clock();
+  clock(0);
 end;
 
-rule "clock"
-  phase != 0 | (frame_count > 0 & (idles_left = 0 | headers_left = 0 & commands_left = 0))
-==>
-begin
-  clock();
+-- Empty slots go on while keys are held, as the pipeline never stops.
+ruleset keep: keep_set do
+  rule "clock"
+    (phase != 0 | (frame_count > 0 & (idles_left = 0 | headers_left = 0 & commands_left = 0))
+     | (frame_count = 0 & held_count > 0))
+    & keep_allowed(keep)
+  ==>
+  begin
+    clock(keep);
+  end;
 end;
 
 rule "all frames retired"
-  headers_left = 0 & commands_left = 0 & frame_count = 0 & phase = 0
+  headers_left = 0 & commands_left = 0 & frame_count = 0 & phase = 0 & held_count = 0
 ==>
 begin
   for k: list_kind do

@@ -92,6 +92,7 @@ module kofu_tme #(
   logic         command_ready;
   logic         command_accept;
   logic         command_needs_frame;
+  logic         command_stalled;
   logic         command_frame_start;
   logic [15:0]  frame_sequence;
   logic         flush_busy;
@@ -183,10 +184,9 @@ module kofu_tme #(
   logic [8:0]   free_count;
   logic         unexpected_pending;
   logic [7:0]   unexpected_pending_context;
-  logic [1:0]   unexpected_pending_slot;
   logic         unexpected_pending_block;
-  logic         unexpected_deferred;
-  logic [1:0]   unexpected_deferred_slot;
+  logic         keys_held;
+  logic         keys_full;
   logic [9:0]   unexpected_slot;
   logic         table_append_valid;
   logic [7:0]   table_append_context;
@@ -266,6 +266,7 @@ module kofu_tme #(
     .header_offered      (hdr_valid),
     .command_accept      (command_accept),
     .command_needs_frame (command_needs_frame),
+    .command_stalled     (command_stalled),
     .flush_busy          (flush_busy),
     .east_hold           (east_hold),
     .event_hold          (event_hold),
@@ -312,17 +313,15 @@ module kofu_tme #(
     .frame_overflow_possible    (frame_overflow_possible),
     .unexpected_pending         (unexpected_pending),
     .unexpected_pending_context (unexpected_pending_context),
-    .unexpected_pending_slot    (unexpected_pending_slot),
     .unexpected_pending_block   (unexpected_pending_block),
-    .unexpected_deferred        (unexpected_deferred),
-    .unexpected_deferred_slot   (unexpected_deferred_slot),
-    .step_unexpected_live       (step_unexpected[18]),
-    .step_unexpected_fill       (step_unexpected[1:0]),
+    .keys_held                  (keys_held),
+    .keys_full                  (keys_full),
     .pool_count                 (pool_count),
     .command_frame_start        (command_frame_start),
     .outcome_kind               (outcome_kind),
     .outcome_reason             (outcome_reason),
     .command_needs_frame        (command_needs_frame),
+    .command_stalled            (command_stalled),
     .append_request             (append_request),
     .append_list                (append_list),
     .command_done               (command_done),
@@ -547,10 +546,9 @@ module kofu_tme #(
     .free_count                 (free_count),
     .unexpected_pending         (unexpected_pending),
     .unexpected_pending_context (unexpected_pending_context),
-    .unexpected_pending_slot    (unexpected_pending_slot),
     .unexpected_pending_block   (unexpected_pending_block),
-    .unexpected_deferred        (unexpected_deferred),
-    .unexpected_deferred_slot   (unexpected_deferred_slot),
+    .keys_held                  (keys_held),
+    .keys_full                  (keys_full),
     .unexpected_slot            (unexpected_slot),
     .unexpected_write           (unexpected_write),
     .table_append_valid         (table_append_valid),

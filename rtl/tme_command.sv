@@ -37,12 +37,9 @@ module tme_command (
   input  logic         frame_overflow_possible,
   input  logic         unexpected_pending,
   input  logic [7:0]   unexpected_pending_context,
-  input  logic [1:0]   unexpected_pending_slot,
   input  logic         unexpected_pending_block,
-  input  logic         unexpected_deferred,   // an unexpected key held for the next write cycle
-  input  logic [1:0]   unexpected_deferred_slot,
-  input  logic         step_unexpected_live,  // context step, phase 2
-  input  logic [1:0]   step_unexpected_fill,
+  input  logic         keys_held,             // an unexpected key waits for its bank
+  input  logic         keys_full,
   input  logic [8:0]   pool_count,
 
   // Command frame
@@ -52,6 +49,7 @@ module tme_command (
 
   // Classification, phase 4
   output logic         command_needs_frame,
+  output logic         command_stalled,      // needs a frame while a key is held
   output logic         append_request,
   output logic         append_list,          // 0 priority, 1 overflow
   output logic         command_done,         // the command leaves the unit, with its reason
@@ -162,36 +160,21 @@ module tme_command (
                         (frame_header && frame_context == command_context && frame_overflow_possible &&
                          (frame_word_met || count_command)));
 
-  // KEY BANK
-  // The post keeps its key write in phase 2 of the next slot, and an unexpected
-  // key of the same bank waits one slot more, which no search can notice. The
-  // held key must then be written before the frame's own header can append to
-  // the same bank, so a post that would hold a key there takes a frame.
-  logic [1:0] step_append_slot;
-  logic [1:0] header_append_slot;
-  logic       bank_taken;
-  logic       bank_blocked;
+  // HELD KEYS
+  // A carried post can hold an unexpected key, so it is carried only while
+  // tme_list_manager has an entry free. A command frame can read or release
+  // an unexpected list, so a command that needs one is stalled while a key is
+  // held. Each stall keeps the next slot empty, so no header overtakes the
+  // command and the keys drain, and the command is classified again.
+  logic frame_wanted;
 
-  always_ff @(posedge clk) begin
-    if (phase == 3'd2) begin
-      step_append_slot <= step_unexpected_live ? step_unexpected_fill + 2'd1 : 2'd0;
-    end
-  end
-
-  assign header_append_slot = (unexpected_pending && unexpected_pending_context == frame_context) ?
-                              unexpected_pending_slot + 2'd1 : step_append_slot;
-  assign bank_taken         = (unexpected_pending && unexpected_pending_slot == target_slot) ||
-                              (unexpected_deferred && unexpected_deferred_slot == target_slot);
-  assign bank_blocked       = bank_taken && frame_header && frame_overflow_possible &&
-                              header_append_slot == target_slot;
-
-  assign must_wait = (needs_block && pool_short) || bank_blocked;
+  assign must_wait = (needs_block && pool_short) || keys_full;
 
   assign classify       = (phase == 3'd4) && held && !waiting;
   assign frame_complete = (phase == 3'd4) && held && waiting && (frame_step == 2'd2);
 
   always_comb begin
-    command_needs_frame = 1'b0;
+    frame_wanted        = 1'b0;
     append_request      = 1'b0;
     command_done        = 1'b0;
     command_reason      = 3'd0;
@@ -200,7 +183,7 @@ module tme_command (
         command_done   = 1'b1;
         command_reason = 3'd6;
       end else if (command_handback) begin
-        command_needs_frame = 1'b1;
+        frame_wanted = 1'b1;
       end else if (!lookup_in_range) begin
         command_done   = 1'b1;
         command_reason = 3'd4;
@@ -208,7 +191,7 @@ module tme_command (
         command_done   = 1'b1;
         command_reason = 3'd2;
       end else if (must_search || must_wait) begin
-        command_needs_frame = 1'b1;
+        frame_wanted = 1'b1;
       end else begin
         command_done   = 1'b1;
         append_request = 1'b1;
@@ -232,6 +215,9 @@ module tme_command (
       end
     end
   end
+
+  assign command_needs_frame = frame_wanted && !keys_held;
+  assign command_stalled     = frame_wanted && keys_held;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin

@@ -6,6 +6,7 @@ module tme_scheduler (
   input  logic        header_offered,         // hdr_valid at the pin
   input  logic        command_accept,         // last beat of a command at the pin
   input  logic        command_needs_frame,    // classification in phase 4
+  input  logic        command_stalled,        // waits for held keys, classified again
   input  logic        flush_busy,
   input  logic        east_hold,              // DMA output backed up
   input  logic        event_hold,             // event output backed up
@@ -68,6 +69,9 @@ module tme_scheduler (
     end else if (phase == 3'd4 && command_needs_frame) begin
       reserved_bubble  <= 3'b101;
       reserved_command <= 3'b010;
+    end else if (phase == 3'd4 && command_stalled) begin
+      reserved_bubble  <= 3'b001;
+      reserved_command <= 3'b000;
     end else if (slot_end) begin
       reserved_bubble  <= {1'b0, reserved_bubble[2:1]};
       reserved_command <= {1'b0, reserved_command[2:1]};
