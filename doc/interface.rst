@@ -252,7 +252,7 @@ A header is also punted without a search when its context is in the punted state
 Punts and hand-back
 -------------------
 
-A punt writes the payload to the firmware ring and reports the header in a ``PUNT`` event. The ring starts at ``RING_BASE`` and holds ``2^RING_SIZE`` lines of 32 bytes. The payload starts at line ``RING_WPTR mod 2^RING_SIZE`` and each further beat goes to the next line, wrapping at the ring's end. ``RING_WPTR`` then advances by the number of beats written. Firmware writes ``RING_RPTR`` to the first line that it has not yet read, and the engine never overwrites a line between the two pointers. It reserves, for every accepted header, the lines that the header would write if punted, and ``hdr_ready`` stays low while fewer than 2,049 lines (the lines of a 65,535-byte message) remain free beyond the reservations. ``RING_SIZE`` therefore resets to 15 (32,768 lines), and a value below 12 stops header acceptance. Freed lines reach the guard a few cycles after the ``RING_RPTR`` write or the select that frees them, so ``hdr_ready`` can stay low for up to 12 cycles after the lines are free. A ``RING_RPTR`` ahead of ``RING_WPTR``, or more than ``2^RING_SIZE`` lines behind it, stops header acceptance until firmware corrects it. A punt puts its context in the punted state and increments the context's 16-bit punt count, which wraps. Firmware counts the ``PUNT`` events of a context to know the count.
+A punt writes the payload to the firmware ring and reports the header in a ``PUNT`` event. The ring starts at ``RING_BASE`` and holds ``2^RING_SIZE`` lines of 32 bytes. The payload starts at line ``RING_WPTR mod 2^RING_SIZE`` and each further beat goes to the next line, wrapping at the end of the ring with which the punt was decided. ``RING_WPTR`` then advances by the number of beats written. Firmware writes ``RING_RPTR`` to the first line that it has not yet read, and the engine never overwrites a line between the two pointers. It reserves, for every accepted header, the lines that the header would write if punted, and ``hdr_ready`` stays low while fewer than 2,049 lines (the lines of a 65,535-byte message) remain free beyond the reservations. ``RING_SIZE`` therefore resets to 15 (32,768 lines), and a value below 12 stops header acceptance. Freed lines reach the guard a few cycles after the ``RING_RPTR`` write or the select that frees them, so ``hdr_ready`` can stay low for up to 12 cycles after the lines are free. A ``RING_RPTR`` ahead of ``RING_WPTR``, or more than ``2^RING_SIZE`` lines behind it, stops header acceptance until firmware corrects it. A punt puts its context in the punted state and increments the context's 16-bit punt count, which wraps. Firmware counts the ``PUNT`` events of a context to know the count.
 
 ``HAND_BACK`` takes effect only when its context is in the punted state and its count equals the context's punt count. The context then leaves the punted state, and each list named by the command's flush bits is emptied and its blocks returned to the pool. Otherwise nothing changes. ``HAND_BACK_DONE`` reports which happened. A hand-back issued by firmware before all ``PUNT`` events of the context have reached it therefore carries an old count and is ignored, and the context stays punted. A context whose headers keep arriving stays punted until they pause long enough for firmware to see the last ``PUNT`` event and for its ``HAND_BACK`` to be accepted before the context's next header. Firmware must hand back within 65,535 punts of the context, or the count aliases.
 
@@ -460,7 +460,7 @@ Registers are 32 bits wide at word addresses on APB. The core holds them, and ea
      - 0
      - ``[15:0]`` first ring line that firmware has not read
 
-An RC register returns its count and clears in the same access. An event that would count in the cycle of the clear is kept, so the next read includes it. A write to ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE`` applies to punts decided after the write reaches the core, and its order against headers already accepted is free. Firmware sets the ring before traffic starts.
+An RC register returns its count and clears in the same access. An event that would count in the cycle of the clear is kept, so the next read includes it. A write to ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE`` applies to punts decided after the write reaches the core, and its order against headers already accepted is free. A punt decided before the write keeps its ring until its last beat. Firmware sets the ring before traffic starts.
 
 ``FREE_BLOCKS`` reads the pool as if every header and command had taken effect whole, in acceptance order. A block taken by a post that is then refused therefore never shows in it. Two changes show in steps: a hand-back flush returns its blocks one a cycle, and the head blocks that a searching ``POST_RECEIVE`` releases show one slot before the block that its append to the priority list takes.
 

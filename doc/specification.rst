@@ -218,7 +218,7 @@ Tail links are written in the link macro's write cycles of the frame that append
 Punts
 -----
 
-The firmware ring is guarded by a read pointer that firmware advances. At acceptance every header reserves the ring lines that it would write if it were punted, and the reservation becomes the write pointer's advance or is dropped at select. ``hdr_ready`` stays low while fewer than 2,049 lines, the lines of the longest message, remain free beyond the reservations.
+The firmware ring is guarded by a read pointer that firmware advances. At acceptance every header reserves the ring lines that it would write if it were punted, and the reservation becomes the write pointer's advance or is dropped at select. ``hdr_ready`` stays low while fewer than 2,049 lines, the lines of the longest message, remain free beyond the reservations. At select a punt samples the ring base and size with the write pointer, and its delivery carries its line within the ring and the ring size to the aligner. The aligner counts the lines against that size and, at the ring's end, steps the address back by the ring's lines less one, so the ring registers are read once for each punt and a later write never moves the rest of it.
 
 Each context has a punted flag and a 16-bit punt count in the context table. The context step reads them with the previous frame's punt applied, and select checks again. A ``POST_RECEIVE`` that is refused for depth (reason 7) sets the punted flag at its select in the same way as a header punt, but leaves the count alone and writes neither the ring nor a ``PUNT`` event. Later frames and carried posts of the context see the flag exactly as after a header punt, so a hand-back is needed before the context is matched in hardware again. A punt writes the payload to the firmware ring at the ring write pointer and advances the pointer by the beats written. Ring writes start at a 32-byte line, so a punt never needs more output beats than the spacing allows.
 

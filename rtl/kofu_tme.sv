@@ -237,6 +237,8 @@ module kofu_tme #(
   logic [16:0]  delivery_bytes;
   logic [15:0]  delivery_sequence;
   logic         delivery_ring;
+  logic [15:0]  delivery_ring_line;
+  logic [3:0]   delivery_ring_size;
   logic         event_push;
   logic [127:0] event_data;
   logic         event_wait;
@@ -635,6 +637,8 @@ module kofu_tme #(
     .delivery_bytes         (delivery_bytes),
     .delivery_sequence      (delivery_sequence),
     .delivery_ring          (delivery_ring),
+    .delivery_ring_line     (delivery_ring_line),
+    .delivery_ring_size     (delivery_ring_size),
     .event_push             (event_push),
     .event_data             (event_data),
     .event_wait             (event_wait),
@@ -697,8 +701,8 @@ module kofu_tme #(
     .delivery_bytes        (delivery_bytes),
     .delivery_sequence     (delivery_sequence),
     .delivery_ring         (delivery_ring),
-    .ring_base             (ring_base),
-    .ring_size             (ring_size),
+    .delivery_ring_line    (delivery_ring_line),
+    .delivery_ring_size    (delivery_ring_size),
     .message_done          (message_done),
     .message_done_sequence (message_done_sequence),
     .east_hold             (east_hold),

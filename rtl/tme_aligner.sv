@@ -19,8 +19,8 @@ module tme_aligner #(
   input  logic [16:0]  delivery_bytes,
   input  logic [15:0]  delivery_sequence,
   input  logic         delivery_ring,          // punt to the firmware ring
-  input  logic [63:5]  ring_base,
-  input  logic [3:0]   ring_size,
+  input  logic [15:0]  delivery_ring_line,     // line within the ring of the punt's decision
+  input  logic [3:0]   delivery_ring_size,
 
   // Completion and hold
   output logic         message_done,
@@ -43,6 +43,8 @@ module tme_aligner #(
   logic [16:0]           queue_bytes    [QUEUE_DEPTH];
   logic [15:0]           queue_sequence [QUEUE_DEPTH];
   logic                  queue_ring     [QUEUE_DEPTH];
+  logic [15:0]           queue_ring_line [QUEUE_DEPTH];
+  logic [3:0]            queue_ring_size [QUEUE_DEPTH];
   logic                  queue_empty;
   logic                  queue_push;
   logic                  queue_pop;
@@ -56,7 +58,8 @@ module tme_aligner #(
   logic         head_ring;
   logic         head_zero;
   logic [16:0]  head_end;
-  logic [15:0]  head_ring_index;
+  logic [15:0]  head_ring_line;
+  logic [3:0]   head_ring_size;
 
   // Rotation, cycle 12
   logic [4:0]   rotate_offset;
@@ -80,7 +83,7 @@ module tme_aligner #(
   logic [11:0]  line_index;
   logic [63:5]  line_address;
   logic [15:0]  ring_index;
-  logic [15:0]  ring_mask;
+  logic [15:0]  ring_mask;                   // lines of the message's ring less one
 
   logic         slot_used;
   logic         line_is_last;
@@ -135,6 +138,8 @@ module tme_aligner #(
     logic [16:0] next_bytes;
     logic [15:0] next_sequence;
     logic        next_ring;
+    logic [15:0] next_ring_line;
+    logic [3:0]  next_ring_size;
 
     if (e == 0) begin : g_first
       assign first_free = !queue_occupied[e];
@@ -145,49 +150,58 @@ module tme_aligner #(
     if (e == QUEUE_DEPTH - 1) begin : g_tail
       assign last_used     = queue_occupied[e];
       assign load_next     = 1'b0;
-      assign next_line     = queue_line[e];
-      assign next_offset   = queue_offset[e];
-      assign next_bytes    = queue_bytes[e];
-      assign next_sequence = queue_sequence[e];
-      assign next_ring     = queue_ring[e];
+      assign next_line      = queue_line[e];
+      assign next_offset    = queue_offset[e];
+      assign next_bytes     = queue_bytes[e];
+      assign next_sequence  = queue_sequence[e];
+      assign next_ring      = queue_ring[e];
+      assign next_ring_line = queue_ring_line[e];
+      assign next_ring_size = queue_ring_size[e];
     end else begin : g_body
       assign last_used     = queue_occupied[e] & !queue_occupied[e+1];
       assign load_next     = queue_pop;
-      assign next_line     = queue_line[e+1];
-      assign next_offset   = queue_offset[e+1];
-      assign next_bytes    = queue_bytes[e+1];
-      assign next_sequence = queue_sequence[e+1];
-      assign next_ring     = queue_ring[e+1];
+      assign next_line      = queue_line[e+1];
+      assign next_offset    = queue_offset[e+1];
+      assign next_bytes     = queue_bytes[e+1];
+      assign next_sequence  = queue_sequence[e+1];
+      assign next_ring      = queue_ring[e+1];
+      assign next_ring_line = queue_ring_line[e+1];
+      assign next_ring_size = queue_ring_size[e+1];
     end
 
     assign load_input = queue_push & (queue_pop ? last_used : first_free);
 
     always_ff @(posedge clk) begin
       if (load_input) begin
-        queue_line[e]     <= delivery_address[63:5];
-        queue_offset[e]   <= delivery_address[4:0];
-        queue_bytes[e]    <= delivery_bytes;
-        queue_sequence[e] <= delivery_sequence;
-        queue_ring[e]     <= delivery_ring;
+        queue_line[e]      <= delivery_address[63:5];
+        queue_offset[e]    <= delivery_address[4:0];
+        queue_bytes[e]     <= delivery_bytes;
+        queue_sequence[e]  <= delivery_sequence;
+        queue_ring[e]      <= delivery_ring;
+        queue_ring_line[e] <= delivery_ring_line;
+        queue_ring_size[e] <= delivery_ring_size;
       end else if (load_next) begin
-        queue_line[e]     <= next_line;
-        queue_offset[e]   <= next_offset;
-        queue_bytes[e]    <= next_bytes;
-        queue_sequence[e] <= next_sequence;
-        queue_ring[e]     <= next_ring;
+        queue_line[e]      <= next_line;
+        queue_offset[e]    <= next_offset;
+        queue_bytes[e]     <= next_bytes;
+        queue_sequence[e]  <= next_sequence;
+        queue_ring[e]      <= next_ring;
+        queue_ring_line[e] <= next_ring_line;
+        queue_ring_size[e] <= next_ring_size;
       end
     end
   end
 
-  assign head_line     = queue_empty ? delivery_address[63:5] : queue_line[0];
-  assign head_offset   = queue_empty ? delivery_address[4:0]  : queue_offset[0];
-  assign head_bytes    = queue_empty ? delivery_bytes         : queue_bytes[0];
-  assign head_sequence = queue_empty ? delivery_sequence      : queue_sequence[0];
-  assign head_ring     = queue_empty ? delivery_ring          : queue_ring[0];
+  assign head_line      = queue_empty ? delivery_address[63:5] : queue_line[0];
+  assign head_offset    = queue_empty ? delivery_address[4:0]  : queue_offset[0];
+  assign head_bytes     = queue_empty ? delivery_bytes         : queue_bytes[0];
+  assign head_sequence  = queue_empty ? delivery_sequence      : queue_sequence[0];
+  assign head_ring      = queue_empty ? delivery_ring          : queue_ring[0];
+  assign head_ring_line = queue_empty ? delivery_ring_line     : queue_ring_line[0];
+  assign head_ring_size = queue_empty ? delivery_ring_size     : queue_ring_size[0];
 
   assign head_zero       = (head_bytes == 17'd0);
   assign head_end        = {12'd0, head_offset} + head_bytes - 17'd1;
-  assign head_ring_index = head_line[20:5] - ring_base[20:5];
 
   // ROTATION
   assign rotate_offset   = line_first ? head_offset : message_offset;
@@ -213,7 +227,6 @@ module tme_aligner #(
 
   assign slot_used    = message_open & (beat_valid | flush_pending);
   assign line_is_last = (line_index == message_last_line);
-  assign ring_mask    = ~(16'hffff << ring_size);
 
   always_ff @(posedge transport_clk) begin
     if (!core_reset_n) begin
@@ -252,11 +265,12 @@ module tme_aligner #(
       message_ring      <= head_ring;
       line_index        <= 12'd0;
       line_address      <= head_line;
-      ring_index        <= head_ring_index;
+      ring_index        <= head_ring_line;
+      ring_mask         <= ~(16'hffff << head_ring_size);
     end else if (slot_used) begin
       line_index <= line_index + 12'd1;
       if (message_ring & (ring_index == ring_mask)) begin
-        line_address <= ring_base;
+        line_address <= line_address - 59'(ring_mask);
         ring_index   <= 16'd0;
       end else begin
         line_address <= line_address + 59'd1;
