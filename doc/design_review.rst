@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again after a second reading of the plan that worked cases through the header pipeline. Each row gives the failing case, its severity, the fix that the specification now carries, and the bench run or flow run that covers it. Bench runs are named by their plusargs in ``design.json``. Rows F1 to F5 come from a review of one later change, the descriptor banks turned with their read data pins to the band, against the requirements and the changed specification. Rows G1 to G8 come from a review of a second change, the command share while headers wait, the holds taken from stalls, the carried post's pool condition, ``FREE_BLOCKS``, the depth refusal's punt and the register bridge in a core reset, against the requirements and the changed specification. Rows G9 to G13 come from a review of a third change, the receive that skips its search when it cannot match the header of its own slot, against the requirements and the changed specification and interface. Rows G14 to G16 come from a review of a fourth change, the carried post that keeps its key write and holds the previous slot's unexpected key for a later write cycle, against the same documents. It found no case in which a held key is lost, read before it is written or written into a reused block.
+The plan was reviewed against the requirements before design work, and again after a second reading of the plan that worked cases through the header pipeline. Each row gives the failing case, its severity, the fix that the specification now carries, and the bench run or flow run that covers it. Bench runs are named by their plusargs in ``design.json``. Rows F1 to F5 come from a review of one later change, the descriptor banks turned with their read data pins to the band, against the requirements and the changed specification. Rows G1 to G8 come from a review of a second change, the command share while headers wait, the holds taken from stalls, the carried post's pool condition, ``FREE_BLOCKS``, the depth refusal's punt and the register bridge in a core reset, against the requirements and the changed specification. Rows G9 to G13 come from a review of a third change, the receive that skips its search when it cannot match the header of its own slot, against the requirements and the changed specification and interface. Rows G14 to G16 come from a review of a fourth change, the carried post that keeps its key write and holds the previous slot's unexpected key for a later write cycle, against the same documents. It found no case in which a held key is lost, read before it is written or written into a reused block. Rows G17 to G21 come from a review of a fifth change, up to four held unexpected keys with a stall of every command that needs a frame while one is held, and a punt that keeps the ring of its decision, against the same documents. It too found no case in which a held key is lost, read before it is written or written into a reused block, or in which a stalled command waits for ever or is overtaken.
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +232,28 @@ The plan was reviewed against the requirements before design work, and again aft
      - low
      - The specification uses the previous slot and states that the empty slot ahead of a command frame is always the slot after the command's own.
      - Murphi ``pipeline-8`` (a search in the slot after a carried post reads a held key)
+   * - G17
+     - Headers of four contexts landing in turn beside posts into four lists whose tails are at one position hold one more key in each of four write cycles, so the fifth post is stalled and a slot is lost, against the claim of one header every six cycles with one carried post per header. The specification also said that no number of entries could serve such traffic, where k lists in step need k + 1.
+     - medium
+     - None in the design. Both documents now state the condition under which the four entries fill and the stall that follows, and that headers of two contexts landing in turn beside posts into one list hold one key at most.
+     - ``test=post_beside_two_landing`` (two contexts at every relative position); the four-list case is not run
+   * - G18
+     - The interface wrote held appends only in slots whose carried post fills another position. A hand-back behind a held key then carries no post, so by that text the key is never written and the engine stops. It also left open after which write the count of four is taken and what a post that finds four held does.
+     - medium
+     - None in the design, which writes a held key in every slot without a post. The interface now says every slot whose carried post, if it has one, fills another position, takes the count after the write of the post's own slot, and states that such a post is stalled and carried later.
+     - Murphi ``pipeline-0`` (a key written in a write cycle without a post)
+   * - G19
+     - A ``RING_SIZE`` write that reaches the core between a header's reservation and its select puts the punt into the new ring, and a smaller ring then overwrites unread lines, against the rule that the engine never overwrites a line between the two pointers. A larger ring lets the guard admit pointers that wrap onto unread lines.
+     - medium
+     - None in the design. The interface now states that firmware changes the ring only with no traffic in flight and every line read, because the guard and the punts already reserved use the ring of their own time.
+     - none, a firmware rule
+   * - G20
+     - After a core reset every header is punted to host address 0 until firmware sets the ring, and a base moved by two writes can send a punt between them to an address in neither ring.
+     - medium
+     - None in this change. The reset outcome was already stated, and the interface now asks firmware to write ``RING_BASE_LO`` and ``RING_BASE_HI`` in one pause without traffic.
+     - none, stated outcomes; neither case is run
+   * - G21
+     - A ``PUNT`` event gives the ring line but not the ring, and the interface said that ``RING_WPTR`` advances after the beats are written, where the specification advances it at select.
+     - low
+     - The interface now says that ``RING_WPTR`` advances when the punt is decided. With the ring changed only without traffic, the line names one ring.
+     - ``test=wrap``

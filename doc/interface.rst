@@ -252,7 +252,7 @@ A header is also punted without a search when its context is in the punted state
 Punts and hand-back
 -------------------
 
-A punt writes the payload to the firmware ring and reports the header in a ``PUNT`` event. The ring starts at ``RING_BASE`` and holds ``2^RING_SIZE`` lines of 32 bytes. The payload starts at line ``RING_WPTR mod 2^RING_SIZE`` and each further beat goes to the next line, wrapping at the end of the ring with which the punt was decided. ``RING_WPTR`` then advances by the number of beats written. Firmware writes ``RING_RPTR`` to the first line that it has not yet read, and the engine never overwrites a line between the two pointers. It reserves, for every accepted header, the lines that the header would write if punted, and ``hdr_ready`` stays low while fewer than 2,049 lines (the lines of a 65,535-byte message) remain free beyond the reservations. ``RING_SIZE`` therefore resets to 15 (32,768 lines), and a value below 12 stops header acceptance. Freed lines reach the guard a few cycles after the ``RING_RPTR`` write or the select that frees them, so ``hdr_ready`` can stay low for up to 12 cycles after the lines are free. A ``RING_RPTR`` ahead of ``RING_WPTR``, or more than ``2^RING_SIZE`` lines behind it, stops header acceptance until firmware corrects it. A punt puts its context in the punted state and increments the context's 16-bit punt count, which wraps. Firmware counts the ``PUNT`` events of a context to know the count.
+A punt writes the payload to the firmware ring and reports the header in a ``PUNT`` event. The ring starts at ``RING_BASE`` and holds ``2^RING_SIZE`` lines of 32 bytes. The payload starts at line ``RING_WPTR mod 2^RING_SIZE`` and each further beat goes to the next line, wrapping at the end of the ring with which the punt was decided. ``RING_WPTR`` advances by the punt's beats when the punt is decided, before they are written. Firmware writes ``RING_RPTR`` to the first line that it has not yet read, and the engine never overwrites a line between the two pointers. It reserves, for every accepted header, the lines that the header would write if punted, and ``hdr_ready`` stays low while fewer than 2,049 lines (the lines of a 65,535-byte message) remain free beyond the reservations. ``RING_SIZE`` therefore resets to 15 (32,768 lines), and a value below 12 stops header acceptance. Freed lines reach the guard a few cycles after the ``RING_RPTR`` write or the select that frees them, so ``hdr_ready`` can stay low for up to 12 cycles after the lines are free. A ``RING_RPTR`` ahead of ``RING_WPTR``, or more than ``2^RING_SIZE`` lines behind it, stops header acceptance until firmware corrects it. A punt puts its context in the punted state and increments the context's 16-bit punt count, which wraps. Firmware counts the ``PUNT`` events of a context to know the count.
 
 ``HAND_BACK`` takes effect only when its context is in the punted state and its count equals the context's punt count. The context then leaves the punted state, and each list named by the command's flush bits is emptied and its blocks returned to the pool. Otherwise nothing changes. ``HAND_BACK_DONE`` reports which happened. A hand-back issued by firmware before all ``PUNT`` events of the context have reached it therefore carries an old count and is ignored, and the context stays punted. A context whose headers keep arriving stays punted until they pause long enough for firmware to see the last ``PUNT`` event and for its ``HAND_BACK`` to be accepted before the context's next header. Firmware must hand back within 65,535 punts of the context, or the count aliases.
 
@@ -263,9 +263,9 @@ DMA writes
 
 Each header writes its bytes from a start address: the receive buffer's host address, the overflow buffer's host address plus offset, or the ring line. Bytes written are the message length, clipped at the buffer end. The writes cover every 32-byte host line that those bytes touch, in ascending order, one beat a line, and ``dma_strb`` enables exactly the message's bytes in each line. A header that writes no byte (a zero-length message, or a full buffer) makes one write to the line of its start address with all strobes low. ``dma_last`` is high on the last write of each header.
 
-The first DMA write of every header is valid exactly 14 cycles after the header's acceptance cycle, whatever the outcome, when ``dma_ready`` and ``evt_ready`` have both been high from 16 cycles before the acceptance cycle until that write. This latency is fixed, and the limit is 16. A header accepted soon after a stall can find writes that the stall held back still ahead of its own, and its first write then comes later. With every match among the first 16 positions and messages of up to 160 bytes, the engine accepts one header every six cycles, also with one carried post per header.
+The first DMA write of every header is valid exactly 14 cycles after the header's acceptance cycle, whatever the outcome, when ``dma_ready`` and ``evt_ready`` have both been high from 16 cycles before the acceptance cycle until that write. This latency is fixed, and the limit is 16. A header accepted soon after a stall can find writes that the stall held back still ahead of its own, and its first write then comes later. With every match among the first 16 positions and messages of up to 160 bytes, the engine accepts one header every six cycles, also with one carried post per header, except where four unexpected appends are held (see Commands).
 
-Headers and commands share the slots. ``cmd_ready`` can be high only in the first four cycles of a slot, and at most one command, both beats of a post included, completes its transfer in a slot. A ``POST_OVERFLOW`` needs no search. A ``POST_RECEIVE`` needs none when its context's unexpected list holds no block (a block stays in the list while it has an unused position, even when every message in it has been taken), no header of that context accepted in an earlier slot is still to be appended to that list, and the header accepted in the receive's own slot, if it is of that context, cannot be appended or does not match the receive. A header counts as one that can be appended when its context has an overflow list in the third cycle of the header's slot, where the header reads its context's lists, whether or not the header then lands, and the receive matches it when its key equals the header's match word outside the receive's ignore mask. A ``POST_RECEIVE`` whose last beat transfers in the fourth cycle of a slot is taken as matching that slot's header. Such a post is carried in the slot of the header being processed and costs no header slot, also when that header may take a block for an unexpected append. It is processed in a slot of its own only when it needs a new block and the pool, after the posts and appends of earlier slots, holds no free block, or one while that header can be appended, or when four unexpected appends are held. An unexpected append is held when the post carried in the next slot fills the same position of a block, first to fourth, or when an append held earlier waits for that position. Held appends of one position are written one a slot, in slots whose carried post fills another position. A header is appended at the position after its context's unexpected tail, which is the first position of a new block when the list holds no block or its tail block is full. A carried post counts for these tests, and for the pool test above, in its slot's write cycle whatever its outcome, also when it is refused after its slot's header is punted. A command that needs a slot of its own is taken for one only when no unexpected append is held, and until then each slot stays empty, so no header accepted after the command overtakes it. Every ``HAND_BACK`` and every ``POST_RECEIVE`` that must search is processed in a slot of its own too. Such a command takes three slots: an empty slot, its own slot and another empty slot. When no header waits, it gets the next free slot. A header waits when ``hdr_valid`` is high in a slot's last cycle. While headers wait, a command is taken only once 21 slots have passed since the last such command, so commands get at most one slot in eight, their empty slots included, and waiting headers go at 6.86 cycles or better. Every slot counts, also one that the spacing of a long message or the ring guard keeps from taking a header, so no command waits longer than 21 slots for this reason. This wait applies to every command, a post that needs no search included.
+Headers and commands share the slots. ``cmd_ready`` can be high only in the first four cycles of a slot, and at most one command, both beats of a post included, completes its transfer in a slot. A ``POST_OVERFLOW`` needs no search. A ``POST_RECEIVE`` needs none when its context's unexpected list holds no block (a block stays in the list while it has an unused position, even when every message in it has been taken), no header of that context accepted in an earlier slot is still to be appended to that list, and the header accepted in the receive's own slot, if it is of that context, cannot be appended or does not match the receive. A header counts as one that can be appended when its context has an overflow list in the third cycle of the header's slot, where the header reads its context's lists, whether or not the header then lands, and the receive matches it when its key equals the header's match word outside the receive's ignore mask. A ``POST_RECEIVE`` whose last beat transfers in the fourth cycle of a slot is taken as matching that slot's header. Such a post is carried in the slot of the header being processed and costs no header slot, also when that header may take a block for an unexpected append. It is processed in a slot of its own only when it needs a new block and the pool, after the posts and appends of earlier slots, holds no free block, or one while that header can be appended. An unexpected append is held when the post carried in the next slot fills the same position of a block, first to fourth, or when an append held earlier waits for that position. Held appends of one position are written one a slot, in every slot whose carried post, if it has one, fills another position. Up to four appends are held. A post that finds four held, counted after the write of its own slot, is stalled and carried in a later slot. A header is appended at the position after its context's unexpected tail, which is the first position of a new block when the list holds no block or its tail block is full. A carried post counts for these tests, and for the pool test above, in its slot's write cycle whatever its outcome, also when it is refused after its slot's header is punted. A command that needs a slot of its own is taken for one only when no unexpected append is held. Such a command, or a post that finds four appends held, is stalled while any append is held. Each slot until then stays empty, so no header accepted after the command overtakes it, and the command is classified again in that slot. Four appends are held only when posts and unexpected appends keep meeting on one position in step, for example when headers of four contexts land in turn beside posts into four lists whose tails are at one position. Headers of two contexts landing in turn, beside posts into one list, hold one append at most. Every ``HAND_BACK`` and every ``POST_RECEIVE`` that must search is processed in a slot of its own too. Such a command takes three slots: an empty slot, its own slot and another empty slot. When no header waits, it gets the next free slot. A header waits when ``hdr_valid`` is high in a slot's last cycle. While headers wait, a command is taken only once 21 slots have passed since the last such command, so commands get at most one slot in eight, their empty slots included, and waiting headers go at 6.86 cycles or better. Every slot counts, also one that the spacing of a long message or the ring guard keeps from taking a header, so no command waits longer than 21 slots for this reason. This wait applies to every command, a post that needs no search included.
 
 Events
 ------
@@ -460,7 +460,7 @@ Registers are 32 bits wide at word addresses on APB. The core holds them, and ea
      - 0
      - ``[15:0]`` first ring line that firmware has not read
 
-An RC register returns its count and clears in the same access. An event that would count in the cycle of the clear is kept, so the next read includes it. A write to ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE`` applies to punts decided after the write reaches the core, and its order against headers already accepted is free. A punt decided before the write keeps its ring until its last beat. Firmware sets the ring before traffic starts.
+An RC register returns its count and clears in the same access. An event that would count in the cycle of the clear is kept, so the next read includes it. A write to ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE`` applies to punts decided after the write reaches the core, and its order against headers already accepted is free. A punt decided before the write keeps its ring until its last beat. Firmware sets the ring before traffic starts. A ring write while headers are in flight or ring lines are unread can break the guard, because the guard and the punts already reserved use the ring of their own time, so firmware changes the ring only when no traffic is in flight and every line has been read, and writes ``RING_BASE_LO`` and ``RING_BASE_HI`` in the same pause.
 
 ``FREE_BLOCKS`` reads the pool as if every header and command had taken effect whole, in acceptance order. A block taken by a post that is then refused therefore never shows in it. Two changes show in steps: a hand-back flush returns its blocks one a cycle, and the head blocks that a searching ``POST_RECEIVE`` releases show one slot before the block that its append to the priority list takes.
 
