@@ -495,8 +495,8 @@ Where requests meet
      - blocks are released only from the head, so both stay in the chain until they reach it
    * - an APB read of an RC register and a count in the same cycle
      - the count is kept for the next read
-   * - an APB write of the ring and a punt in flight
-     - order free
+   * - an APB write of the ring and a header in flight
+     - order free up to the header's punt decision, after which the punt keeps its ring to its last beat
    * - a reset and a transfer in the same cycle
      - the transfer is not accepted, because ready is low
    * - a hand-back and a header of the same context

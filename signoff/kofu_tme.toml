@@ -47,7 +47,9 @@ plusargs = ["+test=apb_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+3",
             "+test=workload_catch_all",
             "+test=post_beside_header",
             "+test=carried_beside_header",
-            "+test=post_beside_landing"]
+            "+test=post_beside_landing",
+            "+test=post_beside_two_landing",
+            "+test=ring_write_during_punt"]
 
 [[mode]]
 name = "func"

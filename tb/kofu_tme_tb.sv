@@ -4627,6 +4627,392 @@ module kofu_tme_tb;
     finish_run();
   endtask
 
+  // POSTS BESIDE TWO LANDING CONTEXTS
+  // Headers of contexts 20 and 21 go in turn, each landing in the catch-all
+  // overflow buffer of its context, and each header but the lead has one
+  // post into context 22 in its slot. Context 21 lands 0 to 3 messages first,
+  // so its unexpected tail runs that many positions ahead of the tail of
+  // context 20. At 0 and 1 ahead, the headers of two neighbouring slots
+  // append at one position, and every fourth pair the post between them
+  // fills that position too.
+  localparam int PAIR_FIRST = 20;
+  localparam int PAIR_SECOND = 21;
+  localparam int PAIR_TARGET = 22;
+  localparam int PAIR_HEADERS = 100;             // headers with a post, behind the lead
+
+  message_item pair_early[$];                    // landed on the second context before the stream
+  message_item pair_items[$];                    // lead header first
+  command_item pair_posts[$];                    // post k goes with pair_items[k + 1]
+  string       pair_misses = "";
+  string       pair_unreached = "";
+
+  function automatic string pair_name(int ahead, int fill, int delay, bit overflow);
+    return $sformatf("%0s %0d cycles after its header, %0d ahead, %0d entries in the target list",
+                     landing_kind(overflow), delay, ahead, fill);
+  endfunction
+
+  // Delay 0 is planned one slot after the header ahead, so the last beat is
+  // already on the pins when the post's own header is taken. A slot carries
+  // the beats of one command only, so after the first post the first beat
+  // waits for the slot of its header, and the post is taken a cycle late.
+  task automatic pair_timing(int delay);
+    message_item base;
+    foreach (pair_posts[k]) begin
+      base = pair_items[(delay == 0) ? k : k + 1];
+      while (!header_cycle_of.exists(base.id))
+        @(negedge clk);
+      pair_posts[k].last_at = header_cycle_of[base.id] + ((delay == 0) ? SLOT : delay);
+    end
+  endtask
+
+  task automatic pair_lists(int ahead, int fill, bit overflow);
+    ordered = 1;
+    void'(post_overflow(word_of(PAIR_FIRST, LANDING_RANK, 0), {24'd0, 32'hFFFF_FFFF}, random_address(), 24'hFF_FFFF, 0, 64));
+    void'(post_overflow(word_of(PAIR_SECOND, LANDING_RANK, 0), {24'd0, 32'hFFFF_FFFF}, random_address(), 24'hFF_FFFF, 0, 64));
+    for (int i = 0; i < fill; i++)
+      void'(landing_post(overflow, word_of(PAIR_TARGET, LANDING_FILLER_RANK, i)));
+    pair_early.delete();
+    for (int i = 0; i < ahead; i++)
+      pair_early.push_back(send(PAIR_SECOND, LANDING_RANK, 32'hFFFF_0000 + i, $urandom_range(160)));
+    quiesce();
+    while (cycle < command_times[command_times.size() - 1] + LANDING_REOPEN)
+      @(posedge clk);
+  endtask
+
+  // Every landed message is taken back in landing order by a receive of its
+  // own word, so each is found in the head block of its list.
+  task automatic pair_found(string name);
+    message_item landed[2][$];
+    command_item found[2][$];
+    outcome_t    result;
+    foreach (pair_early[i])
+      landed[1].push_back(pair_early[i]);
+    foreach (pair_items[i])
+      landed[i % 2].push_back(pair_items[i]);
+    ordered = 1;
+    for (int c = 0; c < 2; c++)
+      foreach (landed[c][i])
+        found[c].push_back(post_receive(landed[c][i].header[63:0], 56'd0, random_address(), LANDING_RECEIVE, 16'($urandom)));
+    quiesce();
+
+    for (int c = 0; c < 2; c++)
+      foreach (found[c][i]) begin
+        expect_header(landed[c][i], UNEXPECTED_LANDED, 0, 1);
+        expect_command(found[c][i], UNEXPECTED_FOUND, 0);
+        result = model.command_outcomes[command_number_of[found[c][i].id]];
+        if (result.position != i % 4 + 1)
+          fail($sformatf("scenario: receive %0d of context %0d (%0s) found its message at position %0d, intended %0d",
+                         i, c ? PAIR_SECOND : PAIR_FIRST, name, result.position, i % 4 + 1));
+      end
+  endtask
+
+  // The target list must hold the fillers and then the posts in order. A
+  // released overflow buffer stays in its block until the next search, which
+  // then hits behind four dead positions.
+  task automatic pair_target_check(int fill, bit overflow);
+    message_item checks[$];
+    logic [63:0] key;
+    int          position;
+    ordered = 1;
+    for (int i = 0; i < fill + PAIR_HEADERS; i++) begin
+      key = (i < fill) ? word_of(PAIR_TARGET, LANDING_FILLER_RANK, i) : word_of(PAIR_TARGET, LANDING_POST_RANK, i - fill);
+      checks.push_back(send_word(key, overflow ? 50 : $urandom_range(160)));
+    end
+    quiesce();
+    foreach (checks[i]) begin
+      position = i % 4 + 1;
+      if (overflow && i > 0 && i % 4 == 0)
+        position = 5;
+      expect_header(checks[i], overflow ? UNEXPECTED_LANDED : RECEIVE_DONE, 0, position);
+      if (overflow && !model.header_outcomes[header_number_of[checks[i].id]].released)
+        fail($sformatf("scenario: header %0d left its overflow entry live", checks[i].id));
+    end
+  endtask
+
+  task automatic pair_stream(int ahead, int fill, int delay, bit overflow);
+    string       name;
+    command_item post;
+    int          append[longint];                // unexpected append position by acceptance cycle
+    int          landed[2];
+    longint      first;
+    longint      last;
+    longint      taken;
+    longint      slot;
+    longint      miss_cycle;
+    longint      offset;
+    string       miss;
+    real         per_header;
+    int          carried;
+    int          meeting;
+    int          target;
+    int          timing[5];
+    name = pair_name(ahead, fill, delay, overflow);
+
+    pair_lists(ahead, fill, overflow);
+
+    // headers back to back, one post in the slot of each
+    ordered = 0;
+    pair_items.delete();
+    pair_posts.delete();
+    pair_items.push_back(send(PAIR_FIRST, LANDING_RANK, 32'hFFFF_1000, $urandom_range(160)));
+    for (int k = 0; k < PAIR_HEADERS; k++) begin
+      pair_items.push_back(send((k % 2 == 0) ? PAIR_SECOND : PAIR_FIRST, LANDING_RANK, k, $urandom_range(160)));
+      post = landing_post(overflow, word_of(PAIR_TARGET, LANDING_POST_RANK, k));
+      post.last_at = FOREVER;
+      pair_posts.push_back(post);
+    end
+    fork
+      pair_timing(delay);
+    join_none
+    while (!header_finished.exists(pair_items[PAIR_HEADERS].id) || !command_finished.exists(pair_posts[PAIR_HEADERS - 1].id))
+      @(negedge clk);
+    quiesce();
+
+    // spacing, then posts taken in the slot of their header
+    miss = "";
+    miss_cycle = FOREVER;
+    first = header_cycle_of[pair_items[0].id];
+    last = header_cycle_of[pair_items[PAIR_HEADERS].id];
+    per_header = real'(last - first) / real'(PAIR_HEADERS);
+    for (int i = 1; i <= PAIR_HEADERS; i++)
+      if (header_cycle_of[pair_items[i].id] - header_cycle_of[pair_items[i - 1].id] != SLOT) begin
+        miss_cycle = header_cycle_of[pair_items[i].id];
+        miss = $sformatf("header %0d accepted %0d cycles after the one ahead", i, miss_cycle - header_cycle_of[pair_items[i - 1].id]);
+        break;
+      end
+    carried = 0;
+    timing = '{default: 0};
+    foreach (pair_posts[k]) begin
+      taken = command_cycle_of[pair_posts[k].id];
+      offset = taken - header_cycle_of[pair_items[k + 1].id];
+      timing[(offset >= 0 && offset < 4) ? offset : 4]++;
+      if (offset >= delay && offset < 4)
+        carried++;
+      else if (taken < miss_cycle) begin
+        miss_cycle = taken;
+        miss = $sformatf("post %0d taken %0d cycles after its header", k, offset);
+      end
+    end
+
+    // posts on the position of both neighbouring appends
+    landed = '{0, ahead};
+    foreach (pair_items[i]) begin
+      expect_header(pair_items[i], UNEXPECTED_LANDED, 0, 1);
+      append[header_cycle_of[pair_items[i].id]] = landed[i % 2] % 4;
+      landed[i % 2]++;
+    end
+    meeting = 0;
+    foreach (pair_posts[k]) begin
+      expect_command(pair_posts[k], 0, 0);
+      taken = command_cycle_of[pair_posts[k].id];
+      slot = taken - ((taken - slot_cycle) % SLOT + SLOT) % SLOT;
+      target = (fill + k) % 4;
+      if (append.exists(slot) && append.exists(slot - SLOT) && append[slot] == target && append[slot - SLOT] == target)
+        meeting++;
+    end
+
+    $display("post_beside_two_landing %0s: cycles_per_header %0.3f, %0d of %0d posts carried, %0d posts on the position of both neighbouring appends; posts taken 0 to 3 cycles after their header and later: %0d, %0d, %0d, %0d, %0d",
+             name, per_header, carried, PAIR_HEADERS, meeting, timing[0], timing[1], timing[2], timing[3], timing[4]);
+    if (miss != "")
+      pair_misses = $sformatf("%0s\n  %0s: cycles_per_header %0.3f, %0d of %0d posts carried, first miss at cycle %0d: %0s",
+                              pair_misses, name, per_header, carried, PAIR_HEADERS, miss_cycle, miss);
+    if (ahead < 2 && meeting == 0)
+      pair_unreached = $sformatf("%0s\n  %0s", pair_unreached, name);
+
+    pair_found(name);
+    pair_target_check(fill, overflow);
+  endtask
+
+  task automatic test_post_beside_two_landing();
+    bit started;
+    cycle_limit = 400000;
+    start_run();
+    started = 0;
+    for (int ahead = 0; ahead < 4; ahead++)
+      for (int fill = 0; fill < 4; fill++)
+        for (int delay = 0; delay <= 3; delay += 3)
+          for (int overflow = 0; overflow < 2; overflow++) begin
+            if (started)
+              landing_restart();
+            started = 1;
+            pair_stream(ahead, fill, delay, overflow);
+          end
+    if (pair_misses != "" || pair_unreached != "")
+      fail($sformatf("%0s%0s%0s%0s", (pair_misses == "") ? "" : "headers took more than 6 cycles each or posts were not carried:", pair_misses,
+                     (pair_unreached == "") ? "" : "\nrun did not reach its case, no post on the position of both neighbouring appends at:", pair_unreached));
+    finish_run();
+  endtask
+
+  // RING WRITES DURING A PUNT
+  // A punt of 2,048 beats starts 1,000 lines before the end of a ring of
+  // 4,096 lines, so it wraps at beat 1,000. A ring register is written while
+  // its beats go out, or between its decision and its first transfer while
+  // dma_ready is held low. Every beat must go to the ring of the decision.
+  //
+  // The east monitor takes as candidates every ring value written from a few
+  // cycles before the punt's acceptance up to its first transfer, and only
+  // asks that all beats of the punt use one of them. A write that ends after
+  // the decision but before the first transfer is one of those candidates,
+  // so the lines are also checked here against the ring of the decision.
+  localparam int RING_TEST_SIZE = 12;
+  localparam int RING_TEST_LINES = 1 << RING_TEST_SIZE;
+  localparam int RING_TEST_START = RING_TEST_LINES - 1000;
+  localparam int RING_TEST_BEATS = 2048;
+  localparam int RING_TEST_DELAY = 200;          // cycles from acceptance to the write during the beats
+  localparam int RING_TEST_DECIDED = 10;         // cycles from acceptance to a write after the decision
+  localparam int RING_TEST_HOLD = 40;            // cycles dma_ready stays low after that write
+
+  bit          ring_watch_on = 0;
+  logic [58:0] ring_watch_base;
+  int          ring_watch_count;
+  longint      ring_watch_cycle[RING_TEST_BEATS];
+  logic [58:0] ring_watch_line[RING_TEST_BEATS];
+  string       ring_unreached = "";
+
+  function automatic logic [58:0] ring_test_line(int beat);
+    return ring_watch_base + 59'((RING_TEST_START + beat) % RING_TEST_LINES);
+  endfunction
+
+  // Sampled at the falling edge, so the transfer is at the next rising edge.
+  always @(negedge clk)
+    if (ring_watch_on && rst_n && dma_valid && dma_ready) begin
+      if (ring_watch_count >= RING_TEST_BEATS)
+        fail("DMA write beyond the beats of the punt");
+      else begin
+        if (dma_addr != ring_test_line(ring_watch_count))
+          fail($sformatf("punt beat %0d written to line %h, expected line %0d of the ring of its decision (%h)",
+                         ring_watch_count, dma_addr, (RING_TEST_START + ring_watch_count) % RING_TEST_LINES, ring_test_line(ring_watch_count)));
+        ring_watch_cycle[ring_watch_count] = cycle + 1;
+        ring_watch_line[ring_watch_count] = dma_addr;
+        ring_watch_count++;
+      end
+    end
+
+  function automatic string ring_test_text(int beat);
+    logic [58:0] line;
+    line = ring_watch_line[beat] - ring_watch_base;
+    if (line < 59'(RING_TEST_LINES))
+      return $sformatf("line %0d", line);
+    return $sformatf("host line %h, outside the ring", ring_watch_line[beat]);
+  endfunction
+
+  function automatic string ring_test_name(int index);
+    case (index)
+      0: return "RING_BASE_LO during the beats";
+      1: return "RING_BASE_HI during the beats";
+      2: return "RING_SIZE 13 during the beats";
+      3: return "RING_SIZE 14 during the beats";
+      4: return "RING_SIZE 15 during the beats";
+      5: return "RING_BASE_LO before the first transfer";
+      default: return "RING_SIZE 13 before the first transfer";
+    endcase
+  endfunction
+
+  // A fresh ring, then two punts of contexts out of range that leave
+  // RING_WPTR 1,000 lines short of the end. Firmware frees their lines.
+  task automatic ring_test_setup(output logic [63:0] base);
+    landing_restart();
+    base = random_address() & ~64'h1F;
+    apb_write(RING_BASE_LO, base[31:0]);
+    apb_write(RING_BASE_HI, base[63:32]);
+    write_ring_size(RING_TEST_SIZE);
+    ordered = 0;
+    void'(send(CONTEXTS + 1, 0, 0, 32 * RING_TEST_BEATS - 1));
+    void'(send(CONTEXTS + 1, 0, 1, 32 * (RING_TEST_START - RING_TEST_BEATS)));
+    quiesce();
+    while (apb_busy || rptr_issued != firmware_wptr)
+      @(posedge clk);
+    apb_quiet_read(RING_WPTR);
+    if (model.ring_wptr != RING_TEST_START)
+      fail($sformatf("scenario: RING_WPTR %0d ahead of the punt, intended %0d", model.ring_wptr, RING_TEST_START));
+  endtask
+
+  task automatic ring_test_write(int index, logic [63:0] base);
+    logic [31:0] value;
+    case (index)
+      0, 5: begin
+        value = random_word();
+        while (value[31:5] == base[31:5])
+          value = random_word();
+        apb_write(RING_BASE_LO, value);
+      end
+      1: begin
+        value = random_word();
+        while (value == base[63:32])
+          value = random_word();
+        apb_write(RING_BASE_HI, value);
+      end
+      2, 6: write_ring_size(13);
+      3: write_ring_size(14);
+      default: write_ring_size(15);
+    endcase
+  endtask
+
+  task automatic ring_test_case(int index);
+    string       name;
+    logic [63:0] base;
+    message_item item;
+    longint      accepted;
+    longint      started;
+    longint      ended;
+    bit          reached;
+    name = ring_test_name(index);
+
+    ring_test_setup(base);
+    ring_watch_base = base[63:5];
+    ring_watch_count = 0;
+    ring_watch_on = 1;
+    item = send(CONTEXTS + 2, 0, index, 32 * RING_TEST_BEATS - 1);
+    while (!header_finished.exists(item.id))
+      @(negedge clk);
+    accepted = header_cycle_of[item.id];
+
+    // the write, during the beats or ahead of the first
+    if (index < 5) begin
+      while (cycle < accepted + RING_TEST_DELAY)
+        @(posedge clk);
+      started = cycle;
+      ring_test_write(index, base);
+      ended = cycle;
+    end else begin
+      while (cycle < accepted + RING_TEST_DECIDED)
+        @(posedge clk);
+      dma_force_low = 1;
+      started = cycle;
+      ring_test_write(index, base);
+      ended = cycle;
+      wait_cycles(RING_TEST_HOLD);
+      dma_force_low = 0;
+    end
+    quiesce();
+    ring_watch_on = 0;
+
+    expect_header(item, PUNT, REASON_CONTEXT_RANGE, 0);
+    if (ring_watch_count != RING_TEST_BEATS)
+      fail($sformatf("%0s: %0d DMA writes seen, the punt has %0d", name, ring_watch_count, RING_TEST_BEATS));
+    if (index < 5)
+      reached = started > ring_watch_cycle[0] && ended < ring_watch_cycle[RING_TEST_LINES - RING_TEST_START];
+    else
+      reached = started >= accepted + RING_TEST_DECIDED && ended < ring_watch_cycle[0];
+    if (!reached)
+      ring_unreached = $sformatf("%0s\n  %0s: write from cycle %0d to %0d, punt accepted at %0d, first transfer at %0d, wrap at %0d",
+                                 ring_unreached, name, started, ended, accepted, ring_watch_cycle[0], ring_watch_cycle[RING_TEST_LINES - RING_TEST_START]);
+    $display("ring_write_during_punt %0s: write in cycles %0d to %0d after acceptance, ring at %h; beat 0 at %0s, beat %0d at %0s, beat %0d at %0s",
+             name, started - accepted, ended - accepted, base, ring_test_text(0),
+             RING_TEST_LINES - RING_TEST_START, ring_test_text(RING_TEST_LINES - RING_TEST_START),
+             RING_TEST_BEATS - 1, ring_test_text(RING_TEST_BEATS - 1));
+  endtask
+
+  task automatic test_ring_write_during_punt();
+    cycle_limit = 120000;
+    start_run();
+    for (int index = 0; index < 7; index++)
+      ring_test_case(index);
+    if (ring_unreached != "")
+      fail($sformatf("run did not reach its case, the write did not end inside its window:%0s", ring_unreached));
+    finish_run();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -4671,6 +5057,8 @@ module kofu_tme_tb;
       "post_beside_header": test_post_beside_header();
       "carried_beside_header": test_carried_beside_header();
       "post_beside_landing": test_post_beside_landing();
+      "post_beside_two_landing": test_post_beside_two_landing();
+      "ring_write_during_punt": test_ring_write_during_punt();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
