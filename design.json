@@ -18,6 +18,7 @@
     "rtl/tme_walker.sv",
     "rtl/tme_matcher.sv",
     "rtl/tme_list_manager.sv",
+    "rtl/tme_prefix_adder.sv",
     "rtl/tme_descriptor.sv",
     "rtl/kofu_tme.sv"
   ],

@@ -15,5 +15,6 @@ rtl/tme_slot_valid.sv
 rtl/tme_walker.sv
 rtl/tme_matcher.sv
 rtl/tme_list_manager.sv
+rtl/tme_prefix_adder.sv
 rtl/tme_descriptor.sv
 rtl/kofu_tme.sv

@@ -245,20 +245,6 @@ module tme_descriptor (
   // The update's adds and carry compares are written as carry-save layers
   // into a parallel-prefix add, because the default adders left them too deep
   // behind the read multiplexer.
-  function automatic logic [25:0] prefix_sum(input logic [25:0] a, input logic [25:0] b);
-    logic [25:0] generate_bits;
-    logic [25:0] propagate_bits;
-    generate_bits  = a & b;
-    propagate_bits = a ^ b;
-    for (int distance = 1; distance < 26; distance *= 2) begin
-      for (int i = 25; i >= distance; i--) begin
-        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i-distance]);
-        propagate_bits[i] = propagate_bits[i] & propagate_bits[i-distance];
-      end
-    end
-    return a ^ b ^ {generate_bits[24:0], 1'b0};
-  endfunction
-
   function automatic logic [51:0] carry_save(input logic [25:0] a, input logic [25:0] b, input logic [25:0] c);
     logic [25:0] majority;
     majority = (a & b) | (a & c) | (b & c);
@@ -286,6 +272,7 @@ module tme_descriptor (
   logic [63:0]  landing;
   logic [23:0]  buffer_limit;              // inverted buffer length for the compares
   logic [23:0]  offset_sum;
+  logic [25:0]  offset_total;
   logic [51:0]  over_save;
   logic [51:0]  release_first;
   logic [51:0]  release_save;
@@ -293,6 +280,7 @@ module tme_descriptor (
   logic [25:0]  release_total;
   logic [1:0]   over_carry;
   logic [1:0]   release_carry;
+  logic [25:0]  landing_total;
   logic [24:0]  landing_low;
   (* keep *)
   logic         landing_carry;
@@ -315,12 +303,29 @@ module tme_descriptor (
   // Each compare adds the inverted buffer length into its sum, so that one
   // carry chain gives the result instead of an add followed by a compare.
   assign buffer_limit  = ~buffer_length;
-  assign offset_sum    = 24'(prefix_sum(26'(offset), 26'(length)));
   assign over_save     = carry_save(26'(offset), 26'(length), 26'(buffer_limit));
   assign release_first = carry_save(26'(offset), 26'(length), 26'(minimum_space));
   assign release_save  = carry_save(release_first[51:26], release_first[25:0], 26'(buffer_limit));
-  assign over_total    = prefix_sum(over_save[51:26], over_save[25:0]);
-  assign release_total = prefix_sum(release_save[51:26], release_save[25:0]);
+
+  tme_prefix_adder u_offset_add (
+    .a   (26'(offset)),
+    .b   (26'(length)),
+    .sum (offset_total)
+  );
+
+  tme_prefix_adder u_over_add (
+    .a   (over_save[51:26]),
+    .b   (over_save[25:0]),
+    .sum (over_total)
+  );
+
+  tme_prefix_adder u_release_add (
+    .a   (release_save[51:26]),
+    .b   (release_save[25:0]),
+    .sum (release_total)
+  );
+
+  assign offset_sum    = offset_total[23:0];
   assign over_carry    = over_total[25:24];
   assign release_carry = release_total[25:24];
 
@@ -340,7 +345,13 @@ module tme_descriptor (
   // from the host alone. The carry and the masks are kept as nets, because
   // ABC otherwise folds the carry into the front of the masks' AND chain,
   // where it passed nine more gates in route-10.
-  assign landing_low   = 25'(prefix_sum(26'(host[23:0]), 26'(offset)));
+  tme_prefix_adder u_landing_add (
+    .a   (26'(host[23:0])),
+    .b   (26'(offset)),
+    .sum (landing_total)
+  );
+
+  assign landing_low   = landing_total[24:0];
   assign landing_carry = landing_low[24];
   assign host_ones[0]  = 1'b1;
 
