@@ -37,9 +37,11 @@ Units
    * - ``tme_matcher``
      - four masked compares a cycle, first valid hit in list order
    * - ``tme_list_manager``
-     - appends, head release, block pool, link writes
+     - appends, head release, block pool, link and key writes, held unexpected keys
    * - ``tme_descriptor``
      - descriptor read, offset add, minimum-free compare, forwarding, write-back
+   * - ``tme_prefix_adder``
+     - the descriptor's 26-bit adds, carry levels kept through synthesis
    * - ``tme_aligner``
      - byte rotation to the host offset, strobes, DMA output stage and skid buffer
    * - ``tme_event``
@@ -280,7 +282,7 @@ Timing budgets
 
 The selects of the next-block multiplexer (forwarded link, end of the priority chain) are registered in the cycle of the read, so only a two-input select and the address fanout sit behind the link macro's output.
 
-The descriptor update starts from the read data as the bank's output register holds it, or from the forwarded copy of the last word written, and it is not registered again before the adds. The offset add, the minimum-free compare and the forwarding select must fit in one cycle with the same derates. The offset and landing-address adds are therefore 26-bit parallel-prefix adds, and the over-length and release compares reduce the three terms in a carry-save layer ahead of the same kind of add. With them the worst placed path is the clip of the overflow bytes, at -36.9 ps in run place-06. The payload's byte rotation is five levels of 2:1 selection across 256 bits and has a cycle to itself.
+The descriptor update starts from the read data as the bank's output register holds it, or from the forwarded copy of the last word written, and it is not registered again before the adds. The offset add, the minimum-free compare and the forwarding select must fit in one cycle with the same derates. The offset and landing-address adds are therefore 26-bit parallel-prefix adds in ``tme_prefix_adder``, whose generate bits are kept level by level so that synthesis cannot turn the tree into a chain (run route-20), and the over-length and release compares reduce the three terms in a carry-save layer ahead of the same kind of add. With them the worst placed path is the clip of the overflow bytes, at -36.9 ps in run place-06. The payload's byte rotation is five levels of 2:1 selection across 256 bits and has a cycle to itself.
 
 Every macro input needs 50 ps of hold, which is about five delay cells at FF, so the pin channels keep room for them.
 
