@@ -111,7 +111,9 @@ module tme_descriptor (
 
   // RING POINTER
   // A punt keeps the ring of its decision, so the base and size are sampled
-  // with the write pointer and travel with the delivery.
+  // with the write pointer and travel with the delivery. They load in every
+  // select cycle, because punt_valid settles late in it and as the enable of
+  // their clock gate missed setup by 110 ps (run route-21).
   logic [15:0] ring_mask;
   logic [15:0] ring_line;
   logic [63:5] punt_base;
@@ -151,7 +153,7 @@ module tme_descriptor (
   assign ring_upper = punt_base[63:21] ^ (ring_ones & {43{ring_carry}});
 
   always_ff @(posedge clk) begin
-    if (punt_valid) begin
+    if (phase == 3'd3) begin
       ring_line <= ring_write_pointer & ring_mask;
       punt_base <= ring_base;
       punt_size <= ring_size;
