@@ -247,13 +247,15 @@ module tme_apb_regs #(
   // COUNTERS
   // A read clears a counter to the event of its own cycle, so no count is lost.
   // The punt decision arrives late in its cycle, so every event is registered
-  // and counted one cycle later, and the carry starts from flops.
+  // and counted one cycle later, and the carry starts from flops. The clear
+  // selects after the increment, because the address decode in front of the
+  // carry left the counters 102 ps short at placement (run route-22).
   logic        header_event;
   logic        punt_event;
   logic        command_event;
-  logic [31:0] header_base;
-  logic [31:0] punt_base;
-  logic [31:0] command_base;
+  logic [31:0] header_next;
+  logic [31:0] punt_next;
+  logic [31:0] command_next;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
@@ -267,9 +269,9 @@ module tme_apb_regs #(
     end
   end
 
-  assign header_base  = clear_header_count  ? 32'd0 : header_count;
-  assign punt_base    = clear_punt_count    ? 32'd0 : punt_count;
-  assign command_base = clear_command_count ? 32'd0 : command_count;
+  assign header_next  = header_event  ? header_count + 32'd1  : header_count;
+  assign punt_next    = punt_event    ? punt_count + 32'd1    : punt_count;
+  assign command_next = command_event ? command_count + 32'd1 : command_count;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
@@ -277,9 +279,9 @@ module tme_apb_regs #(
       punt_count    <= '0;
       command_count <= '0;
     end else begin
-      header_count  <= header_event  ? header_base + 32'd1  : header_base;
-      punt_count    <= punt_event    ? punt_base + 32'd1    : punt_base;
-      command_count <= command_event ? command_base + 32'd1 : command_base;
+      header_count  <= clear_header_count  ? 32'(header_event)  : header_next;
+      punt_count    <= clear_punt_count    ? 32'(punt_event)    : punt_next;
+      command_count <= clear_command_count ? 32'(command_event) : command_next;
     end
   end
 
