@@ -235,7 +235,7 @@ The plan was reviewed against the requirements before design work, and again aft
    * - G17
      - Headers of four contexts landing in turn beside posts into four lists whose tails are at one position hold one more key in each of four write cycles, so the fifth post is stalled and a slot is lost, against the claim of one header every six cycles with one carried post per header. The specification also said that no number of entries could serve such traffic, where k lists in step need k + 1.
      - medium
-     - None in the design. Both documents now state the condition under which the four entries fill and the stall that follows, and that headers of two contexts landing in turn beside posts into one list hold one key at most.
+     - None in the design for this traffic. Both documents now state when a post is stalled, and that headers of two contexts landing in turn beside posts into one list hold one key at most. The design then went to one held key, to keep the starting utilization at 53%, and withholds a post only when its write would need a second one.
      - ``test=post_beside_two_landing`` (two contexts at every relative position); the four-list case is not run
    * - G18
      - The interface wrote held appends only in slots whose carried post fills another position. A hand-back behind a held key then carries no post, so by that text the key is never written and the engine stops. It also left open after which write the count of four is taken and what a post that finds four held does.

@@ -185,8 +185,10 @@ module kofu_tme #(
   logic         unexpected_pending;
   logic [7:0]   unexpected_pending_context;
   logic         unexpected_pending_block;
+  logic [1:0]   unexpected_pending_slot;
   logic         keys_held;
   logic         keys_full;
+  logic [1:0]   keys_full_bank;
   logic [9:0]   unexpected_slot;
   logic         table_append_valid;
   logic [7:0]   table_append_context;
@@ -316,8 +318,10 @@ module kofu_tme #(
     .unexpected_pending         (unexpected_pending),
     .unexpected_pending_context (unexpected_pending_context),
     .unexpected_pending_block   (unexpected_pending_block),
+    .unexpected_pending_slot    (unexpected_pending_slot),
     .keys_held                  (keys_held),
     .keys_full                  (keys_full),
+    .keys_full_bank             (keys_full_bank),
     .pool_count                 (pool_count),
     .command_frame_start        (command_frame_start),
     .outcome_kind               (outcome_kind),
@@ -549,8 +553,10 @@ module kofu_tme #(
     .unexpected_pending         (unexpected_pending),
     .unexpected_pending_context (unexpected_pending_context),
     .unexpected_pending_block   (unexpected_pending_block),
+    .unexpected_pending_slot    (unexpected_pending_slot),
     .keys_held                  (keys_held),
     .keys_full                  (keys_full),
+    .keys_full_bank             (keys_full_bank),
     .unexpected_slot            (unexpected_slot),
     .unexpected_write           (unexpected_write),
     .table_append_valid         (table_append_valid),

@@ -38,8 +38,10 @@ module tme_command (
   input  logic         unexpected_pending,
   input  logic [7:0]   unexpected_pending_context,
   input  logic         unexpected_pending_block,
+  input  logic [1:0]   unexpected_pending_slot,
   input  logic         keys_held,             // an unexpected key waits for its bank
-  input  logic         keys_full,
+  input  logic         keys_full,             // no further key can be held
+  input  logic [1:0]   keys_full_bank,        // the held key's bank
   input  logic [8:0]   pool_count,
 
   // Command frame
@@ -161,14 +163,19 @@ module tme_command (
                          (frame_word_met || count_command)));
 
   // HELD KEYS
-  // A carried post can hold an unexpected key, so it is carried only while
-  // tme_list_manager has an entry free. A command frame can read or release
-  // an unexpected list, so a command that needs one is stalled while a key is
-  // held. Each stall keeps the next slot empty, so no header overtakes the
-  // command and the keys drain, and the command is classified again.
+  // A carried post whose write would meet the held key and the previous
+  // header's unexpected key in one bank would need a second key held in
+  // tme_list_manager, so it is not carried then. A command frame can read or
+  // release an unexpected list, so a command that needs one is stalled while
+  // a key is held. Each stall keeps the next slot empty, so no header
+  // overtakes the command and the key is written, and the command is
+  // classified again.
   logic frame_wanted;
+  logic keys_overflow;
 
-  assign must_wait = (needs_block && pool_short) || keys_full;
+  assign keys_overflow = keys_full && keys_full_bank == target_slot &&
+                         unexpected_pending && unexpected_pending_slot == target_slot;
+  assign must_wait     = (needs_block && pool_short) || keys_overflow;
 
   assign classify       = (phase == 3'd4) && held && !waiting;
   assign frame_complete = (phase == 3'd4) && held && waiting && (frame_step == 2'd2);

@@ -110,13 +110,13 @@ module tme_descriptor (
   end
 
   // RING POINTER
-  // A punt keeps the ring of its decision, so the base and size are sampled
-  // with the write pointer and travel with the delivery. They load in every
-  // select cycle, because punt_valid settles late in it and as the enable of
-  // their clock gate missed setup by 110 ps (run route-21).
+  // A punt keeps the ring of its decision, so its line, address and ring size
+  // are taken in the select cycle and travel with the delivery. They load in
+  // every select cycle, because punt_valid settles late in it and as the
+  // enable of their clock gate missed setup by 110 ps (run route-21).
   logic [15:0] ring_mask;
+  logic [15:0] ring_index;
   logic [15:0] ring_line;
-  logic [63:5] punt_base;
   logic [3:0]  punt_size;
   logic [11:0] punt_beats;
   logic [63:0] ring_address;
@@ -142,24 +142,22 @@ module tme_descriptor (
   logic [42:0] ring_ones;                  // upper base bits below each position all set
   logic [42:0] ring_upper;
 
-  assign ring_low     = 17'(punt_base[20:5]) + 17'(ring_line);
+  assign ring_index   = ring_write_pointer & ring_mask;
+  assign ring_low     = 17'(ring_base[20:5]) + 17'(ring_index);
   assign ring_carry   = ring_low[16];
   assign ring_ones[0] = 1'b1;
 
   for (genvar i = 1; i < 43; i++) begin : g_ring_ones
-    assign ring_ones[i] = &punt_base[21 +: i];
+    assign ring_ones[i] = &ring_base[21 +: i];
   end
 
-  assign ring_upper = punt_base[63:21] ^ (ring_ones & {43{ring_carry}});
+  assign ring_upper = ring_base[63:21] ^ (ring_ones & {43{ring_carry}});
 
   always_ff @(posedge clk) begin
     if (phase == 3'd3) begin
-      ring_line <= ring_write_pointer & ring_mask;
-      punt_base <= ring_base;
-      punt_size <= ring_size;
-    end
-    if (phase == 3'd4) begin
+      ring_line    <= ring_index;
       ring_address <= {ring_upper, ring_low[15:0], 5'd0};
+      punt_size    <= ring_size;
     end
   end
 

@@ -39,8 +39,10 @@ module tme_list_manager (
   output logic         unexpected_pending,
   output logic [7:0]   unexpected_pending_context,
   output logic         unexpected_pending_block,
+  output logic [1:0]   unexpected_pending_slot,
   output logic         keys_held,             // an unexpected key waits for its bank
-  output logic         keys_full,
+  output logic         keys_full,             // no further key can be held
+  output logic [1:0]   keys_full_bank,        // the held key's bank
   output logic [9:0]   unexpected_slot,       // {block, slot} of the last unexpected append
   output logic         unexpected_write,      // its descriptor is written in the next phase 1
 
@@ -306,7 +308,6 @@ module tme_list_manager (
 
   // UNEXPECTED APPEND
   logic        unexpected_new_block;
-  logic [1:0]  unexpected_pending_slot;
   logic [1:0]  unexpected_next_slot;
   logic [17:2] unexpected_state;               // head and tail of the list
   logic [63:0] unexpected_word;
@@ -414,90 +415,61 @@ module tme_list_manager (
   assign set_valid = (append_write && phase == 3'd2) || unexpected_commit;
   assign set_slot  = unexpected_commit ? {unexpected_block, unexpected_next_slot} : {append_block, plan_slot};
 
-  // HELD UNEXPECTED KEYS
+  // HELD UNEXPECTED KEY
   // Every key bank takes one write in phase 2, and a slot can bring the
-  // carried post's key, the previous header's unexpected key and keys held
-  // from earlier slots. The post writes first, because the next header's walk
-  // reads it. Each bank then writes its first held key, and the new unexpected
-  // key takes the place of the held key written in its bank, or a free entry
-  // when the post has the bank. A held key is read only by a search or a flush,
-  // and tme_command gives no command a frame while a key is held, so no walk
-  // reads a position whose key is still held. The entries fill only in write
-  // cycles with a carried post, one at a time, and a post is carried only
-  // while an entry is free.
-  localparam int HeldKeys = 4;
-
-  logic [HeldKeys-1:0] held_valid;
-  logic [1:0]          held_bank  [HeldKeys];
-  logic [7:0]          held_block [HeldKeys];
-  logic [63:0]         held_word  [HeldKeys];
-  logic                unexpected_key_due;
-  logic                post_key_due;
-  logic [3:0]          post_bank;
-  logic [3:0]          bank_held;
-  logic [1:0]          bank_entry [4];
-  logic [3:0]          bank_writes_held;
-  logic [1:0]          free_entry;
-  logic                unexpected_to_entry;
-  logic [1:0]          unexpected_entry;
+  // carried post's key, the previous header's unexpected key and a key held
+  // from an earlier slot. The post writes first, because the next header's
+  // walk reads it. The held key is written when the post leaves its bank
+  // free, and the new unexpected key when its bank is still free. Otherwise
+  // the new key is held in its place. Only a write cycle in which the post,
+  // the held key and the new key meet in one bank would need a second key
+  // held, and tme_command carries no post into that cycle. A held key is read
+  // only by a search or a flush, and tme_command gives no command a frame
+  // while a key is held, so no walk reads a position whose key is still held.
+  logic        held_valid;
+  logic [1:0]  held_bank;
+  logic [7:0]  held_block;
+  logic [63:0] held_word;
+  logic        unexpected_key_due;
+  logic        post_key_due;
+  logic [3:0]  post_bank;
+  logic        held_key_writes;
+  logic        unexpected_holds;
 
   assign unexpected_key_due = (phase == 3'd2) && unexpected_key_write;
   assign post_key_due       = (phase == 3'd2) && append_write;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      post_bank[i]  = post_key_due && plan_slot == 2'(i);
-      bank_held[i]  = 1'b0;
-      bank_entry[i] = 2'd0;
-      for (int e = HeldKeys - 1; e >= 0; e--) begin
-        if (held_valid[e] && held_bank[e] == 2'(i)) begin
-          bank_held[i]  = 1'b1;
-          bank_entry[i] = 2'(e);
-        end
-      end
-      bank_writes_held[i] = (phase == 3'd2) && bank_held[i] && !post_bank[i];
+      post_bank[i] = post_key_due && plan_slot == 2'(i);
     end
   end
 
-  always_comb begin
-    free_entry = 2'd0;
-    for (int e = HeldKeys - 1; e >= 0; e--) begin
-      if (!held_valid[e]) begin
-        free_entry = 2'(e);
-      end
-    end
-  end
-
-  assign unexpected_to_entry = unexpected_key_due &&
-                               (post_bank[unexpected_slot[1:0]] || bank_held[unexpected_slot[1:0]]);
-  assign unexpected_entry    = post_bank[unexpected_slot[1:0]] ? free_entry : bank_entry[unexpected_slot[1:0]];
+  assign held_key_writes  = (phase == 3'd2) && held_valid && !post_bank[held_bank];
+  assign unexpected_holds = unexpected_key_due &&
+                            (post_bank[unexpected_slot[1:0]] || (held_valid && held_bank == unexpected_slot[1:0]));
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      held_valid <= '0;
-    end else begin
-      for (int e = 0; e < HeldKeys; e++) begin
-        if (unexpected_to_entry && unexpected_entry == 2'(e)) begin
-          held_valid[e] <= 1'b1;
-        end else if (bank_writes_held[held_bank[e]] && bank_entry[held_bank[e]] == 2'(e)) begin
-          held_valid[e] <= 1'b0;
-        end
-      end
+      held_valid <= 1'b0;
+    end else if (unexpected_holds) begin
+      held_valid <= 1'b1;
+    end else if (held_key_writes) begin
+      held_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < HeldKeys; e++) begin
-      if (unexpected_to_entry && unexpected_entry == 2'(e)) begin
-        held_bank[e]  <= unexpected_slot[1:0];
-        held_block[e] <= unexpected_slot[9:2];
-        held_word[e]  <= unexpected_word;
-      end
+    if (unexpected_holds) begin
+      held_bank  <= unexpected_slot[1:0];
+      held_block <= unexpected_slot[9:2];
+      held_word  <= unexpected_word;
     end
   end
 
-  assign keys_held = |held_valid;
-  assign keys_full = &held_valid;
+  assign keys_held      = held_valid;
+  assign keys_full      = held_valid;
+  assign keys_full_bank = held_bank;
 
   // MACRO WRITES
   always_comb begin
@@ -507,10 +479,10 @@ module tme_list_manager (
       key_write_data[128*i +: 128] = plan_key;
       if (post_bank[i]) begin
         key_write_enable[i] = 1'b1;
-      end else if (bank_writes_held[i]) begin
+      end else if (held_key_writes && held_bank == 2'(i)) begin
         key_write_enable[i]          = 1'b1;
-        key_write_block[8*i +: 8]    = held_block[bank_entry[i]];
-        key_write_data[128*i +: 128] = {64'd0, held_word[bank_entry[i]]};
+        key_write_block[8*i +: 8]    = held_block;
+        key_write_data[128*i +: 128] = {64'd0, held_word};
       end else if (unexpected_key_due && unexpected_slot[1:0] == 2'(i)) begin
         key_write_enable[i]          = 1'b1;
         key_write_block[8*i +: 8]    = unexpected_slot[9:2];
