@@ -83,8 +83,7 @@ module tme_aligner #(
   logic [11:0]  line_index;
   logic [63:5]  line_address;
   logic [15:0]  ring_index;
-  logic [3:0]   ring_size;                   // of the message's ring
-  logic [15:0]  ring_mask;
+  logic [15:0]  ring_mask;                   // lines of the message's ring less one
 
   logic         slot_used;
   logic         line_is_last;
@@ -227,7 +226,6 @@ module tme_aligner #(
   );
 
   assign slot_used    = message_open & (beat_valid | flush_pending);
-  assign ring_mask    = ~(16'hffff << ring_size);
   assign line_is_last = (line_index == message_last_line);
 
   always_ff @(posedge transport_clk) begin
@@ -268,7 +266,7 @@ module tme_aligner #(
       line_index        <= 12'd0;
       line_address      <= head_line;
       ring_index        <= head_ring_line;
-      ring_size         <= head_ring_size;
+      ring_mask         <= ~(16'hffff << head_ring_size);
     end else if (slot_used) begin
       line_index <= line_index + 12'd1;
       if (message_ring & (ring_index == ring_mask)) begin
