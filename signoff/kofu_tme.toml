@@ -49,7 +49,8 @@ plusargs = ["+test=apb_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+3",
             "+test=carried_beside_header",
             "+test=post_beside_landing",
             "+test=post_beside_two_landing",
-            "+test=ring_write_during_punt"]
+            "+test=ring_write_during_punt",
+            "+test=search_beside_held_key"]
 
 [[mode]]
 name = "func"

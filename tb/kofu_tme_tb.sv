@@ -5013,6 +5013,506 @@ module kofu_tme_tb;
     finish_run();
   endtask
 
+  // SEARCHES BEHIND A HELD KEY
+  // The streams of the section above, cut into points. At each point a few
+  // headers go back to back, each with a post into the target list, and a
+  // receive for one of the last messages is offered for the next slot, with
+  // or without a header of its own in that slot. Each point ends with a
+  // pause of 28 slots, because commands wait 21 slots behind a command frame
+  // while headers arrive, and the next posts would then fall behind their
+  // headers.
+  //
+  // Two contexts in turn append at one position at most twice in a row, so
+  // a key held at the search is written before its frame walks, and there
+  // the stall shows only in the timing. A walk can meet a held key only
+  // after three appends in a row on one position with the first one held by
+  // a post. The streams of three contexts build that row, and their receive
+  // is for the third message, the header of its own slot, whose key is the
+  // one held at the walk.
+  localparam int BEHIND_THIRD = 23;               // third landing context
+  localparam int BEHIND_WARM_LIMIT = 12;
+  localparam int BEHIND_PAUSE = 28 * SLOT;
+  localparam int BEHIND_POSITIONS = 20;           // positions a receive searches
+  localparam int BEHIND_FLUSH = 4;                // unexpected list only
+
+  class behind_point;
+    int          relation;                        // slots from the landing header to the search, 0 to 2
+    int          alignment;                       // with three contexts, the landing position
+    bit          header_beside;                   // a header in the search's own slot
+    bit          shared;                          // the landings of both slots at one position
+    bit          exposed;                         // own key still held two write cycles after the search
+    bit          hand_back;
+    int          target_context;                  // index of the landing context
+    int          delay;                           // cycle of the slot in which the last beat is due
+    message_item earlier;
+    message_item previous;
+    message_item target;
+    command_item post;                            // the post of the previous slot
+    command_item search;
+  endclass
+
+  behind_point behind_points[$];
+  message_item behind_items[$];                   // lead header first with two contexts
+  command_item behind_posts[$];
+  bit          behind_searched[longint];          // headers already taken back by a search
+  int          behind_contexts;                   // landing contexts in turn
+  int          behind_count[3];                   // landings planned on each context
+  int          behind_posted;                     // posts planned into the target list
+  int          behind_next;
+  int          behind_tag;
+  bit          behind_reached[2][3][4];           // ahead, relation, alignment
+  bit          behind_exposed[4];                 // landing position
+  bit          behind_held_context[3];
+  bit          behind_hand_back_held;
+  string       behind_misses = "";
+
+  function automatic int behind_context(int c);
+    return (c < 2) ? PAIR_FIRST + c : BEHIND_THIRD;
+  endfunction
+
+  function automatic longint slot_start(longint at);
+    return at - ((at - slot_cycle) % SLOT + SLOT) % SLOT;
+  endfunction
+
+  // Slot of the header whose key is held after the write cycles of slots 0
+  // to last, or -1, given the landing and post position of each slot (-1
+  // for none). A post whose position holds the held key while the header of
+  // the slot before appends there too is moved to the next slot, as the
+  // design stalls it, and stalled is set.
+  function automatic int behind_simulate(int keys[$], int posts[$], int last, output bit stalled);
+    int held;
+    int owner;
+    int carried;
+    int post;
+    int key;
+    bit written;
+    held = -1;
+    owner = -1;
+    carried = -1;
+    stalled = 0;
+    for (int s = 0; s <= last; s++) begin
+      post = (carried >= 0) ? carried : ((s < posts.size()) ? posts[s] : -1);
+      carried = -1;
+      key = (s >= 1 && s - 1 < keys.size()) ? keys[s - 1] : -1;
+      if (post >= 0 && post == held && post == key) begin
+        carried = post;
+        post = -1;
+        stalled = 1;
+      end
+
+      // post first, then the held key, then the new one
+      written = held >= 0 && held != post;
+      if (key >= 0 && (key == post || (written && key == held))) begin
+        held = key;
+        owner = s - 1;
+      end else if (written) begin
+        held = -1;
+        owner = -1;
+      end
+    end
+    return owner;
+  endfunction
+
+  // Headers up to the pair of the point, or -1 when none fits.
+  function automatic int behind_plan(behind_point p, int fill);
+    int count[3];
+    int posted;
+    int c;
+    int target;
+    int keys[$];
+    int posts[$];
+    int positions[$];
+    int contexts[$];
+    bit stalled;
+    count = behind_count;
+    posted = behind_posted;
+    c = behind_next;
+    for (int warm = 1; warm <= BEHIND_WARM_LIMIT; warm++) begin
+      keys.push_back(count[c] % 4);
+      positions.push_back(count[c]);
+      contexts.push_back(c);
+      count[c]++;
+      c = (c + 1) % behind_contexts;
+      posts.push_back((posted + fill) % 4);
+      posted++;
+
+      // the hand-back follows a punted header of the same context
+      if (p.hand_back) begin
+        if (contexts[warm - 1] == p.target_context && (posted + fill) % 4 == keys[warm - 1])
+          return warm;
+        continue;
+      end
+
+      if (warm < 2)
+        continue;
+
+      // the header beside the search lands third in a row on its position
+      if (p.exposed) begin
+        if (count[c] >= BEHIND_POSITIONS)
+          return -1;
+        keys.push_back(count[c] % 4);
+        if (keys[warm] == p.alignment && behind_simulate(keys, posts, warm + 1, stalled) == warm && !stalled)
+          return warm;
+        void'(keys.pop_back());
+        continue;
+      end
+
+      target = warm - p.relation;
+      if (positions[target] >= BEHIND_POSITIONS)
+        return -1;
+      if ((posts[warm - 1] - keys[target] + 4) % 4 == p.alignment && (!p.shared || keys[warm - 2] == keys[warm - 1]))
+        return warm;
+    end
+    return -1;
+  endfunction
+
+  task automatic behind_search_timing(behind_point p);
+    while (!header_cycle_of.exists(p.previous.id))
+      @(negedge clk);
+    p.search.last_at = header_cycle_of[p.previous.id] + SLOT + p.delay;
+  endtask
+
+  task automatic behind_offer(behind_point p, int warm, bit overflow);
+    message_item item;
+    command_item post;
+    message_item heads[$];
+    bit          punted;
+    int          c;
+    ordered = 0;
+
+    // headers back to back, one post in the slot of each
+    for (int i = 1; i <= warm + (p.hand_back ? 1 : 0); i++) begin
+      punted = p.hand_back && i > warm;
+      c = punted ? p.target_context : behind_next;
+      item = send(behind_context(c), punted ? LANDING_FILLER_RANK : LANDING_RANK, behind_tag++, $urandom_range(160));
+      post = landing_post(overflow, word_of(PAIR_TARGET, LANDING_POST_RANK, behind_posted));
+      post.after_header = item.id;
+      behind_items.push_back(item);
+      behind_posts.push_back(post);
+      behind_posted++;
+      heads.push_back(item);
+      if (!punted) begin
+        behind_count[c]++;
+        behind_next = (c + 1) % behind_contexts;
+      end
+    end
+    p.previous = heads[heads.size() - 1];
+    p.earlier = heads[heads.size() - 2];
+    p.post = behind_posts[behind_posts.size() - 1];
+
+    if (p.header_beside) begin
+      item = send(behind_context(behind_next), LANDING_RANK, behind_tag++, $urandom_range(160));
+      behind_items.push_back(item);
+      behind_count[behind_next]++;
+      behind_next = (behind_next + 1) % behind_contexts;
+    end
+    p.target = (p.relation == 0) ? item : ((p.relation == 1) ? p.previous : p.earlier);
+    if (!p.hand_back)
+      p.target_context = (p.target.header[63:56] == 8'(BEHIND_THIRD)) ? 2 : int'(p.target.header[63:56]) - PAIR_FIRST;
+
+    // the search, or the hand-back
+    if (p.hand_back)
+      p.search = hand_back(behind_context(p.target_context), int'(model.punt_count[behind_context(p.target_context)]) + 1, BEHIND_FLUSH);
+    else begin
+      p.search = post_receive(p.target.header[63:0], 56'd0, random_address(), LANDING_RECEIVE, 16'($urandom));
+      p.search.last_at = FOREVER;
+      fork
+        behind_search_timing(p);
+      join_none
+      behind_searched[p.target.id] = 1;
+    end
+    p.search.after_header = p.previous.id;
+
+    while (!command_finished.exists(p.search.id))
+      @(negedge clk);
+    while (cycle < command_cycle_of[p.search.id] + BEHIND_PAUSE)
+      @(posedge clk);
+
+    // an answer that never comes would otherwise only stop the watchdog
+    if (model.events.size() > 0)
+      fail($sformatf("%0s taken at cycle %0d, %0d cycles after the landing header %0d of context %0d, gave no event in %0d cycles (expected %0s)",
+                     p.hand_back ? "HAND_BACK" : "receive", command_cycle_of[p.search.id], command_cycle_of[p.search.id] - header_cycle_of[p.target.id],
+                     p.target.id, behind_context(p.target_context), BEHIND_PAUSE, event_text(model.events[0].data)));
+  endtask
+
+  function automatic longint behind_answer(longint taken, logic [3:0] kind);
+    foreach (event_log[i])
+      if (event_log[i].cycle > taken && event_log[i].data[127:124] == kind)
+        return event_log[i].cycle - taken;
+    return -1;
+  endfunction
+
+  function automatic int behind_slot(longint at, longint first);
+    return int'((slot_start(at) - first) / SLOT);
+  endfunction
+
+  function automatic string behind_relation(int relation);
+    case (relation)
+      0: return "of its own slot";
+      1: return "of the slot ahead";
+      default: return "two slots ahead";
+    endcase
+  endfunction
+
+  task automatic behind_stream(int contexts, int ahead, int group);
+    string       name;
+    behind_point p;
+    bit          overflow;
+    bit          three;
+    int          fill;
+    int          warm;
+    int          landed[3];
+    int          listed;
+    int          bank_of[longint];
+    int          keys[$];
+    int          posts[$];
+    int          frame_keys[$];
+    int          frame_posts[$];
+    int          c;
+    int          s;
+    int          target_slot;
+    int          target_bank;
+    int          post_bank;
+    int          alignment;
+    bit          held;
+    bit          exposed;
+    bit          stalled;
+    bit          behind;
+    longint      first;
+    longint      taken;
+    longint      flushed_before;
+    int          flushed_context;
+    message_item item;
+    command_item found[$];
+    message_item checks[$];
+    int          position;
+    three = contexts == 3;
+    fill = three ? ((group % 2 == 0) ? 3 : 1) : group;
+    overflow = three ? group / 2 : (group + ahead) % 2;
+    if (three)
+      name = $sformatf("three contexts in step, %0d entries in the target list, %0s posts, landing at position %0d", fill, landing_kind(overflow), group + 1);
+    else
+      name = $sformatf("%0d ahead, %0d entries in the target list, %0s posts", ahead, fill, landing_kind(overflow));
+
+    ordered = 1;
+    if (three)
+      void'(post_overflow(word_of(BEHIND_THIRD, LANDING_RANK, 0), {24'd0, 32'hFFFF_FFFF}, random_address(), 24'hFF_FFFF, 0, 64));
+    pair_lists(ahead, fill, overflow);
+    behind_points.delete();
+    behind_items.delete();
+    behind_posts.delete();
+    behind_searched.delete();
+    behind_contexts = contexts;
+    behind_count = three ? '{0, 0, 0} : '{1, ahead, 0};
+    behind_posted = 0;
+    behind_next = three ? 0 : 1;
+
+    // the points
+    event_log.delete();
+    event_logging = 1;
+    if (!three)
+      behind_items.push_back(send(PAIR_FIRST, LANDING_RANK, 32'hFFFF_1000, $urandom_range(160)));
+    for (int i = 0; i < (three ? 1 : 5 + group % 2); i++) begin
+      p = new;
+      p.hand_back = !three && i == 5;
+      p.target_context = (group == 1) ? 0 : 1;
+      p.delay = 1 + (group + i) % 3;
+      if (three) begin
+        p.relation = 0;
+        p.alignment = group;
+        p.header_beside = 1;
+        p.exposed = 1;
+      end else begin
+        p.relation = (i < 4) ? 1 + i % 2 : (p.hand_back ? 2 : 1);
+        p.alignment = (i < 4) ? (group + i) % 4 : 0;
+        p.header_beside = (i < 4) ? (group + i / 2) % 2 : 0;
+        p.shared = p.relation == 1 && p.alignment == 0 && !p.header_beside;
+      end
+      warm = behind_plan(p, fill);
+      if (warm < 0) begin
+        fail($sformatf("scenario: point %0d of %0s fits no run of up to %0d headers within %0d positions", i, name, BEHIND_WARM_LIMIT, BEHIND_POSITIONS));
+        return;
+      end
+      behind_offer(p, warm, overflow);
+      behind_points.push_back(p);
+    end
+    quiesce();
+    event_logging = 0;
+
+    // landing positions, and the posts in the slots
+    first = slot_start(header_cycle_of[behind_items[0].id]);
+    landed = '{0, ahead, 0};
+    listed = fill;
+    foreach (pair_early[i])
+      expect_header(pair_early[i], UNEXPECTED_LANDED, 0, 1);
+    foreach (behind_items[i]) begin
+      item = behind_items[i];
+      c = (item.header[63:56] == 8'(BEHIND_THIRD)) ? 2 : int'(item.header[63:56]) - PAIR_FIRST;
+      s = behind_slot(header_cycle_of[item.id], first);
+      while (keys.size() <= s)
+        keys.push_back(-1);
+      if (item.header[55:32] != 24'(LANDING_RANK)) begin
+        expect_header(item, PUNT, REASON_LISTS_ENDED, 0);
+        continue;
+      end
+      expect_header(item, UNEXPECTED_LANDED, 0, 1);
+      bank_of[item.id] = landed[c] % 4;
+      keys[s] = landed[c] % 4;
+      landed[c]++;
+    end
+    foreach (behind_posts[k]) begin
+      expect_command(behind_posts[k], 0, 0);
+      s = behind_slot(command_cycle_of[behind_posts[k].id], first);
+      while (posts.size() <= s)
+        posts.push_back(-1);
+      posts[s] = listed % 4;
+      listed++;
+    end
+
+    // each point against the landing it looks for
+    flushed_context = -1;
+    flushed_before = FOREVER;
+    foreach (behind_points[i]) begin
+      p = behind_points[i];
+      taken = command_cycle_of[p.search.id];
+      s = behind_slot(taken, first);
+      c = p.target_context;
+      if (p.hand_back) begin
+        expect_command(p.search, HAND_BACK_DONE, 1);
+        flushed_context = c;
+        flushed_before = header_cycle_of[p.previous.id];
+      end else
+        expect_command(p.search, UNEXPECTED_FOUND, 0);
+      target_slot = behind_slot(header_cycle_of[p.target.id], first);
+      target_bank = bank_of[p.target.id];
+      post_bank = posts[behind_slot(header_cycle_of[p.previous.id], first)];
+      alignment = (post_bank < 0) ? -1 : (post_bank - target_bank + 4) % 4;
+      behind = s == behind_slot(header_cycle_of[p.previous.id], first) + 1
+               && behind_slot(header_cycle_of[p.previous.id], first) == behind_slot(header_cycle_of[p.earlier.id], first) + 1
+               && behind_slot(command_cycle_of[p.post.id], first) == behind_slot(header_cycle_of[p.previous.id], first)
+               && target_slot == s - p.relation;
+      held = behind_simulate(keys, posts, s - 1, stalled) >= 0;
+
+      // Without the stall the frame walks after the write cycles of the
+      // search's slot and the empty one behind it, which carry no post and
+      // take only the landings up to the search's own slot.
+      frame_keys.delete();
+      frame_posts.delete();
+      for (int k = 0; k <= s && k < keys.size(); k++)
+        frame_keys.push_back(keys[k]);
+      for (int k = 0; k < s && k < posts.size(); k++)
+        frame_posts.push_back(posts[k]);
+      exposed = behind_simulate(frame_keys, frame_posts, s + 1, stalled) == target_slot;
+
+      if (p.hand_back) begin
+        $display("search_beside_held_key %0s: HAND_BACK of context %0d with flush, taken %0d cycles after the landing header of context %0d, %0d after the punted header; post of the punted header's slot at position %0d, landing at %0d; %0d keys held at the hand-back; answered %0d cycles after it was taken",
+                 name, behind_context(c), taken - header_cycle_of[p.earlier.id], behind_context(c), taken - header_cycle_of[p.previous.id],
+                 post_bank + 1, target_bank + 1, held, behind_answer(taken, HAND_BACK_DONE));
+        if (behind && alignment == 0 && held)
+          behind_hand_back_held = 1;
+        continue;
+      end
+      $display("search_beside_held_key %0s: receive for the context %0d header %0s, taken %0d cycles (%0d slots) after it, %0s; post of the slot ahead at position %0d, landing at %0d, alignment %0d; %0d keys held at the search, own key %0s%0s answered %0d cycles after it was taken",
+               name, behind_context(c), behind_relation(p.relation), taken - header_cycle_of[p.target.id],
+               s - target_slot, p.header_beside ? "a header in its own slot" : "no header in its own slot",
+               post_bank + 1, target_bank + 1, alignment, held,
+               exposed ? "held through the next two write cycles" : "written by then", stalled ? "; a post stalled on the way;" : ";",
+               behind_answer(taken, UNEXPECTED_FOUND));
+      if (!behind)
+        behind_misses = $sformatf("%0s\n  %0s, point %0d: search taken %0d cycles after the header ahead, post taken %0d cycles after its header, landing header %0d slots ahead",
+                                  behind_misses, name, i, taken - header_cycle_of[p.previous.id], command_cycle_of[p.post.id] - header_cycle_of[p.previous.id], s - target_slot);
+      else if (three) begin
+        if (exposed)
+          behind_exposed[target_bank] = 1;
+      end else begin
+        if (alignment >= 0)
+          behind_reached[ahead][p.relation][alignment] = 1;
+        if (held)
+          behind_held_context[c] = 1;
+      end
+    end
+
+    // every landed message left, found in landing order
+    ordered = 1;
+    for (int k = 0; k < contexts; k++) begin
+      foreach (pair_early[i])
+        if (k == 1 && flushed_context != 1)
+          found.push_back(post_receive(pair_early[i].header[63:0], 56'd0, random_address(), LANDING_RECEIVE, 16'($urandom)));
+      foreach (behind_items[i]) begin
+        item = behind_items[i];
+        c = (item.header[63:56] == 8'(BEHIND_THIRD)) ? 2 : int'(item.header[63:56]) - PAIR_FIRST;
+        if (c != k || item.header[55:32] != 24'(LANDING_RANK) || behind_searched.exists(item.id))
+          continue;
+        if (c == flushed_context && header_cycle_of[item.id] < flushed_before)
+          continue;
+        found.push_back(post_receive(item.header[63:0], 56'd0, random_address(), LANDING_RECEIVE, 16'($urandom)));
+      end
+    end
+    quiesce();
+    foreach (found[i])
+      expect_command(found[i], UNEXPECTED_FOUND, 0);
+
+    // fillers and posts of the target list in order
+    for (int i = 0; i < fill + behind_posted; i++)
+      checks.push_back(send_word(word_of(PAIR_TARGET, (i < fill) ? LANDING_FILLER_RANK : LANDING_POST_RANK, (i < fill) ? i : i - fill),
+                                 overflow ? 50 : $urandom_range(160)));
+    quiesce();
+    foreach (checks[i]) begin
+      position = i % 4 + 1;
+      if (overflow && i > 0 && i % 4 == 0)
+        position = 5;
+      expect_header(checks[i], overflow ? UNEXPECTED_LANDED : RECEIVE_DONE, 0, position);
+    end
+    apb_quiet_read(FREE_BLOCKS);
+    $display("search_beside_held_key %0s: %0d headers, %0d searches, %0d receives found the rest, %0d target entries in order",
+             name, behind_items.size(), behind_points.size(), found.size(), checks.size());
+  endtask
+
+  task automatic test_search_beside_held_key();
+    bit    started;
+    string unreached;
+    cycle_limit = 200000;
+    start_run();
+
+    // Tags run on from stream to stream, so a key left in a bank by an
+    // earlier stream never equals the key of a later search.
+    behind_tag = 0;
+    started = 0;
+    for (int ahead = 0; ahead < 2; ahead++)
+      for (int group = 0; group < 4; group++) begin
+        if (started)
+          landing_restart();
+        started = 1;
+        behind_stream(2, ahead, group);
+      end
+    for (int group = 0; group < 4; group++) begin
+      landing_restart();
+      behind_stream(3, 0, group);
+    end
+
+    // reach
+    unreached = "";
+    for (int ahead = 0; ahead < 2; ahead++)
+      for (int relation = 1; relation <= 2; relation++)
+        for (int a = 0; a < 4; a++)
+          if (!behind_reached[ahead][relation][a])
+            unreached = $sformatf("%0s\n  two contexts, %0d ahead, landing %0s, alignment %0d", unreached, ahead, behind_relation(relation), a);
+    for (int c = 0; c < 2; c++)
+      if (!behind_held_context[c])
+        unreached = $sformatf("%0s\n  two contexts, a search of context %0d with a key held", unreached, PAIR_FIRST + c);
+    if (!behind_hand_back_held)
+      unreached = $sformatf("%0s\n  two contexts, a hand-back with a key held", unreached);
+    for (int b = 0; b < 4; b++)
+      if (!behind_exposed[b])
+        unreached = $sformatf("%0s\n  three contexts, landing of its own slot at position %0d with its key held through two write cycles", unreached, b + 1);
+    if (unreached != "")
+      fail($sformatf("run did not reach its case, no search right behind the pair of slots at:%0s%0s%0s", unreached,
+                     (behind_misses == "") ? "" : "\npoints off their slots:", behind_misses));
+    else
+      $display("search_beside_held_key reached every case, among them a search whose walk without the stall reads a held key, at each of the four positions");
+    finish_run();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -5059,6 +5559,7 @@ module kofu_tme_tb;
       "post_beside_landing": test_post_beside_landing();
       "post_beside_two_landing": test_post_beside_two_landing();
       "ring_write_during_punt": test_ring_write_during_punt();
+      "search_beside_held_key": test_search_beside_held_key();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
