@@ -34,4 +34,4 @@ On e2790f2 the first stream ends with ``first miss at cycle 761: header 2 accept
 
 On e2790f2 every case moved beat 1,000 and the rest to the new ring or size. On b4c8079 all seven cases put beats 0, 1,000 and 2,047 on lines 3,096, 0 and 1,047 of the decision's ring, in 0.74 s. All 28 listed runs pass in that build, and seeds 2 to 4 of both new runs passed in a second build.
 
-The east monitor's own check accepts, for a punt's first transfer, any ring value written from a few cycles before the acceptance up to that transfer, so it alone passes the case of ``RING_SIZE`` 13 before the first transfer on e2790f2. The run's own watcher of the lines catches it. No bench run offers a search while an unexpected key is held. The pipeline model covers that case (run model-05).
+The east monitor's own check accepts, for a punt's first transfer, any ring value written from a few cycles before the acceptance up to that transfer, so it alone passes the case of ``RING_SIZE`` 13 before the first transfer on e2790f2. The run's own watcher of the lines catches it. A search while an unexpected key is held is the case of ``test=search_beside_held_key`` (run sim-08) and of the pipeline model (run model-05).
