@@ -32,6 +32,6 @@ On e2790f2 the first stream ends with ``first miss at cycle 761: header 2 accept
    e2790f2: BENCH FAIL at cycle 5478 (6086058): punt beat 1000 written to line 605f3a64219e4fb, expected line 0 of the ring of its decision (605f3a644bb47fa)
    b4c8079: ring_write_during_punt RING_SIZE 13 before the first transfer: write in cycles 10 to 67 after acceptance, ring at 27a05c4e29520900; beat 0 at line 3096, beat 1000 at line 0, beat 2047 at line 1047
 
-On e2790f2 every case moved beat 1,000 and the rest to the new ring or size. On b4c8079 all seven cases put beats 0, 1,000 and 2,047 on lines 3,096, 0 and 1,047 of the decision's ring, in 0.74 s. All 28 listed runs pass in that build, and seeds 2 to 4 of both new runs passed in a second build.
+On e2790f2 every case moved beat 1,000 and the rest to the new ring or size. On b4c8079 all seven cases put beats 0, 1,000 and 2,047 on lines 3,096, 0 and 1,047 of the decision's ring, in 0.74 s. All 28 listed runs pass in that build, and seeds 2 to 4 of both new runs passed in a second build. The design that route-25 lays out (commit 629b4cf, one held key) passes both runs too, in the 29-run build of sim-08, with ``post_beside_two_landing`` at 6.000 cycles a header in every stream.
 
 The east monitor's own check accepts, for a punt's first transfer, any ring value written from a few cycles before the acceptance up to that transfer, so it alone passes the case of ``RING_SIZE`` 13 before the first transfer on e2790f2. The run's own watcher of the lines catches it. A search while an unexpected key is held is the case of ``test=search_beside_held_key`` (run sim-08) and of the pipeline model (run model-05).
