@@ -37,7 +37,7 @@ Units
    * - ``tme_matcher``
      - four masked compares a cycle, first valid hit in list order
    * - ``tme_list_manager``
-     - appends, head release, block pool, link and key writes, held unexpected keys
+     - appends, head release, block pool, link and key writes, the held unexpected key
    * - ``tme_descriptor``
      - descriptor read, offset add, minimum-free compare, forwarding, write-back
    * - ``tme_prefix_adder``
@@ -206,7 +206,7 @@ A ``POST_OVERFLOW`` needs no search, and neither does a ``POST_RECEIVE`` into a 
 
 The post's key and the unexpected key of the previous slot's header are both written in cycle 8 of the current frame, and each position of a block lives in one key bank, which takes one write in that cycle. The post's key is written first, because the next frame's walk reads it. ``tme_list_manager`` holds one unexpected key that found its bank taken. In each write cycle the held key is written when the post leaves its bank free, and the new unexpected key is written when its bank is still free. Otherwise the new key is held in place of the held one, which is written in that cycle or was not held. Only a write cycle in which the post, the held key and the new key fall in one bank would need a second key held, and a post is not carried into it, which is when the held key and the unexpected append of the previous slot's header both fall on the post's position. A held key is therefore never lost. Headers of two contexts landing in turn beside posts into one list never meet that case. A key held at a position is written in the next slot whose post fills another position, unless an append falls on that position again, and the next post at that position comes four slots after the one that held it, while two contexts in turn append at one position at most twice in a row. The case needs appends or posts of more contexts meeting on one position in step, and the post is then stalled for a slot.
 
-Only a search or a hand-back reads an unexpected list or releases its blocks, and each takes a frame. A command that needs a frame is stalled in ``tme_command`` while a key is held. Each stall keeps the next slot empty, so no header overtakes the command, and the command is classified again in that slot. No post is carried while it waits, and in a write cycle without a post each bank that holds keys writes one, while a new key is held only in a bank that already holds one. The entries therefore drain within a few slots, since no header enters behind the stalled command. Once none is held, no key is held again before the command's frame, so its walk never reads a position whose key is still held, and no held key is written into a block that a flush has released. The unexpected entry's valid bit is set in cycle 14 whether or not its key is held. A carried post writes its key before its frame's select, so it counts for its bank even when it is refused after a punt, and its forwarded append counts at the next header's context step.
+Only a search or a hand-back reads an unexpected list or releases its blocks, and each takes a frame. A command that needs a frame is stalled in ``tme_command`` while a key is held. Each stall keeps the next slot empty, so no header overtakes the command, and the command is classified again in that slot. No post is carried while it waits, and in a write cycle without a post the held key is written, while a new key is held only when it falls in the held key's bank. The held key is therefore gone within a few slots, since no header enters behind the stalled command. Once none is held, no key is held again before the command's frame, so its walk never reads a position whose key is still held, and no held key is written into a block that a flush has released. The unexpected entry's valid bit is set in cycle 14 whether or not its key is held. A carried post writes its key before its frame's select, so it counts for its bank even when it is refused after a punt, and its forwarded append counts at the next header's context step.
 
 Lists and the pool
 ------------------
