@@ -456,3 +456,53 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - as route-19
      - as route-19
      - ``cts-04.rst``
+   * - route-20
+     - ``make signoff SIGNOFF_ARGS=--record ROUTE_THREADS=12`` in a clean clone of b4c8079, the held-key entries and the punt's own ring; stopped in the clock stage
+     - -127.2 after placement
+     - -4.4 after placement
+     - not timed
+     - not routed
+     - not routed
+     - 51,920 after synthesis
+     - 19,176 um2 after synthesis, macros included
+     - ``route-20.rst``
+   * - route-21
+     - as route-20 in a clean clone of 6c150cf, the descriptor's adds in ``tme_prefix_adder``; stopped after the clock stage
+     - -1.6 after placement, -110.0 after the clock stage
+     - -0.002 after placement, -58.9 after the clock stage
+     - not repaired
+     - not routed
+     - not routed
+     - 51,712 after synthesis
+     - 19,221 um2 after synthesis
+     - ``route-21.rst``
+   * - route-22
+     - as route-20 in a clean clone of 7afd652, the punt's ring fields loaded in every select cycle; stopped in the clock stage
+     - -101.8 after placement
+     - -0.9 after placement
+     - not timed
+     - not routed
+     - not routed
+     - 51,596 after synthesis
+     - 19,209 um2 after synthesis
+     - ``route-22.rst``
+   * - route-23
+     - as route-20 in a clean clone of 0a7aab2, the RC counters' clear after the increment; stopped at the global route
+     - -0.0 after placement, -26.4 after the clock stage, -28.6 after the global route's setup repair
+     - 0 after placement, -10.9 after the clock stage
+     - not repaired
+     - not measured
+     - not routed
+     - 52,096 after synthesis
+     - 19,215 um2 after synthesis, 54.01% at the floorplan in CI on 6c150cf
+     - ``route-23.rst``
+   * - route-24
+     - as route-20 in a clean clone of af2aac4, one held key and the ring address at select; stopped in detailed routing
+     - -18.5 after placement, -68.8 after the clock stage, -88.5 after hold repair
+     - -0.1 after placement, -32.7 after hold repair
+     - +4.2 ps after hold repair
+     - not measured
+     - not routed
+     - 50,357 after synthesis
+     - 18,985 um2 after synthesis, 53.34% at the floorplan
+     - ``route-24.rst``

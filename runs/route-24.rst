@@ -15,8 +15,11 @@ Run route-24 was ``make signoff SIGNOFF_ARGS=--record ROUTE_THREADS=12`` in a cl
    * - clock stage, after its repair
      - -26.4 ps, 121 endpoints
      - -68.8 ps, 1,373 endpoints
-   * - global route after hold repair
+   * - global route, end of the setup repair (its own table)
      - -24.7 ps, 8 endpoints, worst ``u_aligner.line_address[59]``
-     - -88.5 ps, 1,088 endpoints, worst ``u_aligner.line_address[61]``
+     - -85.5 ps, 1,487 endpoints, worst ``u_aligner.line_address[61]``
+   * - global route after hold repair
+     - not reached
+     - -88.5 ps, 1,088 endpoints
 
-To save area, af2aac4 had replaced the aligner's registered ring mask by a decode of the message's ring size, which put the decode in front of the 59-bit subtract that steps the line address back at the ring's end. The wrap path was already the worst at the global route in route-23. Behind the aligner, the clock stage also left clock-gate enables behind the matcher's select (``u_matcher.block_match`` to gates of the context table) near -99 ps before its repair. Commit 629b4cf registers the mask again, and run route-25 is the full run of that commit.
+To save area, af2aac4 had replaced the aligner's registered ring mask by a decode of the message's ring size, which put the decode in front of the 59-bit subtract that steps the line address back at the ring's end. The wrap path was already the worst in route-23's global route repair. Behind the aligner, the clock stage also left clock-gate enables behind the matcher's select (``u_matcher.block_match`` to gates of the context table) near -99 ps before its repair. Commit 629b4cf registers the mask again, and run route-25 is the full run of that commit.
