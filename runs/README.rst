@@ -488,7 +488,7 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - ``route-22.rst``
    * - route-23
      - as route-20 in a clean clone of 0a7aab2, the RC counters' clear after the increment; stopped at the global route
-     - -0.0 after placement, -26.4 after the clock stage, -28.6 after the global route's setup repair
+     - -0.0 after placement, -26.4 at the end of the clock stage's repair and -87.5 after its hold step, -28.6 after the global route's setup repair
      - 0 after placement, -10.9 after the clock stage
      - not repaired
      - not measured
@@ -498,7 +498,7 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - ``route-23.rst``
    * - route-24
      - as route-20 in a clean clone of af2aac4, one held key and the ring address at select; stopped in detailed routing
-     - -18.5 after placement, -68.8 after the clock stage, -88.5 after hold repair
+     - -18.5 after placement, -68.8 at the end of the clock stage's repair and -99.3 after its hold step, -88.5 after hold repair on the global routes
      - -0.1 after placement, -32.7 after hold repair
      - +4.2 ps after hold repair
      - not measured
