@@ -107,10 +107,17 @@ set channel [open $slew_report]
 while {[gets $channel line] >= 0} {
     if {![string match *VIOLATED* $line]} continue
     # The report escapes brackets in names, as get_pins expects them.
+    # An output port can be listed too (route-25's evt_data[14]); its net is
+    # that of the output buffer that drives it.
     regexp {^\s*(\S+)} $line -> name
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} { error "swap: no pin $name in $slew_report" }
-    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$pin ne ""} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+    } else {
+        set port [get_ports -quiet $name]
+        if {$port eq ""} { error "swap: no pin or port $name in $slew_report" }
+        set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+    }
     if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] ne "OUTPUT"} continue
