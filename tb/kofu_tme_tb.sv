@@ -5513,6 +5513,194 @@ module kofu_tme_tb;
     finish_run();
   endtask
 
+  // RING PUNTS IN THE DELIVERY QUEUE
+  // A long punt and four short ones behind it, with the stall rhythm of
+  // four_deliveries, so the short punts wait in the aligner's queue before the
+  // long stall is released. The second beat of a crossing punt can miss its
+  // slot under the rhythm, so the long stall starts only once the last short
+  // punt is accepted. The queue depth itself is not seen from the ports. The ring
+  // has 4,096 lines, and RING_WPTR is set beforehand so that one short punt
+  // crosses the ring's end, or so that one ends on the last line and the next
+  // starts at line 0. Every case also runs with dma_ready high throughout.
+  localparam int QUEUED_RING_SIZE = 12;
+  localparam int QUEUED_RING_LINES = 1 << QUEUED_RING_SIZE;
+  localparam int QUEUED_LENGTHS [4] = '{20, 17, 9, 283};
+  localparam int QUEUED_CROSS_LENGTH = 50;                  // a crossing punt ahead of another one
+  localparam int QUEUED_CROSS_LINES [4] = '{1, 1, 1, 5};    // lines before the end at which the crossing punt starts
+
+  typedef struct {
+    logic [63:0] word;
+    int          length;
+    int          first_line;
+    int          beats;
+  } queued_punt_t;
+
+  bit           queued_watch_on = 0;
+  logic [58:0]  queued_base;
+  queued_punt_t queued_punts[5];
+  int           queued_write_count;
+  int           queued_event_count;
+  int           queued_punt_index;
+  int           queued_beat;
+  string        queued_name;
+
+  // Sampled at the falling edge, so the transfer is at the next rising edge.
+  always @(negedge clk)
+    if (queued_watch_on && rst_n) begin
+      if (dma_valid && dma_ready) begin
+        if (queued_punt_index >= 5)
+          fail($sformatf("%0s: DMA write beyond the five punts, line %h", queued_name, dma_addr));
+        else begin
+          if (dma_addr != queued_base + 59'((queued_punts[queued_punt_index].first_line + queued_beat) % QUEUED_RING_LINES))
+            fail($sformatf("%0s: punt %0d beat %0d written to host line %h (ring line %0d), expected ring line %0d",
+                           queued_name, queued_punt_index, queued_beat, dma_addr, dma_addr - queued_base,
+                           (queued_punts[queued_punt_index].first_line + queued_beat) % QUEUED_RING_LINES));
+          if (dma_last != (queued_beat == queued_punts[queued_punt_index].beats - 1))
+            fail($sformatf("%0s: punt %0d beat %0d has dma_last %0d", queued_name, queued_punt_index, queued_beat, dma_last));
+          queued_write_count++;
+          queued_beat++;
+          if (queued_beat == queued_punts[queued_punt_index].beats) begin
+            queued_beat = 0;
+            queued_punt_index++;
+          end
+        end
+      end
+      if (evt_valid && evt_ready) begin
+        if (queued_event_count >= 5)
+          fail($sformatf("%0s: event beyond the five punts: %s", queued_name, event_text(evt_data)));
+        else if (evt_data[127:124] != PUNT || evt_data[123:120] != REASON_CONTEXT_RANGE
+                 || evt_data[63:0] != queued_punts[queued_event_count].word
+                 || evt_data[79:64] != 16'(queued_punts[queued_event_count].length)
+                 || evt_data[95:80] != 16'(queued_punts[queued_event_count].first_line))
+          fail($sformatf("%0s: event %0d is %s, expected PUNT reason 4 with ring line %0d for word %h",
+                         queued_name, queued_event_count, event_text(evt_data),
+                         queued_punts[queued_event_count].first_line, queued_punts[queued_event_count].word));
+        queued_event_count++;
+      end
+    end
+
+  function automatic string queued_case_name(bit stalled, bit exact, int position);
+    if (exact)
+      return $sformatf("%0s, punt %0d ends on the last line", stalled ? "queued" : "dma_ready high", position);
+    return $sformatf("%0s, punt %0d crosses the end", stalled ? "queued" : "dma_ready high", position);
+  endfunction
+
+  // Punts of out-of-range contexts bring RING_WPTR to the given line, and
+  // firmware then frees their lines.
+  task automatic queued_ring_to(int line);
+    int left;
+    int beats;
+    left = (line - int'(model.ring_wptr)) & (QUEUED_RING_LINES - 1);
+    while (left > 0) begin
+      beats = (left > 2000) ? left / 2 : left;
+      void'(send(CONTEXTS + 7, 0, left, 32 * beats));
+      left -= beats;
+    end
+    quiesce();
+    while (apb_busy || 16'(firmware_wptr - rptr_issued) >= 16'd64)
+      @(posedge clk);
+    wait_cycles(2 * FREE_DELAY);
+    if ((int'(model.ring_wptr) & (QUEUED_RING_LINES - 1)) != line)
+      fail($sformatf("scenario: RING_WPTR at ring line %0d, intended %0d", int'(model.ring_wptr) & (QUEUED_RING_LINES - 1), line));
+  endtask
+
+  // Position 1 to 4 is the short punt that crosses the end, or that ends on
+  // the last line when exact is set.
+  task automatic queued_case(bit stalled, bit exact, int position);
+    message_item items[5];
+    int          lengths[5];
+    int          line;
+    int          target;
+    logic [95:0] pattern;
+    longint      earlier;
+    int          step;
+    int          index;
+
+    queued_name = queued_case_name(stalled, exact, position);
+    lengths = '{LONG_LENGTH, QUEUED_LENGTHS[0], QUEUED_LENGTHS[1], QUEUED_LENGTHS[2], QUEUED_LENGTHS[3]};
+    if (!exact && position < 4)
+      lengths[position] = QUEUED_CROSS_LENGTH;
+
+    // start line of the long punt
+    if (exact)
+      target = QUEUED_RING_LINES - beats_of(lengths[position]);
+    else
+      target = QUEUED_RING_LINES - QUEUED_CROSS_LINES[position - 1];
+    for (int n = 0; n < position; n++)
+      target -= beats_of(lengths[n]);
+    queued_ring_to(target & (QUEUED_RING_LINES - 1));
+
+    line = target & (QUEUED_RING_LINES - 1);
+    for (int n = 0; n < 5; n++) begin
+      queued_punts[n].word = word_of(CONTEXTS + 8 + n, position, 8 * int'(exact) + n);
+      queued_punts[n].length = lengths[n];
+      queued_punts[n].beats = beats_of(lengths[n]);
+      queued_punts[n].first_line = line;
+      line = (line + queued_punts[n].beats) % QUEUED_RING_LINES;
+    end
+    queued_write_count = 0;
+    queued_event_count = 0;
+    queued_punt_index = 0;
+    queued_beat = 0;
+    queued_watch_on = 1;
+
+    // headers, with the stall pattern timed from the long one
+    ordered = 0;
+    earlier = headers_total;
+    for (int n = 0; n < 5; n++)
+      items[n] = send_word(queued_punts[n].word, lengths[n]);
+    while (headers_total == earlier)
+      @(posedge clk);
+    if (stalled) begin
+      pattern = '0;
+      for (int i = 0; i < 96; i++) begin
+        step = i + 2 - LONG_SPACING;
+        if (step == -1 || (step >= 0 && (step % SLOT == 0 || step % SLOT == 3 || step % SLOT == 5)))
+          pattern[i] = 1;
+      end
+      dma_pattern = pattern;
+      dma_pattern_start = header_accept_cycle[earlier] + 1;
+      while (!header_finished.exists(items[4].id))
+        @(negedge clk);
+      for (index = int'(cycle - dma_pattern_start) + 1; index < 96; index++)
+        dma_pattern[index] = 1;
+    end
+    quiesce();
+    dma_pattern_start = -1;
+    queued_watch_on = 0;
+
+    // outcome and reach
+    for (int n = 0; n < 5; n++)
+      expect_header(items[n], PUNT, REASON_CONTEXT_RANGE, 0);
+    if (queued_punt_index != 5 || queued_event_count != 5)
+      fail($sformatf("%0s: %0d punts written and %0d events seen, expected 5 of each", queued_name, queued_punt_index, queued_event_count));
+    $display("ring_punts_queued %0s: long punt at ring line %0d, short punts at %0d, %0d, %0d, %0d accepted %0d, %0d, %0d, %0d cycles after it, %0d writes",
+             queued_name, queued_punts[0].first_line, queued_punts[1].first_line, queued_punts[2].first_line,
+             queued_punts[3].first_line, queued_punts[4].first_line,
+             header_accept_cycle[earlier + 1] - header_accept_cycle[earlier], header_accept_cycle[earlier + 2] - header_accept_cycle[earlier],
+             header_accept_cycle[earlier + 3] - header_accept_cycle[earlier], header_accept_cycle[earlier + 4] - header_accept_cycle[earlier],
+             queued_write_count);
+  endtask
+
+  task automatic test_ring_punts_queued();
+    logic [63:0] base;
+    cycle_limit = 150000;
+    start_run();
+    quiesce();
+    base = random_address() & ~64'h1F;
+    apb_write(RING_BASE_LO, base[31:0]);
+    apb_write(RING_BASE_HI, base[63:32]);
+    write_ring_size(QUEUED_RING_SIZE);
+    queued_base = base[63:5];
+    for (int stalled = 1; stalled >= 0; stalled--) begin
+      for (int position = 1; position <= 4; position++)
+        queued_case(stalled, 0, position);
+      for (int position = 1; position <= 3; position++)
+        queued_case(stalled, 1, position);
+    end
+    finish_run();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -5560,6 +5748,7 @@ module kofu_tme_tb;
       "post_beside_two_landing": test_post_beside_two_landing();
       "ring_write_during_punt": test_ring_write_during_punt();
       "search_beside_held_key": test_search_beside_held_key();
+      "ring_punts_queued": test_ring_punts_queued();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
