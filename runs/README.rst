@@ -506,3 +506,13 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - 50,357 after synthesis
      - 18,985 um2 after synthesis, 53.34% at the floorplan
      - ``route-24.rst``
+   * - route-25
+     - ``make signoff SIGNOFF_ARGS=--record ROUTE_THREADS=14`` in a clean clone of 629b4cf brought to e38bfdc before the swap, the one-key design; the swap run again by hand after its port fix (see the record); sign-off not finished at the landing
+     - -11.4 after placement, +0.8 after hold repair, +13.7 on estimates after the round, -0.1 routed, +7.3 after the swap (the flow's extraction)
+     - 0 after hold repair, 0 after the swap
+     - +0.2 ps at FF after the swap (the flow's extraction)
+     - none
+     - router 0 after 8 passes, ECO reroute 0
+     - 50,027 after synthesis
+     - 53.3% at the floorplan
+     - ``route-25.rst``

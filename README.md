@@ -8,6 +8,8 @@ Release 1.0 is commit 48ea8a4, built by run route-08 (`runs/route-08.rst`): `mak
 
 The latest full run is route-19 (`runs/route-19.rst`), `make signoff SIGNOFF_ARGS=--record ROUTE_THREADS=12` in a clean clone of commit 4ef9257 that was brought forward to 32e6663 before sign-off. It is the first layout of the carried post that keeps its key write beside a landing header and holds that header's unexpected key for a later write cycle. Setup and hold pass at SS, TT and FF in both modes (setup +6.4 ps at SS, hold +1.2 ps at FF). 25 data pins at SS stay over the 75 ps slew limit, at hold delay cells on the west input paths, one descriptor bank is clocked earlier than the specification's bound, and 176 of 549 clock trunks run more than 3 um below M6. Sign-off gave SIGNOFF OPEN with 26 checks passed and electrical open on its pending row, so **the block is not signed off**. Routing, LVS, DRC, equivalence, the rtl check, crossings, the bench, the gate-level bench, coverage, mutants, power and IR drop pass.
 
+The RTL has changed since route-19: one unexpected key is held for a busy key bank so that posts beside headers of two landing contexts stay carried, a command that needs a frame is stalled while that key is held, a punt keeps the ring of its decision to its last beat, the descriptor's adds keep their carry levels through synthesis, and the clock stage taps every descriptor bank at one depth. Route-25 (`runs/route-25.rst`) is the layout of that RTL. On the flow's own extraction it ends at +7.3 ps of setup at SS, +0.2 ps of hold at FF and no slew pin after the ECO round and the swap, but its sign-off and the project's checks of its final layout had not finished when this revision landed, so the measured figures below are still route-19's unless a row says otherwise, and the bank-lead check of the new tap rule is open.
+
 ## Targets
 
 | Target | Limit | Measured | Run |
@@ -15,10 +17,10 @@ The latest full run is route-19 (`runs/route-19.rst`), `make signoff SIGNOFF_ARG
 | Core clock | 900 MHz (1.111 ns) at SS | +6.4 ps in sign-off at SS, `u_desc_bank2.u_ram/rd_out[25]` to `u_descriptor.delivery_address[60]`, after one ECO round and the threshold swap; shift mode passes at every corner | route-19 |
 | Hold | no negative slack at SS and FF | +13.8 ps at SS, +7.7 ps at TT and +1.2 ps at FF in func mode, and passes in shift mode at every corner | route-19 |
 | Latency, first header flit to first DMA write | at most 16 cycles, fixed | 14 cycles for every header | bench, route-19's sign-off |
-| Header rate, matches in the first 16 positions | at most 6.0 cycles a header | 6.000 cycles a header in the workload, also with a catch-all overflow buffer in every context (`test=workload_catch_all`), with one post per header into a context with an overflow buffer (`test=header_rate`), and with one post per header beside headers that land in an overflow buffer, at every alignment of the post against the previous landing's append (`test=post_beside_landing`); 6.857 with a searching post waiting behind every header (`test=fairness`) | bench, route-19's sign-off |
+| Header rate, matches in the first 16 positions | at most 6.0 cycles a header | 6.000 cycles a header in the workload, also with a catch-all overflow buffer in every context (`test=workload_catch_all`), with one post per header into a context with an overflow buffer (`test=header_rate`), with one post per header beside headers that land in an overflow buffer, at every alignment of the post against the previous landing's append (`test=post_beside_landing`), and beside headers of two landing contexts in turn at every relative position of the three lists (`test=post_beside_two_landing`, 64 of 64 streams on the present RTL, run sim-07); 6.857 with a searching post waiting behind every header (`test=fairness`) | bench, route-19's sign-off |
 | Cells | about 50,000 | 49,326 after synthesis | route-19 |
 | Outline (RTL freeze) | 1.5 times as tall as wide, die area 40,218 to 40,220 um2 | die 164.052 by 245.16 um (1.494, 40,219 um2), fixed in `flow/kofu_tme/setup.tcl` | route-19 (sign-off `goals`) |
-| Starting utilization | 53% | 53.2% with taps at the floorplan, 62.1% routed | route-19 |
+| Starting utilization | 53% | 53.3% with taps at the floorplan on the present RTL (`make check-floorplan`, CI), 62.1% routed in route-19 | route-25, route-19 |
 | SLVT share of instances | at most 35% | 3.1% (2,587 of 82,647 cells) | route-19 (`scripts/check_cells.tcl`) |
 | Clock skew (project target) | 60 ps | 49.6 ps at SS and 33.4 ps at FF on extracted wires; the four descriptor banks are clocked early on purpose and reported apart, 56.7 to 91.1 ps at SS, and **`u_desc_bank1` is outside the specification's 45 to 85 ps at SS (91.1 ps) and 25 to 50 ps at FF (57.1 ps)**, because its early tap hangs one buffer nearer the root than the other banks' taps (commit 8c5f51b, after route-19 and not yet in a routed layout, taps every bank at one depth: 44.9 to 55.0 ps on the clock stage's estimates, run cts-04); insertion 291.9 to 341.5 ps at SS against the specification's 300 ps budget | route-19 (`scripts/check_clock.tcl`) |
 | Maximum transition | 75 ps data, 50 ps clock | data: **25 pins over at SS** (worst `_46984_/A` 88.1 ps), none at TT or FF, at hold delay cells on the west input paths and the capture flops behind them; clock: worst 46.4 ps at SS and 36.0 ps at FF in the project's check | route-19 |
@@ -27,7 +29,7 @@ The latest full run is route-19 (`runs/route-19.rst`), `make signoff SIGNOFF_ARG
 | Static IR drop | 3% per rail, SRAMs at 3 mW | 1.34% (9.4 mV) on VSS and 1.28% on VDD, static, SRAM power as configured, so an estimate; power 76.5 mW | route-19 (sign-off `ir`) |
 | Scan | 16 chains flush | 16 chains pass on the final netlist (Verilator) | route-19 |
 | Mutants caught | the sign-off's bars | 28 of 30 over all logic, 19 of 20 over control logic | route-19 (sign-off `mutants`) |
-| Matching rules | no error in the Murphi models | no error found, with the held unexpected key | `runs/model-04.rst` |
+| Matching rules | no error in the Murphi models | no error found, with held unexpected keys and the command stall | `runs/model-05.rst` |
 
 ## Layout of the repository
 
