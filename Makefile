@@ -15,7 +15,7 @@ SIGNOFF_CONFIG ?= signoff/kofu_tme.toml
 export BLOCK_DIR BUILD PLATFORM THREADS RTL_FILES CONTEXTS
 
 .DELETE_ON_ERROR:
-.PHONY: platform synth floorplan place cts grt route final views signoff final-checks check-layout-cases images checks check-floorplan check-constraints check-cells check-cases early ci ci-flow model FORCE
+.PHONY: platform synth floorplan place cts grt route eco final views signoff final-checks check-layout-cases images checks check-floorplan check-constraints check-cells check-cases early ci ci-flow model FORCE
 
 # PLATFORM COPY WITH THE GRADE
 GRADE := grade/aging.tcl grade/transitions.tcl grade/trunks.tcl
@@ -139,11 +139,21 @@ route: $(BUILD)/route.odb
 ECO_ROUNDS ?= 1
 export ECO_ROUNDS
 
-$(STAMPS)/final.hash: $(BUILD)/route.odb FORCE
-	@STAMP_VALUES="ECO_ROUNDS=$(ECO_ROUNDS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)" $(STAMP) $@ $(BUILD)/route.odb flow/lib/load.tcl flow/lib/finish.tcl flow/lib/swap.tcl flow/lib/scan_order.tcl flow/lib/hold.tcl flow/lib/eco_round.tcl flow/lib/extract.tcl flow/lib/grt_settings.tcl $(BLOCK_DIR)/eco.tcl $(SETUP) constraints/func.sdc grade/aging.tcl
+$(STAMPS)/eco.hash: $(BUILD)/route.odb FORCE
+	@STAMP_VALUES="ECO_ROUNDS=$(ECO_ROUNDS) ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)" $(STAMP) $@ $(BUILD)/route.odb flow/lib/load.tcl flow/lib/eco.tcl flow/lib/scan_order.tcl flow/lib/hold.tcl flow/lib/eco_round.tcl flow/lib/extract.tcl flow/lib/grt_settings.tcl $(BLOCK_DIR)/eco.tcl $(SETUP) constraints/func.sdc grade/aging.tcl
+
+$(BUILD)/eco.odb: $(STAMPS)/eco.hash
+	openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(BUILD)/eco.log flow/lib/eco.tcl
+
+eco: $(BUILD)/eco.odb
+
+# The threshold swap keeps every wire, so the final stage routes nothing.
+# It reads the round's extraction (eco.spef), written with eco.odb.
+$(STAMPS)/final.hash: $(BUILD)/eco.odb FORCE
+	@$(STAMP) $@ $(BUILD)/eco.odb $(BUILD)/eco.spef flow/lib/load.tcl flow/lib/swap.tcl flow/lib/scan_order.tcl flow/lib/eco_round.tcl $(SETUP) constraints/func.sdc grade/aging.tcl
 
 $(BUILD)/final.odb: $(STAMPS)/final.hash
-	openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit -log $(BUILD)/final.log flow/lib/finish.tcl
+	openroad -no_init -no_splash -threads $(THREADS) -exit -log $(BUILD)/final.log flow/lib/swap.tcl
 
 # The technology file lists its LEFs relative to the DEF's folder, so it is
 # written beside the DEF.

@@ -395,9 +395,13 @@ Global placement targets a density of 0.62 and pads every cell by one site on ea
 
 Each data port has a dedicated buffer beside its pin, put in at placement (``flow/lib/place.tcl``), so that the block's timing model sees one known cell at each port. In route-04, without them, 48 ports met logic directly.
 
-The global router reserves part of each layer for detailed routing: 40% of M2, 30% of M3, 15% of M4 and 10% of M5 to M7 (``flow/lib/grt_settings.tcl``), so that more wire goes to M4 and M5, since M2 and M3 carry the pin access of the cells. Detailed routing runs until a pass ends with no violation, up to the pass that ``ROUTE_ITERATIONS`` names (``flow/lib/route.tcl``). It defaults to 64, as the router does. The ECO stage on the routed database (``flow/kofu_tme/eco.tcl``, ``flow/lib/eco_round.tcl``) extracts the wires' parasitics and reports timing at both corners. The extraction runs on a copy of the database in a process of its own (``flow/lib/extract.tcl``), because ``extract_parasitics`` drops the router's patches from the wires that it reads and rewrites them as joined paths. In route-08 the final database lost all 116,068 patches that way, and sign-off's routing check found the M2 minimum area broken 18,694 times. The GDS is streamed from a copy of the final DEF with one wire segment a statement (``scripts/def_stream.py``), because the stream step's DEF reader gives the points of one statement a single path with only the extensions of its end points, which dropped 28 wire ends on M2 in route-08. Each of its ``ECO_ROUNDS`` rounds repairs the electrical limits with 20% margin, then setup by sizing with 20 ps margin, then hold by delay cells with 5 ps margin, then the electrical limits again for the nets of the delay cells, all inside an incremental global route so that each changed net gets a route. The cells already placed are locked while the new ones are legalized. Every signal net then loses its wires, and the whole block is routed again inside its global routes, followed by a new extraction. The margins cover the change of each net's coupling when its neighbours are routed again. Route-14's round, at 10% and no setup margin, gave back 18.8 ps of setup in its reroute and kept 23 pins over the slew limit at SS, so the margins were raised. In route-15 the raised margins took setup to +20.1 ps on the round's estimate, the reroute gave back 18.3 ps, and sign-off found 2 endpoints at -0.67 ps and one pin over the slew limit at SS (76.1 ps). One round on route-08's routed database, which routed only the changed nets (run route-09), took hold at FF from -0.8 to +2.7 ps and the pins over 75 ps at SS from 223 to 29, but setup only from -100.9 to -98.2 ps, because the changed nets were judged on placement estimates that their routes did not keep. In route-10 that round's sizing took setup from -117.3 to -65.0 ps on its estimates, but its detailed route stopped three times on a flop pin without an access point (``DRT-1231``), each time a pin of a net that had kept its wires among cells that had not changed. The whole-block route avoids that state. On route-10's database one such round (run route-12, 62.5 minutes, the route converged in nine passes) took setup from -117.3 to -90.2 ps and TNS from -88.5 to -26.3 ns, hold at FF from +0.2 to +1.6 ps and the pins over 75 ps at SS from 213 to 15, on the stage's own extraction. ``ECO_ROUNDS`` is 1 by default. After each repair the nets that the round has changed are timed on their placement estimates and every other net on its extracted parasitics, because a net that a repair splits would otherwise keep the extracted parasitics of its old pins (run eco-03). Both go into one parasitics file, the changed nets' sections copied from a file of estimates into a copy of the extraction, since ``read_spef`` drops every net that its file leaves out (run eco-04). Hold and the electrical limits are then repaired again on those estimates, three times at most. The new cells are legalized once, and the round reports timing on fresh estimates of the legalized cells before the reroute. Repairs made again after the legalization were moved again by it, beside the context table's tail flops, and took the pins over the slew limit on estimates from 26 to 60 in run eco-04. In route-18 the round read +19.1 ps of setup and no pin over the slew limit on those estimates, and the reroute gave back 17.8 ps and left 11 pins over 75 ps at SS. In route-19 it read +19.2 ps and 5 pins, and the reroute gave back 25.2 ps and left 122 pins, most of them at the 723 hold delay cells that the round put on the west input paths.
+The global router reserves part of each layer for detailed routing: 40% of M2, 30% of M3, 15% of M4 and 10% of M5 to M7 (``flow/lib/grt_settings.tcl``), so that more wire goes to M4 and M5, since M2 and M3 carry the pin access of the cells. Detailed routing runs until a pass ends with no violation, up to the pass that ``ROUTE_ITERATIONS`` names (``flow/lib/route.tcl``). It defaults to 64, as the router does.
 
-After the rounds a threshold swap takes the last picoseconds without touching a wire (``flow/lib/swap.tcl``). Every L cell on a path with less than 5 ps of setup slack, and the driver of every data pin over 70 ps at SS, changes to its SL twin, which has the same footprint and pins. A swap goes back if a hold path through the cell falls below 2 ps. The margins cover the difference between the flow's extraction and sign-off's, which read route-15's final database at +1.8 ps and -0.67 ps. The swap runs in a process of its own, because the rounds' global routes hook the global router into every cell change of their session: a swap there crashed openroad, and with an incremental route open it lost 568 nets to LVS (route-14). On route-15's final database the swap changed 53 cells and took setup from +1.8 to +5.5 ps on the flow's extraction and the pins over 75 ps at SS from 1 to 0, with hold unchanged (run eco-01). In route-16 the round left setup at +6.5 ps and no path for the swap, and the swap took the data pins over 75 ps at SS from 119 to 36.
+The ECO stage (``flow/lib/eco.tcl``, ``flow/kofu_tme/eco.tcl`` and ``flow/lib/eco_round.tcl``) extracts the routed wires and repairs the block in ``ECO_ROUNDS`` rounds, one by default. The extraction runs on a copy of the database in a process of its own (``flow/lib/extract.tcl``), because ``extract_parasitics`` drops the router's patches from the wires that it reads, and a database written after it breaks the M2 minimum area. Each round repairs the electrical limits with 20% margin, then setup by sizing with 20 ps margin, then hold by delay cells with 8 ps margin, then the electrical limits again for the nets of the delay cells, all inside an incremental global route so that each changed net gets a route. After each repair the changed nets are timed on their placement estimates and every other net on its extraction. Both go into one parasitics file, since ``read_spef`` drops every net that its file leaves out. Hold and the electrical limits are repaired again on those estimates, three times at most. The cells already placed are locked while the new ones are legalized once. Every signal net then loses its wires, and the whole block is routed again inside its global routes, because a detailed route that kept the wires of unchanged nets stopped on their pins without an access point (``DRT-1231``). The margins cover the change of each net's coupling when its neighbours are routed again. The reroute has given back 8 to 25 ps of setup, and 4.3 ps of hold on the worst input path at FF in route-25.
+
+The final stage (``flow/lib/swap.tcl``) takes the last picoseconds without touching a wire. Every L cell on a path with less than 5 ps of setup slack, and the driver of every data pin over 70 ps at SS, changes to its SL twin, which has the same footprint and pins. A swap goes back if a hold path through the cell falls below 3 ps. Each endpoint still below 3 ps of hold at SS or FF then gets the SL cells of its worst hold path back to their L twin, nearest the endpoint first, where setup through the cell keeps 5 ps and the pins that it drives stay within 70 ps at SS. The margins cover the difference between the flow's extraction and sign-off's, which has read up to 2.5 ps worse. The stage runs in a process that has not routed, because the rounds' incremental global routes hook the global router into every later cell change of their session, and a swap there crashed openroad.
+
+The GDS is streamed from a copy of the final DEF with one wire segment a statement (``scripts/def_stream.py``), because the stream step's DEF reader gives the points of one statement a single path with only the extensions of its end points.
 
 The port budgets count from the register nearest the mean clock arrival, and sign-off picks that register with the extracted wires read. The ECO stage therefore reads the constraints again after each extraction, and the swap reads the parasitics first. In route-16 the stage had picked another register before its extraction, saw the input paths at FF at +0.8 ps, and sign-off found 35 of them missing hold by up to 5.4 ps. Route-17, with the constraints read again, passes hold at every corner in sign-off.
 

@@ -29,15 +29,16 @@ eco_report "before the ECO"
 # ROUNDS
 # With ECO_ROUNDS at 0 the database stays as routed. A round routes the
 # whole block again, and every net's coupling moves with its neighbours, so
-# the repairs keep margins for what the reroute gives back. Route-12's
-# reroute lost 8.5 ps of setup and route-14's 18.8 ps, so the sizing aims at
-# 20 ps. At a 10% slew margin (67.5 ps) route-14 kept 23 pins over the limit
-# at SS, up to 88 ps on repeaters of the round's own, so the electrical
-# repairs aim at 20% (60 ps). Hold is repaired with a 5 ps margin, and a
-# delay cell goes in only where the endpoint keeps 10 ps of setup slack after
-# paying the cell's late delay.
+# the repairs keep margins for what the reroute gives back. The reroute has
+# given back 8 to 25 ps of setup, so the sizing aims at 20 ps and the
+# threshold swap takes what is left. Repeaters of the round's own ended up
+# to 88 ps at SS behind a 10% slew margin, so the electrical repairs aim at
+# 20% (60 ps). Hold is repaired with an 8 ps margin, because the reroute
+# takes up to 4.3 ps from the worst input path at FF and the threshold swap
+# wants 3 ps at its end. A delay cell goes in only where the endpoint keeps
+# 10 ps of setup slack after paying the cell's late delay.
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-    set changed [eco_round $round -spef $eco_spef -setup_margin 20 -hold_margin 5 -hold_setup_margin 10 \
+    set changed [eco_round $round -spef $eco_spef -setup_margin 20 -hold_margin 8 -hold_setup_margin 10 \
         -slew_margin 20 -hold_slew_margin 20 -max_utilization 70 -setup_iterations 200 \
         -route_iterations $::env(ROUTE_ITERATIONS)]
     if {!$changed} break

@@ -13,17 +13,17 @@ set_propagated_clock [all_clocks]
 eco_report "before the threshold swap"
 
 # THRESHOLD SWAP
-# The ECO round's reroute gives back up to 21 ps of setup (route-15), so
-# the last few picoseconds are taken by swapping cells of the failing paths
-# to the SL twin of their L cell. The twins have the same footprint and
-# pins, so every wire stays as routed and no reroute follows. A swap is
-# kept only if no hold path through the cell falls below 2 ps. The 5 ps
-# margin covers the difference between this extraction and sign-off's
-# (route-15: +1.8 ps here, -0.67 ps in sign-off).
+# The ECO round's reroute gives back up to 25 ps of setup, so the last few
+# picoseconds are taken by swapping cells of the failing paths to the SL
+# twin of their L cell. The twins have the same footprint and pins, so every
+# wire stays as routed and no reroute follows. A swap is kept only if no
+# hold path through the cell falls below 3 ps. Sign-off's extraction has
+# read setup up to 2.5 ps below this one, which the 5 ps setup margin and
+# the 3 ps hold floor cover.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set setup_margin_ps 5.0
-set hold_floor_ps 2.0
+set hold_floor_ps 3.0
 set data_slew_ps 70.0
 
 # The instance behind a timing pin, or "" for a port. The database keeps
@@ -106,9 +106,9 @@ set candidates {}
 set channel [open $slew_report]
 while {[gets $channel line] >= 0} {
     if {![string match *VIOLATED* $line]} continue
-    # The report escapes brackets in names, as get_pins expects them.
-    # An output port can be listed too (route-25's evt_data[14]); its net is
-    # that of the output buffer that drives it.
+    # The report escapes brackets in names, as get_pins expects them. An
+    # output port is listed by its own name, and its net is that of the
+    # output buffer that drives it.
     regexp {^\s*(\S+)} $line -> name
     set pin [get_pins -quiet $name]
     if {$pin ne ""} {
@@ -131,6 +131,68 @@ set pass_swapped [swap_cells $candidates]
 set reverted [swap_hold_back $pass_swapped]
 puts "swap: [llength $pass_swapped] drivers of pins over $data_slew_ps ps swapped, $reverted back for hold"
 puts "swap: [dict size $swapped] cells swapped to their SL twin"
+
+# HOLD
+# Each endpoint under the 3 ps floor at either corner gets the SL cells of
+# its worst hold path back to their L twin, nearest the endpoint first,
+# until it reaches the floor. A cell stays L only if the endpoint gains,
+# setup through the cell keeps 5 ps, and the pins that it drives stay
+# within 70 ps at SS.
+proc swap_slow_twin {inst} {
+    global db
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]]} { return "" }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return "" }
+    }
+    set twin [$db findMaster [regsub {_ASAP7_75t_SL$} [$master getName] _ASAP7_75t_L]]
+    if {$twin eq "NULL" || $twin eq $master || [$twin getWidth] != [$master getWidth]} { return "" }
+    return $twin
+}
+
+proc swap_load_slew_ok {pin} {
+    global data_slew_ps
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        if {[get_property $load slew_max] > $data_slew_ps} { return 0 }
+    }
+    return 1
+}
+
+set ends {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_floor_ps] {
+    lappend ends [get_property $path_end endpoint]
+}
+set hold_swapped 0
+set hold_tried 0
+foreach endpoint $ends {
+    # The path's cells are read out before any swap, since a timing update
+    # frees the path.
+    set drivers {}
+    set path_end [find_timing_paths -path_delay min -to $endpoint -group_path_count 1 -endpoint_path_count 1]
+    foreach pin [lreverse [[$path_end path] pins]] {
+        if {[get_property $pin direction] ne "output"} continue
+        set inst [swap_pin_inst $pin]
+        if {$inst ne ""} { lappend drivers $inst $pin }
+    }
+    set start [get_property $endpoint slack_min]
+    foreach {inst pin} $drivers {
+        set before [get_property $endpoint slack_min]
+        if {$before >= $hold_floor_ps} break
+        set twin [swap_slow_twin $inst]
+        if {$twin eq ""} continue
+        set master [$inst getMaster]
+        $inst swapMaster $twin
+        incr hold_tried
+        if {[get_property $endpoint slack_min] > $before && [get_property $pin slack_max] >= $setup_margin_ps
+            && [swap_load_slew_ok $pin]} {
+            incr hold_swapped
+        } else {
+            $inst swapMaster $master
+        }
+    }
+    puts [format "swap: hold at %s from %.1f to %.1f ps" [get_full_name $endpoint] $start [get_property $endpoint slack_min]]
+}
+puts "swap: [llength $ends] endpoints under $hold_floor_ps ps of hold, $hold_swapped of $hold_tried SL cells on their paths back to L"
 eco_report "after the threshold swap"
 
 # FILL

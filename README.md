@@ -48,7 +48,7 @@ The RTL has changed since route-19: one unexpected key is held for a busy key ba
 
 ## Use
 
-The project needs the `signoff` command of this machine, which is the project's sign-off, along with OpenROAD, Yosys, Verilator and Icarus. `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route` and `make final` build the stages in `build/` up to the GDS (a database after each, rebuilt when the content of its inputs changes). `make grt` includes the balance of the gated and ungated registers on the global routes and the hold repair by delay cells (see the specification's sections Clock tree, Placement and routing, and Hold repair). `make route` runs the router until a pass ends with no violation, up to the pass that `ROUTE_ITERATIONS` names (64 by default, the router's own, and a smaller cap for trials), and `make final` runs the ECO stage, which extracts the wires and reports timing, with `ECO_ROUNDS` rounds of repair on the routed database (1 by default; each round routes the whole block again after its repairs, and one round on route-13's design, run route-14, took setup from -63.5 to -28.8 ps in sign-off, hold to +3.7 ps at every corner and the pins over the slew limit at SS from 283 to 23). After the rounds, a process of its own swaps the L cells of paths under 5 ps of setup slack and the drivers of data pins over 70 ps to their SL twins, which keeps every wire (`flow/lib/swap.tcl`; on route-15's final database it took sign-off's setup from -0.67 to +5.5 ps, run eco-01). Flow stages run with `THREADS` (4) and detailed routing and the final stage with `ROUTE_THREADS` (14, and 12 in route-18 and route-19); results repeat at fixed thread counts. `make views` writes the hand-off views (GDS, LEF abstract, netlists, SPEF, SDC of each mode, Liberty at SS, TT and FF; see `doc/integration.rst`), and `make signoff` runs the whole `signoff` command on the final database and then the project's own checks of the final layout (cells and Vt mix, floorplan, clock skew, slew and trunk layers, scan shift, four-state check, and their bad-input cases). `make signoff SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv`, which the sign-off's record check compares later runs with. `make model` runs the Murphi models (Debian package rumur). The platform copy in `build/platform` takes the grade's changes (`grade/`) and, from `flow/lib/gate_pins.tcl`, cell LEFs whose `ICGx*DC` clock pins keep only their M2 straps, so that the router reaches them there.
+The project needs the `signoff` command of this machine, which is the project's sign-off, along with OpenROAD, Yosys, Verilator and Icarus. `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco` and `make final` build the stages in `build/` up to the GDS (a database after each, rebuilt when the content of its inputs changes). `make grt` includes the balance of the gated and ungated registers on the global routes and the hold repair by delay cells (see the specification's sections Clock tree, Placement and routing, and Hold repair). `make route` runs the router until a pass ends with no violation, up to the pass that `ROUTE_ITERATIONS` names (64 by default, the router's own, and a smaller cap for trials). `make eco` extracts the wires and runs `ECO_ROUNDS` rounds of repair on the routed database (1 by default), each of which routes the whole block again after its repairs. `make final` then swaps cells to their other threshold twin, which keeps every wire (`flow/lib/swap.tcl`): the L cells of paths under 5 ps of setup slack and the drivers of data pins over 70 ps go to SL, and the SL cells on hold paths under 3 ps go back to L. Flow stages and the final stage run with `THREADS` (4), and detailed routing and the ECO stage with `ROUTE_THREADS` (14); results repeat at fixed thread counts. `make views` writes the hand-off views (GDS, LEF abstract, netlists, SPEF, SDC of each mode, Liberty at SS, TT and FF; see `doc/integration.rst`), and `make signoff` runs the whole `signoff` command on the final database and then the project's own checks of the final layout (cells and Vt mix, floorplan, clock skew, slew and trunk layers, scan shift, four-state check, and their bad-input cases). `make signoff SIGNOFF_ARGS=--record` also writes the run's figures to `runs/signoff.csv`, which the sign-off's record check compares later runs with. `make model` runs the Murphi models (Debian package rumur). The platform copy in `build/platform` takes the grade's changes (`grade/`) and, from `flow/lib/gate_pins.tcl`, cell LEFs whose `ICGx*DC` clock pins keep only their M2 straps, so that the router reaches them there.
 
 The test command is `make ci`. It runs `signoff run signoff/kofu_tme.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan and constraint checks, `signoff run --early` on the placed database, and the checks of the project's own scripts on bad inputs. `.ci/run` calls it.
 
