@@ -170,7 +170,7 @@ The plan was reviewed against the requirements before design work, and again aft
    * - G4
      - Counting only slots that took a header, a command behind back-to-back 65,535-byte messages waited for 21 acceptances, about 41,000 cycles, and a header held by the ring guard held every command.
      - medium
-     - Every slot counts towards the 21, so a command waits at most 21 slots, and streaming headers keep 21 slots in 24 (``test=fairness``: 6.857 cycles a header).
+     - Every slot counts towards the 21, so a command waits at most 21 slots after a command that did not stall, and streaming headers keep seven slots in eight or more (``test=fairness``: 6.857 cycles a header).
      - ``test=long_messages``, ``test=fairness``
    * - G5
      - After a depth refusal firmware must flush the unexpected list and match its messages in software, and no event gives a flushed message's landing address.
@@ -235,8 +235,8 @@ The plan was reviewed against the requirements before design work, and again aft
    * - G17
      - Headers of four contexts landing in turn beside posts into four lists whose tails are at one position hold one more key in each of four write cycles, so the fifth post is stalled and a slot is lost, against the claim of one header every six cycles with one carried post per header. The specification also said that no number of entries could serve such traffic, where k lists in step need k + 1.
      - medium
-     - None in the design for this traffic. Both documents now state when a post is stalled, and that headers of two contexts landing in turn beside posts into one list hold one key at most. The design then went to one held key, to keep the starting utilization at 53%, and withholds a post only when its write would need a second one.
-     - ``test=post_beside_two_landing`` (two contexts at every relative position); the four-list case is not run
+     - None in the design for this traffic. Both documents state when a post is stalled. The design holds two keys, which serves headers of two contexts landing in turn beside posts into two lists in turn, and withholds a post only when its write would need a third one. More entries would take the starting utilization past its 53% target.
+     - ``test=post_beside_two_landing`` and ``test=post_beside_two_posting`` (two landing contexts beside one or two posted lists, at every relative position); the four-list case is not run
    * - G18
      - The interface wrote held appends only in slots whose carried post fills another position. A hand-back behind a held key then carries no post, so by that text the key is never written and the engine stops. It also left open after which write the count of four is taken and what a post that finds four held does.
      - medium

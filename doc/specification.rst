@@ -200,13 +200,13 @@ Commands
 
 A command is held in ``tme_command`` until its frame or append slot. While a command that needs a frame waits, ``hdr_ready`` stays low, so no header overtakes it. Such a command takes three slots: an empty slot, its frame and another empty slot. The empty slot ahead lets the header before it finish its unexpected append, and the one behind lets the command's own append commit before the next context step. Every ``HAND_BACK`` takes a frame in this way.
 
-A header waits when ``hdr_valid`` is high in a slot's last cycle (phase 5). When no header waits, a command is taken for the next free slot. While a header waits, a command is taken only once 21 slots have passed since the last command frame, so streaming headers keep 21 slots in 24 and go at 6.86 cycles a header or better, also when every command needs a frame. Every slot counts, also one that no header could take because of a long message's spacing or the ring guard, so a command never waits more than 21 slots behind headers that cannot go. ``cmd_ready`` is decided before the opcode is known, so this wait applies to every command, and a post that needs no search also waits behind a recent command frame while headers keep arriving.
+A header waits when ``hdr_valid`` is high in a slot's last cycle (phase 5). When no header waits, a command is taken for the next free slot. While a header waits, a command is taken only once seven slots for each slot of the last command frame have passed since that frame. A frame of three slots is followed by 21, and each slot in which a command was stalled before the frame (below) adds seven more. Commands therefore take at most one slot in eight, their empty and stalled slots included, and streaming headers go at 6.86 cycles a header or better, also when every command needs a frame. Every slot counts, also one that no header could take because of a long message's spacing or the ring guard, so a command never waits more than those 21 slots, and seven for each stalled slot, behind headers that cannot go. ``cmd_ready`` is decided before the opcode is known, so this wait applies to every command, and a post that needs no search also waits behind a recent command frame while headers keep arriving.
 
-A ``POST_OVERFLOW`` needs no search, and neither does a ``POST_RECEIVE`` into a context whose unexpected list holds no block, with no unexpected append of that context decided, unless the header of its own slot is of that context, can land, and matches the receive. A header can land only when its context has a live overflow list at its context step. The receive's key is compared with the frame header's match word under the receive's ignore mask in phase 3, and the result is registered for phase 4, so a receive accepted in phase 3 counts as matching. Such posts are carried as appends in the write cycles of the current frame, ordered after that frame's header, whenever the pool can serve both the post and the unexpected append that the frame's header may make. The post is classified in phase 4 of the slot in which it is accepted. By then the previous frame's carried post has taken its block (phase 1), and the block that the previous frame's unexpected append takes in that same cycle is subtracted. A post that needs a new block is then carried when two blocks remain, or one when the frame's header cannot append, which is when its context has no live overflow list at the header's context step. Posts at the header rate that do not match the header of their own slot therefore cost no header frames, also when the headers' context has an overflow buffer. A post that needs no search otherwise waits for a frame of its own only when the pool cannot serve both, and it is stalled for a slot when its key write would need a second held key (below).
+A ``POST_OVERFLOW`` needs no search, and neither does a ``POST_RECEIVE`` into a context whose unexpected list holds no block, with no unexpected append of that context decided, unless the header of its own slot is of that context, can land, and matches the receive. A header can land only when its context has a live overflow list at its context step. The receive's key is compared with the frame header's match word under the receive's ignore mask in phase 3, and the result is registered for phase 4, so a receive accepted in phase 3 counts as matching. Such posts are carried as appends in the write cycles of the current frame, ordered after that frame's header, whenever the pool can serve both the post and the unexpected append that the frame's header may make. The post is classified in phase 4 of the slot in which it is accepted. By then the previous frame's carried post has taken its block (phase 1), and the block that the previous frame's unexpected append takes in that same cycle is subtracted. A post that needs a new block is then carried when two blocks remain, or one when the frame's header cannot append, which is when its context has no live overflow list at the header's context step. Posts at the header rate that do not match the header of their own slot therefore cost no header frames, also when the headers' context has an overflow buffer. A post that needs no search otherwise waits for a frame of its own only when the pool cannot serve both, and it is stalled for a slot when its key write would need a third held key (below).
 
-The post's key and the unexpected key of the previous slot's header are both written in cycle 8 of the current frame, and each position of a block lives in one key bank, which takes one write in that cycle. The post's key is written first, because the next frame's walk reads it. ``tme_list_manager`` holds one unexpected key that found its bank taken. In each write cycle the held key is written when the post leaves its bank free, and the new unexpected key is written when its bank is still free. Otherwise the new key is held in place of the held one, which is written in that cycle or was not held. Only a write cycle in which the post, the held key and the new key fall in one bank would need a second key held, and a post is not carried into it, which is when the held key and the unexpected append of the previous slot's header both fall on the post's position. A held key is therefore never lost. Headers of two contexts landing in turn beside posts into one list never meet that case. A key held at a position is written in the next slot whose post fills another position, unless an append falls on that position again, and the next post at that position comes four slots after the one that held it, while two contexts in turn append at one position at most twice in a row. The case needs appends or posts of more contexts meeting on one position in step, and the post is then stalled for a slot.
+The post's key and the unexpected key of the previous slot's header are both written in cycle 8 of the current frame, and each position of a block lives in one key bank, which takes one write in that cycle. The post's key is written first, because the next frame's walk reads it. ``tme_list_manager`` holds up to two unexpected keys that found their bank taken. In each write cycle the older held key is written when the post leaves its bank free, and the new unexpected key is written when its bank is still free. Otherwise the new key is held behind those that stay. A third key would be needed only when two keys are held and the older one and the unexpected append of the previous slot's header both fall on the post's position, and a post is not carried into that write cycle. A held key is therefore never lost. Headers of two contexts landing in turn beside posts into two lists in turn never meet that case (``test=post_beside_two_posting`` runs every relative position of the four lists). The case needs appends and posts of more contexts meeting on one position in step, and the post is then stalled for a slot.
 
-Only a search or a hand-back reads an unexpected list or releases its blocks, and each takes a frame. A command that needs a frame is stalled in ``tme_command`` while a key is held. Each stall keeps the next slot empty, so no header overtakes the command, and the command is classified again in that slot. No post is carried while it waits, and in a write cycle without a post the held key is written, while a new key is held only when it falls in the held key's bank. The held key is therefore gone within a few slots, since no header enters behind the stalled command. Once none is held, no key is held again before the command's frame, so its walk never reads a position whose key is still held, and no held key is written into a block that a flush has released. The unexpected entry's valid bit is set in cycle 14 whether or not its key is held. A carried post writes its key before its frame's select, so it counts for its bank even when it is refused after a punt, and its forwarded append counts at the next header's context step.
+Only a search or a hand-back reads an unexpected list or releases its blocks, and each takes a frame. A command that needs a frame is stalled in ``tme_command`` while a key is held. Each stall keeps the next slot empty, so no header overtakes the command, and the command is classified again in that slot. The stalled slots count in the command's share of the slots (see above). No post is carried while it waits, and every write cycle without a post writes the older held key, while a new key is held only when it falls in that key's bank. The held keys are therefore gone within a few slots, since no header enters behind the stalled command. Once none is held, no key is held again before the command's frame, so its walk never reads a position whose key is still held, and no held key is written into a block that a flush has released. The unexpected entry's valid bit is set in cycle 14 whether or not its key is held. A carried post writes its key before its frame's select, so it counts for its bank even when it is refused after a punt, and its forwarded append counts at the next header's context step.
 
 Lists and the pool
 ------------------

@@ -14,7 +14,7 @@ const
   HEADERS: 4;
   COMMANDS: 2;
   IDLES: 2;
-  ENTRIES: 2;             -- held keys (one in the design), all that two posts can hold
+  ENTRIES: 2;             -- held keys (two in the design), all that two posts can hold
   KEEP_SETS: 8;           -- subsets of the held keys and the key falling due
 
   ANY_KEY: 2;             -- masked key, matches every tag

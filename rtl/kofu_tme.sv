@@ -318,7 +318,6 @@ module kofu_tme #(
     .unexpected_pending         (unexpected_pending),
     .unexpected_pending_context (unexpected_pending_context),
     .unexpected_pending_block   (unexpected_pending_block),
-    .unexpected_pending_slot    (unexpected_pending_slot),
     .keys_held                  (keys_held),
     .keys_full                  (keys_full),
     .keys_full_bank             (keys_full_bank),

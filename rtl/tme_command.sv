@@ -38,10 +38,9 @@ module tme_command (
   input  logic         unexpected_pending,
   input  logic [7:0]   unexpected_pending_context,
   input  logic         unexpected_pending_block,
-  input  logic [1:0]   unexpected_pending_slot,
   input  logic         keys_held,             // an unexpected key waits for its bank
-  input  logic         keys_full,             // no further key can be held
-  input  logic [1:0]   keys_full_bank,        // the held key's bank
+  input  logic         keys_full,             // a post on keys_full_bank would need a third held key
+  input  logic [1:0]   keys_full_bank,
   input  logic [8:0]   pool_count,
 
   // Command frame
@@ -163,19 +162,16 @@ module tme_command (
                          (frame_word_met || count_command)));
 
   // HELD KEYS
-  // A carried post whose write would meet the held key and the previous
-  // header's unexpected key in one bank would need a second key held in
-  // tme_list_manager, so it is not carried then. A command frame can read or
-  // release an unexpected list, so a command that needs one is stalled while
-  // a key is held. Each stall keeps the next slot empty, so no header
-  // overtakes the command and the key is written, and the command is
-  // classified again.
+  // A carried post whose write would leave more keys waiting for their banks
+  // than tme_list_manager can hold is not carried then. A command frame can
+  // read or release an unexpected list, so a command that needs one is stalled
+  // while a key is held. Each stall keeps the next slot empty, so no header
+  // overtakes the command and the keys are written, and the command is
+  // classified again. tme_scheduler counts the stalled slots in the command's
+  // share of the slots.
   logic frame_wanted;
-  logic keys_overflow;
 
-  assign keys_overflow = keys_full && keys_full_bank == target_slot &&
-                         unexpected_pending && unexpected_pending_slot == target_slot;
-  assign must_wait     = (needs_block && pool_short) || keys_overflow;
+  assign must_wait = (needs_block && pool_short) || (keys_full && keys_full_bank == target_slot);
 
   assign classify       = (phase == 3'd4) && held && !waiting;
   assign frame_complete = (phase == 3'd4) && held && waiting && (frame_step == 2'd2);

@@ -41,8 +41,8 @@ module tme_list_manager (
   output logic         unexpected_pending_block,
   output logic [1:0]   unexpected_pending_slot,
   output logic         keys_held,             // an unexpected key waits for its bank
-  output logic         keys_full,             // no further key can be held
-  output logic [1:0]   keys_full_bank,        // the held key's bank
+  output logic         keys_full,             // a post on keys_full_bank would need a third held key
+  output logic [1:0]   keys_full_bank,
   output logic [9:0]   unexpected_slot,       // {block, slot} of the last unexpected append
   output logic         unexpected_write,      // its descriptor is written in the next phase 1
 
@@ -415,26 +415,25 @@ module tme_list_manager (
   assign set_valid = (append_write && phase == 3'd2) || unexpected_commit;
   assign set_slot  = unexpected_commit ? {unexpected_block, unexpected_next_slot} : {append_block, plan_slot};
 
-  // HELD UNEXPECTED KEY
+  // HELD UNEXPECTED KEYS
   // Every key bank takes one write in phase 2, and a slot can bring the
-  // carried post's key, the previous header's unexpected key and a key held
-  // from an earlier slot. The post writes first, because the next header's
-  // walk reads it. The held key is written when the post leaves its bank
-  // free, and the new unexpected key when its bank is still free. Otherwise
-  // the new key is held in its place. Only a write cycle in which the post,
-  // the held key and the new key meet in one bank would need a second key
-  // held, and tme_command carries no post into that cycle. A held key is read
-  // only by a search or a flush, and tme_command gives no command a frame
+  // carried post's key, the previous header's unexpected key and keys held
+  // from earlier slots. The post writes first, because the next header's walk
+  // reads it. The older held key is written next when the post leaves its
+  // bank free, and the new unexpected key is written when its bank is still
+  // free. Otherwise the new key is held. Two keys can be held, and tme_command
+  // carries no post that would need a third (keys_full). A held key is
+  // read only by a search or a flush, and tme_command gives no command a frame
   // while a key is held, so no walk reads a position whose key is still held.
-  logic        held_valid;
-  logic [1:0]  held_bank;
-  logic [7:0]  held_block;
-  logic [63:0] held_word;
-  logic        unexpected_key_due;
-  logic        post_key_due;
-  logic [3:0]  post_bank;
-  logic        held_key_writes;
-  logic        unexpected_holds;
+  logic [1:0]        held_valid;
+  logic [1:0][1:0]   held_bank;
+  logic [1:0][7:0]   held_block;
+  logic [1:0][63:0]  held_word;
+  logic              held_key_writes;
+  logic              unexpected_holds;
+  logic              unexpected_key_due;
+  logic              post_key_due;
+  logic [3:0]        post_bank;
 
   assign unexpected_key_due = (phase == 3'd2) && unexpected_key_write;
   assign post_key_due       = (phase == 3'd2) && append_write;
@@ -445,31 +444,57 @@ module tme_list_manager (
     end
   end
 
-  assign held_key_writes  = (phase == 3'd2) && held_valid && !post_bank[held_bank];
+  assign held_key_writes  = (phase == 3'd2) && held_valid[0] && !post_bank[held_bank[0]];
+
   assign unexpected_holds = unexpected_key_due &&
-                            (post_bank[unexpected_slot[1:0]] || (held_valid && held_bank == unexpected_slot[1:0]));
+                            (post_bank[unexpected_slot[1:0]] ||
+                             (held_key_writes && held_bank[0] == unexpected_slot[1:0]));
+
+  // The first entry is written next. The second moves up when the first is
+  // written, and a new key goes behind the keys that stay.
+  logic first_stays;
+  logic second_stays;
+
+  assign first_stays  = held_valid[0] && !held_key_writes;
+  assign second_stays = held_valid[1];
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      held_valid <= 1'b0;
-    end else if (unexpected_holds) begin
-      held_valid <= 1'b1;
-    end else if (held_key_writes) begin
-      held_valid <= 1'b0;
+      held_valid <= 2'b00;
+    end else begin
+      held_valid[0] <= first_stays || second_stays || unexpected_holds;
+      held_valid[1] <= (first_stays && (second_stays || unexpected_holds)) || (second_stays && unexpected_holds);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (unexpected_holds) begin
-      held_bank  <= unexpected_slot[1:0];
-      held_block <= unexpected_slot[9:2];
-      held_word  <= unexpected_word;
+    if (!first_stays && second_stays) begin
+      held_bank[0]  <= held_bank[1];
+      held_block[0] <= held_block[1];
+      held_word[0]  <= held_word[1];
+    end else if (!first_stays && unexpected_holds) begin
+      held_bank[0]  <= unexpected_slot[1:0];
+      held_block[0] <= unexpected_slot[9:2];
+      held_word[0]  <= unexpected_word;
     end
   end
 
-  assign keys_held      = held_valid;
-  assign keys_full      = held_valid;
-  assign keys_full_bank = held_bank;
+  always_ff @(posedge clk) begin
+    if (unexpected_holds && (first_stays || second_stays)) begin
+      held_bank[1]  <= unexpected_slot[1:0];
+      held_block[1] <= unexpected_slot[9:2];
+      held_word[1]  <= unexpected_word;
+    end
+  end
+
+  // A post classified in phase 4 writes in the next phase 2 with the pending
+  // unexpected key. It would need a third held key only when two are held and
+  // the older one and the pending key fall on the post's bank.
+  assign keys_full      = held_valid[0] && held_valid[1] && unexpected_pending &&
+                          held_bank[0] == unexpected_pending_slot;
+  assign keys_full_bank = held_bank[0];
+
+  assign keys_held = |held_valid;
 
   // MACRO WRITES
   always_comb begin
@@ -479,10 +504,10 @@ module tme_list_manager (
       key_write_data[128*i +: 128] = plan_key;
       if (post_bank[i]) begin
         key_write_enable[i] = 1'b1;
-      end else if (held_key_writes && held_bank == 2'(i)) begin
+      end else if (held_key_writes && held_bank[0] == 2'(i)) begin
         key_write_enable[i]          = 1'b1;
-        key_write_block[8*i +: 8]    = held_block;
-        key_write_data[128*i +: 128] = {64'd0, held_word};
+        key_write_block[8*i +: 8]    = held_block[0];
+        key_write_data[128*i +: 128] = {64'd0, held_word[0]};
       end else if (unexpected_key_due && unexpected_slot[1:0] == 2'(i)) begin
         key_write_enable[i]          = 1'b1;
         key_write_block[8*i +: 8]    = unexpected_slot[9:2];

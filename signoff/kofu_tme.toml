@@ -51,7 +51,9 @@ plusargs = ["+test=apb_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+3",
             "+test=post_beside_two_landing",
             "+test=ring_write_during_punt",
             "+test=search_beside_held_key",
-            "+test=ring_punts_queued"]
+            "+test=ring_punts_queued",
+            "+test=post_beside_two_posting",
+            "+test=search_share"]
 
 [[mode]]
 name = "func"

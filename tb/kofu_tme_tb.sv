@@ -5031,7 +5031,7 @@ module kofu_tme_tb;
   // one held at the walk.
   localparam int BEHIND_THIRD = 23;               // third landing context
   localparam int BEHIND_WARM_LIMIT = 12;
-  localparam int BEHIND_PAUSE = 28 * SLOT;
+  localparam int BEHIND_PAUSE = 42 * SLOT;        // 21 slots after a command frame, seven for each stalled slot
   localparam int BEHIND_POSITIONS = 20;           // positions a receive searches
   localparam int BEHIND_FLUSH = 4;                // unexpected list only
 
@@ -5701,6 +5701,571 @@ module kofu_tme_tb;
     finish_run();
   endtask
 
+  // POSTS INTO TWO LISTS BESIDE TWO LANDING CONTEXTS
+  // Contexts A and B land in turn in catch-all overflow buffers, and each
+  // header but the lead has one post in its slot, into D1 and D2 in turn. B
+  // lands 0 to 3 messages first and D1 and D2 hold 0 to 3 entries, so the
+  // four tails move one position every two slots at fixed distances, and
+  // each stream runs one relative position of the four. The tails come back
+  // to their positions every eight slots.
+  //
+  // Eight streams share a core reset, each on its own set of four contexts,
+  // with three idle slots ahead of each lead header, so no key held at the
+  // end of a stream meets the next one. The landed messages and the target
+  // lists of all eight are checked after the last stream.
+  localparam int POSTING_SETS = 8;
+  localparam int POSTING_HEADERS = 16;           // headers with a post, behind the lead
+  localparam int POSTING_GAP = 3 * SLOT;         // idle cycles ahead of each lead header
+
+  class posting_stream;
+    int          set;
+    int          ahead;
+    int          fill[2];
+    int          delay;
+    bit          overflow;
+    message_item early[$];                       // landed on B before the stream
+    message_item items[$];                       // lead header first
+    command_item posts[$];                       // post k goes with items[k + 1]
+    real         per_header;
+    int          carried;
+    int          doubles;                        // write cycles that leave two keys held
+    int          most_held;
+    longint      miss_cycle;
+    string       miss;
+  endclass
+
+  int     posting_tag = 0;
+  string  posting_misses = "";
+  int     posting_doubles = 0;
+  int     posting_crowded = 0;                    // streams whose keys would need a third held key
+
+  // context of a role: 0 for A, 1 for B, 2 for D1, 3 for D2
+  function automatic int posting_context(posting_stream p, int role);
+    return 4 * p.set + role;
+  endfunction
+
+  function automatic string posting_name(posting_stream p);
+    return $sformatf("%0s %0d cycles after its header, B %0d ahead of A, D1 at %0d entries, D2 at %0d entries",
+                     landing_kind(p.overflow), p.delay, p.ahead, p.fill[0], p.fill[1]);
+  endfunction
+
+  // Keys held after the write cycle of each slot. The oldest held key is
+  // written when the slot's post leaves its bank free, and the new unexpected
+  // key of the slot ahead is held when its bank is taken. Returns the most keys
+  // held at once, and counts the write cycles that leave two.
+  function automatic int posting_held(int keys[$], int posts[$], output int doubles);
+    int held[$];
+    int kept[$];
+    bit taken[4];
+    int key;
+    int most;
+    most = 0;
+    doubles = 0;
+    for (int s = 0; s < posts.size(); s++) begin
+      taken = '{default: 0};
+      if (posts[s] >= 0)
+        taken[posts[s]] = 1;
+      kept.delete();
+      foreach (held[i])
+        if (i == 0 && !taken[held[i]])
+          taken[held[i]] = 1;
+        else
+          kept.push_back(held[i]);
+      key = (s >= 1 && s - 1 < keys.size()) ? keys[s - 1] : -1;
+      if (key >= 0 && taken[key])
+        kept.push_back(key);
+      held = kept;
+      if (held.size() == 2)
+        doubles++;
+      if (held.size() > most)
+        most = held.size();
+    end
+    return most;
+  endfunction
+
+  task automatic posting_lists(posting_stream p);
+    for (int c = 0; c < 2; c++)
+      void'(post_overflow(word_of(posting_context(p, c), LANDING_RANK, 0), {24'd0, 32'hFFFF_FFFF}, random_address(), 24'hFF_FFFF, 0, 64));
+    for (int d = 0; d < 2; d++)
+      for (int i = 0; i < p.fill[d]; i++)
+        void'(landing_post(p.overflow, word_of(posting_context(p, 2 + d), LANDING_FILLER_RANK, i)));
+    for (int i = 0; i < p.ahead; i++)
+      p.early.push_back(send(posting_context(p, 1), LANDING_RANK, posting_tag++, $urandom_range(160)));
+  endtask
+
+  // Delay 0 is planned one slot after the header ahead, as in pair_timing.
+  task automatic posting_timing(posting_stream p);
+    message_item base;
+    foreach (p.posts[k]) begin
+      base = p.items[(p.delay == 0) ? k : k + 1];
+      while (!header_cycle_of.exists(base.id))
+        @(negedge clk);
+      p.posts[k].last_at = header_cycle_of[base.id] + ((p.delay == 0) ? SLOT : p.delay);
+    end
+  endtask
+
+  task automatic posting_offer(posting_stream p);
+    message_item item;
+    command_item post;
+    ordered = 0;
+    item = send(posting_context(p, 0), LANDING_RANK, posting_tag++, $urandom_range(160));
+    item.idle_before = POSTING_GAP;
+    p.items.push_back(item);
+    for (int k = 0; k < POSTING_HEADERS; k++) begin
+      p.items.push_back(send(posting_context(p, (k % 2 == 0) ? 1 : 0), LANDING_RANK, posting_tag++, $urandom_range(160)));
+      post = landing_post(p.overflow, word_of(posting_context(p, 2 + k % 2), LANDING_POST_RANK, k / 2));
+      post.last_at = FOREVER;
+      p.posts.push_back(post);
+    end
+    fork
+      posting_timing(p);
+    join_none
+    while (!header_finished.exists(p.items[POSTING_HEADERS].id) || !command_finished.exists(p.posts[POSTING_HEADERS - 1].id))
+      @(negedge clk);
+  endtask
+
+  // spacing, posts in the slot of their header, and keys held by slot
+  task automatic posting_measure(posting_stream p);
+    longint first;
+    longint taken;
+    longint offset;
+    int     slot;
+    int     landed[2];
+    int     listed[2];
+    int     keys[$];
+    int     posts[$];
+    int     doubles;
+    p.miss = "";
+    p.miss_cycle = FOREVER;
+    first = header_cycle_of[p.items[0].id];
+    p.per_header = real'(header_cycle_of[p.items[POSTING_HEADERS].id] - first) / real'(POSTING_HEADERS);
+    for (int i = 1; i <= POSTING_HEADERS; i++)
+      if (header_cycle_of[p.items[i].id] - header_cycle_of[p.items[i - 1].id] != SLOT) begin
+        p.miss_cycle = header_cycle_of[p.items[i].id];
+        p.miss = $sformatf("header %0d accepted %0d cycles after the one ahead", i, p.miss_cycle - header_cycle_of[p.items[i - 1].id]);
+        break;
+      end
+    p.carried = 0;
+    foreach (p.posts[k]) begin
+      taken = command_cycle_of[p.posts[k].id];
+      offset = taken - header_cycle_of[p.items[k + 1].id];
+      if (offset >= p.delay && offset < 4)
+        p.carried++;
+      else if (taken < p.miss_cycle) begin
+        p.miss_cycle = taken;
+        p.miss = $sformatf("post %0d taken %0d cycles after its header", k, offset);
+      end
+    end
+
+    landed = '{0, p.ahead};
+    foreach (p.items[i]) begin
+      slot = int'((header_cycle_of[p.items[i].id] - first) / SLOT);
+      while (keys.size() <= slot)
+        keys.push_back(-1);
+      keys[slot] = landed[i % 2] % 4;
+      landed[i % 2]++;
+    end
+    listed = p.fill;
+    foreach (p.posts[k]) begin
+      slot = int'((slot_start(command_cycle_of[p.posts[k].id]) - first) / SLOT);
+      while (posts.size() <= slot)
+        posts.push_back(-1);
+      posts[slot] = listed[k % 2] % 4;
+      listed[k % 2]++;
+    end
+    while (posts.size() <= keys.size())
+      posts.push_back(-1);
+    p.most_held = posting_held(keys, posts, doubles);
+    p.doubles = doubles;
+  endtask
+
+  // Every landed message is taken back in landing order by a receive of its
+  // own word, and the target lists are read in order by headers of their
+  // keys. A released overflow buffer stays in its block until the next
+  // search, which then hits behind four dead positions.
+  task automatic posting_check(posting_stream batch[$]);
+    message_item landed[$];
+    command_item found[$];
+    message_item checks[$];
+    int          order[$];
+    int          count;
+    int          position;
+    outcome_t    result;
+    ordered = 1;
+    foreach (batch[b]) begin
+      for (int c = 0; c < 2; c++) begin
+        count = 0;
+        if (c == 1)
+          foreach (batch[b].early[i]) begin
+            landed.push_back(batch[b].early[i]);
+            order.push_back(count++);
+          end
+        foreach (batch[b].items[i])
+          if (i % 2 == c) begin
+            landed.push_back(batch[b].items[i]);
+            order.push_back(count++);
+          end
+      end
+    end
+    foreach (landed[i])
+      found.push_back(post_receive(landed[i].header[63:0], 56'd0, random_address(), LANDING_RECEIVE, 16'($urandom)));
+    quiesce();
+    foreach (found[i]) begin
+      expect_header(landed[i], UNEXPECTED_LANDED, 0, 1);
+      expect_command(found[i], UNEXPECTED_FOUND, 0);
+      result = model.command_outcomes[command_number_of[found[i].id]];
+      if (result.position != order[i] % 4 + 1)
+        fail($sformatf("scenario: receive for message %0d of context %0d found it at position %0d, intended %0d",
+                       order[i], landed[i].header[63:56], result.position, order[i] % 4 + 1));
+    end
+
+    order.delete();
+    foreach (batch[b])
+      for (int d = 0; d < 2; d++)
+        for (int i = 0; i < batch[b].fill[d] + POSTING_HEADERS / 2; i++) begin
+          checks.push_back(send_word(word_of(posting_context(batch[b], 2 + d), (i < batch[b].fill[d]) ? LANDING_FILLER_RANK : LANDING_POST_RANK,
+                                             (i < batch[b].fill[d]) ? i : i - batch[b].fill[d]),
+                                     batch[b].overflow ? 50 : $urandom_range(160)));
+          order.push_back(i);
+        end
+    quiesce();
+    foreach (checks[i]) begin
+      position = order[i] % 4 + 1;
+      if (batch[0].overflow && order[i] > 0 && order[i] % 4 == 0)
+        position = 5;
+      expect_header(checks[i], batch[0].overflow ? UNEXPECTED_LANDED : RECEIVE_DONE, 0, position);
+      if (batch[0].overflow && !model.header_outcomes[header_number_of[checks[i].id]].released)
+        fail($sformatf("scenario: header %0d left its overflow entry live", checks[i].id));
+    end
+  endtask
+
+  task automatic posting_batch(posting_stream batch[$]);
+    ordered = 1;
+    foreach (batch[b])
+      posting_lists(batch[b]);
+    quiesce();
+    while (cycle < command_times[command_times.size() - 1] + LANDING_REOPEN)
+      @(posedge clk);
+
+    foreach (batch[b])
+      posting_offer(batch[b]);
+    quiesce();
+    foreach (batch[b]) begin
+      posting_measure(batch[b]);
+      foreach (batch[b].posts[k])
+        expect_command(batch[b].posts[k], 0, 0);
+      if (batch[b].most_held > 2)
+        posting_crowded++;
+      posting_doubles += batch[b].doubles;
+    end
+    posting_check(batch);
+  endtask
+
+  // one line for the 16 target positions of a kind, a delay and a distance
+  task automatic posting_summary(posting_stream group[$]);
+    real   fastest;
+    real   slowest;
+    int    carried;
+    int    reached;
+    int    failing;
+    string first_miss;
+    fastest = 1.0e9;
+    slowest = 0.0;
+    carried = 0;
+    reached = 0;
+    failing = 0;
+    first_miss = "";
+    foreach (group[g]) begin
+      if (group[g].per_header < fastest)
+        fastest = group[g].per_header;
+      if (group[g].per_header > slowest)
+        slowest = group[g].per_header;
+      carried += group[g].carried;
+      if (group[g].doubles > 0)
+        reached++;
+      if (group[g].miss != "") begin
+        if (failing == 0)
+          first_miss = $sformatf("; first miss (D1 at %0d, D2 at %0d) at cycle %0d: %0s",
+                                 group[g].fill[0], group[g].fill[1], group[g].miss_cycle, group[g].miss);
+        failing++;
+        posting_misses = $sformatf("%0s\n  %0s: cycles_per_header %0.3f, %0d of %0d posts carried, first miss at cycle %0d: %0s",
+                                   posting_misses, posting_name(group[g]), group[g].per_header, group[g].carried, POSTING_HEADERS,
+                                   group[g].miss_cycle, group[g].miss);
+      end
+    end
+    $display("post_beside_two_posting %0s %0d cycles after its header, B %0d ahead of A: cycles_per_header %0.3f to %0.3f, %0d of %0d posts carried, %0d of %0d streams failed, %0d held two keys%0s",
+             landing_kind(group[0].overflow), group[0].delay, group[0].ahead, fastest, slowest, carried, group.size() * POSTING_HEADERS,
+             failing, group.size(), reached, first_miss);
+  endtask
+
+  task automatic test_post_beside_two_posting();
+    posting_stream p;
+    posting_stream batch[$];
+    posting_stream group[$];
+    bit            started;
+    cycle_limit = 600000;
+    start_run();
+    started = 0;
+    for (int overflow = 0; overflow < 2; overflow++)
+      for (int delay = 0; delay <= 3; delay += 3)
+        for (int ahead = 0; ahead < 4; ahead++) begin
+          group.delete();
+          for (int target = 0; target < 16; target++) begin
+            p = new;
+            p.set = batch.size();
+            p.ahead = ahead;
+            p.fill = '{target / 4, target % 4};
+            p.delay = delay;
+            p.overflow = overflow;
+            batch.push_back(p);
+            group.push_back(p);
+            if (batch.size() == POSTING_SETS) begin
+              if (started)
+                landing_restart();
+              started = 1;
+              posting_batch(batch);
+              batch.delete();
+            end
+          end
+          posting_summary(group);
+        end
+
+    if (posting_misses != "")
+      fail($sformatf("headers took more than 6 cycles each or posts were not carried:%0s", posting_misses));
+    if (posting_crowded > 0)
+      fail($sformatf("scenario: %0d streams would need a third held key by the documented rule", posting_crowded));
+    if (posting_doubles == 0)
+      fail("run did not reach its case, no write cycle that leaves two keys held");
+    $display("post_beside_two_posting: %0d write cycles left two keys held", posting_doubles);
+    finish_run();
+  endtask
+
+  // SEARCHES SHARING THE SLOTS WITH LANDING HEADERS
+  // One to three contexts land in turn in catch-all overflow buffers, with
+  // short headers offered back to back, so a header waits in every slot.
+  // Commands go back to back in rounds: one to three receives into context
+  // D, which has no header and is carried, then one receive into context S,
+  // whose unexpected list holds two blocks, so it searches and misses. The
+  // receives into D make landing keys wait for their banks, and a search
+  // stalls while a key is held. Commands must keep to one slot in eight,
+  // their empty and stalled slots included, so the headers between the
+  // first and the last search go at 48/7 cycles a header or better.
+  //
+  // A search taken in a header's slot reaches the next header four slots
+  // later, after its empty slot, its frame and the empty slot behind, and
+  // one held back by a key takes longer. Each search costs four slots once
+  // the headers stop, so only the head of each landing list is taken back:
+  // every message up to the fourth header after the first search held back,
+  // and at least up to the second search. The rest is checked by its events.
+  localparam int SHARE_FIRST = 20;               // landing contexts 20 to 22
+  localparam int SHARE_SEARCHED = 24;
+  localparam int SHARE_TARGET = 25;
+  localparam int SHARE_SEARCH_RANK = 2;
+  localparam int SHARE_MESSAGES = 8;             // landed on S before the stream
+  localparam int SHARE_ROUNDS = 11;              // ten rounds from the first search to the last
+  localparam int SHARE_TAIL = 4;                 // headers after the last search
+  localparam int SHARE_QUEUED = 3;               // headers kept waiting in the driver's queue
+  localparam int SHARE_SEARCH_SLOTS = 4;         // from a search to the next header, when not held back
+
+  message_item share_items[$];
+  bit          share_feeding = 0;
+  int          share_tag = 0;
+  string       share_misses = "";
+  int          share_gaps[$];                     // slots from each search to the next header
+
+  task automatic share_feed(int landing);
+    int next;
+    next = 0;
+    while (share_feeding) begin
+      while (header_queue.size() < SHARE_QUEUED) begin
+        share_items.push_back(send(SHARE_FIRST + next % landing, LANDING_RANK, share_tag++, $urandom_range(32)));
+        next++;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic share_stream(int landing, int carried, int fill);
+    string       name;
+    message_item early[$];
+    message_item checks[$];
+    message_item landed[$];
+    command_item receives[$];
+    command_item searches[$];
+    command_item found[$];
+    int          order[$];
+    int          count;
+    longint      start;
+    longint      finish;
+    longint      taken;
+    longint      after;
+    longint      found_until;
+    int          held_back;
+    int          slots;
+    int          headers;
+    int          gap;
+    string       gap_text;
+    real         per_header;
+    outcome_t    result;
+    name = $sformatf("%0d landing %0s, %0d carried receives a round, D at %0d entries",
+                     landing, (landing == 1) ? "context" : "contexts", carried, fill);
+
+    // lists
+    ordered = 1;
+    for (int c = 0; c < landing; c++)
+      void'(post_overflow(word_of(SHARE_FIRST + c, LANDING_RANK, 0), {24'd0, 32'hFFFF_FFFF}, random_address(), 24'hFF_FFFF, 0, 64));
+    void'(post_overflow(word_of(SHARE_SEARCHED, LANDING_RANK, 0), {24'd0, 32'hFFFF_FFFF}, random_address(), 24'hFF_FFFF, 0, 64));
+    for (int i = 0; i < fill; i++)
+      receives.push_back(post_receive(word_of(SHARE_TARGET, LANDING_FILLER_RANK, i), 56'd0, random_address(), LANDING_RECEIVE, 16'($urandom)));
+    for (int i = 0; i < SHARE_MESSAGES; i++)
+      early.push_back(send(SHARE_SEARCHED, LANDING_RANK, share_tag++, $urandom_range(32)));
+    quiesce();
+    while (cycle < command_times[command_times.size() - 1] + LANDING_REOPEN)
+      @(posedge clk);
+
+    // rounds of commands beside headers that always wait
+    ordered = 0;
+    share_items.delete();
+    share_feeding = 1;
+    fork
+      share_feed(landing);
+    join_none
+    while (share_items.size() == 0 || !header_cycle_of.exists(share_items[0].id))
+      @(posedge clk);
+    for (int r = 0; r < SHARE_ROUNDS; r++) begin
+      for (int i = 0; i < carried; i++)
+        receives.push_back(post_receive(word_of(SHARE_TARGET, LANDING_POST_RANK, carried * r + i), 56'd0, random_address(), LANDING_RECEIVE, 16'($urandom)));
+      searches.push_back(post_receive(word_of(SHARE_SEARCHED, SHARE_SEARCH_RANK, r), 56'd0, random_address(), LANDING_RECEIVE, 16'($urandom)));
+    end
+    while (!command_finished.exists(searches[SHARE_ROUNDS - 1].id))
+      @(posedge clk);
+    count = headers_total;
+    while (headers_total < count + SHARE_TAIL)
+      @(posedge clk);
+    share_feeding = 0;
+    quiesce();
+
+    // share of the slots, over whole rounds
+    start = slot_start(command_cycle_of[searches[0].id]);
+    finish = slot_start(command_cycle_of[searches[SHARE_ROUNDS - 1].id]);
+    slots = int'((finish - start) / SLOT);
+    headers = 0;
+    foreach (share_items[i])
+      if (header_cycle_of.exists(share_items[i].id) && header_cycle_of[share_items[i].id] >= start && header_cycle_of[share_items[i].id] < finish)
+        headers++;
+    per_header = real'(finish - start) / real'(headers);
+
+    // slots from each search to the next header
+    gap_text = "";
+    held_back = -1;
+    foreach (searches[r]) begin
+      taken = command_cycle_of[searches[r].id];
+      after = FOREVER;
+      foreach (share_items[i])
+        if (header_cycle_of.exists(share_items[i].id) && header_cycle_of[share_items[i].id] > taken && header_cycle_of[share_items[i].id] < after)
+          after = header_cycle_of[share_items[i].id];
+      gap = int'((after - slot_start(taken)) / SLOT);
+      share_gaps.push_back(gap);
+      if (gap > SHARE_SEARCH_SLOTS && held_back < 0)
+        held_back = r;
+      gap_text = $sformatf("%0s %0d", gap_text, gap);
+    end
+    if (held_back < 1)
+      held_back = 1;
+    if (7 * slots > 8 * headers)
+      share_misses = $sformatf("%0s\n  %0s: cycles_per_header %0.3f, %0d slots for %0d headers", share_misses, name, per_header, slots, headers);
+
+    // outcomes
+    foreach (receives[i])
+      expect_command(receives[i], 0, 0);
+    foreach (searches[r])
+      expect_command(searches[r], 0, 0);
+
+    // the head of each landing list taken back in landing order
+    count = 0;
+    found_until = FOREVER;
+    foreach (share_items[i])
+      if (header_cycle_of[share_items[i].id] > command_cycle_of[searches[held_back].id]) begin
+        count++;
+        if (count == 4) begin
+          found_until = header_cycle_of[share_items[i].id];
+          break;
+        end
+      end
+    ordered = 1;
+    for (int c = 0; c <= landing; c++) begin
+      count = 0;
+      if (c == landing)
+        foreach (early[i]) begin
+          landed.push_back(early[i]);
+          order.push_back(count++);
+        end
+      else
+        foreach (share_items[i])
+          if (share_items[i].header[63:56] == 8'(SHARE_FIRST + c) && header_cycle_of[share_items[i].id] <= found_until) begin
+            landed.push_back(share_items[i]);
+            order.push_back(count++);
+          end
+    end
+    foreach (landed[i])
+      found.push_back(post_receive(landed[i].header[63:0], 56'd0, random_address(), LANDING_RECEIVE, 16'($urandom)));
+    quiesce();
+    foreach (found[i]) begin
+      expect_header(landed[i], UNEXPECTED_LANDED, 0, 1);
+      expect_command(found[i], UNEXPECTED_FOUND, 0);
+      result = model.command_outcomes[command_number_of[found[i].id]];
+      if (result.position != order[i] % 4 + 1)
+        fail($sformatf("scenario: receive for message %0d of context %0d (%0s) found it at position %0d, intended %0d",
+                       order[i], landed[i].header[63:56], name, result.position, order[i] % 4 + 1));
+    end
+
+    // receives of D and S in order
+    order.delete();
+    for (int i = 0; i < fill + carried * SHARE_ROUNDS; i++) begin
+      checks.push_back(send_word(word_of(SHARE_TARGET, (i < fill) ? LANDING_FILLER_RANK : LANDING_POST_RANK, (i < fill) ? i : i - fill), $urandom_range(160)));
+      order.push_back(i);
+    end
+    for (int r = 0; r < SHARE_ROUNDS; r++) begin
+      checks.push_back(send_word(word_of(SHARE_SEARCHED, SHARE_SEARCH_RANK, r), $urandom_range(160)));
+      order.push_back(r);
+    end
+    quiesce();
+    foreach (checks[i])
+      expect_header(checks[i], RECEIVE_DONE, 0, order[i] % 4 + 1);
+
+    $display("search_share %0s: cycles_per_header %0.3f (%0d slots, %0d headers over %0d rounds); slots from each search to the next header:%0s; %0d of %0d messages taken back, up to search %0d",
+             name, per_header, slots, headers, SHARE_ROUNDS - 1, gap_text, found.size(), share_items.size() + SHARE_MESSAGES, held_back);
+  endtask
+
+  task automatic test_search_share();
+    int    stalled;
+    bit    started;
+    cycle_limit = 600000;
+    start_run();
+    started = 0;
+    for (int landing = 1; landing <= 3; landing++)
+      for (int carried = 1; carried <= 3; carried++)
+        for (int fill = 0; fill < 4; fill++) begin
+          if (started)
+            landing_restart();
+          started = 1;
+          share_stream(landing, carried, fill);
+        end
+
+    // searches held back by a key
+    stalled = 0;
+    foreach (share_gaps[i])
+      if (share_gaps[i] > SHARE_SEARCH_SLOTS)
+        stalled++;
+    $display("search_share: %0d of %0d searches reached the next header more than %0d slots after their own",
+             stalled, share_gaps.size(), SHARE_SEARCH_SLOTS);
+    if (share_misses != "")
+      fail($sformatf("commands took more than one slot in eight while headers waited:%0s", share_misses));
+    if (stalled == 0)
+      fail("run did not reach its case, no search held back behind a key");
+    finish_run();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -5749,6 +6314,8 @@ module kofu_tme_tb;
       "ring_write_during_punt": test_ring_write_during_punt();
       "search_beside_held_key": test_search_beside_held_key();
       "ring_punts_queued": test_ring_punts_queued();
+      "post_beside_two_posting": test_post_beside_two_posting();
+      "search_share": test_search_share();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
