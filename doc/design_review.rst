@@ -235,7 +235,7 @@ The plan was reviewed against the requirements before design work, and again aft
    * - G17
      - Headers of four contexts landing in turn beside posts into four lists whose tails are at one position hold one more key in each of four write cycles, so the fifth post is stalled and a slot is lost, against the claim of one header every six cycles with one carried post per header. The specification also said that no number of entries could serve such traffic, where k lists in step need k + 1.
      - medium
-     - None in the design for this traffic. Both documents state when a post is stalled. The design holds two keys, which serves headers of two contexts landing in turn beside posts into two lists in turn, and withholds a post only when its write would need a third one. More entries would take the starting utilization past its 53% target.
+     - None in the design for this traffic. Both documents state when a post is stalled. The design holds two keys, which serves headers of two contexts landing in turn beside posts into two lists in turn, and withholds a post only when its write would need a third one. It writes one held key a cycle, because a write for each bank measured 53.6% at the floorplan against the 53.5% that the floorplan check allows (run sim-09).
      - ``test=post_beside_two_landing`` and ``test=post_beside_two_posting`` (two landing contexts beside one or two posted lists, at every relative position); the four-list case is not run
    * - G18
      - The interface wrote held appends only in slots whose carried post fills another position. A hand-back behind a held key then carries no post, so by that text the key is never written and the engine stops. It also left open after which write the count of four is taken and what a post that finds four held does.

@@ -507,7 +507,7 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - 18,985 um2 after synthesis, 53.34% at the floorplan
      - ``route-24.rst``
    * - route-25
-     - ``make signoff SIGNOFF_ARGS=--record ROUTE_THREADS=14`` in a clean clone of 629b4cf brought to e38bfdc before the swap, the one-key design; the swap run again by hand after its port fix (see the record); sign-off not finished at the landing
+     - ``make signoff SIGNOFF_ARGS=--record ROUTE_THREADS=14`` in a clean clone of 629b4cf brought to e38bfdc before the swap, the one-key design; the swap run again by hand after its port fix (see the record); sign-off stopped before it finished
      - -11.4 after placement, +0.8 after hold repair, +13.7 on estimates after the round, -0.1 routed, +7.3 after the swap (the flow's extraction)
      - 0 after hold repair, 0 after the swap
      - +0.2 ps at FF after the swap (the flow's extraction)
@@ -516,3 +516,13 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - 50,027 after synthesis
      - 53.3% at the floorplan
      - ``route-25.rst``
+   * - route-26
+     - ``make route`` in a clean clone of e571c30, then ``make signoff SIGNOFF_ARGS=--record`` after ``git pull`` to 56a43f9 (ECO hold target 8 ps, swap stage of its own); sign-off failed only on the pending slew row, which nothing failed any more
+     - as route-25 to the global route, +2.0 routed after the round, +5.3 after the swap and in sign-off
+     - 0 after the swap and in sign-off
+     - +5.8 ps at FF in sign-off
+     - none
+     - router 0 after 29 passes, ECO reroute 0 after 19
+     - 50,027 after synthesis, 83,620 routed
+     - 53.3% at the floorplan, 62.2% routed
+     - ``route-26.rst``

@@ -36,4 +36,4 @@ The round inserted 2,269 buffers and 583 delay cells (route-19: 723), legalizati
 
 The final stage first stopped in the swap process with ``swap: no pin evt_data[14] in build/flow/swap_slew.txt``: the output port ``evt_data[14]`` was over 70 ps, and the swap looked ports up as pins. Commit 8b04e85 (``flow/lib/swap.tcl``) takes a port's net from its block terminal. The swap was then run again by hand on the round's saved ``eco.odb`` with the fixed script, after the stage's content stamp had been renewed, which is the process that ``flow/lib/finish.tcl`` starts, and ``make signoff`` was started on its result.
 
-Not measured at this landing: sign-off of route-25 and the project's checks of its final layout (the clock check with the bank leads, the trunk check, cells, scan and the layout cases). They were still running when the work landed, so the README's measured figures stay route-19's and the bank-lead check of the new tap rule is still open.
+Not measured: sign-off of route-25 and the project's checks of its final layout (the clock check with the bank leads, the trunk check, cells, scan and the layout cases). They were stopped before they finished. Route-26 lays out the same RTL with the flow of 56a43f9 and was signed off (``route-26.rst``).

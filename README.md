@@ -2,34 +2,34 @@
 
 Kofu-TME is the receive-side tag-matching engine of a dual-port 200G HPC NIC, one engine per port. It matches each incoming message header against the receives that the host has posted, four entries a cycle through four key banks, lands the payload in host memory through 256-bit DMA writes aligned to the host offset, and reports completions as events. Unmatched eager messages land in overflow buffers and wait on an unexpected list, and headers whose match lies too deep go to firmware. The block `kofu_tme` is closed as one flat level on ASAP7 at 900 MHz in the slow corner with a long-life grade (end-of-life aging derate, tighter transitions, clock trunks on M6 and M7). It holds nine SRAM macros and about 50,000 cells.
 
-<img src="runs/route-19.png" width="200" alt="kofu_tme routed and filled (route-19)">
+<img src="runs/route-26.png" width="200" alt="kofu_tme routed and filled (route-26)">
 
 Release 1.0 is commit 48ea8a4, built by run route-08 (`runs/route-08.rst`): `make signoff SIGNOFF_ARGS=--record` on a clean clone, then `signoff run signoff/kofu_tme.toml --release`. Both gave SIGNOFF FAIL, so **the block is not signed off**. Its open items stand in `signoff/pending`. `make views` writes the hand-off views, and `doc/integration.rst` and `doc/grade_record.rst` give their use and the grade's cost, measured on route-08's database.
 
-The latest full run is route-19 (`runs/route-19.rst`), `make signoff SIGNOFF_ARGS=--record ROUTE_THREADS=12` in a clean clone of commit 4ef9257 that was brought forward to 32e6663 before sign-off. It is the first layout of the carried post that keeps its key write beside a landing header and holds that header's unexpected key for a later write cycle. Setup and hold pass at SS, TT and FF in both modes (setup +6.4 ps at SS, hold +1.2 ps at FF). 25 data pins at SS stay over the 75 ps slew limit, at hold delay cells on the west input paths, one descriptor bank is clocked earlier than the specification's bound, and 176 of 549 clock trunks run more than 3 um below M6. Sign-off gave SIGNOFF OPEN with 26 checks passed and electrical open on its pending row, so **the block is not signed off**. Routing, LVS, DRC, equivalence, the rtl check, crossings, the bench, the gate-level bench, coverage, mutants, power and IR drop pass.
+The latest full run is route-26 (`runs/route-26.rst`), `make route` in a clean clone of commit e571c30, brought forward to 56a43f9 for `make signoff SIGNOFF_ARGS=--record`. It is the layout of the RTL that holds one unexpected key, with the ECO round's 8 ps hold target and the threshold swap as a stage of its own. Setup and hold pass at SS, TT and FF in both modes (setup +5.3 ps at SS, hold +5.8 ps at FF). Sign-off gave SIGNOFF FAIL with 26 checks passed, and its only failure was the pending row of the slew limit, which nothing failed any more. With that row removed, `signoff run --only electrical` on the same layout passes, but no single run has printed SIGNOFF PASS, so **the block is not signed off**. The project's clock check passes with every descriptor bank inside its bound, and 157 of 522 clock trunks still run more than 3 um below M6 (`signoff/pending`).
 
-The RTL has changed since route-19: one unexpected key is held for a busy key bank so that posts beside headers of two landing contexts stay carried, a command that needs a frame is stalled while that key is held, a punt keeps the ring of its decision to its last beat, the descriptor's adds keep their carry levels through synthesis, and the clock stage taps every descriptor bank at one depth. Route-25 (`runs/route-25.rst`) is the layout of that RTL. On the flow's own extraction it ends at +7.3 ps of setup at SS, +0.2 ps of hold at FF and no slew pin after the ECO round and the swap, but its sign-off and the project's checks of its final layout had not finished when this revision landed, so the measured figures below are still route-19's unless a row says otherwise, and the bank-lead check of the new tap rule is open.
+The RTL has changed since route-26. Commit 5d03fec holds two unexpected keys, so that posts into two lists beside headers of two landing contexts stay carried, and counts the slots in which a command is stalled in the command share, so that waiting headers keep 6.86 cycles a header (`runs/sim-09.rst`). It has no layout yet. The layout figures below are route-26's, of the one-key RTL, unless a row says otherwise.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS | +6.4 ps in sign-off at SS, `u_desc_bank2.u_ram/rd_out[25]` to `u_descriptor.delivery_address[60]`, after one ECO round and the threshold swap; shift mode passes at every corner | route-19 |
-| Hold | no negative slack at SS and FF | +13.8 ps at SS, +7.7 ps at TT and +1.2 ps at FF in func mode, and passes in shift mode at every corner | route-19 |
-| Latency, first header flit to first DMA write | at most 16 cycles, fixed | 14 cycles for every header | bench, route-19's sign-off |
-| Header rate, matches in the first 16 positions | at most 6.0 cycles a header | 6.000 cycles a header in the workload, also with a catch-all overflow buffer in every context (`test=workload_catch_all`), with one post per header into a context with an overflow buffer (`test=header_rate`), with one post per header beside headers that land in an overflow buffer, at every alignment of the post against the previous landing's append (`test=post_beside_landing`), and beside headers of two landing contexts in turn at every relative position of the three lists (`test=post_beside_two_landing`, 64 of 64 streams on the present RTL, run sim-07); 6.857 with a searching post waiting behind every header (`test=fairness`) | bench, route-19's sign-off |
-| Cells | about 50,000 | 49,326 after synthesis | route-19 |
-| Outline (RTL freeze) | 1.5 times as tall as wide, die area 40,218 to 40,220 um2 | die 164.052 by 245.16 um (1.494, 40,219 um2), fixed in `flow/kofu_tme/setup.tcl` | route-19 (sign-off `goals`) |
-| Starting utilization | 53% | 53.3% with taps at the floorplan on the present RTL (`make check-floorplan`, CI), 62.1% routed in route-19 | route-25, route-19 |
-| SLVT share of instances | at most 35% | 3.1% (2,587 of 82,647 cells) | route-19 (`scripts/check_cells.tcl`) |
-| Clock skew (project target) | 60 ps | 49.6 ps at SS and 33.4 ps at FF on extracted wires; the four descriptor banks are clocked early on purpose and reported apart, 56.7 to 91.1 ps at SS, and **`u_desc_bank1` is outside the specification's 45 to 85 ps at SS (91.1 ps) and 25 to 50 ps at FF (57.1 ps)**, because its early tap hangs one buffer nearer the root than the other banks' taps (commit 8c5f51b, after route-19 and not yet in a routed layout, taps every bank at one depth: 44.9 to 55.0 ps on the clock stage's estimates, run cts-04); insertion 291.9 to 341.5 ps at SS against the specification's 300 ps budget | route-19 (`scripts/check_clock.tcl`) |
-| Maximum transition | 75 ps data, 50 ps clock | data: **25 pins over at SS** (worst `_46984_/A` 88.1 ps), none at TT or FF, at hold delay cells on the west input paths and the capture flops behind them; clock: worst 46.4 ps at SS and 36.0 ps at FF in the project's check | route-19 |
-| Clock trunks on M6 and M7 | every clock net above the final buffer level | **176 of 549 nets** run below M6 beyond a 3 um allowance, up to 8.0 um, short M2 to M5 pieces where the nets reach the clock pins of gates and leaf buffers; one on the global routes after its reroute | route-19 (`scripts/check_clock_layers.py`) |
-| Detailed routing | no violation | none after 19 passes and none after the ECO round's reroute (12 passes); sign-off's routing and LVS checks pass | route-19 |
-| Static IR drop | 3% per rail, SRAMs at 3 mW | 1.34% (9.4 mV) on VSS and 1.28% on VDD, static, SRAM power as configured, so an estimate; power 76.5 mW | route-19 (sign-off `ir`) |
-| Scan | 16 chains flush | 16 chains pass on the final netlist (Verilator) | route-19 |
-| Mutants caught | the sign-off's bars | 28 of 30 over all logic, 19 of 20 over control logic | route-19 (sign-off `mutants`) |
-| Matching rules | no error in the Murphi models | no error found, with held unexpected keys and the command stall | `runs/model-05.rst` |
+| Core clock | 900 MHz (1.111 ns) at SS | +5.3 ps in sign-off at SS, `u_matcher.block_match[0]` to the enable of a clock gate, after one ECO round and the threshold swap; shift mode passes at every corner | route-26 |
+| Hold | no negative slack at SS and FF | +15.8 ps at SS, +10.8 ps at TT and +5.8 ps at FF, in func and shift mode | route-26 |
+| Latency, first header flit to first DMA write | at most 16 cycles, fixed | 14 cycles for every header | bench, route-26's sign-off and run sim-09 |
+| Header rate, matches in the first 16 positions | at most 6.0 cycles a header | 6.000 cycles a header in the workload, also with a catch-all overflow buffer in every context (`test=workload_catch_all`), with one post per header into a context with an overflow buffer (`test=header_rate`), with one post per header beside headers that land in an overflow buffer, at every alignment of the post against the previous landing's append (`test=post_beside_landing`), beside headers of two landing contexts in turn at every relative position of the three lists (`test=post_beside_two_landing`, 64 of 64 streams), and with posts into two lists beside headers of two landing contexts at every relative position of the four lists (`test=post_beside_two_posting`, 256 of 256 streams); 6.857 with a searching post waiting behind every header (`test=fairness`), and 6.768 to 6.827 with searches behind carried receives and held keys (`test=search_share`) | bench on 5d03fec, run sim-09 |
+| Cells | about 50,000 | 49,980 after synthesis on 5d03fec; 50,027 in route-26 | sim-09, route-26 |
+| Outline (RTL freeze) | 1.5 times as tall as wide, die area 40,218 to 40,220 um2 | die 164.052 by 245.16 um (1.494, 40,219 um2), fixed in `flow/kofu_tme/setup.tcl` | route-26 (sign-off `goals`) |
+| Starting utilization | 53% | 53.47% with taps at the floorplan on 5d03fec (`make check-floorplan`, CI), 53.3% in route-26 and 62.2% routed | sim-09, route-26 |
+| SLVT share of instances | at most 35% | 3.9% (3,240 of 83,620 cells) | route-26 (`scripts/check_cells.tcl`) |
+| Clock skew (project target) | 60 ps | 42.8 ps at SS and 32.8 ps at FF on extracted wires; the four descriptor banks are clocked early on purpose and reported apart, 50.5 to 62.2 ps at SS and 28.0 to 39.1 ps at FF, inside the specification's 45 to 85 ps and 25 to 50 ps; insertion 286.5 to 329.3 ps at SS against the specification's 300 ps budget | route-26 (`scripts/check_clock.tcl`) |
+| Maximum transition | 75 ps data, 50 ps clock | data: no pin over at SS, TT or FF in sign-off; clock: worst 48.1 ps at SS and 41.2 ps at FF in the project's check | route-26 |
+| Clock trunks on M6 and M7 | every clock net above the final buffer level | **157 of 522 nets** run below M6 beyond a 3 um allowance, up to 7.1 um, short M2 to M5 pieces where the nets reach the clock pins of gates and leaf buffers | route-26 (`scripts/check_clock_layers.py`) |
+| Detailed routing | no violation | none after 29 passes and none after the ECO round's reroute (19 passes); sign-off's routing and LVS checks pass | route-26 |
+| Static IR drop | 3% per rail, SRAMs at 3 mW | 1.34% (9.4 mV) on VSS and 1.28% on VDD, static, SRAM power as configured, so an estimate; power 75.8 mW | route-26 (sign-off `ir`) |
+| Scan | 16 chains flush | 16 chains pass on the final netlist | route-26 |
+| Mutants caught | the sign-off's bars | 28 of 30 over all logic, 19 of 20 over control logic | route-26 (sign-off `mutants`) |
+| Matching rules | no error in the Murphi models | no error found, with held unexpected keys and the command stall; the model holds up to the two keys that its two commands can leave, as 5d03fec does, and was not run again on it | `runs/model-05.rst` |
 
 ## Layout of the repository
 
