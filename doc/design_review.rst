@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, and again after a second reading of the plan that worked cases through the header pipeline. Each row gives the failing case, its severity, the fix that the specification now carries, and the bench run or flow run that covers it. Bench runs are named by their plusargs in ``design.json``. Rows F1 to F5 come from a review of one later change, the descriptor banks turned with their read data pins to the band, against the requirements and the changed specification. Rows G1 to G8 come from a review of a second change, the command share while headers wait, the holds taken from stalls, the carried post's pool condition, ``FREE_BLOCKS``, the depth refusal's punt and the register bridge in a core reset, against the requirements and the changed specification. Rows G9 to G13 come from a review of a third change, the receive that skips its search when it cannot match the header of its own slot, against the requirements and the changed specification and interface. Rows G14 to G16 come from a review of a fourth change, the carried post that keeps its key write and holds the previous slot's unexpected key for a later write cycle, against the same documents. It found no case in which a held key is lost, read before it is written or written into a reused block. Rows G17 to G21 come from a review of a fifth change, up to four held unexpected keys with a stall of every command that needs a frame while one is held, and a punt that keeps the ring of its decision, against the same documents. It too found no case in which a held key is lost, read before it is written or written into a reused block, or in which a stalled command waits for ever or is overtaken.
+The plan was reviewed against the requirements before design work, and again after a second reading of the plan that worked cases through the header pipeline. Each row gives the failing case, its severity, the fix that the specification now carries, and the bench run or flow run that covers it. Bench runs are named by their plusargs in ``design.json``. Rows F1 to F5 come from a review of one later change, the descriptor banks turned with their read data pins to the band, against the requirements and the changed specification. Rows G1 to G8 come from a review of a second change, the command share while headers wait, the holds taken from stalls, the carried post's pool condition, ``FREE_BLOCKS``, the depth refusal's punt and the register bridge in a core reset, against the requirements and the changed specification. Rows G9 to G13 come from a review of a third change, the receive that skips its search when it cannot match the header of its own slot, against the requirements and the changed specification and interface. Rows G14 to G16 come from a review of a fourth change, the carried post that keeps its key write and holds the previous slot's unexpected key for a later write cycle, against the same documents. It found no case in which a held key is lost, read before it is written or written into a reused block. Rows G17 to G21 come from a review of a fifth change, up to four held unexpected keys with a stall of every command that needs a frame while one is held, and a punt that keeps the ring of its decision, against the same documents. It too found no case in which a held key is lost, read before it is written or written into a reused block, or in which a stalled command waits for ever or is overtaken. Rows G22 to G26 come from a review of a sixth change, the unexpected append that skips the position of the carried post, which replaces the held keys, the post stall and the command stall, against the same documents and the RTL. It found no case in which two keys meet in one bank, a block is taken from an empty pool or a skipped position is read as live. The review saw the skip decided and committed in phase 4. The commit in phase 5 is its proposed fix for G22, and it was not reviewed again once made.
 
 .. list-table::
    :header-rows: 1
@@ -235,8 +235,8 @@ The plan was reviewed against the requirements before design work, and again aft
    * - G17
      - Headers of four contexts landing in turn beside posts into four lists whose tails are at one position hold one more key in each of four write cycles, so the fifth post is stalled and a slot is lost, against the claim of one header every six cycles with one carried post per header. The specification also said that no number of entries could serve such traffic, where k lists in step need k + 1.
      - medium
-     - None in the design for this traffic. Both documents state when a post is stalled. The design holds two keys, which serves headers of two contexts landing in turn beside posts into two lists in turn, and withholds a post only when its write would need a third one. It writes one held key a cycle, because a write for each bank measured 53.6% at the floorplan against the 53.5% that the floorplan check allows (run sim-09).
-     - ``test=post_beside_two_landing`` and ``test=post_beside_two_posting`` (two landing contexts beside one or two posted lists, at every relative position); the four-list case is not run
+     - No key is held. When the carried post and the previous slot's unexpected append fall on one position, the append moves one position on and the skipped position stays empty, so no post waits for any number of contexts. A skipped position costs one position of the pool and of the unexpected list's search depth.
+     - ``test=post_beside_many_posting`` (three to eight landing contexts beside as many posted lists) and ``test=post_beside_two_posting``
    * - G18
      - The interface wrote held appends only in slots whose carried post fills another position. A hand-back behind a held key then carries no post, so by that text the key is never written and the engine stops. It also left open after which write the count of four is taken and what a post that finds four held does.
      - medium
@@ -257,3 +257,28 @@ The plan was reviewed against the requirements before design work, and again aft
      - low
      - The interface now says that ``RING_WPTR`` advances when the punt is decided. With the ring changed only without traffic, the line names one ring.
      - ``test=wrap``
+   * - G22
+     - The skip depends on the whole classification of the post (context lookup, search test and pool test), and it fed the commit in the same cycle: the slot valid decode over 1,024 bits, the pool's 256 enables, both block counts and the context table's write port, which had all come from registers.
+     - medium
+     - The skip is registered in phase 4, and the unexpected append commits in phase 5, a cycle in which nothing else writes the context table or clears a valid bit. The pick still serves both allocations, two or more cycles apart.
+     - placement of the new RTL (run sim-10)
+   * - G23
+     - The testbench's reference model filled the next position on every append, so a skip from the fourth position made ``FREE_BLOCKS`` read one block lower than the model, and four more landings then made the design refuse a receive for depth where the model appended it.
+     - medium
+     - The reference model follows the skip rule of the interface.
+     - ``test=free_blocks``, ``test=depth_refusal`` and ``test=post_beside_many_posting``
+   * - G24
+     - The specification gave cycle 13 for the unexpected append's table write and cycle 14 for its valid bit, where the design writes both in the append's commit cycle, the link word and the descriptor in cycle 13 and the key in cycle 14.
+     - low
+     - The specification gives the cycles of the design.
+     - none, a statement
+   * - G25
+     - The interface called a block's unfilled positions unused, and then called a skipped position unused too, although the first keeps a tail block in its list and the second lets a block be released.
+     - low
+     - The interface says unfilled for the first and skipped for the second.
+     - none, a statement
+   * - G26
+     - The interface's pool rule still pointed at the tests of held appends, ``FREE_BLOCKS`` did not say that the block of a skip from the fourth position stays taken when the post that caused it is refused, and the documents did not give the capacity that skips can cost.
+     - low
+     - The interface refers to the position test, states the ``FREE_BLOCKS`` case, and gives the worst case of ten messages in the five searched blocks.
+     - none, a statement

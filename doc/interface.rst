@@ -263,9 +263,9 @@ DMA writes
 
 Each header writes its bytes from a start address: the receive buffer's host address, the overflow buffer's host address plus offset, or the ring line. Bytes written are the message length, clipped at the buffer end. The writes cover every 32-byte host line that those bytes touch, in ascending order, one beat a line, and ``dma_strb`` enables exactly the message's bytes in each line. A header that writes no byte (a zero-length message, or a full buffer) makes one write to the line of its start address with all strobes low. ``dma_last`` is high on the last write of each header.
 
-The first DMA write of every header is valid exactly 14 cycles after the header's acceptance cycle, whatever the outcome, when ``dma_ready`` and ``evt_ready`` have both been high from 16 cycles before the acceptance cycle until that write. This latency is fixed, and the limit is 16. A header accepted soon after a stall can find writes that the stall held back still ahead of its own, and its first write then comes later. With every match among the first 16 positions and messages of up to 160 bytes, the engine accepts one header every six cycles, also with one carried post per header, except where a post is stalled behind held unexpected appends (see Commands).
+The first DMA write of every header is valid exactly 14 cycles after the header's acceptance cycle, whatever the outcome, when ``dma_ready`` and ``evt_ready`` have both been high from 16 cycles before the acceptance cycle until that write. This latency is fixed, and the limit is 16. A header accepted soon after a stall can find writes that the stall held back still ahead of its own, and its first write then comes later. With every match among the first 16 positions and messages of up to 160 bytes, the engine accepts one header every six cycles, also with one carried post per header.
 
-Headers and commands share the slots. ``cmd_ready`` can be high only in the first four cycles of a slot, and at most one command, both beats of a post included, completes its transfer in a slot. A ``POST_OVERFLOW`` needs no search. A ``POST_RECEIVE`` needs none when its context's unexpected list holds no block (a block stays in the list while it has an unused position, even when every message in it has been taken), no header of that context accepted in an earlier slot is still to be appended to that list, and the header accepted in the receive's own slot, if it is of that context, cannot be appended or does not match the receive. A header counts as one that can be appended when its context has an overflow list in the third cycle of the header's slot, where the header reads its context's lists, whether or not the header then lands, and the receive matches it when its key equals the header's match word outside the receive's ignore mask. A ``POST_RECEIVE`` whose last beat transfers in the fourth cycle of a slot is taken as matching that slot's header. Such a post is carried in the slot of the header being processed and costs no header slot, also when that header may take a block for an unexpected append. It is processed in a slot of its own only when it needs a new block and the pool, after the posts and appends of earlier slots, holds no free block, or one while that header can be appended. An unexpected append is held when the post carried in the next slot fills the same position of a block, first to fourth, or when an append held earlier is written at that position in that slot. Up to two appends are held, and each slot writes the older of them unless the slot's carried post fills its position. A post is stalled and carried in a later slot when two appends are held after the write of its own slot, the older at the post's position, and the unexpected append of the header accepted in the slot before the post's also falls on that position. A header is appended at the position after its context's unexpected tail, which is the first position of a new block when the list holds no block or its tail block is full. A carried post counts for these tests, and for the pool test above, in its slot's write cycle whatever its outcome, also when it is refused after its slot's header is punted. A command that needs a slot of its own is taken for one only when no unexpected append is held. Such a command is stalled while any append is held. Each slot until then stays empty, so no header accepted after the command overtakes it, and the command is classified again in that slot. Headers of two contexts landing in turn, beside posts into two lists in turn, hold two appends at most, so no post is stalled there. Every ``HAND_BACK`` and every ``POST_RECEIVE`` that must search is processed in a slot of its own too. Such a command takes three slots: an empty slot, its own slot and another empty slot. When no header waits, it gets the next free slot. A header waits when ``hdr_valid`` is high in a slot's last cycle. While headers wait, a command is taken only once 21 slots have passed since the last such command, and seven more for each slot in which a command was stalled before that command's own slot, so commands get at most one slot in eight, their empty and stalled slots included, and waiting headers go at 6.86 cycles or better. Every slot counts, also one that the spacing of a long message or the ring guard keeps from taking a header, so no command waits longer than those slots for this reason. This wait applies to every command, a post that needs no search included.
+Headers and commands share the slots. ``cmd_ready`` can be high only in the first four cycles of a slot, and at most one command, both beats of a post included, completes its transfer in a slot. A ``POST_OVERFLOW`` needs no search. A ``POST_RECEIVE`` needs none when its context's unexpected list holds no block (a block stays in the list while it has an unfilled position, even when every message in it has been taken), no header of that context accepted in an earlier slot is still to be appended to that list, and the header accepted in the receive's own slot, if it is of that context, cannot be appended or does not match the receive. A header counts as one that can be appended when its context has an overflow list in the third cycle of the header's slot, where the header reads its context's lists, whether or not the header then lands, and the receive matches it when its key equals the header's match word outside the receive's ignore mask. A ``POST_RECEIVE`` whose last beat transfers in the fourth cycle of a slot is taken as matching that slot's header. Such a post is carried in the slot of the header being processed and costs no header slot, also when that header may take a block for an unexpected append. A header is appended at the position after its context's unexpected tail, which is the first position of a new block when the list holds no block or its tail block is full. When the post carried in the slot after the header's own fills a position with the same number, first to fourth, the append moves one position on, to the first position of a new block from the fourth. The position that it skips never holds an entry, and it counts as filled for the search depth and for the release of its block. In the worst case every other position of an unexpected list is skipped, so its five searched blocks then hold ten messages, and a ``POST_RECEIVE`` can be refused for depth with eleven messages in the list. A post is processed in a slot of its own only when the pool, after the posts and appends of earlier slots, holds no free block, or one while that header can be appended, and either the post needs a new block or it moves the unexpected append of the header accepted in the slot before its own into a new block. A carried post counts for the position test, and for the pool test, in its slot's write cycle whatever its outcome, also when it is refused after its slot's header is punted. Every ``HAND_BACK`` and every ``POST_RECEIVE`` that must search is processed in a slot of its own too. Such a command takes three slots: an empty slot, its own slot and another empty slot. When no header waits, it gets the next free slot. A header waits when ``hdr_valid`` is high in a slot's last cycle. While headers wait, a command is taken only once 21 slots have passed since the last such command, so commands get at most one slot in eight, their empty slots included, and waiting headers go at 6.86 cycles or better. Every slot counts, also one that the spacing of a long message or the ring guard keeps from taking a header, so no command waits longer than those slots for this reason. This wait applies to every command, a post that needs no search included.
 
 Events
 ------
@@ -462,7 +462,7 @@ Registers are 32 bits wide at word addresses on APB. The core holds them, and ea
 
 An RC register returns its count and clears in the same access. An event that would count in the cycle of the clear is kept, so the next read includes it. A write to ``RING_BASE_LO``, ``RING_BASE_HI`` or ``RING_SIZE`` applies to punts decided after the write reaches the core, and its order against headers already accepted is free. A punt decided before the write keeps its ring until its last beat. Firmware sets the ring before traffic starts. A ring write while headers are in flight or ring lines are unread can break the guard, because the guard and the punts already reserved use the ring of their own time, so firmware changes the ring only when no traffic is in flight and every line has been read, and writes ``RING_BASE_LO`` and ``RING_BASE_HI`` in the same pause.
 
-``FREE_BLOCKS`` reads the pool as if every header and command had taken effect whole, in acceptance order. A block taken by a post that is then refused therefore never shows in it. Two changes show in steps: a hand-back flush returns its blocks one a cycle, and the head blocks that a searching ``POST_RECEIVE`` releases show one slot before the block that its append to the priority list takes.
+``FREE_BLOCKS`` reads the pool as if every header and command had taken effect whole, in acceptance order. A block taken by a post that is then refused therefore never shows in it. A block that an unexpected append takes because it skips the fourth position does show, also when the post that made it skip is refused. Two changes show in steps: a hand-back flush returns its blocks one a cycle, and the head blocks that a searching ``POST_RECEIVE`` releases show one slot before the block that its append to the priority list takes.
 
 Resets
 ------

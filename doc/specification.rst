@@ -37,7 +37,7 @@ Units
    * - ``tme_matcher``
      - four masked compares a cycle, first valid hit in list order
    * - ``tme_list_manager``
-     - appends, head release, block pool, link and key writes, the held unexpected key
+     - appends, head release, block pool, link and key writes
    * - ``tme_descriptor``
      - descriptor read, offset add, minimum-free compare, forwarding, write-back
    * - ``tme_prefix_adder``
@@ -193,27 +193,25 @@ Consecutive frames overlap. Frame n+1 reads its list head in cycle 8 of frame n 
 - A carried append waits for its frame's header. If that header is of the same context and is punted, the post is refused, because it is ordered after the punt. The refused post is taken back whole: its block returns to the pool, and its context's tail and fill keep the values from before it.
 - When the frame's header empties and releases the tail block that a carried post of the same context extends, the post's new block becomes the list's head as well as its tail.
 
-Where a hazard is rare, the engine stalls instead of forwarding. Unexpected appends decided in frame n land in frame n+1's write cycles, and only a search command reads the unexpected list, so a search command whose context has a header in flight waits one frame. A header's unexpected append writes the context table in cycle 13 of its frame and the key and valid bit in cycle 14 (the key can be held to a later write cycle, see Commands), so a search frame of that context, which starts two slots after the header at the earliest, reads the table in its context step in cycle 14 and walks from cycle 15. The descriptor write-back of frame n lands before frame n+1 reads its descriptor in cycle 16, and a forwarding register of the last word written gives the next header on the same entry the updated offset and minimum-free outcome as well.
+Where a hazard is rare, the engine stalls instead of forwarding. Unexpected appends decided in frame n land in frame n+1's write cycles, and only a search command reads the unexpected list, so a search command whose context has a header in flight waits one frame. A header's unexpected append writes the context table and the valid bit in cycle 11 of its frame, the link word and the descriptor in cycle 13 and the key in cycle 14, so a search frame of that context, which starts two slots after the header at the earliest, reads the table in its context step in cycle 14 and walks from cycle 15. The descriptor write-back of frame n lands before frame n+1 reads its descriptor in cycle 16, and a forwarding register of the last word written gives the next header on the same entry the updated offset and minimum-free outcome as well.
 
 Commands
 --------
 
 A command is held in ``tme_command`` until its frame or append slot. While a command that needs a frame waits, ``hdr_ready`` stays low, so no header overtakes it. Such a command takes three slots: an empty slot, its frame and another empty slot. The empty slot ahead lets the header before it finish its unexpected append, and the one behind lets the command's own append commit before the next context step. Every ``HAND_BACK`` takes a frame in this way.
 
-A header waits when ``hdr_valid`` is high in a slot's last cycle (phase 5). When no header waits, a command is taken for the next free slot. While a header waits, a command is taken only once seven slots for each slot of the last command frame have passed since that frame. A frame of three slots is followed by 21, and each slot in which a command was stalled before the frame (below) adds seven more. Commands therefore take at most one slot in eight, their empty and stalled slots included, and streaming headers go at 6.86 cycles a header or better, also when every command needs a frame. Every slot counts, also one that no header could take because of a long message's spacing or the ring guard, so a command never waits more than those 21 slots, and seven for each stalled slot, behind headers that cannot go. ``cmd_ready`` is decided before the opcode is known, so this wait applies to every command, and a post that needs no search also waits behind a recent command frame while headers keep arriving.
+A header waits when ``hdr_valid`` is high in a slot's last cycle (phase 5). When no header waits, a command is taken for the next free slot. While a header waits, a command is taken only once seven slots for each slot of the last command frame have passed since that frame. A frame of three slots is followed by 21. Commands therefore take at most one slot in eight, their empty slots included, and streaming headers go at 6.86 cycles a header or better, also when every command needs a frame. Every slot counts, also one that no header could take because of a long message's spacing or the ring guard, so a command never waits more than those 21 slots behind headers that cannot go. ``cmd_ready`` is decided before the opcode is known, so this wait applies to every command, and a post that needs no search also waits behind a recent command frame while headers keep arriving.
 
-A ``POST_OVERFLOW`` needs no search, and neither does a ``POST_RECEIVE`` into a context whose unexpected list holds no block, with no unexpected append of that context decided, unless the header of its own slot is of that context, can land, and matches the receive. A header can land only when its context has a live overflow list at its context step. The receive's key is compared with the frame header's match word under the receive's ignore mask in phase 3, and the result is registered for phase 4, so a receive accepted in phase 3 counts as matching. Such posts are carried as appends in the write cycles of the current frame, ordered after that frame's header, whenever the pool can serve both the post and the unexpected append that the frame's header may make. The post is classified in phase 4 of the slot in which it is accepted. By then the previous frame's carried post has taken its block (phase 1), and the block that the previous frame's unexpected append takes in that same cycle is subtracted. A post that needs a new block is then carried when two blocks remain, or one when the frame's header cannot append, which is when its context has no live overflow list at the header's context step. Posts at the header rate that do not match the header of their own slot therefore cost no header frames, also when the headers' context has an overflow buffer. A post that needs no search otherwise waits for a frame of its own only when the pool cannot serve both, and it is stalled for a slot when its key write would need a third held key (below).
+A ``POST_OVERFLOW`` needs no search, and neither does a ``POST_RECEIVE`` into a context whose unexpected list holds no block, with no unexpected append of that context decided, unless the header of its own slot is of that context, can land, and matches the receive. A header can land only when its context has a live overflow list at its context step. The receive's key is compared with the frame header's match word under the receive's ignore mask in phase 3, and the result is registered for phase 4, so a receive accepted in phase 3 counts as matching. Such posts are carried as appends in the write cycles of the current frame, ordered after that frame's header, whenever the pool can serve both the post and the unexpected append that the frame's header may make. The post is classified in phase 4 of the slot in which it is accepted. By then the previous frame's carried post has taken its block (phase 1), and the block that the previous frame's unexpected append takes in the next cycle (phase 5) is subtracted. A post that needs a new block is then carried when two blocks remain, or one when the frame's header cannot append, which is when its context has no live overflow list at the header's context step. Posts at the header rate that do not match the header of their own slot therefore cost no header frames, also when the headers' context has an overflow buffer. A post that needs no search otherwise waits for a frame of its own only when the pool cannot serve both (below).
 
-The post's key and the unexpected key of the previous slot's header are both written in cycle 8 of the current frame, and each position of a block lives in one key bank, which takes one write in that cycle. The post's key is written first, because the next frame's walk reads it. ``tme_list_manager`` holds up to two unexpected keys that found their bank taken. In each write cycle the older held key is written when the post leaves its bank free, and the new unexpected key is written when its bank is still free. Otherwise the new key is held behind those that stay. A third key would be needed only when two keys are held and the older one and the unexpected append of the previous slot's header both fall on the post's position, and a post is not carried into that write cycle. A held key is therefore never lost. Headers of two contexts landing in turn beside posts into two lists in turn never meet that case (``test=post_beside_two_posting`` runs every relative position of the four lists). The case needs appends and posts of more contexts meeting on one position in step, and the post is then stalled for a slot.
-
-Only a search or a hand-back reads an unexpected list or releases its blocks, and each takes a frame. A command that needs a frame is stalled in ``tme_command`` while a key is held. Each stall keeps the next slot empty, so no header overtakes the command, and the command is classified again in that slot. The stalled slots count in the command's share of the slots (see above). No post is carried while it waits, and every write cycle without a post writes the older held key, while a new key is held only when it falls in that key's bank. The held keys are therefore gone within a few slots, since no header enters behind the stalled command. Once none is held, no key is held again before the command's frame, so its walk never reads a position whose key is still held, and no held key is written into a block that a flush has released. The unexpected entry's valid bit is set in cycle 14 whether or not its key is held. A carried post writes its key before its frame's select, so it counts for its bank even when it is refused after a punt, and its forwarded append counts at the next header's context step.
+The post's key and the unexpected key of the previous slot's header are both written in cycle 8 of the current frame, and each position of a block lives in one key bank, which takes one write in that cycle. When both fall on one position, ``tme_command`` moves the unexpected append one position on (``unexpected_skip``). The post is classified in phase 4, so the append commits in phase 5 with the skip from a register, and the two keys always go to different banks and neither waits. From the fourth position the append moves to the first position of a new block, and the post is then carried only when the pool can serve that block and the header's own append as well. The skipped position is never set valid. The search and the head release treat it like a consumed entry, so a block with one is released once its other positions are dead. Each skip costs one position of the pool and one position of the search depth of the unexpected list, so an unexpected list whose every other position is skipped holds ten messages in the five blocks that a receive searches. Without it, k lists of posts filling one position in k write cycles in a row beside k landing contexts would need k keys waiting for their banks. A carried post writes its key before its frame's select, so it counts for its bank even when it is refused after a punt, and its forwarded append counts at the next header's context step.
 
 Lists and the pool
 ------------------
 
-Appends fill the tail block's next position and take a new block from the pool when the tail is full. A block is released to the pool only from the head of its list, by a search that read it among its first four reads, as the interface specification states. The engine therefore never rewrites a predecessor's link, and releasing neighbouring blocks in consecutive frames cannot leave a freed block in a chain. Dead blocks in the middle of a list stay linked until they reach the head.
+Appends fill the tail block's next position and take a new block from the pool when the tail is full. An unexpected append can pass one position (see Commands). A block is released to the pool only from the head of its list, by a search that read it among its first four reads, as the interface specification states. The engine therefore never rewrites a predecessor's link, and releasing neighbouring blocks in consecutive frames cannot leave a freed block in a chain. Dead blocks in the middle of a list stay linked until they reach the head.
 
-The pool is a map of 256 free bits in flops, reset to all free, with a registered pick of the first free block. The pick serves both allocations that a frame can make, the carried post's in cycle 7 and the unexpected append's in cycle 10, because they fall three cycles apart. The pool keeps two counts. The exact count of free bits serves the command classification. ``FREE_BLOCKS`` reads a count of its own, which takes a frame's head releases, its unexpected append and its carried post's block together in cycle 10, once select has shown that the post stands, so a post that is taken back after a punt never shows in it. A block's four valid bits are cleared when it is allocated, so no SRAM is initialised. The free list is kept in flops because the link macro has no spare read cycle for a free-list pop at the full header rate (four walk reads and two writes in every frame). The link macro therefore holds only the chains. A hand-back flush walks its chains at one block a cycle while new frames wait.
+The pool is a map of 256 free bits in flops, reset to all free, with a registered pick of the first free block. The pick serves both allocations that a frame can make, the carried post's in cycle 7 and the unexpected append's in cycle 11, because the pick is updated two cycles after each allocation and the two allocations never fall closer. The pool keeps two counts. The exact count of free bits serves the command classification. ``FREE_BLOCKS`` reads a count of its own, which takes a frame's head releases, its unexpected append and its carried post's block together in cycle 11, once select has shown that the post stands, so a post that is taken back after a punt never shows in it. A block's four valid bits are cleared when it is allocated, so no SRAM is initialised. The free list is kept in flops because the link macro has no spare read cycle for a free-list pop at the full header rate (four walk reads and two writes in every frame). The link macro therefore holds only the chains. A hand-back flush walks its chains at one block a cycle while new frames wait.
 
 Tail links are written in the link macro's write cycles of the frame that appends them, so the next walk follows them. A link write never waits and needs no queue.
 

@@ -6,7 +6,7 @@ CC = cc -O2 -mcx16
 
 PASSING = messages-0 messages-6 pipeline-0
 FAILING = messages-1 messages-2 messages-3 messages-4 messages-5 messages-7 messages-8 \
-          pipeline-1 pipeline-2 pipeline-3 pipeline-4 pipeline-5 pipeline-6 pipeline-7 pipeline-8 pipeline-9
+          pipeline-1 pipeline-2 pipeline-3 pipeline-4 pipeline-5 pipeline-6 pipeline-7 pipeline-8
 
 .PHONY: all faults clean
 .SECONDARY:

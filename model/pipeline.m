@@ -8,14 +8,12 @@ const
   LAST_AGE: 14;
   FRAMES: 3;
   LINK_QUEUE: 2;
-  POSITIONS: 14;          -- positions a list in the atomic model
+  POSITIONS: 16;          -- positions a list in the atomic model
   MAX_ID: 31;
   MAX_SEQ: 9;
   HEADERS: 4;
   COMMANDS: 2;
   IDLES: 2;
-  ENTRIES: 2;             -- held keys (two in the design), all that two posts can hold
-  KEEP_SETS: 8;           -- subsets of the held keys and the key falling due
 
   ANY_KEY: 2;             -- masked key, matches every tag
   FILLER: 3;              -- key no header carries
@@ -27,8 +25,7 @@ const
   CARRIED_AFTER_MISS: VARIANT != 5;
   EARLY_HEAD_UPDATE: VARIANT != 4 & VARIANT != 6;
   DEPTH_PUNT: VARIANT != 7;
-  WAIT_FOR_HELD_KEYS: VARIANT != 8;
-  WAIT_FOR_POSTS: VARIANT != 9;
+  MOVED_APPEND: VARIANT != 8;
 
 type
   block_id: 0..BLOCKS-1;
@@ -44,7 +41,6 @@ type
   block_state: enum { LINKED, QUARANTINED, FREE };
   carry_kind: enum { NOTHING, CARRY_RECEIVE, CARRY_OVERFLOW };
   outcome_kind: enum { HIT, PUNT, FOUND, APPENDED, REFUSED };
-  keep_set: 0..KEEP_SETS-1;   -- bit i keeps held key i
 
   outcome: record
     kind: outcome_kind;
@@ -55,6 +51,7 @@ type
     id: entry_id;
     key: key;
     live: boolean;
+    unused: boolean;      -- passed by a moved unexpected append
     uses: 0..2;           -- overflow hits left before the minimum-free unlink
   end;
 
@@ -69,6 +66,7 @@ type
     carried_key: key;
     carried_id: entry_id;
     new_id: entry_id;
+    lands: boolean;       -- the atomic model appends the header to U
     expect: outcome;
     expect_carried: outcome_kind;
 
@@ -94,6 +92,7 @@ type
     unexpected_append: boolean;
     unexpected_block: block_id;
     unexpected_slot: slot_index;
+    post_slot: slot_index;   -- position number of the carried post's key write
   end;
 
 var
@@ -120,15 +119,6 @@ var
   late_seq: seq;
   late_block: block_id;
   late_slot: slot_index;
-
-  -- HELD KEYS
-  held: array [0..ENTRIES] of record      -- one more for the key falling due
-    block: block_id;
-    slot: slot_index;
-    tag: tag;
-    id: entry_id;
-  end;
-  held_count: 0..ENTRIES+1;
 
   -- FRAMES
   frames: array [0..FRAMES-1] of frame;
@@ -220,6 +210,7 @@ begin
     p.id := id;
     p.key := entry_key;
     p.live := true;
+    p.unused := false;
     if k = OVERFLOW then
       p.uses := entry_uses;
     else
@@ -354,6 +345,39 @@ begin
   else
     reference_append(OVERFLOW, ANY_KEY, new_id, 1);
     result.kind := APPENDED;
+  end;
+end;
+
+-- A post carried in the slot after a landing header moves the header's U
+-- entry one position on when both fall on one position number. The post's
+-- number is its list's count before its append, refused or not.
+procedure reference_move(k: list_kind);
+var p: position; found: boolean; last: 0..POSITIONS;
+begin
+  for g: 0..FRAMES-1 do
+    if g < frame_count & frames[g].age = 6 & frames[g].lands then
+      found := false;
+      for q: position do
+        if !found & q < reference[UNEXPECTED].count & !reference[UNEXPECTED].position[q].unused
+           & reference[UNEXPECTED].position[q].id = frames[g].new_id then
+          p := q;
+          found := true;
+        end;
+      end;
+      assert found "landing header not in the atomic U list";
+      if MOVED_APPEND & p % BLOCK_SLOTS = reference[k].count % BLOCK_SLOTS then
+        assert reference[UNEXPECTED].count < POSITIONS "atomic list longer than the model allows";
+        last := reference[UNEXPECTED].count;
+        while last > p do
+          reference[UNEXPECTED].position[last] := reference[UNEXPECTED].position[last - 1];
+          last := last - 1;
+        end;
+        undefine reference[UNEXPECTED].position[p];
+        reference[UNEXPECTED].position[p].live := false;
+        reference[UNEXPECTED].position[p].unused := true;
+        reference[UNEXPECTED].count := reference[UNEXPECTED].count + 1;
+      end;
+    end;
   end;
 end;
 
@@ -558,8 +582,6 @@ begin
   undefine late_seq;
   undefine late_block;
   undefine late_slot;
-  undefine held;
-  held_count := 0;
   undefine frames;
   frame_count := 0;
   for q: seq do
@@ -781,7 +803,7 @@ begin
   end;
   for s: slot_index do
     if f.read_valid[r][s] & !masked(f, b, s) then
-      assert !isundefined(f.read_key[r][s]) "walk read a valid slot whose key is still held";
+      assert !isundefined(f.read_key[r][s]) "walk read a valid slot whose key was never written";
     end;
     if !f.hit & f.read_valid[r][s] & !masked(f, b, s) then
       if (f.header & matches(f.read_key[r][s], f.tag))
@@ -931,12 +953,35 @@ begin
       append_table(PRIORITY, b, s);
       append_entry(b, s, f.carried_key, f.carried_id, 0);
     end;
+    f.post_slot := s;
   end;
   assert got = f.expect_carried "carried post differs from the atomic model";
 end;
 
+-- Position number of the post carried in the next slot, whose frame has not
+-- stepped yet. Only a full tail is released ahead of the post's append, so
+-- the number holds until its key write.
+procedure next_post(var carried: boolean; var s: slot_index);
+var k: list_kind;
+begin
+  carried := false;
+  for g: 0..FRAMES-1 do
+    if g < frame_count & frames[g].age = 6 & frames[g].carried != NOTHING then
+      carried := true;
+      k := (frames[g].carried = CARRY_OVERFLOW ? OVERFLOW : PRIORITY);
+      if empty[k] then
+        s := 0;
+      elsif fill[k] = BLOCK_SLOTS then
+        s := 0;
+      else
+        s := fill[k];
+      end;
+    end;
+  end;
+end;
+
 procedure step(var f: frame);
-var b: block_id; s: slot_index;
+var b: block_id; s: slot_index; carried: boolean;
 begin
   f.age := f.age + 1;
 
@@ -996,62 +1041,45 @@ begin
     minimum_free(f);
   end;
 
+  -- The post of the next slot counts before its frame knows whether it is
+  -- refused. The position passed keeps its valid bit low and no key.
   if f.age = 13 & f.unexpected_append then
     append_table(UNEXPECTED, f.unexpected_block, f.unexpected_slot);
-  end;
-
-  -- U append valid bit, key due in this write cycle
-  if f.age = 14 & f.unexpected_append then
-    valid[f.unexpected_block][f.unexpected_slot] := true;
-    held[held_count].block := f.unexpected_block;
-    held[held_count].slot := f.unexpected_slot;
-    held[held_count].tag := f.tag;
-    held[held_count].id := f.new_id;
-    held_count := held_count + 1;
-  end;
-end;
-
-function kept(keep: keep_set; i: 0..ENTRIES): boolean;
-var rest: keep_set;
-begin
-  rest := keep;
-  for j: 0..ENTRIES do
-    if j < i then
-      rest := rest / 2;
+    next_post(carried, s);
+    if MOVED_APPEND & carried & s = f.unexpected_slot then
+      append_table(UNEXPECTED, f.unexpected_block, f.unexpected_slot);
     end;
   end;
-  return rest % 2 = 1;
 end;
 
--- The model has no key banks, so the write cycle may keep any held key and
--- the key falling due, as a bank taken by the post would.
-procedure write_held_keys(keep: keep_set);
-var count: 0..ENTRIES+1;
+-- Each key bank takes one write a cycle and the post's key goes first, so an
+-- unexpected key on the post's position number is lost.
+procedure write_unexpected_keys();
+var lost: boolean;
 begin
-  count := 0;
-  for i: 0..ENTRIES do
-    if i < held_count then
-      if kept(keep, i) then
-        held[count] := held[i];
-        count := count + 1;
-      else
-        assert state[held[i].block] = LINKED "held key written into a released block";
-        keys[held[i].block][held[i].slot] := held[i].tag;
-        ids[held[i].block][held[i].slot] := held[i].id;
+  for g: 0..FRAMES-1 do
+    if g < frame_count & frames[g].age = 14 & frames[g].unexpected_append then
+      alias f: frames[g] do
+        lost := false;
+        for h: 0..FRAMES-1 do
+          if h < frame_count & frames[h].age = 8 & !isundefined(frames[h].post_slot)
+             & frames[h].post_slot = f.unexpected_slot then
+            lost := true;
+          end;
+        end;
+        valid[f.unexpected_block][f.unexpected_slot] := true;
+        if !lost then
+          keys[f.unexpected_block][f.unexpected_slot] := f.tag;
+          ids[f.unexpected_block][f.unexpected_slot] := f.new_id;
+        end;
       end;
     end;
   end;
-  for i: 0..ENTRIES do
-    if i >= count then
-      undefine held[i];
-    end;
-  end;
-  held_count := count;
 end;
 
 -- One clock: frames act oldest first, so a younger frame sees the older
 -- frames' writes of the same cycle (the context step forwarding).
-procedure clock(keep: keep_set);
+procedure clock();
 begin
   for g: 0..FRAMES-1 do
     if g < frame_count then
@@ -1059,10 +1087,8 @@ begin
     end;
   end;
 
-  -- write cycle, cycle 8 and 14
-  if phase = 1 then
-    write_held_keys(keep);
-  end;
+  -- U append valid bit and key, write cycle of the next frame
+  write_unexpected_keys();
 
   if frame_count > 0 & frames[0].age = LAST_AGE then
     for q: block_id do
@@ -1091,6 +1117,7 @@ begin
   f.header := false;
   f.search := false;
   f.carried := NOTHING;
+  f.lands := false;
   f.punt_seen := false;
   f.to_overflow := false;
   f.ended := false;
@@ -1119,64 +1146,6 @@ begin
     end;
   end;
   return false;
-end;
-
--- A key is held only in a write cycle with a carried post or while another is
--- held, so a search that starts with none held and no post still to write
--- reads every key it finds valid.
-function key_may_be_held(): boolean;
-begin
-  if WAIT_FOR_HELD_KEYS & held_count > 0 then
-    return true;
-  end;
-  for g: 0..FRAMES-1 do
-    if WAIT_FOR_POSTS & g < frame_count & frames[g].carried != NOTHING & frames[g].age < 8 then
-      return true;
-    end;
-  end;
-  return false;
-end;
-
--- Only choices that take effect are offered. Without a post every bank that
--- holds keys writes one, and the key falling due is held only in such a bank.
-function keep_allowed(keep: keep_set): boolean;
-var post: boolean; due: boolean; count: 0..ENTRIES+1; kept_count: 0..ENTRIES+1; old_written: boolean;
-begin
-  if phase != 1 then
-    return keep = 0;
-  end;
-
-  post := false;
-  due := false;
-  for g: 0..FRAMES-1 do
-    if g < frame_count then
-      if frames[g].age = 7 & frames[g].carried != NOTHING then
-        post := true;
-      end;
-      if frames[g].age = 13 & frames[g].unexpected_append then
-        due := true;
-      end;
-    end;
-  end;
-  count := held_count + (due ? 1 : 0);
-
-  kept_count := 0;
-  old_written := false;
-  for i: 0..ENTRIES do
-    if kept(keep, i) then
-      if i >= count then
-        return false;
-      end;
-      kept_count := kept_count + 1;
-    elsif i < held_count then
-      old_written := true;
-    end;
-  end;
-
-  if post then
-    return kept_count <= ENTRIES;
-  end;
-  return keep = 0 | old_written;
 end;
 
 -- LIST CHECKS
@@ -1227,7 +1196,13 @@ begin
         if p >= reference[k].count then
           return false;
         end;
-        if reference[k].position[p].id != ids[b][s] | reference[k].position[p].live != valid[b][s] then
+        if reference[k].position[p].unused then
+          if valid[b][s] | !isundefined(ids[b][s]) then
+            return false;
+          end;
+        elsif isundefined(ids[b][s]) then
+          return false;
+        elsif reference[k].position[p].id != ids[b][s] | reference[k].position[p].live != valid[b][s] then
           return false;
         end;
         p := p + 1;
@@ -1247,35 +1222,37 @@ end;
 ruleset t: tag; carry: boolean do
   rule "header accepted"
     phase = 0 & frame_count < FRAMES & headers_left > 0
-    & (!carry | commands_left > 0 & held_count < ENTRIES)
+    & (!carry | commands_left > 0)
   ==>
-  var f: frame; result: outcome;
+  var f: frame; result: outcome; before: 0..POSITIONS;
   begin
     open_frame(f);
     f.header := true;
     f.tag := t;
     f.new_id := next_id;
     next_id := next_id + 1;
+    before := reference[UNEXPECTED].count;
     reference_header(t, f.new_id, f.expect);
+    f.lands := reference[UNEXPECTED].count > before;
     headers_left := headers_left - 1;
     if carry then
       f.carried := CARRY_OVERFLOW;
       f.carried_id := next_id;
       next_id := next_id + 1;
+      reference_move(OVERFLOW);
       reference_overflow(f.carried_id, result);
       f.expect_carried := result.kind;
       commands_left := commands_left - 1;
     end;
     frames[frame_count] := f;
     frame_count := frame_count + 1;
-    clock(0);
+    clock();
   end;
 end;
 
 ruleset k: 0..ANY_KEY do
   rule "receive accepted with a search"
     phase = 0 & frame_count < FRAMES & commands_left > 0 & (!SEARCH_BUBBLE | !search_waits())
-    & !key_may_be_held()
   ==>
   var f: frame;
   begin
@@ -1288,14 +1265,13 @@ ruleset k: 0..ANY_KEY do
     commands_left := commands_left - 1;
     frames[frame_count] := f;
     frame_count := frame_count + 1;
-    clock(0);
+    clock();
   end;
 end;
 
 ruleset k: 0..ANY_KEY do
   rule "receive carried without a search"
     phase = 0 & frame_count < FRAMES & commands_left > 0 & empty[UNEXPECTED] & !matching_header_in_flight(k)
-    & held_count < ENTRIES
   ==>
   var f: frame; result: outcome;
   begin
@@ -1304,13 +1280,14 @@ ruleset k: 0..ANY_KEY do
     f.carried_key := k;
     f.carried_id := next_id;
     next_id := next_id + 1;
+    reference_move(PRIORITY);
     reference_receive(k, f.carried_id, result);
     assert result.kind != FOUND "receive carried past a matching unexpected message";
     f.expect_carried := result.kind;
     commands_left := commands_left - 1;
     frames[frame_count] := f;
     frame_count := frame_count + 1;
-    clock(0);
+    clock();
   end;
 end;
 
@@ -1323,23 +1300,18 @@ begin
   idles_left := idles_left - 1;
   frames[frame_count] := f;
   frame_count := frame_count + 1;
-  clock(0);
+  clock();
 end;
 
--- Empty slots go on while keys are held, as the pipeline never stops.
-ruleset keep: keep_set do
-  rule "clock"
-    (phase != 0 | (frame_count > 0 & (idles_left = 0 | headers_left = 0 & commands_left = 0))
-     | (frame_count = 0 & held_count > 0))
-    & keep_allowed(keep)
-  ==>
-  begin
-    clock(keep);
-  end;
+rule "clock"
+  phase != 0 | (frame_count > 0 & (idles_left = 0 | headers_left = 0 & commands_left = 0))
+==>
+begin
+  clock();
 end;
 
 rule "all frames retired"
-  headers_left = 0 & commands_left = 0 & frame_count = 0 & phase = 0 & held_count = 0
+  headers_left = 0 & commands_left = 0 & frame_count = 0 & phase = 0
 ==>
 begin
   for k: list_kind do

@@ -92,7 +92,6 @@ module kofu_tme #(
   logic         command_ready;
   logic         command_accept;
   logic         command_needs_frame;
-  logic         command_stalled;
   logic         command_frame_start;
   logic [15:0]  frame_sequence;
   logic         flush_busy;
@@ -186,9 +185,7 @@ module kofu_tme #(
   logic [7:0]   unexpected_pending_context;
   logic         unexpected_pending_block;
   logic [1:0]   unexpected_pending_slot;
-  logic         keys_held;
-  logic         keys_full;
-  logic [1:0]   keys_full_bank;
+  logic         unexpected_skip;
   logic [9:0]   unexpected_slot;
   logic         table_append_valid;
   logic [7:0]   table_append_context;
@@ -270,7 +267,6 @@ module kofu_tme #(
     .header_offered      (hdr_valid),
     .command_accept      (command_accept),
     .command_needs_frame (command_needs_frame),
-    .command_stalled     (command_stalled),
     .flush_busy          (flush_busy),
     .east_hold           (east_hold),
     .event_hold          (event_hold),
@@ -318,17 +314,15 @@ module kofu_tme #(
     .unexpected_pending         (unexpected_pending),
     .unexpected_pending_context (unexpected_pending_context),
     .unexpected_pending_block   (unexpected_pending_block),
-    .keys_held                  (keys_held),
-    .keys_full                  (keys_full),
-    .keys_full_bank             (keys_full_bank),
+    .unexpected_pending_slot    (unexpected_pending_slot),
     .pool_count                 (pool_count),
     .command_frame_start        (command_frame_start),
     .outcome_kind               (outcome_kind),
     .outcome_reason             (outcome_reason),
     .command_needs_frame        (command_needs_frame),
-    .command_stalled            (command_stalled),
     .append_request             (append_request),
     .append_list                (append_list),
+    .unexpected_skip            (unexpected_skip),
     .command_done               (command_done),
     .command_reason             (command_reason),
     .command_cookie             (command_cookie)
@@ -533,6 +527,7 @@ module kofu_tme #(
     .lookup_priority            (lookup_priority),
     .lookup_overflow            (lookup_overflow),
     .step_unexpected            (step_unexpected),
+    .unexpected_skip            (unexpected_skip),
     .overflow_land              (overflow_land),
     .select_context             (select_context),
     .select_word                (descriptor_word),
@@ -553,9 +548,6 @@ module kofu_tme #(
     .unexpected_pending_context (unexpected_pending_context),
     .unexpected_pending_block   (unexpected_pending_block),
     .unexpected_pending_slot    (unexpected_pending_slot),
-    .keys_held                  (keys_held),
-    .keys_full                  (keys_full),
-    .keys_full_bank             (keys_full_bank),
     .unexpected_slot            (unexpected_slot),
     .unexpected_write           (unexpected_write),
     .table_append_valid         (table_append_valid),

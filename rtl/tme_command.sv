@@ -38,9 +38,7 @@ module tme_command (
   input  logic         unexpected_pending,
   input  logic [7:0]   unexpected_pending_context,
   input  logic         unexpected_pending_block,
-  input  logic         keys_held,             // an unexpected key waits for its bank
-  input  logic         keys_full,             // a post on keys_full_bank would need a third held key
-  input  logic [1:0]   keys_full_bank,
+  input  logic [1:0]   unexpected_pending_slot,
   input  logic [8:0]   pool_count,
 
   // Command frame
@@ -50,9 +48,9 @@ module tme_command (
 
   // Classification, phase 4
   output logic         command_needs_frame,
-  output logic         command_stalled,      // needs a frame while a key is held
   output logic         append_request,
   output logic         append_list,          // 0 priority, 1 overflow
+  output logic         unexpected_skip,      // the pending unexpected append moves one position on
   output logic         command_done,         // the command leaves the unit, with its reason
   output logic [2:0]   command_reason,       // 0 or the refusal reason
   output logic [15:0]  command_cookie
@@ -124,10 +122,10 @@ module tme_command (
   // CLASSIFICATION
   // A post is carried in the write cycles of the current frame unless it must
   // search, or would leave no block for the unexpected append that the frame's
-  // header may still make. The previous frame's append takes its block in this
-  // cycle, the post in phase 1 and the header's append in phase 4 of the next
-  // slot. Three cycles apart, each finds the registered pick of the pool
-  // updated by the one before, which needs two.
+  // header may still make. The previous frame's append takes its block in the
+  // next cycle, the post in phase 1 and the header's append in phase 5 of the
+  // next slot. Two or more cycles apart, each finds the registered pick of the
+  // pool updated by the one before.
   logic        target_live;
   logic [1:0]  target_fill;
   logic        needs_block;
@@ -161,17 +159,20 @@ module tme_command (
                         (frame_header && frame_context == command_context && frame_overflow_possible &&
                          (frame_word_met || count_command)));
 
-  // HELD KEYS
-  // A carried post whose write would leave more keys waiting for their banks
-  // than tme_list_manager can hold is not carried then. A command frame can
-  // read or release an unexpected list, so a command that needs one is stalled
-  // while a key is held. Each stall keeps the next slot empty, so no header
-  // overtakes the command and the keys are written, and the command is
-  // classified again. tme_scheduler counts the stalled slots in the command's
-  // share of the slots.
+  // KEY BANK OF THE POST
+  // The post's key and the pending unexpected key are written in the same
+  // cycle, and each position of a block lives in one key bank. When both fall
+  // on one position, the unexpected append moves to the next position and the
+  // one it leaves stays unused. From the fourth position that is a new block,
+  // which counts in the pool test like a block of the post's own.
   logic frame_wanted;
+  logic bank_shared;
+  logic skip_needs_block;
 
-  assign must_wait = (needs_block && pool_short) || (keys_full && keys_full_bank == target_slot);
+  assign bank_shared      = unexpected_pending && unexpected_pending_slot == target_slot;
+  assign skip_needs_block = bank_shared && unexpected_pending_slot == 2'd3;
+
+  assign must_wait = (needs_block || skip_needs_block) && pool_short;
 
   assign classify       = (phase == 3'd4) && held && !waiting;
   assign frame_complete = (phase == 3'd4) && held && waiting && (frame_step == 2'd2);
@@ -210,7 +211,7 @@ module tme_command (
           command_reason = 3'd7;
         end else if (lookup_punted) begin
           command_reason = 3'd2;
-        end else if (needs_block && pool_count == 9'd0) begin
+        end else if ((needs_block || skip_needs_block) && pool_count == 9'd0) begin
           command_reason = 3'd3;
         end else begin
           append_request = 1'b1;
@@ -219,8 +220,8 @@ module tme_command (
     end
   end
 
-  assign command_needs_frame = frame_wanted && !keys_held;
-  assign command_stalled     = frame_wanted && keys_held;
+  assign command_needs_frame = frame_wanted;
+  assign unexpected_skip     = append_request && bank_shared;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin

@@ -42,7 +42,7 @@ module tme_context_table #(
   input  logic [17:0] append_state,         // {head, tail, fill}
   input  logic        append_sets_head,     // the list was empty
 
-  // Unexpected append commit, phase 4
+  // Unexpected append commit, phase 5
   input  logic        unexpected_valid,
   input  logic [7:0]  unexpected_context,
   input  logic [17:0] unexpected_state,

@@ -14,6 +14,7 @@ module tme_list_manager (
   input  logic [18:0]  lookup_priority,
   input  logic [18:0]  lookup_overflow,
   input  logic [18:0]  step_unexpected,       // unexpected list of the selecting frame, phase 3
+  input  logic         unexpected_skip,       // phase 4, the post takes the pending append's key bank
 
   // Header outcome, phase 3
   input  logic         overflow_land,
@@ -40,9 +41,6 @@ module tme_list_manager (
   output logic [7:0]   unexpected_pending_context,
   output logic         unexpected_pending_block,
   output logic [1:0]   unexpected_pending_slot,
-  output logic         keys_held,             // an unexpected key waits for its bank
-  output logic         keys_full,             // a post on keys_full_bank would need a third held key
-  output logic [1:0]   keys_full_bank,
   output logic [9:0]   unexpected_slot,       // {block, slot} of the last unexpected append
   output logic         unexpected_write,      // its descriptor is written in the next phase 1
 
@@ -313,6 +311,7 @@ module tme_list_manager (
   logic [63:0] unexpected_word;
   logic        unexpected_live;
   logic        unexpected_commit;
+  logic        unexpected_commit_block;
   logic [7:0]  unexpected_block;
 
   assign unexpected_new_block = !step_unexpected[18] || step_unexpected[1:0] == 2'd3;
@@ -339,16 +338,31 @@ module tme_list_manager (
     end
   end
 
-  assign unexpected_next_slot = unexpected_pending_slot;
-  assign unexpected_commit    = unexpected_pending && (phase == 3'd4);
-  assign unexpected_block     = unexpected_pending_block ? candidate_block : unexpected_state[9:2];
+  // A skip from the fourth position wraps to the first of a new block.
+  // The post is classified in phase 4, so the append commits in phase 5 with
+  // the skip from a register. A skip from the fourth position wraps to the
+  // first of a new block.
+  logic skip_taken;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      skip_taken <= 1'b0;
+    end else if (phase == 3'd4) begin
+      skip_taken <= unexpected_skip;
+    end
+  end
+
+  assign unexpected_next_slot    = unexpected_pending_slot + 2'(skip_taken);
+  assign unexpected_commit_block = unexpected_pending_block || (skip_taken && unexpected_pending_slot == 2'd3);
+  assign unexpected_commit       = unexpected_pending && (phase == 3'd5);
+  assign unexpected_block        = unexpected_commit_block ? candidate_block : unexpected_state[9:2];
 
   assign table_unexpected_valid   = unexpected_commit;
   assign table_unexpected_context = unexpected_pending_context;
   assign table_unexpected_state   = {unexpected_live ? unexpected_state[17:10] : unexpected_block,
                                      unexpected_block, unexpected_next_slot};
 
-  assign allocate = (commit && plan_new_block) || (unexpected_commit && unexpected_pending_block);
+  assign allocate = (commit && plan_new_block) || (unexpected_commit && unexpected_commit_block);
 
   logic        unexpected_key_write;
   logic        unexpected_link_write;
@@ -360,7 +374,7 @@ module tme_list_manager (
       unexpected_link_write <= 1'b0;
     end else if (unexpected_commit) begin
       unexpected_key_write  <= 1'b1;
-      unexpected_link_write <= unexpected_pending_block && unexpected_live;
+      unexpected_link_write <= unexpected_commit_block && unexpected_live;
     end else begin
       if (phase == 3'd2) begin
         unexpected_key_write <= 1'b0;
@@ -384,14 +398,21 @@ module tme_list_manager (
 
   // FREE_BLOCKS
   // A frame's cascade, its unexpected append and the block of the post carried
-  // behind it show together in phase 4, when the post is known to stand, so a
+  // behind it show together in phase 5, once the post is known to stand, so a
   // read never sees a block that an undo gives back.
   logic [2:0] cascade_shown;
   logic       post_shown;
   logic       unexpected_shown;
 
-  assign post_shown       = (phase == 3'd4) && committed && plan_new_block && !undo_valid;
-  assign unexpected_shown = unexpected_commit && unexpected_pending_block;
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      post_shown <= 1'b0;
+    end else if (phase == 3'd4) begin
+      post_shown <= committed && plan_new_block && !undo_valid;
+    end
+  end
+
+  assign unexpected_shown = unexpected_commit && unexpected_commit_block;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
@@ -404,7 +425,7 @@ module tme_list_manager (
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       free_count <= 9'd256;
-    end else if (phase == 3'd4) begin
+    end else if (phase == 3'd5) begin
       free_count <= free_count + 9'(cascade_shown) + 9'(flush_block_valid) - 9'(post_shown) - 9'(unexpected_shown);
     end else begin
       free_count <= free_count + 9'(flush_block_valid);
@@ -415,86 +436,15 @@ module tme_list_manager (
   assign set_valid = (append_write && phase == 3'd2) || unexpected_commit;
   assign set_slot  = unexpected_commit ? {unexpected_block, unexpected_next_slot} : {append_block, plan_slot};
 
-  // HELD UNEXPECTED KEYS
-  // Every key bank takes one write in phase 2, and a slot can bring the
-  // carried post's key, the previous header's unexpected key and keys held
-  // from earlier slots. The post writes first, because the next header's walk
-  // reads it. The older held key is written next when the post leaves its
-  // bank free, and the new unexpected key is written when its bank is still
-  // free. Otherwise the new key is held. Two keys can be held, and tme_command
-  // carries no post that would need a third (keys_full). A held key is
-  // read only by a search or a flush, and tme_command gives no command a frame
-  // while a key is held, so no walk reads a position whose key is still held.
-  logic [1:0]        held_valid;
-  logic [1:0][1:0]   held_bank;
-  logic [1:0][7:0]   held_block;
-  logic [1:0][63:0]  held_word;
-  logic              held_key_writes;
-  logic              unexpected_holds;
-  logic              unexpected_key_due;
-  logic              post_key_due;
-  logic [3:0]        post_bank;
+  // KEY WRITES
+  // Every key bank takes one write in phase 2. The carried post and the
+  // previous header's unexpected append never share a bank, because
+  // tme_command moves the append one position on when they would.
+  logic        unexpected_key_due;
+  logic        post_key_due;
 
   assign unexpected_key_due = (phase == 3'd2) && unexpected_key_write;
   assign post_key_due       = (phase == 3'd2) && append_write;
-
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      post_bank[i] = post_key_due && plan_slot == 2'(i);
-    end
-  end
-
-  assign held_key_writes  = (phase == 3'd2) && held_valid[0] && !post_bank[held_bank[0]];
-
-  assign unexpected_holds = unexpected_key_due &&
-                            (post_bank[unexpected_slot[1:0]] ||
-                             (held_key_writes && held_bank[0] == unexpected_slot[1:0]));
-
-  // The first entry is written next. The second moves up when the first is
-  // written, and a new key goes behind the keys that stay.
-  logic first_stays;
-  logic second_stays;
-
-  assign first_stays  = held_valid[0] && !held_key_writes;
-  assign second_stays = held_valid[1];
-
-  always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
-      held_valid <= 2'b00;
-    end else begin
-      held_valid[0] <= first_stays || second_stays || unexpected_holds;
-      held_valid[1] <= (first_stays && (second_stays || unexpected_holds)) || (second_stays && unexpected_holds);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!first_stays && second_stays) begin
-      held_bank[0]  <= held_bank[1];
-      held_block[0] <= held_block[1];
-      held_word[0]  <= held_word[1];
-    end else if (!first_stays && unexpected_holds) begin
-      held_bank[0]  <= unexpected_slot[1:0];
-      held_block[0] <= unexpected_slot[9:2];
-      held_word[0]  <= unexpected_word;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (unexpected_holds && (first_stays || second_stays)) begin
-      held_bank[1]  <= unexpected_slot[1:0];
-      held_block[1] <= unexpected_slot[9:2];
-      held_word[1]  <= unexpected_word;
-    end
-  end
-
-  // A post classified in phase 4 writes in the next phase 2 with the pending
-  // unexpected key. It would need a third held key only when two are held and
-  // the older one and the pending key fall on the post's bank.
-  assign keys_full      = held_valid[0] && held_valid[1] && unexpected_pending &&
-                          held_bank[0] == unexpected_pending_slot;
-  assign keys_full_bank = held_bank[0];
-
-  assign keys_held = |held_valid;
 
   // MACRO WRITES
   always_comb begin
@@ -502,12 +452,8 @@ module tme_list_manager (
       key_write_enable[i]          = 1'b0;
       key_write_block[8*i +: 8]    = append_block;
       key_write_data[128*i +: 128] = plan_key;
-      if (post_bank[i]) begin
+      if (post_key_due && plan_slot == 2'(i)) begin
         key_write_enable[i] = 1'b1;
-      end else if (held_key_writes && held_bank[0] == 2'(i)) begin
-        key_write_enable[i]          = 1'b1;
-        key_write_block[8*i +: 8]    = held_block[0];
-        key_write_data[128*i +: 128] = {64'd0, held_word[0]};
       end else if (unexpected_key_due && unexpected_slot[1:0] == 2'(i)) begin
         key_write_enable[i]          = 1'b1;
         key_write_block[8*i +: 8]    = unexpected_slot[9:2];

@@ -6,7 +6,6 @@ module tme_scheduler (
   input  logic        header_offered,         // hdr_valid at the pin
   input  logic        command_accept,         // last beat of a command at the pin
   input  logic        command_needs_frame,    // classification in phase 4
-  input  logic        command_stalled,        // waits for held keys, classified again
   input  logic        flush_busy,
   input  logic        east_hold,              // DMA output backed up
   input  logic        event_hold,             // event output backed up
@@ -28,10 +27,8 @@ module tme_scheduler (
   logic [2:0]  reserved_bubble;              // slots one to three ahead
   logic [2:0]  reserved_command;
   logic        header_taken;                 // cycle 1 of a header frame
-  logic [2:0]  stalled_slots;                // before the next command frame
   logic [4:0]  slots_since_command;
-  logic [2:0]  slots_owed;                   // seven slots each
-  logic        rate_open;
+  logic        rate_open;                    // 21 slots since the last command frame
   logic [15:0] next_sequence;
   logic        resources_ok;
   logic        next_slot_free;
@@ -71,9 +68,6 @@ module tme_scheduler (
     end else if (phase == 3'd4 && command_needs_frame) begin
       reserved_bubble  <= 3'b101;
       reserved_command <= 3'b010;
-    end else if (phase == 3'd4 && command_stalled) begin
-      reserved_bubble  <= 3'b001;
-      reserved_command <= 3'b000;
     end else if (slot_end) begin
       reserved_bubble  <= {1'b0, reserved_bubble[2:1]};
       reserved_command <= {1'b0, reserved_command[2:1]};
@@ -89,40 +83,21 @@ module tme_scheduler (
   end
 
   // SEARCH COMMAND RATE
-  // A command frame costs three slots with its empty ones, and each slot in
-  // which a command stalls before it costs one more. While a header waits at
-  // the end of a slot, the next command is taken only after 21 slots since the
-  // last command frame and seven more for each of its stalled slots, so
-  // streaming headers keep seven slots in eight or more. Every slot counts,
-  // also one that no header could take (spacing of a long message, ring guard).
-  always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
-      stalled_slots <= 3'd0;
-    end else if (slot_end && reserved_command[0]) begin
-      stalled_slots <= 3'd0;
-    end else if (phase == 3'd4 && command_stalled && stalled_slots != 3'd7) begin
-      stalled_slots <= stalled_slots + 3'd1;
-    end
-  end
-
+  // A command frame costs three slots with its empty ones. While a header
+  // waits at the end of a slot, the next command is taken only after 21 slots
+  // since the last command frame, so streaming headers keep 21 slots in 24.
+  // Every slot counts, also one that no header could take (spacing of a long
+  // message, ring guard), so commands are never held longer than 21 slots.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       slots_since_command <= 5'd0;
-      slots_owed          <= 3'd0;
       rate_open           <= 1'b1;
     end else if (slot_end && reserved_command[0]) begin
       slots_since_command <= 5'd0;
-      slots_owed          <= stalled_slots;
       rate_open           <= 1'b0;
     end else if (slot_end && !rate_open) begin
-      if (slots_since_command != SlotsPerCommand - 5'd1) begin
-        slots_since_command <= slots_since_command + 5'd1;
-      end else if (slots_owed != 3'd0) begin
-        slots_since_command <= SlotsPerCommand - 5'd7;
-        slots_owed          <= slots_owed - 3'd1;
-      end else begin
-        rate_open           <= 1'b1;
-      end
+      slots_since_command <= slots_since_command + 5'd1;
+      rate_open           <= (slots_since_command == SlotsPerCommand - 5'd1);
     end
   end
 

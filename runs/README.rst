@@ -526,3 +526,13 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - 50,027 after synthesis, 83,620 routed
      - 53.3% at the floorplan, 62.2% routed
      - ``route-26.rst``
+   * - place-11
+     - ``make check-floorplan`` and ``make place`` on the RTL that skips the carried post's position (sim-10)
+     - -0.3 after placement
+     - -0.0003 after placement
+     - not repaired
+     - not measured
+     - not routed
+     - 49,426 after synthesis, 65,487 placed
+     - 8,629 um2 of cells, 53.15% at the floorplan
+     - ``sim-10.rst``

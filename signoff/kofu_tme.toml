@@ -53,7 +53,8 @@ plusargs = ["+test=apb_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+3",
             "+test=search_beside_held_key",
             "+test=ring_punts_queued",
             "+test=post_beside_two_posting",
-            "+test=search_share"]
+            "+test=search_share",
+            "+test=post_beside_many_posting"]
 
 [[mode]]
 name = "func"

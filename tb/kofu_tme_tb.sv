@@ -323,6 +323,21 @@ module kofu_tme_tb;
   bit            slot_known = 0;
   longint        slot_cycle = 0;
 
+  // Landings and the posts carried beside them since the last core reset, by
+  // slot, so that a scenario can tell where each unexpected append went.
+  int            slot_landing[longint];     // context landed in the slot
+  longint        slot_landing_id[longint];  // header that landed
+  int            slot_post[longint];        // position in its block that the carried post fills, 0 to 3
+  int            slot_flush[longint];       // context whose unexpected list a hand-back emptied
+  longint        track_header_slot = -1;
+  int            track_header_context = -1;
+  logic [63:0]   track_header_word = '0;
+  bit            track_header_appendable = 0;
+  int            landing_would[longint];    // by header id, position where its append would go
+  int            landing_placed[longint];   // by header id, position where it went
+  longint        moved_slots[$];            // slot of each post that moved an append
+  int            moved_positions[$];        // position that the append passed
+
   // firmware reading the ring
   bit          ring_reader_on = 1;
   logic [15:0] firmware_wptr = 0;   // ring lines of the PUNT events seen
@@ -386,6 +401,11 @@ module kofu_tme_tb;
       ring_alternative_valid[i] = 0;
     ring_reset_history();
     slot_known = 0;
+    slot_landing.delete();
+    slot_landing_id.delete();
+    slot_post.delete();
+    slot_flush.delete();
+    track_header_slot = -1;
     for (int c = 0; c < CONTEXTS; c++) begin
       firmware_punts[c] = 0;
       firmware_pending[c] = 0;
@@ -688,11 +708,23 @@ module kofu_tme_tb;
   task automatic accept_header();
     longint   serial;
     outcome_t result;
+    int       c;
     last_activity = cycle;
     check_ring_guard();
-    model.now = cycle;
+    c = int'(hdr_data[63:56]);
+    track_header_slot = slot_index(cycle);
+    track_header_context = c;
+    track_header_word = hdr_data[63:0];
+    track_header_appendable = c < CONTEXTS && model.head[model.list_index(c, OVERFLOW_LIST)] >= 0;
+    model.at(cycle, slot_known, slot_index(cycle), slot_phase(cycle));
     serial = model.header(hdr_data, h_item.payload);
+    if (model.model_error != "")
+      fail($sformatf("reference model: %0s", model.model_error));
     result = model.header_outcomes[model.header_outcomes.size() - 1];
+    if (result.kind == UNEXPECTED_LANDED) begin
+      slot_landing[slot_index(cycle)] = c;
+      slot_landing_id[slot_index(cycle)] = h_item.id;
+    end
     header_number_of[h_item.id] = model.header_outcomes.size() - 1;
     header_cycle_of[h_item.id] = cycle;
     latency_queue.push_back('{serial: serial, accepted: cycle});
@@ -722,11 +754,98 @@ module kofu_tme_tb;
                      (1 << size) - used, model.ring_wptr, rptr_issued, size));
   endtask
 
+  // SLOTS
+  function automatic longint slot_index(longint at);
+    return (at - slot_cycle % SLOT) / SLOT;
+  endfunction
+
+  function automatic int slot_phase(longint at);
+    return int'((at - slot_cycle % SLOT) % SLOT);
+  endfunction
+
+  // Each landing goes to the position after its context's unexpected tail,
+  // and one position on when the post carried in the next slot fills that
+  // position. The passed position counts as filled.
+  function automatic void place_landings();
+    int     filled[CONTEXTS];
+    int     c;
+    int     would;
+    longint slots[$];
+    landing_would.delete();
+    landing_placed.delete();
+    moved_slots.delete();
+    moved_positions.delete();
+    filled = '{default: 0};
+    foreach (slot_landing[s])
+      slots.push_back(s);
+    foreach (slot_flush[s])
+      if (!slot_landing.exists(s))
+        slots.push_back(s);
+    slots.sort();
+    foreach (slots[i]) begin
+      if (slot_flush.exists(slots[i]))
+        filled[slot_flush[slots[i]]] = 0;
+      if (!slot_landing.exists(slots[i]))
+        continue;
+      c = slot_landing[slots[i]];
+      would = filled[c] % 4;
+      landing_would[slot_landing_id[slots[i]]] = would;
+      if (slot_post.exists(slots[i] + 1) && slot_post[slots[i] + 1] == would) begin
+        filled[c]++;
+        moved_slots.push_back(slots[i] + 1);
+        moved_positions.push_back(would);
+      end
+      landing_placed[slot_landing_id[slots[i]]] = filled[c] % 4;
+      filled[c]++;
+    end
+  endfunction
+
+  // position that the post carried in the slot moved an append past, or -1
+  function automatic int moved_in(longint slot);
+    foreach (moved_slots[i])
+      if (moved_slots[i] == slot)
+        return moved_positions[i];
+    return -1;
+  endfunction
+
+  // A post that needs no search is carried in its slot, and fills the
+  // position after its list's tail whatever its outcome. The pool is taken
+  // as never short here.
+  task automatic track_post(logic [127:0] first);
+    logic [63:0] key;
+    logic [63:0] mask;
+    int          c;
+    int          list;
+    bit          searching;
+    key = first[63:0];
+    mask = {8'd0, first[119:64]};
+    c = int'(key[63:56]);
+    if (!slot_known || c >= CONTEXTS)
+      return;
+    list = model.list_index(c, (first[127:124] == POST_OVERFLOW) ? OVERFLOW_LIST : PRIORITY_LIST);
+    searching = first[127:124] == POST_RECEIVE
+                && (model.head[model.list_index(c, UNEXPECTED_LIST)] >= 0
+                    || (track_header_slot == slot_index(cycle) && track_header_context == c && track_header_appendable
+                        && (slot_phase(cycle) == 3 || key_matches(track_header_word, key, mask))));
+    if (!searching)
+      slot_post[slot_index(cycle)] = model.needs_block(list) ? 0 : model.fill[model.tail[list]];
+  endtask
+
   task automatic monitor_command();
+    bit second_beat;
     if (!(cmd_valid && cmd_ready))
       return;
     last_activity = cycle;
+    second_beat = model.beat_pending;
+    if (second_beat)
+      track_post(model.first_beat);
+    model.at(cycle, slot_known, slot_index(cycle), slot_phase(cycle));
     if (model.command_beat(cmd_data)) begin
+      if (model.model_error != "")
+        fail($sformatf("reference model: %0s", model.model_error));
+      if (!second_beat && cmd_data[127:124] == HAND_BACK && cmd_data[122] && model.command_outcomes[model.command_outcomes.size() - 1].reason == 1
+          && slot_known && int'(cmd_data[63:56]) < CONTEXTS)
+        slot_flush[slot_index(cycle)] = int'(cmd_data[63:56]);
       command_times.push_back(cycle);
       if (c_state == C_BEAT0 || c_state == C_BEAT1) begin
         command_number_of[c_item.id] = model.command_outcomes.size() - 1;
@@ -4335,8 +4454,10 @@ module kofu_tme_tb;
   // header, its last beat in the header's acceptance cycle or three cycles
   // later. The list that the posts extend already holds 0 to 3 entries, so
   // the post's position in its block takes each alignment against the append
-  // of the header one slot ahead. A lead header starts the appends, so a
-  // list that starts empty puts every post on that append's position.
+  // of the header one slot ahead. A lead header starts the appends, so with a
+  // list that starts empty the first post falls on the position where that
+  // append would go and moves it one position on, and the alignment stays
+  // at 3 from then on.
   //
   // In the ordering cases only four headers have a post, each followed by a
   // header of the post's key. They are 30 slots apart, so a post that takes
@@ -4407,7 +4528,6 @@ module kofu_tme_tb;
     message_item item;
     command_item posted;
     int          checked;
-    int          landed[logic [7:0]];
 
     landing_items.delete();
     landing_posts.delete();
@@ -4440,24 +4560,22 @@ module kofu_tme_tb;
 
     // appends of the landing headers, each list empty at the start
     landing_append.delete();
-    landed.delete();
+    place_landings();
     foreach (landing_items[i]) begin
       item = landing_items[i];
       if (item.header[63:56] == 8'(LANDING_SOURCE))
         expect_header(item, UNEXPECTED_LANDED, 0, 1);
       if (model.header_outcomes[header_number_of[item.id]].kind != UNEXPECTED_LANDED)
         continue;
-      if (!landed.exists(item.header[63:56]))
-        landed[item.header[63:56]] = 0;
-      landing_append[header_cycle_of[item.id]] = landed[item.header[63:56]] % 4;
-      landed[item.header[63:56]]++;
+      landing_append[header_cycle_of[item.id]] = landing_would[item.id];
     end
     foreach (landing_posts[k])
       expect_command(landing_posts[k], 0, 0);
   endtask
 
-  // Post position in its block less the position of the append one slot
-  // ahead of the post's slot, or 4 when that slot holds no landing header.
+  // Post position in its block less the position where the append one slot
+  // ahead of the post's slot would go, or 4 when that slot holds no landing
+  // header. At 0 the append moves one position on.
   function automatic int landing_alignment(int k, int fill);
     longint taken;
     longint ahead;
@@ -4473,22 +4591,25 @@ module kofu_tme_tb;
   endfunction
 
   // Every landed header of context 16 is taken back by a receive of its own
-  // word. They go in acceptance order, so each hits in the head block, and
-  // an unexpected key that a carried post held back must be in its bank.
+  // word. They go in acceptance order, so each hits in the head block, at
+  // the position where its append went.
   task automatic landing_found(string name);
     command_item found[$];
+    message_item sources[$];
     outcome_t    result;
     ordered = 1;
     foreach (landing_items[i])
-      if (landing_items[i].header[63:56] == 8'(LANDING_SOURCE))
+      if (landing_items[i].header[63:56] == 8'(LANDING_SOURCE)) begin
         found.push_back(post_receive(landing_items[i].header[63:0], 56'd0, random_address(), LANDING_RECEIVE, 16'($urandom)));
+        sources.push_back(landing_items[i]);
+      end
     quiesce();
 
     foreach (found[i]) begin
       expect_command(found[i], UNEXPECTED_FOUND, 0);
       result = model.command_outcomes[command_number_of[found[i].id]];
-      if (result.position != i % 4 + 1)
-        fail($sformatf("scenario: receive %0d of %0s found its message at position %0d, intended %0d", i, name, result.position, i % 4 + 1));
+      if (result.position != landing_placed[sources[i].id] + 1)
+        fail($sformatf("scenario: receive %0d of %0s found its message at position %0d, intended %0d", i, name, result.position, landing_placed[sources[i].id] + 1));
     end
     $display("post_beside_landing %0s: %0d receives found their landed headers", name, found.size());
   endtask
@@ -4632,9 +4753,11 @@ module kofu_tme_tb;
   // overflow buffer of its context, and each header but the lead has one
   // post into context 22 in its slot. Context 21 lands 0 to 3 messages first,
   // so its unexpected tail runs that many positions ahead of the tail of
-  // context 20. At 0 and 1 ahead, the headers of two neighbouring slots
-  // append at one position, and every fourth pair the post between them
-  // fills that position too.
+  // context 20. A post on the position where the append of the slot ahead
+  // would go moves that append one position on, so the two tails drift
+  // apart. Every stream at 0 and 1 ahead must move an append, and the run
+  // must put some post on the position where both neighbouring appends
+  // would go, which only a stream whose tails start together reaches.
   localparam int PAIR_FIRST = 20;
   localparam int PAIR_SECOND = 21;
   localparam int PAIR_TARGET = 22;
@@ -4645,6 +4768,7 @@ module kofu_tme_tb;
   command_item pair_posts[$];                    // post k goes with pair_items[k + 1]
   string       pair_misses = "";
   string       pair_unreached = "";
+  int          pair_meetings = 0;
 
   function automatic string pair_name(int ahead, int fill, int delay, bit overflow);
     return $sformatf("%0s %0d cycles after its header, %0d ahead, %0d entries in the target list",
@@ -4680,7 +4804,8 @@ module kofu_tme_tb;
   endtask
 
   // Every landed message is taken back in landing order by a receive of its
-  // own word, so each is found in the head block of its list.
+  // own word, so each is found in the head block of its list, at the
+  // position where its append went.
   task automatic pair_found(string name);
     message_item landed[2][$];
     command_item found[2][$];
@@ -4700,9 +4825,9 @@ module kofu_tme_tb;
         expect_header(landed[c][i], UNEXPECTED_LANDED, 0, 1);
         expect_command(found[c][i], UNEXPECTED_FOUND, 0);
         result = model.command_outcomes[command_number_of[found[c][i].id]];
-        if (result.position != i % 4 + 1)
+        if (result.position != landing_placed[landed[c][i].id] + 1)
           fail($sformatf("scenario: receive %0d of context %0d (%0s) found its message at position %0d, intended %0d",
-                         i, c ? PAIR_SECOND : PAIR_FIRST, name, result.position, i % 4 + 1));
+                         i, c ? PAIR_SECOND : PAIR_FIRST, name, result.position, landing_placed[landed[c][i].id] + 1));
       end
   endtask
 
@@ -4732,8 +4857,7 @@ module kofu_tme_tb;
   task automatic pair_stream(int ahead, int fill, int delay, bit overflow);
     string       name;
     command_item post;
-    int          append[longint];                // unexpected append position by acceptance cycle
-    int          landed[2];
+    int          append[longint];                // position where each unexpected append would go, by acceptance cycle
     longint      first;
     longint      last;
     longint      taken;
@@ -4744,6 +4868,7 @@ module kofu_tme_tb;
     real         per_header;
     int          carried;
     int          meeting;
+    int          moved;
     int          target;
     int          timing[5];
     name = pair_name(ahead, fill, delay, overflow);
@@ -4794,12 +4919,11 @@ module kofu_tme_tb;
       end
     end
 
-    // posts on the position of both neighbouring appends
-    landed = '{0, ahead};
+    // posts on the position where both neighbouring appends would go
+    place_landings();
     foreach (pair_items[i]) begin
       expect_header(pair_items[i], UNEXPECTED_LANDED, 0, 1);
-      append[header_cycle_of[pair_items[i].id]] = landed[i % 2] % 4;
-      landed[i % 2]++;
+      append[header_cycle_of[pair_items[i].id]] = landing_would[pair_items[i].id];
     end
     meeting = 0;
     foreach (pair_posts[k]) begin
@@ -4816,8 +4940,13 @@ module kofu_tme_tb;
     if (miss != "")
       pair_misses = $sformatf("%0s\n  %0s: cycles_per_header %0.3f, %0d of %0d posts carried, first miss at cycle %0d: %0s",
                               pair_misses, name, per_header, carried, PAIR_HEADERS, miss_cycle, miss);
-    if (ahead < 2 && meeting == 0)
-      pair_unreached = $sformatf("%0s\n  %0s", pair_unreached, name);
+    pair_meetings += meeting;
+    moved = 0;
+    foreach (moved_slots[i])
+      if (moved_slots[i] > slot_index(first) && moved_slots[i] <= slot_index(last) + 1)
+        moved++;
+    if (ahead < 2 && moved == 0)
+      pair_unreached = $sformatf("%0s\n  %0s: no moved append", pair_unreached, name);
 
     pair_found(name);
     pair_target_check(fill, overflow);
@@ -4837,9 +4966,12 @@ module kofu_tme_tb;
             started = 1;
             pair_stream(ahead, fill, delay, overflow);
           end
+    $display("post_beside_two_landing: %0d posts on the position where both neighbouring appends would go", pair_meetings);
+    if (pair_meetings == 0)
+      pair_unreached = $sformatf("%0s\n  no stream with a post on the position where both neighbouring appends would go", pair_unreached);
     if (pair_misses != "" || pair_unreached != "")
       fail($sformatf("%0s%0s%0s%0s", (pair_misses == "") ? "" : "headers took more than 6 cycles each or posts were not carried:", pair_misses,
-                     (pair_unreached == "") ? "" : "\nrun did not reach its case, no post on the position of both neighbouring appends at:", pair_unreached));
+                     (pair_unreached == "") ? "" : "\nrun did not reach its case:", pair_unreached));
     finish_run();
   endtask
 
@@ -5013,34 +5145,44 @@ module kofu_tme_tb;
     finish_run();
   endtask
 
-  // SEARCHES BEHIND A HELD KEY
+  // SEARCHES BEHIND A MOVED APPEND
   // The streams of the section above, cut into points. At each point a few
   // headers go back to back, each with a post into the target list, and a
   // receive for one of the last messages is offered for the next slot, with
   // or without a header of its own in that slot. Each point ends with a
-  // pause of 28 slots, because commands wait 21 slots behind a command frame
+  // pause of 42 slots, because commands wait 21 slots behind a command frame
   // while headers arrive, and the next posts would then fall behind their
   // headers.
   //
-  // Two contexts in turn append at one position at most twice in a row, so
-  // a key held at the search is written before its frame walks, and there
-  // the stall shows only in the timing. A walk can meet a held key only
-  // after three appends in a row on one position with the first one held by
-  // a post. The streams of three contexts build that row, and their receive
-  // is for the third message, the header of its own slot, whose key is the
-  // one held at the walk.
+  // A post on the position where the append of the slot ahead would go moves
+  // that append one position on, in the write cycle just ahead of the search.
+  // Headers of two contexts in turn soon reach a state where every append is
+  // moved, so the cases with other alignments are found only in the first
+  // slots of a point. The level of the target list and the points of each
+  // stream are therefore chosen per stream. The planner plays the slots of
+  // a point under this rule, trying runs of 2 to 12 headers with and without
+  // a header beside the search. The streams of three contexts put a receive
+  // for the header of the search's own slot right behind an append moved
+  // past a chosen position, two points each.
   localparam int BEHIND_THIRD = 23;               // third landing context
   localparam int BEHIND_WARM_LIMIT = 12;
-  localparam int BEHIND_PAUSE = 42 * SLOT;        // 21 slots after a command frame, seven for each stalled slot
+  localparam int BEHIND_PAUSE = 42 * SLOT;
   localparam int BEHIND_POSITIONS = 20;           // positions a receive searches
   localparam int BEHIND_FLUSH = 4;                // unexpected list only
 
+  // two contexts, by ahead and group
+  localparam int BEHIND_FILL [2][4] = '{'{2, 0, 1, 3}, '{0, 0, 1, 3}};
+
+  // Each point is the relation times ten plus the alignment, -1 for none. A
+  // hand-back follows the points of the odd groups.
+  localparam int BEHIND_PLAN [2][4][3] = '{'{'{20, 10, -1}, '{21, 11, -1}, '{22, 12, -1}, '{13, 23, -1}},
+                                           '{'{20, 10, -1}, '{13, 21, 11}, '{22, 12, -1}, '{13, 23, -1}}};
+
   class behind_point;
     int          relation;                        // slots from the landing header to the search, 0 to 2
-    int          alignment;                       // with three contexts, the landing position
+    int          alignment;                       // with three contexts, the position passed by the moved append
     bit          header_beside;                   // a header in the search's own slot
-    bit          shared;                          // the landings of both slots at one position
-    bit          exposed;                         // own key still held two write cycles after the search
+    bit          exposed;                         // three contexts, the landing of its own slot
     bit          hand_back;
     int          target_context;                  // index of the landing context
     int          delay;                           // cycle of the slot in which the last beat is due
@@ -5051,19 +5193,29 @@ module kofu_tme_tb;
     command_item search;
   endclass
 
+  typedef struct {
+    int landing;                                  // index of the landing context
+    int would;                                    // position in its block where the append would go
+    int position;                                 // from the start of the list, passed positions included
+    int post;                                     // position in its block that the slot's post fills
+    int moved;                                    // position that the append of the slot ahead passed, or -1
+  } behind_slot_t;
+
   behind_point behind_points[$];
   message_item behind_items[$];                   // lead header first with two contexts
   command_item behind_posts[$];
   bit          behind_searched[longint];          // headers already taken back by a search
   int          behind_contexts;                   // landing contexts in turn
-  int          behind_count[3];                   // landings planned on each context
+  int          behind_count[3];                   // positions taken on each context, passed ones included
+  int          behind_planned[3];                 // the same after the planned point
+  int          behind_waiting;                    // context of the lead header, open to a move by the next post
   int          behind_posted;                     // posts planned into the target list
   int          behind_next;
   int          behind_tag;
   bit          behind_reached[2][3][4];           // ahead, relation, alignment
-  bit          behind_exposed[4];                 // landing position
-  bit          behind_held_context[3];
-  bit          behind_hand_back_held;
+  bit          behind_moved_position[4];          // three contexts, position passed right ahead of the search
+  bit          behind_moved_context[3];
+  bit          behind_hand_back_moved;
   string       behind_misses = "";
 
   function automatic int behind_context(int c);
@@ -5074,95 +5226,82 @@ module kofu_tme_tb;
     return at - ((at - slot_cycle) % SLOT + SLOT) % SLOT;
   endfunction
 
-  // Slot of the header whose key is held after the write cycles of slots 0
-  // to last, or -1, given the landing and post position of each slot (-1
-  // for none). A post whose position holds the held key while the header of
-  // the slot before appends there too is moved to the next slot, as the
-  // design stalls it, and stalled is set.
-  function automatic int behind_simulate(int keys[$], int posts[$], int last, output bit stalled);
-    int held;
-    int owner;
-    int carried;
-    int post;
-    int key;
-    bit written;
-    held = -1;
-    owner = -1;
-    carried = -1;
-    stalled = 0;
-    for (int s = 0; s <= last; s++) begin
-      post = (carried >= 0) ? carried : ((s < posts.size()) ? posts[s] : -1);
-      carried = -1;
-      key = (s >= 1 && s - 1 < keys.size()) ? keys[s - 1] : -1;
-      if (post >= 0 && post == held && post == key) begin
-        carried = post;
-        post = -1;
-        stalled = 1;
-      end
-
-      // post first, then the held key, then the new one
-      written = held >= 0 && held != post;
-      if (key >= 0 && (key == post || (written && key == held))) begin
-        held = key;
-        owner = s - 1;
-      end else if (written) begin
-        held = -1;
-        owner = -1;
-      end
-    end
-    return owner;
-  endfunction
-
-  // Headers up to the pair of the point, or -1 when none fits.
-  function automatic int behind_plan(behind_point p, int fill);
-    int count[3];
-    int posted;
-    int c;
-    int target;
-    int keys[$];
-    int posts[$];
-    int positions[$];
-    int contexts[$];
-    bit stalled;
+  // Plays the slots of a point, and tells whether it reaches its case.
+  function automatic bit behind_fits(behind_point p, int warm, bit beside, int fill);
+    int           count[3];
+    int           posted;
+    int           c;
+    int           waiting;
+    bit           punted;
+    behind_slot_t slot;
+    behind_slot_t own;
+    behind_slot_t previous;
+    behind_slot_t earlier;
+    behind_slot_t slots[$];
     count = behind_count;
     posted = behind_posted;
     c = behind_next;
-    for (int warm = 1; warm <= BEHIND_WARM_LIMIT; warm++) begin
-      keys.push_back(count[c] % 4);
-      positions.push_back(count[c]);
-      contexts.push_back(c);
-      count[c]++;
-      c = (c + 1) % behind_contexts;
-      posts.push_back((posted + fill) % 4);
+    waiting = behind_waiting;
+
+    // headers with a post each, then the punted header of a hand-back
+    for (int k = 0; k < warm + (p.hand_back ? 1 : 0); k++) begin
+      punted = p.hand_back && k == warm;
+      slot.post = (posted + fill) % 4;
       posted++;
-
-      // the hand-back follows a punted header of the same context
-      if (p.hand_back) begin
-        if (contexts[warm - 1] == p.target_context && (posted + fill) % 4 == keys[warm - 1])
-          return warm;
-        continue;
+      slot.moved = -1;
+      if (waiting >= 0 && (count[waiting] - 1) % 4 == slot.post) begin
+        slot.moved = slot.post;
+        count[waiting]++;
       end
-
-      if (warm < 2)
-        continue;
-
-      // the header beside the search lands third in a row on its position
-      if (p.exposed) begin
-        if (count[c] >= BEHIND_POSITIONS)
-          return -1;
-        keys.push_back(count[c] % 4);
-        if (keys[warm] == p.alignment && behind_simulate(keys, posts, warm + 1, stalled) == warm && !stalled)
-          return warm;
-        void'(keys.pop_back());
-        continue;
+      waiting = -1;
+      slot.landing = punted ? p.target_context : c;
+      slot.would = -1;
+      slot.position = -1;
+      if (!punted) begin
+        slot.would = count[c] % 4;
+        slot.position = count[c];
+        count[c]++;
+        waiting = c;
+        c = (c + 1) % behind_contexts;
       end
-
-      target = warm - p.relation;
-      if (positions[target] >= BEHIND_POSITIONS)
-        return -1;
-      if ((posts[warm - 1] - keys[target] + 4) % 4 == p.alignment && (!p.shared || keys[warm - 2] == keys[warm - 1]))
-        return warm;
+      slots.push_back(slot);
     end
+    if (slots.size() < 2)
+      return 0;
+
+    // the header beside the search
+    own.position = BEHIND_POSITIONS;
+    if (beside) begin
+      own.landing = c;
+      own.position = count[c];
+      count[c]++;
+    end
+    behind_planned = count;
+    previous = slots[slots.size() - 1];
+    earlier = slots[slots.size() - 2];
+
+    if (p.hand_back)
+      return earlier.landing == p.target_context && previous.moved >= 0 && earlier.position + 1 < BEHIND_POSITIONS;
+    if (p.exposed)
+      return beside && previous.moved == p.alignment && own.position < BEHIND_POSITIONS;
+    if (p.relation == 1)
+      return previous.position < BEHIND_POSITIONS && (previous.post - previous.would + 4) % 4 == p.alignment;
+    return earlier.position + ((previous.moved >= 0) ? 1 : 0) < BEHIND_POSITIONS
+           && (previous.post - earlier.would + 4) % 4 == p.alignment;
+  endfunction
+
+  // Headers up to the pair of the point, or -1 when none fits. A header
+  // beside the search is tried second.
+  function automatic int behind_plan(behind_point p, int fill);
+    bit beside;
+    for (int warm = p.hand_back ? 1 : 2; warm <= BEHIND_WARM_LIMIT; warm++)
+      for (int option = 0; option < 2; option++) begin
+        beside = p.exposed || (!p.hand_back && option == 1);
+        if (behind_fits(p, warm, beside, fill)) begin
+          p.header_beside = beside;
+          return warm;
+        end
+      end
     return -1;
   endfunction
 
@@ -5191,10 +5330,8 @@ module kofu_tme_tb;
       behind_posts.push_back(post);
       behind_posted++;
       heads.push_back(item);
-      if (!punted) begin
-        behind_count[c]++;
+      if (!punted)
         behind_next = (c + 1) % behind_contexts;
-      end
     end
     p.previous = heads[heads.size() - 1];
     p.earlier = heads[heads.size() - 2];
@@ -5203,7 +5340,6 @@ module kofu_tme_tb;
     if (p.header_beside) begin
       item = send(behind_context(behind_next), LANDING_RANK, behind_tag++, $urandom_range(160));
       behind_items.push_back(item);
-      behind_count[behind_next]++;
       behind_next = (behind_next + 1) % behind_contexts;
     end
     p.target = (p.relation == 0) ? item : ((p.relation == 1) ? p.previous : p.earlier);
@@ -5261,22 +5397,16 @@ module kofu_tme_tb;
     bit          three;
     int          fill;
     int          warm;
-    int          landed[3];
     int          listed;
-    int          bank_of[longint];
-    int          keys[$];
     int          posts[$];
-    int          frame_keys[$];
-    int          frame_posts[$];
     int          c;
     int          s;
     int          target_slot;
     int          target_bank;
     int          post_bank;
     int          alignment;
-    bit          held;
-    bit          exposed;
-    bit          stalled;
+    int          moved;
+    int          passed;
     bit          behind;
     longint      first;
     longint      taken;
@@ -5287,10 +5417,12 @@ module kofu_tme_tb;
     message_item checks[$];
     int          position;
     three = contexts == 3;
-    fill = three ? ((group % 2 == 0) ? 3 : 1) : group;
+    fill = three ? ((group % 2 == 0) ? 3 : 1) : BEHIND_FILL[ahead][group];
     overflow = three ? group / 2 : (group + ahead) % 2;
+    passed = (group + group / 2) % 2;
     if (three)
-      name = $sformatf("three contexts in step, %0d entries in the target list, %0s posts, landing at position %0d", fill, landing_kind(overflow), group + 1);
+      name = $sformatf("three contexts in step, %0d entries in the target list, %0s posts, appends moved past positions %0d and %0d",
+                       fill, landing_kind(overflow), passed + 1, passed + 3);
     else
       name = $sformatf("%0d ahead, %0d entries in the target list, %0s posts", ahead, fill, landing_kind(overflow));
 
@@ -5304,6 +5436,7 @@ module kofu_tme_tb;
     behind_searched.delete();
     behind_contexts = contexts;
     behind_count = three ? '{0, 0, 0} : '{1, ahead, 0};
+    behind_waiting = three ? -1 : 0;
     behind_posted = 0;
     behind_next = three ? 0 : 1;
 
@@ -5312,22 +5445,25 @@ module kofu_tme_tb;
     event_logging = 1;
     if (!three)
       behind_items.push_back(send(PAIR_FIRST, LANDING_RANK, 32'hFFFF_1000, $urandom_range(160)));
-    for (int i = 0; i < (three ? 1 : 5 + group % 2); i++) begin
+    for (int i = 0; i < 4; i++) begin
       p = new;
-      p.hand_back = !three && i == 5;
       p.target_context = (group == 1) ? 0 : 1;
       p.delay = 1 + (group + i) % 3;
       if (three) begin
+        if (i == 2)
+          break;
         p.relation = 0;
-        p.alignment = group;
-        p.header_beside = 1;
+        p.alignment = passed + 2 * i;
         p.exposed = 1;
-      end else begin
-        p.relation = (i < 4) ? 1 + i % 2 : (p.hand_back ? 2 : 1);
-        p.alignment = (i < 4) ? (group + i) % 4 : 0;
-        p.header_beside = (i < 4) ? (group + i / 2) % 2 : 0;
-        p.shared = p.relation == 1 && p.alignment == 0 && !p.header_beside;
-      end
+      end else if (i < 3 && BEHIND_PLAN[ahead][group][i] >= 0) begin
+        p.relation = BEHIND_PLAN[ahead][group][i] / 10;
+        p.alignment = BEHIND_PLAN[ahead][group][i] % 10;
+      end else if (group % 2 == 1 && (behind_points.size() == 0 || !behind_points[behind_points.size() - 1].hand_back)) begin
+        p.hand_back = 1;
+        p.relation = 2;
+        p.alignment = 0;
+      end else
+        break;
       warm = behind_plan(p, fill);
       if (warm < 0) begin
         fail($sformatf("scenario: point %0d of %0s fits no run of up to %0d headers within %0d positions", i, name, BEHIND_WARM_LIMIT, BEHIND_POSITIONS));
@@ -5335,30 +5471,25 @@ module kofu_tme_tb;
       end
       behind_offer(p, warm, overflow);
       behind_points.push_back(p);
+      behind_count = behind_planned;
+      behind_waiting = -1;
     end
     quiesce();
     event_logging = 0;
 
     // landing positions, and the posts in the slots
     first = slot_start(header_cycle_of[behind_items[0].id]);
-    landed = '{0, ahead, 0};
     listed = fill;
+    place_landings();
     foreach (pair_early[i])
       expect_header(pair_early[i], UNEXPECTED_LANDED, 0, 1);
     foreach (behind_items[i]) begin
       item = behind_items[i];
-      c = (item.header[63:56] == 8'(BEHIND_THIRD)) ? 2 : int'(item.header[63:56]) - PAIR_FIRST;
-      s = behind_slot(header_cycle_of[item.id], first);
-      while (keys.size() <= s)
-        keys.push_back(-1);
       if (item.header[55:32] != 24'(LANDING_RANK)) begin
         expect_header(item, PUNT, REASON_LISTS_ENDED, 0);
         continue;
       end
       expect_header(item, UNEXPECTED_LANDED, 0, 1);
-      bank_of[item.id] = landed[c] % 4;
-      keys[s] = landed[c] % 4;
-      landed[c]++;
     end
     foreach (behind_posts[k]) begin
       expect_command(behind_posts[k], 0, 0);
@@ -5384,51 +5515,41 @@ module kofu_tme_tb;
       end else
         expect_command(p.search, UNEXPECTED_FOUND, 0);
       target_slot = behind_slot(header_cycle_of[p.target.id], first);
-      target_bank = bank_of[p.target.id];
+      target_bank = landing_would[p.target.id];
       post_bank = posts[behind_slot(header_cycle_of[p.previous.id], first)];
       alignment = (post_bank < 0) ? -1 : (post_bank - target_bank + 4) % 4;
       behind = s == behind_slot(header_cycle_of[p.previous.id], first) + 1
                && behind_slot(header_cycle_of[p.previous.id], first) == behind_slot(header_cycle_of[p.earlier.id], first) + 1
                && behind_slot(command_cycle_of[p.post.id], first) == behind_slot(header_cycle_of[p.previous.id], first)
                && target_slot == s - p.relation;
-      held = behind_simulate(keys, posts, s - 1, stalled) >= 0;
-
-      // Without the stall the frame walks after the write cycles of the
-      // search's slot and the empty one behind it, which carry no post and
-      // take only the landings up to the search's own slot.
-      frame_keys.delete();
-      frame_posts.delete();
-      for (int k = 0; k <= s && k < keys.size(); k++)
-        frame_keys.push_back(keys[k]);
-      for (int k = 0; k < s && k < posts.size(); k++)
-        frame_posts.push_back(posts[k]);
-      exposed = behind_simulate(frame_keys, frame_posts, s + 1, stalled) == target_slot;
+      moved = moved_in(slot_index(taken) - 1);
 
       if (p.hand_back) begin
-        $display("search_beside_held_key %0s: HAND_BACK of context %0d with flush, taken %0d cycles after the landing header of context %0d, %0d after the punted header; post of the punted header's slot at position %0d, landing at %0d; %0d keys held at the hand-back; answered %0d cycles after it was taken",
+        $display("search_beside_held_key %0s: HAND_BACK of context %0d with flush, taken %0d cycles after the landing header of context %0d, %0d after the punted header; post of the punted header's slot at position %0d, landing at %0d; %0s; answered %0d cycles after it was taken",
                  name, behind_context(c), taken - header_cycle_of[p.earlier.id], behind_context(c), taken - header_cycle_of[p.previous.id],
-                 post_bank + 1, target_bank + 1, held, behind_answer(taken, HAND_BACK_DONE));
-        if (behind && alignment == 0 && held)
-          behind_hand_back_held = 1;
+                 post_bank + 1, target_bank + 1, (moved >= 0) ? $sformatf("append moved past position %0d right ahead", moved + 1) : "no append moved right ahead",
+                 behind_answer(taken, HAND_BACK_DONE));
+        if (behind && alignment == 0 && moved >= 0)
+          behind_hand_back_moved = 1;
         continue;
       end
-      $display("search_beside_held_key %0s: receive for the context %0d header %0s, taken %0d cycles (%0d slots) after it, %0s; post of the slot ahead at position %0d, landing at %0d, alignment %0d; %0d keys held at the search, own key %0s%0s answered %0d cycles after it was taken",
+      $display("search_beside_held_key %0s: receive for the context %0d header %0s, taken %0d cycles (%0d slots) after it, %0s; post of the slot ahead at position %0d, landing at %0d, alignment %0d; %0s; answered %0d cycles after it was taken",
                name, behind_context(c), behind_relation(p.relation), taken - header_cycle_of[p.target.id],
                s - target_slot, p.header_beside ? "a header in its own slot" : "no header in its own slot",
-               post_bank + 1, target_bank + 1, alignment, held,
-               exposed ? "held through the next two write cycles" : "written by then", stalled ? "; a post stalled on the way;" : ";",
+               post_bank + 1, target_bank + 1, alignment,
+               (moved >= 0) ? $sformatf("append moved past position %0d right ahead", moved + 1) : "no append moved right ahead",
                behind_answer(taken, UNEXPECTED_FOUND));
       if (!behind)
         behind_misses = $sformatf("%0s\n  %0s, point %0d: search taken %0d cycles after the header ahead, post taken %0d cycles after its header, landing header %0d slots ahead",
                                   behind_misses, name, i, taken - header_cycle_of[p.previous.id], command_cycle_of[p.post.id] - header_cycle_of[p.previous.id], s - target_slot);
       else if (three) begin
-        if (exposed)
-          behind_exposed[target_bank] = 1;
+        if (moved >= 0)
+          behind_moved_position[moved] = 1;
       end else begin
         if (alignment >= 0)
           behind_reached[ahead][p.relation][alignment] = 1;
-        if (held)
-          behind_held_context[c] = 1;
+        if (moved >= 0)
+          behind_moved_context[c] = 1;
       end
     end
 
@@ -5474,8 +5595,8 @@ module kofu_tme_tb;
     cycle_limit = 200000;
     start_run();
 
-    // Tags run on from stream to stream, so a key left in a bank by an
-    // earlier stream never equals the key of a later search.
+    // Tags run on from stream to stream, so no message of an earlier stream
+    // has the key of a later search.
     behind_tag = 0;
     started = 0;
     for (int ahead = 0; ahead < 2; ahead++)
@@ -5498,18 +5619,18 @@ module kofu_tme_tb;
           if (!behind_reached[ahead][relation][a])
             unreached = $sformatf("%0s\n  two contexts, %0d ahead, landing %0s, alignment %0d", unreached, ahead, behind_relation(relation), a);
     for (int c = 0; c < 2; c++)
-      if (!behind_held_context[c])
-        unreached = $sformatf("%0s\n  two contexts, a search of context %0d with a key held", unreached, PAIR_FIRST + c);
-    if (!behind_hand_back_held)
-      unreached = $sformatf("%0s\n  two contexts, a hand-back with a key held", unreached);
+      if (!behind_moved_context[c])
+        unreached = $sformatf("%0s\n  two contexts, a search of context %0d right behind a moved append", unreached, PAIR_FIRST + c);
+    if (!behind_hand_back_moved)
+      unreached = $sformatf("%0s\n  two contexts, a hand-back right behind a moved append", unreached);
     for (int b = 0; b < 4; b++)
-      if (!behind_exposed[b])
-        unreached = $sformatf("%0s\n  three contexts, landing of its own slot at position %0d with its key held through two write cycles", unreached, b + 1);
+      if (!behind_moved_position[b])
+        unreached = $sformatf("%0s\n  three contexts, a search right behind an append moved past position %0d", unreached, b + 1);
     if (unreached != "")
       fail($sformatf("run did not reach its case, no search right behind the pair of slots at:%0s%0s%0s", unreached,
                      (behind_misses == "") ? "" : "\npoints off their slots:", behind_misses));
     else
-      $display("search_beside_held_key reached every case, among them a search whose walk without the stall reads a held key, at each of the four positions");
+      $display("search_beside_held_key reached every case, among them a search right behind an append moved past each of the four positions");
     finish_run();
   endtask
 
@@ -5705,14 +5826,16 @@ module kofu_tme_tb;
   // Contexts A and B land in turn in catch-all overflow buffers, and each
   // header but the lead has one post in its slot, into D1 and D2 in turn. B
   // lands 0 to 3 messages first and D1 and D2 hold 0 to 3 entries, so the
-  // four tails move one position every two slots at fixed distances, and
-  // each stream runs one relative position of the four. The tails come back
-  // to their positions every eight slots.
+  // four tails move one position every two slots, and each stream starts at
+  // one relative position of the four. A post on the position where the
+  // append of the slot ahead would go moves that append one position on, so
+  // the landing tails drift against the posted ones. The run must move
+  // appends in two write cycles in a row.
   //
   // Eight streams share a core reset, each on its own set of four contexts,
-  // with three idle slots ahead of each lead header, so no key held at the
-  // end of a stream meets the next one. The landed messages and the target
-  // lists of all eight are checked after the last stream.
+  // with three idle slots ahead of each lead header, so no append at the end
+  // of a stream meets a post of the next one. The landed messages and the
+  // target lists of all eight are checked after the last stream.
   localparam int POSTING_SETS = 8;
   localparam int POSTING_HEADERS = 16;           // headers with a post, behind the lead
   localparam int POSTING_GAP = 3 * SLOT;         // idle cycles ahead of each lead header
@@ -5728,16 +5851,17 @@ module kofu_tme_tb;
     command_item posts[$];                       // post k goes with items[k + 1]
     real         per_header;
     int          carried;
-    int          doubles;                        // write cycles that leave two keys held
-    int          most_held;
+    int          moves;                          // write cycles that move an append
+    int          pairs;                          // of them, those right behind another
     longint      miss_cycle;
     string       miss;
   endclass
 
   int     posting_tag = 0;
   string  posting_misses = "";
-  int     posting_doubles = 0;
-  int     posting_crowded = 0;                    // streams whose keys would need a third held key
+  int     posting_moves = 0;
+  int     posting_pairs = 0;
+  bit     posting_positions[4];                   // positions that a move passed, for the summary
 
   // context of a role: 0 for A, 1 for B, 2 for D1, 3 for D2
   function automatic int posting_context(posting_stream p, int role);
@@ -5747,40 +5871,6 @@ module kofu_tme_tb;
   function automatic string posting_name(posting_stream p);
     return $sformatf("%0s %0d cycles after its header, B %0d ahead of A, D1 at %0d entries, D2 at %0d entries",
                      landing_kind(p.overflow), p.delay, p.ahead, p.fill[0], p.fill[1]);
-  endfunction
-
-  // Keys held after the write cycle of each slot. The oldest held key is
-  // written when the slot's post leaves its bank free, and the new unexpected
-  // key of the slot ahead is held when its bank is taken. Returns the most keys
-  // held at once, and counts the write cycles that leave two.
-  function automatic int posting_held(int keys[$], int posts[$], output int doubles);
-    int held[$];
-    int kept[$];
-    bit taken[4];
-    int key;
-    int most;
-    most = 0;
-    doubles = 0;
-    for (int s = 0; s < posts.size(); s++) begin
-      taken = '{default: 0};
-      if (posts[s] >= 0)
-        taken[posts[s]] = 1;
-      kept.delete();
-      foreach (held[i])
-        if (i == 0 && !taken[held[i]])
-          taken[held[i]] = 1;
-        else
-          kept.push_back(held[i]);
-      key = (s >= 1 && s - 1 < keys.size()) ? keys[s - 1] : -1;
-      if (key >= 0 && taken[key])
-        kept.push_back(key);
-      held = kept;
-      if (held.size() == 2)
-        doubles++;
-      if (held.size() > most)
-        most = held.size();
-    end
-    return most;
   endfunction
 
   task automatic posting_lists(posting_stream p);
@@ -5824,17 +5914,12 @@ module kofu_tme_tb;
       @(negedge clk);
   endtask
 
-  // spacing, posts in the slot of their header, and keys held by slot
+  // spacing, posts in the slot of their header, and moved appends
   task automatic posting_measure(posting_stream p);
     longint first;
+    longint last;
     longint taken;
     longint offset;
-    int     slot;
-    int     landed[2];
-    int     listed[2];
-    int     keys[$];
-    int     posts[$];
-    int     doubles;
     p.miss = "";
     p.miss_cycle = FOREVER;
     first = header_cycle_of[p.items[0].id];
@@ -5857,32 +5942,23 @@ module kofu_tme_tb;
       end
     end
 
-    landed = '{0, p.ahead};
-    foreach (p.items[i]) begin
-      slot = int'((header_cycle_of[p.items[i].id] - first) / SLOT);
-      while (keys.size() <= slot)
-        keys.push_back(-1);
-      keys[slot] = landed[i % 2] % 4;
-      landed[i % 2]++;
-    end
-    listed = p.fill;
-    foreach (p.posts[k]) begin
-      slot = int'((slot_start(command_cycle_of[p.posts[k].id]) - first) / SLOT);
-      while (posts.size() <= slot)
-        posts.push_back(-1);
-      posts[slot] = listed[k % 2] % 4;
-      listed[k % 2]++;
-    end
-    while (posts.size() <= keys.size())
-      posts.push_back(-1);
-    p.most_held = posting_held(keys, posts, doubles);
-    p.doubles = doubles;
+    p.moves = 0;
+    p.pairs = 0;
+    last = slot_index(header_cycle_of[p.items[POSTING_HEADERS].id]) + 1;
+    foreach (moved_slots[i])
+      if (moved_slots[i] > slot_index(first) && moved_slots[i] <= last) begin
+        p.moves++;
+        posting_positions[moved_positions[i]] = 1;
+        if (moved_in(moved_slots[i] - 1) >= 0)
+          p.pairs++;
+      end
   endtask
 
   // Every landed message is taken back in landing order by a receive of its
-  // own word, and the target lists are read in order by headers of their
-  // keys. A released overflow buffer stays in its block until the next
-  // search, which then hits behind four dead positions.
+  // own word, and found at the position where its append went. The target
+  // lists are read in order by headers of their keys. A released overflow
+  // buffer stays in its block until the next search, which then hits behind
+  // four dead positions.
   task automatic posting_check(posting_stream batch[$]);
     message_item landed[$];
     command_item found[$];
@@ -5914,9 +5990,9 @@ module kofu_tme_tb;
       expect_header(landed[i], UNEXPECTED_LANDED, 0, 1);
       expect_command(found[i], UNEXPECTED_FOUND, 0);
       result = model.command_outcomes[command_number_of[found[i].id]];
-      if (result.position != order[i] % 4 + 1)
+      if (result.position != landing_placed[landed[i].id] + 1)
         fail($sformatf("scenario: receive for message %0d of context %0d found it at position %0d, intended %0d",
-                       order[i], landed[i].header[63:56], result.position, order[i] % 4 + 1));
+                       order[i], landed[i].header[63:56], result.position, landing_placed[landed[i].id] + 1));
     end
 
     order.delete();
@@ -5950,13 +6026,13 @@ module kofu_tme_tb;
     foreach (batch[b])
       posting_offer(batch[b]);
     quiesce();
+    place_landings();
     foreach (batch[b]) begin
       posting_measure(batch[b]);
       foreach (batch[b].posts[k])
         expect_command(batch[b].posts[k], 0, 0);
-      if (batch[b].most_held > 2)
-        posting_crowded++;
-      posting_doubles += batch[b].doubles;
+      posting_moves += batch[b].moves;
+      posting_pairs += batch[b].pairs;
     end
     posting_check(batch);
   endtask
@@ -5981,7 +6057,7 @@ module kofu_tme_tb;
       if (group[g].per_header > slowest)
         slowest = group[g].per_header;
       carried += group[g].carried;
-      if (group[g].doubles > 0)
+      if (group[g].moves > 0)
         reached++;
       if (group[g].miss != "") begin
         if (failing == 0)
@@ -5993,7 +6069,7 @@ module kofu_tme_tb;
                                    group[g].miss_cycle, group[g].miss);
       end
     end
-    $display("post_beside_two_posting %0s %0d cycles after its header, B %0d ahead of A: cycles_per_header %0.3f to %0.3f, %0d of %0d posts carried, %0d of %0d streams failed, %0d held two keys%0s",
+    $display("post_beside_two_posting %0s %0d cycles after its header, B %0d ahead of A: cycles_per_header %0.3f to %0.3f, %0d of %0d posts carried, %0d of %0d streams failed, %0d moved an append%0s",
              landing_kind(group[0].overflow), group[0].delay, group[0].ahead, fastest, slowest, carried, group.size() * POSTING_HEADERS,
              failing, group.size(), reached, first_miss);
   endtask
@@ -6030,13 +6106,13 @@ module kofu_tme_tb;
           posting_summary(group);
         end
 
+    $display("post_beside_two_posting: %0d write cycles moved an append, %0d of them right behind another; positions passed:%0s%0s%0s%0s",
+             posting_moves, posting_pairs, posting_positions[0] ? " 1" : "", posting_positions[1] ? " 2" : "",
+             posting_positions[2] ? " 3" : "", posting_positions[3] ? " 4" : "");
     if (posting_misses != "")
       fail($sformatf("headers took more than 6 cycles each or posts were not carried:%0s", posting_misses));
-    if (posting_crowded > 0)
-      fail($sformatf("scenario: %0d streams would need a third held key by the documented rule", posting_crowded));
-    if (posting_doubles == 0)
-      fail("run did not reach its case, no write cycle that leaves two keys held");
-    $display("post_beside_two_posting: %0d write cycles left two keys held", posting_doubles);
+    if (posting_pairs == 0)
+      fail("run did not reach its case, no two write cycles in a row that each move an append");
     finish_run();
   endtask
 
@@ -6045,18 +6121,20 @@ module kofu_tme_tb;
   // short headers offered back to back, so a header waits in every slot.
   // Commands go back to back in rounds: one to three receives into context
   // D, which has no header and is carried, then one receive into context S,
-  // whose unexpected list holds two blocks, so it searches and misses. The
-  // receives into D make landing keys wait for their banks, and a search
-  // stalls while a key is held. Commands must keep to one slot in eight,
-  // their empty and stalled slots included, so the headers between the
-  // first and the last search go at 48/7 cycles a header or better.
+  // whose unexpected list holds two blocks, so it searches and misses. A
+  // receive into D on the position where the append of the slot ahead would
+  // go moves that append one position on, and the run must put a search
+  // right behind such a move at each of the four positions. Commands must
+  // keep to one slot in eight, their empty slots
+  // included, so the headers between the first and the last search go at
+  // 48/7 cycles a header or better.
   //
   // A search taken in a header's slot reaches the next header four slots
-  // later, after its empty slot, its frame and the empty slot behind, and
-  // one held back by a key takes longer. Each search costs four slots once
-  // the headers stop, so only the head of each landing list is taken back:
-  // every message up to the fourth header after the first search held back,
-  // and at least up to the second search. The rest is checked by its events.
+  // later, after its empty slot, its frame and the empty slot behind. Each
+  // search costs four slots once the headers stop, so only the head of each
+  // landing list is taken back: every message up to the fourth header after
+  // the first search that took longer, and at least up to the second search.
+  // The rest is checked by its events.
   localparam int SHARE_FIRST = 20;               // landing contexts 20 to 22
   localparam int SHARE_SEARCHED = 24;
   localparam int SHARE_TARGET = 25;
@@ -6065,13 +6143,15 @@ module kofu_tme_tb;
   localparam int SHARE_ROUNDS = 11;              // ten rounds from the first search to the last
   localparam int SHARE_TAIL = 4;                 // headers after the last search
   localparam int SHARE_QUEUED = 3;               // headers kept waiting in the driver's queue
-  localparam int SHARE_SEARCH_SLOTS = 4;         // from a search to the next header, when not held back
+  localparam int SHARE_SEARCH_SLOTS = 4;         // from a search to the next header
 
   message_item share_items[$];
   bit          share_feeding = 0;
   int          share_tag = 0;
   string       share_misses = "";
   int          share_gaps[$];                     // slots from each search to the next header
+  int          share_behind = 0;                  // searches right behind a moved append
+  bit          share_positions[4];                // positions passed by those moves
 
   task automatic share_feed(int landing);
     int next;
@@ -6101,6 +6181,7 @@ module kofu_tme_tb;
     longint      after;
     longint      found_until;
     int          held_back;
+    int          behind;
     int          slots;
     int          headers;
     int          gap;
@@ -6155,11 +6236,17 @@ module kofu_tme_tb;
         headers++;
     per_header = real'(finish - start) / real'(headers);
 
-    // slots from each search to the next header
+    // slots from each search to the next header, and searches right behind a moved append
+    place_landings();
     gap_text = "";
     held_back = -1;
+    behind = 0;
     foreach (searches[r]) begin
       taken = command_cycle_of[searches[r].id];
+      if (moved_in(slot_index(taken) - 1) >= 0) begin
+        behind++;
+        share_positions[moved_in(slot_index(taken) - 1)] = 1;
+      end
       after = FOREVER;
       foreach (share_items[i])
         if (header_cycle_of.exists(share_items[i].id) && header_cycle_of[share_items[i].id] > taken && header_cycle_of[share_items[i].id] < after)
@@ -6170,6 +6257,7 @@ module kofu_tme_tb;
         held_back = r;
       gap_text = $sformatf("%0s %0d", gap_text, gap);
     end
+    share_behind += behind;
     if (held_back < 1)
       held_back = 1;
     if (7 * slots > 8 * headers)
@@ -6214,9 +6302,9 @@ module kofu_tme_tb;
       expect_header(landed[i], UNEXPECTED_LANDED, 0, 1);
       expect_command(found[i], UNEXPECTED_FOUND, 0);
       result = model.command_outcomes[command_number_of[found[i].id]];
-      if (result.position != order[i] % 4 + 1)
+      if (result.position != landing_placed[landed[i].id] + 1)
         fail($sformatf("scenario: receive for message %0d of context %0d (%0s) found it at position %0d, intended %0d",
-                       order[i], landed[i].header[63:56], name, result.position, order[i] % 4 + 1));
+                       order[i], landed[i].header[63:56], name, result.position, landing_placed[landed[i].id] + 1));
     end
 
     // receives of D and S in order
@@ -6233,8 +6321,8 @@ module kofu_tme_tb;
     foreach (checks[i])
       expect_header(checks[i], RECEIVE_DONE, 0, order[i] % 4 + 1);
 
-    $display("search_share %0s: cycles_per_header %0.3f (%0d slots, %0d headers over %0d rounds); slots from each search to the next header:%0s; %0d of %0d messages taken back, up to search %0d",
-             name, per_header, slots, headers, SHARE_ROUNDS - 1, gap_text, found.size(), share_items.size() + SHARE_MESSAGES, held_back);
+    $display("search_share %0s: cycles_per_header %0.3f (%0d slots, %0d headers over %0d rounds); slots from each search to the next header:%0s; %0d searches right behind a moved append; %0d of %0d messages taken back, up to search %0d",
+             name, per_header, slots, headers, SHARE_ROUNDS - 1, gap_text, behind, found.size(), share_items.size() + SHARE_MESSAGES, held_back);
   endtask
 
   task automatic test_search_share();
@@ -6252,17 +6340,352 @@ module kofu_tme_tb;
           share_stream(landing, carried, fill);
         end
 
-    // searches held back by a key
+    // searches that took longer, and searches right behind a moved append
     stalled = 0;
     foreach (share_gaps[i])
       if (share_gaps[i] > SHARE_SEARCH_SLOTS)
         stalled++;
     $display("search_share: %0d of %0d searches reached the next header more than %0d slots after their own",
              stalled, share_gaps.size(), SHARE_SEARCH_SLOTS);
+    $display("search_share: %0d of %0d searches right behind a moved append; positions passed:%0s%0s%0s%0s",
+             share_behind, share_gaps.size(), share_positions[0] ? " 1" : "", share_positions[1] ? " 2" : "",
+             share_positions[2] ? " 3" : "", share_positions[3] ? " 4" : "");
     if (share_misses != "")
       fail($sformatf("commands took more than one slot in eight while headers waited:%0s", share_misses));
-    if (stalled == 0)
-      fail("run did not reach its case, no search held back behind a key");
+    if (!(share_positions[0] && share_positions[1] && share_positions[2] && share_positions[3]))
+      fail("run did not reach its case, no search right behind an append moved past one of the four positions");
+    finish_run();
+  endtask
+
+  // POSTS INTO MANY LISTS BESIDE MANY LANDING CONTEXTS
+  // N landing contexts each have one catch-all overflow buffer and an
+  // unexpected list 0 to 3 entries into its block, and N posted contexts hold
+  // 0 to 3 entries in their priority or overflow list. A lead header and
+  // then 12 rounds of headers, 0 to 160 bytes, go back to back from the
+  // landing contexts in turn, and every header behind the lead has one post
+  // in its slot into the posted contexts in turn. So every append can meet a
+  // post on its position in the write cycle that follows it.
+  //
+  // For each N a fixed sample of 32 list settings is run, in which each list
+  // takes every level eight times, in random order from a seed of its own.
+  // The samples take both kinds of post and both delays in turn. Streams
+  // share a core reset as long as their contexts fit. A stream fails unless
+  // its headers go six cycles apart and its posts are carried. Afterwards
+  // every landed message is found again, at the position where its append
+  // went, and the posted lists are read back in order.
+  localparam int MANY_SAMPLES = 32;
+  localparam int MANY_ROUNDS = 12;
+  localparam int MANY_GAP = 3 * SLOT;            // idle cycles ahead of each lead header
+  localparam int MANY_LARGEST = 8;
+
+  class many_stream;
+    int          count;                          // landing contexts, and as many posted ones
+    int          base;                           // first context
+    int          sample;
+    int          early[MANY_LARGEST];            // unexpected entries of each landing context
+    int          fill[MANY_LARGEST];             // entries of each posted context
+    int          delay;
+    bit          overflow;
+    message_item early_items[$];
+    message_item items[$];                       // lead header first
+    command_item posts[$];                       // post k goes with items[k + 1]
+    real         per_header;
+    int          carried;
+    int          moves;
+    longint      miss_cycle;
+    string       miss;
+  endclass
+
+  int          many_counts[5] = '{3, 4, 5, 6, 8};
+  int          many_tag = 0;
+  int          many_moves = 0;
+  string       many_misses = "";
+  int          many_levels[2 * MANY_LARGEST][MANY_SAMPLES];
+  logic [31:0] many_random_state;
+
+  function automatic int many_random(int range);
+    many_random_state ^= many_random_state << 13;
+    many_random_state ^= many_random_state >> 17;
+    many_random_state ^= many_random_state << 5;
+    return int'(many_random_state % 32'(range));
+  endfunction
+
+  // Each list takes every level four times, shuffled from a seed for each N.
+  function automatic void many_sample(int count);
+    int order[MANY_SAMPLES];
+    int k;
+    int swap;
+    many_random_state = 32'h9E37_79B9 ^ 32'(count * 7919);
+    for (int list = 0; list < 2 * count; list++) begin
+      for (int i = 0; i < MANY_SAMPLES; i++)
+        order[i] = i % 4;
+      for (int i = MANY_SAMPLES - 1; i > 0; i--) begin
+        k = many_random(i + 1);
+        swap = order[i];
+        order[i] = order[k];
+        order[k] = swap;
+      end
+      for (int i = 0; i < MANY_SAMPLES; i++)
+        many_levels[list][i] = order[i];
+    end
+  endfunction
+
+  function automatic int many_landing(many_stream p, int i);
+    return p.base + i;
+  endfunction
+
+  function automatic int many_posted(many_stream p, int i);
+    return p.base + p.count + i;
+  endfunction
+
+  function automatic string many_name(many_stream p);
+    string text;
+    text = $sformatf("N=%0d sample %0d, %0s %0d cycles after its header, unexpected lists at", p.count, p.sample, landing_kind(p.overflow), p.delay);
+    for (int i = 0; i < p.count; i++)
+      text = $sformatf("%0s %0d", text, p.early[i]);
+    text = $sformatf("%0s, posted lists at", text);
+    for (int i = 0; i < p.count; i++)
+      text = $sformatf("%0s %0d", text, p.fill[i]);
+    return text;
+  endfunction
+
+  // Delay 0 is planned one slot after the header ahead, as in pair_timing.
+  task automatic many_timing(many_stream p);
+    message_item base;
+    foreach (p.posts[k]) begin
+      base = p.items[(p.delay == 0) ? k : k + 1];
+      while (!header_cycle_of.exists(base.id))
+        @(negedge clk);
+      p.posts[k].last_at = header_cycle_of[base.id] + ((p.delay == 0) ? SLOT : p.delay);
+    end
+  endtask
+
+  task automatic many_offer(many_stream p);
+    message_item item;
+    command_item post;
+    int          headers;
+    headers = MANY_ROUNDS * p.count;
+    ordered = 0;
+    item = send(many_landing(p, 0), LANDING_RANK, many_tag++, $urandom_range(160));
+    item.idle_before = MANY_GAP;
+    p.items.push_back(item);
+    for (int k = 0; k < headers; k++) begin
+      p.items.push_back(send(many_landing(p, (k + 1) % p.count), LANDING_RANK, many_tag++, $urandom_range(160)));
+      post = landing_post(p.overflow, word_of(many_posted(p, k % p.count), LANDING_POST_RANK, k / p.count));
+      post.last_at = FOREVER;
+      p.posts.push_back(post);
+    end
+    fork
+      many_timing(p);
+    join_none
+    while (!header_finished.exists(p.items[headers].id) || !command_finished.exists(p.posts[headers - 1].id))
+      @(negedge clk);
+  endtask
+
+  task automatic many_measure(many_stream p);
+    longint first;
+    longint last;
+    longint taken;
+    longint offset;
+    int     headers;
+    headers = MANY_ROUNDS * p.count;
+    p.miss = "";
+    p.miss_cycle = FOREVER;
+    first = header_cycle_of[p.items[0].id];
+    last = header_cycle_of[p.items[headers].id];
+    p.per_header = real'(last - first) / real'(headers);
+    for (int i = 1; i <= headers; i++)
+      if (header_cycle_of[p.items[i].id] - header_cycle_of[p.items[i - 1].id] != SLOT) begin
+        p.miss_cycle = header_cycle_of[p.items[i].id];
+        p.miss = $sformatf("header %0d accepted %0d cycles after the one ahead", i, p.miss_cycle - header_cycle_of[p.items[i - 1].id]);
+        break;
+      end
+    p.carried = 0;
+    foreach (p.posts[k]) begin
+      taken = command_cycle_of[p.posts[k].id];
+      offset = taken - header_cycle_of[p.items[k + 1].id];
+      if (offset >= p.delay && offset < 4)
+        p.carried++;
+      else if (taken < p.miss_cycle) begin
+        p.miss_cycle = taken;
+        p.miss = $sformatf("post %0d taken %0d cycles after its header", k, offset);
+      end
+    end
+    p.moves = 0;
+    foreach (moved_slots[i])
+      if (moved_slots[i] > slot_index(first) && moved_slots[i] <= slot_index(last) + 1)
+        p.moves++;
+  endtask
+
+  // Messages go back in landing order, each found at the position where its
+  // append went. The posted lists are read in order by headers of their keys.
+  task automatic many_check(many_stream batch[$]);
+    message_item landed[$];
+    command_item found[$];
+    message_item checks[$];
+    int          order[$];
+    bit          overflow[$];
+    int          count;
+    int          position;
+    outcome_t    result;
+    ordered = 1;
+    foreach (batch[b])
+      for (int c = 0; c < batch[b].count; c++) begin
+        count = 0;
+        foreach (batch[b].early_items[i])
+          if (batch[b].early_items[i].header[63:56] == 8'(many_landing(batch[b], c))) begin
+            landed.push_back(batch[b].early_items[i]);
+            order.push_back(count++);
+          end
+        foreach (batch[b].items[i])
+          if (batch[b].items[i].header[63:56] == 8'(many_landing(batch[b], c))) begin
+            landed.push_back(batch[b].items[i]);
+            order.push_back(count++);
+          end
+      end
+    foreach (landed[i])
+      found.push_back(post_receive(landed[i].header[63:0], 56'd0, random_address(), LANDING_RECEIVE, 16'($urandom)));
+    quiesce();
+    foreach (found[i]) begin
+      expect_header(landed[i], UNEXPECTED_LANDED, 0, 1);
+      expect_command(found[i], UNEXPECTED_FOUND, 0);
+      result = model.command_outcomes[command_number_of[found[i].id]];
+      if (result.position != landing_placed[landed[i].id] + 1)
+        fail($sformatf("scenario: receive for message %0d of context %0d found it at position %0d, intended %0d",
+                       order[i], landed[i].header[63:56], result.position, landing_placed[landed[i].id] + 1));
+    end
+
+    order.delete();
+    foreach (batch[b])
+      for (int d = 0; d < batch[b].count; d++)
+        for (int i = 0; i < batch[b].fill[d] + MANY_ROUNDS; i++) begin
+          checks.push_back(send_word(word_of(many_posted(batch[b], d), (i < batch[b].fill[d]) ? LANDING_FILLER_RANK : LANDING_POST_RANK,
+                                             (i < batch[b].fill[d]) ? i : i - batch[b].fill[d]),
+                                     batch[b].overflow ? 50 : $urandom_range(160)));
+          order.push_back(i);
+          overflow.push_back(batch[b].overflow);
+        end
+    quiesce();
+    foreach (checks[i]) begin
+      position = order[i] % 4 + 1;
+      if (overflow[i] && order[i] > 0 && order[i] % 4 == 0)
+        position = 5;
+      expect_header(checks[i], overflow[i] ? UNEXPECTED_LANDED : RECEIVE_DONE, 0, position);
+      if (overflow[i] && !model.header_outcomes[header_number_of[checks[i].id]].released)
+        fail($sformatf("scenario: header %0d left its overflow entry live", checks[i].id));
+    end
+  endtask
+
+  // Posts and buffers first and the early landings last, so no post is
+  // carried beside an early landing.
+  task automatic many_batch(many_stream batch[$]);
+    ordered = 1;
+    foreach (batch[b]) begin
+      for (int c = 0; c < batch[b].count; c++)
+        void'(post_overflow(word_of(many_landing(batch[b], c), LANDING_RANK, 0), {24'd0, 32'hFFFF_FFFF}, random_address(), 24'hFF_FFFF, 0, 64));
+      for (int d = 0; d < batch[b].count; d++)
+        for (int i = 0; i < batch[b].fill[d]; i++)
+          void'(landing_post(batch[b].overflow, word_of(many_posted(batch[b], d), LANDING_FILLER_RANK, i)));
+    end
+    foreach (batch[b])
+      for (int c = 0; c < batch[b].count; c++)
+        for (int i = 0; i < batch[b].early[c]; i++)
+          batch[b].early_items.push_back(send(many_landing(batch[b], c), LANDING_RANK, many_tag++, $urandom_range(160)));
+    quiesce();
+    while (cycle < command_times[command_times.size() - 1] + LANDING_REOPEN)
+      @(posedge clk);
+
+    foreach (batch[b])
+      many_offer(batch[b]);
+    quiesce();
+    place_landings();
+    foreach (batch[b]) begin
+      many_measure(batch[b]);
+      foreach (batch[b].posts[k])
+        expect_command(batch[b].posts[k], 0, 0);
+      many_moves += batch[b].moves;
+    end
+    many_check(batch);
+  endtask
+
+  task automatic many_summary(many_stream group[$]);
+    real   fastest;
+    real   slowest;
+    int    carried;
+    int    posts;
+    int    moves;
+    int    failing;
+    string first_miss;
+    fastest = 1.0e9;
+    slowest = 0.0;
+    carried = 0;
+    posts = 0;
+    moves = 0;
+    failing = 0;
+    first_miss = "";
+    foreach (group[g]) begin
+      if (group[g].per_header < fastest)
+        fastest = group[g].per_header;
+      if (group[g].per_header > slowest)
+        slowest = group[g].per_header;
+      carried += group[g].carried;
+      posts += group[g].posts.size();
+      moves += group[g].moves;
+      if (group[g].miss != "") begin
+        if (failing == 0)
+          first_miss = $sformatf("; first miss (%0s) at cycle %0d: %0s", many_name(group[g]), group[g].miss_cycle, group[g].miss);
+        failing++;
+        many_misses = $sformatf("%0s\n  %0s: cycles_per_header %0.3f, %0d of %0d posts carried, first miss at cycle %0d: %0s",
+                                many_misses, many_name(group[g]), group[g].per_header, group[g].carried, group[g].posts.size(),
+                                group[g].miss_cycle, group[g].miss);
+      end
+    end
+    $display("post_beside_many_posting N=%0d: cycles_per_header %0.3f to %0.3f, %0d of %0d posts carried, %0d of %0d streams failed, %0d write cycles moved an append%0s",
+             group[0].count, fastest, slowest, carried, posts, failing, group.size(), moves, first_miss);
+  endtask
+
+  task automatic test_post_beside_many_posting();
+    many_stream p;
+    many_stream batch[$];
+    many_stream group[$];
+    int         fits;
+    bit         started;
+    cycle_limit = 1000000;
+    start_run();
+    started = 0;
+    foreach (many_counts[n]) begin
+      many_sample(many_counts[n]);
+      fits = CONTEXTS / (2 * many_counts[n]);
+      group.delete();
+      for (int sample = 0; sample < MANY_SAMPLES; sample++) begin
+        p = new;
+        p.count = many_counts[n];
+        p.sample = sample;
+        p.base = 2 * p.count * batch.size();
+        p.overflow = sample % 2;
+        p.delay = ((sample / 2) % 2 == 0) ? 0 : 3;
+        for (int i = 0; i < p.count; i++) begin
+          p.early[i] = many_levels[i][sample];
+          p.fill[i] = many_levels[p.count + i][sample];
+        end
+        batch.push_back(p);
+        group.push_back(p);
+        if (batch.size() == fits || sample == MANY_SAMPLES - 1) begin
+          if (started)
+            landing_restart();
+          started = 1;
+          many_batch(batch);
+          batch.delete();
+        end
+      end
+      many_summary(group);
+    end
+
+    $display("post_beside_many_posting: %0d write cycles moved an append", many_moves);
+    if (many_misses != "")
+      fail($sformatf("headers took more than 6 cycles each or posts were not carried:%0s", many_misses));
+    if (many_moves == 0)
+      fail("run did not reach its case, no write cycle that moves an append");
     finish_run();
   endtask
 
@@ -6316,6 +6739,7 @@ module kofu_tme_tb;
       "ring_punts_queued": test_ring_punts_queued();
       "post_beside_two_posting": test_post_beside_two_posting();
       "search_share": test_search_share();
+      "post_beside_many_posting": test_post_beside_many_posting();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end

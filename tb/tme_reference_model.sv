@@ -87,6 +87,14 @@ package tme_reference;
     bit         released;
   } outcome_t;
 
+  // an unexpected append that the post of the next slot may still move
+  typedef struct {
+    int     list;
+    int     block;
+    int     position;
+    longint slot;
+  } open_append_t;
+
   function automatic bit key_matches(logic [63:0] word, logic [63:0] key, logic [63:0] mask);
     return ((word ^ key) & ~mask) == 64'd0;
   endfunction
@@ -132,6 +140,24 @@ package tme_reference;
     outcome_t header_outcomes[$];
     outcome_t command_outcomes[$];
 
+    // SLOTS AND MOVED APPENDS
+    bit           slot_known;
+    longint       slot_now;            // slot of the transfer being processed
+    int           phase_now;           // its cycle within the slot, from 0
+    longint       pool_slot;           // slot whose pool test reads pool_start
+    int           pool_start;          // free blocks after the posts and appends of earlier slots
+    longint       refused_block_slot;  // slot of a carried post that needed a block and was refused
+    longint       header_slot;         // slot of the last header
+    int           header_context;
+    logic [63:0]  header_word;
+    bit           header_appendable;   // its context had an overflow list at its context step
+    open_append_t open_appends[$];
+    int           moves;
+    longint       moved_slot[$];       // slot of each header whose append moved
+    int           moved_position[$];   // position that it passed, 0 to 3
+    int           moved_list[$];
+    string        model_error;
+
     // search of the current header or command
     int walk_block[SEARCH_BLOCKS];
     int walk_list[SEARCH_BLOCKS];
@@ -171,6 +197,22 @@ package tme_reference;
       punts = 0;
       commands = 0;
       beat_pending = 0;
+      slot_known = 0;
+      slot_now = 0;
+      phase_now = 0;
+      pool_slot = -1;
+      pool_start = 0;
+      refused_block_slot = -1;
+      header_slot = -1;
+      header_context = -1;
+      header_word = 0;
+      header_appendable = 0;
+      open_appends.delete();
+      moves = 0;
+      moved_slot.delete();
+      moved_position.delete();
+      moved_list.delete();
+      model_error = "";
       writes.delete();
       events.delete();
       header_outcomes.delete();
@@ -257,6 +299,127 @@ package tme_reference;
       entries[b][fill[b]] = entry;
       live[b][fill[b]] = 1;
       fill[b]++;
+    endfunction
+
+    // A position that an unexpected append passed is filled but never live.
+    function void append_position(int list, entry_t entry, bit is_live);
+      if (needs_block(list) && free_count == 0) begin
+        model_error = "a moved append found the pool empty";
+        return;
+      end
+      append(list, entry);
+      live[tail[list]][fill[tail[list]] - 1] = is_live;
+    endfunction
+
+    // SLOTS
+    // The bench gives the slot of every header and command beat before the
+    // call. An append stays open until the command of the next slot is known.
+    function void at(longint cycle_now, bit known, longint slot, int phase);
+      now = cycle_now;
+      slot_known = known;
+      if (!known)
+        return;
+      slot_now = slot;
+      phase_now = phase;
+      while (open_appends.size() > 0 && open_appends[0].slot < slot - 1)
+        void'(open_appends.pop_front());
+      if (pool_slot != slot) begin
+        pool_slot = slot;
+        pool_start = free_count - ((refused_block_slot == slot - 1) ? 1 : 0);
+      end
+    endfunction
+
+    function int open_ahead();
+      foreach (open_appends[i])
+        if (open_appends[i].slot == slot_now - 1)
+          return i;
+      return -1;
+    endfunction
+
+    // The open append of the slot ahead is final once this slot's command is known.
+    function void close_ahead();
+      int i;
+      i = open_ahead();
+      if (slot_known && i >= 0)
+        open_appends.delete(i);
+    endfunction
+
+    // The append and everything behind it in its list go one position on.
+    function void move_append(int index);
+      open_append_t first;
+      entry_t       kept[$];
+      bit           kept_live[$];
+      entry_t       blank;
+      int           b;
+      int           p;
+      int           following;
+      int           k;
+      first = open_appends[index];
+      b = first.block;
+      p = first.position;
+      while (b >= 0) begin
+        for (int q = p; q < fill[b]; q++) begin
+          kept.push_back(entries[b][q]);
+          kept_live.push_back(live[b][q]);
+        end
+        following = next_block[b];
+        if (b != first.block) begin
+          give_block(b);
+          chain_blocks[first.list]--;
+        end
+        b = following;
+        p = 0;
+      end
+      fill[first.block] = first.position;
+      next_block[first.block] = -1;
+      tail[first.list] = first.block;
+
+      blank = '{key: 64'd0, mask: 64'd0, address: 64'd0, length: 24'd0, offset: 24'd0, extra: 16'd0,
+                written: 16'd0, sequence_number: 16'd0, truncated: 0, last_write: -1};
+      append_position(first.list, blank, 0);
+      k = 0;
+      foreach (kept[i]) begin
+        append_position(first.list, kept[i], kept_live[i]);
+        while (k < open_appends.size() && (open_appends[k].list != first.list || open_appends[k].slot < first.slot))
+          k++;
+        if (k < open_appends.size()) begin
+          open_appends[k].block = tail[first.list];
+          open_appends[k].position = fill[tail[first.list]] - 1;
+          k++;
+        end
+      end
+      moves++;
+      moved_slot.push_back(first.slot);
+      moved_position.push_back(first.position);
+      moved_list.push_back(first.list);
+    endfunction
+
+    // A POST_RECEIVE searches when its unexpected list holds a block, or
+    // when the header of its own slot is of its context, can be appended and
+    // matches it. A last beat in the fourth cycle of the slot counts as a match.
+    function bit receive_searches(int context_number, logic [63:0] key, logic [63:0] mask);
+      if (head[list_index(context_number, UNEXPECTED_LIST)] >= 0)
+        return 1;
+      return slot_known && header_slot == slot_now && header_context == context_number && header_appendable
+             && (phase_now == 3 || key_matches(header_word, key, mask));
+    endfunction
+
+    // A post is carried in its slot unless the pool is short and it needs a
+    // new block or moves the append of the slot ahead into one.
+    function bit post_carried(bit searching, bit needs, int position);
+      int  pool;
+      bit  appendable;
+      bit  into_new;
+      int  i;
+      if (searching)
+        return 0;
+      if (!slot_known)
+        return 1;
+      pool = (pool_slot == slot_now) ? pool_start : free_count;
+      appendable = header_slot == slot_now && header_appendable;
+      i = open_ahead();
+      into_new = i >= 0 && open_appends[i].position == 3 && position == 3;
+      return !((pool == 0 || (pool == 1 && appendable)) && (needs || into_new));
     endfunction
 
     function bit read_early(int b);
@@ -425,6 +588,10 @@ package tme_reference;
       word = data[63:0];
       context_number = int'(data[63:56]);
       length = int'(data[79:64]);
+      header_slot = slot_now;
+      header_context = context_number;
+      header_word = word;
+      header_appendable = context_number < CONTEXTS && head[list_index(context_number, OVERFLOW_LIST)] >= 0;
       number = sequence_number;
       first = write_serial;
       sequence_number++;
@@ -514,6 +681,8 @@ package tme_reference;
       landed = '{key: word, mask: 64'd0, address: start, length: 24'd0, offset: 24'd0, extra: 16'd0,
                  written: 16'(written), sequence_number: number, truncated: written < length, last_write: write_serial - 1};
       append(unexpected_list, landed);
+      if (slot_known)
+        open_appends.push_back('{list: unexpected_list, block: tail[unexpected_list], position: fill[tail[unexpected_list]] - 1, slot: slot_now});
       emit(UNEXPECTED_LANDED, word, 16'(length), 16'd0, {8'd0, number}, {3'd0, written < length}, write_serial - 1);
       if (released)
         emit(OVERFLOW_RELEASED, e.address, e.extra, 16'd0, offset, 4'd0, -1);
@@ -538,6 +707,7 @@ package tme_reference;
         return 0;
       end
       commands++;
+      close_ahead();
       if (opcode == HAND_BACK)
         hand_back(beat);
       else
@@ -566,6 +736,10 @@ package tme_reference;
       bit          continues;
       entry_t      e;
       entry_t      posted;
+      int          target;
+      bit          needs;
+      bit          carried;
+      int          ahead;
 
       opcode = first[127:124];
       key = first[63:0];
@@ -573,16 +747,30 @@ package tme_reference;
       extra = second[127:112];
       context_number = int'(key[63:56]);
       if (context_number >= CONTEXTS) begin
+        close_ahead();
         refuse(key, extra, REASON_CONTEXT_RANGE);
-        return;
-      end
-      if (punted[context_number]) begin
-        refuse(key, extra, REASON_PUNTED);
         return;
       end
       priority_list = list_index(context_number, PRIORITY_LIST);
       overflow_list = list_index(context_number, OVERFLOW_LIST);
       unexpected_list = list_index(context_number, UNEXPECTED_LIST);
+
+      // position filled, whatever the outcome
+      target = (opcode == POST_OVERFLOW) ? overflow_list : priority_list;
+      needs = needs_block(target);
+      position = needs ? 0 : fill[tail[target]];
+      carried = post_carried(opcode == POST_RECEIVE && receive_searches(context_number, key, mask), needs, position);
+      ahead = open_ahead();
+      if (carried && ahead >= 0 && open_appends[ahead].position == position)
+        move_append(ahead);
+      close_ahead();
+      if (carried && needs && punted[context_number])
+        refused_block_slot = slot_now;
+
+      if (punted[context_number]) begin
+        refuse(key, extra, REASON_PUNTED);
+        return;
+      end
       posted = '{key: key, mask: mask, address: second[63:0], length: second[87:64], offset: second[111:88], extra: extra,
                  written: 16'd0, sequence_number: 16'd0, truncated: 0, last_write: -1};
 

@@ -1,0 +1,78 @@
+sim-10: the unexpected append skips the carried post's position
+===============================================================
+
+Commit 5d03fec held up to two unexpected keys whose key bank was taken by the carried post, and stalled a post whose write would need a third. Posts into k lists that fill one position in k write cycles in a row, beside k landing contexts whose appends fall on that position, need k held keys, so with three or more landing contexts a post was stalled and its header slot lost. A third entry would only have moved the limit to four contexts.
+
+The mended RTL holds no key. ``tme_command`` compares the carried post's position with the position of the pending unexpected append (``unexpected_skip``), and when they are equal the append moves one position on, into a new block from the fourth. The skipped position is never set valid. The skip is registered in phase 4 and the append commits in phase 5, because the skip depends on the whole classification of the post. The held keys, the post stall, the command stall and the scheduler's count of stalled slots are removed.
+
+Bench
+-----
+
+``test=post_beside_many_posting`` joined the second ``[[extra_bench]]`` list. It runs 3, 4, 5, 6 and 8 landing contexts, each with a catch-all overflow buffer, beside as many posted lists, 32 seeded samples of the relative list positions for each count, with every list level 8 times, both post kinds and posts at once or 3 cycles after each acceptance. Each stream is a lead header and 12 rounds of headers in turn with one post each. A stream fails unless every header follows the one ahead by six cycles and every post is carried, and every landed message is then found again by a receive of its own word. The run also fails unless some append is moved.
+
+The reference model follows the skip rule. The runs whose check that they reached their case named the held keys now name the moved append:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Reached its case when
+     - Now
+   * - ``post_beside_two_posting``
+     - some write cycle left two keys held
+     - two write cycles in a row each move an append
+   * - ``search_share``
+     - some search was held back by a key
+     - a search right behind a moved append, at each of the four positions
+   * - ``post_beside_two_landing``
+     - a post on the position of both neighbouring appends, in each stream 0 or 1 ahead
+     - some moved append in each such stream, and some post where both neighbouring appends would go
+   * - ``search_beside_held_key``
+     - searches and a hand-back with one or two keys held
+     - searches and a hand-back right behind a moved append
+
+Both builds are Verilator 5.046 with the sign-off bench's flags and seed 1. The earlier design is the RTL of 5d03fec with the new bench. On the mended RTL, 33 of the 34 listed runs passed in one build, and ``search_beside_held_key`` failed (below). A second build with its new plan ran it, ``post_beside_many_posting``, ``post_beside_two_posting``, ``search_share``, ``random`` and ``free_blocks``, and all six passed.
+
+.. list-table:: ``post_beside_many_posting``, cycles a header
+   :header-rows: 1
+
+   * - Landing contexts
+     - 5d03fec
+     - mended RTL
+   * - 3
+     - 6.000 in 32 of 32
+     - 6.000 in 32 of 32
+   * - 4
+     - 6.000 in 32 of 32
+     - 6.000 in 32 of 32
+   * - 5
+     - up to 7.200, 3 of 32 streams fail
+     - 6.000 in 32 of 32
+   * - 6
+     - up to 6.500, 1 of 32 fails
+     - 6.000 in 32 of 32
+   * - 8
+     - up to 7.375, 1 of 32 fails
+     - 6.000 in 32 of 32
+
+.. code-block:: text
+
+   5d03fec: N=5 sample 0, POST_RECEIVE 0 cycles after its header, unexpected lists at 1 3 1 3 0, posted lists at 1 1 1 1 0: header 9 accepted 12 cycles after the one ahead (cycle 125843)
+
+On the mended RTL the run moves 225 appends. ``post_beside_two_posting`` gives 6.000 in all 256 streams with 120 moves, and ``search_share`` gives 6.750 to 6.818 cycles a header against the 6.857 of one slot in eight, with 107 of 396 searches right behind a moved append. ``post_beside_many_posting`` takes 5.0 s.
+
+The sample of relative positions is thin on the earlier design. Only 5 of the 160 streams line three or more contexts up on one position there, and the counts of three and four contexts pass on 5d03fec in this sample.
+
+Misses and open points
+----------------------
+
+With the held keys gone, ``search_beside_held_key`` first failed on the mended RTL with ``scenario outcome of command 119: type 5 reason 7, intended type 3``. Its points were planned for the old positions, and the skipped positions put the target message at position 22, past the 20 positions searched, where the documents ask for the refusal that the design gave. The run's planner now plays each point under the skip rule, and the run reaches every cell of its reach table again and passes (0.2 s). In the two-context streams the table asks for the relation and alignment of the search, and a move right ahead of the search occurs only at some of them (relation 1 at alignments 0 and 3, relation 2 at alignment 0). The hand-backs and the three-context streams each have a move right ahead.
+
+The old bench on the mended RTL failed ``test=random`` with an event mismatch, a receive refused for depth that the old model did not predict, since skipped positions lengthen the unexpected list. With the new model it passes.
+
+The bench's own record of positions assumes a pool that is never short, so no run meets a skip with a short pool. The take-back checks of positions compare the model with the bench's own record of the skip rule, which come from the same documents.
+
+Placement
+---------
+
+``make check-floorplan`` and ``make place`` ran on the mended RTL (run place-11). Removing the held keys takes the cells at the floorplan from 8,752 um2 (53.47%) to 8,629 um2 (53.15%), and synthesis gives 49,426 cells against 49,980. A first version decided the skip and committed the append in the same phase 4 cycle, and its placement started repair at -346.9 ps with 3,475 violating endpoints, led by ``u_list_manager.free_count[8]``. With the skip registered the repair started at -231.7 ps with 967, and placement ended at -0.3 ps, where the RTL of 5d03fec ended at -23.7 ps in route-27.
