@@ -8,7 +8,7 @@ The mended RTL holds no key. ``tme_command`` compares the carried post's positio
 Bench
 -----
 
-``test=post_beside_many_posting`` joined the second ``[[extra_bench]]`` list. It runs 3, 4, 5, 6 and 8 landing contexts, each with a catch-all overflow buffer, beside as many posted lists, 32 seeded samples of the relative list positions for each count, with every list level 8 times, both post kinds and posts at once or 3 cycles after each acceptance. Each stream is a lead header and 12 rounds of headers in turn with one post each. A stream fails unless every header follows the one ahead by six cycles and every post is carried, and every landed message is then found again by a receive of its own word. The run also fails unless some append is moved.
+``test=post_beside_many_posting`` joined the second ``[[extra_bench]]`` list. It runs 3, 4, 5, 6 and 8 landing contexts, each with a catch-all overflow buffer, beside as many posted lists. For each count there are 16 streams with every list at the same level (0 to 3 entries into its block, both post kinds, posts at once or 3 cycles after each acceptance) and 32 seeded samples of the relative list positions, in which every list takes each level eight times. Each stream is a lead header and 12 rounds of headers in turn with one post each. A stream fails unless every header follows the one ahead by six cycles and every post is carried, and every landed message is then found again by a receive of its own word. The run also fails unless some append is moved.
 
 The reference model follows the skip rule. The runs whose check that they reached their case named the held keys now name the moved append:
 
@@ -31,37 +31,45 @@ The reference model follows the skip rule. The runs whose check that they reache
      - searches and a hand-back with one or two keys held
      - searches and a hand-back right behind a moved append
 
-Both builds are Verilator 5.046 with the sign-off bench's flags and seed 1. The earlier design is the RTL of 5d03fec with the new bench. On the mended RTL, 33 of the 34 listed runs passed in one build, and ``search_beside_held_key`` failed (below). A second build with its new plan ran it, ``post_beside_many_posting``, ``post_beside_two_posting``, ``search_share``, ``random`` and ``free_blocks``, and all six passed.
+Both builds are Verilator 5.046 with the sign-off bench's flags and seed 1. The earlier design is the RTL of 5d03fec with the new bench. On the mended RTL, 33 of the 34 listed runs passed in one build, and ``search_beside_held_key`` failed (below). A second build with its new plan ran it, ``post_beside_many_posting``, ``post_beside_two_posting``, ``search_share``, ``random`` and ``free_blocks``, and all six passed. The level streams then joined ``post_beside_many_posting``, and a third build ran it, ``search_beside_held_key``, ``post_beside_two_posting``, ``search_share`` and ``random``, which all passed.
 
-.. list-table:: ``post_beside_many_posting``, cycles a header
+.. list-table:: ``post_beside_many_posting``, cycles a header and streams failed
    :header-rows: 1
 
    * - Landing contexts
-     - 5d03fec
-     - mended RTL
+     - 5d03fec, lists level
+     - 5d03fec, sampled
+     - mended RTL, level and sampled
    * - 3
-     - 6.000 in 32 of 32
-     - 6.000 in 32 of 32
+     - 7.000, 16 of 16
+     - 6.000, 0 of 32
+     - 6.000, 0 of 48
    * - 4
-     - 6.000 in 32 of 32
-     - 6.000 in 32 of 32
+     - 9.000, 16 of 16
+     - 6.000, 0 of 32
+     - 6.000, 0 of 48
    * - 5
-     - up to 7.200, 3 of 32 streams fail
-     - 6.000 in 32 of 32
+     - 9.000, 16 of 16
+     - up to 7.200, 3 of 32
+     - 6.000, 0 of 48
    * - 6
-     - up to 6.500, 1 of 32 fails
-     - 6.000 in 32 of 32
+     - 10.000, 16 of 16
+     - up to 6.500, 1 of 32
+     - 6.000, 0 of 48
    * - 8
-     - up to 7.375, 1 of 32 fails
-     - 6.000 in 32 of 32
+     - 10.500, 16 of 16
+     - up to 7.375, 1 of 32
+     - 6.000, 0 of 48
 
 .. code-block:: text
 
-   5d03fec: N=5 sample 0, POST_RECEIVE 0 cycles after its header, unexpected lists at 1 3 1 3 0, posted lists at 1 1 1 1 0: header 9 accepted 12 cycles after the one ahead (cycle 125843)
+   5d03fec: N=3 level 0, POST_RECEIVE 0 cycles after its header, all lists empty: header 4 accepted 12 cycles after the one ahead (cycle 875)
 
-On the mended RTL the run moves 225 appends. ``post_beside_two_posting`` gives 6.000 in all 256 streams with 120 moves, and ``search_share`` gives 6.750 to 6.818 cycles a header against the 6.857 of one slot in eight, with 107 of 396 searches right behind a moved append. ``post_beside_many_posting`` takes 5.0 s.
+On 5d03fec every post is still carried, and each miss is a header accepted a slot late. With four contexts and every list empty the run gives 9.000 cycles a header, against the 8.809 of a stream of 48 headers without a lead header. The difference of set-up was not looked into.
 
-The sample of relative positions is thin on the earlier design. Only 5 of the 160 streams line three or more contexts up on one position there, and the counts of three and four contexts pass on 5d03fec in this sample.
+On the mended RTL the run moves appends in 641 write cycles. ``post_beside_two_posting`` gives 6.000 in all 256 streams with 120 moves, and ``search_share`` gives 6.750 to 6.818 cycles a header against the 6.857 of one slot in eight, with 107 of 396 searches right behind a moved append. ``post_beside_many_posting`` takes 6.0 s on the mended RTL.
+
+The sampled streams are thin on the earlier design, where only 5 of 160 line three or more contexts up on one position. The level streams fail there at every count.
 
 Misses and open points
 ----------------------

@@ -6366,15 +6366,18 @@ module kofu_tme_tb;
   // in its slot into the posted contexts in turn. So every append can meet a
   // post on its position in the write cycle that follows it.
   //
-  // For each N a fixed sample of 32 list settings is run, in which each list
-  // takes every level eight times, in random order from a seed of its own.
-  // The samples take both kinds of post and both delays in turn. Streams
+  // For each N, 16 level streams run first, in which all 2N lists stand at
+  // the same level, for each level, both kinds of post and both delays. Then
+  // a fixed sample of 32 list settings is run, in which each list takes every
+  // level eight times, in random order from a seed of its own. The samples
+  // take both kinds of post and both delays in turn. Streams
   // share a core reset as long as their contexts fit. A stream fails unless
   // its headers go six cycles apart and its posts are carried. Afterwards
   // every landed message is found again, at the position where its append
   // went, and the posted lists are read back in order.
   localparam int MANY_SAMPLES = 32;
   localparam int MANY_ROUNDS = 12;
+  localparam int MANY_LEVEL_ROUNDS = 12;
   localparam int MANY_GAP = 3 * SLOT;            // idle cycles ahead of each lead header
   localparam int MANY_LARGEST = 8;
 
@@ -6382,6 +6385,8 @@ module kofu_tme_tb;
     int          count;                          // landing contexts, and as many posted ones
     int          base;                           // first context
     int          sample;
+    int          level;                          // -1 for a sampled stream
+    int          rounds;
     int          early[MANY_LARGEST];            // unexpected entries of each landing context
     int          fill[MANY_LARGEST];             // entries of each posted context
     int          delay;
@@ -6410,7 +6415,7 @@ module kofu_tme_tb;
     return int'(many_random_state % 32'(range));
   endfunction
 
-  // Each list takes every level four times, shuffled from a seed for each N.
+  // Each list takes every level eight times, shuffled from a seed for each N.
   function automatic void many_sample(int count);
     int order[MANY_SAMPLES];
     int k;
@@ -6440,7 +6445,11 @@ module kofu_tme_tb;
 
   function automatic string many_name(many_stream p);
     string text;
-    text = $sformatf("N=%0d sample %0d, %0s %0d cycles after its header, unexpected lists at", p.count, p.sample, landing_kind(p.overflow), p.delay);
+    if (p.level >= 0)
+      text = $sformatf("N=%0d level %0d", p.count, p.level);
+    else
+      text = $sformatf("N=%0d sample %0d", p.count, p.sample);
+    text = $sformatf("%0s, %0s %0d cycles after its header, unexpected lists at", text, landing_kind(p.overflow), p.delay);
     for (int i = 0; i < p.count; i++)
       text = $sformatf("%0s %0d", text, p.early[i]);
     text = $sformatf("%0s, posted lists at", text);
@@ -6464,7 +6473,7 @@ module kofu_tme_tb;
     message_item item;
     command_item post;
     int          headers;
-    headers = MANY_ROUNDS * p.count;
+    headers = p.rounds * p.count;
     ordered = 0;
     item = send(many_landing(p, 0), LANDING_RANK, many_tag++, $urandom_range(160));
     item.idle_before = MANY_GAP;
@@ -6488,7 +6497,7 @@ module kofu_tme_tb;
     longint taken;
     longint offset;
     int     headers;
-    headers = MANY_ROUNDS * p.count;
+    headers = p.rounds * p.count;
     p.miss = "";
     p.miss_cycle = FOREVER;
     first = header_cycle_of[p.items[0].id];
@@ -6558,7 +6567,7 @@ module kofu_tme_tb;
     order.delete();
     foreach (batch[b])
       for (int d = 0; d < batch[b].count; d++)
-        for (int i = 0; i < batch[b].fill[d] + MANY_ROUNDS; i++) begin
+        for (int i = 0; i < batch[b].fill[d] + batch[b].rounds; i++) begin
           checks.push_back(send_word(word_of(many_posted(batch[b], d), (i < batch[b].fill[d]) ? LANDING_FILLER_RANK : LANDING_POST_RANK,
                                              (i < batch[b].fill[d]) ? i : i - batch[b].fill[d]),
                                      batch[b].overflow ? 50 : $urandom_range(160)));
@@ -6609,45 +6618,52 @@ module kofu_tme_tb;
   endtask
 
   task automatic many_summary(many_stream group[$]);
-    real   fastest;
-    real   slowest;
+    real   fastest[2];
+    real   slowest[2];
+    int    streams[2];
+    int    failing[2];
     int    carried;
     int    posts;
     int    moves;
-    int    failing;
+    int    kind;
     string first_miss;
-    fastest = 1.0e9;
-    slowest = 0.0;
+    fastest = '{1.0e9, 1.0e9};
+    slowest = '{0.0, 0.0};
+    streams = '{0, 0};
+    failing = '{0, 0};
     carried = 0;
     posts = 0;
     moves = 0;
-    failing = 0;
     first_miss = "";
     foreach (group[g]) begin
-      if (group[g].per_header < fastest)
-        fastest = group[g].per_header;
-      if (group[g].per_header > slowest)
-        slowest = group[g].per_header;
+      kind = (group[g].level >= 0) ? 0 : 1;
+      streams[kind]++;
+      if (group[g].per_header < fastest[kind])
+        fastest[kind] = group[g].per_header;
+      if (group[g].per_header > slowest[kind])
+        slowest[kind] = group[g].per_header;
       carried += group[g].carried;
       posts += group[g].posts.size();
       moves += group[g].moves;
       if (group[g].miss != "") begin
-        if (failing == 0)
+        if (failing[0] + failing[1] == 0)
           first_miss = $sformatf("; first miss (%0s) at cycle %0d: %0s", many_name(group[g]), group[g].miss_cycle, group[g].miss);
-        failing++;
+        failing[kind]++;
         many_misses = $sformatf("%0s\n  %0s: cycles_per_header %0.3f, %0d of %0d posts carried, first miss at cycle %0d: %0s",
                                 many_misses, many_name(group[g]), group[g].per_header, group[g].carried, group[g].posts.size(),
                                 group[g].miss_cycle, group[g].miss);
       end
     end
-    $display("post_beside_many_posting N=%0d: cycles_per_header %0.3f to %0.3f, %0d of %0d posts carried, %0d of %0d streams failed, %0d write cycles moved an append%0s",
-             group[0].count, fastest, slowest, carried, posts, failing, group.size(), moves, first_miss);
+    $display("post_beside_many_posting N=%0d: level streams cycles_per_header %0.3f to %0.3f, %0d of %0d failed; sampled streams cycles_per_header %0.3f to %0.3f, %0d of %0d failed; %0d of %0d posts carried, %0d of %0d streams failed, %0d write cycles moved an append%0s",
+             group[0].count, fastest[0], slowest[0], failing[0], streams[0], fastest[1], slowest[1], failing[1], streams[1],
+             carried, posts, failing[0] + failing[1], group.size(), moves, first_miss);
   endtask
 
   task automatic test_post_beside_many_posting();
     many_stream p;
     many_stream batch[$];
     many_stream group[$];
+    many_stream streams[$];
     int         fits;
     bit         started;
     cycle_limit = 1000000;
@@ -6657,20 +6673,48 @@ module kofu_tme_tb;
       many_sample(many_counts[n]);
       fits = CONTEXTS / (2 * many_counts[n]);
       group.delete();
+      streams.delete();
+
+      // Level streams
+      for (int level = 0; level < 4; level++)
+        for (int setting = 0; setting < 4; setting++) begin
+          p = new;
+          p.count = many_counts[n];
+          p.level = level;
+          p.sample = -1;
+          p.rounds = MANY_LEVEL_ROUNDS;
+          p.overflow = setting % 2;
+          p.delay = (setting / 2 == 0) ? 0 : 3;
+          for (int i = 0; i < p.count; i++) begin
+            p.early[i] = level;
+            p.fill[i] = level;
+          end
+          streams.push_back(p);
+        end
+
+      // Sampled streams
       for (int sample = 0; sample < MANY_SAMPLES; sample++) begin
         p = new;
         p.count = many_counts[n];
+        p.level = -1;
         p.sample = sample;
-        p.base = 2 * p.count * batch.size();
+        p.rounds = MANY_ROUNDS;
         p.overflow = sample % 2;
         p.delay = ((sample / 2) % 2 == 0) ? 0 : 3;
         for (int i = 0; i < p.count; i++) begin
           p.early[i] = many_levels[i][sample];
           p.fill[i] = many_levels[p.count + i][sample];
         end
+        streams.push_back(p);
+      end
+
+      // Level and sampled streams go in batches of their own.
+      foreach (streams[s]) begin
+        p = streams[s];
+        p.base = 2 * p.count * batch.size();
         batch.push_back(p);
         group.push_back(p);
-        if (batch.size() == fits || sample == MANY_SAMPLES - 1) begin
+        if (batch.size() == fits || s == streams.size() - 1 || (p.level >= 0 && streams[s + 1].level < 0)) begin
           if (started)
             landing_restart();
           started = 1;
