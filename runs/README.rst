@@ -536,3 +536,23 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - 49,426 after synthesis, 65,487 placed
      - 8,629 um2 of cells, 53.15% at the floorplan
      - ``sim-10.rst``
+   * - route-27
+     - ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of c989e92, the two-key RTL of 5d03fec with the flow of 56a43f9; sign-off failed on 6 data pins over the slew limit at SS
+     - -23.7 after placement, -4.4 after hold repair on the global routes, +6.9 routed, +2.0 routed after the round, +7.3 after the swap and in sign-off
+     - 0 after the swap and in sign-off
+     - +5.7 ps at FF in sign-off
+     - none
+     - router 0 after 18 passes, ECO reroute 0 after 20
+     - 49,980 after synthesis, 83,571 routed
+     - 53.47% at the floorplan, 62.4% routed
+     - ``route-27.rst``
+   * - route-28
+     - ``make final THREADS=4 ROUTE_THREADS=10`` on the RTL of 5e64319 (place-11's build); not signed off in this round
+     - -0.3 after placement, -20.4 after hold repair on the global routes, -13.2 routed, in the ECO round when recorded
+     - -0.0 routed
+     - -7.8 ps at FF routed, before the ECO round
+     - none
+     - router 0 after 10 passes
+     - 49,426 after synthesis
+     - 53.15% at the floorplan
+     - ``route-28.rst``
