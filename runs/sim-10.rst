@@ -84,3 +84,9 @@ Placement
 ---------
 
 ``make check-floorplan`` and ``make place`` ran on the mended RTL (run place-11). Removing the held keys takes the cells at the floorplan from 8,752 um2 (53.47%) to 8,629 um2 (53.15%), and synthesis gives 49,426 cells against 49,980. A first version decided the skip and committed the append in the same phase 4 cycle, and its placement started repair at -346.9 ps with 3,475 violating endpoints, led by ``u_list_manager.free_count[8]``. With the skip registered the repair started at -231.7 ps with 967, and placement ended at -0.3 ps, where the RTL of 5d03fec ended at -23.7 ps in route-27.
+
+CI pre-check
+------------
+
+``.ci/run`` on a clean clone of 492ad05 with an empty ``HOME`` ended with exit 0 in 63 minutes. The bench passed 16 of 16 items, coverage 99.7% of lines and 99.5% of branches, the early run and the floorplan check passed (53.15% at the floorplan), and every bad-input case was caught. Mutants catch 27 of 30 over all logic (at least 85% needed) and 19 of 20 over control logic. The survivors are 22 (``tme_matcher.sv:177``) and 27 (``event_wait`` stuck at 1) of earlier runs, 96 over control logic, and a new one, ``u_command.skip_needs_block`` stuck at 0, which takes the skip into a new block out of the post's pool test. No run meets a skip with a short pool, and the lines of the refusal for want of a block after a command frame (``tme_command.sv`` 206 to 213) are not covered.
+

@@ -28,7 +28,7 @@ The RTL has changed since route-27. From commit 5e64319 on, an unexpected append
 | Detailed routing | no violation | none after 18 passes and none after the ECO round's reroute (20 passes); sign-off's routing and LVS checks pass | route-27 |
 | Static IR drop | 3% per rail, SRAMs at 3 mW | 1.34% (9.4 mV) on VSS and 1.28% on VDD, static, SRAM power as configured, so an estimate; power 76.0 mW | route-27 (sign-off `ir`) |
 | Scan | 16 chains flush | 16 chains pass on the final netlist | route-27 |
-| Mutants caught | the sign-off's bars | 28 of 30 over all logic, 19 of 20 over control logic | route-27 (sign-off `mutants`) |
+| Mutants caught | the sign-off's bars | 28 of 30 over all logic, 19 of 20 over control logic on route-27's RTL; 27 of 30 and 19 of 20 on the head's RTL, where the pool test of a skip into a new block (`skip_needs_block` stuck at 0) survives | route-27 (sign-off `mutants`), sim-10 (CI pre-check of 492ad05) |
 | Matching rules | no error in the Murphi models | no error found with the skipped position of the head's RTL; without the skip the model loses a key (`pipeline-8`) | `runs/model-06.rst` |
 
 ## Layout of the repository
