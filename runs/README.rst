@@ -547,12 +547,12 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - 53.47% at the floorplan, 62.4% routed
      - ``route-27.rst``
    * - route-28
-     - ``make final THREADS=4 ROUTE_THREADS=10`` on the RTL of 5e64319 (place-11's build); not signed off in this round
-     - -0.3 after placement, -20.4 after hold repair on the global routes, -13.2 routed, in the ECO round when recorded
-     - -0.0 routed
-     - -7.8 ps at FF routed, before the ECO round
+     - ``make final THREADS=4 ROUTE_THREADS=10`` on the RTL of 5e64319 (place-11's build), then sign-off in a clone of 8085b2c with that build
+     - -0.3 after placement, -20.4 after hold repair on the global routes, -13.2 routed, -9.6 routed after the round, +2.5 after the swap (the flow's extraction)
+     - 0 after the swap
+     - +5.6 ps at FF after the swap (the flow's extraction)
      - none
-     - router 0 after 10 passes
+     - router 0 after 10 passes, ECO reroute 0 after 10
      - 49,426 after synthesis
      - 53.15% at the floorplan
      - ``route-28.rst``

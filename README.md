@@ -8,7 +8,7 @@ Release 1.0 is commit 48ea8a4, built by run route-08 (`runs/route-08.rst`): `mak
 
 The latest full run is route-27 (`runs/route-27.rst`), `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit c989e92, which lays out the RTL of 5d03fec (two held unexpected keys, stalled slots counted in the command share) with the flow of 56a43f9. Setup and hold pass at SS, TT and FF in both modes (setup +7.3 ps at SS, hold +5.7 ps at FF). Sign-off gave SIGNOFF FAIL with 26 checks passed, and its one failure is the slew limit at SS, where six pins on the nets of hold delay cells read 77.3 to 81.2 ps against 75 ps. No run has printed SIGNOFF PASS, so **the block is not signed off**. The project's clock check passes with every descriptor bank inside its bound, and 145 of 528 clock trunks still run more than 3 um below M6 (`signoff/pending`).
 
-The RTL has changed since route-27. From commit 5e64319 on, an unexpected append that falls on the position of the post carried in the next slot moves one position on, so no key is held, no post or command is stalled, and posts beside any number of landing contexts keep one header every six cycles (`runs/sim-10.rst`). This RTL has no finished layout. Route-28, `make final` on it, was still in its ECO stage when this revision landed, after a detailed route with no violation (`runs/route-28.rst`). The layout figures below are route-27's, of 5d03fec's RTL, unless a row says otherwise.
+The RTL has changed since route-27. From commit 5e64319 on, an unexpected append that falls on the position of the post carried in the next slot moves one position on, so no key is held, no post or command is stalled, and posts beside any number of landing contexts keep one header every six cycles (`runs/sim-10.rst`). This RTL has no finished layout. Route-28, `make final` on it, reached the final stage with setup +2.5 ps, hold +5.6 ps at FF and no pin over the slew limit on the flow's extraction, and its sign-off had not finished when this revision landed (`runs/route-28.rst`). The layout figures below are route-27's, of 5d03fec's RTL, unless a row says otherwise.
 
 ## Targets
 
