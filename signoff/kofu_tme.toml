@@ -54,7 +54,8 @@ plusargs = ["+test=apb_reset +seed=7 +verilator+rand+reset+2 +verilator+seed+3",
             "+test=ring_punts_queued",
             "+test=post_beside_two_posting",
             "+test=search_share",
-            "+test=post_beside_many_posting"]
+            "+test=post_beside_many_posting",
+            "+test=skip_short_pool"]
 
 [[mode]]
 name = "func"

@@ -6733,6 +6733,233 @@ module kofu_tme_tb;
     finish_run();
   endtask
 
+  // SKIP FROM THE FOURTH POSITION WITH A SHORT POOL
+  // Landing context L holds three messages in its unexpected tail block and
+  // posted context P three entries in its tail block. A header of L appends
+  // at the fourth position, and a post into P offered in the slot of the
+  // next header fills the fourth position of P, so a carried post moves the
+  // append into a new block. The filler context takes the pool down to 0, 1
+  // or 2 blocks first. The post must go to a slot of its own when the pool
+  // holds no block, or one while the second header can be appended, and be
+  // carried otherwise. The second header is of L, of context A, whose
+  // unexpected list has room, or of context N, which has no overflow list.
+  // Each stream starts from a core reset.
+  localparam int SKIP_FILLER = 0;
+  localparam int SKIP_LANDING = 1;
+  localparam int SKIP_POSTED = 2;
+  localparam int SKIP_OTHER = 3;
+  localparam int SKIP_PLAIN = 4;
+  localparam int SKIP_PLAIN_RANK = 7;
+  localparam int SKIP_LIST_BLOCKS = 6;           // blocks of the lists of L, P, A and N
+  localparam int SKIP_GAP = 3 * SLOT;
+
+  int    skip_carried_moves[3] = '{default: 0};  // by pool, carried posts that moved the append
+  int    skip_own_slots[3] = '{default: 0};      // by pool, posts sent to a slot of their own
+  int    skip_streams = 0;
+
+  function automatic string skip_second(int kind);
+    case (kind)
+      0: return "L";
+      1: return "A";
+      default: return "N";
+    endcase
+  endfunction
+
+  function automatic void skip_miss(string name, string text);
+    fail($sformatf("scenario (%0s): %0s", name, text));
+  endfunction
+
+  task automatic skip_free(string name, int blocks);
+    logic [31:0] result;
+    expect_free(blocks);
+    apb_read(FREE_BLOCKS, result);
+    if (result != 32'(blocks))
+      skip_miss(name, $sformatf("FREE_BLOCKS read %0d, intended %0d", result, blocks));
+  endtask
+
+  task automatic skip_second_timing(command_item post, message_item second, int delay);
+    while (!header_cycle_of.exists(second.id))
+      @(negedge clk);
+    post.last_at = header_cycle_of[second.id] + delay;
+  endtask
+
+  task automatic skip_stream(int pool, int kind, bit overflow);
+    string       name;
+    int          delay;
+    int          fillers;
+    int          punts_before;
+    int          moves_before;
+    int          after;
+    bit          appendable;
+    bit          carried;
+    longint      taken;
+    logic [63:0] plain_word;
+    message_item early[$];
+    message_item other_early;
+    message_item lead;
+    message_item second;
+    command_item post;
+    command_item back;
+    message_item landed[$];
+    int          intended[$];
+    command_item found[$];
+    message_item checks[$];
+    outcome_t    result;
+
+    delay = overflow ? 1 : 3;
+    name = $sformatf("pool %0d, second header of %0s, %0s %0d cycles after it", pool, skip_second(kind), landing_kind(overflow), delay);
+    appendable = kind != 2;
+    carried = pool == 2 || (pool == 1 && !appendable);
+    plain_word = word_of(SKIP_PLAIN, SKIP_PLAIN_RANK, 1);
+
+    // filler blocks, then the lists
+    ordered = 1;
+    fillers = 4 * (BLOCKS - SKIP_LIST_BLOCKS - pool - 1) + 1;
+    for (int i = 0; i < fillers; i++)
+      void'(post_overflow(word_of(SKIP_FILLER, 1, i), 56'd0, random_address(), 64, 0, 0));
+    void'(post_overflow(word_of(SKIP_LANDING, LANDING_RANK, 0), {24'd0, 32'hFFFF_FFFF}, random_address(), 24'hFF_FFFF, 0, 64));
+    void'(post_overflow(word_of(SKIP_OTHER, LANDING_RANK, 0), {24'd0, 32'hFFFF_FFFF}, random_address(), 24'hFF_FFFF, 0, 64));
+    for (int i = 0; i < 3; i++)
+      void'(landing_post(overflow, word_of(SKIP_POSTED, LANDING_FILLER_RANK, i)));
+    void'(post_receive(plain_word, 56'd0, random_address(), LANDING_RECEIVE, 16'($urandom)));
+    for (int i = 0; i < 3; i++)
+      early.push_back(send(SKIP_LANDING, LANDING_RANK, i, $urandom_range(160)));
+    other_early = send(SKIP_OTHER, LANDING_RANK, 0, $urandom_range(160));
+    quiesce();
+    foreach (early[i])
+      expect_header(early[i], UNEXPECTED_LANDED, 0, 1);
+    expect_header(other_early, UNEXPECTED_LANDED, 0, 1);
+    skip_free(name, pool);
+    while (cycle < command_times[command_times.size() - 1] + LANDING_REOPEN)
+      @(posedge clk);
+
+    // lead header, second header and the post into P
+    ordered = 0;
+    punts_before = model.punts;
+    moves_before = model.moves;
+    lead = send(SKIP_LANDING, LANDING_RANK, 3, $urandom_range(160));
+    lead.idle_before = SKIP_GAP;
+    case (kind)
+      0: second = send(SKIP_LANDING, LANDING_RANK, 4, $urandom_range(160));
+      1: second = send(SKIP_OTHER, LANDING_RANK, 1, $urandom_range(160));
+      default: second = send_word(plain_word, $urandom_range(160));
+    endcase
+    post = landing_post(overflow, word_of(SKIP_POSTED, LANDING_POST_RANK, 0));
+    post.after_header = lead.id;
+    post.last_after = second.id;
+    post.last_at = FOREVER;
+    fork
+      skip_second_timing(post, second, delay);
+    join_none
+    while (!header_finished.exists(second.id) || !command_finished.exists(post.id))
+      @(negedge clk);
+    quiesce();
+
+    // slot of the post and the headers
+    if (header_cycle_of[second.id] - header_cycle_of[lead.id] != SLOT)
+      skip_miss(name, $sformatf("second header accepted %0d cycles after the lead", header_cycle_of[second.id] - header_cycle_of[lead.id]));
+    // A post for a slot of its own may still be taken in a header's slot,
+    // as a search is, so only the carried one is held to its slot here.
+    taken = command_cycle_of[post.id];
+    if (carried && !(slot_index(taken) == slot_index(header_cycle_of[second.id]) && taken - header_cycle_of[second.id] >= delay))
+      skip_miss(name, $sformatf("post taken %0d cycles after the second header, intended in its slot", taken - header_cycle_of[second.id]));
+
+    // outcomes and the pool
+    expect_header(lead, UNEXPECTED_LANDED, 0, 1);
+    case (kind)
+      0: expect_header(second, (pool == 0) ? PUNT : UNEXPECTED_LANDED, REASON_POOL_EMPTY, (pool == 0) ? 0 : 1);
+      1: expect_header(second, UNEXPECTED_LANDED, 0, 1);
+      default: expect_header(second, RECEIVE_DONE, 0, 1);
+    endcase
+    expect_command(post, 0, 0);
+    if (model.punts - punts_before != ((kind == 0 && pool == 0) ? 1 : 0))
+      skip_miss(name, $sformatf("%0d headers punted, intended %0d", model.punts - punts_before, (kind == 0 && pool == 0) ? 1 : 0));
+    if (model.moves - moves_before != (carried ? 1 : 0))
+      skip_miss(name, $sformatf("%0d appends moved, intended %0d", model.moves - moves_before, carried ? 1 : 0));
+    after = pool - (carried ? 1 : 0) - ((kind == 0 && pool == 1 && !carried) ? 1 : 0);
+    skip_free(name, after);
+    if (carried && model.moves > moves_before)
+      skip_carried_moves[pool]++;
+
+    // landed messages back in order, each at its position
+    ordered = 1;
+    if (kind == 0 && pool == 0) begin
+      back = hand_back(SKIP_LANDING, model.punt_count[SKIP_LANDING], 0);
+      quiesce();
+      expect_command(back, HAND_BACK_DONE, 1);
+    end
+    foreach (early[i]) begin
+      landed.push_back(early[i]);
+      intended.push_back(i + 1);
+    end
+    landed.push_back(lead);
+    intended.push_back(carried ? 1 : 4);
+    if (kind == 0 && pool > 0) begin
+      landed.push_back(second);
+      intended.push_back(carried ? 2 : 1);
+    end
+    landed.push_back(other_early);
+    intended.push_back(1);
+    if (kind == 1) begin
+      landed.push_back(second);
+      intended.push_back(2);
+    end
+
+    // The pool is read after every receive, so a moved append shows in the
+    // release of its first block.
+    foreach (landed[i]) begin
+      found.push_back(post_receive(landed[i].header[63:0], 56'd0, random_address(), LANDING_RECEIVE, 16'($urandom)));
+      quiesce();
+      apb_quiet_read(FREE_BLOCKS);
+    end
+    foreach (found[i]) begin
+      expect_command(found[i], UNEXPECTED_FOUND, 0);
+      result = model.command_outcomes[command_number_of[found[i].id]];
+      if (result.position != intended[i])
+        skip_miss(name, $sformatf("receive for message %0d of context %0d found it at position %0d, intended %0d",
+                                  i, landed[i].header[63:56], result.position, intended[i]));
+    end
+
+    // P read back in order
+    for (int i = 0; i < 4; i++)
+      checks.push_back(send(SKIP_POSTED, (i < 3) ? LANDING_FILLER_RANK : LANDING_POST_RANK, (i < 3) ? i : 0,
+                            overflow ? 50 : $urandom_range(160)));
+    quiesce();
+    foreach (checks[i]) begin
+      expect_header(checks[i], overflow ? UNEXPECTED_LANDED : RECEIVE_DONE, 0, i + 1);
+      if (overflow && !model.header_outcomes[header_number_of[checks[i].id]].released)
+        skip_miss(name, $sformatf("header %0d left its overflow entry live", checks[i].id));
+    end
+
+    skip_streams++;
+    if (!carried)
+      skip_own_slots[pool]++;
+    $display("skip_short_pool %0s: post %0s, taken %0d cycles after the second header, %0d appends moved, FREE_BLOCKS %0d before and %0d after",
+             name, carried ? "carried" : "in a slot of its own", taken - header_cycle_of[second.id], model.moves - moves_before, pool, after);
+  endtask
+
+  task automatic test_skip_short_pool();
+    bit started;
+    cycle_limit = 2000000;
+    start_run();
+    started = 0;
+    for (int pool = 0; pool < 3; pool++)
+      for (int kind = 0; kind < 3; kind++)
+        for (int overflow = 0; overflow < 2; overflow++) begin
+          if (started)
+            landing_restart();
+          started = 1;
+          skip_stream(pool, kind, overflow);
+        end
+
+    $display("skip_short_pool: %0d streams; carried posts that moved the append at pool 0, 1, 2: %0d, %0d, %0d; posts in a slot of their own at pool 0, 1, 2: %0d, %0d, %0d",
+             skip_streams, skip_carried_moves[0], skip_carried_moves[1], skip_carried_moves[2],
+             skip_own_slots[0], skip_own_slots[1], skip_own_slots[2]);
+    if (skip_carried_moves[1] == 0 || skip_carried_moves[2] == 0 || skip_own_slots[0] == 0 || skip_own_slots[1] == 0)
+      fail("run did not reach its case, no skip from the fourth position at pool 1 or 2, or no post in a slot of its own at pool 0 or 1");
+    finish_run();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -6784,6 +7011,7 @@ module kofu_tme_tb;
       "post_beside_two_posting": test_post_beside_two_posting();
       "search_share": test_search_share();
       "post_beside_many_posting": test_post_beside_many_posting();
+      "skip_short_pool": test_skip_short_pool();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
