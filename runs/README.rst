@@ -547,10 +547,10 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - 53.47% at the floorplan, 62.4% routed
      - ``route-27.rst``
    * - route-28
-     - ``make final THREADS=4 ROUTE_THREADS=10`` on the RTL of 5e64319 (place-11's build), then sign-off in a clone of 8085b2c with that build
-     - -0.3 after placement, -20.4 after hold repair on the global routes, -13.2 routed, -9.6 routed after the round, +2.5 after the swap (the flow's extraction)
+     - ``make final THREADS=4 ROUTE_THREADS=10`` on the RTL of 5e64319 (place-11's build), then sign-off in a clone of 8085b2c with that build, which had not ended at landing; the project's clock check fails
+     - -0.3 after placement, -20.4 after hold repair on the global routes, -13.2 routed, -9.6 routed after the round, +2.5 after the swap and in sign-off
      - 0 after the swap
-     - +5.6 ps at FF after the swap (the flow's extraction)
+     - +5.4 ps at FF in sign-off
      - none
      - router 0 after 10 passes, ECO reroute 0 after 10
      - 49,426 after synthesis

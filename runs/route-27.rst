@@ -69,4 +69,4 @@ Project checks of the final layout
    * - scan shift, four-state check and bad-input cases
      - pass, 16 chains shift on the final netlist, 23 control outputs known after reset in the RTL and the synthesized netlist, and every bad-input case of the layout checks is caught
 
-Route-27 is the layout of 5d03fec's RTL. The RTL that skips the carried post's position (5e64319 and later) has no finished layout.
+Route-27 is the layout of 5d03fec's RTL. Route-28 lays out the RTL that skips the carried post's position (5e64319 and later).

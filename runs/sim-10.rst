@@ -88,5 +88,7 @@ Placement
 CI pre-check
 ------------
 
-``.ci/run`` on a clean clone of 492ad05 with an empty ``HOME`` ended with exit 0 in 63 minutes. The bench passed 16 of 16 items, coverage 99.7% of lines and 99.5% of branches, the early run and the floorplan check passed (53.15% at the floorplan), and every bad-input case was caught. Mutants catch 27 of 30 over all logic (at least 85% needed) and 19 of 20 over control logic. The survivors are 22 (``tme_matcher.sv:177``) and 27 (``event_wait`` stuck at 1) of earlier runs, 96 over control logic, and a new one, ``u_command.skip_needs_block`` stuck at 0, which takes the skip into a new block out of the post's pool test. No run meets a skip with a short pool, and the lines of the refusal for want of a block after a command frame (``tme_command.sv`` 206 to 213) are not covered.
+``.ci/run`` on a clean clone of 492ad05 with an empty ``HOME`` ended with exit 0 in 63 minutes. The bench passed 16 of 16 items, coverage 99.7% of lines and 99.5% of branches, the early run and the floorplan check passed (53.15% at the floorplan), and every bad-input case was caught. Mutants catch 27 of 30 over all logic (at least 85% needed) and 19 of 20 over control logic. The survivors are 22 (``tme_matcher.sv:177``) and 27 (``event_wait`` stuck at 1) of earlier runs, 96 over control logic, and a new one, ``u_command.skip_needs_block`` stuck at 0, which takes the skip into a new block out of the post's pool test. No run met a skip with a short pool, and the lines of the refusal for want of a block after a command frame (``tme_command.sv`` 206 to 213) are not covered.
+
+``test=skip_short_pool`` was added for that survivor. It runs 18 streams: a landing context's unexpected tail and a posted list's tail at their third position, the pool at 0, 1 or 2 free blocks, a header of the landing context and in the next slot a header of it, of a context that can append or of one that cannot, with a post of either kind. It checks every event, ``FREE_BLOCKS`` after each take-back and at the end, punts, positions and the posted list, and fails unless posts move the append at pools 1 and 2 and go to a slot of their own at pools 0 and 1. It passes on the head in 1.2 s. A copy of the RTL with ``skip_needs_block`` stuck at 0, built with the sign-off bench's flags, fails it (``BENCH FAIL at cycle 6877``, a punt whose ring line fits no ring setting). The mutant check was not run again. ``signoff run --only lock,design,bench`` on a clean clone of 1214cc4 passed 16 of 16 bench items. The run cannot see from the acceptance cycle whether a post went to a slot of its own, because a command with a slot of its own can also be accepted inside a header's slot, so it judges that from the pool.
 
