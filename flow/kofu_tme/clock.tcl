@@ -255,13 +255,60 @@ foreach {name path} $tap_paths {
     set tap_depth [expr {max($tap_depth, [llength $path] - 1 - $early_levels)}]
 }
 
+# The stand-ins that share a tap net get a chain of early_chain buffers of
+# their own, hung that many levels above the tap net, so that they keep the
+# tap's stage count while the wire to them is cut into equal parts. The
+# banks' clock pins lie on the north and south edges, up to 125 um from the
+# tree buffer two levels above their tap net, and hung on the tree net
+# itself they stretch it to the edge.
+set early_chain 2
+set chains {}
 foreach {name path} $tap_paths {
     set levels [expr {max(0, [llength $path] - 1 - $tap_depth)}]
-    set source_net [lindex $path $levels]
-    set pin [[$block findInst $name] findITerm A]
-    $pin disconnect
-    $pin connect $source_net
-    puts "clock: $name tapped on [$source_net getName], $levels above its leaf and $tap_depth below the port"
+    set tap_net [lindex $path $levels]
+    set source_level [expr {min($levels + $early_chain, [llength $path] - 1)}]
+    dict lappend chains [$tap_net getName] [list $name [lindex $path $source_level] [expr {$source_level - $levels}]]
+    puts "clock: $name tapped at the depth of [$tap_net getName], $levels above its leaf and $tap_depth below the port"
+}
+
+set chain_index 0
+dict for {tap_name members} $chains {
+    lassign [lindex $members 0] name source_net length
+    set driver [net_driver $source_net]
+    if {$driver eq ""} {
+        set box [[lindex [$source_net getBTerms] 0] getBBox]
+        set source_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set source_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+        lassign [iterm_center $driver] source_x source_y
+    }
+    set pins [lmap member $members { [$block findInst [lindex $member 0]] findITerm A }]
+    lassign [group_center [lmap pin $pins { iterm_center $pin }]] center_x center_y
+
+    set net $source_net
+    for {set step 1} {$step <= $length} {incr step} {
+        set buffer [odb::dbInst_create $block [$db findMaster $pin_buffer] clock_early_buffer_${chain_index}_$step]
+        set output [odb::dbNet_create $block clock_early_net_${chain_index}_$step]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        set fraction [expr {double($step) / ($length + 1)}]
+        set x [expr {round($source_x + ($center_x - $source_x) * $fraction)}]
+        set y [expr {round($source_y + ($center_y - $source_y) * $fraction)}]
+        set master [$buffer getMaster]
+        $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        set net $output
+    }
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+    }
+    puts [format "clock: %s fed by a chain of %d buffers from %s at (%.1f, %.1f) um to (%.1f, %.1f) um" \
+        [join [lmap member $members { lindex $member 0 }] ", "] $length [$source_net getName] \
+        [expr {$source_x / double($dbu)}] [expr {$source_y / double($dbu)}] \
+        [expr {$center_x / double($dbu)}] [expr {$center_y / double($dbu)}]]
+    incr chain_index
 }
 
 # TREE BUFFERS NEAR THEIR LOADS

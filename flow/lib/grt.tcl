@@ -30,11 +30,12 @@ balance_leaf_delays -clock clk -pattern clock_leaf_delay_* -tolerance 15 -steps 
 # global routes clknet_6_1__leaf_clk, six leaf buffers over 40 by 56 um,
 # reached 53.5 ps against the 50 ps limit. A split net can still be slow at
 # its far half (route-08's clknet_6_21__leaf_clk went from 73.6 to 53.6 ps),
-# so the step repeats up to three times. Database edits leave the estimate
-# stale (EST-0104 in the next repair), so each pass refreshes it first.
+# so the step repeats up to three times, and the nets are judged once more
+# after the last. Database edits leave the estimate stale (EST-0104 in the
+# next repair), so each pass refreshes it first.
 set block [ord::get_db_block]
 set split 0
-for {set pass 0} {$pass < 3} {incr pass} {
+for {set pass 0} {$pass <= 3} {incr pass} {
     estimate_parasitics -placement
     estimate_parasitics -global_routing
     set slow_nets {}
@@ -55,6 +56,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
         if {$worst > 45.0 && [llength $loads] >= 2} { lappend slow_nets [list $net $driver $loads $worst] }
     }
     if {![llength $slow_nets]} break
+    if {$pass == 3} {
+        foreach entry $slow_nets {
+            puts [format "clock: %s left at %.1f ps after the last split" [[lindex $entry 0] getName] [lindex $entry 3]]
+        }
+        break
+    }
 
     global_route -start_incremental
     foreach entry $slow_nets {
