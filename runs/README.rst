@@ -560,7 +560,7 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - ``make final`` from an empty build on the RTL of 5e64319 with the flow of 4d75c88 (banks on clock chains of their own), then ``make final-checks`` and the sign-off's timing and electrical groups; setup misses, the trunk check fails
      - -0.3 after placement, -39.4 after hold repair on the global routes, -18.1 routed, -31.0 routed after the round, -6.9 after the swap and in sign-off
      - -0.04 in sign-off (14 endpoints)
-     - +8.1 ps at FF in sign-off
+     - +4.6 ps at FF in sign-off
      - none
      - router 0, ECO reroute 0
      - 49,426 after synthesis, 82,586 routed

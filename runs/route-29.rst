@@ -105,10 +105,11 @@ Sign-off
    FAIL  slack        38 of 39 items passed, 543 s
            fail setup/func/SS: -0.006898 ns (at least 0), u_aligner.ring_index[9]$_DFF_P_/QN to u_aligner.line_address[61]$_DFF_P_/D; 14 of 31514 endpoints miss, by 0.03642 ns in all
    PASS  corners      11 of 11 items passed, 543 s
+   PASS  clocks       16 of 16 items passed, 2286 s
 
-Hold is +26.6 ps at SS, +16.9 ps at TT and +8.1 ps at FF in both modes. CLOCKS_LINE The other checks of the command (bench, gate-level bench, coverage, mutants, equivalence, routing, DRC, LVS, power, IR drop and the rest) were not run on this layout.
+Hold is +18.2 ps at SS, +11.1 ps at TT and +4.6 ps at FF in both modes. The clocks check passes (16 of 16 items). The other checks of the command (bench, gate-level bench, coverage, mutants, equivalence, routing, DRC, LVS, power, IR drop and the rest) were not run on this layout.
 
 Setup
 -----
 
-Setup now misses. The worst path at every stage runs from ``u_aligner.ring_index[5]``, clocked through ``clkbuf_2_1_0_clk`` in the south half, to ``u_aligner.line_address[61]``, clocked from the north half, through about 40 cells that are already SL. On the global routes its launch clock arrives at 330.3 ps late and its capture clock at 267.5 ps early. ``clkbuf_2_1_0_clk`` takes 38.4 ps with 19.7 fF, against 27.1 ps for its northern twin ``clkbuf_2_3_0_clk``, and the south chain's first buffer is one of its loads. A trial of the tree stage with that buffer beside its source gave -39.4 ps before hold repair against -41.5 ps, so the chain accounts for a few picoseconds and the rest of the loss against route-28 was not traced. The round's electrical repair took setup from -18.1 to -39.1 ps and its sizing back to -24.7 ps, and the reroute gave back 6 ps. No second round was run.
+Setup now misses. The worst path at every stage runs from ``u_aligner.ring_index[5]``, clocked through ``clkbuf_2_1_0_clk`` in the south half, to ``u_aligner.line_address[61]``, clocked from the north half, through about 40 cells that are already SL. On the global routes its launch clock arrives at 330.3 ps late and its capture clock at 267.5 ps early. ``clkbuf_2_1_0_clk`` takes 38.4 ps with 19.7 fF, against 27.1 ps for its northern twin ``clkbuf_2_3_0_clk``, and the south chain's first buffer is one of its loads. A trial of the tree stage with that buffer beside its source gave -39.4 ps before hold repair against -41.5 ps, so the chain accounts for a few picoseconds and the rest of the loss against route-28 was not traced. The round's electrical repair took setup from -18.1 to -39.1 ps and its sizing back to -24.7 ps, and the reroute took 6 ps more (-25.0 to -31.0 ps). No second round was run.

@@ -6,7 +6,7 @@ Kofu-TME is the receive-side tag-matching engine of a dual-port 200G HPC NIC, on
 
 Release 1.0 is commit 48ea8a4, built by run route-08 (`runs/route-08.rst`): `make signoff SIGNOFF_ARGS=--record` on a clean clone, then `signoff run signoff/kofu_tme.toml --release`. Both gave SIGNOFF FAIL, so **the block is not signed off**. Its open items stand in `signoff/pending`. `make views` writes the hand-off views, and `doc/integration.rst` and `doc/grade_record.rst` give their use and the grade's cost, measured on route-08's database.
 
-The head's RTL (from commit 5e64319 on) moves an unexpected append that falls on the position of the post carried in the next slot one position on, so no key is held, no post or command is stalled, and posts beside any number of landing contexts keep one header every six cycles (`runs/sim-10.rst`). Its layout is route-29 (`runs/route-29.rst`), `make final` from an empty build with the flow of 4d75c88, which feeds the descriptor banks through clock chains of their own. On it the sign-off command ran its timing and electrical groups (`signoff run --only corners,parasitics,slack,clocks,electrical`) and `make final-checks` ran in full. No clock pin is over 50 ps (45.6 ps at SS, 37.0 ps at FF), skew is 49.0 ps at SS, and hold passes at +8.1 ps at FF, but setup misses by 6.9 ps at SS in func mode on 14 endpoints, so **the block is not signed off**. The rest of the sign-off command was not run on route-29.
+The head's RTL (from commit 5e64319 on) moves an unexpected append that falls on the position of the post carried in the next slot one position on, so no key is held, no post or command is stalled, and posts beside any number of landing contexts keep one header every six cycles (`runs/sim-10.rst`). Its layout is route-29 (`runs/route-29.rst`), `make final` from an empty build with the flow of 4d75c88, which feeds the descriptor banks through clock chains of their own. On it the sign-off command ran its timing and electrical groups (`signoff run --only corners,parasitics,slack,clocks,electrical`) and `make final-checks` ran in full. No clock pin is over 50 ps (45.6 ps at SS, 37.0 ps at FF), skew is 49.0 ps at SS, and hold passes at +4.6 ps at FF, but setup misses by 6.9 ps at SS in func mode on 14 endpoints, so **the block is not signed off**. The rest of the sign-off command was not run on route-29.
 
 The last layout whose sign-off ended is route-27 (`runs/route-27.rst`), `make signoff SIGNOFF_ARGS=--record` in a clean clone of c989e92, which lays out the RTL of 5d03fec (two held unexpected keys). It gave SIGNOFF FAIL with 26 checks passed, and its one failure is six data pins on the nets of hold delay cells at 77.3 to 81.2 ps against 75 ps at SS. `runs/signoff.csv` is route-27's record. No run has printed SIGNOFF PASS. The figures below are route-29's where a row names it, and route-27's otherwise.
 
@@ -15,7 +15,7 @@ The last layout whose sign-off ended is route-27 (`runs/route-27.rst`), `make si
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock | 900 MHz (1.111 ns) at SS | **-6.9 ps in sign-off at SS in func mode**, 14 of 31,514 endpoints, after one ECO round and the threshold swap (route-28: +2.5 ps; route-27: +7.3 ps) | route-29 |
-| Hold | no negative slack at SS and FF | +26.6 ps at SS, +16.9 ps at TT and +8.1 ps at FF, in func and shift mode | route-29 |
+| Hold | no negative slack at SS and FF | +18.2 ps at SS, +11.1 ps at TT and +4.6 ps at FF, in func and shift mode | route-29 |
 | Latency, first header flit to first DMA write | at most 16 cycles, fixed | 14 cycles for every header | bench, route-27's sign-off and run sim-10 |
 | Header rate, matches in the first 16 positions | at most 6.0 cycles a header | 6.000 cycles a header in the workload, with a catch-all overflow buffer in every context (`test=workload_catch_all`), with one post per header into a context with an overflow buffer (`test=header_rate`), beside headers that land in an overflow buffer (`test=post_beside_landing`), beside two landing contexts (`test=post_beside_two_landing`, `test=post_beside_two_posting`), and with 3, 4, 5, 6 and 8 landing contexts beside as many posted lists, every list level and at 32 sampled positions each (`test=post_beside_many_posting`, 240 of 240 streams); 6.857 with a searching post waiting behind every header (`test=fairness`), and 6.750 to 6.818 with searches behind carried receives (`test=search_share`). Route-27's RTL (5d03fec) runs the level streams of three or more landing contexts at 7.0 to 10.5 | bench on the head's RTL, run sim-10 |
 | Cells | about 50,000 | 49,426 after synthesis, 82,586 routed | route-29 |
