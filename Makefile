@@ -221,7 +221,7 @@ final-checks: $(BUILD)/final.gds
 	@status=0; \
 	CHECK_DB=$(BUILD)/final.odb $(CHECK) -log $(BUILD)/check_cells_final.log scripts/check_cells.tcl || status=1; \
 	CHECK_DB=$(BUILD)/final.odb $(CHECK) -log $(BUILD)/check_final.log scripts/check_floorplan.tcl || status=1; \
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 		CHECK_DB=$(BUILD)/final.odb CHECK_CORNER=$$corner CHECK_TRUNKS=$(BUILD)/trunks_$$corner.txt \
 			$(CHECK) -log $(BUILD)/check_clock_$$corner.log scripts/check_clock.tcl || status=1; \
 	done; \

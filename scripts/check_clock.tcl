@@ -1,6 +1,12 @@
-# Usage: CHECK_DB=build/flow/final.odb CHECK_CORNER=slow openroad -exit scripts/check_clock.tcl
+# Usage: CHECK_DB=build/flow/final.odb CHECK_CORNER=slow|typical|fast openroad -exit scripts/check_clock.tcl
 source flow/lib/load.tcl
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
+
+# The block setup names the slow and fast corners only.
+set libs(typical) [string map {_SS_ _TT_} $libs(slow)]
+foreach path $libs($corner) {
+    if {![file exists $path]} { error "check_clock: no $corner library $path" }
+}
 read_stage $::env(CHECK_DB) $corner
 set ::clock_tree_built 1
 source constraints/func.sdc
@@ -8,6 +14,7 @@ source $::env(PLATFORM)/grade/trunks.tcl
 set block [ord::get_db_block]
 set skew_limit_ps 60.0
 set slew_limit_ps 50.0
+# The banks' lead has limits at the slow and fast corners only.
 array set lead_limits_ps {slow {45.0 85.0} fast {25.0 50.0}}
 set failed 0
 
@@ -156,18 +163,19 @@ foreach clock {clk apb_pclk} {
     set skew [expr {$high - $low}]
     puts [format "clock %s %s: %d sinks, insertion delay %.1f to %.1f ps (mean %.1f), skew %.1f ps, worst slew %.1f ps at %s" \
         $clock $corner $sinks $low $high $mean $skew $worst_slew $worst_slew_pin]
-    lassign $lead_limits_ps($corner) lead_low lead_high
     foreach early $early_arrivals {
         lassign $early name arrival
         set lead [expr {$mean - $arrival}]
         puts [format "clock %s %s: %s clocked %.1f ps ahead of the mean, kept out of the skew" $clock $corner $name $lead]
+        if {![info exists lead_limits_ps($corner)]} continue
+        lassign $lead_limits_ps($corner) lead_low lead_high
         if {$lead < $lead_low || $lead > $lead_high} {
             fail [format "%s leads by %.1f ps, outside %.0f to %.0f ps" $name $lead $lead_low $lead_high]
         }
     }
-    if {$skew > $skew_limit_ps} { fail [format "%s skew %.1f ps above %.0f ps" $clock $skew $skew_limit_ps] }
+    if {$skew > $skew_limit_ps} { fail [format "%s skew at %s %.1f ps above %.0f ps" $clock $corner $skew $skew_limit_ps] }
     if {$worst_slew > $slew_limit_ps} {
-        fail [format "%s slew %.1f ps above %.0f ps at %s" $clock $worst_slew $slew_limit_ps $worst_slew_pin]
+        fail [format "%s slew at %s %.1f ps above %.0f ps at %s" $clock $corner $worst_slew $slew_limit_ps $worst_slew_pin]
     }
 }
 

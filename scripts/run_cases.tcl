@@ -46,7 +46,9 @@ foreach case [lsort [glob -nocomplain $folder/*.tcl $folder/*.sdc $folder/*.def]
             incr missed
             continue
         }
-        set command [list env CHECK_DB=$bad_db]
+        set corner slow
+        regexp {set case_corner (\S+)} $text -> corner
+        set command [list env CHECK_DB=$bad_db CHECK_CORNER=$corner]
         set script scripts/$check.tcl
     }
     set failed [catch {exec {*}$command {*}$openroad -log $log $script >& $log.out}]
