@@ -266,49 +266,15 @@ set chains {}
 foreach {name path} $tap_paths {
     set levels [expr {max(0, [llength $path] - 1 - $tap_depth)}]
     set tap_net [lindex $path $levels]
-    set source_level [expr {min($levels + $early_chain, [llength $path] - 1)}]
+    set source_level [expr {min($levels + $early_chain, [llength $path] - 2)}]
     dict lappend chains [$tap_net getName] [list $name [lindex $path $source_level] [expr {$source_level - $levels}]]
     puts "clock: $name tapped at the depth of [$tap_net getName], $levels above its leaf and $tap_depth below the port"
 }
 
-set chain_index 0
-dict for {tap_name members} $chains {
-    lassign [lindex $members 0] name source_net length
-    set driver [net_driver $source_net]
-    if {$driver eq ""} {
-        set box [[lindex [$source_net getBTerms] 0] getBBox]
-        set source_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set source_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    } else {
-        lassign [iterm_center $driver] source_x source_y
-    }
-    set pins [lmap member $members { [$block findInst [lindex $member 0]] findITerm A }]
-    lassign [group_center [lmap pin $pins { iterm_center $pin }]] center_x center_y
-
-    set net $source_net
-    for {set step 1} {$step <= $length} {incr step} {
-        set buffer [odb::dbInst_create $block [$db findMaster $pin_buffer] clock_early_buffer_${chain_index}_$step]
-        set output [odb::dbNet_create $block clock_early_net_${chain_index}_$step]
-        $output setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        set fraction [expr {double($step) / ($length + 1)}]
-        set x [expr {round($source_x + ($center_x - $source_x) * $fraction)}]
-        set y [expr {round($source_y + ($center_y - $source_y) * $fraction)}]
-        set master [$buffer getMaster]
-        $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-        $buffer setPlacementStatus PLACED
-        set net $output
-    }
-    foreach pin $pins {
-        $pin disconnect
-        $pin connect $net
-    }
-    puts [format "clock: %s fed by a chain of %d buffers from %s at (%.1f, %.1f) um to (%.1f, %.1f) um" \
-        [join [lmap member $members { lindex $member 0 }] ", "] $length [$source_net getName] \
-        [expr {$source_x / double($dbu)}] [expr {$source_y / double($dbu)}] \
-        [expr {$center_x / double($dbu)}] [expr {$center_y / double($dbu)}]]
-    incr chain_index
+# The stand-ins leave their tap nets until the chains are built, so that
+# the move below does not draw the tree buffers towards the edges.
+foreach name $early_taps {
+    [[$block findInst $name] findITerm A] disconnect
 }
 
 # TREE BUFFERS NEAR THEIR LOADS
@@ -373,6 +339,47 @@ while {[llength $level_nets]} {
     set level_nets $next_nets
 }
 puts "clock: $moved_buffers tree buffers moved towards their loads"
+
+# EARLY CHAINS
+# Each chain starts with a twin of the tree buffer that drives its source
+# net, beside that buffer and on the same input net, and the chain is built
+# after the move above. Hung on the source net itself, a chain loads the
+# tree buffer with a branch of about 40 um and draws it towards the edge,
+# so every register below that buffer is clocked later than its twins in
+# the other quarters. The twin drives one buffer, so the smaller root
+# buffer cell serves.
+set chain_index 0
+dict for {tap_name members} $chains {
+    lassign [lindex $members 0] name source_net length
+    set tree_buffer [[net_driver $source_net] getInst]
+    lassign [iterm_center [$tree_buffer findITerm Y]] source_x source_y
+    set pins [lmap member $members { [$block findInst [lindex $member 0]] findITerm A }]
+    lassign [group_center [lmap pin $pins { iterm_center $pin }]] center_x center_y
+
+    set net [[$tree_buffer findITerm A] getNet]
+    for {set step 0} {$step <= $length} {incr step} {
+        set master [$db findMaster [expr {$step == 0 ? $clock_root_buffer : $pin_buffer}]]
+        set buffer [odb::dbInst_create $block $master clock_early_buffer_${chain_index}_$step]
+        set output [odb::dbNet_create $block clock_early_net_${chain_index}_$step]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        set fraction [expr {double($step) / ($length + 1)}]
+        set x [expr {round($source_x + ($center_x - $source_x) * $fraction)}]
+        set y [expr {round($source_y + ($center_y - $source_y) * $fraction)}]
+        $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        set net $output
+    }
+    foreach pin $pins {
+        $pin connect $net
+    }
+    puts [format "clock: %s fed by a twin of %s and a chain of %d buffers from (%.1f, %.1f) um to (%.1f, %.1f) um" \
+        [join [lmap member $members { lindex $member 0 }] ", "] [$tree_buffer getName] $length \
+        [expr {$source_x / double($dbu)}] [expr {$source_y / double($dbu)}] \
+        [expr {$center_x / double($dbu)}] [expr {$center_y / double($dbu)}]]
+    incr chain_index
+}
 
 # Netlist edits outside the repair commands leave the parasitics estimate
 # stale, and the next repair command then stops (EST-0104).
