@@ -325,7 +325,7 @@ We let the derates take no more than the uncertainty, 33 ps for setup and 8 ps f
 
 - Every register shares the pin's buffer, the trunk with its second buffer and the tree's root buffer, which take 101 ps at SS on the global routes of run cts-02. A path between the far ends of the block stays within the setup allowance if the insertion delay is at most 300 ps at SS.
 - 49 ps is about one leaf buffer and one gate. Registers that pass data to each other without logic must share the tree down to the leaf buffer, which the gate copies give each gate's nearby registers and the scan reorder below gives the chains.
-- The skew target of 60 ps at SS and FF comes on top. It holds for every register and SRAM clock pin of a clock, except the four descriptor banks, which are clocked early on purpose (below), so it bounds the nominal skew of every other path.
+- The skew target of 60 ps at SS, TT and FF comes on top. It holds for every register and SRAM clock pin of a clock, except the four descriptor banks, which are clocked early on purpose (below), so it bounds the nominal skew of every other path.
 
 The registers of run cts-02 arrive at 305 to 360 ps at SS, so a path between the far ends of the block loses about 40 ps to the derates, 7 ps more than its allowance. Each level of the tree costs about 33 ps at SS, and fewer levels would need more load on each leaf net than the 50 ps slew limit allows with these cells.
 
@@ -334,7 +334,7 @@ The tree is built in these steps.
 - Each clock gate is copied for every group of at most 20 of its registers that fits in a 20 um box, found by halving the placement, and each copy stands at its group's centre. The copies share the enable and ``scan_en``. A gate with a single group moves to its centre too, because global placement sees no clock net and leaves a gate beside its enable logic. In run place-07, 24 gates of the context table stood 30 um from their registers in the mouth of the upper key channel, and their trees overflowed the first global route there by 789 tracks. Every gate starts as an ``ICGx8DC``.
 - The ungated registers are grouped the same way, and each SRAM clock pin is a group of its own. For the build each group hangs on a clock gate, so that the builder sees one kind of sink, and afterwards that gate is replaced by a ``BUFx12f`` stand-in (``clock_leaf_delay_*``). ``BUFx12f`` is within 3.2 ps of ``ICGx8DC`` at SS and within 1 ps at FF for loads of 15 to 30 fF.
 - The builder skips the gate outputs, so that it builds no tree below the gate level.
-- The descriptor banks are clocked two tree levels earlier than their leaf after the build, so that their read data comes earlier. The descriptor update behind them missed by up to 96 ps at placement in run synth-03, while their inputs, which come from registers, had 260 ps or more to spare. The two banks on each edge share a chain of two ``BUFx16f`` of their own, hung on the tree net two levels above that depth, so that they keep the tree's stage count. The buffers stand at a third and at two thirds of the way from the chain's source to the banks' pins. The pins lie on the north and south edges, about 100 um from the source, and stand-ins hung on the tree net itself would stretch that net to the edge, further than one tree buffer drives within the clock slew limit.
+- The descriptor banks are clocked two tree levels earlier than their leaf after the build, so that their read data comes earlier. The descriptor update behind them missed by up to 96 ps at placement in run synth-03, while their inputs, which come from registers, had 260 ps or more to spare. The two banks on each edge share a chain of their own, which keeps the tree's stage count. It starts with a ``BUFx12`` twin of the level-2 tree buffer above the banks, on that buffer's input net and beside it, followed by two ``BUFx16f`` at a third and at two thirds of the way from the twin to the banks' pins. The chain is built after the tree buffers have moved towards their loads, so the level-2 buffer keeps the loads and the place of the built tree. Hung on the level-2 buffer's own net, the chain's first buffer would load it with a branch of about 40 um and draw it towards the edge, and every register below it would be clocked later than its twins in the other quarters. The pins lie on the north and south edges, about 100 um from the source, and stand-ins hung on the tree net itself would stretch that net to the edge, further than one tree buffer drives within the clock slew limit.
 - The builder's H-tree stops at regions of up to 15 leaf buffers unless a fanout limit is set, and such regions gave nets of 60 um with 96 ps of slew at SS on placement estimates, so a fanout limit of 8 holds during the build. The tree buffers are ``BUFx16f``, and each leaf ``BUFx12`` drives up to four gate-level cells within 15 um.
 - The aligner's transport gate (``u_aligner.u_transport_gate``) clocks other gates. Its copies for those gates move after the build from their leaf net to the net above it, so that the outer gate takes the place of the leaf buffer and the inner gates' registers stay near the median.
 - Each tree buffer whose loads lie far off then moves from its driver towards their centre, to where its input wire and its longest output wire are about equal, if that shortens the longer of the two by 10 um or more. Levels go from the root down. The builder stands each buffer at the centre of its region, and in the north band, where the punt counts and APB registers are sparse, route-15's level-6 buffers stood 30 to 80 um from their loads (63 to 76 ps of slew on the global routes). In run cts-03 the step moved 84 buffers, and the global routes then had no tree net above the leaf level over 45 ps.
@@ -357,7 +357,7 @@ The 12 clock pins over 50 ps at TT in route-05's sign-off sit on five leaf nets 
 
 On route-07's global routes one trunk, ``clknet_6_1__leaf_clk`` with six leaf buffers over 40 by 56 um, reached 53.5 ps at SS. After the balance on the global routes, every tree net whose sinks see more than 45 ps at SS therefore gets a second driver of the same cell on the same input, placed amid the half of its loads farther from the first, and that half moves over (``flow/lib/grt.tcl``). Both drivers stay at one level, so the moved sinks come earlier by the wire delay saved. On route-07's database this split two nets and left the worst clock sink at 44.1 ps at SS (scratch run on its global routes). A split net can still be slow at its far half, and each new driver loads the net above it, so the step repeats up to three times, and the nets are judged once more after the last pass so that a net left over 45 ps shows in the stage's log. In route-08 a single pass split two nets, and ``clknet_6_21__leaf_clk`` went from 73.6 to 53.6 ps at the aligner's inner clock gates. A scratch run of the repeated step on route-08's database after hold repair split three more nets and left the worst clock sink at 44.7 ps, with setup 5.2 ps worse (-106.3 ps) before any repair. In route-15 the step made 26 splits in three passes and climbed from slow level-6 nets to ``clknet_3_5_0_clk``, which left ``clock_split_23/A`` at 66.0 ps at SS in the routed layout. With the tree buffers moved towards their loads, one pass split 12 leaf nets in run cts-03.
 
-``scripts/check_clock.tcl`` reports insertion delay, skew and the worst clock slew at each corner, on the extracted wires of a routed database, on the global routes of a globally routed one, and on placement estimates before that. It fails when a clock net with loads has no parasitics. The extractor's results reach the timer only through a parasitics file, so the check writes the file and reads it back, and it sets the kit's via resistance on the technology first, since the LEF leaves it at zero. The skew is taken over every register and SRAM clock pin except the four descriptor banks, whose lead the check reports separately and holds between 45 and 85 ps at SS and between 25 and 50 ps at FF. That is two tree levels with about a third of their delay either way, because the descriptor update needs the lead and the banks' inputs and hold margins would not stand much more. On a global route the check also measures the trunks' guides against M6 and M7 with the same 3 um allowance that ``scripts/check_clock_layers.py`` applies to the routed DEF.
+``scripts/check_clock.tcl`` reports insertion delay, skew and the worst clock slew at SS, TT or FF, on the extracted wires of a routed database, on the global routes of a globally routed one, and on placement estimates before that. It fails on a clock pin over 50 ps, a skew over 60 ps, or a clock net with loads that has no parasitics, and ``make final-checks`` runs it at all three corners. The extractor's results reach the timer only through a parasitics file, so the check writes the file and reads it back, and it sets the kit's via resistance on the technology first, since the LEF leaves it at zero. The skew is taken over every register and SRAM clock pin except the four descriptor banks, whose lead the check reports separately and holds between 45 and 85 ps at SS and between 25 and 50 ps at FF. At TT the lead is reported only. That is two tree levels with about a third of their delay either way, because the descriptor update needs the lead and the banks' inputs and hold margins would not stand much more. On a global route the check also measures the trunks' guides against M6 and M7 with the same 3 um allowance that ``scripts/check_clock_layers.py`` applies to the routed DEF.
 
 .. list-table:: Clock tree on the global routes, clk
    :header-rows: 1
@@ -395,7 +395,7 @@ Each data port has a dedicated buffer beside its pin, put in at placement (``flo
 
 The global router reserves part of each layer for detailed routing: 40% of M2, 30% of M3, 15% of M4 and 10% of M5 to M7 (``flow/lib/grt_settings.tcl``), so that more wire goes to M4 and M5, since M2 and M3 carry the pin access of the cells. Detailed routing runs until a pass ends with no violation, up to the pass that ``ROUTE_ITERATIONS`` names (``flow/lib/route.tcl``). It defaults to 64, as the router does.
 
-The ECO stage (``flow/lib/eco.tcl``, ``flow/kofu_tme/eco.tcl`` and ``flow/lib/eco_round.tcl``) extracts the routed wires and repairs the block in ``ECO_ROUNDS`` rounds, one by default. The extraction runs on a copy of the database in a process of its own (``flow/lib/extract.tcl``), because ``extract_parasitics`` drops the router's patches from the wires that it reads, and a database written after it breaks the M2 minimum area. It sets the kit's via resistance on the technology first, as sign-off does, since the LEF leaves it at zero. Each round repairs the electrical limits with 20% margin, then setup by sizing with 20 ps margin, then hold by delay cells with 8 ps margin, then the electrical limits again for the nets of the delay cells, all inside an incremental global route so that each changed net gets a route. After each repair the changed nets are timed on their placement estimates and every other net on its extraction. Both go into one parasitics file, since ``read_spef`` drops every net that its file leaves out. Hold and the electrical limits are repaired again on those estimates, three times at most. The cells already placed are locked while the new ones are legalized once. Every signal net then loses its wires, and the whole block is routed again inside its global routes, because a detailed route that kept the wires of unchanged nets stopped on their pins without an access point (``DRT-1231``). The margins cover the change of each net's coupling when its neighbours are routed again. The reroute has given back 8 to 25 ps of setup, and 4.3 ps of hold on the worst input path at FF in route-25.
+The ECO stage (``flow/lib/eco.tcl``, ``flow/kofu_tme/eco.tcl`` and ``flow/lib/eco_round.tcl``) extracts the routed wires and repairs the block in ``ECO_ROUNDS`` rounds, one by default. The extraction runs on a copy of the database in a process of its own (``flow/lib/extract.tcl``), because ``extract_parasitics`` drops the router's patches from the wires that it reads, and a database written after it breaks the M2 minimum area. It sets the kit's via resistance on the technology first, as sign-off does, since the LEF leaves it at zero. Each round repairs the electrical limits with 20% margin, then setup by sizing with 20 ps margin, then hold by delay cells with 8 ps margin, then the electrical limits again for the nets of the delay cells, all inside an incremental global route so that each changed net gets a route. The electrical repairs leave out every net on a path within 20 ps of failing setup whose pins are at 70 ps or less, because a repeater there costs 30 ps or more, and the threshold swap below takes the driver of any pin that the reroute leaves over 70 ps to SL. After each repair the changed nets are timed on their placement estimates and every other net on its extraction. Both go into one parasitics file, since ``read_spef`` drops every net that its file leaves out. Hold and the electrical limits are repaired again on those estimates, three times at most. The cells already placed are locked while the new ones are legalized once. Every signal net then loses its wires, and the whole block is routed again inside its global routes, because a detailed route that kept the wires of unchanged nets stopped on their pins without an access point (``DRT-1231``). The margins cover the change of each net's coupling when its neighbours are routed again. The reroute has given back 8 to 25 ps of setup, and 4.3 ps of hold on the worst input path at FF in route-25.
 
 The final stage (``flow/lib/swap.tcl``) takes the last picoseconds without touching a wire. Every L cell on a path with less than 5 ps of setup slack, and the driver of every data pin over 70 ps at SS, changes to its SL twin, which has the same footprint and pins. A swap goes back if a hold path through the cell falls below 3 ps. Each endpoint still below 3 ps of hold at SS or FF then gets the SL cells of its worst hold path back to their L twin, nearest the endpoint first, where setup through the cell keeps 5 ps and the pins that it drives stay within 70 ps at SS. The margins cover the difference between the flow's extraction and sign-off's, which has read up to 2.5 ps worse. The stage runs in a process that has not routed, because the rounds' incremental global routes hook the global router into every later cell change of their session, and a swap there crashed openroad.
 

@@ -66,6 +66,35 @@ proc eco_report {label} {
         [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout]]
 }
 
+# ELECTRICAL REPAIR
+# The repairs aim below the slew limit to leave room for the reroute, and
+# the repeaters that they put on a net of a path near failing cost 30 ps
+# or more. Nets on paths within the setup margin whose pins stay within the
+# swap stage's 70 ps are therefore kept out of the repair, and the swap
+# stage takes the driver of any pin that the reroute leaves over 70 ps to
+# SL. Drivers can still be resized by the setup repair.
+proc eco_repair_design {slew_margin cap_margin utilization setup_margin} {
+    set kept {}
+    set seen [dict create]
+    foreach pin [get_pins -hierarchical -filter "direction == output" *] {
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack] || $slack > $setup_margin} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        set name [get_full_name $net]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        set worst 0.0
+        foreach load [get_pins -of_objects $net] { set worst [expr {max($worst, [get_property $load slew_max])}] }
+        if {$worst > 70.0} continue
+        set_dont_touch $net
+        lappend kept $net
+    }
+    puts "eco: [llength $kept] nets of [dict size $seen] within $setup_margin ps of setup kept out of the electrical repair"
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_utilization $utilization
+    foreach net $kept { unset_dont_touch $net }
+}
+
 # CHANGE TRACKING
 # A snapshot holds each cell's master, origin and orientation and each
 # signal net's pins. Special nets are left out, since no repair touches the
@@ -277,8 +306,7 @@ proc eco_round {round args} {
 
     # ELECTRICAL LIMITS
     set step [clock seconds]
-    repair_design -slew_margin $option(-slew_margin) -cap_margin $option(-cap_margin) \
-        -max_utilization $option(-max_utilization)
+    eco_repair_design $option(-slew_margin) $option(-cap_margin) $option(-max_utilization) $option(-setup_margin)
     puts "eco: round $round repair_design took [eco_minutes $step] min"
     set kept $build/eco_kept_$round.spef
     eco_reestimate $snapshot $option(-spef) $kept
@@ -306,8 +334,7 @@ proc eco_round {round args} {
     # Route-09's delay cells left 27 pins over the slew limit at SS, because
     # no repair saw their nets, so the electrical repair runs again here.
     set step [clock seconds]
-    repair_design -slew_margin $option(-hold_slew_margin) -cap_margin $option(-cap_margin) \
-        -max_utilization $option(-max_utilization)
+    eco_repair_design $option(-hold_slew_margin) $option(-cap_margin) $option(-max_utilization) $option(-setup_margin)
     puts "eco: round $round repair_design behind hold took [eco_minutes $step] min"
     eco_reestimate $snapshot $option(-spef) $kept
     eco_report "round $round after hold"
@@ -327,8 +354,7 @@ proc eco_round {round args} {
             set failing [hold_failing_endpoints $option(-hold_margin)]
             hold_insert_cells $failing $option(-hold_margin) $option(-hold_setup_margin) $option(-prefix)_hold_${round}_$pass
         }
-        repair_design -slew_margin $option(-hold_slew_margin) -cap_margin $option(-cap_margin) \
-            -max_utilization $option(-max_utilization)
+        eco_repair_design $option(-hold_slew_margin) $option(-cap_margin) $option(-max_utilization) $option(-setup_margin)
         eco_reestimate $snapshot $option(-spef) $kept
         eco_report "round $round repaired again $pass"
     }
