@@ -567,7 +567,7 @@ Each row is one run of the flow on the full block at ``CONTEXTS`` 32. Timing is 
      - 53.15% at the floorplan, 61.8% routed
      - ``route-29.rst``
    * - route-30
-     - ``make final`` on the RTL of 5e64319 with the flow of 6364ca0 (bank chains that start with a twin of the level-2 buffer, near-critical nets kept out of the ECO's electrical repairs), from route-29's placement; then the project's checks and the sign-off's timing, electrical, clock, routing, LVS and DRC groups; the trunk check fails
+     - ``make final`` on the RTL of 5e64319 with the flow of 6364ca0 (bank chains that start with a twin of the level-2 buffer, near-critical nets kept out of the ECO's electrical repairs), from route-29's placement; then the project's checks and the sign-off's timing, electrical, routing, LVS and DRC groups, which pass; the trunk check fails
      - -0.3 after placement, -29.2 after hold repair on the global routes, -4.3 routed, -10.9 routed after the round, +6.5 after the swap, +6.5 in sign-off
      - 0 after the swap
      - +4.2 ps at FF after the swap, +4.4 ps at FF in sign-off

@@ -146,6 +146,8 @@ Three ``signoff run`` commands ran side by side in a worktree whose flow, script
            fail pending/*: nothing fails under the pending row kofu_tme:slack: remove the row
    figures: period_ns=1.111 setup_slack_ns=0.006492 hold_slack_ns=0.004365
    PASS  lvs          7 of 7 items passed, 384 s
+   PASS  drc          3 of 3 items passed, 1069 s
+   PASS  routing      6 of 6 items passed, 1114 s
 
 Every timing item passes, and the slack check failed only on route-29's pending row, which is removed. The worst slack of each report:
 
@@ -168,4 +170,4 @@ Every timing item passes, and the slack check failed only on route-29's pending 
      - +12.5 ps
      - +4.4 ps
 
-The routing, DRC and clocks checks had not ended when this record was written. The bench, gate-level bench, coverage, mutants, equivalence, power, IR drop and record checks were not run on route-30, and no whole or recorded sign-off run was made, so the layout has no verdict. A whole run without ``--record`` on route-29, the same RTL and synthesis netlist, passed every check that ended (bench, coverage, gate-level bench, equivalence, rtl, LVS, DRC, routing and power among them) except setup, and was stopped before mutants, IR drop, clocks and record ended, because its DRC beside route-30's first detailed route ran the machine out of memory and the router was killed.
+Routing, DRC and LVS pass. The clocks check had not ended when this record was written. The bench, gate-level bench, coverage, mutants, equivalence, power, IR drop and record checks were not run on route-30, and no whole or recorded sign-off run was made, so the layout has no verdict. A whole run without ``--record`` on route-29, the same RTL and synthesis netlist, passed every check that ended (bench, coverage, gate-level bench, equivalence, rtl, LVS, DRC, routing and power among them) except setup, and was stopped before mutants, IR drop, clocks and record ended, because its DRC beside route-30's first detailed route ran the machine out of memory and the router was killed.

@@ -6,7 +6,7 @@ Kofu-TME is the receive-side tag-matching engine of a dual-port 200G HPC NIC, on
 
 Release 1.0 is commit 48ea8a4, built by run route-08 (`runs/route-08.rst`): `make signoff SIGNOFF_ARGS=--record` on a clean clone, then `signoff run signoff/kofu_tme.toml --release`. Both gave SIGNOFF FAIL, so **the block is not signed off**. Its open items stand in `signoff/pending`. `make views` writes the hand-off views, and `doc/integration.rst` and `doc/grade_record.rst` give their use and the grade's cost, measured on route-08's database.
 
-The head's RTL (from commit 5e64319 on) moves an unexpected append that falls on the position of the post carried in the next slot one position on, so no key is held, no post or command is stalled, and posts beside any number of landing contexts keep one header every six cycles (`runs/sim-10.rst`). Its layout is route-30 (`runs/route-30.rst`), `make final` with the flow of 6364ca0 from the placement that route-28 and route-29 share. On it the sign-off command's electrical, parasitics, corners and LVS checks passed, and its slack check passed every timing item, with setup at +6.5 ps at SS and hold at +4.4 ps at FF in both modes, and failed only on the pending row of route-29's setup miss, which is now removed, and the project's checks of `make final-checks` ran one by one and pass at SS, TT and FF except the trunk layers. No whole sign-off run, and no recorded one, has been made of route-30: its routing, DRC and clocks checks had not ended at landing, and its bench, gate-level bench, coverage, mutants, equivalence, power, IR drop and record checks were not started, so **the block is not signed off**.
+The head's RTL (from commit 5e64319 on) moves an unexpected append that falls on the position of the post carried in the next slot one position on, so no key is held, no post or command is stalled, and posts beside any number of landing contexts keep one header every six cycles (`runs/sim-10.rst`). Its layout is route-30 (`runs/route-30.rst`), `make final` with the flow of 6364ca0 from the placement that route-28 and route-29 share. On it the sign-off command's electrical, parasitics, corners, LVS, DRC and routing checks passed, and its slack check passed every timing item, with setup at +6.5 ps at SS and hold at +4.4 ps at FF in both modes, and failed only on the pending row of route-29's setup miss, which is now removed, and the project's checks of `make final-checks` ran one by one and pass at SS, TT and FF except the trunk layers. No whole sign-off run, and no recorded one, has been made of route-30: its clocks check had not ended at landing, and its bench, gate-level bench, coverage, mutants, equivalence, power, IR drop and record checks were not started, so **the block is not signed off**.
 
 The last layout whose sign-off ended is route-27 (`runs/route-27.rst`), `make signoff SIGNOFF_ARGS=--record` in a clean clone of c989e92, which lays out the RTL of 5d03fec (two held unexpected keys). It gave SIGNOFF FAIL with 26 checks passed, and its one failure is six data pins on the nets of hold delay cells at 77.3 to 81.2 ps against 75 ps at SS. `runs/signoff.csv` is route-27's record. No run has printed SIGNOFF PASS. On route-29, the layout before route-30 with the same RTL, a whole sign-off run without `--record` passed size, structure, placement, design, LVS, equivalence, grid, crossings, bench, coverage, parasitics, electrical, corners, gate-level bench, macros, rtl, DRC, routing and power, and failed only setup (the pending row of that layout). It was stopped before its mutants, IR drop, clocks and record checks ended, to free memory for route-30's router. The figures below are route-30's where a row names it, and those of the run named otherwise.
 
@@ -25,7 +25,7 @@ The last layout whose sign-off ended is route-27 (`runs/route-27.rst`), `make si
 | Clock skew (project target) | 60 ps | 48.8 ps at SS, 40.6 ps at TT and 36.8 ps at FF on extracted wires; the four descriptor banks are clocked early on purpose and reported apart, 60.1 to 70.7 ps at SS (45 to 85) and 35.4 to 43.7 ps at FF (25 to 50); insertion 291.5 to 340.3 ps at SS | route-30 (`scripts/check_clock.tcl`) |
 | Maximum transition | 75 ps data, 50 ps clock | data: no pin over at SS, TT or FF in sign-off; clock: 45.3 ps at SS and 38.3 ps at TT at `_76901__copy_4/CLK`, 36.8 ps at FF at `clock_split_9/A`, in the project's check | route-30 |
 | Clock trunks on M6 and M7 | every clock net above the final buffer level | **117 of 510 nets** run below M6 beyond a 3 um allowance, up to 10.2 um (`clknet_6_61__leaf_clk`), short M2 to M5 pieces where the nets reach the clock pins of gates and leaf buffers | route-30 (`scripts/check_clock_layers.py`) |
-| Detailed routing | no violation | none after the first route and none after the ECO round's reroute; sign-off's LVS passed on route-30, and its routing and DRC checks had not ended at landing (both passed on route-29) | route-30 |
+| Detailed routing | no violation | none after the first route and none after the ECO round's reroute; sign-off's routing, DRC and LVS checks pass (639,170 um of wire) | route-30 |
 | Static IR drop | 3% per rail, SRAMs at 3 mW | 1.34% (9.4 mV) on VSS and 1.28% on VDD, static, SRAM power as configured, so an estimate; power 76.0 mW | route-27 (sign-off `ir`) |
 | Scan | 16 chains flush | 16 chains pass on the final netlist | route-30 |
 | Mutants caught | the sign-off's bars | 28 of 30 over all logic, 19 of 20 over control logic on route-27's RTL; 27 of 30 and 19 of 20 on the head's RTL in the CI pre-check of 492ad05, where the pool test of a skip into a new block (`skip_needs_block` stuck at 0) survived; `test=skip_short_pool`, added after, fails on a copy with that mutant (a hand run, the mutant check not repeated) | route-27 (sign-off `mutants`), sim-10 |
